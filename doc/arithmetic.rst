@@ -46,7 +46,7 @@ The correlation exponent is sT = bitlen(D_max) - 14 (it can be negative).
 - T1[i][j] = WB(sum_{n=0..14} conj(b_i[n+16]) * b_j[n], sT) for all i and j.
 
 T0 is the lag-0 block and T1 the lag-1 block of R = A^H A, scaled by 2^-sT.
-Read as numbers with 14 fractional bits, the diagonal of T0 is below 1.
+Read as numbers with 14 fractional bits, the diagonal of T0 is at most 1.
 
 Matched filter
 ~~~~~~~~~~~~~~
@@ -97,9 +97,9 @@ A code that is dead at its pivot has its mask bit cleared at once.
 Because its reciprocal is 0, its column is 0 in every later entry, so removing it from the following rows changes no other value.
 
 Settling: block rows are factored exactly for p = 0, 1, ... .
-Row p >= 1 has settled when every live code's pivot input differs from the previous row's by at most floor(d_p / 256).
+Row p >= 1 has settled when every code that is still live after row p's own pivots has a pivot input that differs from the previous row's by at most floor(d_p / 256).
 The factor stops at the first settled row or at M_max = 5 rows, whichever comes first, and its last row serves every later block row.
-If row 4 has not settled, STATUS.UNSETTLED sets.
+STATUS.UNSETTLED sets when any factor of the slot (the first factor, the backward recursion or the refactor) stops at row 4 without having settled.
 M is the number of stored rows and row(s) = min(s, M - 1) is the stored row that serves symbol s.
 
 Noise factor
@@ -107,14 +107,15 @@ Noise factor
 
 g_k is the k-th diagonal entry of the inverse of the middle symbol's block of R^-1, taken as (S_f + S_b - T0)^-1.
 S_f = T0 - B B^H uses the last stored off-diagonal block of the factor above.
-S_b = T0 - B' B'^H uses the last off-diagonal block B' of a second factor, the backward recursion, which is the factor above with T1 replaced by its conjugate transpose, to the same settling rule.
+S_b = T0 - B' B'^H uses the last off-diagonal block B' of a second factor, the backward recursion, which is the factor above with T1 replaced by its conjugate transpose, over the codes that are live after the first factor and to the same settling rule.
+A code that dies in the backward recursion counts as dead at the noise pivot.
 The noise matrix N = T0 - B B^H - B' B'^H is factored directly: C is the Cholesky factor of N over the live codes, with
 
 - acc = K * T0[a][b] - sum_k B[a][k] conj(B[b][k]) - sum_k B'[a][k] conj(B'[b][k]) - sum_{c<b} C[a][c] conj(C[b][c]),
 - the pivot at a = b, and C[a][b] = SCALE(acc, m_b, e_b) for b < a.
 
 A code that is dead at this pivot keeps its mask bit for the first solve, but its keep bit is forced to 0.
-W = C^-1 is formed with 10 fractional bits: W[a][a] = WB(K * m_a, 18 - e_a), and for a > b, W[a][b] = -SCALE(sum_{c=b}^{a-1} C[a][c] W[c][b], m_a, e_a).
+W = C^-1 is formed with 10 fractional bits: W[a][a] = WB(K * m_a, 18 - e_a), and for a > b, W[a][b] = SCALE(-sum_{c=b}^{a-1} C[a][c] W[c][b], m_a, e_a), with the sum negated by the MAC's negate option ahead of the write-back.
 G_k = sum_{a >= k} |W[a][k]|^2, exact (20 fractional bits).
 
 Substitution
@@ -137,12 +138,12 @@ Ranking and the keep rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 P_k = sum over both fields and all 22 symbols of |x_f[s][k]|^2, exact (at most 37 bits).
-P_max is the largest P_k. The power exponent is eP = max(0, bitlen(P_max) - 16), and each power is held as the mantissa Pm_k = floor(P_k / 2^eP), so Pm of the strongest code has 16 bits.
-G_max is the largest G_k of the live codes, eG = max(0, bitlen(G_max) - 16), and Gm_k = floor(G_k / 2^eG).
+P_max is the largest P_k of the codes that are alive at both pivots (live after the first factor and not dead at the noise pivot). The power exponent is eP = max(0, bitlen(P_max) - 16), and each power is held as the mantissa Pm_k = floor(P_k / 2^eP), so Pm of the strongest code has 16 bits.
+G_max is the largest G_k of the same codes, eG = max(0, bitlen(G_max) - 16), and Gm_k = floor(G_k / 2^eG).
 
 A code's mean output power is compared with tau times its output-noise factor.
 In the block's units this is P_k * 2^(2 sY - sT + 10) > 44 * THRESHOLD * G_k.
-On the mantissas it is evaluated exactly as:
+On the mantissas it is evaluated exactly as follows (the right-hand side is about 46 bits wide, so the ranker forms it with a multiplier over several cycles):
 
 - E = eP - eG + 2 sY - sT + 10
 - keep_k = 1 when Pm_k * 2^E > 44 * THRESHOLD * Gm_k (for E < 0, when Pm_k > 44 * THRESHOLD * Gm_k * 2^(-E)),

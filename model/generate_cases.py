@@ -1,0 +1,427 @@
+"""Writes the test cases in tests/cases and their value dumps in build/model."""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import jd_model as jd  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+RESPONSE_PEAK = 31000
+CHIP_PEAK = 1900
+
+
+def walsh_codes():
+    h = np.array([[1]])
+    while h.shape[0] < jd.SPREAD:
+        h = np.block([[h, h], [h, -h]])
+    return h
+
+
+def spreading_codes(rng):
+    # walsh rows times a cell scrambling code and the j^n chip rotation
+    scrambling = rng.choice([-1, 1], jd.SPREAD)
+    rotation = 1j ** np.arange(jd.SPREAD)
+    return walsh_codes() * scrambling * rotation
+
+
+def channel(rng, delays, powers_db=None):
+    powers_db = powers_db if powers_db is not None else [0.0] * len(delays)
+    h = np.zeros(jd.SPREAD, dtype=complex)
+    for delay, power in zip(delays, powers_db):
+        h[delay] += 10 ** (power / 20) * np.exp(2j * np.pi * rng.random())
+    return h
+
+
+def qpsk(rng, shape):
+    return (rng.choice([-1, 1], shape) + 1j * rng.choice([-1, 1], shape)) / np.sqrt(2)
+
+
+@dataclass
+class Slot:
+    name: str
+    note: str
+    responses: np.ndarray
+    active: list
+    snr_db: float
+    seed: int
+    threshold_factor: float = 2.5
+    threshold: int = None
+    out_shift: int = None
+    field_base: tuple = (0, 496)
+    symbols: np.ndarray = None
+    chips: list = None
+    alpha: float = 0.0
+    noise_power: float = 0.0
+    buffer: list = None
+    expect: dict = field(default_factory=dict)
+
+
+def quantize_responses(b):
+    b = b * (RESPONSE_PEAK / max(np.abs(b.real).max(), np.abs(b.imag).max()))
+    return np.round(b.real) + 1j * np.round(b.imag)
+
+
+def standard_responses(rng, delays, powers_db=None, gains_db=None):
+    codes = spreading_codes(rng)
+    h = channel(rng, delays, powers_db)
+    b = np.array([np.convolve(codes[k], h) for k in range(jd.CODES)])
+    if gains_db is not None:
+        b = b * (10 ** (np.asarray(gains_db) / 20))[:, None]
+    return b
+
+
+def transmit(slot, rng):
+    """Chips of both fields with tails, scaled into 12 bits, and the burst buffer."""
+    b = slot.responses
+    slot.symbols = np.zeros((2, jd.SYMBOLS, jd.CODES), dtype=complex)
+    for k in slot.active:
+        slot.symbols[:, :, k] = qpsk(rng, (2, jd.SYMBOLS))
+    clean = np.zeros((2, jd.FIELD_CHIPS), dtype=complex)
+    for f in range(2):
+        for s in range(jd.SYMBOLS):
+            for k in slot.active:
+                clean[f, 16 * s:16 * s + jd.TAPS] += slot.symbols[f, s, k] * b[k]
+    signal_power = np.mean(np.abs(clean[:, :352]) ** 2)
+    sigma2 = signal_power * 10 ** (-slot.snr_db / 10)
+    noise = np.sqrt(sigma2 / 2) * (rng.standard_normal(clean.shape) + 1j * rng.standard_normal(clean.shape))
+    received = clean + noise
+    slot.alpha = CHIP_PEAK / max(np.abs(received.real).max(), np.abs(received.imag).max())
+    scaled = received * slot.alpha
+    slot.noise_power = sigma2 * slot.alpha ** 2
+    slot.chips = [[(int(np.clip(np.round(c.real), -2048, 2047)), int(np.clip(np.round(c.imag), -2048, 2047)))
+                   for c in scaled[f]] for f in range(2)]
+
+    # unused buffer words hold other traffic
+    filler = rng.standard_normal((jd.BUFFER_WORDS, 2)) * CHIP_PEAK / 4
+    buffer = [(int(np.clip(round(re), -2048, 2047)), int(np.clip(round(im), -2048, 2047))) for re, im in filler]
+    for f, base in enumerate(slot.field_base):
+        for c in range(jd.FIELD_CHIPS):
+            buffer[(base + c) % jd.BUFFER_WORDS] = slot.chips[f][c]
+    slot.buffer = buffer
+
+    if slot.threshold is None:
+        slot.threshold = min(int(round(16 * slot.threshold_factor * slot.noise_power)), 0xFFFFFF)
+    if slot.out_shift is None:
+        slot.out_shift = int(np.clip(round(np.log2(4096 / slot.alpha)), 0, 31))
+
+
+def integer_responses(b):
+    return [[(int(v.real), int(v.imag)) for v in b[k]] for k in range(jd.CODES)]
+
+
+def run(slot):
+    return jd.run_slot(integer_responses(slot.responses), slot.chips, slot.threshold, slot.out_shift)
+
+
+# case definitions
+
+def workload(name, seed, active, delays, powers_db, snr_db, note, field_base=(0, 496)):
+    rng = np.random.default_rng(seed)
+    b = quantize_responses(standard_responses(rng, delays, powers_db))
+    slot = Slot(name, note, b, active, snr_db, seed, field_base=field_base)
+    transmit(slot, rng)
+    return slot
+
+
+def build_cases():
+    cases = []
+    all_codes = list(range(jd.CODES))
+
+    def without(*codes):
+        return [k for k in all_codes if k not in codes]
+
+    cases.append(workload("workload0", 100, without(3, 9, 12, 14), [0, 3, 7], [0, -3, -6], 12.0,
+                          "12 of 16 codes active, three paths"))
+    cases.append(workload("workload1", 101, without(5, 10), [0, 2], [0, -2], 12.0,
+                          "14 of 16 codes active, two paths"))
+    cases.append(workload("workload2", 102, without(11), [0, 4, 9, 15], [0, -1, -3, -5], 15.0,
+                          "15 of 16 codes active, four paths over 16 chips (cycle worst case)"))
+    cases.append(workload("workload3", 104, [0, 2, 4, 6, 9, 11, 13, 15], [0, 1, 5], [0, -4, -8], 14.0,
+                          "8 of 16 codes active, three paths"))
+    cases.append(workload("drop_first", 110, without(0), [0, 2, 6], [0, -2, -5], 18.0, "code 0 carries noise only"))
+    cases.append(workload("drop_middle", 111, without(7), [0, 3, 5], [0, -3, -4], 12.0,
+                          "code 7 carries noise only"))
+    cases.append(workload("drop_last", 112, without(15), [0, 1, 8], [0, -2, -6], 12.0,
+                          "code 15 carries noise only"))
+    cases.append(workload("no_drop", 113, all_codes, [0, 2, 5], [0, -3, -6], 15.0, "all 16 codes active and kept"))
+
+    slot = workload("all_drop", 114, all_codes, [0, 3], [0, -3], 12.0, "threshold at its largest value")
+    slot.threshold = 0xFFFFFF
+    cases.append(slot)
+
+    rng = np.random.default_rng(115)
+    gains = [0.0] * jd.CODES
+    gains[6] = -45.0
+    b = quantize_responses(standard_responses(rng, [0, 4], [0, -3], gains))
+    slot = Slot("weak_45db", "code 6 response 45 dB below the others", b, without(6), 12.0, 115)
+    transmit(slot, rng)
+    cases.append(slot)
+
+    rng = np.random.default_rng(116)
+    b = quantize_responses(standard_responses(rng, [0, 4], [0, -3]))
+    b[10] = 0
+    slot = Slot("zero_response", "code 10 response exactly zero", b, without(10), 12.0, 116)
+    transmit(slot, rng)
+    cases.append(slot)
+
+    # code 4 equals code 12 one symbol later, so the forward factor finds code 12 dependent at row 1
+    rng = np.random.default_rng(117)
+    b = standard_responses(rng, [0, 3], [0, -3])
+    b[12] = 0
+    b[12, :15] = spreading_codes(rng)[12, :15] * np.abs(b).max() / 2
+    b[4] = 0
+    b[4, 16:] = b[12, :15]
+    b = quantize_responses(b)
+    slot = Slot("mid_death", "code 4 response is code 12 delayed 16 chips", b, without(12), 20.0, 117)
+    transmit(slot, rng)
+    cases.append(slot)
+
+    cases.append(workload("m_max", 118, all_codes, [0, 15], [0, 0], 20.0,
+                          "two equal paths 15 chips apart, 16 codes active"))
+
+    for name, offset_db in (("noise_below", 0.2), ("noise_above", -0.2)):
+        slot = workload(name, 119, without(5), [0, 2, 6], [0, -3, -6], 12.0,
+                        f"code 5 noise only, mean power {abs(offset_db)} dB "
+                        f"{'below' if offset_db > 0 else 'above'} the threshold")
+        slot.threshold_offset_db = offset_db
+        cases.append(slot)
+
+    cases.append(workload("single_code", 120, [9], [0, 5, 11], [0, -2, -4], 10.0,
+                          "one code active, refactor over one code"))
+    slot = workload("low_snr", 121, [0, 1, 3, 4, 6, 8, 9, 11, 12, 14], [0, 1, 3], [0, -3, -6], 5.0,
+                    "10 codes active at a chip SNR of 5 dB, lower threshold")
+    slot.threshold = int(round(16 * 1.6 * slot.noise_power))
+    cases.append(slot)
+
+    cases.append(workload("base_wrap", 122, without(8), [0, 6], [0, -2], 12.0,
+                          "field 1 wraps past the buffer end, field 2 below it", field_base=(800, 300)))
+
+    rng = np.random.default_rng(124)
+    gains = [0.0] * jd.CODES
+    gains[5] = -27.0
+    b = quantize_responses(standard_responses(rng, [0, 1, 5], [0, -3, -6], gains))
+    slot = Slot("noise_dead", "code 5 response 27 dB below the others, dead at the noise pivot only", b,
+                all_codes, 15.0, 124)
+    transmit(slot, rng)
+    cases.append(slot)
+
+    slot = workload("out_saturate", 123, without(1), [0, 2], [0, -3], 12.0, "output scale that saturates symbols")
+    slot.out_shift += 4
+    cases.append(slot)
+    return cases
+
+
+def place_threshold(slot):
+    """Sets THRESHOLD so that the noise-only code sits the given offset from the keep boundary."""
+    result = run(slot)
+    rank = result.ranking
+    code = [k for k in result.live if k not in slot.active][0]
+    exponent = rank["exponent"]
+    left = rank["p_mant"][code] * 2.0 ** exponent
+    boundary = left / (44 * rank["g_mant"][code])
+    slot.threshold = int(round(boundary * 10 ** (slot.threshold_offset_db / 10)))
+
+
+# files
+
+def hex_lines(words, digits):
+    return "".join(f"{w:0{digits}x}\n" for w in words)
+
+
+def write_case(slot, result, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    base = slot.field_base[0] | (slot.field_base[1] << 16)
+    (folder / "registers.hex").write_text(hex_lines([slot.threshold, base, slot.out_shift], 8))
+    words = []
+    for k in range(jd.CODES):
+        for n in range(32):
+            if n < jd.TAPS:
+                re, im = int(slot.responses[k, n].real), int(slot.responses[k, n].imag)
+                words.append(((im & 0xFFFF) << 16) | (re & 0xFFFF))
+            else:
+                words.append(0)
+    (folder / "responses.hex").write_text(hex_lines(words, 8))
+    (folder / "chips.hex").write_text(hex_lines([((im & 0xFFF) << 12) | (re & 0xFFF) for re, im in slot.buffer], 6))
+    (folder / "status.hex").write_text(hex_lines([result.status], 8))
+    symbols = jd.symbol_words(result)
+    (folder / "symbols.hex").write_text(hex_lines([len(symbols)], 10) + hex_lines(symbols, 10))
+
+
+def value(v):
+    return f"{v[0]:7d} {v[1]:7d}  {((v[1] & 0xFFFF) << 16) | (v[0] & 0xFFFF):08x}"
+
+
+def mask(codes):
+    return f"{sum(1 << k for k in codes):04x}"
+
+
+def dump_factor(lines, fac, title):
+    lines.append(f"{title} rows {fac.count} unsettled {int(fac.unsettled)}")
+    for row in fac.rows:
+        lines.append(f"row {row.index} codes {mask(row.codes)} live {mask(row.live)} columns {mask(row.columns)} "
+                     f"settled {int(row.settled)}")
+        for a in row.codes:
+            lines.append(f"  pivot {a:2d} d {row.d[a]:11d} m {row.m[a]:5d} e {row.e[a]:3d} dead {int(row.dead[a])}")
+        for a in row.codes:
+            for b in row.columns:
+                lines.append(f"  B {a:2d} {b:2d} {value(row.off[a][b])}")
+        for a in row.codes:
+            for b, v in row.lower[a].items():
+                lines.append(f"  L {a:2d} {b:2d} {value(v)}")
+
+
+def dump_solution(lines, solution, live):
+    for f, (z, x) in enumerate(solution):
+        for name, vector in (("z", z), ("x", x)):
+            for s in range(jd.SYMBOLS):
+                for k in live:
+                    lines.append(f"{name} {f + 1} {s:2d} {k:2d} {value(vector[s][k])}")
+
+
+def dump(slot, result, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    stats = result.stats
+    lines = [f"case {slot.name}: {slot.note}",
+             f"seed {slot.seed} snr_db {slot.snr_db} active {mask(slot.active)} alpha {slot.alpha:.6g} "
+             f"noise_power {slot.noise_power:.6g}",
+             f"threshold {slot.threshold} field_base {slot.field_base[0]} {slot.field_base[1]} out_shift {slot.out_shift}",
+             f"D_max {result.d_max} sT {result.s_t} M_e {result.chip_max} sY {result.s_y} floor {result.floor}",
+             "D " + " ".join(str(v) for v in result.energy)]
+    if result.forward is not None:
+        lines.append(f"forward rows {result.forward.count} live {mask(result.live)}")
+    if result.backward is not None:
+        lines.append(f"backward rows {result.backward.count} live {mask(result.backward.live)}")
+    if result.refactor is not None:
+        lines.append(f"refactor rows {result.refactor.count} live {mask(result.refactor.live)}")
+    lines.append(f"surviving {mask(result.surviving)} status {result.status:08x} symbols {len(result.symbols)}")
+    lines.append("macs " + " ".join(f"{p} {stats.macs[p]}" for p in jd.PHASES) + f" total {sum(stats.macs.values())}")
+    lines.append("saturations " + " ".join(f"{p}/{n} {c}" for (p, n), c in sorted(stats.saturations.items())))
+    lines.append(f"accumulator_overflows {stats.overflows}")
+    (folder / "summary.txt").write_text("\n".join(lines) + "\n")
+
+    lines = []
+    for i in range(jd.CODES):
+        for j in range(jd.CODES):
+            lines.append(f"T0 {i:2d} {j:2d} {value(result.t0[i][j])}")
+    for i in range(jd.CODES):
+        for j in range(jd.CODES):
+            lines.append(f"T1 {i:2d} {j:2d} {value(result.t1[i][j])}")
+    (folder / "correlation.txt").write_text("\n".join(lines) + "\n")
+
+    lines = [f"y {f + 1} {s:2d} {k:2d} {value(result.y[f][s][k])}"
+             for f in range(2) for s in range(jd.SYMBOLS) for k in range(jd.CODES)]
+    (folder / "match.txt").write_text("\n".join(lines) + "\n")
+
+    for name, fac in (("forward", result.forward), ("backward", result.backward), ("refactor", result.refactor)):
+        if fac is not None:
+            lines = []
+            dump_factor(lines, fac, name)
+            (folder / f"factor_{name}.txt").write_text("\n".join(lines) + "\n")
+
+    if result.noise is not None:
+        noise = result.noise
+        lines = []
+        for a in result.live:
+            d = noise["d"][a]
+            lines.append(f"pivot {a:2d} d {d if d is not None else 'none':>11} m {noise['m'][a]:5d} "
+                         f"e {noise['e'][a]:3d} dead {int(noise['dead'][a])}")
+        for a in noise["alive"]:
+            for b, v in noise["lower"][a].items():
+                lines.append(f"C {a:2d} {b:2d} {value(v)}")
+        for (a, b), v in sorted(noise["w"].items()):
+            lines.append(f"W {a:2d} {b:2d} {value(v)}")
+        for k in range(jd.CODES):
+            lines.append(f"G {k:2d} {noise['g'][k]}")
+        (folder / "noise.txt").write_text("\n".join(lines) + "\n")
+
+    if result.ranking is not None:
+        rank = result.ranking
+        lines = [f"P_max {rank['p_max']} eP {rank['e_p']} G_max {rank['g_max']} eG {rank['e_g']} E {rank['exponent']}"]
+        for k in range(jd.CODES):
+            lines.append(f"code {k:2d} P {rank['power'][k]:12d} Pm {rank['p_mant'][k]:6d} "
+                         f"Gm {rank['g_mant'][k]:6d} keep {rank['keep'][k]}")
+        (folder / "rank.txt").write_text("\n".join(lines) + "\n")
+
+    for name, solution, fac in (("solve1", result.solution1, result.forward),
+                                ("solve2", result.solution2, result.refactor)):
+        if solution is not None:
+            lines = []
+            dump_solution(lines, solution, fac.live)
+            (folder / f"{name}.txt").write_text("\n".join(lines) + "\n")
+
+    lines = []
+    words = jd.symbol_words(result)
+    for n, ((code, v), word) in enumerate(zip(result.symbols, words)):
+        lines.append(f"{n:3d} code {code:2d} field {n % 44 // 22 + 1} symbol {n % 22:2d} {value(v)}  {word:010x}")
+    (folder / "symbols.txt").write_text("\n".join(lines) + "\n")
+
+
+def claims(slot, result):
+    keep = result.surviving
+    dropped = [k for k in range(jd.CODES) if k not in keep]
+    inactive = [k for k in range(jd.CODES) if k not in slot.active]
+    name = slot.name
+    checks = []
+    if name.startswith("workload"):
+        checks.append(len(dropped) >= 1 and result.refactor is not None)
+    if name in ("drop_first", "drop_middle", "drop_last", "weak_45db", "zero_response", "base_wrap",
+                "out_saturate", "noise_below") or name.startswith("workload") or name == "low_snr":
+        checks.append(dropped == inactive)
+    if name == "no_drop":
+        checks.append(len(keep) == 16 and result.refactor is None)
+    if name == "noise_above":
+        checks.append(len(keep) == 16 and result.refactor is None)
+    if name == "all_drop":
+        checks.append(not keep and not result.symbols)
+    if name in ("weak_45db", "zero_response"):
+        checks.append(len(result.live) == 15 and result.forward.rows[0].dead[inactive[0]])
+    if name == "mid_death":
+        first = result.forward.rows[0]
+        checks.append(not first.dead[12] and result.forward.rows[1].dead[12] and dropped == [12])
+    if name == "m_max":
+        checks.append(result.forward.count == 5 and result.forward.unsettled and result.unsettled)
+    if name == "noise_dead":
+        checks.append(5 in result.live and result.noise["dead"][5] and dropped == [5])
+    if name == "single_code":
+        checks.append(keep == [9])
+    if name == "out_saturate":
+        checks.append(any(n == "sym" for _, n in result.stats.saturations))
+    return all(checks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--dump", default=str(ROOT / "build" / "model"))
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+
+    cases = build_cases()
+    if args.names:
+        cases = [c for c in cases if c.name in args.names]
+    failed = 0
+    print(f"{'case':14s} {'status':8s} surv keep  live  unset fwd bwd ref symbols macs    ok")
+    for slot in cases:
+        if hasattr(slot, "threshold_offset_db"):
+            place_threshold(slot)
+        result = run(slot)
+        write_case(slot, result, Path(args.cases) / slot.name)
+        dump(slot, result, Path(args.dump) / slot.name)
+        ok = claims(slot, result)
+        failed += not ok
+        rows = [f.count if f is not None else 0 for f in (result.forward, result.backward, result.refactor)]
+        print(f"{slot.name:14s} {result.status:08x} {len(result.surviving):4d} {mask(result.surviving)} "
+              f"{mask(result.live)}  {int(result.unsettled)}    {rows[0]}   {rows[1]}   {rows[2]}   "
+              f"{len(result.symbols):5d}  {sum(result.stats.macs.values()):6d}  {'yes' if ok else 'NO'}")
+    (Path(args.cases) / "README.rst").write_text(
+        "Generated by model/generate_cases.py; do not edit.\n")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
