@@ -30,13 +30,13 @@ Inputs
 
 b_k[n] is tap n (0 to 30) of the combined response of code k (0 to 15), as written to RESPONSE_DATA.
 e_f[c] is chip c (0 to 366) of field f (1 or 2), sign-extended from 12 bits.
-M_e is the largest of |I| and |Q| over all 734 chips, found by the loader.
+M_e is the largest magnitude of I or Q over all 734 chips, found by the loader.
 tau is THRESHOLD / 16 and OUT_SHIFT is OUT_SCALE bits 4:0, both captured at START.
 
 Correlation
 ~~~~~~~~~~~
 
-D_k = sum over n of |b_k[n]|^2, exact.
+D_k = sum over n of abs(b_k[n])^2, exact.
 D_max is the largest D_k.
 If D_max is 0, or every code is dead after the first factor, the slot ends with no surviving code and no symbols.
 
@@ -105,7 +105,7 @@ M is the number of stored rows and row(s) = min(s, M - 1) is the stored row that
 Noise factor
 ~~~~~~~~~~~~
 
-g_k is the k-th diagonal entry of the inverse of the middle symbol's block of R^-1, taken as (S_f + S_b - T0)^-1.
+g_k is the k-th diagonal entry of the middle symbol's block of R^-1, taken as (S_f + S_b - T0)^-1.
 S_f = T0 - B B^H uses the last stored off-diagonal block of the factor above.
 S_b = T0 - B' B'^H uses the last off-diagonal block B' of a second factor, the backward recursion, which is the factor above with T1 replaced by its conjugate transpose, over the codes that are live after the first factor and to the same settling rule.
 A code that dies in the backward recursion counts as dead at the noise pivot.
@@ -116,7 +116,7 @@ The noise matrix N = T0 - B B^H - B' B'^H is factored directly: C is the Cholesk
 
 A code that is dead at this pivot keeps its mask bit for the first solve, but its keep bit is forced to 0.
 W = C^-1 is formed with 10 fractional bits: W[a][a] = WB(K * m_a, 18 - e_a), and for a > b, W[a][b] = SCALE(-sum_{c=b}^{a-1} C[a][c] W[c][b], m_a, e_a), with the sum negated by the MAC's negate option ahead of the write-back.
-G_k = sum_{a >= k} |W[a][k]|^2, exact (20 fractional bits).
+G_k = sum_{a >= k} abs(W[a][k])^2, exact (20 fractional bits).
 
 Substitution
 ~~~~~~~~~~~~
@@ -132,12 +132,12 @@ Backward, for s = 21 down to 0 and a in decreasing order, with p = row(s) and q 
 - acc = K * z[s][a] - sum_{b>a} conj(L_p[b][a]) x[s][b] - sum_b conj(B_q[b][a]) x[s+1][b] (no B term for s = 21)
 - x[s][a] = SCALE(acc, m_{p,a}, e_{p,a})
 
-A dead code gives z = 0 and x = 0.
+A code that is dead in the row that serves a symbol gives z = 0 and x = 0 for that symbol.
 
 Ranking and the keep rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-P_k = sum over both fields and all 22 symbols of |x_f[s][k]|^2, exact (at most 37 bits).
+P_k = sum over both fields and all 22 symbols of abs(x_f[s][k])^2, exact (at most 37 bits).
 P_max is the largest P_k of the codes that are alive at both pivots (live after the first factor and not dead at the noise pivot). The power exponent is eP = max(0, bitlen(P_max) - 16), and each power is held as the mantissa Pm_k = floor(P_k / 2^eP), so Pm of the strongest code has 16 bits.
 G_max is the largest G_k of the same codes, eG = max(0, bitlen(G_max) - 16), and Gm_k = floor(G_k / 2^eG).
 

@@ -1,0 +1,409 @@
+Reference model results
+=======================
+
+The reference model (model/jd_model.py) has two paths.
+The integer path computes every value of the specification's Arithmetic section in exact integers, in the order of the phases, and is the golden model for the testbench.
+The floating-point path solves the same slot in double precision with the full correlation matrix R = A^H A over the live codes, without fixed point and without the settled factor, and serves only the measurements below.
+The integer path also counts the complex MACs that each phase issues.
+
+The slots are synthetic.
+Each candidate code is a Walsh code of length 16 times a cell scrambling code and the chip rotation j^n, convolved with a channel of one to four paths within 16 chips, so every response has 31 taps.
+The responses are scaled to a peak of 31,000 in each of I and Q.
+The data symbols are QPSK, and complex Gaussian noise is added at the stated chip SNR (signal power over noise power, per chip) before the chips are scaled to a peak of 1,900 and rounded to 12 bits.
+The figures are from ``make cases`` and ``make model-results`` (24 random slots a point, 2 threads).
+
+Test cases
+----------
+
+tests/cases holds one folder a case in the format of tests/cases/format.rst.
+Unless the table says otherwise, FIELD_BASE is the reset value, THRESHOLD is 16 times 2.5 times the chip noise power, and OUT_SHIFT places the symbols of a strong code near 2^12.
+Rows gives the stored block rows of the forward factor, the backward recursion and the refactor.
+The generator checks that each case's status is the one its name claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 12 8 10
+
+   * - case
+     - slot
+     - STATUS
+     - kept
+     - rows
+   * - workload0
+     - 12 of 16 codes active, three paths, 12 dB
+     - adf700ca
+     - 12
+     - 5 5 5
+   * - workload1
+     - 14 of 16 codes active, two paths, 12 dB
+     - fbdf00e2
+     - 14
+     - 4 4 4
+   * - workload2
+     - 15 of 16 codes active, four paths spread over 16 chips, 15 dB; the most work of all cases
+     - f7ff00fa
+     - 15
+     - 5 5 5
+   * - workload3
+     - 8 of 16 codes active, three paths, 14 dB
+     - aa550082
+     - 8
+     - 5 5 3
+   * - drop_first
+     - code 0 carries noise only
+     - fffe00fa
+     - 15
+     - 5 5 5
+   * - drop_middle
+     - code 7 carries noise only
+     - ff7f00f2
+     - 15
+     - 5 5 5
+   * - drop_last
+     - code 15 carries noise only
+     - 7fff00fa
+     - 15
+     - 5 5 4
+   * - no_drop
+     - all 16 codes active and kept, refactor and solve 2 skipped
+     - ffff0102
+     - 16
+     - 4 4 0
+   * - all_drop
+     - THRESHOLD 0xFFFFFF, no code kept, no symbols
+     - 00000002
+     - 0
+     - 4 4 0
+   * - weak_45db
+     - code 6 response 45 dB below the others, dead at its first pivot
+     - ffbf00f2
+     - 15
+     - 4 4 0
+   * - zero_response
+     - code 10 response exactly zero
+     - fbff00f2
+     - 15
+     - 4 4 0
+   * - mid_death
+     - code 4 response is code 12 delayed by 16 chips, so code 12 is live in row 0 and dead from row 1
+     - efff00f2
+     - 15
+     - 4 5 0
+   * - m_max
+     - 16 codes on two equal paths 15 chips apart, 20 dB
+     - ffff010a
+     - 16
+     - 5 5 0
+   * - noise_below
+     - code 5 noise only, its power 0.2 dB below the keep boundary (THRESHOLD 419,581)
+     - ffdf00fa
+     - 15
+     - 5 5 5
+   * - noise_above
+     - the same slot, 0.2 dB above the boundary (THRESHOLD 382,663)
+     - ffff010a
+     - 16
+     - 5 5 0
+   * - single_code
+     - only code 9 active, refactor over one code
+     - 0200001a
+     - 1
+     - 5 5 2
+   * - low_snr
+     - 10 codes active at 5 dB, THRESHOLD 16 times 1.6 times the noise power
+     - 5b5b00a2
+     - 10
+     - 4 4 3
+   * - base_wrap
+     - FIELD_BASE 800 and 300, so field 1 wraps past address 1023
+     - feff00fa
+     - 15
+     - 5 5 5
+   * - noise_dead
+     - code 5 response 27 dB below the others, live in both factors but dead at the noise pivot
+     - ffdf00fa
+     - 15
+     - 5 5 4
+   * - out_saturate
+     - OUT_SHIFT 4 above the nominal value, 986 saturated symbol components
+     - fffd00f2
+     - 15
+     - 3 3 3
+
+STATUS.UNSETTLED is set in 10 of the 20 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
+
+Work per phase
+--------------
+
+The counts below are every complex MAC that the integer path issues, including the loads by K and the two-step reciprocal scalings.
+They are exact for these slots.
+Cycle counts depend on the lane schedule and are not derived here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - phase
+     - workload0
+     - workload1
+     - workload2
+     - workload3
+     - workload2, products only
+     - architecture estimate
+   * - correlate
+     - 8,056
+     - 8,056
+     - 8,056
+     - 8,056
+     - 8,056
+     - 8,100
+   * - match
+     - 21,824
+     - 21,824
+     - 21,824
+     - 21,824
+     - 21,824
+     - 21,800
+   * - factor
+     - 23,112
+     - 17,568
+     - 23,112
+     - 23,112
+     - 19,784
+     - 24,500
+   * - noise
+     - 29,352
+     - 23,808
+     - 29,352
+     - 29,352
+     - 25,632
+     - 25,000
+   * - solve 1
+     - 34,880
+     - 34,880
+     - 34,880
+     - 34,880
+     - 32,064
+     - 34,500
+   * - rank
+     - 704
+     - 704
+     - 704
+     - 704
+     - 704
+     - 700
+   * - refactor
+     - 10,214
+     - 12,012
+     - 19,225
+     - 1,724
+     - 16,300
+     - up to 20,000
+   * - solve 2
+     - 20,016
+     - 26,936
+     - 30,780
+     - 9,248
+     - 28,140
+     - up to 34,500
+   * - total
+     - 148,158
+     - 145,788
+     - 167,933
+     - 128,900
+     - 152,504
+     - about 170,000
+
+The noise phase is about 4,400 MACs above the architecture estimate, because the backward recursion costs as much as the forward factor (23,112 at five rows) before the 16 by 16 noise factor, its inverse and the diagonal sums are added.
+The worst slot stays below the estimated total.
+
+Detection loss
+--------------
+
+The figure of merit is the SNR of the solution x, on the estimate scale, against the transmitted symbols times the chip scale, summed over all codes, symbols and both fields.
+Every code is active and kept (THRESHOLD 0), and the channels cycle through one to four paths.
+Three solutions are compared: the exact zero-forcing solution, a floating-point solution with the same settled factor (exact rows up to the integer path's row count, the last row then reused), and the integer path.
+The format error is the power of the difference between the integer path and the settled floating-point solution, relative to the signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 14 16
+
+   * - chip SNR (dB)
+     - exact (dB)
+     - settled (dB)
+     - integer (dB)
+     - loss, settled (dB)
+     - loss, integer (dB)
+     - format error (dB)
+   * - 0
+     - -5.74
+     - -4.46
+     - -4.47
+     - -1.28
+     - -1.27
+     - -38.4
+   * - 5
+     - -0.67
+     - 0.60
+     - 0.59
+     - -1.27
+     - -1.26
+     - -40.6
+   * - 10
+     - 4.44
+     - 5.64
+     - 5.64
+     - -1.21
+     - -1.21
+     - -42.3
+   * - 15
+     - 9.50
+     - 10.59
+     - 10.57
+     - -1.08
+     - -1.07
+     - -42.7
+   * - 20
+     - 14.53
+     - 15.32
+     - 15.31
+     - -0.79
+     - -0.78
+     - -43.2
+   * - 30
+     - 24.53
+     - 22.63
+     - 22.55
+     - 1.90
+     - 1.98
+     - -42.9
+
+The fixed-point formats cost at most 0.02 dB up to 20 dB and 0.08 dB at 30 dB, because their error stays about 40 dB below the signal.
+The settled factor dominates the difference from the exact solution.
+Reusing the last stored row acts as a slight regularization of the block Toeplitz system, so below about 25 dB it lowers the noise enhancement and gives a better SNR than exact zero forcing (a negative loss), and above that its residual interference costs up to 2 dB.
+10 of the 24 slots of each point (all with three or four paths) did not settle within five rows.
+
+Noise factor
+------------
+
+The noise factor g_k of the integer path is compared with the exact diagonal of R^-1 for the slot, both on the scale of R.
+Middle is the mean of symbols 10 and 11 of the 22, and mean is the mean over all 22 symbols, which is what a noise-only code's mean power follows.
+Method is the same formula (S_f + S_b - T0)^-1 in floating point with both recursions run to convergence, and edge is the last symbol's value, which was the earlier proposal.
+Each entry gives the mean, the smallest and the largest error in dB over the 16 codes of 24 slots at 15 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - channel
+     - integer / middle
+     - integer / mean
+     - method / middle
+     - edge / mean
+     - mean rows
+   * - 1 path
+     - 0.00 (0.00, 0.00)
+     - 0.00 (0.00, 0.00)
+     - 0.00 (0.00, 0.00)
+     - 0.00 (0.00, 0.00)
+     - 2.0
+   * - 2 paths
+     - -0.26 (-3.05, 0.01)
+     - -0.05 (-1.62, 0.26)
+     - 0.13 (0.00, 1.72)
+     - -1.24 (-8.07, -0.03)
+     - 4.0
+   * - 3 paths
+     - -1.14 (-3.33, 0.00)
+     - -0.43 (-1.82, 0.27)
+     - 1.98 (0.00, 11.49)
+     - -3.04 (-7.14, -0.58)
+     - 5.0
+   * - 4 paths
+     - -1.02 (-3.19, 0.00)
+     - -0.36 (-1.67, 0.26)
+     - 0.97 (0.00, 10.50)
+     - -2.98 (-7.62, -0.10)
+     - 5.0
+   * - 2 equal paths 15 chips apart
+     - -3.62 (-3.66, -3.58)
+     - -2.06 (-2.10, -2.01)
+     - 12.45 (12.40, 12.50)
+     - -6.22 (-6.22, -6.22)
+     - 5.0
+
+The integer g_k lies between 1.8 dB below and 0.3 dB above the mean of diag(R^-1), so a noise-only code can appear up to 1.8 dB stronger against the threshold than it is, and THRESHOLD needs that margin above the statistical spread of a 44-symbol mean.
+The understatement comes from factors that stop at five rows before they settle.
+On the channel of two equal paths 15 chips apart at full load the integer g_k is 3.6 dB below the exact middle-symbol value and 2.1 dB below the mean.
+The formula run to convergence overstates the slot's own value by up to 12.5 dB on such channels, because the infinite system is nearly singular at full load while a 22-symbol field is not, so a longer recursion would not help.
+
+Weak codes and saturation
+-------------------------
+
+No write-back saturated in any workload slot, and no accumulator exceeded 40 bits in any case.
+The matched filter cannot saturate, since its bound is sqrt(62)/8 of full scale.
+Saturation appears only for codes whose response is far below the strongest, as measured with code 5 of a three-path slot at 15 dB lowered step by step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 16 14 16
+
+   * - below strongest (dB)
+     - state
+     - exact SNR (dB)
+     - integer SNR (dB)
+     - g_k error (dB)
+     - saturated components
+   * - 0
+     - live
+     - 10.69
+     - 11.25
+     - -0.02
+     - none
+   * - 20
+     - live
+     - -8.96
+     - -8.42
+     - -0.04
+     - none
+   * - 24
+     - live
+     - -12.95
+     - -12.57
+     - 0.09
+     - 6 symbols
+   * - 28
+     - live
+     - -16.95
+     - -17.35
+     - 0.12
+     - 1 W entry, 20 symbols
+   * - 29
+     - dead at the noise pivot
+     - -17.95
+     - -16.97
+     -
+     - none
+   * - 30
+     - dead at the first pivot
+     -
+     -
+     -
+     -
+
+A code becomes dead at the first pivot about 30 dB below the strongest, as the floor of 2^-10 of T0_max intends, and at the noise pivot about 1 dB earlier.
+Between 24 and 30 dB its noise-enhanced estimate exceeds the output range at the nominal OUT_SHIFT, and in the case noise_dead (27 dB) eight components of x saturate in solve 1.
+These codes are far below any useful threshold, so the saturation does not change a keep bit in the cases.
+W, with 10 fractional bits, saturates at 32 only when a noise pivot lies within a factor of two above the floor and T0_max is below 16,384, and the measured effect on g_k is at most 0.2 dB.
+
+Readings of the Arithmetic section
+----------------------------------
+
+The first reading of the Arithmetic section left the following choices open. The section now states each of them as the model makes it, and the cases depend on them.
+
+- The inverse of the noise factor is W[a][b] = SCALE(-sum C[a][c] W[c][b], m_a, e_a), with the negation applied by the negate option of the accumulating MACs. Negating after the write-back rounds differently at a tie and overflows for -32768.
+- The backward recursion runs over the codes that are live after the forward factor. A code that dies in the backward recursion is dead at the noise pivot (its G_k is 0 and its keep bit 0), but keeps its mask bit for the first solve.
+- A row has settled when the live codes after that row's own pivots meet the rule, so a code that dies in a row does not prevent that row from settling.
+- STATUS.UNSETTLED is set when any of the forward factor, the backward recursion or the refactor reaches row 4 without settling.
+- P_max and G_max are taken over the codes alive at both pivots (live after the first factor and not dead at the noise pivot). Taken over all 16 codes, a code dead at the noise pivot held the strongest power in noise_dead, 18 dB above every live code, which would have made the functional change's 12 dB rule drop every live code.

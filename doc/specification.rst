@@ -1,0 +1,559 @@
+Camrose-JD specification
+========================
+
+Camrose-JD is the joint-detection active-code detector of a TD-SCDMA handset modem.
+For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip channel window) over both 352-chip data fields by zero forcing, drops every code whose output power is too weak against its own output noise, and equalizes the surviving codes again.
+The soft symbols of the surviving codes leave on the symbol port.
+The block is one flat partition in IHP SG13G2 with about 31,000 standard cells (estimate) and 12 single-port SRAMs, built around an array of four complex multiply-accumulate lanes that every phase shares.
+What is seen at the ports and registers is specified in Camrose-JD interface.
+This document is the plan from which the RTL, the testbench, the reference model and the flow are written, and its source is Camrose-JD requirements.
+
+=====================  ========
+target                 value
+=====================  ========
+clk_jd                 137 MHz (7.299 ns) at slow_1p08V_125C with 5% OCV, hold at every corner
+clk_ctl                65 MHz (15.384 ns), asynchronous to clk_jd
+scan shift clock       20 MHz on both clock ports
+slot time              at most 60,000 clk_jd cycles from START to the last symbol accepted, worst slot, sym_ready high
+planned size           about 31,000 cells (estimate) and 12 SRAMs, four lanes
+outline                rectangle of about 1.6:1, starting utilization 52%, fixed at RTL freeze
+routing                signals on Metal1 to Metal5, power on Metal5 and TopMetal1, TopMetal2 left to the chip
+clock insertion delay  at most 3.0 ns
+static IR drop         at most 3% on each rail
+=====================  ========
+
+Slot processing
+---------------
+
+The host fills the response memories and the control registers through the register port and sets START.
+The sequencer then issues the phases below in this order onto the lane array.
+A lane performs one complex MAC a cycle (16 x 16 multipliers, 40-bit accumulators, conjugate and negate options) and writes back through the WB operation of the Arithmetic section.
+Every phase reads and writes only the memories given in the Memories section.
+
+=========  ========
+phase      work
+=========  ========
+load       The loader reads 367 chips of each field from the burst buffer into CB0 and CB1 while correlate runs, because the two phases use disjoint memories.
+correlate  T0 (16 x 16 Hermitian, 31 taps) into COR0 and T1 (16 x 16, 15 taps) into COR1, from RSP0 and RSP1.
+match      y = A^H e for both fields, 31 taps an output, into SOL0 and SOL1.
+factor     Banded block Cholesky factor into FAC0 to FAC3, exact for block rows 0, 1, ... until a row settles or five rows are stored. The last stored row serves every later block row.
+solve 1    Forward and back substitution of both fields together, so one factor read serves both. z and then x are written in place in CB0 and CB1.
+noise      The backward recursion to the same settling rule, then the noise matrix N, its factor C, W = C^-1 and G_k for every live code. Its working rows replace factor row 0.
+rank       P_k of every live code from x, the maxima, and one keep decision a cycle into the surviving mask.
+refactor   The factor over the surviving codes, compacted through the code table. Skipped when nothing was dropped.
+solve 2    Both fields over the surviving codes, in place in SOL0 and SOL1. Skipped when nothing was dropped.
+output     Soft symbols of the surviving codes from SOL (or from CB when solve 2 was skipped) through the output FIFO.
+=========  ========
+
+Noise runs after solve 1 so that its working rows can take the place of factor row 0, which solve 1 no longer needs.
+At five stored rows the factor occupies 245 of the 256 words of each FAC bank, and no other memory offers a bank a lane for the backward recursion.
+Solve 1 does not depend on the noise phase, because a code that dies at the noise pivot keeps its mask bit for the first solve.
+
+Schedule and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC counts below are the reference model's exact counts for the sustained workload's heaviest slot (15 of 16 codes active, four paths, five rows in every recursion), from Reference model results, section Work per phase.
+The occupancies and cycle counts are estimates of the architecture, with every pivot taken as fully exposed (18 cycles), and will be replaced by the figures that the sustained workload measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 12 12
+
+   * - phase
+     - complex MACs
+     - schedule on four lanes
+     - occupancy (estimate)
+     - cycles (estimate)
+   * - load
+     - none
+     - 734 reads, one a cycle, under correlate
+     -
+     - hidden
+   * - correlate
+     - 8,056
+     - two accumulators a lane, so that each response read serves two entries
+     - 84%
+     - 2,400
+   * - match
+     - 21,824
+     - chip words broadcast to the lanes, both fields together
+     - 89%
+     - 6,100
+   * - factor
+     - 23,112
+     - lanes take the folded columns, 80 pivots (1,440 cycles exposed)
+     - 75%
+     - 7,700
+   * - solve 1
+     - 34,880
+     - both fields together, dependent updates interleaved between fields
+     - 80%
+     - 10,900
+   * - noise
+     - 29,352
+     - as the factor, 96 pivots (1,728 cycles exposed)
+     - 75%
+     - 9,800
+   * - rank
+     - 704
+     - power sums from CB, 16 decisions
+     - 88%
+     - 200
+   * - refactor
+     - 19,225
+     - compacted, 75 pivots (1,350 cycles exposed)
+     - 72%
+     - 6,700
+   * - solve 2
+     - 30,780
+     - as solve 1, surviving codes only
+     - 80%
+     - 9,600
+   * - output
+     - none
+     - 660 symbols, one a cycle
+     -
+     - 660
+   * - total
+     - 167,933
+     - with about 300 cycles of phase changes
+     - 79%
+     - 54,400
+
+The estimate leaves 5,600 cycles (9%) of the 60,000-cycle budget and uses about 218,000 lane-cycles, in line with the statement of work's 220,000.
+Three lanes would need about 72,000 cycles, which is why the lane count stays at four (see LANES in the Units section).
+The measured figures enter the following table from the sustained workload's per-phase cycle counts and its line ``FIGURE slot_cycles``.
+
+.. list-table:: Measured cycles of the worst slot (not yet measured, replaces the estimate above)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - phase
+     - cycles, measured
+     - occupancy, measured
+   * - correlate and load
+     - not yet measured
+     - not yet measured
+   * - match
+     - not yet measured
+     - not yet measured
+   * - factor
+     - not yet measured
+     - not yet measured
+   * - solve 1
+     - not yet measured
+     - not yet measured
+   * - noise
+     - not yet measured
+     - not yet measured
+   * - rank
+     - not yet measured
+     - not yet measured
+   * - refactor
+     - not yet measured
+     - not yet measured
+   * - solve 2
+     - not yet measured
+     - not yet measured
+   * - output
+     - not yet measured
+     - not yet measured
+   * - slot_cycles (worst slot)
+     - not yet measured
+     - limit 60,000
+
+A slot period of 675 us is 92,475 clk_jd cycles.
+A slot of 60,000 cycles (438 us) therefore leaves at least 237 us in which the block is idle and the host can write the next slot's 512 response words and its control registers.
+At 16 clk_ctl cycles for each crossing write and about three more for the host's side of the handshake, 520 writes take about 152 us.
+
+Slot control
+------------
+
+The datapath is busy from the cycle in which START is accepted until the last symbol of the slot has transferred, or until the slot ends without a surviving code.
+START while busy is refused, because the next slot's load would overwrite CB and SOL under symbols that have not been read.
+START and RESPONSE_DATA writes are both decided in the clk_jd domain, so a response write that races START is either written before the slot or refused.
+THRESHOLD, FIELD_BASE and OUT_SCALE are captured at START and are constant during the slot.
+The register outcomes of all these cases are given in Camrose-JD interface, sections Slot control and Requests that meet on one resource.
+
+A slot ends early in three cases.
+If D_max is 0, or if every code is dead after the first factor, the slot ends with DONE and no symbols.
+If the surviving mask equals the live mask after rank, refactor and solve 2 are skipped and the first solution is output.
+If the surviving mask is empty, the slot ends with DONE, a survivor count of 0 and no symbols.
+
+Number formats
+--------------
+
+Every stored value is complex with 16-bit two's-complement I and Q ({Q, I}, I in the low half), two to a 64-bit word and one to a 32-bit response word.
+Chips are 12-bit I and Q, sign-extended.
+Each slot has its own correlation exponent sT, matched-filter exponent sY and power and gain exponents eP and eG, and the output stage removes the slot's exponents so that the symbol scale set by OUT_SCALE is the same in every slot.
+The formats, exponents and every rounding are defined in the Arithmetic section, which the reference model follows bit for bit.
+
+.. include:: arithmetic.rst
+
+Pivot floor and dead codes
+--------------------------
+
+The pivot unit compares every final diagonal accumulation with the floor F of the Arithmetic section (2^-10 of T0_max, 30.1 dB) and flags every value at or below it, zero and negative values included.
+Below the floor it returns a reciprocal of zero and marks the code dead.
+A dead code's column contributes nothing, its mask bit clears in the cycle the pivot reports it, and the ranker forces its keep bit to 0.
+Without the floor, a response far below the strongest would round T_kk to zero while its cross terms stay nonzero, and the saturated reciprocal would corrupt every later block.
+
+A death in the first factor is the one event that compacts the index space in the middle of a pass.
+Every later block row is formed over the smaller mask, and rows already stored keep the mask that was in effect for them (see Factor memories).
+A death in the backward recursion or at the noise pivot leaves the mask unchanged and only forces the keep bit to 0.
+A death in the refactor, which only rounding near the floor can cause, clears the code's surviving bit, so the code gives no symbols and KEEP and SURVIVORS report the codes that remain.
+The reference model places a code about 30 dB below the strongest at the first pivot and about 1 dB earlier at the noise pivot (Reference model results, section Weak codes and saturation).
+
+Noise factor method
+-------------------
+
+The threshold of each code scales with g_k, the diagonal entry of R^-1 for the middle symbol of the field.
+It is formed as (S_f + S_b - T0)^-1 from the last off-diagonal blocks of the forward factor and of a backward recursion run to the same settling rule, as the Noise factor subsection of Arithmetic defines.
+This costs about one more factor (29,352 MACs in the heaviest slot) and replaces the edge value of the settled factor, which the reference model finds up to 8 dB below the mean of diag(R^-1) on multipath channels.
+
+The bound of the method is the one measured by the reference model over 24 slots at a chip SNR of 15 dB for each channel (Reference model results, section Noise factor).
+A noise-only code can therefore appear up to 1.8 dB stronger against the threshold than it is, or 2.1 dB on the channel of two equal paths 15 chips apart, and THRESHOLD must include that margin.
+
+=========================================  ==============================  ===============================
+channel                                    g_k against mean of diag(R^-1)  g_k against middle-symbol value
+=========================================  ==============================  ===============================
+one to four paths                          -1.8 dB to +0.3 dB              -3.3 dB to 0.0 dB
+two equal paths 15 chips apart, full load  -2.1 dB                         -3.7 dB
+=========================================  ==============================  ===============================
+
+The understatement comes from factors that stop at five rows before they settle, and STATUS.UNSETTLED reports every slot in which that happened.
+W is held with 10 fractional bits, so it saturates at 32 when a noise pivot lies within a factor of two above the floor and T0_max is below 16,384, and the measured effect on g_k is at most 0.2 dB.
+
+Ranker and keep term
+--------------------
+
+The ranker receives P_k and G_k of every live code, holds the strongest power and gain, and, once all of them are final, decides one code a cycle in increasing code order.
+Each decision passes through one registered keep term into the surviving mask, which is the head of the issue loop.
+Powers and gains are held as 16-bit mantissas on the slot's exponents eP and eG, so the keep compare is exact on the mantissas as the Arithmetic section states.
+
+The base revision also holds the strongest power as a 16-bit mantissa (Pm_max), which no base logic reads, for the functional change of Camrose-JD requirements, section 5.
+That change drops a code when 16 times its power mantissa is below the strongest, which is the statement of work's shifted compare and a ratio of 12.04 dB.
+A code 12.02 dB below the strongest is therefore kept.
+The compare is a 20-bit comparison of registered operands, and it enters the keep term through one AND gate, for which the base revision leaves slack on that path.
+Four spare scan flops and about 150 spare gates with tied inputs are placed beside the ranker right after global placement, before scan stitching and the clock tree, so that the chains and the tree include them.
+
+P_max is taken only over the codes that are alive at both pivots.
+A code that is dead at the noise pivot can hold a noise-enhanced power far above every live code (18 dB in the case noise_dead), and the 12 dB compare against it would otherwise drop every live code.
+
+Memories
+--------
+
+Each macro stands behind its own wrapper, sram_256x64 or sram_256x32, which ties the bit masks to all ones, the BIST inputs inactive and A_DLY to 1, and captures DOUT in a flop at the pin edge.
+Because the bit masks are tied high, every write writes a whole word, and two 32-bit entries are assembled before a write to a 64-bit memory.
+A read has a latency of two cycles from address to captured data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 50 20
+
+   * - memory
+     - macro
+     - contents
+     - words used
+   * - RSP0, RSP1
+     - 256x32
+     - responses of codes 0 to 7 and 8 to 15
+     - 256 each
+   * - COR0
+     - 256x64
+     - T0 of all 16 codes
+     - 128
+   * - COR1
+     - 256x64
+     - T1 of all 16 codes
+     - 128
+   * - FAC0 to FAC3
+     - 256x64
+     - factor block rows in the folded column map, noise working rows
+     - 245 at five rows
+   * - CB0, CB1
+     - 256x64
+     - field 1 and field 2 chips, then z and x of solve 1
+     - 184, then 176
+   * - SOL0, SOL1
+     - 256x64
+     - y of field 1 and field 2, then z and x of solve 2
+     - 176
+
+Response and correlation memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tap n (0 to 30) of code k is word 32(k mod 8) + n of RSP0 for k below 8 and of RSP1 otherwise, so RESPONSE_POINTER value v addresses word v of RSP0 for v below 256 and word v - 256 of RSP1.
+Word 32(k mod 8) + 31 is never read.
+T0[i][j] is held in COR0 at word 8i + floor(j/2), in bits 31:0 for even j and bits 63:32 for odd j, and T1[i][j] at the same place in COR1.
+Both matrices are stored in full and by code index, and the refactor reaches them through a 16-entry table from compacted index to code, so no compacted copy exists.
+COR and SOL are never active in the same phase, which lets COR0 share its read and write buses with SOL0, and COR1 with SOL1.
+
+Factor memories
+~~~~~~~~~~~~~~~
+
+A block row is stored over the mask in effect when the row was started, and its codes take compacted positions 0, 1, ... in increasing code order.
+Lane j owns the compacted columns j, 7 - j, 8 + j and 15 - j, its slots 0 to 3, which balances the triangle so that every lane holds 34 triangle entries (30 of L and 4 reciprocals) and 64 entries of B, or 49 words a block row.
+
+====  ========  ========  =========  ========
+lane  slot 0    slot 1    slot 2     slot 3
+====  ========  ========  =========  ========
+0     column 0  column 7  column 8   column 15
+1     column 1  column 6  column 9   column 14
+2     column 2  column 5  column 10  column 13
+3     column 3  column 4  column 11  column 12
+====  ========  ========  =========  ========
+
+Block row p of lane j occupies words 49p to 49p + 48 of FAC j.
+Entries are numbered t = 0 to 97 within the row, and entry t is word 49p + floor(t/2), in bits 31:0 for even t and bits 63:32 for odd t.
+The triangle entry of compacted row r in the column c of slot s is t = base_s + r - c, with base_0 = 0, base_1 = 16 - j, base_2 = 25 and base_3 = 33 - j.
+Its first entry (r = c) holds the reciprocal of the diagonal, m in bits 15:0 and e in bits 21:16, and the entries r > c hold L[r][c].
+The entry of B_p in row r and the column of slot s is t = 34 + 16s + r.
+Both the rows and the columns of B_p are compacted with row p's own mask, so a code that died in row p - 1 has no column in B_p, where its entries would be zero.
+Words 245 to 255 are unused.
+
+Every stored row keeps the 16-bit mask that was in effect for it, in one of five sequencer registers, and every reader addresses that row with that mask.
+A code that dies after rows are stored is therefore still found at its old position in those rows, where its later columns are zero.
+The refactor writes over the same rows with its own masks, and the reused last row is read with the mask of row M - 1.
+
+The noise phase uses the words of block row 0 in every lane after solve 1.
+The backward recursion keeps its current triangle in words 0 to 16 and its off-diagonal block B' in words 17 to 48, in the same map.
+The noise factor C then replaces the triangle, and W replaces words 17 to 33 once C is complete.
+The forward factor's last off-diagonal block, which N needs, stays in row M - 1, and M is at least 2.
+
+Chip and solution memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word w of CB0 holds chips 2w (bits 31:0) and 2w + 1 (bits 63:32) of field 1, for w = 0 to 183, and the chip beyond 366 is written as 0. CB1 holds field 2 the same way.
+Vectors are stored by code index, value (s, k) at word 8s + floor(k/2), in bits 31:0 for even k and bits 63:32 for odd k, for s = 0 to 21.
+SOL0 and SOL1 hold y of field 1 and field 2 in this layout.
+Solve 1 writes z and then x over the chips in CB, and solve 2 writes z and then x over y in SOL.
+Each value is read once just before its own position is written, so the in-place update is safe.
+A half of a word whose code is not in the pass is written as 0.
+
+Issue loop
+----------
+
+The issue loop runs from the surviving mask and the current position, through the compacted index (a prefix count of the mask) and the folded column map, to the next factor address, which is registered and drives address pins on banks several hundred micrometres apart.
+It is one cycle by architecture, because a code that dies at its pivot compacts the index space in the middle of a pass.
+The first RTL is written plainly.
+If placed timing misses, the loop is restructured only in cycle-exact ways, such as look-ahead by one position, address register copies placed at each bank (which then carry the hold delay of the address pins), or a compaction table recomputed when the mask changes.
+The testbench's output transactions with their cycle stamps over the sustained workload are then compared with a golden trace recorded from the RTL before the change, as Camrose-JD requirements, section 4 asks.
+
+Units
+-----
+
+The block is one partition, camrose_jd.
+Its clk_ctl side and the crossings form the periphery, and jd_core holds every unit of the clk_jd domain with the 12 SRAM wrappers.
+Each module is written in its own file, and SRAMs, clock gates and synchronizers are reached only through their wrappers.
+
+========================  =============================  ========
+module                    instance                       function
+========================  =============================  ========
+reset_sync                u_rst_sync_jd, u_rst_sync_ctl  two-flop reset synchronizer, asynchronous assertion, bypassed in test_mode
+reg_file                  u_regs                         clk_ctl registers, register port, status and interrupt
+cdc_send, cdc_receive     one pair for each direction    four-phase handshake with a held word, two-flop synchronizers (sync_2ff)
+jd_command                u_command                      clk_jd decision of START and RESPONSE_DATA, captured configuration, SLOT_CYCLES, status sender
+jd_core                   u_core                         the datapath, its memories and units
+jd_loader                 u_loader                       burst-buffer reads with a two-cycle latency, chip packing into CB0 and CB1, M_e
+jd_lane_array, jd_lane    u_lanes                        LANES = 4 complex MAC lanes with two accumulators each, WB write-back, operand routing
+jd_pivot                  u_pivot                        reciprocal square root and floor test, pipelined, 12 cycles, one input a cycle
+jd_ranker                 u_ranker                       power and gain maxima, keep decisions, surviving mask, Pm_max
+jd_sequencer              u_sequencer                    phase control, positions, masks, compaction table, addresses for every memory
+jd_output                 u_output                       output scaling and an eight-entry FIFO at the east port
+sram_256x64, sram_256x32  u_mem_rsp0 to u_mem_sol1       macro wrappers, macro instance named macro
+clock_gate                many                           wrapper of sg13g2_slgcp_1
+========================  =============================  ========
+
+The pivot takes 12 cycles, and its result reaches every lane at most 18 cycles after the final accumulation, transport included.
+The output FIFO's eight entries cover every read in flight from SOL or CB plus one, and the sequencer issues output reads only against free entries, so sym_ready reaches only the FIFO.
+
+LANES is the sizing parameter, accepted from 3 to 6.
+It stays 4 unless another value comes nearer 31,000 cells and still meets the cycle budget, because three lanes miss the budget and five or six lanes need 13 or 14 SRAMs and a sixth macro row.
+If the count at four lanes differs from 31,000, the planned size here is corrected from the measured count, with no padding and no cut in function, and the outline follows the measured area at 52%.
+
+Clocks, resets and crossings
+----------------------------
+
+=======  ==========  =========  =================  ================
+clock    port        period     setup uncertainty  hold uncertainty
+=======  ==========  =========  =================  ================
+clk_jd   clk_jd      7.299 ns   0.22 ns            0.05 ns
+clk_ctl  clk_ctl     15.384 ns  0.46 ns            0.05 ns
+shift    both ports  50 ns      1.5 ns             0.05 ns
+=======  ==========  =========  =================  ================
+
+The modes are func and shift, and the corners are the kit's slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C with 5% OCV.
+Setup binds at the slow corner, and hold is checked at every corner.
+The kit's SRAM fast view is characterized at -55 C and stands in for the fast corner.
+
+rst_jd_n and rst_ctl_n are asynchronous and active low.
+Each is asserted asynchronously and released through reset_sync in its own domain.
+Flops that hold state or control take the synchronized reset, and datapath registers, held words and memories have none.
+
+===============  ===============
+reset            internal effect
+===============  ===============
+rst_jd_n alone   The sequencer, loader, ranker and output FIFO return to idle and the running slot is abandoned. The command decision is held off for two cycles after release. The status sender leaves reset with a status pending, which reports idle. The clk_ctl side sees a synchronized copy of the reset, clears BUSY and answers every crossing request with JD_RESET while it lasts.
+rst_ctl_n alone  The register file returns to its reset values. The command sender's load enable clears and rises two cycles after release, so the held word cannot change while the far side takes it. The status receiver leaves reset with its acknowledge high, so a status in flight is never taken twice, and the clk_jd side sends its state again once it sees clk_ctl leave reset.
+===============  ===============
+
+The port-level outcome of each reset and the minimum length are given in Camrose-JD interface, section Resets.
+The minimum of 4 clk_ctl cycles (61.5 ns, or more than 8 clk_jd cycles) follows from the other domain's view of each reset.
+The clk_ctl copy of rst_jd_n and the clk_jd copy of the clk_ctl ready state pass through two-flop synchronizers, which must see the reset level at two edges at least, and a reset of 4 clk_ctl cycles spans at least three clk_ctl edges and eight clk_jd edges with margin for setup and hold.
+The flops of both handshakes clear asynchronously, so no transfer needs a longer reset.
+
+Two channels cross between the clocks, each a four-phase request and acknowledge with two-flop synchronizers and a held word.
+The command channel carries START with the configuration, or a response write, from clk_ctl to clk_jd (50 bits), and its two-bit reply returns with the acknowledge as a held value.
+The status channel carries busy, done, UNSETTLED, SURVIVORS, KEEP and SLOT_CYCLES with a slot tag from clk_jd to clk_ctl (42 bits).
+A held word has no reset and loads only while its request is low and a registered enable, which reset clears, is high, so a reset of either side alone never tears a word, and a transfer in flight at such a reset completes once or not at all.
+Every synchronizer is an instance named u_sync_*, and its first stage is never the end of a scan chain.
+
+Floorplan
+---------
+
+The core is sized from 52% utilization of cells and macros together.
+At the estimate of 31,000 cells of about 19 um2 each with scan, the cells take 0.589 mm2.
+The ten 256x64 macros (784.48 x 118.78 um, 93,181 um2 each) and the two 256x32 macros (416.64 x 118.78 um, 49,488 um2 each) take 1.031 mm2.
+The core is then (0.589 + 1.031) / 0.52 = 3.115 mm2, which at 1.6:1 is 2,232 x 1,395 um.
+On the kit's site of 0.48 x 3.78 um this becomes 4,646 sites by 369 rows, 2,230.08 x 1,394.82 um.
+The cell area is an estimate and the outline follows the measured area at RTL freeze.
+
+Two 256x64 macros fit side by side in a row of 2,230 um, so the ten need five rows.
+Macros with their pins down are placed R0 and those with their pins up MX, so that every pin row faces the logic it serves.
+
+==========  =========  ===========  ========
+from north  height     orientation  contents
+==========  =========  ===========  ========
+row A       118.78 um  R0           COR0, COR1 and RSP0 flush with the north edge, with a gap at mid-width for the register port
+channel N   120 um                  interface flops of rows A and B, register file and crossings below the register port
+row B       118.78 um  MX           SOL0, SOL1, back to back with row C
+row C       118.78 um  R0           FAC0, FAC1
+spine       550 um                  lanes 0 and 2 in the west half, lanes 1 and 3 in the east half, pivot unit, sequencer and issue loop at the centre, ranker and its spare set, loader at the west end, output stage at the east end
+row D       118.78 um  MX           FAC2, FAC3
+channel S   110 um                  interface flops of row E, clk_jd entry
+row E       118.78 um  MX           CB0, CB1 and RSP1 flush with the south edge, with a gap at mid-width for the south pins
+==========  =========  ===========  ========
+
+The rows and channels add up to 1,373.9 um, and the remaining 20.9 um of the core height goes to the macro halos.
+Rows B, C and D each keep 661 um of free width (2,230 less two 784.48 um macros), and rows A and E keep 244 um.
+The spine and the two channels hold 2,230 x 780 um = 1.739 mm2 of logic area, so cell density there starts near 34% (estimate), which leaves room for about 830 hold delay chains, repair buffers and a cell count above the estimate.
+The factor banks, which each lane reads and writes every cycle, face the spine from rows C and D.
+The response memories sit in the outer rows, where their host writes are local to the register file (RSP0) or to channel S (RSP1).
+No macro touches the west or east edge at the spine's height, so the burst port and the symbol port own those edges.
+
+Only Metal2 and Metal4 run vertically, and the macros obstruct Metal1 to Metal4, so every bus between an outer row and the spine passes a corridor.
+The north corridor, at mid-width through rows B and C, carries about 370 nets (estimate) for the two shared COR and SOL bus pairs, RSP0 reads and the crossings.
+The south corridor, through row D, carries about 380 nets (estimate) for the CB buses, RSP1 reads and writes and the clk_jd trunk.
+Each corridor is 300 um wide, which gives 625 tracks on each of Metal2 and Metal4 at their 0.48 um pitch, or 1,250 vertical tracks against about 380 nets (30%).
+A global route of the bare floorplan with these bus nets confirms the widths before RTL freeze.
+Channel mouths and corridors carry soft placement blockages, and the floorplan script places every macro by a query on its instance name.
+
+Timing budgets
+--------------
+
+At the slow corner a macro's clock-to-DOUT is 5.15 to 5.24 ns with real clock slew and load.
+Every DOUT pin therefore goes straight into a capture flop at the pin edge with no logic between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - DOUT to capture flop, slow corner
+     - ns
+   * - clk_jd period
+     - 7.299
+   * - setup uncertainty
+     - -0.22
+   * - clock-to-DOUT, largest
+     - -5.24
+   * - 5% late derate on it
+     - -0.26
+   * - scan flop setup (sg13g2_sdfrbpq_1, estimate at the expected slews)
+     - -0.30
+   * - left for wire and clock skew
+     - about 1.25 (estimate)
+
+The macros need long hold times while their setup times are small or negative.
+
+===================  ====  ===============  ===============
+macro input          pins  hold, slow (ns)  hold, fast (ns)
+===================  ====  ===============  ===============
+A_DIN                704   1.05             0.41
+A_ADDR               96    0.85             0.34
+A_MEN, A_WEN, A_REN  36    about 0.4        0.18
+===================  ====  ===============  ===============
+
+All 836 pins need hold delay.
+With sg13g2_dlygate4sd3_1 (0.54 ns at slow, 16.3 um2) that is one or two cells a pin, 840 to 1,670 cells and 0.014 to 0.027 mm2, which is budgeted as area and repair time (estimate).
+The SRAM clock pins are clocked slightly ahead of the flops around them, by an amount chosen from these hold figures and the issue loop's slack.
+This helps the DOUT path and every macro hold check, and costs only setup on the address and write paths, where the macros' setup times are small.
+
+Port delays are referred to the mean arrival of the clock at the registers, so the insertion delay of at most 3.0 ns cancels at the port registers, and the skew among them counts against the budget inside the block.
+
+====================  =======  ========================  ======================  ================
+port group            clock    outside, in and out (ns)  setup uncertainty (ns)  left inside (ns)
+====================  =======  ========================  ======================  ================
+burst buffer, west    clk_jd   4.75                      0.22                    2.33
+symbol output, east   clk_jd   3.30                      0.22                    3.78
+register port, north  clk_ctl  7.7                       0.46                    7.22
+====================  =======  ========================  ======================  ================
+
+The burst-buffer neighbor decodes bb_addr straight into its SRAM and returns unregistered data, so an address launched at edge n is captured at edge n + 2.
+bb_addr and bb_rd come straight from flops and bb_rdata goes straight into flops, all placed at the west edge, because 2.33 ns must cover clock-to-output or setup, the wire to the pin and the skew.
+The symbol and register ports are also registered at their edges, and their larger budgets carry the FIFO and the register decode with margin.
+The drivers and loads of every port are those of the specification's limits (sg13g2_buf_4 and 10 fF).
+
+Clock tree
+----------
+
+One tree serves clk_jd from its south entry, rising through the south corridor and branching at the spine's centre.
+A second tree serves clk_ctl from the north edge, with its sinks in channel N.
+The SRAM clock pins are on the register tree, not on a tree of their own.
+Insertion delay is at most 3.0 ns on both trees.
+
+Power grid
+----------
+
+Metal1 follow-pins are joined by via stacks directly to vertical TopMetal1 straps, which are the block's supply pins.
+Horizontal Metal5 straps lie only over the macro rows, where they cross the macros' Metal4 VDD!, VDDARRAY! and VSS! pins, so Metal5 stays free for signals over the logic.
+TopMetal2 is left to the chip.
+
+Static IR drop is at most 3% of the supply on each rail, 36 mV at 1.20 V, fed from the TopMetal1 pins.
+The figures below are estimates from the kit's Liberty and technology data, and they will be replaced by the flow's analysis with the sustained workload's activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - estimate
+   * - SRAM access energy, 256x64, typical (read, write)
+     - 50 pJ, 63 pJ
+   * - SRAM power, about six accesses a cycle at 137 MHz
+     - 45 mW
+   * - standard-cell power
+     - 30 mW
+   * - supply current at 1.20 V
+     - 63 mA
+   * - TopMetal1 strap, 4 um wide and 1,395 um long, 0.021 ohm/sq
+     - 7.3 ohm
+   * - straps of each net at a 60 um pitch
+     - 37
+   * - drop along a strap fed only at its two ends
+     - 1.6 mV
+   * - drop along a Metal1 rail between straps
+     - below 0.1 mV
+
+The static drop is therefore well below the limit, and the grid is sized by the macro pin pattern and the via stacks rather than by drop.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, in eight chains.
+Chains 0 to 6 hold the clk_jd domain and chain 7 the clk_ctl domain, balanced within each domain.
+No chain ends on a synchronizer's first stage.
+In shift mode both clocks run at 50 ns, scan_en is 1 and test_mode holds both reset synchronizers bypassed.
+
+Every register group with an enable is clock-gated through clock_gate, whose scan enable input is driven by scan_en, so that every gated clock runs during shift.
+The SRAM capture flops are gated too, and load only in the cycle after a read.
