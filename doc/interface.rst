@@ -214,7 +214,7 @@ A read of a write-only register returns 0.
    * - 0x0B
      - SLOT_CYCLES
      - R
-     - bits 16:0, clk_jd cycles of the last completed slot, from the cycle START was accepted to the cycle its last symbol transferred (or the slot ended with no survivors)
+     - bits 16:0, clk_jd cycles of the last completed slot, from the cycle the datapath starts (normally one clk_jd cycle after START is accepted) to the cycle the slot ends, both included; the count stops at 0x1FFFF
 
 An access to any other address, a write to ID, STATUS or SLOT_CYCLES, and a read of CONTROL or RESPONSE_DATA completes normally with read data 0, changes nothing and sets ERROR.BAD_ACCESS.
 
@@ -229,7 +229,7 @@ Interrupt
 ~~~~~~~~~
 
 reg_irq is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit.
-IRQ_STATUS.DONE sets when a slot ends normally, ABORT when a running slot is ended by rst_jd_n, and ERROR when any ERROR bit sets.
+IRQ_STATUS.DONE sets when a slot ends normally, ABORT when a running slot is ended by rst_jd_n, and ERROR at every event that sets an ERROR bit, including one that is already set.
 Each bit stays set until the host writes 1 to it.
 
 Slot control
@@ -242,6 +242,10 @@ If the datapath is busy, START is refused: the write completes, ERROR.START_BUSY
 The datapath is busy from the cycle START is accepted until the last symbol of the slot has transferred, or until the slot ends with no surviving code.
 When a slot ends, STATUS.BUSY clears, STATUS.DONE sets, SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES give the slot's results, and IRQ_STATUS.DONE sets.
 STATUS reaches clk_ctl through a synchronizer, so it can lag the datapath by up to 12 clk_ctl cycles.
+
+A write to CONTROL with bit 0 clear completes normally and has no effect.
+SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES keep the last completed slot's values during a slot and are not cleared by START.
+If a START is accepted before the previous slot's final status has reached clk_ctl, that status still loads the results and sets IRQ_STATUS.DONE when it arrives, while STATUS.DONE stays 0 for the new slot.
 
 A RESPONSE_DATA write while the datapath is busy is refused: the memory and the pointer are unchanged, the write completes and ERROR.RESPONSE_BUSY sets.
 The decision is made in the clk_jd domain, so a write that races the start of a slot is either written before START is accepted or refused.
@@ -266,7 +270,7 @@ Requests that meet on one resource
    * - START or RESPONSE_DATA while rst_jd_n is asserted
      - completes with ERROR.JD_RESET and has no effect
    * - START or RESPONSE_DATA in flight when rst_jd_n asserts
-     - completes with ERROR.JD_RESET; it took effect either fully before the reset or not at all
+     - completes normally if the clk_jd side decided it before the reset, else completes with ERROR.JD_RESET. After JD_RESET the pointer is unchanged but the response word may have been written, and a START may have started a slot that the reset then abandoned without setting ABORTED
    * - START or RESPONSE_DATA in the first clk_ctl cycles after rst_jd_n is released
      - either completes normally or completes with ERROR.JD_RESET and no effect; never a partial effect
    * - sym_ready low for any length of time
@@ -291,7 +295,7 @@ They may be asserted and released in any order and at any time.
    * - rst_jd_n alone
      - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side clears STATUS.BUSY while it sees the reset, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. After release the first status from clk_jd reports idle. Register contents, the response pointer and the response memories are kept.
    * - rst_ctl_n alone
-     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, and the first status after the reset raises no DONE interrupt; a slot that ends later raises DONE as usual.
+     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, and the first status after the reset raises no DONE interrupt, even for a slot that ended between the release and that status; a slot that ends after the first status has arrived raises DONE as usual. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
    * - both
      - The block returns to its power-on state apart from the memory contents.
 
