@@ -1,0 +1,166 @@
+module jd_lane_array #(
+  parameter int LANES = 4
+) (
+  input  logic                         clk,
+
+  // issue, one cycle after the memory addresses
+  input  logic [LANES-1:0]             issue_valid,
+  input  logic                         issue_first,
+  input  logic                         issue_last,
+  input  logic                         issue_accumulator,
+  input  logic                         issue_conjugate,
+  input  logic                         issue_negate,
+  input  logic [LANES-1:0][2:0]        issue_a_select,
+  input  logic [LANES-1:0][3:0]        issue_a_index,
+  input  logic [LANES-1:0][2:0]        issue_b_select,
+  input  logic [LANES-1:0][3:0]        issue_b_index,
+  input  logic [LANES-1:0][2:0]        issue_bus_select,
+  input  logic [1:0]                   issue_word_select,
+  input  logic [LANES-1:0]             issue_load_valid,
+  input  logic [LANES-1:0][3:0]        issue_load_index,
+  input  logic [LANES-1:0][1:0]        issue_load_source,
+
+  // memory read data
+  input  logic [LANES-1:0][63:0]       fac_rdata,
+  input  logic [31:0]                  rsp0_rdata,
+  input  logic [31:0]                  rsp1_rdata,
+  input  logic [63:0]                  cb0_rdata,
+  input  logic [63:0]                  cb1_rdata,
+  input  logic [63:0]                  cor0_rdata,
+  input  logic [63:0]                  cor1_rdata,
+  input  logic [63:0]                  sol0_rdata,
+  input  logic [63:0]                  sol1_rdata,
+
+  // result broadcast
+  input  logic [LANES-1:0]             result_write,
+  input  logic [3:0]                   result_index,
+  input  logic [31:0]                  result_data,
+
+  input  logic signed [7:0]            wb_shift,
+  output logic [LANES-1:0]             dump_valid,
+  output logic [LANES-1:0]             dump_accumulator,
+  output logic [LANES-1:0][39:0]       dump_re,
+  output logic [LANES-1:0][39:0]       dump_im,
+  output logic [LANES-1:0]             word_valid,
+  output logic [LANES-1:0]             word_accumulator,
+  output logic [LANES-1:0][31:0]       word
+);
+
+  // align the issue with the read data, two cycles behind the addresses
+  logic [LANES-1:0]      delay_valid [2];
+  logic                  delay_first [2];
+  logic                  delay_last [2];
+  logic                  delay_accumulator [2];
+  logic                  delay_conjugate [2];
+  logic                  delay_negate [2];
+  logic [LANES-1:0][2:0] delay_a_select [2];
+  logic [LANES-1:0][3:0] delay_a_index [2];
+  logic [LANES-1:0][2:0] delay_b_select [2];
+  logic [LANES-1:0][3:0] delay_b_index [2];
+  logic [LANES-1:0][2:0] delay_bus_select [2];
+  logic [1:0]            delay_word_select [2];
+  logic [LANES-1:0]      delay_load_valid [2];
+  logic [LANES-1:0][3:0] delay_load_index [2];
+  logic [LANES-1:0][1:0] delay_load_source [2];
+
+  always_ff @(posedge clk) begin
+    delay_valid[0] <= issue_valid;
+    delay_first[0] <= issue_first;
+    delay_last[0] <= issue_last;
+    delay_accumulator[0] <= issue_accumulator;
+    delay_conjugate[0] <= issue_conjugate;
+    delay_negate[0] <= issue_negate;
+    delay_a_select[0] <= issue_a_select;
+    delay_a_index[0] <= issue_a_index;
+    delay_b_select[0] <= issue_b_select;
+    delay_b_index[0] <= issue_b_index;
+    delay_bus_select[0] <= issue_bus_select;
+    delay_word_select[0] <= issue_word_select;
+    delay_load_valid[0] <= issue_load_valid;
+    delay_load_index[0] <= issue_load_index;
+    delay_load_source[0] <= issue_load_source;
+    delay_valid[1] <= delay_valid[0];
+    delay_first[1] <= delay_first[0];
+    delay_last[1] <= delay_last[0];
+    delay_accumulator[1] <= delay_accumulator[0];
+    delay_conjugate[1] <= delay_conjugate[0];
+    delay_negate[1] <= delay_negate[0];
+    delay_a_select[1] <= delay_a_select[0];
+    delay_a_index[1] <= delay_a_index[0];
+    delay_b_select[1] <= delay_b_select[0];
+    delay_b_index[1] <= delay_b_index[0];
+    delay_bus_select[1] <= delay_bus_select[0];
+    delay_word_select[1] <= delay_word_select[0];
+    delay_load_valid[1] <= delay_load_valid[0];
+    delay_load_index[1] <= delay_load_index[0];
+    delay_load_source[1] <= delay_load_source[0];
+  end
+
+  // shared read words
+  logic [63:0] word0;
+  logic [63:0] word1;
+
+  always_comb begin
+    case (delay_word_select[1])
+      2'd0: begin
+        word0 = cb0_rdata;
+        word1 = cb1_rdata;
+      end
+      2'd1: begin
+        word0 = cor0_rdata;
+        word1 = cor1_rdata;
+      end
+      default: begin
+        word0 = sol0_rdata;
+        word1 = sol1_rdata;
+      end
+    endcase
+  end
+
+  // lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [31:0] bus;
+
+    always_comb begin
+      case (delay_bus_select[1][lane])
+        3'd0: bus = rsp0_rdata;
+        3'd1: bus = rsp1_rdata;
+        3'd2: bus = word0[31:0];
+        3'd3: bus = word0[63:32];
+        3'd4: bus = word1[31:0];
+        default: bus = word1[63:32];
+      endcase
+    end
+
+    jd_lane u_lane (
+      .clk             (clk),
+      .op_valid        (delay_valid[1][lane]),
+      .op_first        (delay_first[1]),
+      .op_last         (delay_last[1]),
+      .op_accumulator  (delay_accumulator[1]),
+      .op_conjugate    (delay_conjugate[1]),
+      .op_negate       (delay_negate[1]),
+      .op_a_select     (delay_a_select[1][lane]),
+      .op_a_index      (delay_a_index[1][lane]),
+      .op_b_select     (delay_b_select[1][lane]),
+      .op_b_index      (delay_b_index[1][lane]),
+      .fac_rdata       (fac_rdata[lane]),
+      .bus             (bus),
+      .load_valid      (delay_load_valid[1][lane]),
+      .load_index      (delay_load_index[1][lane]),
+      .load_source     (delay_load_source[1][lane]),
+      .result_write    (result_write[lane]),
+      .result_index    (result_index),
+      .result_data     (result_data),
+      .wb_shift        (wb_shift),
+      .dump_valid      (dump_valid[lane]),
+      .dump_accumulator(dump_accumulator[lane]),
+      .dump_re         (dump_re[lane]),
+      .dump_im         (dump_im[lane]),
+      .word_valid      (word_valid[lane]),
+      .word_accumulator(word_accumulator[lane]),
+      .word            (word[lane])
+    );
+  end
+
+endmodule

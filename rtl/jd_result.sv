@@ -1,0 +1,546 @@
+module jd_result #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // element tag, issued with the last term of an accumulator
+  input  logic                   tag_valid,
+  input  logic                   tag_accumulator,
+  input  logic [2:0]             tag_action,
+  input  logic [1:0]             tag_init,
+  input  logic [3:0]             tag_recip,
+  input  logic [3:0]             tag_code,
+  input  logic                   tag_write,
+  input  logic [3:0]             tag_memory,
+  input  logic [7:0]             tag_address,
+  input  logic                   tag_hold,
+  input  logic [2:0]             tag_low,
+  input  logic [1:0]             tag_high,
+  input  logic                   tag_broadcast,
+  input  logic [1:0]             tag_lane,
+  input  logic                   tag_everyone,
+  input  logic [3:0]             tag_index,
+  input  logic [LANES-1:0]       tag_lanes,
+
+  // initial values and reciprocals read from memory
+  input  logic                   init_valid,
+  input  logic                   init_dual,
+  input  logic [2:0]             init_source,
+  input  logic                   init_half,
+  input  logic                   init_conjugate,
+  input  logic                   recip_valid,
+  input  logic [1:0]             recip_lane,
+  input  logic                   recip_half,
+  input  logic [3:0]             recip_index,
+  input  logic [LANES-1:0][63:0] fac_rdata,
+  input  logic [63:0]            cb0_rdata,
+  input  logic [63:0]            cb1_rdata,
+  input  logic [63:0]            cor0_rdata,
+  input  logic [63:0]            cor1_rdata,
+  input  logic [63:0]            sol0_rdata,
+  input  logic [63:0]            sol1_rdata,
+
+  // lane results
+  input  logic [LANES-1:0][39:0] dump_re,
+  input  logic [LANES-1:0][39:0] dump_im,
+  input  logic [LANES-1:0]       word_valid,
+  input  logic [LANES-1:0]       word_accumulator,
+  input  logic [LANES-1:0][31:0] word,
+
+  // pivot
+  output logic                   pivot_valid,
+  output logic signed [39:0]     pivot_d,
+  input  logic                   pivot_done,
+  input  logic [15:0]            pivot_m,
+  input  logic signed [5:0]      pivot_e,
+  input  logic                   pivot_dead,
+
+  // results
+  output logic                   energy_valid,
+  output logic [39:0]            energy0,
+  output logic [39:0]            energy1,
+  output logic                   gain_valid,
+  output logic                   power_valid,
+  output logic [3:0]             sum_code,
+  output logic [39:0]            sum_value,
+  output logic [LANES-1:0]       broadcast_write,
+  output logic [3:0]             broadcast_index,
+  output logic [31:0]            broadcast_data,
+  output logic [9:0]             write_valid,
+  output logic [9:0][7:0]        write_address,
+  output logic [9:0][63:0]       write_data,
+  output logic                   busy
+);
+
+  localparam logic [2:0] ACTION_NONE = 3'd0;
+  localparam logic [2:0] ACTION_PIVOT = 3'd1;
+  localparam logic [2:0] ACTION_SCALE = 3'd2;
+  localparam logic [2:0] ACTION_DIAGONAL = 3'd3;
+  localparam logic [2:0] ACTION_GAIN = 3'd4;
+  localparam logic [2:0] ACTION_POWER = 3'd5;
+  localparam logic [2:0] ACTION_ENERGY = 3'd6;
+  localparam logic [2:0] ACTION_TILE = 3'd7;
+
+  localparam logic [1:0] INIT_FIFO = 2'd1;
+  localparam logic [1:0] INIT_RECIP = 2'd2;
+
+  localparam int DUMP_DELAY = 5;
+
+  typedef struct packed {
+    logic       valid;
+    logic       accumulator;
+    logic [2:0] action;
+    logic [1:0] init;
+    logic [3:0] recip;
+    logic [3:0] code;
+    logic       write;
+    logic [3:0] memory;
+    logic [7:0] address;
+    logic       hold;
+    logic [2:0] low;
+    logic [1:0] high;
+    logic       broadcast;
+    logic [1:0] lane;
+    logic       everyone;
+    logic [3:0] index;
+    logic [3:0] lanes;
+  } tag_t;
+
+  tag_t tag_in;
+  tag_t tag_pipe [DUMP_DELAY];
+  tag_t tag6;
+  tag_t tag7;
+  tag_t tag8;
+  tag_t tag9;
+  tag_t tag10;
+  tag_t tag11;
+
+  assign tag_in = '{
+    valid: tag_valid,
+    accumulator: tag_accumulator,
+    action: tag_action,
+    init: tag_init,
+    recip: tag_recip,
+    code: tag_code,
+    write: tag_write,
+    memory: tag_memory,
+    address: tag_address,
+    hold: tag_hold,
+    low: tag_low,
+    high: tag_high,
+    broadcast: tag_broadcast,
+    lane: tag_lane,
+    everyone: tag_everyone,
+    index: tag_index,
+    lanes: tag_lanes
+  };
+
+  // tag delay to the dumps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < DUMP_DELAY; stage++)
+        tag_pipe[stage] <= '0;
+    end
+    else begin
+      tag_pipe[0] <= tag_in;
+      for (int stage = 1; stage < DUMP_DELAY; stage++)
+        tag_pipe[stage] <= tag_pipe[stage-1];
+    end
+  end
+
+  assign tag6 = tag_pipe[DUMP_DELAY-1];
+
+  // read data delay
+  logic [1:0]       init_delay_valid;
+  logic [1:0]       init_delay_dual;
+  logic [2:0]       init_delay_source [2];
+  logic [1:0]       init_delay_half;
+  logic [1:0]       init_delay_conjugate;
+  logic [1:0]       recip_delay_valid;
+  logic [1:0]       recip_delay_lane [2];
+  logic [1:0]       recip_delay_half;
+  logic [3:0]       recip_delay_index [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_delay_valid <= 2'b00;
+      recip_delay_valid <= 2'b00;
+    end
+    else begin
+      init_delay_valid <= {init_delay_valid[0], init_valid};
+      recip_delay_valid <= {recip_delay_valid[0], recip_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    init_delay_source[0] <= init_source;
+    init_delay_source[1] <= init_delay_source[0];
+    init_delay_half <= {init_delay_half[0], init_half};
+    init_delay_dual <= {init_delay_dual[0], init_dual};
+    init_delay_conjugate <= {init_delay_conjugate[0], init_conjugate};
+    recip_delay_lane[0] <= recip_lane;
+    recip_delay_lane[1] <= recip_delay_lane[0];
+    recip_delay_half <= {recip_delay_half[0], recip_half};
+    recip_delay_index[0] <= recip_index;
+    recip_delay_index[1] <= recip_delay_index[0];
+  end
+
+  // initial value queue
+  logic [63:0] init_word;
+  logic [63:0] init_partner;
+  logic [31:0] init_value;
+  logic [31:0] init_second;
+  logic [31:0] init_entries [8];
+  logic [2:0]  init_head;
+  logic [2:0]  init_tail;
+  logic        init_pop;
+
+  always_comb begin
+    case (init_delay_source[1])
+      3'd0: init_word = cor0_rdata;
+      3'd1: init_word = cor1_rdata;
+      3'd2: init_word = sol0_rdata;
+      3'd3: init_word = sol1_rdata;
+      3'd4: init_word = cb0_rdata;
+      default: init_word = cb1_rdata;
+    endcase
+    init_partner = (init_delay_source[1] == 3'd2) ? sol1_rdata : cb1_rdata;
+  end
+
+  always_comb begin
+    init_value = init_delay_half[1] ? init_word[63:32] : init_word[31:0];
+    init_second = init_delay_half[1] ? init_partner[63:32] : init_partner[31:0];
+    if (init_delay_conjugate[1])
+      init_value[31:16] = -init_value[31:16];
+  end
+
+  assign init_pop = tag6.valid && tag6.init == INIT_FIFO;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_head <= 3'd0;
+      init_tail <= 3'd0;
+    end
+    else begin
+      if (init_delay_valid[1])
+        init_tail <= init_tail + (init_delay_dual[1] ? 3'd2 : 3'd1);
+      if (init_pop)
+        init_head <= init_head + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_delay_valid[1]) begin
+      init_entries[init_tail] <= init_value;
+      if (init_delay_dual[1])
+        init_entries[init_tail + 3'd1] <= init_second;
+    end
+  end
+
+  // reciprocal file, by compacted position
+  logic [15:0]       recip_m [16];
+  logic signed [5:0] recip_e [16];
+  logic [3:0]        pivot_index;
+  logic [31:0]       recip_load;
+
+  assign recip_load = recip_delay_half[1] ? fac_rdata[recip_delay_lane[1]][63:32] : fac_rdata[recip_delay_lane[1]][31:0];
+
+  always_ff @(posedge clk) begin
+    if (recip_delay_valid[1]) begin
+      recip_m[recip_delay_index[1]] <= recip_load[15:0];
+      recip_e[recip_delay_index[1]] <= recip_load[21:16];
+    end
+    if (pivot_done) begin
+      recip_m[pivot_index] <= pivot_dead ? 16'd0 : pivot_m;
+      recip_e[pivot_index] <= pivot_dead ? 6'sd0 : pivot_e;
+    end
+  end
+
+  // lane sums
+  logic signed [39:0] pair01_re;
+  logic signed [39:0] pair01_im;
+  logic signed [39:0] pair23_re;
+  logic signed [39:0] pair23_im;
+  logic signed [39:0] start_re;
+  logic signed [39:0] start_im;
+  logic signed [39:0] total_re;
+  logic signed [39:0] total_im;
+  logic [31:0]        start_value;
+
+  always_comb begin
+    start_value = 32'd0;
+    if (tag6.init == INIT_FIFO)
+      start_value = init_entries[init_head];
+    else if (tag6.init == INIT_RECIP)
+      start_value = {16'd0, recip_m[tag6.recip]};
+  end
+
+  always_ff @(posedge clk) begin
+    pair01_re <= (tag6.lanes[0] ? dump_re[0] : 40'sd0) + (tag6.lanes[1] ? dump_re[1] : 40'sd0);
+    pair01_im <= (tag6.lanes[0] ? dump_im[0] : 40'sd0) + (tag6.lanes[1] ? dump_im[1] : 40'sd0);
+    pair23_re <= (tag6.lanes[2] ? dump_re[2] : 40'sd0) + (tag6.lanes[3] ? dump_re[3] : 40'sd0);
+    pair23_im <= (tag6.lanes[2] ? dump_im[2] : 40'sd0) + (tag6.lanes[3] ? dump_im[3] : 40'sd0);
+    start_re <= 40'(signed'(start_value[15:0])) <<< 14;
+    start_im <= 40'(signed'(start_value[31:16])) <<< 14;
+    total_re <= pair01_re + pair23_re + start_re;
+    total_im <= pair01_im + pair23_im + start_im;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag7 <= '0;
+      tag8 <= '0;
+      tag9 <= '0;
+      tag10 <= '0;
+      tag11 <= '0;
+    end
+    else begin
+      tag7 <= tag6;
+      tag8 <= tag7;
+      tag9 <= tag8;
+      tag10 <= tag9;
+      tag11 <= tag10;
+    end
+  end
+
+  assign energy_valid = tag6.valid && tag6.action == ACTION_ENERGY;
+  assign energy0 = dump_re[0];
+  assign energy1 = dump_re[1];
+
+  // sums leaving raw
+  assign pivot_valid = tag8.valid && tag8.action == ACTION_PIVOT;
+  assign pivot_d = total_re;
+  assign gain_valid = tag8.valid && tag8.action == ACTION_GAIN;
+  assign power_valid = tag8.valid && tag8.action == ACTION_POWER;
+  assign sum_code = tag8.code;
+  assign sum_value = total_re;
+
+  always_ff @(posedge clk) begin
+    if (pivot_valid)
+      pivot_index <= tag8.recip;
+  end
+
+  // scale by a reciprocal
+  logic signed [7:0]  scale_shift;
+  logic [15:0]        scaled_re;
+  logic [15:0]        scaled_im;
+  logic signed [15:0] first_re;
+  logic signed [15:0] first_im;
+  logic signed [16:0] multiplier;
+  logic signed [39:0] product_re;
+  logic signed [39:0] product_im;
+  logic [15:0]        final_re;
+  logic [15:0]        final_im;
+  logic [31:0]        value;
+
+  always_comb begin
+    if (tag8.action == ACTION_DIAGONAL)
+      scale_shift = 8'sd18 - 8'(recip_e[tag8.recip]);
+    else
+      scale_shift = 8'sd14 - 8'(recip_e[tag8.recip]);
+  end
+
+  jd_write_back u_first_re (
+    .value (total_re),
+    .shift (scale_shift),
+    .result(scaled_re)
+  );
+
+  jd_write_back u_first_im (
+    .value (total_im),
+    .shift (scale_shift),
+    .result(scaled_im)
+  );
+
+  always_ff @(posedge clk) begin
+    first_re <= scaled_re;
+    first_im <= scaled_im;
+    if (tag8.action == ACTION_DIAGONAL)
+      multiplier <= 17'sd16384;
+    else
+      multiplier <= 17'(recip_m[tag8.recip]);
+  end
+
+  always_ff @(posedge clk) begin
+    product_re <= 40'(first_re * multiplier);
+    product_im <= 40'(first_im * multiplier);
+  end
+
+  jd_write_back u_final_re (
+    .value (product_re),
+    .shift (8'sd14),
+    .result(final_re)
+  );
+
+  jd_write_back u_final_im (
+    .value (product_im),
+    .shift (8'sd14),
+    .result(final_im)
+  );
+
+  always_ff @(posedge clk) begin
+    value <= {final_im, final_re};
+  end
+
+  // word assembly
+  logic [31:0] held [2];
+  logic [31:0] recip_word;
+  logic [31:0] low_value;
+  logic [31:0] high_value;
+
+  assign recip_word = {{10{recip_e[tag11.recip][5]}}, recip_e[tag11.recip], recip_m[tag11.recip]};
+
+  always_comb begin
+    case (tag11.low)
+      3'd0: low_value = value;
+      3'd1: low_value = held[0];
+      3'd2: low_value = held[1];
+      3'd3: low_value = recip_word;
+      default: low_value = 32'd0;
+    endcase
+    case (tag11.high)
+      2'd0: high_value = value;
+      2'd1: high_value = recip_word;
+      2'd2: high_value = 32'd0;
+      default: high_value = held[tag11.accumulator];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag11.valid && tag11.hold)
+      held[tag11.accumulator] <= value;
+  end
+
+  always_comb begin
+    broadcast_write = '0;
+    if (tag11.valid && tag11.broadcast)
+      broadcast_write = tag11.everyone ? '1 : LANES'(1) << tag11.lane;
+  end
+  assign broadcast_index = tag11.index;
+  assign broadcast_data = value;
+
+  // tile results
+  logic [31:0] tile_words [LANES][2];
+  logic [1:0]  tile_kind;
+  logic [1:0]  tile_q;
+  logic [4:0]  tile_r;
+  logic [3:0]  tile_step;
+  logic        tile_active;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word_valid[lane])
+        tile_words[lane][word_accumulator[lane]] <= word[lane];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_active <= 1'b0;
+      tile_step <= 4'd0;
+    end
+    else if (tag7.valid && tag7.action == ACTION_TILE) begin
+      tile_active <= 1'b1;
+      tile_step <= 4'd0;
+    end
+    else if (tile_active) begin
+      tile_step <= tile_step + 4'd1;
+      if (tile_step == 4'd7)
+        tile_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag7.valid && tag7.action == ACTION_TILE) begin
+      tile_kind <= tag7.code[1:0];
+      tile_q <= tag7.code[3:2];
+      tile_r <= tag7.address[4:0];
+    end
+  end
+
+  // write requests
+  logic [31:0] tile_a;
+  logic [31:0] tile_b;
+  logic [31:0] tile_c;
+  logic [31:0] tile_d;
+  logic [3:0]  block_row;
+  logic [3:0]  tile_row;
+
+  function automatic logic [31:0] conjugate(input logic [31:0] x);
+    return {-x[31:16], x[15:0]};
+  endfunction
+
+  always_comb begin
+    write_valid = '0;
+    write_address = '0;
+    write_data = '0;
+    tile_a = tile_words[{tile_step[2], 1'b0}][0];
+    tile_b = tile_words[{tile_step[2], 1'b0}][1];
+    tile_c = tile_words[{tile_step[2], 1'b1}][0];
+    tile_d = tile_words[{tile_step[2], 1'b1}][1];
+    block_row = {1'b0, tile_q, tile_step[2]};
+    tile_row = {tile_q, tile_step[2], 1'b0};
+
+    if (tag11.valid && tag11.write) begin
+      write_valid[tag11.memory] = 1'b1;
+      write_address[tag11.memory] = tag11.address;
+      write_data[tag11.memory] = {high_value, low_value};
+    end
+
+    if (tile_active) begin
+      case (tile_kind)
+        2'd0: begin
+          // T0: direct and mirrored words of a 2 x 2 block above the diagonal
+          if (block_row < 4'(tile_r) || (block_row == 4'(tile_r) && tile_step[1] == 1'b0)) begin
+            write_valid[8] = 1'b1;
+            case (tile_step[1:0])
+              2'd0: begin
+                write_address[8] = 8'({tile_row[3:0], tile_r[2:0]});
+                write_data[8] = {tile_b, tile_a};
+              end
+              2'd1: begin
+                write_address[8] = 8'({tile_row[3:0] + 4'd1, tile_r[2:0]});
+                write_data[8] = (block_row == 4'(tile_r)) ? {tile_d, conjugate(tile_b)} : {tile_d, tile_c};
+              end
+              2'd2: begin
+                write_address[8] = 8'({tile_r[2:0], 1'b0, block_row[2:0]});
+                write_data[8] = {conjugate(tile_c), conjugate(tile_a)};
+              end
+              default: begin
+                write_address[8] = 8'({tile_r[2:0], 1'b1, block_row[2:0]});
+                write_data[8] = {conjugate(tile_d), conjugate(tile_b)};
+              end
+            endcase
+          end
+        end
+        2'd1: begin
+          // T1: one row of two entries a lane
+          if (tile_step[3:2] == 2'd0) begin
+            write_valid[9] = 1'b1;
+            write_address[9] = 8'({tile_q, tile_step[1:0], tile_r[2:0]});
+            write_data[9] = {tile_words[tile_step[1:0]][1], tile_words[tile_step[1:0]][0]};
+          end
+        end
+        default: begin
+          // matched filter: field 1 to SOL0, field 2 to SOL1
+          if (tile_step[3:1] == 3'd0) begin
+            write_valid[6] = 1'b1;
+            write_valid[7] = 1'b1;
+            write_address[6] = 8'(tile_r * 8) + {5'd0, tile_q, tile_step[0]};
+            write_address[7] = 8'(tile_r * 8) + {5'd0, tile_q, tile_step[0]};
+            write_data[6] = {tile_words[{tile_step[0], 1'b1}][0], tile_words[{tile_step[0], 1'b0}][0]};
+            write_data[7] = {tile_words[{tile_step[0], 1'b1}][1], tile_words[{tile_step[0], 1'b0}][1]};
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    busy = tag_valid || tag7.valid || tag8.valid || tag9.valid || tag10.valid || tag11.valid || tile_active;
+    for (int stage = 0; stage < DUMP_DELAY; stage++)
+      busy = busy || tag_pipe[stage].valid;
+  end
+
+endmodule

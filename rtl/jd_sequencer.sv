@@ -1,0 +1,1945 @@
+module jd_sequencer #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // slot control
+  input  logic                   start,
+  input  logic [23:0]            cfg_threshold,
+  input  logic [4:0]             cfg_out_shift,
+  output logic                   busy,
+  output logic                   done,
+  output logic [15:0]            result_keep,
+  output logic [4:0]             result_survivors,
+  output logic                   result_unsettled,
+
+  // loader
+  output logic                   load_start,
+  input  logic                   load_done,
+  input  logic [11:0]            chip_max,
+
+  // memory reads, registered at the memory ports
+  input  logic [11:0]            pending,
+  output logic                   rsp0_read,
+  output logic [7:0]             rsp0_address,
+  output logic                   rsp1_read,
+  output logic [7:0]             rsp1_address,
+  output logic [LANES-1:0]       fac_read,
+  output logic [LANES-1:0][7:0]  fac_address,
+  output logic                   cb0_read,
+  output logic [7:0]             cb0_address,
+  output logic                   cb1_read,
+  output logic [7:0]             cb1_address,
+  output logic                   cor0_read,
+  output logic [7:0]             cor0_address,
+  output logic                   cor1_read,
+  output logic [7:0]             cor1_address,
+  output logic                   sol0_read,
+  output logic [7:0]             sol0_address,
+  output logic                   sol1_read,
+  output logic [7:0]             sol1_address,
+
+  // response copy into the factor memories
+  input  logic [31:0]            rsp0_rdata,
+  input  logic [31:0]            rsp1_rdata,
+  output logic                   copy_write,
+  output logic [7:0]             copy_address,
+  output logic [63:0]            copy_data,
+
+  // lane issue
+  output logic [LANES-1:0]       issue_valid,
+  output logic                   issue_first,
+  output logic                   issue_last,
+  output logic                   issue_accumulator,
+  output logic                   issue_conjugate,
+  output logic                   issue_negate,
+  output logic [LANES-1:0][2:0]  issue_a_select,
+  output logic [LANES-1:0][3:0]  issue_a_index,
+  output logic [LANES-1:0][2:0]  issue_b_select,
+  output logic [LANES-1:0][3:0]  issue_b_index,
+  output logic [LANES-1:0][2:0]  issue_bus_select,
+  output logic [1:0]             issue_word_select,
+  output logic [LANES-1:0]       issue_load_valid,
+  output logic [LANES-1:0][3:0]  issue_load_index,
+  output logic [LANES-1:0][1:0]  issue_load_source,
+  output logic signed [7:0]      wb_shift,
+
+  // element tags
+  output logic                   tag_valid,
+  output logic                   tag_accumulator,
+  output logic [2:0]             tag_action,
+  output logic [1:0]             tag_init,
+  output logic [3:0]             tag_recip,
+  output logic [3:0]             tag_code,
+  output logic                   tag_write,
+  output logic [3:0]             tag_memory,
+  output logic [7:0]             tag_address,
+  output logic                   tag_hold,
+  output logic [2:0]             tag_low,
+  output logic [1:0]             tag_high,
+  output logic                   tag_broadcast,
+  output logic [1:0]             tag_lane,
+  output logic                   tag_everyone,
+  output logic [3:0]             tag_index,
+  output logic [LANES-1:0]       tag_lanes,
+  output logic                   init_valid,
+  output logic                   init_dual,
+  output logic [2:0]             init_source,
+  output logic                   init_half,
+  output logic                   init_conjugate,
+  output logic                   recip_valid,
+  output logic [1:0]             recip_lane,
+  output logic                   recip_half,
+  output logic [3:0]             recip_index,
+
+  // results
+  input  logic                   result_busy,
+  input  logic                   energy_valid,
+  input  logic [39:0]            energy0,
+  input  logic [39:0]            energy1,
+  input  logic                   pivot_valid,
+  input  logic signed [39:0]     pivot_d,
+  input  logic                   pivot_done,
+  input  logic                   pivot_dead,
+  output logic [39:0]            floor_d,
+  output logic signed [7:0]      s_t,
+  output logic signed [7:0]      s_y,
+  output logic signed [7:0]      out_shift,
+
+  // output stage
+  input  logic [3:0]             output_free,
+  output logic                   push_valid,
+  output logic [31:0]            push_data,
+  output logic [3:0]             push_code,
+  output logic                   push_last,
+  input  logic                   symbol_last,
+  input  logic [63:0]            cb0_rdata,
+  input  logic [63:0]            cb1_rdata,
+  input  logic [63:0]            sol0_rdata,
+  input  logic [63:0]            sol1_rdata,
+
+  // ranker
+  output logic [15:0]            rank_live,
+  output logic [23:0]            threshold,
+  output logic [15:0]            noise_dead,
+  output logic                   rank_decide,
+  input  logic                   rank_done,
+  input  logic [15:0]            rank_keep
+);
+
+  localparam logic [2:0] SELECT_LOW = 3'd0;
+  localparam logic [2:0] SELECT_HIGH = 3'd1;
+  localparam logic [2:0] SELECT_REGISTER = 3'd2;
+  localparam logic [2:0] SELECT_BUS = 3'd3;
+  localparam logic [2:0] SELECT_ZERO = 3'd4;
+
+  localparam logic [2:0] ACTION_NONE = 3'd0;
+  localparam logic [2:0] ACTION_PIVOT = 3'd1;
+  localparam logic [2:0] ACTION_SCALE = 3'd2;
+  localparam logic [2:0] ACTION_DIAGONAL = 3'd3;
+  localparam logic [2:0] ACTION_GAIN = 3'd4;
+  localparam logic [2:0] ACTION_POWER = 3'd5;
+  localparam logic [2:0] ACTION_ENERGY = 3'd6;
+  localparam logic [2:0] ACTION_TILE = 3'd7;
+
+  localparam logic [1:0] INIT_FIFO = 2'd1;
+  localparam logic [1:0] INIT_RECIP = 2'd2;
+
+  localparam logic [1:0] KIND_FORWARD = 2'd0;
+  localparam logic [1:0] KIND_BACKWARD = 2'd1;
+  localparam logic [1:0] KIND_REFACTOR = 2'd2;
+  localparam logic [1:0] KIND_NOISE = 2'd3;
+
+  localparam logic [2:0] LOW_VALUE = 3'd0;
+  localparam logic [2:0] LOW_HELD0 = 3'd1;
+  localparam logic [2:0] LOW_RECIP = 3'd3;
+  localparam logic [2:0] LOW_ZERO = 3'd4;
+  localparam logic [1:0] HIGH_VALUE = 2'd0;
+  localparam logic [1:0] HIGH_RECIP = 2'd1;
+  localparam logic [1:0] HIGH_ZERO = 2'd2;
+  localparam logic [1:0] HIGH_HELD = 2'd3;
+
+  localparam logic [3:0] MEMORY_CB0 = 4'd4;
+  localparam logic [3:0] MEMORY_SOL0 = 4'd6;
+
+  localparam logic [1:0] TILE_T0 = 2'd0;
+  localparam logic [1:0] TILE_T1 = 2'd1;
+  localparam logic [1:0] TILE_MATCH = 2'd2;
+
+  // cycles from an element's last term to a reciprocal or a written word it
+  // needs (SCALE_GAP) and to its result in a lane register (CHAIN_GAP)
+  localparam int SCALE_GAP = 12;
+  localparam int CHAIN_GAP = 8;
+  localparam int QUEUE_GAP = 5;
+
+  typedef enum logic [3:0] {
+    PHASE_IDLE,
+    PHASE_ENERGY,
+    PHASE_ENERGY_DRAIN,
+    PHASE_EXPONENT,
+    PHASE_T0,
+    PHASE_T1,
+    PHASE_LOAD_WAIT,
+    PHASE_MATCH,
+    PHASE_FACTOR,
+    PHASE_FORWARD,
+    PHASE_BACKWARD,
+    PHASE_OUTPUT,
+    PHASE_POWER,
+    PHASE_GAIN,
+    PHASE_RANK,
+    PHASE_FINISH
+  } phase_t;
+
+  typedef enum logic [3:0] {
+    STEP_BARRIER,
+    STEP_OFF_LOAD,
+    STEP_OFF_PAIRS,
+    STEP_LOAD,
+    STEP_DIAGONAL,
+    STEP_PAIRS,
+    STEP_ROW_END,
+    STEP_RECIP,
+    STEP_ELEMENT,
+    STEP_INIT,
+    STEP_GROUPS,
+    STEP_CHAIN,
+    STEP_DRAIN,
+    STEP_ROW_START
+  } step_t;
+
+  phase_t phase;
+  step_t  step;
+  step_t  resume;
+
+  // column map: lane j holds columns j, 7-j, 8+j and 15-j
+  function automatic logic [3:0] column_of(input logic [1:0] lane, input logic [1:0] slot);
+    case (slot)
+      2'd0: return {2'd0, lane};
+      2'd1: return 4'd7 - {2'd0, lane};
+      2'd2: return 4'd8 + {2'd0, lane};
+      default: return 4'd15 - {2'd0, lane};
+    endcase
+  endfunction
+
+  function automatic logic [1:0] owner_of(input logic [3:0] column);
+    return column[2] ? ~column[1:0] : column[1:0];
+  endfunction
+
+  function automatic logic [1:0] slot_of(input logic [3:0] column);
+    return column[3:2];
+  endfunction
+
+  function automatic logic [4:0] triangle_offset(input logic [1:0] lane, input logic [1:0] slot);
+    case (slot)
+      2'd0: return 5'd0;
+      2'd1: return lane[1] ? 5'd7 : 5'd8;
+      2'd2: return 5'd13;
+      default: return lane[1] ? 5'd16 : 5'd17;
+    endcase
+  endfunction
+
+  // triangle word of a column at row pair u, the diagonal entry in the first
+  function automatic logic [7:0] triangle_word(input logic [7:0] base, input logic [1:0] lane,
+                                               input logic [1:0] slot, input logic [2:0] pair);
+    logic [3:0] column;
+    column = column_of(lane, slot);
+    return base + 8'd32 + {3'd0, triangle_offset(lane, slot)} + {5'd0, pair} - {5'd0, column[3:1]};
+  endfunction
+
+  function automatic logic [2:0] count_below(input logic [1:0] lane, input logic [4:0] limit);
+    logic [2:0] count;
+    count = 3'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if ({1'b0, column_of(lane, 2'(slot))} < limit)
+        count = count + 3'd1;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [4:0] population(input logic [15:0] mask);
+    logic [4:0] count;
+    count = 5'd0;
+    for (int code = 0; code < 16; code++)
+      count = count + {4'd0, mask[code]};
+    return count;
+  endfunction
+
+  function automatic logic [3:0] code_at(input logic [15:0] mask, input logic [3:0] position);
+    logic [4:0] seen;
+    logic [3:0] code;
+    seen = 5'd0;
+    code = 4'd0;
+    for (int index = 0; index < 16; index++) begin
+      if (mask[index] && seen == {1'b0, position})
+        code = 4'(index);
+      seen = seen + {4'd0, mask[index]};
+    end
+    return code;
+  endfunction
+
+  function automatic logic [3:0] position_of(input logic [15:0] mask, input logic [3:0] code);
+    logic [4:0] count;
+    count = 5'd0;
+    for (int index = 0; index < 16; index++) begin
+      if (4'(index) < code)
+        count = count + {4'd0, mask[index]};
+    end
+    return count[3:0];
+  endfunction
+
+  function automatic logic [5:0] bit_length(input logic [39:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int position = 0; position < 40; position++) begin
+      if (value[position])
+        length = 6'(position + 1);
+    end
+    return length;
+  endfunction
+
+  function automatic logic [7:0] row_base(input logic [2:0] row);
+    return {row, 5'd0} + {1'b0, row, 4'd0} + {4'd0, row, 1'b0};
+  endfunction
+
+  // slot state
+  logic [4:0]  output_scale;
+  logic        loaded;
+  logic [39:0] energy_max;
+  logic [15:0] row_mask [6];
+  logic [2:0]  row_count;
+  logic [15:0] live;
+  logic        row_settled;
+  logic        unsettled;
+  logic [28:0] previous_d [16];
+  logic [39:0] current_d;
+  logic        pivot_busy;
+  logic [3:0]  pivot_code;
+  logic [2:0]  recip_row;
+  logic        recip_loaded;
+  logic [15:0] final_mask;
+  logic [1:0]  kind;
+  logic [15:0] forward_mask [6];
+  logic [2:0]  forward_count;
+  logic [15:0] forward_live;
+  logic [2:0]  back_slot;
+  logic        ranked;
+  logic        gain_element;
+  logic        pass_two;
+  logic        output_issued;
+  logic [1:0]  push_valid_late;
+
+  // loop counters
+  logic [1:0] tile_q;
+  logic [4:0] tile_r;
+  logic [4:0] tap;
+  logic [2:0] row;
+  logic [3:0] column;
+  logic [3:0] element;
+  logic [3:0] term;
+  logic [1:0] sub;
+  logic [4:0] symbol;
+  logic [4:0] since;
+  logic [4:0] since_write;
+  logic [4:0] last_tap;
+  logic [4:0] last_r;
+  logic       tile_end;
+
+  always_comb begin
+    last_tap = (phase == PHASE_T1) ? 5'd14 : 5'd30;
+    last_r = (phase == PHASE_MATCH) ? 5'd21 : 5'd7;
+    tile_end = sub[0] && tap == last_tap;
+  end
+
+  // row in use
+  logic [2:0]  symbol_row;
+  logic [2:0]  below_row;
+  logic [2:0]  active_row;
+  logic [15:0] mask;
+  logic [15:0] below_mask;
+  logic [4:0]  count;
+  logic [4:0]  below_count;
+  logic [7:0]  base;
+  logic [7:0]  previous_base;
+  logic [7:0]  below_base;
+  logic [3:0]  column_code;
+  logic [2:0]  scratch;
+  logic [2:0]  noise_slot;
+  logic [7:0]  off_base;
+  logic [7:0]  second_base;
+  logic [7:0]  lower_base;
+
+  // the backward recursion alternates between two free slots; the noise factor
+  // takes a third, and the forward factor's last row stays in place
+  function automatic logic [2:0] slot_in_use(input logic [1:0] factor, input logic [2:0] index,
+                                             input logic [2:0] first);
+    if (factor == KIND_BACKWARD)
+      return first + {2'd0, index[0]};
+    return index;
+  endfunction
+
+  always_comb begin
+    scratch = (forward_count >= 3'd3) ? 3'd0 : 3'd2;
+    case (forward_count)
+      3'd2: noise_slot = 3'd0;
+      3'd3: noise_slot = 3'd3;
+      default: noise_slot = 3'd2;
+    endcase
+  end
+
+  always_comb begin
+    symbol_row = (symbol >= {2'd0, row_count}) ? row_count - 3'd1 : symbol[2:0];
+    below_row = (symbol + 5'd1 >= {2'd0, row_count}) ? row_count - 3'd1 : 3'(symbol + 5'd1);
+    active_row = (phase == PHASE_FACTOR) ? row : symbol_row;
+    mask = ((phase == PHASE_FACTOR && kind == KIND_NOISE) || phase == PHASE_GAIN) ? forward_live : row_mask[active_row];
+    below_mask = row_mask[below_row];
+    count = population(mask);
+    below_count = population(below_mask);
+    base = row_base(slot_in_use(kind, active_row, scratch));
+    previous_base = row_base(slot_in_use(kind, row - 3'd1, scratch));
+    off_base = (kind == KIND_NOISE) ? row_base(forward_count - 3'd1) : base;
+    second_base = row_base(back_slot);
+    lower_base = (kind == KIND_NOISE) ? row_base(noise_slot) : base;
+    below_base = row_base(below_row);
+    column_code = code_at(mask, column);
+  end
+
+  // per-lane term counts
+  logic [LANES-1:0][2:0] count_off;
+  logic [LANES-1:0][2:0] count_second;
+  logic [LANES-1:0][2:0] count_lower;
+  logic [LANES-1:0][3:0] count_total;
+  logic [3:0]            terms;
+  logic [3:0]            term_last;
+  logic [4:0]            off_limit;
+  logic [4:0]            lower_limit;
+
+  always_comb begin
+    off_limit = 5'd0;
+    lower_limit = 5'd0;
+    case (phase)
+      PHASE_FACTOR: begin
+        if (step == STEP_OFF_PAIRS || step == STEP_OFF_LOAD)
+          lower_limit = {1'b0, column};
+        else begin
+          off_limit = (row == 3'd0 && kind != KIND_NOISE) ? 5'd0 : count;
+          lower_limit = {1'b0, column};
+        end
+      end
+      PHASE_FORWARD: begin
+        off_limit = (symbol == 5'd0) ? 5'd0 : count;
+        lower_limit = {1'b0, element};
+      end
+      default: begin
+      end
+    endcase
+    if (phase == PHASE_GAIN) begin
+      off_limit = {1'b0, column};
+      lower_limit = gain_element ? count : {1'b0, element};
+    end
+    terms = 4'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_off[lane] = count_below(2'(lane), off_limit);
+      count_second[lane] = (phase == PHASE_FACTOR && kind == KIND_NOISE) ? count_off[lane] : 3'd0;
+      count_lower[lane] = count_below(2'(lane), lower_limit);
+      count_total[lane] = {1'b0, count_off[lane]} + {1'b0, count_second[lane]} + {1'b0, count_lower[lane]};
+      if (phase == PHASE_GAIN)
+        count_total[lane] = {1'b0, count_lower[lane]} - {1'b0, count_off[lane]};
+      if (count_total[lane] > terms)
+        terms = count_total[lane];
+    end
+    term_last = (terms == 4'd0) ? 4'd0 : terms - 4'd1;
+  end
+
+  // backward rounds: lane j works on its column of slot g
+  logic [3:0] round_low;
+  logic [3:0] round_high;
+  logic [3:0] below_pairs;
+  logic [3:0] lower_pairs;
+  logic [3:0] groups;
+  logic [3:0] finisher;
+  logic [3:0] chain_target;
+  logic [3:0] finisher_init;
+
+  always_comb begin
+    round_low = {column[1:0], 2'd0};
+    round_high = (count - 5'd1 < {1'b0, round_low} + 5'd3) ? 4'(count - 5'd1) : round_low + 4'd3;
+    below_pairs = (symbol == 5'd21) ? 4'd0 : 4'((below_count + 5'd1) >> 1);
+    lower_pairs = ({1'b0, round_low} + 5'd4 < count) ? 4'((count - {1'b0, round_low} - 5'd3) >> 1) : 4'd0;
+    groups = (below_pairs + lower_pairs == 4'd0) ? 4'd1 : below_pairs + lower_pairs;
+    chain_target = round_high - element + 4'd1;
+    finisher = (step == STEP_CHAIN) ? round_high - element : round_high;
+    finisher_init = round_high - element;
+  end
+
+  // issue bundle
+  logic                  next_valid;
+  logic [LANES-1:0]      next_lanes;
+  logic                  next_first;
+  logic                  next_last;
+  logic                  next_accumulator;
+  logic                  next_conjugate;
+  logic                  next_negate;
+  logic [LANES-1:0][2:0] next_a_select;
+  logic [LANES-1:0][3:0] next_a_index;
+  logic [LANES-1:0][2:0] next_b_select;
+  logic [LANES-1:0][3:0] next_b_index;
+  logic [LANES-1:0][2:0] next_bus_select;
+  logic [1:0]            next_word_select;
+  logic [LANES-1:0]      next_load_valid;
+  logic [LANES-1:0][3:0] next_load_index;
+  logic [LANES-1:0][1:0] next_load_source;
+  logic                  next_tag;
+  logic [2:0]            next_action;
+  logic [1:0]            next_init;
+  logic [3:0]            next_recip;
+  logic [3:0]            next_code;
+  logic                  next_write;
+  logic [3:0]            next_memory;
+  logic [7:0]            next_address;
+  logic                  next_hold;
+  logic [2:0]            next_low;
+  logic [1:0]            next_high;
+  logic                  next_broadcast;
+  logic [1:0]            next_lane;
+  logic                  next_everyone;
+  logic [3:0]            next_index;
+  logic [LANES-1:0]      next_sum_lanes;
+  logic                  next_init_valid;
+  logic                  next_init_dual;
+  logic [2:0]            next_init_source;
+  logic                  next_init_half;
+  logic                  next_init_conjugate;
+  logic                  next_recip_valid;
+  logic [1:0]            next_recip_lane;
+  logic                  next_recip_half;
+  logic                  next_copy;
+  logic                  next_push;
+  logic                  wait_gap;
+  logic [11:0]           next_reads;
+  logic                  stall;
+  logic                  advance;
+
+  logic [3:0]            code_j;
+  logic [3:0]            row_position;
+  logic [3:0]            row_code;
+  logic [3:0]            element_code;
+  logic [3:0]            lane_column;
+  logic [3:0]            lane_term;
+  logic [2:0]            pair;
+  logic                  half;
+  logic [3:0]            output_code;
+  logic [3:0]            output_position;
+  logic [2:0]            recent_reads;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_lanes = '0;
+    next_first = tap == 5'd0;
+    next_last = tap == last_tap;
+    next_accumulator = sub[0];
+    next_conjugate = 1'b1;
+    next_negate = 1'b0;
+    next_a_select = '0;
+    next_a_index = '0;
+    next_b_select = '0;
+    next_b_index = '0;
+    next_bus_select = '0;
+    next_word_select = 2'd0;
+    next_load_valid = '0;
+    next_load_index = '0;
+    next_load_source = '0;
+    next_tag = 1'b0;
+    next_action = ACTION_NONE;
+    next_init = 2'd0;
+    next_recip = 4'd0;
+    next_code = 4'd0;
+    next_write = 1'b0;
+    next_memory = 4'd0;
+    next_address = 8'd0;
+    next_hold = 1'b0;
+    next_low = LOW_VALUE;
+    next_high = HIGH_VALUE;
+    next_broadcast = 1'b0;
+    next_lane = 2'd0;
+    next_everyone = 1'b0;
+    next_index = 4'd0;
+    next_sum_lanes = '1;
+    next_init_valid = 1'b0;
+    next_init_dual = 1'b0;
+    next_init_source = 3'd0;
+    next_init_half = 1'b0;
+    next_init_conjugate = 1'b0;
+    next_recip_valid = 1'b0;
+    next_recip_lane = 2'd0;
+    next_recip_half = 1'b0;
+    next_copy = 1'b0;
+    next_push = 1'b0;
+    wait_gap = 1'b0;
+    rsp0_read = 1'b0;
+    rsp0_address = 8'd0;
+    rsp1_read = 1'b0;
+    rsp1_address = 8'd0;
+    fac_read = '0;
+    fac_address = '0;
+    cb0_read = 1'b0;
+    cb0_address = 8'd0;
+    cb1_read = 1'b0;
+    cb1_address = 8'd0;
+    cor0_read = 1'b0;
+    cor0_address = 8'd0;
+    cor1_read = 1'b0;
+    cor1_address = 8'd0;
+    sol0_read = 1'b0;
+    sol0_address = 8'd0;
+    sol1_read = 1'b0;
+    sol1_address = 8'd0;
+    code_j = {tile_r[2:0], sub[0]};
+    pair = element[2:0];
+    row_position = {element[2:0], sub[0]};
+    row_code = code_at(mask, row_position);
+    element_code = code_at(mask, element);
+    half = 1'b0;
+    lane_column = 4'd0;
+    lane_term = 4'd0;
+    output_code = code_at(final_mask, element);
+    output_position = position_of(mask, output_code);
+
+    case (phase)
+      PHASE_ENERGY: begin
+        // code energies, and the responses copied into every factor memory
+        // the cycle of tap 31 reads nothing and leaves the copy a free write slot
+        next_valid = 1'b1;
+        next_lanes = (tap == 5'd31) ? 4'b0000 : 4'b0011;
+        next_accumulator = 1'b0;
+        next_copy = 1'b1;
+        rsp0_read = tap != 5'd31;
+        rsp0_address = {tile_r[2:0], tap};
+        rsp1_read = tap != 5'd31;
+        rsp1_address = {tile_r[2:0], tap};
+        next_a_select[0] = SELECT_BUS;
+        next_b_select[0] = SELECT_BUS;
+        next_bus_select[0] = 3'd0;
+        next_a_select[1] = SELECT_BUS;
+        next_b_select[1] = SELECT_BUS;
+        next_bus_select[1] = 3'd1;
+        next_tag = next_last;
+        next_action = ACTION_ENERGY;
+      end
+
+      PHASE_T0, PHASE_T1, PHASE_MATCH: begin
+        // lanes hold codes 4q to 4q+3 from the copy, the other operand is broadcast
+        next_valid = 1'b1;
+        next_lanes = '1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          fac_read[lane] = 1'b1;
+          fac_address[lane] = {tile_q, 2'(lane), (phase == PHASE_T1) | tap[4], tap[3:1]};
+          next_a_select[lane] = tap[0] ? SELECT_HIGH : SELECT_LOW;
+          next_b_select[lane] = SELECT_BUS;
+        end
+        if (phase == PHASE_MATCH) begin
+          cb0_read = 1'b1;
+          cb0_address = {tile_r, 3'd0} + {4'd0, tap[4:1]};
+          cb1_read = 1'b1;
+          cb1_address = cb0_address;
+          for (int lane = 0; lane < LANES; lane++)
+            next_bus_select[lane] = sub[0] ? (tap[0] ? 3'd5 : 3'd4) : (tap[0] ? 3'd3 : 3'd2);
+          next_code = {tile_q, TILE_MATCH};
+        end
+        else begin
+          rsp0_read = !code_j[3];
+          rsp1_read = code_j[3];
+          rsp0_address = {code_j[2:0], tap};
+          rsp1_address = {code_j[2:0], tap};
+          for (int lane = 0; lane < LANES; lane++)
+            next_bus_select[lane] = {2'd0, code_j[3]};
+          next_code = {tile_q, (phase == PHASE_T1) ? TILE_T1 : TILE_T0};
+        end
+        next_tag = tile_end;
+        next_action = ACTION_TILE;
+        next_address = {3'd0, tile_r};
+      end
+
+      PHASE_FACTOR: begin
+        next_negate = 1'b1;
+        case (step)
+          STEP_OFF_LOAD: begin
+            // row jj of the previous triangle, one slot a cycle
+            next_valid = 1'b1;
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (column_of(2'(lane), term[1:0]) < column) begin
+                fac_read[lane] = 1'b1;
+                fac_address[lane] = triangle_word(previous_base, 2'(lane), term[1:0], column[3:1]);
+                next_load_valid[lane] = 1'b1;
+                next_load_index[lane] = {2'd0, term[1:0]};
+                next_load_source[lane] = {1'b0, column[0]};
+              end
+            end
+          end
+
+          STEP_OFF_PAIRS: begin
+            // off-diagonal block: rows 2u and 2u+1 of column jj
+            next_valid = 1'b1;
+            next_lanes = '1;
+            next_accumulator = sub[0];
+            next_first = term == 4'd0;
+            next_last = term == term_last;
+            wait_gap = element == 4'd0 && term == 4'd0 && sub == 2'd0 && column != 4'd0 && since < 5'(SCALE_GAP);
+            for (int lane = 0; lane < LANES; lane++) begin
+              next_a_select[lane] = SELECT_REGISTER;
+              next_a_index[lane] = {2'd0, term[1:0]};
+              next_b_select[lane] = sub[0] ? SELECT_HIGH : SELECT_LOW;
+              if (term >= {1'b0, count_lower[lane]})
+                next_b_select[lane] = SELECT_ZERO;
+              else if (sub == 2'd0) begin
+                fac_read[lane] = 1'b1;
+                fac_address[lane] = base + {3'd0, term[1:0], 3'd0} + {5'd0, pair};
+              end
+            end
+            if (term == 4'd0) begin
+              // T1 conjugate-transposed for the backward recursion
+              cor1_read = 1'b1;
+              next_init_valid = 1'b1;
+              next_init_source = 3'd1;
+              if (kind == KIND_BACKWARD) begin
+                cor1_address = {1'b0, row_code, column_code[3:1]};
+                next_init_half = column_code[0];
+              end
+              else begin
+                cor1_address = {1'b0, column_code, row_code[3:1]};
+                next_init_half = row_code[0];
+                next_init_conjugate = 1'b1;
+              end
+            end
+            next_tag = next_last;
+            next_action = ACTION_SCALE;
+            next_init = INIT_FIFO;
+            next_recip = column;
+            next_memory = {2'd0, owner_of(column)};
+            next_address = base + {3'd0, slot_of(column), 3'd0} + {5'd0, pair};
+            if (sub == 2'd0)
+              next_hold = 1'b1;
+            else begin
+              next_write = 1'b1;
+              next_low = LOW_HELD0;
+              next_high = ({1'b0, row_position} < count) ? HIGH_VALUE : HIGH_ZERO;
+            end
+          end
+
+          STEP_LOAD: begin
+            // row jj: off-diagonal slots 0-3, second off-diagonal 4-7, triangle 8-11
+            next_valid = 1'b1;
+            wait_gap = term == 4'd0 && since_write < 5'(SCALE_GAP);
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (term[3:2] == 2'd0 && {1'b0, column_of(2'(lane), term[1:0])} < off_limit) begin
+                fac_read[lane] = 1'b1;
+                fac_address[lane] = off_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
+                next_load_valid[lane] = 1'b1;
+              end
+              if (term[3:2] == 2'd1 && {1'b0, column_of(2'(lane), term[1:0])} < off_limit) begin
+                fac_read[lane] = 1'b1;
+                fac_address[lane] = second_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
+                next_load_valid[lane] = 1'b1;
+              end
+              if (term[3:2] == 2'd2 && column_of(2'(lane), term[1:0]) < column) begin
+                fac_read[lane] = 1'b1;
+                fac_address[lane] = triangle_word(lower_base, 2'(lane), term[1:0], column[3:1]);
+                next_load_valid[lane] = 1'b1;
+              end
+              next_load_index[lane] = term;
+              next_load_source[lane] = {1'b0, column[0]};
+            end
+          end
+
+          STEP_DIAGONAL, STEP_PAIRS: begin
+            next_valid = 1'b1;
+            next_lanes = '1;
+            next_accumulator = (step == STEP_PAIRS) && sub[0];
+            next_first = term == 4'd0;
+            next_last = term == term_last;
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (term < {1'b0, count_off[lane]})
+                lane_term = term;
+              else if (term < {1'b0, count_off[lane]} + {1'b0, count_second[lane]})
+                lane_term = term - {1'b0, count_off[lane]} + 4'd4;
+              else
+                lane_term = term - {1'b0, count_off[lane]} - {1'b0, count_second[lane]} + 4'd8;
+              next_a_select[lane] = SELECT_REGISTER;
+              next_a_index[lane] = lane_term;
+              if (step == STEP_DIAGONAL) begin
+                next_b_select[lane] = SELECT_REGISTER;
+                next_b_index[lane] = lane_term;
+              end
+              else begin
+                next_b_select[lane] = sub[0] ? SELECT_HIGH : SELECT_LOW;
+                if (sub == 2'd0 && term < count_total[lane]) begin
+                  fac_read[lane] = 1'b1;
+                  case (lane_term[3:2])
+                    2'd0: fac_address[lane] = off_base + {3'd0, lane_term[1:0], 3'd0} + {5'd0, pair};
+                    2'd1: fac_address[lane] = second_base + {3'd0, lane_term[1:0], 3'd0} + {5'd0, pair};
+                    default: fac_address[lane] = triangle_word(lower_base, 2'(lane), lane_term[1:0], pair);
+                  endcase
+                end
+              end
+              if (term >= count_total[lane])
+                next_b_select[lane] = SELECT_ZERO;
+            end
+            if (term == 4'd0) begin
+              cor0_read = 1'b1;
+              cor0_address = (step == STEP_DIAGONAL) ? {1'b0, column_code, column_code[3:1]}
+                                                     : {1'b0, row_code, column_code[3:1]};
+              next_init_valid = 1'b1;
+              next_init_source = 3'd0;
+              next_init_half = column_code[0];
+            end
+            next_tag = next_last;
+            next_init = INIT_FIFO;
+            next_recip = column;
+            if (step == STEP_DIAGONAL) begin
+              next_action = ACTION_PIVOT;
+              wait_gap = pivot_busy;
+            end
+            else begin
+              wait_gap = next_last && since < 5'(SCALE_GAP);
+              next_memory = {2'd0, owner_of(column)};
+              next_address = triangle_word(lower_base, owner_of(column), slot_of(column), pair);
+              next_action = ACTION_SCALE;
+              if (pair == column[3:1]) begin
+                // the pair that holds the diagonal
+                if (sub == 2'd0 || column[0])
+                  next_action = ACTION_NONE;
+                if (sub != 2'd0) begin
+                  next_write = 1'b1;
+                  if (column[0]) begin
+                    next_low = LOW_ZERO;
+                    next_high = HIGH_RECIP;
+                  end
+                  else begin
+                    next_low = LOW_RECIP;
+                    next_high = ({1'b0, row_position} < count) ? HIGH_VALUE : HIGH_ZERO;
+                  end
+                end
+              end
+              else if (sub == 2'd0)
+                next_hold = 1'b1;
+              else begin
+                next_write = 1'b1;
+                next_low = LOW_HELD0;
+                next_high = ({1'b0, row_position} < count) ? HIGH_VALUE : HIGH_ZERO;
+              end
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+
+      PHASE_FORWARD, PHASE_BACKWARD: begin
+        if (step == STEP_RECIP) begin
+          // reciprocals of the row in use, one a cycle
+          next_valid = 1'b1;
+          fac_read[owner_of(element)] = 1'b1;
+          fac_address[owner_of(element)] = triangle_word(base, owner_of(element), slot_of(element), element[3:1]);
+          next_recip_valid = 1'b1;
+          next_recip_lane = owner_of(element);
+          next_recip_half = element[0];
+        end
+
+        if (phase == PHASE_FORWARD && step == STEP_ELEMENT) begin
+          // z of element a for both fields: terms right-aligned so that the newest z comes last
+          next_valid = 1'b1;
+          next_lanes = '1;
+          next_conjugate = 1'b0;
+          next_negate = 1'b1;
+          next_accumulator = sub[0];
+          next_first = term == 4'd0;
+          next_last = term == term_last;
+          wait_gap = next_last && sub == 2'd0 && since < 5'(CHAIN_GAP);
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_term = term + count_total[lane] - term_last - 4'd1;
+            next_b_select[lane] = element[0] ? SELECT_HIGH : SELECT_LOW;
+            next_a_select[lane] = SELECT_REGISTER;
+            if (term + count_total[lane] <= term_last)
+              next_b_select[lane] = SELECT_ZERO;
+            else if (lane_term < {1'b0, count_off[lane]}) begin
+              next_a_index[lane] = {~symbol[0], sub[0], lane_term[1:0]};
+              fac_read[lane] = sub == 2'd0;
+              fac_address[lane] = base + {3'd0, lane_term[1:0], 3'd0} + {5'd0, element[3:1]};
+            end
+            else begin
+              next_a_index[lane] = {symbol[0], sub[0], 2'(lane_term - {1'b0, count_off[lane]})};
+              fac_read[lane] = sub == 2'd0;
+              fac_address[lane] = triangle_word(base, 2'(lane), 2'(lane_term - {1'b0, count_off[lane]}), element[3:1]);
+            end
+          end
+          if (term == 4'd0 && sub == 2'd0) begin
+            sol0_read = 1'b1;
+            sol0_address = {symbol, 3'd0} + {5'd0, element_code[3:1]};
+            sol1_read = 1'b1;
+            sol1_address = sol0_address;
+            next_init_valid = 1'b1;
+            next_init_dual = 1'b1;
+            next_init_source = 3'd2;
+            next_init_half = element_code[0];
+          end
+          next_tag = next_last;
+          next_action = ACTION_SCALE;
+          next_init = INIT_FIFO;
+          next_recip = element;
+          next_broadcast = 1'b1;
+          next_lane = owner_of(element);
+          next_index = {symbol[0], sub[0], slot_of(element)};
+          next_memory = (pass_two ? MEMORY_SOL0 : MEMORY_CB0) + {3'd0, sub[0]};
+          next_address = {symbol, 3'd0} + {5'd0, element[3:1]};
+          if (element[0]) begin
+            next_write = 1'b1;
+            next_low = sub[0] ? 3'd2 : LOW_HELD0;
+          end
+          else if ({1'b0, element} == count - 5'd1) begin
+            next_write = 1'b1;
+            next_high = HIGH_ZERO;
+          end
+          else
+            next_hold = 1'b1;
+        end
+
+        if (phase == PHASE_BACKWARD && step == STEP_INIT) begin
+          // z of the round's positions, in the order they finish, once the
+          // queue has room
+          next_valid = 1'b1;
+          wait_gap = element == 4'd0 && since < 5'(QUEUE_GAP);
+          next_init_valid = 1'b1;
+          next_init_dual = 1'b1;
+          next_init_source = pass_two ? 3'd2 : 3'd4;
+          next_init_half = finisher_init[0];
+          if (pass_two) begin
+            sol0_read = 1'b1;
+            sol1_read = 1'b1;
+          end
+          else begin
+            cb0_read = 1'b1;
+            cb1_read = 1'b1;
+          end
+          sol0_address = {symbol, 3'd0} + {5'd0, finisher_init[3:1]};
+          sol1_address = sol0_address;
+          cb0_address = sol0_address;
+          cb1_address = sol0_address;
+        end
+
+        if (phase == PHASE_BACKWARD && (step == STEP_GROUPS || step == STEP_CHAIN)) begin
+          next_valid = 1'b1;
+          next_conjugate = 1'b1;
+          next_negate = 1'b1;
+          next_word_select = pass_two ? 2'd2 : 2'd0;
+          next_accumulator = sub[0];
+          half = sub[1];
+          if (step == STEP_GROUPS) begin
+            // column terms shared by every lane: x of the symbol below, then x of later rounds
+            wait_gap = sub == 2'd0 && since_write < 5'(SCALE_GAP)
+                    && ((term == below_pairs && lower_pairs != 4'd0) || (term == 4'd0 && {1'b0, column, 2'd0} + 5'd4 >= count));
+            next_first = term == 4'd0 && !sub[1];
+            next_last = term == groups - 4'd1 && sub[1];
+            for (int lane = 0; lane < LANES; lane++) begin
+              lane_column = column_of(2'(lane), column[1:0]);
+              next_lanes[lane] = 1'b1;
+              next_a_select[lane] = half ? SELECT_HIGH : SELECT_LOW;
+              next_b_select[lane] = SELECT_BUS;
+              next_bus_select[lane] = sub[0] ? (half ? 3'd5 : 3'd4) : (half ? 3'd3 : 3'd2);
+              if ({1'b0, lane_column} >= count)
+                next_a_select[lane] = SELECT_ZERO;
+              if (sub == 2'd0) begin
+                fac_read[lane] = 1'b1;
+                if (term < below_pairs)
+                  fac_address[lane] = below_base + {3'd0, column[1:0], 3'd0} + {5'd0, term[2:0]};
+                else
+                  fac_address[lane] = triangle_word(base, 2'(lane), column[1:0], 3'(term - below_pairs + {column[1:0], 1'b1} + 4'd1));
+              end
+            end
+            if (term < below_pairs) begin
+              if ({term, half} >= below_count)
+                for (int lane = 0; lane < LANES; lane++) next_a_select[lane] = SELECT_ZERO;
+            end
+            else if (below_pairs + lower_pairs == 4'd0) begin
+              for (int lane = 0; lane < LANES; lane++) next_a_select[lane] = SELECT_ZERO;
+            end
+            else if ({term - below_pairs + {column[1:0], 1'b1} + 4'd1, half} >= count) begin
+              for (int lane = 0; lane < LANES; lane++) next_a_select[lane] = SELECT_ZERO;
+            end
+            if (sub == 2'd0) begin
+              if (term < below_pairs) begin
+                cb0_address = {symbol + 5'd1, 3'd0} + {4'd0, term};
+              end
+              else begin
+                cb0_address = {symbol, 3'd0} + {4'd0, term - below_pairs + {column[1:0], 1'b1} + 4'd1};
+              end
+              cb1_address = cb0_address;
+              sol0_address = cb0_address;
+              sol1_address = cb0_address;
+              if (pass_two) begin
+                sol0_read = 1'b1;
+                sol1_read = 1'b1;
+              end
+              else begin
+                cb0_read = 1'b1;
+                cb1_read = 1'b1;
+              end
+            end
+          end
+          else begin
+            // one more term from the position that just finished, held in every lane
+            next_first = 1'b0;
+            next_last = 1'b1;
+            wait_gap = sub == 2'd0 && since < 5'(CHAIN_GAP);
+            for (int lane = 0; lane < LANES; lane++) begin
+              lane_column = column_of(2'(lane), column[1:0]);
+              if (lane_column < chain_target && {1'b0, lane_column} < count) begin
+                next_lanes[lane] = 1'b1;
+                next_a_select[lane] = chain_target[0] ? SELECT_HIGH : SELECT_LOW;
+                next_b_select[lane] = SELECT_REGISTER;
+                next_b_index[lane] = {1'b1, sub[0], chain_target[1:0]};
+                if (sub == 2'd0) begin
+                  fac_read[lane] = 1'b1;
+                  fac_address[lane] = triangle_word(base, 2'(lane), column[1:0], chain_target[3:1]);
+                end
+              end
+            end
+          end
+          next_tag = next_last;
+          next_action = ACTION_SCALE;
+          next_init = INIT_FIFO;
+          next_recip = finisher;
+          next_sum_lanes = LANES'(1) << owner_of(finisher);
+          next_broadcast = 1'b1;
+          next_everyone = 1'b1;
+          next_index = {1'b1, sub[0], finisher[1:0]};
+          next_memory = (pass_two ? MEMORY_SOL0 : MEMORY_CB0) + {3'd0, sub[0]};
+          next_address = {symbol, 3'd0} + {5'd0, finisher[3:1]};
+          if (finisher[0])
+            next_hold = 1'b1;
+          else begin
+            next_write = 1'b1;
+            next_high = ({1'b0, finisher} + 5'd1 < count) ? HIGH_HELD : HIGH_ZERO;
+          end
+        end
+      end
+
+      PHASE_POWER: begin
+        // output power of each live code from the first solution
+        next_valid = 1'b1;
+        next_lanes = '1;
+        next_accumulator = 1'b0;
+        next_first = symbol == 5'd0;
+        next_last = symbol == 5'd21;
+        cb0_read = 1'b1;
+        cb1_read = 1'b1;
+        cb0_address = {symbol, 3'd0} + {5'd0, output_position[3:1]};
+        cb1_address = cb0_address;
+        for (int lane = 0; lane < LANES; lane++) begin
+          next_a_select[lane] = (lane < 2) ? SELECT_BUS : SELECT_ZERO;
+          next_b_select[lane] = SELECT_BUS;
+          next_bus_select[lane] = (lane == 1) ? {2'b10, output_position[0]} : {2'b01, output_position[0]};
+        end
+        next_tag = next_last;
+        next_action = ACTION_POWER;
+        next_code = output_code;
+        next_sum_lanes = 4'b0011;
+      end
+
+      PHASE_GAIN: begin
+        // columns of W, the noise factor's inverse, and the gain of each code
+        next_valid = 1'b1;
+        next_lanes = '1;
+        next_accumulator = 1'b0;
+        next_conjugate = gain_element;
+        next_negate = !gain_element;
+        next_first = term == 4'd0;
+        next_last = term == term_last;
+        wait_gap = next_last && since < 5'(CHAIN_GAP);
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_term = term + count_total[lane] - term_last - 4'd1 + {1'b0, count_off[lane]};
+          next_a_select[lane] = SELECT_REGISTER;
+          next_a_index[lane] = {2'b11, lane_term[1:0]};
+          if ((element == column && !gain_element) || term + count_total[lane] <= term_last)
+            next_b_select[lane] = SELECT_ZERO;
+          else if (gain_element) begin
+            next_b_select[lane] = SELECT_REGISTER;
+            next_b_index[lane] = {2'b11, lane_term[1:0]};
+          end
+          else begin
+            next_b_select[lane] = element[0] ? SELECT_HIGH : SELECT_LOW;
+            fac_read[lane] = 1'b1;
+            fac_address[lane] = triangle_word(lower_base, 2'(lane), lane_term[1:0], element[3:1]);
+          end
+        end
+        next_tag = next_last;
+        next_recip = element;
+        next_broadcast = 1'b1;
+        next_lane = owner_of(element);
+        next_index = {2'b11, slot_of(element)};
+        if (gain_element) begin
+          next_action = ACTION_GAIN;
+          next_code = column_code;
+          next_broadcast = 1'b0;
+        end
+        else if (element == column) begin
+          next_action = ACTION_DIAGONAL;
+          next_init = INIT_RECIP;
+        end
+        else
+          next_action = ACTION_SCALE;
+      end
+
+      PHASE_OUTPUT: begin
+        // solutions of the surviving codes, read against the stage's free entries
+        if (!output_issued && {1'b0, recent_reads} < output_free) begin
+          next_valid = 1'b1;
+          next_push = 1'b1;
+          if (pass_two) begin
+            sol0_read = !sub[0];
+            sol1_read = sub[0];
+          end
+          else begin
+            cb0_read = !sub[0];
+            cb1_read = sub[0];
+          end
+          cb0_address = {symbol, 3'd0} + {5'd0, output_position[3:1]};
+          cb1_address = cb0_address;
+          sol0_address = cb0_address;
+          sol1_address = cb0_address;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    next_reads = {sol1_read, sol0_read, cor1_read, cor0_read, cb1_read, cb0_read, fac_read, rsp1_read, rsp0_read};
+    stall = |(next_reads & pending) || wait_gap;
+    advance = next_valid && !stall;
+    if (stall) begin
+      rsp0_read = 1'b0;
+      rsp1_read = 1'b0;
+      fac_read = '0;
+      cb0_read = 1'b0;
+      cb1_read = 1'b0;
+      cor0_read = 1'b0;
+      cor1_read = 1'b0;
+      sol0_read = 1'b0;
+      sol1_read = 1'b0;
+    end
+  end
+
+  // issue registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= '0;
+      issue_load_valid <= '0;
+      tag_valid <= 1'b0;
+      init_valid <= 1'b0;
+      recip_valid <= 1'b0;
+    end
+    else begin
+      issue_valid <= advance ? next_lanes : '0;
+      issue_load_valid <= advance ? next_load_valid : '0;
+      tag_valid <= advance && next_tag;
+      init_valid <= advance && next_init_valid;
+      recip_valid <= advance && next_recip_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_first <= next_first;
+    issue_last <= next_last;
+    issue_accumulator <= next_accumulator;
+    issue_conjugate <= next_conjugate;
+    issue_negate <= next_negate;
+    issue_a_select <= next_a_select;
+    issue_a_index <= next_a_index;
+    issue_b_select <= next_b_select;
+    issue_b_index <= next_b_index;
+    issue_bus_select <= next_bus_select;
+    issue_word_select <= next_word_select;
+    issue_load_index <= next_load_index;
+    issue_load_source <= next_load_source;
+    tag_accumulator <= next_accumulator;
+    tag_action <= next_action;
+    tag_init <= next_init;
+    tag_recip <= next_recip;
+    tag_code <= next_code;
+    tag_write <= next_write;
+    tag_memory <= next_memory;
+    tag_address <= next_address;
+    tag_hold <= next_hold;
+    tag_low <= next_low;
+    tag_high <= next_high;
+    tag_broadcast <= next_broadcast;
+    tag_lane <= next_lane;
+    tag_everyone <= next_everyone;
+    tag_index <= next_index;
+    tag_lanes <= next_sum_lanes;
+    init_dual <= next_init_dual;
+    init_source <= next_init_source;
+    init_half <= next_init_half;
+    init_conjugate <= next_init_conjugate;
+    recip_lane <= next_recip_lane;
+    recip_half <= next_recip_half;
+    recip_index <= element;
+  end
+
+  // response copy, two taps a word, written when the read data arrives
+  logic [2:0]  copy_pipe_valid;
+  logic [2:0]  copy_pipe_code [3];
+  logic [4:0]  copy_pipe_tap [3];
+  logic [31:0] copy_held0;
+  logic [31:0] copy_held1;
+  logic        copy_second;
+  logic [7:0]  copy_second_address;
+  logic [63:0] copy_second_data;
+  logic        copy_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_pipe_valid <= 3'd0;
+    else
+      copy_pipe_valid <= {copy_pipe_valid[1:0], advance && next_copy};
+  end
+
+  always_ff @(posedge clk) begin
+    copy_pipe_code[0] <= tile_r[2:0];
+    copy_pipe_tap[0] <= tap;
+    copy_pipe_code[1] <= copy_pipe_code[0];
+    copy_pipe_tap[1] <= copy_pipe_tap[0];
+    copy_pipe_code[2] <= copy_pipe_code[1];
+    copy_pipe_tap[2] <= copy_pipe_tap[1];
+  end
+
+  assign copy_now = copy_pipe_valid[2] && copy_pipe_tap[2][0];
+
+  always_comb begin
+    copy_write = 1'b0;
+    copy_address = 8'd0;
+    copy_data = 64'd0;
+    if (copy_now) begin
+      copy_write = 1'b1;
+      copy_address = {1'b0, copy_pipe_code[2], copy_pipe_tap[2][4:1]};
+      copy_data = (copy_pipe_tap[2] == 5'd31) ? {32'd0, copy_held0} : {rsp0_rdata, copy_held0};
+    end
+    else if (copy_second) begin
+      copy_write = 1'b1;
+      copy_address = copy_second_address;
+      copy_data = copy_second_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_second <= 1'b0;
+    else
+      copy_second <= copy_now;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_pipe_valid[2] && !copy_pipe_tap[2][0]) begin
+      copy_held0 <= rsp0_rdata;
+      copy_held1 <= rsp1_rdata;
+    end
+    copy_second_address <= {1'b1, copy_pipe_code[2], copy_pipe_tap[2][4:1]};
+    copy_second_data <= (copy_pipe_tap[2] == 5'd31) ? {32'd0, copy_held1} : {rsp1_rdata, copy_held1};
+  end
+
+  // output pushes, aligned with the read data
+  logic [2:0]  push_pipe_valid;
+  logic [2:0]  push_pipe_half;
+  logic [2:0]  push_pipe_field;
+  logic [3:0]  push_pipe_code [3];
+  logic [2:0]  push_pipe_last;
+  logic        output_last;
+  logic [63:0] push_word;
+
+  assign output_last = element == 4'(population(final_mask) - 5'd1) && sub[0] && symbol == 5'd21;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      push_pipe_valid <= 3'd0;
+    else
+      push_pipe_valid <= {push_pipe_valid[1:0], advance && next_push};
+  end
+
+  always_ff @(posedge clk) begin
+    push_pipe_half <= {push_pipe_half[1:0], output_position[0]};
+    push_pipe_field <= {push_pipe_field[1:0], sub[0]};
+    push_pipe_code[0] <= output_code;
+    push_pipe_code[1] <= push_pipe_code[0];
+    push_pipe_code[2] <= push_pipe_code[1];
+    push_pipe_last <= {push_pipe_last[1:0], output_last};
+  end
+
+  assign recent_reads = {2'd0, push_pipe_valid[0]} + {2'd0, push_pipe_valid[1]} + {2'd0, push_pipe_valid[2]} + {2'd0, push_valid_late[0]} + {2'd0, push_valid_late[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      push_valid_late <= 2'd0;
+    else
+      push_valid_late <= {push_valid_late[0], push_pipe_valid[2]};
+  end
+
+  always_comb begin
+    if (pass_two)
+      push_word = push_pipe_field[2] ? sol1_rdata : sol0_rdata;
+    else
+      push_word = push_pipe_field[2] ? cb1_rdata : cb0_rdata;
+  end
+
+  assign push_valid = push_pipe_valid[2];
+  assign push_data = push_pipe_half[2] ? push_word[63:32] : push_word[31:0];
+  assign push_code = push_pipe_code[2];
+  assign push_last = push_pipe_last[2];
+
+  // exponents
+  logic [5:0]  energy_length;
+  logic [15:0] diagonal_max;
+
+  assign energy_length = bit_length(energy_max);
+
+  jd_write_back u_diagonal_max (
+    .value (energy_max),
+    .shift (s_t),
+    .result(diagonal_max)
+  );
+
+  // barrier: every result written and every pivot back
+  logic quiet;
+
+  assign quiet = !result_busy && !pivot_busy && pending == 12'd0 && !tag_valid;
+
+  // pivots
+  logic [28:0] d_magnitude;
+  logic [28:0] d_difference;
+
+  always_comb begin
+    d_magnitude = current_d[28:0];
+    if (current_d[28:0] >= previous_d[pivot_code])
+      d_difference = current_d[28:0] - previous_d[pivot_code];
+    else
+      d_difference = previous_d[pivot_code] - current_d[28:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (pivot_valid)
+      current_d <= pivot_d;
+    if (pivot_done && !pivot_dead)
+      previous_d[pivot_code] <= current_d[28:0];
+  end
+
+  // phase control
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      step <= STEP_BARRIER;
+      resume <= STEP_BARRIER;
+      busy <= 1'b0;
+      done <= 1'b0;
+      load_start <= 1'b0;
+      loaded <= 1'b0;
+      tile_q <= 2'd0;
+      tile_r <= 5'd0;
+      tap <= 5'd0;
+      sub <= 2'd0;
+      row <= 3'd0;
+      column <= 4'd0;
+      element <= 4'd0;
+      term <= 4'd0;
+      symbol <= 5'd0;
+      since <= 5'd0;
+      since_write <= 5'd31;
+      energy_max <= 40'd0;
+      result_keep <= 16'd0;
+      result_survivors <= 5'd0;
+      result_unsettled <= 1'b0;
+      row_count <= 3'd0;
+      live <= 16'd0;
+      row_settled <= 1'b0;
+      unsettled <= 1'b0;
+      pivot_busy <= 1'b0;
+      pivot_code <= 4'd0;
+      recip_row <= 3'd0;
+      recip_loaded <= 1'b0;
+      final_mask <= 16'd0;
+      pass_two <= 1'b0;
+      output_issued <= 1'b0;
+      rank_decide <= 1'b0;
+      ranked <= 1'b0;
+      gain_element <= 1'b0;
+      noise_dead <= 16'd0;
+      kind <= KIND_FORWARD;
+      forward_count <= 3'd0;
+      forward_live <= 16'd0;
+      back_slot <= 3'd0;
+      for (int index = 0; index < 6; index++)
+        row_mask[index] <= 16'd0;
+    end
+    else begin
+      done <= 1'b0;
+      load_start <= 1'b0;
+      rank_decide <= 1'b0;
+      if (since != 5'd31)
+        since <= since + 5'd1;
+      if (since_write != 5'd31)
+        since_write <= since_write + 5'd1;
+      if (advance && next_tag && next_write && phase == PHASE_BACKWARD)
+        since_write <= 5'd0;
+      if (load_done)
+        loaded <= 1'b1;
+      if (energy_valid) begin
+        if (energy0 > energy_max && energy0 >= energy1)
+          energy_max <= energy0;
+        else if (energy1 > energy_max)
+          energy_max <= energy1;
+      end
+
+      // pivot results
+      if (advance && next_tag && next_action == ACTION_PIVOT) begin
+        pivot_busy <= 1'b1;
+        pivot_code <= column_code;
+      end
+      if (pivot_done) begin
+        pivot_busy <= 1'b0;
+        if (pivot_dead && kind == KIND_NOISE)
+          noise_dead[pivot_code] <= 1'b1;
+        else if (pivot_dead)
+          live[pivot_code] <= 1'b0;
+        else if (row != 3'd0 && d_difference > {8'd0, d_magnitude[28:8]})
+          row_settled <= 1'b0;
+      end
+
+      case (phase)
+        PHASE_IDLE: begin
+          if (start) begin
+            phase <= PHASE_ENERGY;
+            busy <= 1'b1;
+            load_start <= 1'b1;
+            loaded <= 1'b0;
+            energy_max <= 40'd0;
+            tile_q <= 2'd0;
+            tile_r <= 5'd0;
+            tap <= 5'd0;
+            sub <= 2'd0;
+            result_keep <= 16'd0;
+            result_survivors <= 5'd0;
+            result_unsettled <= 1'b0;
+            unsettled <= 1'b0;
+            pass_two <= 1'b0;
+            final_mask <= 16'd0;
+            recip_loaded <= 1'b0;
+            noise_dead <= 16'd0;
+          end
+        end
+
+        PHASE_ENERGY: begin
+          if (advance) begin
+            tap <= tap + 5'd1;
+            if (tap == 5'd31) begin
+              tile_r <= tile_r + 5'd1;
+              if (tile_r == 5'd7) begin
+                tile_r <= 5'd0;
+                phase <= PHASE_ENERGY_DRAIN;
+              end
+            end
+          end
+        end
+
+        PHASE_ENERGY_DRAIN: begin
+          if (!result_busy && copy_pipe_valid == 3'd0 && !copy_second)
+            phase <= PHASE_EXPONENT;
+        end
+
+        PHASE_EXPONENT: begin
+          if (energy_max == 40'd0)
+            phase <= PHASE_FINISH;
+          else begin
+            phase <= PHASE_T0;
+            tile_q <= 2'd0;
+            tile_r <= 5'd0;
+          end
+        end
+
+        PHASE_T0, PHASE_T1, PHASE_MATCH: begin
+          if (advance) begin
+            sub[0] <= !sub[0];
+            if (sub[0]) begin
+              tap <= tap + 5'd1;
+              if (tap == last_tap) begin
+                tap <= 5'd0;
+                tile_r <= tile_r + 5'd1;
+                if (tile_r == last_r) begin
+                  tile_q <= tile_q + 2'd1;
+                  tile_r <= (phase == PHASE_T0) ? {2'd0, tile_q + 2'd1, 1'b0} : 5'd0;
+                  if (tile_q == 2'd3) begin
+                    tile_q <= 2'd0;
+                    tile_r <= 5'd0;
+                    case (phase)
+                      PHASE_T0: phase <= PHASE_T1;
+                      PHASE_T1: phase <= PHASE_LOAD_WAIT;
+                      default: begin
+                        phase <= PHASE_FACTOR;
+                        kind <= KIND_FORWARD;
+                        step <= STEP_BARRIER;
+                        resume <= STEP_ROW_START;
+                        row <= 3'd0;
+                        row_mask[0] <= 16'hffff;
+                        live <= 16'hffff;
+                        row_settled <= 1'b1;
+                        term <= 4'd0;
+                        sub <= 2'd0;
+                      end
+                    endcase
+                  end
+                end
+              end
+            end
+          end
+        end
+
+        PHASE_LOAD_WAIT: begin
+          if (loaded && !result_busy)
+            phase <= PHASE_MATCH;
+        end
+
+        PHASE_FACTOR: begin
+          case (step)
+            STEP_BARRIER: begin
+              if (quiet) begin
+                step <= resume;
+                term <= 4'd0;
+                sub <= 2'd0;
+              end
+            end
+
+            STEP_ROW_START: begin
+              resume <= STEP_LOAD;
+              column <= 4'd0;
+              element <= 4'd0;
+              term <= 4'd0;
+              sub <= 2'd0;
+              step <= (row == 3'd0) ? STEP_BARRIER : STEP_OFF_LOAD;
+              since <= 5'd31;
+            end
+
+            STEP_ROW_END: begin
+              // settling decision
+              if (kind == KIND_NOISE) begin
+                phase <= PHASE_GAIN;
+                column <= 4'd0;
+                element <= 4'd0;
+                term <= 4'd0;
+                sub <= 2'd0;
+                since <= 5'd31;
+              end
+              else begin
+                row_mask[row + 3'd1] <= live;
+                if ((row != 3'd0 && row_settled) || row == 3'd4 || live == 16'd0) begin
+                  row_count <= row + 3'd1;
+                  recip_row <= slot_in_use(kind, row, scratch);
+                  recip_loaded <= kind != KIND_BACKWARD;
+                  if (row == 3'd4 && !row_settled)
+                    unsettled <= 1'b1;
+                  symbol <= 5'd0;
+                  element <= 4'd0;
+                  column <= 4'd0;
+                  term <= 4'd0;
+                  sub <= 2'd0;
+                  step <= STEP_BARRIER;
+                  case (kind)
+                    KIND_FORWARD: begin
+                      forward_count <= row + 3'd1;
+                      forward_live <= live;
+                      final_mask <= live;
+                      phase <= (live == 16'd0) ? PHASE_FINISH : PHASE_FORWARD;
+                    end
+                    KIND_BACKWARD: begin
+                      // noise factor over the forward factor's live codes
+                      back_slot <= slot_in_use(kind, row, scratch);
+                      kind <= KIND_NOISE;
+                      row <= 3'd0;
+                      resume <= STEP_LOAD;
+                      since <= 5'd31;
+                    end
+                    default: begin
+                      final_mask <= live;
+                      phase <= (live == 16'd0) ? PHASE_FINISH : PHASE_FORWARD;
+                    end
+                  endcase
+                end
+                else begin
+                  row <= row + 3'd1;
+                  row_settled <= 1'b1;
+                  step <= STEP_ROW_START;
+                end
+              end
+            end
+
+            STEP_OFF_LOAD: begin
+              if (advance) begin
+                term <= term + 4'd1;
+                if (term == 4'd3) begin
+                  term <= 4'd0;
+                  sub <= 2'd0;
+                  element <= 4'd0;
+                  step <= STEP_OFF_PAIRS;
+                end
+              end
+            end
+
+            STEP_OFF_PAIRS: begin
+              if (advance) begin
+                sub[0] <= !sub[0];
+                if (next_tag && sub[0] && element == 4'd0)
+                  since <= 5'd0;
+                if (sub[0]) begin
+                  term <= term + 4'd1;
+                  if (term == term_last) begin
+                    term <= 4'd0;
+                    element <= element + 4'd1;
+                    if (element == 4'(count[4:1] + {4'd0, count[0]} - 5'd1)) begin
+                      element <= 4'd0;
+                      column <= column + 4'd1;
+                      step <= STEP_OFF_LOAD;
+                      if ({1'b0, column} == count - 5'd1) begin
+                        column <= 4'd0;
+                        step <= STEP_BARRIER;
+                        resume <= STEP_LOAD;
+                      end
+                    end
+                  end
+                end
+              end
+            end
+
+            STEP_LOAD: begin
+              if (advance) begin
+                term <= term + 4'd1;
+                if (term == 4'd3 && kind != KIND_NOISE)
+                  term <= 4'd8;
+                if (term == 4'd11) begin
+                  term <= 4'd0;
+                  step <= STEP_DIAGONAL;
+                end
+              end
+            end
+
+            STEP_DIAGONAL: begin
+              if (advance) begin
+                term <= term + 4'd1;
+                if (term == term_last) begin
+                  term <= 4'd0;
+                  sub <= 2'd0;
+                  since <= 5'd0;
+                  element <= {1'b0, column[3:1]};
+                  step <= STEP_PAIRS;
+                end
+              end
+            end
+
+            STEP_PAIRS: begin
+              if (advance) begin
+                sub[0] <= !sub[0];
+                if (next_last && sub[0] && {1'b0, element} == ({1'b0, column} + 5'd1) >> 1)
+                  since_write <= 5'd0;
+                if (sub[0]) begin
+                  term <= term + 4'd1;
+                  if (term == term_last) begin
+                    term <= 4'd0;
+                    element <= element + 4'd1;
+                    if (element == 4'(count[4:1] + {4'd0, count[0]} - 5'd1)) begin
+                      column <= column + 4'd1;
+                      step <= STEP_LOAD;
+                      if ({1'b0, column} == count - 5'd1) begin
+                        step <= STEP_BARRIER;
+                        resume <= STEP_ROW_END;
+                      end
+                    end
+                  end
+                end
+              end
+            end
+
+            default: step <= STEP_BARRIER;
+          endcase
+        end
+
+        PHASE_FORWARD, PHASE_BACKWARD: begin
+          case (step)
+            STEP_BARRIER: begin
+              // symbol start: reciprocals of its row, if not already held
+              if (quiet || (phase == PHASE_BACKWARD && symbol != 5'd21 && recip_loaded && recip_row == symbol_row)) begin
+                element <= (phase == PHASE_FORWARD) ? 4'd0 : element;
+                term <= 4'd0;
+                sub <= 2'd0;
+                if (!recip_loaded || recip_row != symbol_row) begin
+                  step <= STEP_RECIP;
+                  element <= 4'd0;
+                end
+                else if (phase == PHASE_FORWARD) begin
+                  step <= STEP_ELEMENT;
+                  element <= 4'd0;
+                  since <= 5'd31;
+                end
+                else begin
+                  step <= STEP_INIT;
+                  element <= 4'd0;
+                end
+              end
+            end
+
+            STEP_RECIP: begin
+              if (advance) begin
+                element <= element + 4'd1;
+                if ({1'b0, element} == count - 5'd1) begin
+                  element <= 4'd0;
+                  recip_row <= symbol_row;
+                  recip_loaded <= 1'b1;
+                  step <= STEP_BARRIER;
+                end
+              end
+            end
+
+            STEP_ELEMENT: begin
+              if (advance) begin
+                sub[0] <= !sub[0];
+                if (next_last && !sub[0])
+                  since <= 5'd0;
+                if (sub[0]) begin
+                  term <= term + 4'd1;
+                  if (term == term_last) begin
+                    term <= 4'd0;
+                    element <= element + 4'd1;
+                    if ({1'b0, element} == count - 5'd1) begin
+                      element <= 4'd0;
+                      if (symbol == 5'd21) begin
+                        phase <= PHASE_BACKWARD;
+                        step <= STEP_BARRIER;
+                        column <= 4'((count - 5'd1) >> 2);
+                      end
+                      else begin
+                        symbol <= symbol + 5'd1;
+                        if (symbol + 5'd1 < {2'd0, row_count})
+                          step <= STEP_BARRIER;
+                      end
+                    end
+                  end
+                end
+              end
+            end
+
+            STEP_INIT: begin
+              if (advance) begin
+                element <= element + 4'd1;
+                if (element == round_high - round_low) begin
+                  element <= 4'd0;
+                  term <= 4'd0;
+                  sub <= 2'd0;
+                  step <= STEP_GROUPS;
+                end
+              end
+            end
+
+            STEP_GROUPS: begin
+              if (advance) begin
+                sub <= sub + 2'd1;
+                if (next_last && sub == 2'd2)
+                  since <= 5'd0;
+                if (sub == 2'd3) begin
+                  term <= term + 4'd1;
+                  if (term == groups - 4'd1) begin
+                    term <= 4'd0;
+                    element <= 4'd1;
+                    sub <= 2'd0;
+                    step <= STEP_CHAIN;
+                    if (round_high == round_low)
+                      step <= STEP_DRAIN;
+                  end
+                end
+              end
+            end
+
+            STEP_CHAIN: begin
+              if (advance) begin
+                sub[0] <= !sub[0];
+                if (!sub[0])
+                  since <= 5'd0;
+                if (sub[0]) begin
+                  element <= element + 4'd1;
+                  if (element == round_high - round_low)
+                    step <= STEP_DRAIN;
+                end
+              end
+            end
+
+            STEP_DRAIN: begin
+              // next round, next symbol, or the output
+              begin
+                element <= 4'd0;
+                term <= 4'd0;
+                sub <= 2'd0;
+                if (column != 4'd0) begin
+                  column <= column - 4'd1;
+                  step <= STEP_INIT;
+                end
+                else if (symbol != 5'd0) begin
+                  symbol <= symbol - 5'd1;
+                  step <= STEP_BARRIER;
+                  column <= 4'((population(row_mask[(symbol - 5'd1 >= {2'd0, row_count}) ? row_count - 3'd1 : 3'(symbol - 5'd1)]) - 5'd1) >> 2);
+                end
+                else if (quiet) begin
+                  phase <= pass_two ? PHASE_OUTPUT : PHASE_POWER;
+                  element <= 4'd0;
+                  symbol <= 5'd0;
+                  sub <= 2'd0;
+                  output_issued <= 1'b0;
+                end
+              end
+            end
+
+            default: step <= STEP_BARRIER;
+          endcase
+        end
+
+        PHASE_OUTPUT: begin
+          if (advance) begin
+            symbol <= symbol + 5'd1;
+            if (symbol == 5'd21) begin
+              symbol <= 5'd0;
+              sub[0] <= !sub[0];
+              if (sub[0]) begin
+                element <= element + 4'd1;
+                if (output_last)
+                  output_issued <= 1'b1;
+              end
+            end
+          end
+          if (symbol_last)
+            phase <= PHASE_FINISH;
+        end
+
+        PHASE_POWER: begin
+          if (advance) begin
+            symbol <= symbol + 5'd1;
+            if (symbol == 5'd21) begin
+              symbol <= 5'd0;
+              element <= element + 4'd1;
+              if ({1'b0, element} == population(forward_live) - 5'd1) begin
+                // backward recursion over the live codes, in free factor slots
+                phase <= PHASE_FACTOR;
+                kind <= KIND_BACKWARD;
+                step <= STEP_BARRIER;
+                resume <= STEP_ROW_START;
+                row <= 3'd0;
+                for (int index = 0; index < 6; index++)
+                  forward_mask[index] <= row_mask[index];
+                row_mask[0] <= forward_live;
+                live <= forward_live;
+                row_settled <= 1'b1;
+              end
+            end
+          end
+        end
+
+        PHASE_GAIN: begin
+          if (advance) begin
+            term <= term + 4'd1;
+            if (next_last)
+              since <= 5'd0;
+            if (term == term_last) begin
+              term <= 4'd0;
+              element <= element + 4'd1;
+              if ({1'b0, element} == count - 5'd1)
+                gain_element <= 1'b1;
+              if (gain_element) begin
+                gain_element <= 1'b0;
+                column <= column + 4'd1;
+                element <= column + 4'd1;
+                if ({1'b0, column} == count - 5'd1) begin
+                  phase <= PHASE_RANK;
+                  ranked <= 1'b0;
+                end
+              end
+            end
+          end
+        end
+
+        PHASE_RANK: begin
+          if (!ranked && quiet) begin
+            rank_decide <= 1'b1;
+            ranked <= 1'b1;
+          end
+          if (rank_done) begin
+            element <= 4'd0;
+            symbol <= 5'd0;
+            sub <= 2'd0;
+            term <= 4'd0;
+            column <= 4'd0;
+            if (rank_keep == forward_live) begin
+              // nothing dropped: the first solution is the output
+              for (int index = 0; index < 6; index++)
+                row_mask[index] <= forward_mask[index];
+              row_count <= forward_count;
+              final_mask <= forward_live;
+              output_issued <= 1'b0;
+              phase <= PHASE_OUTPUT;
+            end
+            else if (rank_keep == 16'd0) begin
+              final_mask <= 16'd0;
+              phase <= PHASE_FINISH;
+            end
+            else begin
+              phase <= PHASE_FACTOR;
+              kind <= KIND_REFACTOR;
+              step <= STEP_BARRIER;
+              resume <= STEP_ROW_START;
+              row <= 3'd0;
+              row_mask[0] <= rank_keep;
+              live <= rank_keep;
+              row_settled <= 1'b1;
+              pass_two <= 1'b1;
+            end
+          end
+        end
+
+        PHASE_FINISH: begin
+          busy <= 1'b0;
+          done <= 1'b1;
+          phase <= PHASE_IDLE;
+          result_keep <= final_mask;
+          result_survivors <= population(final_mask);
+          result_unsettled <= unsettled;
+        end
+
+        default: phase <= PHASE_IDLE;
+      endcase
+    end
+  end
+
+  // exponents of the slot
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_IDLE && start) begin
+      threshold <= cfg_threshold;
+      output_scale <= cfg_out_shift;
+    end
+    if (phase == PHASE_EXPONENT) begin
+      s_t <= 8'(energy_length) - 8'sd14;
+    end
+    if (phase == PHASE_LOAD_WAIT) begin
+      s_y <= 8'sd3 + ((8'(energy_length) + 8'd1) >>> 1) + 8'(bit_length({28'd0, chip_max})) - 8'sd15;
+    end
+    out_shift <= 8'sd14 + s_t - s_y - 8'(output_scale);
+    floor_d <= {20'd0, diagonal_max, 4'd0};
+  end
+
+  assign rank_live = forward_live;
+
+  assign wb_shift = (phase == PHASE_MATCH || phase == PHASE_FACTOR) ? s_y : s_t;
+
+endmodule
