@@ -227,7 +227,7 @@ W is held with 10 fractional bits, so it saturates at 32 when a noise pivot lies
 Ranker and keep term
 --------------------
 
-The ranker receives P_k and G_k of every live code, holds the strongest power and gain, and, once all of them are final, decides one code a cycle in increasing code order.
+The ranker receives P_k and G_k of every live code, holds the strongest power and gain, and, once all of them are final, decides the codes in increasing code order, 11 cycles a code, with the threshold product formed by a shift-and-add multiplier (196 to 231 cycles from the last input to the surviving mask).
 Each decision passes through one registered keep term into the surviving mask, which is the head of the issue loop.
 Powers and gains are held as 16-bit mantissas on the slot's exponents eP and eG, so the keep compare is exact on the mantissas as the Arithmetic section states.
 
@@ -357,7 +357,7 @@ jd_command                u_command                      clk_jd decision of STAR
 jd_core                   u_core                         the datapath, its memories and units
 jd_loader                 u_loader                       burst-buffer reads with a two-cycle latency, chip packing into CB0 and CB1, M_e
 jd_lane_array, jd_lane    u_lanes                        LANES = 4 complex MAC lanes with two accumulators each, WB write-back, operand routing
-jd_pivot                  u_pivot                        reciprocal square root and floor test, pipelined, 12 cycles, one input a cycle
+jd_pivot                  u_pivot                        reciprocal square root and floor test, 12 cycles, one pivot in flight, one shared multiplier
 jd_ranker                 u_ranker                       power and gain maxima, keep decisions, surviving mask, Pm_max
 jd_sequencer              u_sequencer                    phase control, positions, masks, compaction table, addresses for every memory
 jd_output                 u_output                       output scaling and an eight-entry FIFO at the east port

@@ -91,40 +91,57 @@ module jd_ranker (
     assign gain_shift[code] = gain_value[20:16];
   end
 
-  // pass 1 finds the block exponents of the codes alive at both pivots, pass 2 decides one code a cycle
-  logic       finding;
-  logic       setup;
-  logic       scanning;
+  // pass 1 finds the block exponents of the codes alive at both pivots, pass 2 decides one code in
+  // eleven cycles on a radix-4 multiplier
+  typedef enum logic [2:0] {IDLE, FIND, EXPONENT, ALIGN, RANK} state_t;
+
+  state_t     state;
   logic [3:0] scan_code;
+  logic [3:0] phase;
+  logic [5:0] align_count;
   logic       scan_alive;
+  logic       last_phase;
 
   assign scan_alive = live_mask[scan_code] && !noise_dead[scan_code];
+  assign last_phase = phase == 4'd10;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finding <= 1'b0;
-      setup <= 1'b0;
-      scanning <= 1'b0;
+      state <= IDLE;
       scan_code <= 4'd0;
+      phase <= 4'd0;
     end
     else if (clear) begin
-      finding <= 1'b0;
-      setup <= 1'b0;
-      scanning <= 1'b0;
+      state <= IDLE;
       scan_code <= 4'd0;
+      phase <= 4'd0;
     end
     else begin
-      if (decide)
-        finding <= 1'b1;
-      else if (scan_code == 4'd15)
-        finding <= 1'b0;
-      setup <= finding && scan_code == 4'd15;
-      if (setup)
-        scanning <= 1'b1;
-      else if (scan_code == 4'd15)
-        scanning <= 1'b0;
-      if (finding || scanning)
-        scan_code <= scan_code + 4'd1;
+      case (state)
+        IDLE:
+          if (decide)
+            state <= FIND;
+        FIND: begin
+          scan_code <= scan_code + 4'd1;
+          if (scan_code == 4'd15)
+            state <= EXPONENT;
+        end
+        EXPONENT:
+          state <= ALIGN;
+        ALIGN:
+          if (align_count == 6'd0)
+            state <= RANK;
+        RANK: begin
+          phase <= last_phase ? 4'd0 : phase + 4'd1;
+          if (last_phase) begin
+            scan_code <= scan_code + 4'd1;
+            if (scan_code == 4'd15)
+              state <= IDLE;
+          end
+        end
+        default:
+          state <= IDLE;
+      endcase
     end
   end
 
@@ -143,7 +160,7 @@ module jd_ranker (
       gain_exponent <= 5'd0;
       power_mantissa_max <= 16'd0;
     end
-    else if (finding && scan_alive) begin
+    else if (state == FIND && scan_alive) begin
       if (stronger) begin
         power_exponent <= power_shift[scan_code];
         power_mantissa_max <= power_mantissa[scan_code];
@@ -153,112 +170,141 @@ module jd_ranker (
     end
   end
 
-  // threshold times 11, and 2 sY - sT + 10
-  logic [27:0]       threshold_11;
-  logic signed [9:0] exponent_base;
+  // keep when Pm * 2^E > 44 * THRESHOLD * Gm, taken as Pm * 2^(E - 2) > 11 * THRESHOLD * Gm
+  // With F = E - 2, the multiplier gives Q = floor(X * Gm / 2^18) for X = 11 * THRESHOLD * 2^max(18 - F, 0),
+  // so the bound floor(11 * THRESHOLD * Gm / 2^F) is Q shifted right by max(F - 18, 0).
+  // X saturates at 2^34, where any nonzero Gm already puts the bound above every mantissa.
+  logic signed [9:0]  exponent_base;
+  logic signed [10:0] exponent;
+  logic [5:0]         bound_shift;
 
   always_ff @(posedge clk) begin
-    if (decide) begin
-      threshold_11 <= {1'b0, threshold, 3'd0} + {3'd0, threshold, 1'b0} + {4'd0, threshold};
-      exponent_base <= 10'sd10 + 10'(2 * s_y) - 10'(s_t);
+    if (decide)
+      exponent_base <= 10'sd8 + 10'(2 * s_y) - 10'(s_t);
+  end
+
+  assign exponent = 11'(signed'({1'b0, power_exponent})) - 11'(signed'({1'b0, gain_exponent})) +
+                    11'(exponent_base) - 11'sd18;
+
+  always_ff @(posedge clk) begin
+    if (state == EXPONENT) begin
+      if (exponent > 11'sd32)
+        bound_shift <= 6'd32;
+      else if (exponent > 11'sd0)
+        bound_shift <= 6'(exponent);
+      else
+        bound_shift <= 6'd0;
     end
   end
 
-  // shift of the noise side
-  // the noise side is shifted left by 17 first, so one right shift of 17 + E covers both signs of E
-  logic [5:0]         bound_shift;
-  logic signed [10:0] shift_sum;
-
-  assign shift_sum = 11'(signed'({1'b0, power_exponent})) - 11'(signed'({1'b0, gain_exponent})) +
-                     11'(exponent_base) + 11'sd17;
-
   always_ff @(posedge clk) begin
-    if (setup) begin
-      if (shift_sum < 0)
-        bound_shift <= 6'd0;
-      else if (shift_sum > 11'sd63)
-        bound_shift <= 6'd63;
+    if (state == EXPONENT) begin
+      if (exponent < -11'sd35)
+        align_count <= 6'd35;
+      else if (exponent < 11'sd0)
+        align_count <= 6'(-exponent);
       else
-        bound_shift <= 6'(shift_sum);
+        align_count <= 6'd0;
     end
+    else if (state == ALIGN && align_count != 6'd0)
+      align_count <= align_count - 6'd1;
   end
 
   // stage a: mantissas on the block exponents
-  logic        valid_a;
-  logic [3:0]  code_a;
   logic        live_a;
+  logic [3:0]  code_a;
   logic [15:0] power_mantissa_a;
-  logic [15:0] gain_mantissa_a;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_a <= 1'b0;
-    else
-      valid_a <= scanning && !clear;
-  end
+  logic [15:0] gain_digits;
+  logic        gain_carry;
 
   always_ff @(posedge clk) begin
-    if (scanning) begin
+    if (state == RANK && phase == 4'd0) begin
       code_a <= scan_code;
       live_a <= scan_alive;
       power_mantissa_a <= power_mantissa[scan_code] >> (power_exponent - power_shift[scan_code]);
-      gain_mantissa_a <= gain_mantissa[scan_code] >> (gain_exponent - gain_shift[scan_code]);
     end
   end
 
-  // stage b: 44 * THRESHOLD * Gm = 4 * (11 * THRESHOLD) * Gm
-  logic        valid_b;
-  logic [3:0]  code_b;
-  logic        live_b;
-  logic [15:0] power_mantissa_b;
-  logic [45:0] noise_side_b;
+  // gain mantissa, two bits a step, with the bit below them for the booth digit
+  always_ff @(posedge clk) begin
+    if (state == RANK && phase == 4'd0) begin
+      gain_digits <= gain_mantissa[scan_code] >> (gain_exponent - gain_shift[scan_code]);
+      gain_carry <= 1'b0;
+    end
+    else if (state == RANK) begin
+      gain_digits <= {2'b00, gain_digits[15:2]};
+      gain_carry <= gain_digits[1];
+    end
+  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      valid_b <= 1'b0;
-    else
-      valid_b <= valid_a && !clear;
+  // multiplier: X is formed during pass 1 as T, T + 2T, 3T + 2 * 4T, then shifted during ALIGN
+  logic [34:0]        multiplicand;
+  logic signed [35:0] accumulator;
+  logic signed [36:0] sum;
+  logic signed [36:0] addend;
+  logic [2:0]         booth;
+  logic               forming;
+
+  assign forming = state == FIND && scan_code <= 4'd2;
+
+  always_comb begin
+    booth = {gain_digits[1:0], gain_carry};
+    if (forming)
+      booth = scan_code == 4'd2 ? 3'b011 : 3'b001;
+    case (booth)
+      3'b001, 3'b010: addend = 37'(multiplicand);
+      3'b011:         addend = 37'({multiplicand, 1'b0});
+      3'b100:         addend = -37'({multiplicand, 1'b0});
+      3'b101, 3'b110: addend = -37'(multiplicand);
+      default:        addend = 37'sd0;
+    endcase
+  end
+
+  assign sum = 37'(accumulator) + addend;
+
+  always_ff @(posedge clk) begin
+    if (decide || (state == RANK && phase == 4'd0))
+      accumulator <= '0;
+    else if (forming)
+      accumulator <= 36'(sum);
+    else if (state == RANK)
+      accumulator <= 36'(sum >>> 2);
   end
 
   always_ff @(posedge clk) begin
-    if (valid_a) begin
-      code_b <= code_a;
-      live_b <= live_a;
-      power_mantissa_b <= power_mantissa_a;
-      noise_side_b <= {44'(threshold_11) * 44'(gain_mantissa_a), 2'd0};
-    end
+    if (decide)
+      multiplicand <= 35'(threshold);
+    else if (forming && scan_code != 4'd2)
+      multiplicand <= {multiplicand[33:0], 1'b0};
+    else if (state == FIND && scan_code == 4'd3)
+      multiplicand <= 35'(accumulator);
+    else if (state == ALIGN && align_count != 6'd0)
+      multiplicand <= multiplicand[34:33] != 2'b00 ? 35'h4_0000_0000 : {multiplicand[33:0], 1'b0};
   end
 
-  // stage c: noise side on the power mantissa scale, saturated at 2^16
-  logic        valid_c;
-  logic [3:0]  code_c;
-  logic        live_c;
-  logic [15:0] power_mantissa_c;
-  logic [16:0] bound_c;
-  logic [62:0] bound_shifted;
+  // bound on the power mantissa scale, saturated at 2^16
+  logic [16:0] bound;
+  logic [31:0] quotient;
+  logic        compare_valid;
 
-  assign bound_shifted = {noise_side_b, 17'd0} >> bound_shift;
+  assign quotient = accumulator[31:0] >> bound_shift;
+
+  always_ff @(posedge clk) begin
+    if (state == RANK && last_phase)
+      bound <= quotient[31:16] != '0 ? 17'h10000 : {1'b0, quotient[15:0]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      valid_c <= 1'b0;
+      compare_valid <= 1'b0;
     else
-      valid_c <= valid_b && !clear;
-  end
-
-  always_ff @(posedge clk) begin
-    if (valid_b) begin
-      code_c <= code_b;
-      live_c <= live_b;
-      power_mantissa_c <= power_mantissa_b;
-      bound_c <= bound_shifted[62:16] != '0 ? 17'h10000 : {1'b0, bound_shifted[15:0]};
-    end
+      compare_valid <= state == RANK && last_phase && !clear;
   end
 
   // keep term, from registered operands only
   logic keep_term;
 
-  assign keep_term = live_c && {1'b0, power_mantissa_c} > bound_c;
+  assign keep_term = live_a && {1'b0, power_mantissa_a} > bound;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,11 +318,11 @@ module jd_ranker (
       done <= 1'b0;
     end
     else begin
-      if (valid_c) begin
-        keep[code_c] <= keep_term;
+      if (compare_valid) begin
+        keep[code_a] <= keep_term;
         survivors <= survivors + 5'(keep_term);
       end
-      done <= valid_c && code_c == 4'd15;
+      done <= compare_valid && code_a == 4'd15;
     end
   end
 endmodule

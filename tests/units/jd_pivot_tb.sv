@@ -66,17 +66,18 @@ module jd_pivot_tb;
     rst_n <= 1'b1;
     @(negedge clk);
     for (int index = 1; index <= count; index++) begin
-      // back-to-back inputs with occasional gaps
-      while ($urandom_range(0, 7) == 0) begin
-        in_valid <= 1'b0;
-        in_d <= 40'hx;
-        @(negedge clk);
-      end
+      // one pivot in flight, the next one from the cycle of out_valid onwards
       in_valid <= 1'b1;
       in_d <= vectors[index][39:0];
       floor_d <= vectors[index][79:40];
       sent.push_back(index);
       @(negedge clk);
+      in_valid <= 1'b0;
+      in_d <= 40'hx;
+      floor_d <= 40'hx;
+      while (!out_valid)
+        @(negedge clk);
+      repeat ($urandom_range(0, 3)) @(negedge clk);
     end
     in_valid <= 1'b0;
     repeat (LATENCY + 3) @(negedge clk);

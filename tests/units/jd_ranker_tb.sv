@@ -49,6 +49,7 @@ module jd_ranker_tb;
   int          kept = 0;
   int          dropped = 0;
   int          longest = 0;
+  int          shortest = 1000;
 
   // a random order of the codes in a mask, one a cycle with random gaps
   task automatic send_codes(input logic [15:0] mask, input int base, input bit gains);
@@ -112,11 +113,12 @@ module jd_ranker_tb;
       decide = 1'b1;
       @(negedge clk);
       decide = 1'b0;
-      while (!done && cycles < 100) begin
+      while (!done && cycles < 400) begin
         @(negedge clk);
         cycles++;
       end
       longest = cycles > longest ? cycles : longest;
+      shortest = cycles < shortest ? cycles : shortest;
       if (!done) begin
         errors++;
         $display("ERROR slot %0d: no done", slot);
@@ -140,8 +142,8 @@ module jd_ranker_tb;
       index += 17;
       slot++;
     end
-    $display("jd_ranker: %0d slots, %0d codes kept, %0d dropped, done %0d cycles after decide, %0d errors",
-             slot, kept, dropped, longest + 1, errors);
+    $display("jd_ranker: %0d slots, %0d codes kept, %0d dropped, done %0d to %0d cycles after decide, %0d errors",
+             slot, kept, dropped, shortest + 1, longest + 1, errors);
     if (errors == 0)
       $display("PASS jd_ranker");
     else

@@ -5,7 +5,7 @@ UNITS_VECTORS := $(UNITS_DIR)/vectors/pivot.hex
 # the clock gate wrapper instantiates a kit cell, so its simulation model is compiled too
 UNITS_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-UNITS_FLAGS := --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+UNITS_FLAGS := --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
 
 UNIT_SOURCES_jd_pivot := rtl/jd_pivot.sv rtl/jd_pivot_table.sv
 UNIT_SOURCES_jd_ranker := rtl/jd_ranker.sv
