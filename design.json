@@ -49,7 +49,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "camrose_jd_tb",
+    "files": [
+      "tb/camrose_jd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 34,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=codes",
+      "+test=pivots",
+      "+test=stalls +seed=1",
+      "+test=registers",
+      "+test=reset_jd",
+      "+test=reset_ctl",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=sweep_start",
+      "+test=sweep_response",
+      "+test=sweep_status"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/jd_model.py",
   "macros": [

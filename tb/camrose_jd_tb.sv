@@ -1,0 +1,1921 @@
+`timescale 1ns/1ps
+
+module camrose_jd_tb;
+
+  localparam int FIELD_CHIPS = 367;
+  localparam int SLOT_READS = 2 * FIELD_CHIPS;
+  localparam int MAX_SYMBOLS = 704;
+  localparam int RESPONSE_WORDS = 512;
+  localparam int CYCLE_BUDGET = 60000;
+  localparam real CTL_PERIOD_NS = 15.384;
+  localparam real RESET_NS = 62.0;
+  localparam int ZERO_SLOT_SPREAD = 8;
+  localparam logic [31:0] ID_VALUE = 32'h4A44_0100;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_ERROR = 8'h03;
+  localparam logic [7:0] REG_IRQ_STATUS = 8'h04;
+  localparam logic [7:0] REG_IRQ_ENABLE = 8'h05;
+  localparam logic [7:0] REG_THRESHOLD = 8'h06;
+  localparam logic [7:0] REG_FIELD_BASE = 8'h07;
+  localparam logic [7:0] REG_OUT_SCALE = 8'h08;
+  localparam logic [7:0] REG_RESPONSE_POINTER = 8'h09;
+  localparam logic [7:0] REG_RESPONSE_DATA = 8'h0A;
+  localparam logic [7:0] REG_SLOT_CYCLES = 8'h0B;
+
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_DONE = 32'h2;
+  localparam logic [31:0] STATUS_ABORTED = 32'h4;
+  localparam logic [31:0] ERROR_START_BUSY = 32'h1;
+  localparam logic [31:0] ERROR_RESPONSE_BUSY = 32'h2;
+  localparam logic [31:0] ERROR_JD_RESET = 32'h4;
+  localparam logic [31:0] ERROR_BAD_ACCESS = 32'h8;
+  localparam logic [31:0] IRQ_DONE = 32'h1;
+  localparam logic [31:0] IRQ_ABORT = 32'h2;
+  localparam logic [31:0] IRQ_ERROR = 32'h4;
+
+  localparam logic [31:0] RESET_THRESHOLD = 32'h0000_0400;
+  localparam logic [31:0] RESET_FIELD_BASE = 32'h01F0_0000;
+  localparam logic [31:0] RESET_OUT_SCALE = 32'h0000_0010;
+  localparam logic [31:0] SWEEP_FIELD_BASE = 32'h02C5_0137;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STALLS = 3;
+
+  // ports
+  logic clk_jd;
+  logic rst_jd_n;
+  logic clk_ctl;
+  logic rst_ctl_n;
+  logic [9:0] bb_addr;
+  logic bb_rd;
+  logic [23:0] bb_rdata;
+  logic sym_valid;
+  logic sym_ready;
+  logic [31:0] sym_data;
+  logic [3:0] sym_code;
+  logic sym_last;
+  logic reg_req;
+  logic reg_we;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  camrose_jd dut (
+    .clk_jd(clk_jd),
+    .rst_jd_n(rst_jd_n),
+    .clk_ctl(clk_ctl),
+    .rst_ctl_n(rst_ctl_n),
+    .bb_addr(bb_addr),
+    .bb_rd(bb_rd),
+    .bb_rdata(bb_rdata),
+    .sym_valid(sym_valid),
+    .sym_ready(sym_ready),
+    .sym_data(sym_data),
+    .sym_code(sym_code),
+    .sym_last(sym_last),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_irq(reg_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // options and random numbers
+  string test_name;
+  int unsigned seed;
+  real jd_period_ns;
+  logic [31:0] random_state;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    logic [31:0] value;
+    value = random_word();
+    return int'(value % 32'(limit));
+  endfunction
+
+  // failure and progress
+  bit failed;
+
+  string step;
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL %s: %s%s (time %0t ps, clk_jd cycle %0d)", test_name, step, message, $time, jd_cycle);
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic void covered(string what);
+    if (!failed)
+      $display("COVERED %s: %s", test_name, what);
+  endfunction
+
+  // clocks
+  real jd_quarter_ns;
+  real jd_high_ns;
+  real jd_low_ns;
+  real ctl_quarter_ns;
+  real ctl_high_ns;
+  real ctl_low_ns;
+  longint jd_cycle;
+  longint ctl_cycle;
+  bit jd_reset_at_edge;
+  bit ctl_reset_at_edge;
+  bit request_at_edge;
+  event jd_tick;
+  event ctl_tick;
+
+  // inputs change a quarter period after each rising edge, where outputs are also sampled
+  task automatic run_jd_clock(real phase_ns);
+    #(phase_ns);
+    forever begin
+      clk_jd = 1'b1;
+      jd_cycle++;
+      jd_reset_at_edge = rst_jd_n;
+      #(jd_quarter_ns);
+      jd_sample();
+      ->jd_tick;
+      #(jd_high_ns - jd_quarter_ns);
+      clk_jd = 1'b0;
+      #(jd_low_ns);
+    end
+  endtask
+
+  task automatic run_ctl_clock(real phase_ns);
+    #(phase_ns);
+    forever begin
+      clk_ctl = 1'b1;
+      ctl_cycle++;
+      ctl_reset_at_edge = rst_ctl_n;
+      request_at_edge = reg_req;
+      #(ctl_quarter_ns);
+      ctl_sample();
+      ->ctl_tick;
+      #(ctl_high_ns - ctl_quarter_ns);
+      clk_ctl = 1'b0;
+      #(ctl_low_ns);
+    end
+  endtask
+
+  // case files
+  string case_name;
+  logic [31:0] case_registers [0:2];
+  logic [31:0] case_responses [0:RESPONSE_WORDS-1];
+  logic [24:0] case_chips [0:1023];
+  logic [31:0] case_status_words [0:0];
+  logic [37:0] case_symbols [0:MAX_SYMBOLS];
+  logic [31:0] case_status;
+  int case_symbol_count;
+
+  // a missing or short file leaves the marker in the last word
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_registers[2] = '1;
+    case_responses[RESPONSE_WORDS - 1] = '1;
+    case_chips[1023] = '1;
+    case_status_words[0] = '1;
+    for (int i = 0; i <= MAX_SYMBOLS; i++)
+      case_symbols[i] = '1;
+    $readmemh({folder, "registers.hex"}, case_registers);
+    $readmemh({folder, "responses.hex"}, case_responses);
+    $readmemh({folder, "chips.hex"}, case_chips);
+    $readmemh({folder, "status.hex"}, case_status_words);
+    $readmemh({folder, "symbols.hex"}, case_symbols);
+    case_name = name;
+    case_status = case_status_words[0];
+    case_symbol_count = int'(case_symbols[0]);
+    if (case_registers[2] == '1 || case_responses[RESPONSE_WORDS - 1] == '1 || case_chips[1023][24]
+        || case_status == '1 || case_symbols[0] > MAX_SYMBOLS
+        || (case_symbol_count > 0 && case_symbols[case_symbol_count][37]))
+      fail($sformatf("case %s: a file in %s is missing or short", name, folder));
+  endtask
+
+  // all responses zero: the slot ends with no survivor and no symbol
+  task automatic load_zero_case(logic [31:0] field_base);
+    case_name = "zero";
+    case_registers[0] = RESET_THRESHOLD;
+    case_registers[1] = field_base;
+    case_registers[2] = RESET_OUT_SCALE;
+    for (int i = 0; i < RESPONSE_WORDS; i++)
+      case_responses[i] = '0;
+    for (int i = 0; i < 1024; i++)
+      case_chips[i] = 25'(random_word() & 32'hFF_FFFF);
+    case_status = STATUS_DONE;
+    case_symbol_count = 0;
+  endtask
+
+  // burst buffer holds the case chips moved up by shift addresses
+  logic [23:0] buffer [0:1023];
+
+  task automatic fill_buffer(int shift);
+    for (int i = 0; i < 1024; i++)
+      buffer[(i + shift) % 1024] = case_chips[i][23:0];
+  endtask
+
+  // slot tracker
+  bit slot_open;
+  bit slot_aborted;
+  string slot_case;
+  logic [9:0] slot_base [0:1];
+  int read_count;
+  longint first_read_cycle;
+  longint last_read_cycle;
+  logic [36:0] slot_symbols [0:MAX_SYMBOLS-1];
+  int symbol_total;
+  int symbol_index;
+  longint first_symbol_cycle;
+  longint last_symbol_cycle;
+  longint last_symbol_ctl;
+  logic [31:0] trace_signature;
+  longint start_raise_cycle;
+  longint start_ack_cycle;
+
+  task automatic open_slot(logic [31:0] field_base);
+    slot_open = 1'b1;
+    slot_aborted = 1'b0;
+    slot_case = case_name;
+    slot_base[0] = field_base[9:0];
+    slot_base[1] = field_base[25:16];
+    read_count = 0;
+    symbol_index = 0;
+    symbol_total = case_symbol_count;
+    for (int i = 0; i < case_symbol_count; i++)
+      slot_symbols[i] = case_symbols[i + 1][36:0];
+    first_read_cycle = 0;
+    last_read_cycle = 0;
+    first_symbol_cycle = 0;
+    last_symbol_cycle = 0;
+    trace_signature = '0;
+  endtask
+
+  function automatic void mix_trace(logic [31:0] value);
+    trace_signature = {trace_signature[30:0], trace_signature[31]} ^ value;
+    trace_signature = trace_signature * 32'h0001_0193 + 32'h9E37_79B9;
+  endfunction
+
+  function automatic void check_read(logic [9:0] address);
+    logic [9:0] expected;
+    int field;
+    if (!slot_open) begin
+      fail($sformatf("bb_rd with address %03h while no slot is running", address));
+      return;
+    end
+    if (read_count >= SLOT_READS) begin
+      fail($sformatf("case %s: read of address %03h after all %0d reads of the slot", slot_case, address, SLOT_READS));
+      return;
+    end
+    field = read_count / FIELD_CHIPS;
+    expected = slot_base[field] + 10'(read_count % FIELD_CHIPS);
+    if (address !== expected)
+      fail($sformatf("case %s: read %0d (field %0d, chip %0d) expected address %03h, got %03h",
+                     slot_case, read_count, field + 1, read_count % FIELD_CHIPS, expected, address));
+    if (read_count == 0)
+      first_read_cycle = jd_cycle;
+    last_read_cycle = jd_cycle;
+    mix_trace({22'd0, address} ^ 32'(jd_cycle - first_read_cycle) << 12);
+    read_count++;
+  endfunction
+
+  function automatic void take_symbol(logic [36:0] word);
+    logic [36:0] expected;
+    if (!slot_open || symbol_index >= symbol_total) begin
+      fail($sformatf("symbol code %0d data %08h transferred with no symbol due", word[35:32], word[31:0]));
+      return;
+    end
+    expected = slot_symbols[symbol_index];
+    if (word !== expected)
+      fail($sformatf("case %s symbol %0d of %0d: expected code %0d data %08h last %0d, got code %0d data %08h last %0d",
+                     slot_case, symbol_index, symbol_total, expected[35:32], expected[31:0], expected[36],
+                     word[35:32], word[31:0], word[36]));
+    if (symbol_index == 0)
+      first_symbol_cycle = jd_cycle;
+    last_symbol_cycle = jd_cycle;
+    last_symbol_ctl = ctl_cycle;
+    mix_trace(word[31:0]);
+    mix_trace({27'd0, word[36:32]} ^ 32'(jd_cycle - first_read_cycle) << 5);
+    symbol_index++;
+  endfunction
+
+  // symbol sink back-pressure
+  int ready_mode;
+  int ready_percent;
+  int stall_left;
+  int burst_left;
+  int stall_min;
+  int stall_max;
+
+  function automatic bit next_ready(bit valid);
+    logic [31:0] value;
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_LOW: return 1'b0;
+      READY_RANDOM: return random_below(100) < ready_percent;
+      default: begin
+        value = random_word();
+        if (!valid)
+          return value[7];
+        if (stall_left > 0) begin
+          stall_left--;
+          return 1'b0;
+        end
+        if (burst_left > 0) begin
+          burst_left--;
+          return 1'b1;
+        end
+        burst_left = 20 + random_below(100);
+        stall_left = stall_min + random_below(stall_max - stall_min + 1);
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  // clk_jd side: burst buffer and symbol sink
+  bit read_pending;
+  logic [9:0] read_pending_address;
+  bit transfer_pending;
+  bit hold_pending;
+  logic [36:0] port_word;
+
+  function automatic void jd_sample();
+    bit in_reset;
+    logic [36:0] word;
+    logic [31:0] noise;
+    in_reset = !rst_jd_n || !jd_reset_at_edge;
+    word = {sym_last, sym_code, sym_data};
+
+    // transfer at the edge just passed, or the hold rule
+    if (transfer_pending && jd_reset_at_edge)
+      take_symbol(port_word);
+    if (hold_pending && jd_reset_at_edge && rst_jd_n) begin
+      if (sym_valid !== 1'b1)
+        fail($sformatf("case %s symbol %0d: sym_valid fell while sym_ready was low", slot_case, symbol_index));
+      else if (word !== port_word)
+        fail($sformatf("case %s symbol %0d: symbol changed while sym_ready was low, code %0d data %08h last %0d became code %0d data %08h last %0d",
+                       slot_case, symbol_index, port_word[35:32], port_word[31:0], port_word[36], word[35:32], word[31:0], word[36]));
+    end
+    transfer_pending = 1'b0;
+    hold_pending = 1'b0;
+
+    if (!rst_jd_n && slot_open) begin
+      slot_open = 1'b0;
+      slot_aborted = 1'b1;
+    end
+    if (in_reset && bb_rd !== 1'b0)
+      fail($sformatf("bb_rd is %b while rst_jd_n is asserted", bb_rd));
+    if (in_reset && sym_valid !== 1'b0)
+      fail($sformatf("sym_valid is %b while rst_jd_n is asserted", sym_valid));
+
+    // data for the read seen a cycle ago is held across the next edge only
+    noise = random_word();
+    bb_rdata = read_pending ? buffer[read_pending_address] : noise[23:0];
+    read_pending = 1'b0;
+    if (!in_reset) begin
+      if (bb_rd === 1'b1) begin
+        check_read(bb_addr);
+        read_pending = 1'b1;
+        read_pending_address = bb_addr;
+      end else if (bb_rd !== 1'b0) begin
+        fail($sformatf("bb_rd is %b", bb_rd));
+      end
+      if (sym_valid === 1'b1) begin
+        if (!slot_open || symbol_index >= symbol_total)
+          fail($sformatf("sym_valid high (code %0d data %08h) with no symbol due", sym_code, sym_data));
+      end else if (sym_valid !== 1'b0) begin
+        fail($sformatf("sym_valid is %b", sym_valid));
+      end
+    end
+
+    sym_ready = next_ready(sym_valid === 1'b1);
+    if (!in_reset && sym_valid === 1'b1) begin
+      port_word = word;
+      if (sym_ready)
+        transfer_pending = 1'b1;
+      else
+        hold_pending = 1'b1;
+    end
+  endfunction
+
+  // clk_ctl side: register port handshake
+  bit check_outputs_known;
+
+  function automatic void ctl_sample();
+    bit in_reset;
+    in_reset = !rst_ctl_n || !ctl_reset_at_edge;
+    if (reg_ack === 1'b1 && !request_at_edge)
+      fail("reg_ack high after an edge where reg_req was low");
+    if (reg_ack !== 1'b1 && reg_rdata !== 32'd0)
+      fail($sformatf("reg_rdata is %08h while reg_ack is low", reg_rdata));
+    if (in_reset && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b while rst_ctl_n is asserted", reg_ack));
+    if (in_reset && reg_irq !== 1'b0)
+      fail($sformatf("reg_irq is %b while rst_ctl_n is asserted", reg_irq));
+    if (check_outputs_known && $isunknown({reg_ack, reg_irq, bb_rd, sym_valid}))
+      fail($sformatf("control output unknown: reg_ack %b reg_irq %b bb_rd %b sym_valid %b", reg_ack, reg_irq, bb_rd, sym_valid));
+  endfunction
+
+  // register host
+  logic [31:0] last_rdata;
+  int last_cycles;
+  bit last_dropped;
+  longint last_raise_ctl;
+  longint last_raise_jd;
+  longint last_ack_jd;
+  realtime last_ack_time;
+  longint ctl_release_cycle;
+  event request_raised;
+
+  function automatic string register_name(logic [7:0] address);
+    case (address)
+      REG_ID: return "ID";
+      REG_CONTROL: return "CONTROL";
+      REG_STATUS: return "STATUS";
+      REG_ERROR: return "ERROR";
+      REG_IRQ_STATUS: return "IRQ_STATUS";
+      REG_IRQ_ENABLE: return "IRQ_ENABLE";
+      REG_THRESHOLD: return "THRESHOLD";
+      REG_FIELD_BASE: return "FIELD_BASE";
+      REG_OUT_SCALE: return "OUT_SCALE";
+      REG_RESPONSE_POINTER: return "RESPONSE_POINTER";
+      REG_RESPONSE_DATA: return "RESPONSE_DATA";
+      REG_SLOT_CYCLES: return "SLOT_CYCLES";
+      default: return $sformatf("address %02h", address);
+    endcase
+  endfunction
+
+  // one four-phase access, ended early when rst_ctl_n drops it; a single process serves every caller
+  bit host_pending;
+  event host_start;
+  event host_done;
+  bit host_write;
+  bit host_checked;
+  logic [7:0] host_address;
+  logic [31:0] host_data;
+
+  task automatic access(bit write, logic [7:0] address, logic [31:0] data);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_checked = 1'b0;
+    host_pending = 1'b1;
+    ->host_start;
+    while (host_pending)
+      @(host_done);
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    host_write = 1'b1;
+    host_address = address;
+    host_data = data;
+    host_checked = 1'b1;
+    host_pending = 1'b1;
+    ->host_start;
+    while (host_pending)
+      @(host_done);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    host_write = 1'b0;
+    host_address = address;
+    host_data = '0;
+    host_checked = 1'b1;
+    host_pending = 1'b1;
+    ->host_start;
+    while (host_pending)
+      @(host_done);
+    data = last_rdata;
+  endtask
+
+  task automatic run_host();
+    logic [31:0] noise;
+    forever begin
+      while (!host_pending)
+        @(host_start);
+      @(ctl_tick);
+      last_dropped = 1'b0;
+      last_rdata = '0;
+      last_cycles = 0;
+      if (!rst_ctl_n) begin
+        last_dropped = 1'b1;
+      end else begin
+        reg_we = host_write;
+        reg_addr = host_address;
+        reg_wdata = host_data;
+        reg_req = 1'b1;
+        last_raise_ctl = ctl_cycle;
+        last_raise_jd = jd_cycle;
+        ->request_raised;
+        forever begin
+          @(ctl_tick);
+          if (!rst_ctl_n) begin
+            last_dropped = 1'b1;
+            break;
+          end
+          if (reg_ack === 1'b1)
+            break;
+          if (ctl_cycle - last_raise_ctl > 64) begin
+            fail($sformatf("%s of %s: no reg_ack after 64 clk_ctl cycles", host_write ? "write" : "read", register_name(host_address)));
+            break;
+          end
+        end
+        last_cycles = int'(ctl_cycle - last_raise_ctl);
+        last_ack_jd = jd_cycle;
+        last_ack_time = $realtime;
+        if (!last_dropped)
+          last_rdata = reg_rdata;
+        reg_req = 1'b0;
+        noise = random_word();
+        reg_wdata = noise;
+        reg_addr = noise[15:8];
+        reg_we = noise[16];
+      end
+      if (host_checked)
+        check_completion(host_write, host_address, host_data);
+      host_pending = 1'b0;
+      ->host_done;
+    procedure_pending = 1'b0;
+    end
+  endtask
+
+  function automatic int access_bound(bit write, logic [7:0] address, logic [31:0] data);
+    int bound;
+    bound = 3;
+    if (write && address == REG_CONTROL && data[0])
+      bound = 16;
+    if (write && address == REG_RESPONSE_DATA)
+      bound = 16;
+    if (last_raise_ctl - ctl_release_cycle <= 4)
+      bound += 4;
+    return bound;
+  endfunction
+
+  function automatic void check_completion(bit write, logic [7:0] address, logic [31:0] data);
+    int bound;
+    if (last_dropped) begin
+      fail($sformatf("%s of %s dropped", write ? "write" : "read", register_name(address)));
+      return;
+    end
+    bound = access_bound(write, address, data);
+    if (last_cycles > bound)
+      fail($sformatf("%s of %s took %0d clk_ctl cycles, at most %0d allowed",
+                     write ? "write" : "read", register_name(address), last_cycles, bound));
+  endfunction
+
+  task automatic check_register(logic [7:0] address, logic [31:0] expected, string context_text);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: %s expected %08h, got %08h", context_text, register_name(address), expected, value));
+  endtask
+
+  task automatic clear_flags();
+    reg_write(REG_ERROR, 32'hF);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  task automatic expect_irq(bit level, string context_text);
+    repeat (2) @(ctl_tick);
+    if (reg_irq !== level)
+      fail($sformatf("%s: reg_irq expected %0d, got %b", context_text, level, reg_irq));
+  endtask
+
+  task automatic wait_not_busy(output logic [31:0] status, input int gap, input longint limit);
+    longint begin_cycle;
+    begin_cycle = ctl_cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        break;
+      if (ctl_cycle - begin_cycle > limit) begin
+        fail($sformatf("STATUS.BUSY still 1 after %0d clk_ctl cycles", limit));
+        break;
+      end
+      repeat (gap) @(ctl_tick);
+    end
+  endtask
+
+  task automatic wait_jd_cycles(longint count);
+    repeat (count) @(jd_tick);
+  endtask
+
+  task automatic wait_ctl_cycles(longint count);
+    repeat (count) @(ctl_tick);
+  endtask
+
+  // resets
+  realtime reset_assert_time;
+  longint reset_assert_jd;
+
+  task automatic pulse_resets(bit jd, bit ctl, real length_ns);
+    if (jd)
+      rst_jd_n = 1'b0;
+    if (ctl)
+      rst_ctl_n = 1'b0;
+    reset_assert_time = $realtime;
+    reset_assert_jd = jd_cycle;
+    #(length_ns);
+    if (jd)
+      rst_jd_n = 1'b1;
+    if (ctl) begin
+      rst_ctl_n = 1'b1;
+      ctl_release_cycle = ctl_cycle;
+    end
+  endtask
+
+  // slot procedure
+  int slot_timeout;
+  logic [31:0] last_slot_status;
+  logic [31:0] last_slot_cycles;
+  longint last_slot_measured;
+  logic [31:0] zero_slot_cycles;
+  int zero_slot_reads;
+
+  task automatic write_responses();
+    reg_write(REG_RESPONSE_POINTER, 32'd0);
+    for (int i = 0; i < RESPONSE_WORDS; i++)
+      reg_write(REG_RESPONSE_DATA, case_responses[i]);
+    check_register(REG_RESPONSE_POINTER, 32'd0, $sformatf("case %s after 512 response writes", case_name));
+  endtask
+
+  task automatic write_configuration(logic [31:0] field_base);
+    reg_write(REG_THRESHOLD, case_registers[0]);
+    reg_write(REG_FIELD_BASE, field_base);
+    reg_write(REG_OUT_SCALE, case_registers[2]);
+  endtask
+
+  task automatic begin_slot(logic [31:0] field_base);
+    open_slot(field_base);
+    reg_write(REG_CONTROL, 32'h1);
+    start_raise_cycle = last_raise_jd;
+    start_ack_cycle = last_ack_jd;
+  endtask
+
+  // STATUS, ERROR, IRQ_STATUS and SLOT_CYCLES after the last symbol or the end of a slot
+  task automatic close_slot(logic [31:0] expected_error, bit by_interrupt);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] cycles;
+    longint deadline;
+    longint end_low;
+    longint end_high;
+    longint window_low;
+    longint window_high;
+    deadline = jd_cycle + slot_timeout;
+    if (symbol_total > 0) begin
+      while (symbol_index < symbol_total && !failed) begin
+        @(jd_tick);
+        if (jd_cycle % 2000 == 0) begin
+          reg_read(REG_STATUS, status);
+          if (!status[0] && symbol_index < symbol_total)
+            fail($sformatf("case %s: slot ended after %0d of %0d symbols and %0d of %0d reads, STATUS %08h",
+                           slot_case, symbol_index, symbol_total, read_count, SLOT_READS, status));
+        end
+        if (jd_cycle > deadline) begin
+          reg_read(REG_STATUS, status);
+          fail($sformatf("case %s: %0d of %0d symbols and %0d of %0d reads after %0d clk_jd cycles, STATUS %08h",
+                         slot_case, symbol_index, symbol_total, read_count, SLOT_READS, slot_timeout, status));
+        end
+      end
+    end
+    if (by_interrupt) begin
+      while (reg_irq !== 1'b1 && !failed) begin
+        @(ctl_tick);
+        if (jd_cycle > deadline)
+          fail($sformatf("case %s: no reg_irq after %0d clk_jd cycles", slot_case, slot_timeout));
+      end
+    end
+    if (symbol_total > 0) begin
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (!status[0])
+          break;
+        if (ctl_cycle - last_symbol_ctl > 16) begin
+          fail($sformatf("case %s: STATUS.BUSY still 1 %0d clk_ctl cycles after the last symbol",
+                         slot_case, ctl_cycle - last_symbol_ctl));
+          break;
+        end
+      end
+      end_low = last_symbol_cycle;
+      end_high = last_symbol_cycle;
+    end else begin
+      wait_not_busy(status, 16, longint'(slot_timeout) / 2);
+      end_low = last_read_cycle;
+      end_high = jd_cycle;
+    end
+    last_slot_status = status;
+    if (status !== case_status)
+      fail($sformatf("case %s: STATUS expected %08h, got %08h", slot_case, case_status, status));
+    // a slot that ends with no surviving code may stop its loader early, the reads it issued being checked in order
+    if (read_count != SLOT_READS && (status[8:4] != 0 || read_count == 0))
+      fail($sformatf("case %s: %0d reads, expected %0d", slot_case, read_count, SLOT_READS));
+    reg_read(REG_ERROR, value);
+    if (value !== expected_error)
+      fail($sformatf("case %s: ERROR expected %08h, got %08h", slot_case, expected_error, value));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("case %s: IRQ_STATUS.DONE not set at the end of the slot (IRQ_STATUS %08h)", slot_case, value));
+    reg_read(REG_SLOT_CYCLES, cycles);
+    window_low = end_low - (first_read_cycle < start_ack_cycle ? first_read_cycle : start_ack_cycle);
+    window_high = end_high - start_raise_cycle;
+    if (cycles[31:17] != 0 || longint'(cycles) < window_low || longint'(cycles) > window_high)
+      fail($sformatf("case %s: SLOT_CYCLES %0d outside the measured window %0d to %0d",
+                     slot_case, cycles, window_low, window_high));
+    last_slot_cycles = cycles;
+    last_slot_measured = end_high - start_raise_cycle;
+    slot_open = 1'b0;
+    if (!failed)
+      $display("slot %s: %0d symbols, STATUS %08h, SLOT_CYCLES %0d (measured %0d to %0d), reads at %0d to %0d, symbols at %0d to %0d after the START request",
+             slot_case, symbol_total, status, cycles, window_low, window_high,
+             first_read_cycle - start_raise_cycle, last_read_cycle - start_raise_cycle,
+             symbol_total > 0 ? first_symbol_cycle - start_raise_cycle : 0,
+             symbol_total > 0 ? last_symbol_cycle - start_raise_cycle : 0);
+  endtask
+
+  task automatic play_case(string name, int mode, bit by_interrupt);
+    load_case(name);
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, by_interrupt ? IRQ_DONE : 32'd0);
+    ready_mode = mode;
+    ready_percent = 10 + random_below(80);
+    begin_slot(case_registers[1]);
+    close_slot(32'd0, by_interrupt);
+    if (mode == READY_RANDOM)
+      $display("slot %s: sym_ready random, %0d%% high", name, ready_percent);
+  endtask
+
+  task automatic setup_zero_slots(logic [31:0] field_base);
+    load_zero_case(field_base);
+    fill_buffer(0);
+    write_responses();
+    write_configuration(field_base);
+  endtask
+
+  task automatic run_zero_slot(logic [31:0] field_base);
+    clear_flags();
+    start_slot(field_base);
+    finish_slot(32'd0, 1'b0);
+  endtask
+
+  // slot steps and register checks run in one process each, so that every caller shares one copy
+  localparam int DO_CHECK = 0;
+  localparam int DO_BEGIN = 1;
+  localparam int DO_CLOSE = 2;
+  localparam int DO_PLAY = 3;
+  bit procedure_pending;
+  event procedure_start;
+  event procedure_done;
+  int procedure_code;
+  logic [31:0] procedure_value [0:2];
+  string procedure_text;
+
+  task automatic serve(int code);
+    procedure_code = code;
+    procedure_pending = 1'b1;
+    ->procedure_start;
+    while (procedure_pending)
+      @(procedure_done);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string context_text);
+    procedure_value[0] = {24'd0, address};
+    procedure_value[1] = expected;
+    procedure_text = context_text;
+    serve(DO_CHECK);
+  endtask
+
+  task automatic start_slot(logic [31:0] field_base);
+    procedure_value[0] = field_base;
+    serve(DO_BEGIN);
+  endtask
+
+  task automatic finish_slot(logic [31:0] expected_error, bit by_interrupt);
+    procedure_value[0] = expected_error;
+    procedure_value[1] = {31'd0, by_interrupt};
+    serve(DO_CLOSE);
+  endtask
+
+  task automatic run_case(string name, int mode, bit by_interrupt);
+    procedure_text = name;
+    procedure_value[0] = mode;
+    procedure_value[1] = {31'd0, by_interrupt};
+    serve(DO_PLAY);
+  endtask
+
+  task automatic run_procedures();
+    forever begin
+      while (!procedure_pending)
+        @(procedure_start);
+      case (procedure_code)
+        DO_CHECK: check_register(procedure_value[0][7:0], procedure_value[1], procedure_text);
+        DO_BEGIN: begin_slot(procedure_value[0]);
+        DO_CLOSE: close_slot(procedure_value[0], procedure_value[1][0]);
+        default: play_case(procedure_text, int'(procedure_value[0]), procedure_value[1][0]);
+      endcase
+      procedure_pending = 1'b0;
+      ->procedure_done;
+    end
+  endtask
+
+  // power-on reset and the state it leaves
+  task automatic bring_up();
+    logic [31:0] status;
+    while (rst_jd_n !== 1'b1 || rst_ctl_n !== 1'b1)
+      @(ctl_tick);
+    wait_ctl_cycles(4);
+    check_outputs_known = 1'b1;
+    if (bb_rd !== 1'b0 || sym_valid !== 1'b0 || reg_ack !== 1'b0 || reg_irq !== 1'b0)
+      fail($sformatf("after reset: bb_rd %b sym_valid %b reg_ack %b reg_irq %b, all expected 0", bb_rd, sym_valid, reg_ack, reg_irq));
+    expect_register(REG_ID, ID_VALUE, "after reset");
+    wait_not_busy(status, 1, 40);
+    if (status !== 32'd0)
+      fail($sformatf("after reset: STATUS expected 00000000, got %08h", status));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint worst;
+    string worst_case;
+    worst = 0;
+    for (int n = 0; n < 4; n++) begin
+      run_case($sformatf("workload%0d", n), READY_ALWAYS, n[0]);
+      $display("TRACE %s signature %08h", slot_case, trace_signature);
+      $display("slot %s phases: load %0d cycles, load end to first symbol %0d cycles, output %0d cycles",
+               slot_case, last_read_cycle - first_read_cycle + 1, first_symbol_cycle - last_read_cycle,
+               last_symbol_cycle - first_symbol_cycle + 1);
+      if (last_slot_measured > worst) begin
+        worst = last_slot_measured;
+        worst_case = slot_case;
+      end
+    end
+    $display("worst slot %s: %0d clk_jd cycles from the START request to the last symbol, sym_ready high", worst_case, worst);
+    $display("FIGURE slot_cycles %0d", worst);
+    if (worst > CYCLE_BUDGET)
+      fail($sformatf("slot %s takes %0d cycles, over the budget of %0d", worst_case, worst, CYCLE_BUDGET));
+    covered("sustained workload, workload0 to workload3 back to back with sym_ready high");
+  endtask
+
+  task automatic test_codes();
+    run_case("drop_first", READY_ALWAYS, 1'b1);
+    run_case("drop_middle", READY_RANDOM, 1'b0);
+    run_case("drop_last", READY_ALWAYS, 1'b0);
+    run_case("no_drop", READY_RANDOM, 1'b1);
+    run_case("all_drop", READY_ALWAYS, 1'b1);
+    covered("drops at the first, middle and last code, no code dropped, every code dropped");
+  endtask
+
+  task automatic test_pivots();
+    run_case("weak_45db", READY_ALWAYS, 1'b0);
+    run_case("zero_response", READY_RANDOM, 1'b1);
+    covered("a response 45 dB down and a response exactly zero");
+    run_case("mid_death", READY_ALWAYS, 1'b0);
+    covered("a code dying mid-factorization");
+    run_case("noise_below", READY_ALWAYS, 1'b0);
+    run_case("noise_above", READY_RANDOM, 1'b0);
+    covered("a noise-only code just below and just above the threshold");
+  endtask
+
+  // back-pressure, refused requests while busy, and configuration captured at START
+  task automatic test_stalls();
+    logic [31:0] value;
+    logic [31:0] moved_base;
+    int shift;
+    int pointer;
+    load_case("base_wrap");
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    ready_mode = READY_LOW;
+    start_slot(case_registers[1]);
+
+    // busy from the next read, response write refused right after START
+    reg_read(REG_STATUS, value);
+    if (value[2:0] !== 3'b001)
+      fail($sformatf("STATUS right after START expected BUSY only, got %08h", value));
+    pointer = 32 * 1 + 2;
+    reg_write(REG_RESPONSE_POINTER, pointer);
+    reg_write(REG_RESPONSE_DATA, ~case_responses[pointer]);
+    expect_register(REG_RESPONSE_POINTER, pointer, "RESPONSE_DATA write while busy");
+    expect_register(REG_ERROR, ERROR_RESPONSE_BUSY, "RESPONSE_DATA write while busy");
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "RESPONSE_DATA write while busy");
+    expect_irq(1'b1, "ERROR interrupt enabled");
+    covered("RESPONSE_DATA write right after START refused, ERROR.RESPONSE_BUSY, pointer unchanged");
+
+    // START while the loader runs
+    while (read_count < 200 && !failed)
+      @(jd_tick);
+    $display("START while busy after %0d of %0d reads", read_count, SLOT_READS);
+    reg_write(REG_CONTROL, 32'h1);
+    expect_register(REG_ERROR, ERROR_RESPONSE_BUSY | ERROR_START_BUSY, "START while busy");
+
+    // local registers while busy
+    expect_register(REG_ID, ID_VALUE, "while busy");
+    shift = 1 + random_below(1022);
+    moved_base = {6'd0, 10'(case_registers[1][25:16] + shift), 6'd0, 10'(case_registers[1][9:0] + shift)};
+    reg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    reg_write(REG_FIELD_BASE, moved_base);
+    reg_write(REG_OUT_SCALE, 32'h0);
+    expect_register(REG_THRESHOLD, 32'h00FF_FFFF, "THRESHOLD written while busy");
+    expect_register(REG_FIELD_BASE, moved_base, "FIELD_BASE written while busy");
+    expect_register(REG_OUT_SCALE, 32'h0, "OUT_SCALE written while busy");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    expect_register(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE written while busy");
+    reg_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    reg_write(REG_RESPONSE_POINTER, 32'h1FF);
+    expect_register(REG_RESPONSE_POINTER, 32'h1FF, "RESPONSE_POINTER written while busy");
+    reg_write(REG_RESPONSE_POINTER, pointer);
+    reg_read(REG_SLOT_CYCLES, value);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS.BUSY not set during the slot (STATUS %08h)", value));
+    covered("register reads and writes while busy, configuration written at once");
+
+    // long stall with the first symbol waiting
+    while (sym_valid !== 1'b1 && !failed) begin
+      @(jd_tick);
+      if (jd_cycle - start_raise_cycle > slot_timeout)
+        fail("case base_wrap: no symbol offered");
+    end
+    wait_jd_cycles(3000);
+    reg_write(REG_CONTROL, 32'h1);
+    reg_write(REG_RESPONSE_DATA, ~case_responses[pointer]);
+    expect_register(REG_RESPONSE_POINTER, pointer, "RESPONSE_DATA write during a stall");
+    expect_register(REG_ERROR, ERROR_RESPONSE_BUSY | ERROR_START_BUSY, "START and RESPONSE_DATA during a stall");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS.BUSY not set while symbols wait (STATUS %08h)", value));
+    covered("START and RESPONSE_DATA refused while symbols wait, ERROR.START_BUSY");
+
+    // long stalls until the end
+    stall_min = 400;
+    stall_max = 1500;
+    stall_left = 0;
+    burst_left = 0;
+    ready_mode = READY_STALLS;
+    slot_timeout = slot_timeout + 40000;
+    finish_slot(ERROR_START_BUSY | ERROR_RESPONSE_BUSY, 1'b0);
+    slot_timeout = slot_timeout - 40000;
+    covered("long sym_ready stalls, every symbol checked, slot undisturbed by the refused requests");
+
+    // the next slot shows the response memory unchanged and the new FIELD_BASE in use
+    fill_buffer(shift);
+    reg_write(REG_THRESHOLD, case_registers[0]);
+    reg_write(REG_OUT_SCALE, case_registers[2]);
+    expect_register(REG_FIELD_BASE, moved_base, "before the next slot");
+    clear_flags();
+    ready_mode = READY_RANDOM;
+    ready_percent = 10 + random_below(80);
+    start_slot(moved_base);
+    finish_slot(32'd0, 1'b0);
+    $display("slot base_wrap again: FIELD_BASE %08h, sym_ready random %0d%% high", moved_base, ready_percent);
+    covered("refused RESPONSE_DATA left the memory unchanged, FIELD_BASE written while busy used from the next START");
+    covered("random sym_ready back-pressure; bb_rdata valid only two clk_jd cycles after bb_rd in every run");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [7:0] address;
+    expect_register(REG_ERROR, 32'd0, "after reset");
+    expect_register(REG_IRQ_STATUS, 32'd0, "after reset");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "after reset");
+    expect_register(REG_THRESHOLD, RESET_THRESHOLD, "after reset");
+    expect_register(REG_FIELD_BASE, RESET_FIELD_BASE, "after reset");
+    expect_register(REG_OUT_SCALE, RESET_OUT_SCALE, "after reset");
+    expect_register(REG_RESPONSE_POINTER, 32'd0, "after reset");
+    covered("reset values, control outputs known and low after reset");
+
+    // reserved bits
+    reg_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+    reg_write(REG_FIELD_BASE, 32'hFFFF_FFFF);
+    reg_write(REG_OUT_SCALE, 32'hFFFF_FFFF);
+    reg_write(REG_RESPONSE_POINTER, 32'hFFFF_FFFF);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_THRESHOLD, 32'h00FF_FFFF, "all ones written");
+    expect_register(REG_FIELD_BASE, 32'h03FF_03FF, "all ones written");
+    expect_register(REG_OUT_SCALE, 32'h0000_001F, "all ones written");
+    expect_register(REG_RESPONSE_POINTER, 32'h0000_01FF, "all ones written");
+    expect_register(REG_IRQ_ENABLE, 32'h0000_0007, "all ones written");
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    reg_write(REG_THRESHOLD, 32'h0012_3456);
+    reg_write(REG_FIELD_BASE, 32'h0155_02AA);
+    reg_write(REG_OUT_SCALE, 32'h0000_000B);
+    reg_write(REG_RESPONSE_POINTER, 32'h0000_00A5);
+    covered("reserved bits read 0");
+
+    // bad accesses
+    for (int a = 12; a < 256; a++) begin
+      address = 8'(a);
+      access(1'b0, address, 32'd0);
+      check_completion(1'b0, address, 32'd0);
+      if (last_rdata !== 32'd0)
+        fail($sformatf("read of unused %s returned %08h", register_name(address), last_rdata));
+      expect_register(REG_ERROR, ERROR_BAD_ACCESS, $sformatf("read of unused %s", register_name(address)));
+      reg_write(REG_ERROR, ERROR_BAD_ACCESS);
+      reg_write(address, random_word());
+      expect_register(REG_ERROR, ERROR_BAD_ACCESS, $sformatf("write of unused %s", register_name(address)));
+      reg_write(REG_ERROR, ERROR_BAD_ACCESS);
+    end
+    reg_read(REG_SLOT_CYCLES, value);
+    for (int n = 0; n < 5; n++) begin
+      case (n)
+        0: address = REG_ID;
+        1: address = REG_STATUS;
+        2: address = REG_SLOT_CYCLES;
+        3: address = REG_CONTROL;
+        default: address = REG_RESPONSE_DATA;
+      endcase
+      data = random_word();
+      if (n < 3)
+        reg_write(address, data);
+      else begin
+        reg_read(address, data);
+        if (data !== 32'd0)
+          fail($sformatf("read of write-only %s returned %08h", register_name(address), data));
+      end
+      expect_register(REG_ERROR, ERROR_BAD_ACCESS, $sformatf("bad %s of %s", n < 3 ? "write" : "read", register_name(address)));
+      reg_write(REG_ERROR, ERROR_BAD_ACCESS);
+    end
+    expect_register(REG_ID, ID_VALUE, "after bad accesses");
+    reg_read(REG_STATUS, status);
+    if (status !== 32'd0)
+      fail($sformatf("after bad accesses: STATUS expected 00000000, got %08h", status));
+    expect_register(REG_SLOT_CYCLES, value, "after bad accesses");
+    expect_register(REG_THRESHOLD, 32'h0012_3456, "after bad accesses");
+    expect_register(REG_FIELD_BASE, 32'h0155_02AA, "after bad accesses");
+    expect_register(REG_OUT_SCALE, 32'h0000_000B, "after bad accesses");
+    expect_register(REG_RESPONSE_POINTER, 32'h0000_00A5, "after bad accesses");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "after bad accesses");
+    covered("bad accesses: every unused address read and written, writes to ID, STATUS and SLOT_CYCLES, reads of CONTROL and RESPONSE_DATA");
+
+    // write-one-to-clear and the error interrupt
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "after bad accesses");
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high with IRQ_ENABLE 0");
+    reg_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    expect_irq(1'b1, "IRQ_STATUS.ERROR enabled");
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "IRQ_STATUS written with 0");
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
+    expect_register(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS.ERROR cleared");
+    expect_irq(1'b0, "IRQ_STATUS.ERROR cleared");
+    reg_read(REG_CONTROL, value);
+    expect_register(REG_ERROR, ERROR_BAD_ACCESS, "read of CONTROL");
+    reg_write(REG_ERROR, 32'h0);
+    expect_register(REG_ERROR, ERROR_BAD_ACCESS, "ERROR written with 0");
+    reg_write(REG_ERROR, ERROR_BAD_ACCESS);
+    expect_register(REG_ERROR, 32'd0, "ERROR.BAD_ACCESS cleared");
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "ERROR cleared, IRQ_STATUS keeps its bit");
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
+    expect_irq(1'b0, "IRQ_STATUS cleared");
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    covered("ERROR and IRQ_STATUS write-one-to-clear, ERROR interrupt");
+
+    // CONTROL without START, pointer wrap
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    wait_ctl_cycles(60);
+    expect_register(REG_ERROR, 32'd0, "CONTROL written with bit 0 clear");
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("CONTROL written with bit 0 clear started a slot (STATUS %08h)", status));
+    reg_write(REG_RESPONSE_POINTER, 32'h1FF);
+    reg_write(REG_RESPONSE_DATA, 32'd0);
+    expect_register(REG_RESPONSE_POINTER, 32'd0, "RESPONSE_DATA written at pointer 511");
+    covered("CONTROL write without START, response pointer wraps modulo 512");
+
+    // done interrupt, masked and then enabled
+    setup_zero_slots(32'h0123_0345);
+    clear_flags();
+    start_slot(32'h0123_0345);
+    finish_slot(32'd0, 1'b0);
+    zero_slot_cycles = last_slot_cycles;
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high with IRQ_ENABLE 0 after DONE");
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    expect_irq(1'b1, "IRQ_STATUS.DONE enabled after the slot");
+    reg_write(REG_IRQ_STATUS, IRQ_DONE);
+    expect_irq(1'b0, "IRQ_STATUS.DONE cleared");
+    clear_flags();
+    start_slot(32'h0123_0345);
+    finish_slot(32'd0, 1'b1);
+    covered("DONE interrupt masked, enabled after the event, and taken at the end of a slot");
+
+    // abort interrupt
+    reg_write(REG_IRQ_ENABLE, IRQ_ABORT);
+    clear_flags();
+    start_slot(32'h0123_0345);
+    while (read_count < 100 && !failed)
+      @(jd_tick);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    wait_ctl_cycles(8);
+    expect_irq(1'b1, "rst_jd_n during a slot with the ABORT interrupt enabled");
+    expect_register(REG_IRQ_STATUS, IRQ_ABORT, "rst_jd_n during a slot");
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("rst_jd_n during a slot: STATUS expected ABORTED only, got %08h", status));
+    reg_write(REG_IRQ_STATUS, IRQ_ABORT);
+    expect_irq(1'b0, "IRQ_STATUS.ABORT cleared");
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    run_zero_slot(32'h0123_0345);
+    covered("ABORT interrupt, reg_irq follows IRQ_STATUS and IRQ_ENABLE");
+
+  endtask
+
+  // rst_jd_n alone in mid-slot, during a stall, and accesses around it
+  task automatic test_reset_jd();
+    logic [31:0] value;
+    logic [31:0] status;
+    int pointer;
+    load_case("workload1");
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    pointer = 32'h0AB;
+    reg_write(REG_RESPONSE_POINTER, pointer);
+    ready_mode = READY_ALWAYS;
+    start_slot(case_registers[1]);
+    while (read_count < SLOT_READS && !failed)
+      @(jd_tick);
+    wait_jd_cycles(200 + random_below(1000));
+    if (symbol_index != 0)
+      fail("case workload1: symbols before the reset point");
+
+    // held in reset with accesses that need clk_jd
+    rst_jd_n = 1'b0;
+    wait_ctl_cycles(8);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("during rst_jd_n: STATUS expected ABORTED only, got %08h", status));
+    expect_register(REG_IRQ_STATUS, IRQ_ABORT, "during rst_jd_n");
+    if (reg_irq !== 1'b1)
+      fail("during rst_jd_n: reg_irq low with ABORT enabled");
+    covered("rst_jd_n alone mid-slot: BUSY cleared, ABORTED, IRQ_STATUS.ABORT, bb_rd and sym_valid low");
+    reg_write(REG_CONTROL, 32'h1);
+    expect_register(REG_ERROR, ERROR_JD_RESET, "START during rst_jd_n");
+    reg_write(REG_ERROR, ERROR_JD_RESET);
+    reg_write(REG_RESPONSE_DATA, ~case_responses[pointer]);
+    expect_register(REG_ERROR, ERROR_JD_RESET, "RESPONSE_DATA during rst_jd_n");
+    expect_register(REG_RESPONSE_POINTER, pointer, "RESPONSE_DATA during rst_jd_n");
+    expect_register(REG_IRQ_STATUS, IRQ_ABORT | IRQ_ERROR, "accesses during rst_jd_n");
+    expect_register(REG_THRESHOLD, case_registers[0], "during rst_jd_n");
+    expect_register(REG_FIELD_BASE, case_registers[1], "during rst_jd_n");
+    expect_register(REG_OUT_SCALE, case_registers[2], "during rst_jd_n");
+    clear_flags();
+    covered("START and RESPONSE_DATA during rst_jd_n: ERROR.JD_RESET, no effect, registers kept");
+    wait_ctl_cycles(20 + random_below(20));
+    #(random_below(7000) * 0.001);
+
+    // START in the first clk_ctl cycle after release
+    open_slot(case_registers[1]);
+    rst_jd_n = 1'b1;
+    access(1'b1, REG_CONTROL, 32'h1);
+    check_completion(1'b1, REG_CONTROL, 32'h1);
+    start_raise_cycle = last_raise_jd;
+    start_ack_cycle = last_ack_jd;
+    reg_read(REG_ERROR, value);
+    if (value == ERROR_JD_RESET) begin
+      wait_ctl_cycles(40);
+      if (read_count != 0)
+        fail("START refused with ERROR.JD_RESET after rst_jd_n still started a slot");
+      $display("START in the first clk_ctl cycle after rst_jd_n: refused with ERROR.JD_RESET, repeated");
+      clear_flags();
+      start_slot(case_registers[1]);
+    end else if (value != 0) begin
+      fail($sformatf("START in the first cycle after rst_jd_n: ERROR %08h", value));
+    end else begin
+      $display("START in the first clk_ctl cycle after rst_jd_n: accepted");
+    end
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("after START: STATUS expected BUSY only, got %08h", status));
+    covered("START in the first clk_ctl cycle after rst_jd_n");
+
+    // abort while symbols wait, then accesses right after release
+    ready_mode = READY_LOW;
+    while (sym_valid !== 1'b1 && !failed) begin
+      @(jd_tick);
+      if (jd_cycle - start_raise_cycle > slot_timeout)
+        fail("case workload1: no symbol offered");
+    end
+    wait_jd_cycles(20 + random_below(50));
+    pointer = 32'h0C4;
+    reg_write(REG_RESPONSE_POINTER, pointer);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    access(1'b1, REG_RESPONSE_DATA, case_responses[pointer]);
+    check_completion(1'b1, REG_RESPONSE_DATA, case_responses[pointer]);
+    reg_read(REG_ERROR, value);
+    reg_read(REG_RESPONSE_POINTER, status);
+    if (value == 0 && status != pointer + 1)
+      fail($sformatf("RESPONSE_DATA after rst_jd_n completed normally but the pointer reads %03h", status));
+    if (value == ERROR_JD_RESET && status != pointer)
+      fail($sformatf("RESPONSE_DATA after rst_jd_n refused but the pointer reads %03h", status));
+    if (value != 0 && value != ERROR_JD_RESET)
+      fail($sformatf("RESPONSE_DATA after rst_jd_n: ERROR %08h", value));
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("after rst_jd_n: STATUS expected ABORTED only, got %08h", status));
+    expect_register(REG_IRQ_STATUS, IRQ_ABORT | (value != 0 ? IRQ_ERROR : 0), "abort during a stall");
+    wait_jd_cycles(200);
+    covered("rst_jd_n alone at minimum length while a symbol waits: output emptied, first status idle, RESPONSE_DATA in the first cycles after release");
+
+    // a full slot from the kept memory and registers
+    ready_mode = READY_ALWAYS;
+    clear_flags();
+    start_slot(case_registers[1]);
+    finish_slot(32'd0, 1'b1);
+    covered("full slot after rst_jd_n with the response memory and registers kept");
+  endtask
+
+  // rst_ctl_n alone in mid-slot and while idle
+  task automatic test_reset_ctl();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit seen_idle;
+    load_case("m_max");
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    start_slot(case_registers[1]);
+    while (read_count < SLOT_READS && !failed)
+      @(jd_tick);
+    wait_jd_cycles(500 + random_below(1000));
+
+    // reset during a register write
+    fork
+      access(1'b1, REG_THRESHOLD, 32'h00AB_CDEF);
+      begin
+        @(request_raised);
+        @(ctl_tick);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+      end
+    join
+    while (rst_ctl_n !== 1'b1)
+      @(ctl_tick);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("first access after rst_ctl_n in mid-slot: STATUS.BUSY expected 1, got %08h", status));
+    for (int n = 0; n < 20; n++) begin
+      reg_read(REG_STATUS, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("after rst_ctl_n in mid-slot: STATUS.BUSY expected 1, got %08h", status));
+    end
+    expect_register(REG_THRESHOLD, RESET_THRESHOLD, "after rst_ctl_n");
+    expect_register(REG_FIELD_BASE, RESET_FIELD_BASE, "after rst_ctl_n");
+    expect_register(REG_OUT_SCALE, RESET_OUT_SCALE, "after rst_ctl_n");
+    expect_register(REG_RESPONSE_POINTER, 32'd0, "after rst_ctl_n");
+    expect_register(REG_IRQ_ENABLE, 32'd0, "after rst_ctl_n");
+    expect_register(REG_ERROR, 32'd0, "after rst_ctl_n");
+    expect_register(REG_IRQ_STATUS, 32'd0, "after rst_ctl_n");
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    expect_irq(1'b0, "after rst_ctl_n in mid-slot");
+    covered("rst_ctl_n alone mid-slot during an access: access dropped, registers at reset values, STATUS.BUSY reads 1");
+    finish_slot(32'd0, 1'b1);
+    if (!last_slot_status[3])
+      fail("case m_max: STATUS.UNSETTLED not set");
+    covered("slot completes undisturbed with the captured configuration, DONE interrupt after the reset");
+    covered("a slot reaching M_max before settling, STATUS.UNSETTLED");
+
+    // reset while idle: the first status raises no DONE
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    access(1'b0, REG_ID, 32'd0);
+    check_completion(1'b0, REG_ID, 32'd0);
+    if (last_rdata !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after rst_ctl_n returned %08h", last_rdata));
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    seen_idle = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      reg_read(REG_STATUS, status);
+      if (seen_idle && status[0])
+        fail("after rst_ctl_n while idle: STATUS.BUSY read 1 after it had read 0");
+      seen_idle = seen_idle || !status[0];
+    end
+    if (!seen_idle)
+      fail("after rst_ctl_n while idle: STATUS.BUSY still 1 after 16 reads");
+    if (status[2] !== 1'b0)
+      fail($sformatf("after rst_ctl_n while idle: STATUS %08h has ABORTED", status));
+    expect_register(REG_IRQ_STATUS, 32'd0, "first status after rst_ctl_n while idle");
+    expect_irq(1'b0, "first status after rst_ctl_n while idle");
+    covered("rst_ctl_n alone while idle: access in the first cycle after release, STATUS.BUSY 1 until the first status, no DONE interrupt");
+
+    // reset while a symbol waits, then a new slot from the kept memory
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    write_configuration(case_registers[1]);
+    clear_flags();
+    ready_mode = READY_LOW;
+    start_slot(case_registers[1]);
+    while (sym_valid !== 1'b1 && !failed)
+      @(jd_tick);
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    wait_jd_cycles(300);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("rst_ctl_n while a symbol waits: STATUS.BUSY expected 1, got %08h", status));
+    expect_register(REG_IRQ_STATUS, 32'd0, "rst_ctl_n while a symbol waits");
+    ready_mode = READY_RANDOM;
+    finish_slot(32'd0, 1'b1);
+    covered("new slot after rst_ctl_n, then rst_ctl_n while a symbol waits and a later DONE");
+  endtask
+
+  // both resets at minimum length from a random point of a slot
+  task automatic test_reset_both();
+    logic [31:0] status;
+    longint delay;
+    bit polling;
+    load_case("drop_middle");
+    fill_buffer(0);
+    write_responses();
+    for (int point = 0; point < 3; point++) begin
+      write_configuration(case_registers[1]);
+      clear_flags();
+      reg_write(REG_IRQ_ENABLE, random_word() & 32'h7);
+      reg_write(REG_RESPONSE_POINTER, random_word());
+      ready_mode = READY_RANDOM;
+      ready_percent = 30 + random_below(70);
+      start_slot(case_registers[1]);
+      delay = point == 0 ? random_below(800) : 800 + random_below(35000);
+      polling = 1'b1;
+      fork
+        begin
+          // odd seeds place the last point among the symbols
+          if (point == 2 && seed % 2 == 1) begin
+            while (symbol_index == 0 && !failed)
+              @(jd_tick);
+            delay = random_below(400);
+          end
+          wait_jd_cycles(delay);
+          #(random_below(7000) * 0.001);
+          $display("both resets at %0d clk_jd cycles after START: %0d reads, %0d symbols", jd_cycle - start_raise_cycle, read_count, symbol_index);
+          polling = 1'b0;
+          pulse_resets(1'b1, 1'b1, RESET_NS);
+        end
+        while (polling) begin
+          access(1'b0, REG_STATUS, 32'd0);
+          wait_ctl_cycles(random_below(8));
+        end
+      join
+      wait_ctl_cycles(random_below(4));
+      if (bb_rd !== 1'b0 || sym_valid !== 1'b0 || reg_ack !== 1'b0 || reg_irq !== 1'b0)
+        fail($sformatf("after both resets: bb_rd %b sym_valid %b reg_ack %b reg_irq %b", bb_rd, sym_valid, reg_ack, reg_irq));
+      expect_register(REG_ID, ID_VALUE, "after both resets");
+      wait_not_busy(status, 1, 40);
+      if (status !== 32'd0)
+        fail($sformatf("after both resets: STATUS expected 00000000, got %08h", status));
+      expect_register(REG_ERROR, 32'd0, "after both resets");
+      expect_register(REG_IRQ_STATUS, 32'd0, "after both resets");
+      expect_register(REG_IRQ_ENABLE, 32'd0, "after both resets");
+      expect_register(REG_THRESHOLD, RESET_THRESHOLD, "after both resets");
+      expect_register(REG_FIELD_BASE, RESET_FIELD_BASE, "after both resets");
+      expect_register(REG_OUT_SCALE, RESET_OUT_SCALE, "after both resets");
+      expect_register(REG_RESPONSE_POINTER, 32'd0, "after both resets");
+      wait_jd_cycles(100);
+    end
+    write_configuration(case_registers[1]);
+    ready_mode = READY_ALWAYS;
+    start_slot(case_registers[1]);
+    finish_slot(32'd0, 1'b0);
+    covered("both resets together at minimum length at random points of the load, the computation and (odd seeds) the output, power-on state each time, then a full slot from the kept memory");
+  endtask
+
+  // sweeps of each reset over one transfer between the clocks
+  int outcome_count [0:3];
+
+  task automatic report_outcomes(string what);
+    if (!failed)
+      $display("%s: %0d accepted, %0d accepted with ERROR.JD_RESET, %0d refused with ERROR.JD_RESET, %0d dropped",
+             what, outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3]);
+    clear_outcomes();
+  endtask
+
+  task automatic clear_outcomes();
+    for (int i = 0; i < 4; i++)
+      outcome_count[i] = 0;
+  endtask
+
+  function automatic bit reset_strictly_in_flight();
+    return reset_assert_time < last_ack_time - ctl_quarter_ns - 3.0 * CTL_PERIOD_NS;
+  endfunction
+
+  function automatic bit reset_after_completion();
+    return reset_assert_time > last_ack_time;
+  endfunction
+
+  task automatic check_zero_slot_length();
+    if (longint'(last_slot_cycles) > longint'(zero_slot_cycles) + ZERO_SLOT_SPREAD || longint'(last_slot_cycles) + ZERO_SLOT_SPREAD < longint'(zero_slot_cycles))
+      fail($sformatf("zero slot took %0d cycles, %0d before the sweep", last_slot_cycles, zero_slot_cycles));
+  endtask
+
+  task automatic calibrate_zero_slot(output int jd_latency, output int ctl_latency);
+    clear_flags();
+    start_slot(SWEEP_FIELD_BASE);
+    jd_latency = int'(start_ack_cycle - start_raise_cycle);
+    ctl_latency = last_cycles;
+    finish_slot(32'd0, 1'b0);
+    zero_slot_cycles = last_slot_cycles;
+    zero_slot_reads = read_count;
+    $display("zero slot: START completes in %0d clk_ctl cycles (%0d clk_jd), slot takes %0d clk_jd cycles and %0d reads",
+             ctl_latency, jd_latency, zero_slot_cycles, zero_slot_reads);
+  endtask
+
+  // START with rst_jd_n asserted offset clk_jd cycles after the request
+  task automatic start_under_jd_reset(int offset);
+    logic [31:0] error;
+    logic [31:0] status;
+    logic [31:0] flags;
+    bit in_flight;
+    bit completed;
+    step = $sformatf("[START, rst_jd_n at clk_jd offset %0d] ", offset);
+    clear_flags();
+    open_slot(SWEEP_FIELD_BASE);
+    fork
+      access(1'b1, REG_CONTROL, 32'h1);
+      begin
+        @(request_raised);
+        wait_jd_cycles(offset);
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+      end
+    join
+    check_completion(1'b1, REG_CONTROL, 32'h1);
+    in_flight = reset_strictly_in_flight();
+    completed = reset_after_completion();
+    while (rst_jd_n !== 1'b1)
+      @(ctl_tick);
+    wait_ctl_cycles(16);
+    reg_read(REG_ERROR, error);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IRQ_STATUS, flags);
+    if (in_flight && error !== ERROR_JD_RESET)
+      fail($sformatf("START with rst_jd_n asserted %0d clk_jd cycles after the request: ERROR expected JD_RESET, got %08h", offset, error));
+    if (completed && error !== 32'd0)
+      fail($sformatf("START completed before rst_jd_n (offset %0d): ERROR expected 0, got %08h", offset, error));
+    if (error !== 32'd0 && error !== ERROR_JD_RESET)
+      fail($sformatf("START with rst_jd_n at offset %0d: ERROR %08h", offset, error));
+    if (status[0] !== 1'b0)
+      fail($sformatf("START with rst_jd_n at offset %0d: STATUS.BUSY set after the reset (STATUS %08h)", offset, status));
+    if (error == 0 && completed && status[2] !== 1'b1)
+      fail($sformatf("START completed and then rst_jd_n (offset %0d): STATUS.ABORTED not set (STATUS %08h)", offset, status));
+    if (flags[1] !== status[2])
+      fail($sformatf("rst_jd_n at offset %0d: IRQ_STATUS %08h disagrees with STATUS %08h", offset, flags, status));
+    if (flags[2] !== (error != 0))
+      fail($sformatf("rst_jd_n at offset %0d: IRQ_STATUS %08h disagrees with ERROR %08h", offset, flags, error));
+    if (error == 0)
+      outcome_count[0]++;
+    else if (read_count > 0 || status[2])
+      outcome_count[1]++;
+    else
+      outcome_count[2]++;
+    run_zero_slot(SWEEP_FIELD_BASE);
+    check_zero_slot_length();
+  endtask
+
+  // START with rst_ctl_n asserted offset clk_ctl cycles after the request
+  task automatic start_under_ctl_reset(int offset);
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] cycles;
+    bit started;
+    longint window_low;
+    longint window_high;
+    step = $sformatf("[START, rst_ctl_n at clk_ctl offset %0d] ", offset);
+    clear_flags();
+    open_slot(SWEEP_FIELD_BASE);
+    fork
+      access(1'b1, REG_CONTROL, 32'h1);
+      begin
+        @(request_raised);
+        wait_ctl_cycles(offset);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+      end
+    join
+    if (!last_dropped)
+      check_completion(1'b1, REG_CONTROL, 32'h1);
+    start_raise_cycle = last_raise_jd;
+    start_ack_cycle = last_dropped ? jd_cycle : last_ack_jd;
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 && read_count > 0 && read_count + ZERO_SLOT_SPREAD < zero_slot_reads)
+      fail($sformatf("first access after rst_ctl_n (offset %0d): STATUS.BUSY 0 while the slot runs", offset));
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        break;
+      if (status[0] !== 1'b1 || jd_cycle - start_raise_cycle > slot_timeout) begin
+        fail($sformatf("rst_ctl_n at offset %0d: STATUS.BUSY still set", offset));
+        break;
+      end
+      wait_ctl_cycles(8);
+    end
+    wait_ctl_cycles(20);
+    started = read_count > 0;
+    reg_read(REG_IRQ_STATUS, flags);
+    expect_register(REG_ERROR, 32'd0, $sformatf("rst_ctl_n at offset %0d of a START", offset));
+    if (started) begin
+      if (read_count + ZERO_SLOT_SPREAD < zero_slot_reads)
+        fail($sformatf("rst_ctl_n at offset %0d: slot ended after %0d reads, %0d before the sweep", offset, read_count, zero_slot_reads));
+      if (status !== STATUS_DONE)
+        fail($sformatf("rst_ctl_n at offset %0d: slot started, STATUS expected 00000002, got %08h", offset, status));
+      if (flags !== IRQ_DONE)
+        fail($sformatf("rst_ctl_n at offset %0d: slot ended after the reset, IRQ_STATUS expected 00000001, got %08h", offset, flags));
+      reg_read(REG_SLOT_CYCLES, cycles);
+      window_low = last_read_cycle - first_read_cycle;
+      window_high = jd_cycle - start_raise_cycle;
+      if (longint'(cycles) < window_low || longint'(cycles) > window_high)
+        fail($sformatf("rst_ctl_n at offset %0d: SLOT_CYCLES %0d outside %0d to %0d", offset, cycles, window_low, window_high));
+      outcome_count[last_dropped ? 3 : 0]++;
+    end else begin
+      if (status[2:0] !== 3'b000 && status[2:0] !== 3'b010)
+        fail($sformatf("rst_ctl_n at offset %0d: no slot started, STATUS %08h", offset, status));
+      if (flags !== 32'd0)
+        fail($sformatf("rst_ctl_n at offset %0d: no slot started, IRQ_STATUS expected 0, got %08h", offset, flags));
+      if (!last_dropped)
+        fail($sformatf("rst_ctl_n at offset %0d: START completed but no slot started", offset));
+      outcome_count[3]++;
+    end
+    slot_open = 1'b0;
+    reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
+    run_zero_slot(SWEEP_FIELD_BASE);
+    check_zero_slot_length();
+  endtask
+
+  task automatic test_sweep_start();
+    int jd_latency;
+    int ctl_latency;
+    setup_zero_slots(SWEEP_FIELD_BASE);
+    calibrate_zero_slot(jd_latency, ctl_latency);
+    for (int offset = 0; offset <= jd_latency + 30 && !failed; offset++)
+      start_under_jd_reset(offset);
+    step = "";
+    report_outcomes($sformatf("START with rst_jd_n at each of %0d clk_jd cycles", jd_latency + 31));
+    covered("rst_jd_n asserted in each clk_jd cycle of a START transfer and of the BUSY status that follows, then a status read and a new slot");
+    for (int offset = 0; offset <= ctl_latency + 14 && !failed; offset++)
+      start_under_ctl_reset(offset);
+    step = "";
+    report_outcomes($sformatf("START with rst_ctl_n at each of %0d clk_ctl cycles", ctl_latency + 15));
+    covered("rst_ctl_n asserted in each clk_ctl cycle of a START transfer, access in the first cycle after release, then a new slot");
+  endtask
+
+  // RESPONSE_DATA to an unread word, after a write of zero to a read word whose address differs in every bit
+  task automatic response_under_reset(bit jd, int offset);
+    logic [31:0] error;
+    logic [31:0] pointer_after;
+    logic [31:0] flags;
+    int pointer;
+    bit in_flight;
+    bit completed;
+    step = $sformatf("[RESPONSE_DATA, %s at offset %0d] ", jd ? "rst_jd_n" : "rst_ctl_n", offset);
+    pointer = 32 * (offset % 16) + 31;
+    clear_flags();
+    reg_write(REG_RESPONSE_POINTER, (~pointer) & 32'h1FF);
+    reg_write(REG_RESPONSE_DATA, 32'd0);
+    reg_write(REG_RESPONSE_POINTER, pointer);
+    fork
+      access(1'b1, REG_RESPONSE_DATA, 32'h5A5A_A5A5 ^ offset);
+      begin
+        @(request_raised);
+        if (jd)
+          wait_jd_cycles(offset);
+        else
+          wait_ctl_cycles(offset);
+        pulse_resets(jd, !jd, RESET_NS);
+      end
+    join
+    if (!last_dropped)
+      check_completion(1'b1, REG_RESPONSE_DATA, 32'h0);
+    in_flight = reset_strictly_in_flight();
+    completed = reset_after_completion();
+    while (rst_jd_n !== 1'b1 || rst_ctl_n !== 1'b1)
+      @(ctl_tick);
+    wait_ctl_cycles(16);
+    reg_read(REG_ERROR, error);
+    reg_read(REG_RESPONSE_POINTER, pointer_after);
+    reg_read(REG_IRQ_STATUS, flags);
+    if (jd) begin
+      if (in_flight && error !== ERROR_JD_RESET)
+        fail($sformatf("RESPONSE_DATA with rst_jd_n %0d clk_jd cycles after the request: ERROR expected JD_RESET, got %08h", offset, error));
+      if (completed && error !== 32'd0)
+        fail($sformatf("RESPONSE_DATA completed before rst_jd_n (offset %0d): ERROR %08h", offset, error));
+      if (error !== 32'd0 && error !== ERROR_JD_RESET)
+        fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d: ERROR %08h", offset, error));
+      if (error == 0 && pointer_after != ((pointer + 1) % 512))
+        fail($sformatf("RESPONSE_DATA completed normally (rst_jd_n offset %0d) but the pointer reads %03h, expected %03h", offset, pointer_after, (pointer + 1) % 512));
+      if (pointer_after != pointer && pointer_after != ((pointer + 1) % 512))
+        fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d: pointer %03h, expected %03h or %03h", offset, pointer_after, pointer, (pointer + 1) % 512));
+      if (flags !== (error != 0 ? IRQ_ERROR : 32'd0))
+        fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d: IRQ_STATUS %08h with ERROR %08h", offset, flags, error));
+      if (error == 0)
+        outcome_count[0]++;
+      else if (pointer_after != pointer)
+        outcome_count[1]++;
+      else
+        outcome_count[2]++;
+    end else begin
+      if (error !== 32'd0 || flags !== 32'd0)
+        fail($sformatf("RESPONSE_DATA with rst_ctl_n at offset %0d: ERROR %08h IRQ_STATUS %08h", offset, error, flags));
+      if (pointer_after !== 32'd0)
+        fail($sformatf("RESPONSE_DATA with rst_ctl_n at offset %0d: pointer %03h, expected the reset value 0", offset, pointer_after));
+      outcome_count[last_dropped ? 3 : 0]++;
+      reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
+    end
+    run_zero_slot(SWEEP_FIELD_BASE);
+    check_zero_slot_length();
+  endtask
+
+  task automatic test_sweep_response();
+    int jd_latency;
+    int ctl_latency;
+    setup_zero_slots(SWEEP_FIELD_BASE);
+    calibrate_zero_slot(jd_latency, ctl_latency);
+    reg_write(REG_RESPONSE_POINTER, 32'h1F);
+    reg_write(REG_RESPONSE_DATA, 32'h1234_5678);
+    jd_latency = int'(last_ack_jd - last_raise_jd);
+    ctl_latency = last_cycles;
+    $display("RESPONSE_DATA completes in %0d clk_ctl cycles (%0d clk_jd)", ctl_latency, jd_latency);
+    for (int offset = 0; offset <= jd_latency + 4 && !failed; offset++)
+      response_under_reset(1'b1, offset);
+    step = "";
+    report_outcomes($sformatf("RESPONSE_DATA with rst_jd_n at each of %0d clk_jd cycles", jd_latency + 5));
+    covered("rst_jd_n asserted in each clk_jd cycle of a RESPONSE_DATA transfer: ERROR.JD_RESET, pointer and memory whole, then a status read and a new slot");
+    for (int offset = 0; offset <= ctl_latency + 2 && !failed; offset++)
+      response_under_reset(1'b0, offset);
+    step = "";
+    report_outcomes($sformatf("RESPONSE_DATA with rst_ctl_n at each of %0d clk_ctl cycles", ctl_latency + 3));
+    covered("rst_ctl_n asserted in each clk_ctl cycle of a RESPONSE_DATA transfer: memory whole, then a status read and a new slot");
+  endtask
+
+  // a zero slot with the given reset offset from its first read, around the DONE status transfer
+  task automatic status_under_reset(bit jd, longint start_offset, int offset, longint irq_offset);
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] error;
+    realtime irq_time;
+    realtime release_time;
+    realtime end_earliest;
+    bit done_delivered;
+    int reads_at_reset;
+    step = $sformatf("[DONE status, %s at offset %0d] ", jd ? "rst_jd_n" : "rst_ctl_n", offset);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    start_slot(SWEEP_FIELD_BASE);
+    irq_time = 0;
+    fork
+      begin
+        while (read_count == 0 && !failed)
+          @(jd_tick);
+        wait_jd_cycles(start_offset);
+        if (jd)
+          wait_jd_cycles(offset);
+        else
+          wait_ctl_cycles(offset);
+        reads_at_reset = read_count;
+        pulse_resets(jd, !jd, RESET_NS);
+        release_time = $realtime;
+      end
+      begin
+        while (read_count == 0 && !failed)
+          @(jd_tick);
+        while (reg_irq !== 1'b1 && jd_cycle - first_read_cycle < irq_offset + 200 && !failed)
+          @(ctl_tick);
+        if (reg_irq === 1'b1)
+          irq_time = $realtime;
+      end
+    join
+    done_delivered = irq_time != 0 && irq_time < reset_assert_time;
+    // the slot ends after its last read and no earlier than its length after the earliest acceptance edge
+    end_earliest = $realtime - (jd_cycle - start_raise_cycle - 1 - zero_slot_cycles + ZERO_SLOT_SPREAD) * jd_period_ns;
+    if (reads_at_reset + ZERO_SLOT_SPREAD < zero_slot_reads)
+      end_earliest = $realtime + 1.0e6;
+    wait_ctl_cycles(16);
+    wait_not_busy(status, 4, 400);
+    reg_read(REG_IRQ_STATUS, flags);
+    reg_read(REG_ERROR, error);
+    if (error !== 32'd0)
+      fail($sformatf("reset at offset %0d of the status transfer: ERROR %08h", offset, error));
+    if (!jd && read_count + ZERO_SLOT_SPREAD < zero_slot_reads)
+      fail($sformatf("rst_ctl_n at offset %0d of the status transfer: %0d reads, %0d before the sweep", offset, read_count, zero_slot_reads));
+    if (jd) begin
+      if (done_delivered && (status[2:0] !== 3'b010 || flags !== IRQ_DONE))
+        fail($sformatf("rst_jd_n after DONE arrived (offset %0d): STATUS %08h IRQ_STATUS %08h, expected DONE only", offset, status, flags));
+      if (reset_assert_time + 4.0 * jd_period_ns < end_earliest && (status[2:0] !== 3'b100 || flags !== IRQ_ABORT))
+        fail($sformatf("rst_jd_n before the slot end (offset %0d): STATUS %08h IRQ_STATUS %08h, expected ABORTED only", offset, status, flags));
+      if (status[2:0] == 3'b010 && status !== STATUS_DONE)
+        fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h", offset, status));
+      if (status[2:1] == 2'b00 || flags[1] !== status[2] || flags[0] !== status[1])
+        fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h IRQ_STATUS %08h", offset, status, flags));
+      outcome_count[status[2] ? 2 : 0]++;
+    end else begin
+      if (status[2] !== 1'b0 || (status[1] && status !== STATUS_DONE))
+        fail($sformatf("rst_ctl_n at offset %0d of the status transfer: STATUS %08h", offset, status));
+      if (done_delivered && flags !== 32'd0)
+        fail($sformatf("rst_ctl_n after DONE arrived (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
+      if (release_time + 6.0 * CTL_PERIOD_NS < end_earliest && flags !== IRQ_DONE)
+        fail($sformatf("rst_ctl_n released before the slot end (offset %0d): IRQ_STATUS %08h, expected DONE", offset, flags));
+      if (flags & ~IRQ_DONE)
+        fail($sformatf("rst_ctl_n at offset %0d of the status transfer: IRQ_STATUS %08h", offset, flags));
+      outcome_count[flags[0] ? 0 : 3]++;
+      reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
+    end
+    slot_open = 1'b0;
+  endtask
+
+  task automatic test_sweep_status();
+    int jd_latency;
+    int ctl_latency;
+    longint irq_offset;
+    longint start_offset;
+    setup_zero_slots(SWEEP_FIELD_BASE);
+    calibrate_zero_slot(jd_latency, ctl_latency);
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    clear_flags();
+    start_slot(SWEEP_FIELD_BASE);
+    while (read_count == 0 && !failed)
+      @(jd_tick);
+    while (reg_irq !== 1'b1 && !failed)
+      @(ctl_tick);
+    irq_offset = jd_cycle - first_read_cycle;
+    finish_slot(32'd0, 1'b1);
+    start_offset = irq_offset > 40 ? irq_offset - 40 : 0;
+    $display("DONE interrupt %0d clk_jd cycles after the first read; sweep from %0d", irq_offset, start_offset);
+    for (int offset = 0; offset <= 46 && !failed; offset++)
+      status_under_reset(1'b1, start_offset, offset, irq_offset);
+    step = "";
+    $display("rst_jd_n around the DONE status transfer: %0d ended with DONE, %0d aborted", outcome_count[0], outcome_count[2]);
+    clear_outcomes();
+    covered("rst_jd_n asserted in each clk_jd cycle around the DONE status transfer, then a status read and a new slot");
+    for (int offset = 0; offset <= 22 && !failed; offset++)
+      status_under_reset(1'b0, start_offset, offset, irq_offset);
+    step = "";
+    $display("rst_ctl_n around the DONE status transfer: %0d with a DONE interrupt, %0d without", outcome_count[0], outcome_count[3]);
+    clear_outcomes();
+    covered("rst_ctl_n asserted in each clk_ctl cycle around the DONE status transfer, then a status read and a new slot");
+  endtask
+
+  // main
+  realtime watchdog_ns;
+
+  initial begin
+    real jd_phase;
+    real ctl_phase;
+    int jd_period_ps;
+    int ctl_period_ps;
+    failed = 1'b0;
+    step = "";
+    test_name = "workload";
+    seed = 1;
+    jd_period_ns = 7.299;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", jd_period_ns));
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    void'(random_word());
+
+    jd_period_ps = int'(jd_period_ns * 1000.0);
+    ctl_period_ps = int'(CTL_PERIOD_NS * 1000.0);
+    jd_quarter_ns = (jd_period_ps / 4) * 0.001;
+    jd_high_ns = (jd_period_ps / 2) * 0.001;
+    jd_low_ns = (jd_period_ps - jd_period_ps / 2) * 0.001;
+    ctl_quarter_ns = (ctl_period_ps / 4) * 0.001;
+    ctl_high_ns = (ctl_period_ps / 2) * 0.001;
+    ctl_low_ns = (ctl_period_ps - ctl_period_ps / 2) * 0.001;
+    jd_phase = random_below(jd_period_ps) * 0.001;
+    ctl_phase = random_below(ctl_period_ps) * 0.001;
+
+    // inputs at time 0
+    clk_jd = 1'b0;
+    clk_ctl = 1'b0;
+    rst_jd_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    bb_rdata = '0;
+    sym_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    jd_cycle = 0;
+    ctl_cycle = 0;
+    jd_reset_at_edge = 1'b0;
+    ctl_reset_at_edge = 1'b0;
+    request_at_edge = 1'b0;
+    ctl_release_cycle = 0;
+    check_outputs_known = 1'b0;
+    host_pending = 1'b0;
+    slot_open = 1'b0;
+    slot_aborted = 1'b0;
+    slot_case = "none";
+    read_count = 0;
+    symbol_total = 0;
+    symbol_index = 0;
+    read_pending = 1'b0;
+    transfer_pending = 1'b0;
+    hold_pending = 1'b0;
+    port_word = '0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 50;
+    stall_left = 0;
+    burst_left = 0;
+    stall_min = 100;
+    stall_max = 200;
+    slot_timeout = 150000;
+    zero_slot_cycles = '0;
+    zero_slot_reads = 0;
+    last_slot_cycles = '0;
+    last_ack_time = 0;
+    reset_assert_time = 0;
+    for (int i = 0; i < 4; i++)
+      outcome_count[i] = 0;
+    for (int i = 0; i < 1024; i++)
+      buffer[i] = '0;
+    case_name = "none";
+    case_symbol_count = 0;
+
+    $display("test %s seed %0d: clk_jd %0.3f ns from %0.3f ns, clk_ctl %0.3f ns from %0.3f ns",
+             test_name, seed, jd_period_ns, jd_phase, CTL_PERIOD_NS, ctl_phase);
+    case (test_name)
+      "workload", "codes", "pivots", "registers": watchdog_ns = 6.0e6;
+      "stalls", "reset_jd", "reset_ctl", "reset_both": watchdog_ns = 6.0e6;
+      default: watchdog_ns = 12.0e6;
+    endcase
+    fork
+      run_jd_clock(jd_phase);
+      run_ctl_clock(ctl_phase);
+      run_host();
+      run_procedures();
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run not finished after %0.0f ns", watchdog_ns));
+      end
+    join_none
+
+    // power-on reset at its minimum length after the first clk_ctl edge
+    #(ctl_phase + RESET_NS);
+    rst_jd_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    ctl_release_cycle = ctl_cycle;
+    bring_up();
+
+    case (test_name)
+      "workload": test_workload();
+      "codes": test_codes();
+      "pivots": test_pivots();
+      "stalls": test_stalls();
+      "registers": test_registers();
+      "reset_jd": test_reset_jd();
+      "reset_ctl": test_reset_ctl();
+      "reset_both": test_reset_both();
+      "sweep_start": test_sweep_start();
+      "sweep_response": test_sweep_response();
+      "sweep_status": test_sweep_status();
+      "case": begin
+        if (!$value$plusargs("case=%s", case_name))
+          fail("+test=case needs +case=NAME");
+        run_case(case_name, READY_RANDOM, 1'b1);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_ctl_cycles(4);
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
