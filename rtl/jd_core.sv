@@ -48,6 +48,7 @@ module jd_core (
   logic                   sol1_read;
   logic [7:0]             sol1_read_address;
   logic                   copy_write;
+  logic [LANES-1:0]       copy_lanes;
   logic [7:0]             copy_address;
   logic [63:0]            copy_data;
   logic [9:0]             result_write;
@@ -104,9 +105,10 @@ module jd_core (
   logic [7:0] rsp1_address;
   logic [31:0] rsp1_wdata;
 
-  jd_memory_port #(.WIDTH(32)) u_port_rsp0 (
+  jd_memory_port #(.WIDTH(32), .HOLD(1'b0)) u_port_rsp0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_valid   (rsp0_read),
     .read_address (rsp0_read_address),
     .write_valid  (rsp_we && !rsp_addr[8] && !busy),
@@ -131,9 +133,10 @@ module jd_core (
     .rdata  (rsp0_rdata)
   );
 
-  jd_memory_port #(.WIDTH(32)) u_port_rsp1 (
+  jd_memory_port #(.WIDTH(32), .HOLD(1'b0)) u_port_rsp1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_valid   (rsp1_read),
     .read_address (rsp1_read_address),
     .write_valid  (rsp_we && rsp_addr[8] && !busy),
@@ -169,9 +172,10 @@ module jd_core (
     jd_memory_port #(.WIDTH(64)) u_port (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .read_valid   (fac_read[lane]),
       .read_address (fac_read_address[lane]),
-      .write_valid  (result_write[lane] || copy_write),
+      .write_valid  (result_write[lane] || (copy_write && copy_lanes[lane])),
       .write_address(copy_write ? copy_address : result_address[lane]),
       .write_data   (copy_write ? copy_data : result_data[lane]),
       .pending      (pending[2+lane]),
@@ -256,9 +260,10 @@ module jd_core (
   end
 
   for (genvar memory = 0; memory < 6; memory++) begin : g_wide
-    jd_memory_port #(.WIDTH(64)) u_port (
+    jd_memory_port #(.WIDTH(64), .HOLD(memory != 2 && memory != 3)) u_port (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .read_valid   (wide_read[memory]),
       .read_address (wide_read_address[memory]),
       .write_valid  (wide_write[memory]),
@@ -418,6 +423,7 @@ module jd_core (
   jd_sequencer #(.LANES(LANES)) u_sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .start            (start),
     .cfg_threshold    (cfg_threshold),
     .cfg_out_shift    (cfg_out_shift),
@@ -451,6 +457,8 @@ module jd_core (
     .rsp0_rdata       (rsp0_rdata),
     .rsp1_rdata       (rsp1_rdata),
     .copy_write       (copy_write),
+    .copy_lanes       (copy_lanes),
+    .fac_rdata        (fac_rdata),
     .copy_address     (copy_address),
     .copy_data        (copy_data),
     .issue_valid      (issue_valid),
@@ -526,16 +534,12 @@ module jd_core (
   );
 
   // lanes
-  logic [LANES-1:0]       dump_valid;
-  logic [LANES-1:0]       dump_accumulator;
-  logic [LANES-1:0][39:0] dump_re;
-  logic [LANES-1:0][39:0] dump_im;
-  logic [LANES-1:0]       word_valid;
-  logic [LANES-1:0]       word_accumulator;
-  logic [LANES-1:0][31:0] word;
+  logic [LANES-1:0][1:0][39:0] dump_re;
+  logic [LANES-1:0][1:0][39:0] dump_im;
 
   jd_lane_array #(.LANES(LANES)) u_lanes (
     .clk              (clk),
+    .scan_en          (scan_en),
     .issue_valid      (issue_valid),
     .issue_first      (issue_first),
     .issue_last       (issue_last),
@@ -563,20 +567,15 @@ module jd_core (
     .result_write     (broadcast_write),
     .result_index     (broadcast_index),
     .result_data      (broadcast_data),
-    .wb_shift         (wb_shift),
-    .dump_valid       (dump_valid),
-    .dump_accumulator (dump_accumulator),
     .dump_re          (dump_re),
-    .dump_im          (dump_im),
-    .word_valid       (word_valid),
-    .word_accumulator (word_accumulator),
-    .word             (word)
+    .dump_im          (dump_im)
   );
 
   // results
   jd_result #(.LANES(LANES)) u_result (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tag_valid       (tag_valid),
     .tag_accumulator (tag_accumulator),
     .tag_action      (tag_action),
@@ -612,9 +611,7 @@ module jd_core (
     .sol1_rdata      (sol1_rdata),
     .dump_re         (dump_re),
     .dump_im         (dump_im),
-    .word_valid      (word_valid),
-    .word_accumulator(word_accumulator),
-    .word            (word),
+    .tile_shift      (wb_shift),
     .pivot_valid     (pivot_valid),
     .pivot_d         (pivot_d),
     .pivot_done      (pivot_done),

@@ -1,5 +1,6 @@
 module jd_lane (
   input  logic               clk,
+  input  logic               scan_en,
 
   // operand stage
   input  logic               op_valid,
@@ -23,15 +24,9 @@ module jd_lane (
   input  logic [3:0]         result_index,
   input  logic [31:0]        result_data,
 
-  // accumulator results
-  input  logic signed [7:0]  wb_shift,
-  output logic               dump_valid,
-  output logic               dump_accumulator,
-  output logic signed [39:0] dump_re,
-  output logic signed [39:0] dump_im,
-  output logic               word_valid,
-  output logic               word_accumulator,
-  output logic [31:0]        word
+  // final sums, one register for each accumulator
+  output logic signed [39:0] dump_re [2],
+  output logic signed [39:0] dump_im [2]
 );
 
   localparam logic [2:0] SELECT_LOW = 3'd0;
@@ -53,11 +48,28 @@ module jd_lane (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid)
-      registers[load_index] <= load_value;
-    if (result_write)
-      registers[result_index] <= result_data;
+  for (genvar index = 0; index < 16; index++) begin : g_register
+    logic load_here;
+    logic result_here;
+    logic register_clk;
+
+    assign load_here = load_valid && load_index == 4'(index);
+    assign result_here = result_write && result_index == 4'(index);
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load_here || result_here),
+      .scan_en  (scan_en),
+      .gated_clk(register_clk)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge register_clk) begin
+      stored <= result_here ? result_data : load_value;
+    end
+
+    assign registers[index] = stored;
   end
 
   // operand select
@@ -136,68 +148,72 @@ module jd_lane (
   logic signed [39:0] accumulator_im [2];
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
-  logic signed [39:0] term_re;
-  logic signed [39:0] term_im;
+  logic signed [39:0] carry_re;
+  logic signed [39:0] carry_im;
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
   logic signed [39:0] next_re;
   logic signed [39:0] next_im;
 
-  always_comb begin
-    if (product_conjugate) begin
-      sum_re = 40'(product_rr) + 40'(product_ii);
-      sum_im = 40'(product_ri) - 40'(product_ir);
-    end
-    else begin
-      sum_re = 40'(product_rr) - 40'(product_ii);
-      sum_im = 40'(product_ri) + 40'(product_ir);
-    end
-  end
+  // signs of the four products: conjugate flips ii and ir, negate flips all
+  logic flip_rr;
+  logic flip_ii;
+  logic flip_ri;
+  logic flip_ir;
 
-  assign term_re = product_negate ? -sum_re : sum_re;
-  assign term_im = product_negate ? -sum_im : sum_im;
+  assign flip_rr = product_negate;
+  assign flip_ii = product_negate ^ !product_conjugate;
+  assign flip_ri = product_negate;
+  assign flip_ir = product_negate ^ product_conjugate;
+  assign sum_re = (flip_rr ? ~40'(product_rr) : 40'(product_rr)) + (flip_ii ? ~40'(product_ii) : 40'(product_ii));
+  assign sum_im = (flip_ri ? ~40'(product_ri) : 40'(product_ri)) + (flip_ir ? ~40'(product_ir) : 40'(product_ir));
+  assign carry_re = 40'({1'b0, flip_rr} + {1'b0, flip_ii});
+  assign carry_im = 40'({1'b0, flip_ri} + {1'b0, flip_ir});
   assign base_re = product_first ? 40'sd0 : accumulator_re[product_accumulator];
   assign base_im = product_first ? 40'sd0 : accumulator_im[product_accumulator];
-  assign next_re = base_re + term_re;
-  assign next_im = base_im + term_im;
+  assign next_re = base_re + sum_re + carry_re;
+  assign next_im = base_im + sum_im + carry_im;
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      accumulator_re[product_accumulator] <= next_re;
-      accumulator_im[product_accumulator] <= next_im;
+  for (genvar index = 0; index < 2; index++) begin : g_accumulator
+    logic accumulator_clk;
+    logic dump_clk;
+
+    clock_gate u_accumulator_gate (
+      .clk      (clk),
+      .enable   (product_valid && product_accumulator == index),
+      .scan_en  (scan_en),
+      .gated_clk(accumulator_clk)
+    );
+
+    logic signed [39:0] stored_re;
+    logic signed [39:0] stored_im;
+
+    always_ff @(posedge accumulator_clk) begin
+      stored_re <= next_re;
+      stored_im <= next_im;
     end
-  end
 
-  // dump
-  always_ff @(posedge clk) begin
-    dump_valid <= product_valid && product_last;
-    if (product_valid && product_last) begin
-      dump_accumulator <= product_accumulator;
-      dump_re <= next_re;
-      dump_im <= next_im;
+    assign accumulator_re[index] = stored_re;
+    assign accumulator_im[index] = stored_im;
+
+    // dump
+    clock_gate u_dump_gate (
+      .clk      (clk),
+      .enable   (product_valid && product_last && product_accumulator == index),
+      .scan_en  (scan_en),
+      .gated_clk(dump_clk)
+    );
+
+    logic signed [39:0] final_re;
+    logic signed [39:0] final_im;
+
+    always_ff @(posedge dump_clk) begin
+      final_re <= next_re;
+      final_im <= next_im;
     end
-  end
 
-  // write-back of the dump
-  logic [15:0] word_re;
-  logic [15:0] word_im;
-
-  jd_write_back u_write_back_re (
-    .value (dump_re),
-    .shift (wb_shift),
-    .result(word_re)
-  );
-
-  jd_write_back u_write_back_im (
-    .value (dump_im),
-    .shift (wb_shift),
-    .result(word_im)
-  );
-
-  always_ff @(posedge clk) begin
-    word_valid <= dump_valid;
-    word_accumulator <= dump_accumulator;
-    word <= {word_im, word_re};
+    assign dump_re[index] = final_re;
+    assign dump_im[index] = final_im;
   end
 
 endmodule

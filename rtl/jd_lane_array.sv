@@ -2,6 +2,7 @@ module jd_lane_array #(
   parameter int LANES = 4
 ) (
   input  logic                         clk,
+  input  logic                         scan_en,
 
   // issue, one cycle after the memory addresses
   input  logic [LANES-1:0]             issue_valid,
@@ -36,14 +37,8 @@ module jd_lane_array #(
   input  logic [3:0]                   result_index,
   input  logic [31:0]                  result_data,
 
-  input  logic signed [7:0]            wb_shift,
-  output logic [LANES-1:0]             dump_valid,
-  output logic [LANES-1:0]             dump_accumulator,
-  output logic [LANES-1:0][39:0]       dump_re,
-  output logic [LANES-1:0][39:0]       dump_im,
-  output logic [LANES-1:0]             word_valid,
-  output logic [LANES-1:0]             word_accumulator,
-  output logic [LANES-1:0][31:0]       word
+  output logic [LANES-1:0][1:0][39:0] dump_re,
+  output logic [LANES-1:0][1:0][39:0] dump_im
 );
 
   // align the issue with the read data, two cycles behind the addresses
@@ -119,7 +114,14 @@ module jd_lane_array #(
 
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [31:0] bus;
+    logic [31:0]        bus;
+    logic signed [39:0] lane_re [2];
+    logic signed [39:0] lane_im [2];
+
+    assign dump_re[lane][0] = lane_re[0];
+    assign dump_re[lane][1] = lane_re[1];
+    assign dump_im[lane][0] = lane_im[0];
+    assign dump_im[lane][1] = lane_im[1];
 
     always_comb begin
       case (delay_bus_select[1][lane])
@@ -134,6 +136,7 @@ module jd_lane_array #(
 
     jd_lane u_lane (
       .clk             (clk),
+      .scan_en         (scan_en),
       .op_valid        (delay_valid[1][lane]),
       .op_first        (delay_first[1]),
       .op_last         (delay_last[1]),
@@ -152,14 +155,8 @@ module jd_lane_array #(
       .result_write    (result_write[lane]),
       .result_index    (result_index),
       .result_data     (result_data),
-      .wb_shift        (wb_shift),
-      .dump_valid      (dump_valid[lane]),
-      .dump_accumulator(dump_accumulator[lane]),
-      .dump_re         (dump_re[lane]),
-      .dump_im         (dump_im[lane]),
-      .word_valid      (word_valid[lane]),
-      .word_accumulator(word_accumulator[lane]),
-      .word            (word[lane])
+      .dump_re         (lane_re),
+      .dump_im         (lane_im)
     );
   end
 

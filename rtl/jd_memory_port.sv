@@ -1,8 +1,10 @@
 module jd_memory_port #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit HOLD = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             read_valid,
   input  logic [7:0]       read_address,
   input  logic             write_valid,
@@ -17,7 +19,8 @@ module jd_memory_port #(
 );
 
   // a write that meets a read waits here for the next free cycle; the
-  // sequencer issues no read to this memory while one waits
+  // sequencer issues no read to this memory while one waits. Memories that
+  // are never read and written in the same phase have no holding register.
   logic [7:0]       pending_address;
   logic [WIDTH-1:0] pending_data;
 
@@ -32,30 +35,64 @@ module jd_memory_port #(
       select <= read_valid || pending || write_valid;
       read <= read_valid;
       write <= !read_valid && (pending || write_valid);
-      if (pending)
+      if (!HOLD)
+        pending <= 1'b0;
+      else if (pending)
         pending <= read_valid || write_valid;
       else
         pending <= read_valid && write_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // address, write data and held write on their own gated clocks
+  logic address_clk;
+  logic data_clk;
+  logic hold_clk;
+
+  clock_gate u_address_gate (
+    .clk      (clk),
+    .enable   (read_valid || pending || write_valid),
+    .scan_en  (scan_en),
+    .gated_clk(address_clk)
+  );
+
+  clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (!read_valid && (pending || write_valid)),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (read_valid)
       address <= read_address;
     else if (pending)
       address <= pending_address;
-    else if (write_valid)
+    else
       address <= write_address;
+  end
 
-    if (pending && !read_valid)
-      wdata <= pending_data;
-    else if (write_valid && !read_valid)
-      wdata <= write_data;
+  always_ff @(posedge data_clk) begin
+    wdata <= pending ? pending_data : write_data;
+  end
 
-    if (write_valid && (read_valid || pending)) begin
+  if (HOLD) begin : g_hold
+    clock_gate u_hold_gate (
+      .clk      (clk),
+      .enable   (write_valid && (read_valid || pending)),
+      .scan_en  (scan_en),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
       pending_address <= write_address;
       pending_data <= write_data;
     end
+  end
+  else begin : g_no_hold
+    assign hold_clk = 1'b0;
+    assign pending_address = 8'd0;
+    assign pending_data = '0;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module jd_result #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // element tag, issued with the last term of an accumulator
   input  logic                   tag_valid,
@@ -42,11 +43,9 @@ module jd_result #(
   input  logic [63:0]            sol1_rdata,
 
   // lane results
-  input  logic [LANES-1:0][39:0] dump_re,
-  input  logic [LANES-1:0][39:0] dump_im,
-  input  logic [LANES-1:0]       word_valid,
-  input  logic [LANES-1:0]       word_accumulator,
-  input  logic [LANES-1:0][31:0] word,
+  input  logic [LANES-1:0][1:0][39:0] dump_re,
+  input  logic [LANES-1:0][1:0][39:0] dump_im,
+  input  logic signed [7:0]      tile_shift,
 
   // pivot
   output logic                   pivot_valid,
@@ -230,12 +229,28 @@ module jd_result #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (init_delay_valid[1]) begin
-      init_entries[init_tail] <= init_value;
-      if (init_delay_dual[1])
-        init_entries[init_tail + 3'd1] <= init_second;
+  for (genvar index = 0; index < 8; index++) begin : g_init
+    logic first_here;
+    logic second_here;
+    logic entry_clk;
+
+    assign first_here = init_delay_valid[1] && init_tail == 3'(index);
+    assign second_here = init_delay_valid[1] && init_delay_dual[1] && init_tail + 3'd1 == 3'(index);
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (first_here || second_here),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= first_here ? init_value : init_second;
     end
+
+    assign init_entries[index] = stored;
   end
 
   // reciprocal file, by compacted position
@@ -246,15 +261,37 @@ module jd_result #(
 
   assign recip_load = recip_delay_half[1] ? fac_rdata[recip_delay_lane[1]][63:32] : fac_rdata[recip_delay_lane[1]][31:0];
 
-  always_ff @(posedge clk) begin
-    if (recip_delay_valid[1]) begin
-      recip_m[recip_delay_index[1]] <= recip_load[15:0];
-      recip_e[recip_delay_index[1]] <= recip_load[21:16];
+  for (genvar index = 0; index < 16; index++) begin : g_recip
+    logic load_here;
+    logic pivot_here;
+    logic recip_clk;
+
+    assign load_here = recip_delay_valid[1] && recip_delay_index[1] == 4'(index);
+    assign pivot_here = pivot_done && pivot_index == 4'(index);
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load_here || pivot_here),
+      .scan_en  (scan_en),
+      .gated_clk(recip_clk)
+    );
+
+    logic [15:0]       stored_m;
+    logic signed [5:0] stored_e;
+
+    always_ff @(posedge recip_clk) begin
+      if (pivot_here) begin
+        stored_m <= pivot_dead ? 16'd0 : pivot_m;
+        stored_e <= pivot_dead ? 6'sd0 : pivot_e;
+      end
+      else begin
+        stored_m <= recip_load[15:0];
+        stored_e <= recip_load[21:16];
+      end
     end
-    if (pivot_done) begin
-      recip_m[pivot_index] <= pivot_dead ? 16'd0 : pivot_m;
-      recip_e[pivot_index] <= pivot_dead ? 6'sd0 : pivot_e;
-    end
+
+    assign recip_m[index] = stored_m;
+    assign recip_e[index] = stored_e;
   end
 
   // lane sums
@@ -277,10 +314,10 @@ module jd_result #(
   end
 
   always_ff @(posedge clk) begin
-    pair01_re <= (tag6.lanes[0] ? dump_re[0] : 40'sd0) + (tag6.lanes[1] ? dump_re[1] : 40'sd0);
-    pair01_im <= (tag6.lanes[0] ? dump_im[0] : 40'sd0) + (tag6.lanes[1] ? dump_im[1] : 40'sd0);
-    pair23_re <= (tag6.lanes[2] ? dump_re[2] : 40'sd0) + (tag6.lanes[3] ? dump_re[3] : 40'sd0);
-    pair23_im <= (tag6.lanes[2] ? dump_im[2] : 40'sd0) + (tag6.lanes[3] ? dump_im[3] : 40'sd0);
+    pair01_re <= (tag6.lanes[0] ? dump_re[0][tag6.accumulator] : 40'sd0) + (tag6.lanes[1] ? dump_re[1][tag6.accumulator] : 40'sd0);
+    pair01_im <= (tag6.lanes[0] ? dump_im[0][tag6.accumulator] : 40'sd0) + (tag6.lanes[1] ? dump_im[1][tag6.accumulator] : 40'sd0);
+    pair23_re <= (tag6.lanes[2] ? dump_re[2][tag6.accumulator] : 40'sd0) + (tag6.lanes[3] ? dump_re[3][tag6.accumulator] : 40'sd0);
+    pair23_im <= (tag6.lanes[2] ? dump_im[2][tag6.accumulator] : 40'sd0) + (tag6.lanes[3] ? dump_im[3][tag6.accumulator] : 40'sd0);
     start_re <= 40'(signed'(start_value[15:0])) <<< 14;
     start_im <= 40'(signed'(start_value[31:16])) <<< 14;
     total_re <= pair01_re + pair23_re + start_re;
@@ -305,8 +342,8 @@ module jd_result #(
   end
 
   assign energy_valid = tag6.valid && tag6.action == ACTION_ENERGY;
-  assign energy0 = dump_re[0];
-  assign energy1 = dump_re[1];
+  assign energy0 = dump_re[0][0];
+  assign energy1 = dump_re[1][0];
 
   // sums leaving raw
   assign pivot_valid = tag8.valid && tag8.action == ACTION_PIVOT;
@@ -334,21 +371,36 @@ module jd_result #(
   logic [15:0]        final_im;
   logic [31:0]        value;
 
+  // tile sums pass the first write-back one a cycle, lane by lane
+  logic [3:0]         drain_step;
+  logic               draining;
+  logic signed [39:0] first_in_re;
+  logic signed [39:0] first_in_im;
+
   always_comb begin
-    if (tag8.action == ACTION_DIAGONAL)
-      scale_shift = 8'sd18 - 8'(recip_e[tag8.recip]);
-    else
-      scale_shift = 8'sd14 - 8'(recip_e[tag8.recip]);
+    if (draining) begin
+      scale_shift = tile_shift;
+      first_in_re = dump_re[drain_step[2:1]][drain_step[0]];
+      first_in_im = dump_im[drain_step[2:1]][drain_step[0]];
+    end
+    else begin
+      if (tag8.action == ACTION_DIAGONAL)
+        scale_shift = 8'sd18 - 8'(recip_e[tag8.recip]);
+      else
+        scale_shift = 8'sd14 - 8'(recip_e[tag8.recip]);
+      first_in_re = total_re;
+      first_in_im = total_im;
+    end
   end
 
   jd_write_back u_first_re (
-    .value (total_re),
+    .value (first_in_re),
     .shift (scale_shift),
     .result(scaled_re)
   );
 
   jd_write_back u_first_im (
-    .value (total_im),
+    .value (first_in_im),
     .shift (scale_shift),
     .result(scaled_im)
   );
@@ -389,7 +441,20 @@ module jd_result #(
   logic [31:0] low_value;
   logic [31:0] high_value;
 
-  assign recip_word = {{10{recip_e[tag11.recip][5]}}, recip_e[tag11.recip], recip_m[tag11.recip]};
+  // the reciprocal read for the scale travels with the element to the word
+  logic [15:0]       late_m [3];
+  logic signed [5:0] late_e [3];
+
+  always_ff @(posedge clk) begin
+    late_m[0] <= recip_m[tag8.recip];
+    late_e[0] <= recip_e[tag8.recip];
+    late_m[1] <= late_m[0];
+    late_e[1] <= late_e[0];
+    late_m[2] <= late_m[1];
+    late_e[2] <= late_e[1];
+  end
+
+  assign recip_word = {{10{late_e[2][5]}}, late_e[2], late_m[2]};
 
   always_comb begin
     case (tag11.low)
@@ -407,9 +472,23 @@ module jd_result #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (tag11.valid && tag11.hold)
-      held[tag11.accumulator] <= value;
+  for (genvar index = 0; index < 2; index++) begin : g_held
+    logic held_clk;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (tag11.valid && tag11.hold && tag11.accumulator == index),
+      .scan_en  (scan_en),
+      .gated_clk(held_clk)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge held_clk) begin
+      stored <= value;
+    end
+
+    assign held[index] = stored;
   end
 
   always_comb begin
@@ -428,10 +507,49 @@ module jd_result #(
   logic [3:0]  tile_step;
   logic        tile_active;
 
+  logic [3:0] capture_step;
+  logic       capturing;
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (word_valid[lane])
-        tile_words[lane][word_accumulator[lane]] <= word[lane];
+    capture_step <= drain_step;
+  end
+
+  for (genvar index = 0; index < 2 * LANES; index++) begin : g_tile
+    logic tile_clk;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (capturing && capture_step[2:0] == 3'(index)),
+      .scan_en  (scan_en),
+      .gated_clk(tile_clk)
+    );
+
+    logic [31:0] stored;
+
+    always_ff @(posedge tile_clk) begin
+      stored <= {first_im, first_re};
+    end
+
+    assign tile_words[index / 2][index % 2] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+      capturing <= 1'b0;
+      drain_step <= 4'd0;
+    end
+    else begin
+      capturing <= draining;
+      if (tag6.valid && tag6.action == ACTION_TILE) begin
+        draining <= 1'b1;
+        drain_step <= 4'd0;
+      end
+      else if (draining) begin
+        drain_step <= drain_step + 4'd1;
+        if (drain_step == 4'd7)
+          draining <= 1'b0;
+      end
     end
   end
 
@@ -440,7 +558,7 @@ module jd_result #(
       tile_active <= 1'b0;
       tile_step <= 4'd0;
     end
-    else if (tag7.valid && tag7.action == ACTION_TILE) begin
+    else if (capturing && capture_step == 4'd7) begin
       tile_active <= 1'b1;
       tile_step <= 4'd0;
     end
@@ -452,10 +570,10 @@ module jd_result #(
   end
 
   always_ff @(posedge clk) begin
-    if (tag7.valid && tag7.action == ACTION_TILE) begin
-      tile_kind <= tag7.code[1:0];
-      tile_q <= tag7.code[3:2];
-      tile_r <= tag7.address[4:0];
+    if (tag6.valid && tag6.action == ACTION_TILE) begin
+      tile_kind <= tag6.code[1:0];
+      tile_q <= tag6.code[3:2];
+      tile_r <= tag6.address[4:0];
     end
   end
 
@@ -538,7 +656,7 @@ module jd_result #(
   end
 
   always_comb begin
-    busy = tag_valid || tag7.valid || tag8.valid || tag9.valid || tag10.valid || tag11.valid || tile_active;
+    busy = tag_valid || draining || capturing || tag7.valid || tag8.valid || tag9.valid || tag10.valid || tag11.valid || tile_active;
     for (int stage = 0; stage < DUMP_DELAY; stage++)
       busy = busy || tag_pipe[stage].valid;
   end

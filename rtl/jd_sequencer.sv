@@ -3,6 +3,7 @@ module jd_sequencer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // slot control
   input  logic                   start,
@@ -44,6 +45,8 @@ module jd_sequencer #(
   input  logic [31:0]            rsp0_rdata,
   input  logic [31:0]            rsp1_rdata,
   output logic                   copy_write,
+  output logic [LANES-1:0]       copy_lanes,
+  input  logic [LANES-1:0][63:0] fac_rdata,
   output logic [7:0]             copy_address,
   output logic [63:0]            copy_data,
 
@@ -206,7 +209,8 @@ module jd_sequencer #(
     STEP_GROUPS,
     STEP_CHAIN,
     STEP_DRAIN,
-    STEP_ROW_START
+    STEP_ROW_START,
+    STEP_MOVE
   } step_t;
 
   phase_t phase;
@@ -326,6 +330,7 @@ module jd_sequencer #(
   logic [2:0]  back_slot;
   logic        ranked;
   logic        gain_element;
+  logic        compacted;
   logic        pass_two;
   logic        output_issued;
   logic [1:0]  push_valid_late;
@@ -352,7 +357,9 @@ module jd_sequencer #(
     tile_end = sub[0] && tap == last_tap;
   end
 
-  // row in use
+  // row in use: the issue loop maps the row's surviving mask and a compacted
+  // position to its code for the correlation and solution addresses, while
+  // factor addresses follow from the position through the column map
   logic [2:0]  symbol_row;
   logic [2:0]  below_row;
   logic [2:0]  active_row;
@@ -364,6 +371,11 @@ module jd_sequencer #(
   logic [7:0]  previous_base;
   logic [7:0]  below_base;
   logic [3:0]  column_code;
+  logic [15:0] previous_mask;
+  logic [4:0]  previous_count;
+  logic [3:0]  previous_code;
+  logic [4:0]  forward_off_count;
+  logic [4:0]  second_count;
   logic [2:0]  scratch;
   logic [2:0]  noise_slot;
   logic [7:0]  off_base;
@@ -403,6 +415,14 @@ module jd_sequencer #(
     lower_base = (kind == KIND_NOISE) ? row_base(noise_slot) : base;
     below_base = row_base(below_row);
     column_code = code_at(mask, column);
+
+    // off-diagonal columns of a row keep the previous row's own compaction,
+    // so a code that died there leaves a zero column
+    previous_mask = (active_row == 3'd0) ? 16'd0 : row_mask[active_row - 3'd1];
+    previous_count = population(previous_mask);
+    previous_code = code_at(previous_mask, column);
+    forward_off_count = population(forward_mask[forward_count - 3'd2]);
+    second_count = population(row_mask[row_count - 3'd2]);
   end
 
   // per-lane term counts
@@ -413,22 +433,29 @@ module jd_sequencer #(
   logic [3:0]            terms;
   logic [3:0]            term_last;
   logic [4:0]            off_limit;
+  logic [4:0]            second_limit;
   logic [4:0]            lower_limit;
 
   always_comb begin
     off_limit = 5'd0;
+    second_limit = 5'd0;
     lower_limit = 5'd0;
     case (phase)
       PHASE_FACTOR: begin
         if (step == STEP_OFF_PAIRS || step == STEP_OFF_LOAD)
           lower_limit = {1'b0, column};
         else begin
-          off_limit = (row == 3'd0 && kind != KIND_NOISE) ? 5'd0 : count;
+          if (kind == KIND_NOISE) begin
+            off_limit = forward_off_count;
+            second_limit = second_count;
+          end
+          else
+            off_limit = (row == 3'd0) ? 5'd0 : previous_count;
           lower_limit = {1'b0, column};
         end
       end
       PHASE_FORWARD: begin
-        off_limit = (symbol == 5'd0) ? 5'd0 : count;
+        off_limit = (symbol == 5'd0) ? 5'd0 : (compacted ? count : previous_count);
         lower_limit = {1'b0, element};
       end
       default: begin
@@ -441,7 +468,7 @@ module jd_sequencer #(
     terms = 4'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       count_off[lane] = count_below(2'(lane), off_limit);
-      count_second[lane] = (phase == PHASE_FACTOR && kind == KIND_NOISE) ? count_off[lane] : 3'd0;
+      count_second[lane] = count_below(2'(lane), second_limit);
       count_lower[lane] = count_below(2'(lane), lower_limit);
       count_total[lane] = {1'b0, count_off[lane]} + {1'b0, count_second[lane]} + {1'b0, count_lower[lane]};
       if (phase == PHASE_GAIN)
@@ -450,6 +477,55 @@ module jd_sequencer #(
         terms = count_total[lane];
     end
     term_last = (terms == 4'd0) ? 4'd0 : terms - 4'd1;
+  end
+
+  // a code that died at row M-2 leaves the reused last row's off-diagonal
+  // columns one compaction behind its rows; the columns are moved down to the
+  // last row's compaction for the symbols that reuse it, and back before
+  // symbol M-2 of the backward pass
+  logic        mismatch;
+  logic [15:0] last_mask;
+  logic [15:0] before_last_mask;
+  logic [4:0]  last_count;
+  logic [3:0]  move_position;
+  logic [3:0]  move_other;
+  logic [3:0]  move_source;
+  logic [3:0]  move_target;
+  logic [7:0]  last_base;
+
+  always_comb begin
+    last_mask = row_mask[row_count - 3'd1];
+    before_last_mask = row_mask[row_count - 3'd2];
+    mismatch = row_count >= 3'd2 && last_mask != before_last_mask;
+    last_count = population(last_mask);
+    move_position = compacted ? 4'(last_count - 5'd1) - element : element;
+    move_other = position_of(before_last_mask, code_at(last_mask, move_position));
+    move_source = compacted ? move_position : move_other;
+    move_target = compacted ? move_other : move_position;
+    last_base = row_base(row_count - 3'd1);
+  end
+
+  // stationary loads skip slots whose lowest column is past the limit
+  logic [3:0] load_next;
+  logic       load_finished;
+
+  always_comb begin
+    logic [4:0] limits [3];
+    logic [1:0] part;
+    limits[0] = off_limit;
+    limits[1] = second_limit;
+    limits[2] = {1'b0, column};
+    part = term[3:2];
+    load_next = term + 4'd1;
+    load_finished = 1'b0;
+    if (term[1:0] == 2'd3 || {1'b0, term[1:0] + 2'd1, 2'd0} >= limits[part]) begin
+      if (part == 2'd0 && second_limit != 5'd0)
+        load_next = 4'd4;
+      else if (part != 2'd2 && column != 4'd0)
+        load_next = 4'd8;
+      else
+        load_finished = 1'b1;
+    end
   end
 
   // backward rounds: lane j works on its column of slot g
@@ -515,6 +591,7 @@ module jd_sequencer #(
   logic [1:0]            next_recip_lane;
   logic                  next_recip_half;
   logic                  next_copy;
+  logic                  next_move;
   logic                  next_push;
   logic                  wait_gap;
   logic [11:0]           next_reads;
@@ -575,6 +652,7 @@ module jd_sequencer #(
     next_recip_lane = 2'd0;
     next_recip_half = 1'b0;
     next_copy = 1'b0;
+    next_move = 1'b0;
     next_push = 1'b0;
     wait_gap = 1'b0;
     rsp0_read = 1'b0;
@@ -703,11 +781,11 @@ module jd_sequencer #(
               next_init_valid = 1'b1;
               next_init_source = 3'd1;
               if (kind == KIND_BACKWARD) begin
-                cor1_address = {1'b0, row_code, column_code[3:1]};
-                next_init_half = column_code[0];
+                cor1_address = {1'b0, row_code, previous_code[3:1]};
+                next_init_half = previous_code[0];
               end
               else begin
-                cor1_address = {1'b0, column_code, row_code[3:1]};
+                cor1_address = {1'b0, previous_code, row_code[3:1]};
                 next_init_half = row_code[0];
                 next_init_conjugate = 1'b1;
               end
@@ -737,7 +815,7 @@ module jd_sequencer #(
                 fac_address[lane] = off_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
                 next_load_valid[lane] = 1'b1;
               end
-              if (term[3:2] == 2'd1 && {1'b0, column_of(2'(lane), term[1:0])} < off_limit) begin
+              if (term[3:2] == 2'd1 && {1'b0, column_of(2'(lane), term[1:0])} < second_limit) begin
                 fac_read[lane] = 1'b1;
                 fac_address[lane] = second_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
                 next_load_valid[lane] = 1'b1;
@@ -837,6 +915,13 @@ module jd_sequencer #(
       end
 
       PHASE_FORWARD, PHASE_BACKWARD: begin
+        if (step == STEP_MOVE) begin
+          next_valid = 1'b1;
+          next_move = move_source != move_target;
+          fac_read[owner_of(move_source)] = next_move;
+          fac_address[owner_of(move_source)] = last_base + {3'd0, slot_of(move_source), 3'd0} + {4'd0, term};
+        end
+
         if (step == STEP_RECIP) begin
           // reciprocals of the row in use, one a cycle
           next_valid = 1'b1;
@@ -938,7 +1023,7 @@ module jd_sequencer #(
           if (step == STEP_GROUPS) begin
             // column terms shared by every lane: x of the symbol below, then x of later rounds
             wait_gap = sub == 2'd0 && since_write < 5'(SCALE_GAP)
-                    && ((term == below_pairs && lower_pairs != 4'd0) || (term == 4'd0 && {1'b0, column, 2'd0} + 5'd4 >= count));
+                    && ((term == below_pairs && lower_pairs != 4'd0) || (term == 4'd0 && {1'b0, column[1:0], 2'd0} + 5'd4 >= count));
             next_first = term == 4'd0 && !sub[1];
             next_last = term == groups - 4'd1 && sub[1];
             for (int lane = 0; lane < LANES; lane++) begin
@@ -1217,11 +1302,42 @@ module jd_sequencer #(
 
   assign copy_now = copy_pipe_valid[2] && copy_pipe_tap[2][0];
 
+  // column moves: the word read from one factor memory is written to another
+  logic [2:0] move_pipe_valid;
+  logic [1:0] move_pipe_source [3];
+  logic [1:0] move_pipe_target [3];
+  logic [7:0] move_pipe_address [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      move_pipe_valid <= 3'd0;
+    else
+      move_pipe_valid <= {move_pipe_valid[1:0], advance && next_move};
+  end
+
+  always_ff @(posedge clk) begin
+    move_pipe_source[0] <= owner_of(move_source);
+    move_pipe_target[0] <= owner_of(move_target);
+    move_pipe_address[0] <= last_base + {3'd0, slot_of(move_target), 3'd0} + {4'd0, term};
+    for (int stage = 1; stage < 3; stage++) begin
+      move_pipe_source[stage] <= move_pipe_source[stage-1];
+      move_pipe_target[stage] <= move_pipe_target[stage-1];
+      move_pipe_address[stage] <= move_pipe_address[stage-1];
+    end
+  end
+
   always_comb begin
     copy_write = 1'b0;
+    copy_lanes = '1;
     copy_address = 8'd0;
     copy_data = 64'd0;
-    if (copy_now) begin
+    if (move_pipe_valid[2]) begin
+      copy_write = 1'b1;
+      copy_lanes = LANES'(1) << move_pipe_target[2];
+      copy_address = move_pipe_address[2];
+      copy_data = fac_rdata[move_pipe_source[2]];
+    end
+    else if (copy_now) begin
       copy_write = 1'b1;
       copy_address = {1'b0, copy_pipe_code[2], copy_pipe_tap[2][4:1]};
       copy_data = (copy_pipe_tap[2] == 5'd31) ? {32'd0, copy_held0} : {rsp0_rdata, copy_held0};
@@ -1329,8 +1445,25 @@ module jd_sequencer #(
   always_ff @(posedge clk) begin
     if (pivot_valid)
       current_d <= pivot_d;
-    if (pivot_done && !pivot_dead)
-      previous_d[pivot_code] <= current_d[28:0];
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_previous
+    logic previous_clk;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (pivot_done && !pivot_dead && pivot_code == 4'(index)),
+      .scan_en  (scan_en),
+      .gated_clk(previous_clk)
+    );
+
+    logic [28:0] stored;
+
+    always_ff @(posedge previous_clk) begin
+      stored <= current_d[28:0];
+    end
+
+    assign previous_d[index] = stored;
   end
 
   // phase control
@@ -1373,6 +1506,7 @@ module jd_sequencer #(
       rank_decide <= 1'b0;
       ranked <= 1'b0;
       gain_element <= 1'b0;
+      compacted <= 1'b0;
       noise_dead <= 16'd0;
       kind <= KIND_FORWARD;
       forward_count <= 3'd0;
@@ -1457,8 +1591,11 @@ module jd_sequencer #(
         end
 
         PHASE_EXPONENT: begin
-          if (energy_max == 40'd0)
-            phase <= PHASE_FINISH;
+          // a slot with no response energy still reads its chips, so every start gives 734 reads
+          if (energy_max == 40'd0) begin
+            if (loaded)
+              phase <= PHASE_FINISH;
+          end
           else begin
             phase <= PHASE_T0;
             tile_q <= 2'd0;
@@ -1541,6 +1678,7 @@ module jd_sequencer #(
               else begin
                 row_mask[row + 3'd1] <= live;
                 if ((row != 3'd0 && row_settled) || row == 3'd4 || live == 16'd0) begin
+                  compacted <= 1'b0;
                   row_count <= row + 3'd1;
                   recip_row <= slot_in_use(kind, row, scratch);
                   recip_loaded <= kind != KIND_BACKWARD;
@@ -1584,7 +1722,7 @@ module jd_sequencer #(
             STEP_OFF_LOAD: begin
               if (advance) begin
                 term <= term + 4'd1;
-                if (term == 4'd3) begin
+                if (term == 4'd3 || {1'b0, term[1:0] + 2'd1, 2'd0} >= {1'b0, column}) begin
                   term <= 4'd0;
                   sub <= 2'd0;
                   element <= 4'd0;
@@ -1607,7 +1745,7 @@ module jd_sequencer #(
                       element <= 4'd0;
                       column <= column + 4'd1;
                       step <= STEP_OFF_LOAD;
-                      if ({1'b0, column} == count - 5'd1) begin
+                      if ({1'b0, column} == previous_count - 5'd1) begin
                         column <= 4'd0;
                         step <= STEP_BARRIER;
                         resume <= STEP_LOAD;
@@ -1620,10 +1758,8 @@ module jd_sequencer #(
 
             STEP_LOAD: begin
               if (advance) begin
-                term <= term + 4'd1;
-                if (term == 4'd3 && kind != KIND_NOISE)
-                  term <= 4'd8;
-                if (term == 4'd11) begin
+                term <= load_next;
+                if (load_finished) begin
                   term <= 4'd0;
                   step <= STEP_DIAGONAL;
                 end
@@ -1674,7 +1810,13 @@ module jd_sequencer #(
           case (step)
             STEP_BARRIER: begin
               // symbol start: reciprocals of its row, if not already held
-              if (quiet || (phase == PHASE_BACKWARD && symbol != 5'd21 && recip_loaded && recip_row == symbol_row)) begin
+              if (quiet && mismatch && ((phase == PHASE_FORWARD && symbol == {2'd0, row_count} && !compacted)
+                                        || (phase == PHASE_BACKWARD && symbol == {2'd0, row_count} - 5'd2 && compacted))) begin
+                step <= STEP_MOVE;
+                element <= 4'd0;
+                term <= 4'd0;
+              end
+              else if (quiet || (phase == PHASE_BACKWARD && symbol != 5'd21 && recip_loaded && recip_row == symbol_row)) begin
                 element <= (phase == PHASE_FORWARD) ? 4'd0 : element;
                 term <= 4'd0;
                 sub <= 2'd0;
@@ -1690,6 +1832,21 @@ module jd_sequencer #(
                 else begin
                   step <= STEP_INIT;
                   element <= 4'd0;
+                end
+              end
+            end
+
+            STEP_MOVE: begin
+              if (advance) begin
+                term <= term + 4'd1;
+                if (term == 4'd7 || !next_move) begin
+                  term <= 4'd0;
+                  element <= element + 4'd1;
+                  if ({1'b0, element} == last_count - 5'd1) begin
+                    element <= 4'd0;
+                    compacted <= !compacted;
+                    step <= STEP_BARRIER;
+                  end
                 end
               end
             end
@@ -1725,7 +1882,7 @@ module jd_sequencer #(
                       end
                       else begin
                         symbol <= symbol + 5'd1;
-                        if (symbol + 5'd1 < {2'd0, row_count})
+                        if (symbol + 5'd1 <= {2'd0, row_count})
                           step <= STEP_BARRIER;
                       end
                     end
@@ -1780,26 +1937,22 @@ module jd_sequencer #(
 
             STEP_DRAIN: begin
               // next round, next symbol, or the output
-              begin
-                element <= 4'd0;
-                term <= 4'd0;
-                sub <= 2'd0;
-                if (column != 4'd0) begin
-                  column <= column - 4'd1;
-                  step <= STEP_INIT;
-                end
-                else if (symbol != 5'd0) begin
-                  symbol <= symbol - 5'd1;
-                  step <= STEP_BARRIER;
-                  column <= 4'((population(row_mask[(symbol - 5'd1 >= {2'd0, row_count}) ? row_count - 3'd1 : 3'(symbol - 5'd1)]) - 5'd1) >> 2);
-                end
-                else if (quiet) begin
-                  phase <= pass_two ? PHASE_OUTPUT : PHASE_POWER;
-                  element <= 4'd0;
-                  symbol <= 5'd0;
-                  sub <= 2'd0;
-                  output_issued <= 1'b0;
-                end
+              element <= 4'd0;
+              term <= 4'd0;
+              sub <= 2'd0;
+              if (column != 4'd0) begin
+                column <= column - 4'd1;
+                step <= STEP_INIT;
+              end
+              else if (symbol != 5'd0) begin
+                symbol <= symbol - 5'd1;
+                step <= STEP_BARRIER;
+                column <= 4'((population(row_mask[(symbol - 5'd1 >= {2'd0, row_count}) ? row_count - 3'd1 : 3'(symbol - 5'd1)]) - 5'd1) >> 2);
+              end
+              else if (quiet) begin
+                phase <= pass_two ? PHASE_OUTPUT : PHASE_POWER;
+                symbol <= 5'd0;
+                output_issued <= 1'b0;
               end
             end
 
@@ -1820,8 +1973,14 @@ module jd_sequencer #(
               end
             end
           end
-          if (symbol_last)
-            phase <= PHASE_FINISH;
+          if (symbol_last) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+            phase <= PHASE_IDLE;
+            result_keep <= final_mask;
+            result_survivors <= population(final_mask);
+            result_unsettled <= unsettled;
+          end
         end
 
         PHASE_POWER: begin
