@@ -243,7 +243,7 @@ The datapath is busy from the cycle START is accepted until the last symbol of t
 When a slot ends, STATUS.BUSY clears, STATUS.DONE sets, SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES give the slot's results, and IRQ_STATUS.DONE sets.
 STATUS reaches clk_ctl through a synchronizer, so it can lag the datapath by up to 12 clk_ctl cycles.
 
-A write to CONTROL with bit 0 clear completes normally and has no effect.
+A write to CONTROL with bit 0 clear is a local access: it completes normally and has no effect.
 SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES keep the last completed slot's values during a slot and are not cleared by START.
 If a START is accepted before the previous slot's final status has reached clk_ctl, that status still loads the results and sets IRQ_STATUS.DONE when it arrives, while STATUS.DONE stays 0 for the new slot.
 
@@ -275,6 +275,8 @@ Requests that meet on one resource
      - either completes normally or completes with ERROR.JD_RESET and no effect; never a partial effect
    * - sym_ready low for any length of time
      - the slot waits, BUSY stays 1, no symbol is lost or repeated
+   * - rst_jd_n while a slot's final status is crossing to clk_ctl
+     - the slot may be reported as both DONE and ABORTED
    * - STATUS read in the first 12 clk_ctl cycles after rst_ctl_n is released
      - BUSY reads 1 until the first status from clk_jd has arrived, then the true state
 
