@@ -297,7 +297,7 @@ They may be asserted and released in any order and at any time.
    * - rst_jd_n alone
      - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side clears STATUS.BUSY while it sees the reset, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. After release the first status from clk_jd reports idle. Register contents, the response pointer and the response memories are kept.
    * - rst_ctl_n alone
-     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, and the first status after the reset raises no DONE interrupt, even for a slot that ended between the release and that status; a slot that ends after the first status has arrived raises DONE as usual. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
+     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, and the first status after the reset raises no DONE interrupt, even when it carries the end of a slot that ended after the release; a slot whose end is carried by a later status raises DONE as usual. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
    * - both
      - The block returns to its power-on state apart from the memory contents.
 
