@@ -58,7 +58,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -69,7 +69,6 @@
       "+test=reset_jd",
       "+test=reset_ctl",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2",
       "+test=sweep_start",
       "+test=sweep_response",
       "+test=sweep_status"

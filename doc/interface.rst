@@ -214,7 +214,7 @@ A read of a write-only register returns 0.
    * - 0x0B
      - SLOT_CYCLES
      - R
-     - bits 16:0, clk_jd cycles of the last completed slot, from the cycle the datapath starts (normally one clk_jd cycle after START is accepted) to the cycle the slot ends, both included; the count stops at 0x1FFFF
+     - bits 16:0, clk_jd cycles of the last completed slot, from the cycle the datapath starts (one clk_jd cycle after START is accepted, or later while the previous slot's final status is still waiting to be sent) to the cycle the slot ends, both included; the count stops at 0x1FFFF
 
 An access to any other address, a write to ID, STATUS or SLOT_CYCLES, and a read of CONTROL or RESPONSE_DATA completes normally with read data 0, changes nothing and sets ERROR.BAD_ACCESS.
 
@@ -270,13 +270,13 @@ Requests that meet on one resource
    * - START or RESPONSE_DATA while rst_jd_n is asserted
      - completes with ERROR.JD_RESET and has no effect
    * - START or RESPONSE_DATA in flight when rst_jd_n asserts
-     - completes normally if the clk_jd side decided it before the reset, else completes with ERROR.JD_RESET. After JD_RESET the pointer is unchanged but the response word may have been written, and a START may have started a slot that the reset then abandoned without setting ABORTED
+     - a request that completes normally has taken effect. It completes with ERROR.JD_RESET and no effect if rst_jd_n asserts before the third clk_jd edge after the clk_ctl edge that samples reg_req. Otherwise, after JD_RESET, the response word may have been written (the pointer is unchanged), and a START may have started a slot that the reset abandoned without setting ABORTED. A START that completes normally while rst_jd_n is asserted may or may not set ABORTED
    * - START or RESPONSE_DATA in the first clk_ctl cycles after rst_jd_n is released
      - either completes normally or completes with ERROR.JD_RESET and no effect; never a partial effect
    * - sym_ready low for any length of time
      - the slot waits, BUSY stays 1, no symbol is lost or repeated
    * - rst_jd_n while a slot's final status is crossing to clk_ctl
-     - the slot may be reported as both DONE and ABORTED
+     - the slot is always reported DONE and may also be reported ABORTED
    * - STATUS read in the first 12 clk_ctl cycles after rst_ctl_n is released
      - BUSY reads 1 until the first status from clk_jd has arrived, then the true state
 
@@ -295,9 +295,9 @@ They may be asserted and released in any order and at any time.
    * - reset
      - effect
    * - rst_jd_n alone
-     - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side clears STATUS.BUSY while it sees the reset, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. After release the first status from clk_jd reports idle. Register contents, the response pointer and the response memories are kept.
+     - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side clears STATUS.BUSY while it sees the reset, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. After release the first status from clk_jd reports idle. SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined from then until the next slot ends. Register contents, the response pointer and the response memories are kept.
    * - rst_ctl_n alone
-     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, and the first status after the reset raises no DONE interrupt, even when it carries the end of a slot that ended after the release; a slot whose end is carried by a later status raises DONE as usual. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
+     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, which it does within 12 clk_ctl cycles. If the last slot had already ended, that first status sets STATUS.DONE and loads the results without setting IRQ_STATUS.DONE, and the first status after the reset raises no DONE interrupt, even when it carries the end of a slot that ended after the release; a slot whose end is carried by a later status raises DONE as usual. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
    * - both
      - The block returns to its power-on state apart from the memory contents.
 

@@ -142,6 +142,10 @@ module camrose_jd_tb;
   real ctl_low_ns;
   longint jd_cycle;
   longint ctl_cycle;
+  real jd_origin_ns;
+  real jd_step_ns;
+  real ctl_origin_ns;
+  real ctl_step_ns;
   bit jd_reset_at_edge;
   bit ctl_reset_at_edge;
   bit request_at_edge;
@@ -179,6 +183,18 @@ module camrose_jd_tb;
       #(ctl_low_ns);
     end
   endtask
+
+  function automatic real jd_edge_time(longint number);
+    return jd_origin_ns + real'(number - 1) * jd_step_ns;
+  endfunction
+
+  function automatic longint jd_edge_after(real moment);
+    longint number;
+    number = longint'($floor((moment - jd_origin_ns) / jd_step_ns)) + 1;
+    while (jd_edge_time(number) <= moment)
+      number++;
+    return number;
+  endfunction
 
   // case files
   string case_name;
@@ -243,6 +259,7 @@ module camrose_jd_tb;
   logic [9:0] slot_base [0:1];
   int read_count;
   longint first_read_cycle;
+  realtime first_read_time;
   longint last_read_cycle;
   logic [36:0] slot_symbols [0:MAX_SYMBOLS-1];
   int symbol_total;
@@ -266,6 +283,7 @@ module camrose_jd_tb;
     for (int i = 0; i < case_symbol_count; i++)
       slot_symbols[i] = case_symbols[i + 1][36:0];
     first_read_cycle = 0;
+    first_read_time = 0;
     last_read_cycle = 0;
     first_symbol_cycle = 0;
     last_symbol_cycle = 0;
@@ -293,8 +311,10 @@ module camrose_jd_tb;
     if (address !== expected)
       fail($sformatf("case %s: read %0d (field %0d, chip %0d) expected address %03h, got %03h",
                      slot_case, read_count, field + 1, read_count % FIELD_CHIPS, expected, address));
-    if (read_count == 0)
+    if (read_count == 0) begin
       first_read_cycle = jd_cycle;
+      first_read_time = $realtime;
+    end
     last_read_cycle = jd_cycle;
     mix_trace({22'd0, address} ^ 32'(jd_cycle - first_read_cycle) << 12);
     read_count++;
@@ -556,7 +576,6 @@ module camrose_jd_tb;
         check_completion(host_write, host_address, host_data);
       host_pending = 1'b0;
       ->host_done;
-    procedure_pending = 1'b0;
     end
   endtask
 
@@ -636,6 +655,7 @@ module camrose_jd_tb;
       rst_ctl_n = 1'b0;
     reset_assert_time = $realtime;
     reset_assert_jd = jd_cycle;
+    last_slot_known = 1'b0;
     #(length_ns);
     if (jd)
       rst_jd_n = 1'b1;
@@ -649,6 +669,7 @@ module camrose_jd_tb;
   int slot_timeout;
   logic [31:0] last_slot_status;
   logic [31:0] last_slot_cycles;
+  bit last_slot_known;
   longint last_slot_measured;
   logic [31:0] zero_slot_cycles;
   int zero_slot_reads;
@@ -728,8 +749,7 @@ module camrose_jd_tb;
     last_slot_status = status;
     if (status !== case_status)
       fail($sformatf("case %s: STATUS expected %08h, got %08h", slot_case, case_status, status));
-    // a slot that ends with no surviving code may stop its loader early, the reads it issued being checked in order
-    if (read_count != SLOT_READS && (status[8:4] != 0 || read_count == 0))
+    if (read_count != SLOT_READS)
       fail($sformatf("case %s: %0d reads, expected %0d", slot_case, read_count, SLOT_READS));
     reg_read(REG_ERROR, value);
     if (value !== expected_error)
@@ -738,12 +758,13 @@ module camrose_jd_tb;
     if (value[0] !== 1'b1)
       fail($sformatf("case %s: IRQ_STATUS.DONE not set at the end of the slot (IRQ_STATUS %08h)", slot_case, value));
     reg_read(REG_SLOT_CYCLES, cycles);
-    window_low = end_low - (first_read_cycle < start_ack_cycle ? first_read_cycle : start_ack_cycle);
+    window_low = end_low - (first_read_cycle < start_ack_cycle ? first_read_cycle : start_ack_cycle) + 1;
     window_high = end_high - start_raise_cycle;
-    if (cycles[31:17] != 0 || longint'(cycles) < window_low || longint'(cycles) > window_high)
+    if (slot_cycles_outside(cycles, window_low, window_high))
       fail($sformatf("case %s: SLOT_CYCLES %0d outside the measured window %0d to %0d",
                      slot_case, cycles, window_low, window_high));
     last_slot_cycles = cycles;
+    last_slot_known = 1'b1;
     last_slot_measured = end_high - start_raise_cycle;
     slot_open = 1'b0;
     if (!failed)
@@ -752,6 +773,28 @@ module camrose_jd_tb;
              first_read_cycle - start_raise_cycle, last_read_cycle - start_raise_cycle,
              symbol_total > 0 ? first_symbol_cycle - start_raise_cycle : 0,
              symbol_total > 0 ? last_symbol_cycle - start_raise_cycle : 0);
+  endtask
+
+  // SLOT_CYCLES includes its first and last cycle and stops at 0x1FFFF
+  function automatic bit slot_cycles_outside(logic [31:0] cycles, longint low, longint high);
+    longint limit;
+    limit = 64'h1FFFF;
+    if (low > limit)
+      low = limit;
+    if (high > limit)
+      high = limit;
+    return cycles[31:17] != 0 || longint'(cycles) < low || longint'(cycles) > high;
+  endfunction
+
+  // the last completed slot's results stay readable during the next one
+  task automatic check_results_kept(string context_text);
+    logic [31:0] status;
+    logic [31:0] cycles;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_SLOT_CYCLES, cycles);
+    if (status !== {last_slot_status[31:3], 3'b001} || cycles !== last_slot_cycles)
+      fail($sformatf("%s during the slot: STATUS %08h SLOT_CYCLES %0d, expected %08h and %0d from the last slot",
+                     context_text, status, cycles, {last_slot_status[31:3], 3'b001}, last_slot_cycles));
   endtask
 
   task automatic play_case(string name, int mode, bit by_interrupt);
@@ -764,6 +807,8 @@ module camrose_jd_tb;
     ready_mode = mode;
     ready_percent = 10 + random_below(80);
     begin_slot(case_registers[1]);
+    if (last_slot_known)
+      check_results_kept($sformatf("case %s", name));
     close_slot(32'd0, by_interrupt);
     if (mode == READY_RANDOM)
       $display("slot %s: sym_ready random, %0d%% high", name, ready_percent);
@@ -965,14 +1010,21 @@ module camrose_jd_tb;
         fail("case base_wrap: no symbol offered");
     end
     wait_jd_cycles(3000);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
+    expect_register(REG_IRQ_STATUS, 32'd0, "CONTROL written with bit 0 clear while busy");
+    expect_register(REG_ERROR, ERROR_RESPONSE_BUSY | ERROR_START_BUSY, "CONTROL written with bit 0 clear while busy");
     reg_write(REG_CONTROL, 32'h1);
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "START refused with ERROR.START_BUSY already set");
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
     reg_write(REG_RESPONSE_DATA, ~case_responses[pointer]);
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "RESPONSE_DATA refused with ERROR.RESPONSE_BUSY already set");
     expect_register(REG_RESPONSE_POINTER, pointer, "RESPONSE_DATA write during a stall");
     expect_register(REG_ERROR, ERROR_RESPONSE_BUSY | ERROR_START_BUSY, "START and RESPONSE_DATA during a stall");
     reg_read(REG_STATUS, value);
     if (value[0] !== 1'b1)
       fail($sformatf("STATUS.BUSY not set while symbols wait (STATUS %08h)", value));
-    covered("START and RESPONSE_DATA refused while symbols wait, ERROR.START_BUSY");
+    covered("START and RESPONSE_DATA refused while symbols wait, IRQ_STATUS.ERROR set again with the ERROR bits already set, CONTROL without START while busy");
 
     // long stalls until the end
     stall_min = 400;
@@ -994,6 +1046,7 @@ module camrose_jd_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 10 + random_below(80);
     start_slot(moved_base);
+    check_results_kept("case base_wrap again");
     finish_slot(32'd0, 1'b0);
     $display("slot base_wrap again: FIELD_BASE %08h, sym_ready random %0d%% high", moved_base, ready_percent);
     covered("refused RESPONSE_DATA left the memory unchanged, FIELD_BASE written while busy used from the next START");
@@ -1090,6 +1143,10 @@ module camrose_jd_tb;
     expect_irq(1'b0, "IRQ_STATUS.ERROR cleared");
     reg_read(REG_CONTROL, value);
     expect_register(REG_ERROR, ERROR_BAD_ACCESS, "read of CONTROL");
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "read of CONTROL");
+    reg_write(REG_IRQ_STATUS, IRQ_ERROR);
+    reg_write(REG_ID, 32'd0);
+    expect_register(REG_IRQ_STATUS, IRQ_ERROR, "write of ID with ERROR.BAD_ACCESS already set");
     reg_write(REG_ERROR, 32'h0);
     expect_register(REG_ERROR, ERROR_BAD_ACCESS, "ERROR written with 0");
     reg_write(REG_ERROR, ERROR_BAD_ACCESS);
@@ -1147,6 +1204,40 @@ module camrose_jd_tb;
     reg_write(REG_IRQ_ENABLE, 32'd0);
     run_zero_slot(32'h0123_0345);
     covered("ABORT interrupt, reg_irq follows IRQ_STATUS and IRQ_ENABLE");
+
+    // START at each delay after the last read of a slot, so that some arrive before its final status reaches clk_ctl
+    for (int delay = 0; delay <= 12 && !failed; delay++) begin
+      clear_flags();
+      start_slot(32'h0123_0345);
+      while (read_count < SLOT_READS && !failed)
+        @(jd_tick);
+      wait_jd_cycles(delay);
+      open_slot(32'h0123_0345);
+      reg_write(REG_CONTROL, 32'h1);
+      start_raise_cycle = last_raise_jd;
+      start_ack_cycle = last_ack_jd;
+      reg_read(REG_ERROR, value);
+      if (value == ERROR_START_BUSY) begin
+        slot_open = 1'b0;
+        wait_not_busy(status, 4, 400);
+        if (read_count != 0)
+          fail("START refused with ERROR.START_BUSY still started a slot");
+        continue;
+      end
+      if (value != 0)
+        fail($sformatf("START %0d cycles after the last read: ERROR %08h", delay, value));
+      wait_ctl_cycles(16);
+      expect_register(REG_IRQ_STATUS, IRQ_DONE, $sformatf("START %0d cycles after the last read of the previous slot", delay));
+      reg_read(REG_STATUS, status);
+      reg_read(REG_SLOT_CYCLES, value);
+      if (status !== STATUS_BUSY || value !== zero_slot_cycles)
+        fail($sformatf("START %0d cycles after the last read of the previous slot: STATUS %08h SLOT_CYCLES %0d, expected 00000001 and %0d",
+                       delay, status, value, zero_slot_cycles));
+      reg_write(REG_IRQ_STATUS, IRQ_DONE);
+      finish_slot(32'd0, 1'b0);
+      $display("START %0d clk_jd cycles after the last read accepted", delay);
+    end
+    covered("START accepted as the previous slot ends: its final status sets IRQ_STATUS.DONE and its results, STATUS.DONE stays 0");
 
   endtask
 
@@ -1350,6 +1441,28 @@ module camrose_jd_tb;
     ready_mode = READY_RANDOM;
     finish_slot(32'd0, 1'b1);
     covered("new slot after rst_ctl_n, then rst_ctl_n while a symbol waits and a later DONE");
+
+    // rst_jd_n from the release of rst_ctl_n, before the first status: no slot is known, so none is aborted
+    write_configuration(case_registers[1]);
+    clear_flags();
+    ready_mode = READY_ALWAYS;
+    start_slot(case_registers[1]);
+    while (read_count < 100 && !failed)
+      @(jd_tick);
+    rst_ctl_n = 1'b0;
+    last_slot_known = 1'b0;
+    #(RESET_NS);
+    rst_ctl_n = 1'b1;
+    ctl_release_cycle = ctl_cycle;
+    rst_jd_n = 1'b0;
+    #(RESET_NS);
+    rst_jd_n = 1'b1;
+    wait_ctl_cycles(16);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b000)
+      fail($sformatf("rst_jd_n before the first status after rst_ctl_n: STATUS expected neither BUSY, DONE nor ABORTED, got %08h", status));
+    expect_register(REG_IRQ_STATUS, 32'd0, "rst_jd_n before the first status after rst_ctl_n");
+    covered("rst_jd_n from the release of rst_ctl_n in mid-slot, before the first status: nothing aborted");
   endtask
 
   // both resets at minimum length from a random point of a slot
@@ -1427,8 +1540,12 @@ module camrose_jd_tb;
       outcome_count[i] = 0;
   endtask
 
-  function automatic bit reset_strictly_in_flight();
-    return reset_assert_time < last_ack_time - ctl_quarter_ns - 3.0 * CTL_PERIOD_NS;
+  // reg_req reaches clk_jd through a clk_ctl flop and a two-flop synchronizer.
+  // no request is decided before the third clk_jd edge after the clk_ctl edge that samples it
+  function automatic bit reset_before_decision();
+    longint number;
+    number = jd_edge_after(ctl_origin_ns + real'(last_raise_ctl) * ctl_step_ns);
+    return reset_assert_time < jd_edge_time(number + 2);
   endfunction
 
   function automatic bit reset_after_completion();
@@ -1457,7 +1574,7 @@ module camrose_jd_tb;
     logic [31:0] error;
     logic [31:0] status;
     logic [31:0] flags;
-    bit in_flight;
+    bit undecided;
     bit completed;
     step = $sformatf("[START, rst_jd_n at clk_jd offset %0d] ", offset);
     clear_flags();
@@ -1471,7 +1588,7 @@ module camrose_jd_tb;
       end
     join
     check_completion(1'b1, REG_CONTROL, 32'h1);
-    in_flight = reset_strictly_in_flight();
+    undecided = reset_before_decision();
     completed = reset_after_completion();
     while (rst_jd_n !== 1'b1)
       @(ctl_tick);
@@ -1479,8 +1596,8 @@ module camrose_jd_tb;
     reg_read(REG_ERROR, error);
     reg_read(REG_STATUS, status);
     reg_read(REG_IRQ_STATUS, flags);
-    if (in_flight && error !== ERROR_JD_RESET)
-      fail($sformatf("START with rst_jd_n asserted %0d clk_jd cycles after the request: ERROR expected JD_RESET, got %08h", offset, error));
+    if (undecided && error !== ERROR_JD_RESET)
+      fail($sformatf("START with rst_jd_n asserted %0d clk_jd cycles after the request, before it can be decided: ERROR expected JD_RESET, got %08h", offset, error));
     if (completed && error !== 32'd0)
       fail($sformatf("START completed before rst_jd_n (offset %0d): ERROR expected 0, got %08h", offset, error));
     if (error !== 32'd0 && error !== ERROR_JD_RESET)
@@ -1509,6 +1626,8 @@ module camrose_jd_tb;
     logic [31:0] flags;
     logic [31:0] cycles;
     bit started;
+    bit dropped;
+    int reads_at_ack;
     longint window_low;
     longint window_high;
     step = $sformatf("[START, rst_ctl_n at clk_ctl offset %0d] ", offset);
@@ -1522,12 +1641,17 @@ module camrose_jd_tb;
         pulse_resets(1'b0, 1'b1, RESET_NS);
       end
     join
-    if (!last_dropped)
+    dropped = last_dropped;
+    if (!dropped)
       check_completion(1'b1, REG_CONTROL, 32'h1);
     start_raise_cycle = last_raise_jd;
-    start_ack_cycle = last_dropped ? jd_cycle : last_ack_jd;
+    start_ack_cycle = dropped ? jd_cycle : last_ack_jd;
+
+    // STATUS may lag the datapath by 12 clk_ctl cycles
     reg_read(REG_STATUS, status);
-    if (status[0] !== 1'b1 && read_count > 0 && read_count + ZERO_SLOT_SPREAD < zero_slot_reads)
+    reads_at_ack = read_count;
+    if (status[0] !== 1'b1 && reads_at_ack > 0 && reads_at_ack < SLOT_READS
+        && first_read_time < last_ack_time - 12.0 * CTL_PERIOD_NS)
       fail($sformatf("first access after rst_ctl_n (offset %0d): STATUS.BUSY 0 while the slot runs", offset));
     forever begin
       reg_read(REG_STATUS, status);
@@ -1544,24 +1668,24 @@ module camrose_jd_tb;
     reg_read(REG_IRQ_STATUS, flags);
     expect_register(REG_ERROR, 32'd0, $sformatf("rst_ctl_n at offset %0d of a START", offset));
     if (started) begin
-      if (read_count + ZERO_SLOT_SPREAD < zero_slot_reads)
-        fail($sformatf("rst_ctl_n at offset %0d: slot ended after %0d reads, %0d before the sweep", offset, read_count, zero_slot_reads));
+      if (read_count != SLOT_READS)
+        fail($sformatf("rst_ctl_n at offset %0d: slot ended after %0d reads, expected %0d", offset, read_count, SLOT_READS));
       if (status !== STATUS_DONE)
         fail($sformatf("rst_ctl_n at offset %0d: slot started, STATUS expected 00000002, got %08h", offset, status));
       if (flags !== IRQ_DONE)
         fail($sformatf("rst_ctl_n at offset %0d: slot ended after the reset, IRQ_STATUS expected 00000001, got %08h", offset, flags));
       reg_read(REG_SLOT_CYCLES, cycles);
-      window_low = last_read_cycle - first_read_cycle;
+      window_low = last_read_cycle - first_read_cycle + 1;
       window_high = jd_cycle - start_raise_cycle;
-      if (longint'(cycles) < window_low || longint'(cycles) > window_high)
+      if (slot_cycles_outside(cycles, window_low, window_high))
         fail($sformatf("rst_ctl_n at offset %0d: SLOT_CYCLES %0d outside %0d to %0d", offset, cycles, window_low, window_high));
-      outcome_count[last_dropped ? 3 : 0]++;
+      outcome_count[dropped ? 3 : 0]++;
     end else begin
       if (status[2:0] !== 3'b000 && status[2:0] !== 3'b010)
         fail($sformatf("rst_ctl_n at offset %0d: no slot started, STATUS %08h", offset, status));
       if (flags !== 32'd0)
         fail($sformatf("rst_ctl_n at offset %0d: no slot started, IRQ_STATUS expected 0, got %08h", offset, flags));
-      if (!last_dropped)
+      if (!dropped)
         fail($sformatf("rst_ctl_n at offset %0d: START completed but no slot started", offset));
       outcome_count[3]++;
     end
@@ -1594,8 +1718,9 @@ module camrose_jd_tb;
     logic [31:0] pointer_after;
     logic [31:0] flags;
     int pointer;
-    bit in_flight;
+    bit undecided;
     bit completed;
+    bit dropped;
     step = $sformatf("[RESPONSE_DATA, %s at offset %0d] ", jd ? "rst_jd_n" : "rst_ctl_n", offset);
     pointer = 32 * (offset % 16) + 31;
     clear_flags();
@@ -1613,9 +1738,10 @@ module camrose_jd_tb;
         pulse_resets(jd, !jd, RESET_NS);
       end
     join
-    if (!last_dropped)
+    dropped = last_dropped;
+    if (!dropped)
       check_completion(1'b1, REG_RESPONSE_DATA, 32'h0);
-    in_flight = reset_strictly_in_flight();
+    undecided = reset_before_decision();
     completed = reset_after_completion();
     while (rst_jd_n !== 1'b1 || rst_ctl_n !== 1'b1)
       @(ctl_tick);
@@ -1624,30 +1750,25 @@ module camrose_jd_tb;
     reg_read(REG_RESPONSE_POINTER, pointer_after);
     reg_read(REG_IRQ_STATUS, flags);
     if (jd) begin
-      if (in_flight && error !== ERROR_JD_RESET)
-        fail($sformatf("RESPONSE_DATA with rst_jd_n %0d clk_jd cycles after the request: ERROR expected JD_RESET, got %08h", offset, error));
+      if (undecided && error !== ERROR_JD_RESET)
+        fail($sformatf("RESPONSE_DATA with rst_jd_n %0d clk_jd cycles after the request, before it can be decided: ERROR expected JD_RESET, got %08h", offset, error));
       if (completed && error !== 32'd0)
         fail($sformatf("RESPONSE_DATA completed before rst_jd_n (offset %0d): ERROR %08h", offset, error));
       if (error !== 32'd0 && error !== ERROR_JD_RESET)
         fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d: ERROR %08h", offset, error));
       if (error == 0 && pointer_after != ((pointer + 1) % 512))
         fail($sformatf("RESPONSE_DATA completed normally (rst_jd_n offset %0d) but the pointer reads %03h, expected %03h", offset, pointer_after, (pointer + 1) % 512));
-      if (pointer_after != pointer && pointer_after != ((pointer + 1) % 512))
-        fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d: pointer %03h, expected %03h or %03h", offset, pointer_after, pointer, (pointer + 1) % 512));
+      if (error != 0 && pointer_after != pointer)
+        fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d ended with ERROR.JD_RESET but the pointer reads %03h, expected %03h", offset, pointer_after, pointer));
       if (flags !== (error != 0 ? IRQ_ERROR : 32'd0))
         fail($sformatf("RESPONSE_DATA with rst_jd_n at offset %0d: IRQ_STATUS %08h with ERROR %08h", offset, flags, error));
-      if (error == 0)
-        outcome_count[0]++;
-      else if (pointer_after != pointer)
-        outcome_count[1]++;
-      else
-        outcome_count[2]++;
+      outcome_count[error == 0 ? 0 : 2]++;
     end else begin
       if (error !== 32'd0 || flags !== 32'd0)
         fail($sformatf("RESPONSE_DATA with rst_ctl_n at offset %0d: ERROR %08h IRQ_STATUS %08h", offset, error, flags));
       if (pointer_after !== 32'd0)
         fail($sformatf("RESPONSE_DATA with rst_ctl_n at offset %0d: pointer %03h, expected the reset value 0", offset, pointer_after));
-      outcome_count[last_dropped ? 3 : 0]++;
+      outcome_count[dropped ? 3 : 0]++;
       reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
     end
     run_zero_slot(SWEEP_FIELD_BASE);
@@ -1684,6 +1805,7 @@ module camrose_jd_tb;
     realtime irq_time;
     realtime release_time;
     realtime end_earliest;
+    realtime end_latest;
     bit done_delivered;
     int reads_at_reset;
     step = $sformatf("[DONE status, %s at offset %0d] ", jd ? "rst_jd_n" : "rst_ctl_n", offset);
@@ -1714,23 +1836,29 @@ module camrose_jd_tb;
       end
     join
     done_delivered = irq_time != 0 && irq_time < reset_assert_time;
-    // the slot ends after its last read and no earlier than its length after the earliest acceptance edge
-    end_earliest = $realtime - (jd_cycle - start_raise_cycle - 1 - zero_slot_cycles + ZERO_SLOT_SPREAD) * jd_period_ns;
-    if (reads_at_reset + ZERO_SLOT_SPREAD < zero_slot_reads)
+
+    // the datapath starts after the START request and by the first read, and the slot ends after its last read
+    end_earliest = jd_edge_time(start_raise_cycle + longint'(zero_slot_cycles) - ZERO_SLOT_SPREAD);
+    if (jd && reads_at_reset < SLOT_READS)
       end_earliest = $realtime + 1.0e6;
+    else if (jd_edge_time(last_read_cycle) > end_earliest)
+      end_earliest = jd_edge_time(last_read_cycle);
+    end_latest = jd_edge_time(first_read_cycle + longint'(zero_slot_cycles) + ZERO_SLOT_SPREAD - 1);
     wait_ctl_cycles(16);
     wait_not_busy(status, 4, 400);
     reg_read(REG_IRQ_STATUS, flags);
     reg_read(REG_ERROR, error);
     if (error !== 32'd0)
       fail($sformatf("reset at offset %0d of the status transfer: ERROR %08h", offset, error));
-    if (!jd && read_count + ZERO_SLOT_SPREAD < zero_slot_reads)
-      fail($sformatf("rst_ctl_n at offset %0d of the status transfer: %0d reads, %0d before the sweep", offset, read_count, zero_slot_reads));
+    if (!jd && read_count != SLOT_READS)
+      fail($sformatf("rst_ctl_n at offset %0d of the status transfer: %0d reads, expected %0d", offset, read_count, SLOT_READS));
     if (jd) begin
       if (done_delivered && (status[2:0] !== 3'b010 || flags !== IRQ_DONE))
         fail($sformatf("rst_jd_n after DONE arrived (offset %0d): STATUS %08h IRQ_STATUS %08h, expected DONE only", offset, status, flags));
       if (reset_assert_time + 4.0 * jd_period_ns < end_earliest && (status[2:0] !== 3'b100 || flags !== IRQ_ABORT))
         fail($sformatf("rst_jd_n before the slot end (offset %0d): STATUS %08h IRQ_STATUS %08h, expected ABORTED only", offset, status, flags));
+      if (reset_assert_time > end_latest && (status[1] !== 1'b1 || flags[0] !== 1'b1))
+        fail($sformatf("rst_jd_n after the slot end (offset %0d): STATUS %08h IRQ_STATUS %08h, expected DONE", offset, status, flags));
       if (status[2:0] == 3'b010 && status !== STATUS_DONE)
         fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h", offset, status));
       if (status[2:1] == 2'b00 || flags[1] !== status[2] || flags[0] !== status[1])
@@ -1741,8 +1869,12 @@ module camrose_jd_tb;
         fail($sformatf("rst_ctl_n at offset %0d of the status transfer: STATUS %08h", offset, status));
       if (done_delivered && flags !== 32'd0)
         fail($sformatf("rst_ctl_n after DONE arrived (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
-      if (release_time + 6.0 * CTL_PERIOD_NS < end_earliest && flags !== IRQ_DONE)
-        fail($sformatf("rst_ctl_n released before the slot end (offset %0d): IRQ_STATUS %08h, expected DONE", offset, flags));
+      if (end_latest < release_time && flags !== 32'd0)
+        fail($sformatf("rst_ctl_n released after the slot end (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
+
+      // the first status after the release arrives within 12 clk_ctl cycles, and a slot that ends later raises DONE
+      if (release_time + 12.0 * CTL_PERIOD_NS < end_earliest && flags !== IRQ_DONE)
+        fail($sformatf("rst_ctl_n released 12 clk_ctl cycles before the slot end (offset %0d): IRQ_STATUS %08h, expected DONE", offset, flags));
       if (flags & ~IRQ_DONE)
         fail($sformatf("rst_ctl_n at offset %0d of the status transfer: IRQ_STATUS %08h", offset, flags));
       outcome_count[flags[0] ? 0 : 3]++;
@@ -1775,7 +1907,8 @@ module camrose_jd_tb;
     $display("rst_jd_n around the DONE status transfer: %0d ended with DONE, %0d aborted", outcome_count[0], outcome_count[2]);
     clear_outcomes();
     covered("rst_jd_n asserted in each clk_jd cycle around the DONE status transfer, then a status read and a new slot");
-    for (int offset = 0; offset <= 22 && !failed; offset++)
+    start_offset = irq_offset > 64 ? irq_offset - 64 : 0;
+    for (int offset = 0; offset <= 34 && !failed; offset++)
       status_under_reset(1'b0, start_offset, offset, irq_offset);
     step = "";
     $display("rst_ctl_n around the DONE status transfer: %0d with a DONE interrupt, %0d without", outcome_count[0], outcome_count[3]);
@@ -1814,6 +1947,10 @@ module camrose_jd_tb;
     ctl_low_ns = (ctl_period_ps - ctl_period_ps / 2) * 0.001;
     jd_phase = random_below(jd_period_ps) * 0.001;
     ctl_phase = random_below(ctl_period_ps) * 0.001;
+    jd_origin_ns = jd_phase;
+    jd_step_ns = jd_period_ps * 0.001;
+    ctl_origin_ns = ctl_phase;
+    ctl_step_ns = ctl_period_ps * 0.001;
 
     // inputs at time 0
     clk_jd = 1'b0;
@@ -1856,6 +1993,7 @@ module camrose_jd_tb;
     slot_timeout = 150000;
     zero_slot_cycles = '0;
     zero_slot_reads = 0;
+    last_slot_known = 1'b0;
     last_slot_cycles = '0;
     last_ack_time = 0;
     reset_assert_time = 0;
