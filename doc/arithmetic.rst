@@ -157,6 +157,7 @@ Refactor and second solve
 If the surviving mask equals the live mask after the first factor, nothing was dropped, and the first solution is the output.
 If it is empty, the slot ends with no symbols.
 Otherwise the factor is formed again over the surviving codes alone, in increasing code order, from the same T0, T1 and the same settling rule, and both fields are solved again from the same y.
+A code that dies at a refactor pivot leaves the output, and STATUS.KEEP and SURVIVORS no longer count it.
 
 Output scale
 ~~~~~~~~~~~~
