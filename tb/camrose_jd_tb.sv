@@ -134,10 +134,8 @@ module camrose_jd_tb;
   endfunction
 
   // clocks
-  real jd_quarter_ns;
   real jd_high_ns;
   real jd_low_ns;
-  real ctl_quarter_ns;
   real ctl_high_ns;
   real ctl_low_ns;
   longint jd_cycle;
@@ -152,18 +150,17 @@ module camrose_jd_tb;
   event jd_tick;
   event ctl_tick;
 
-  // inputs change a quarter period after each rising edge, where outputs are also sampled
+  // inputs change and outputs are sampled at each falling edge. A separate sample point would cost another evaluation of the design every cycle.
   task automatic run_jd_clock(real phase_ns);
     #(phase_ns);
     forever begin
       clk_jd = 1'b1;
       jd_cycle++;
       jd_reset_at_edge = rst_jd_n;
-      #(jd_quarter_ns);
+      #(jd_high_ns);
+      clk_jd = 1'b0;
       jd_sample();
       ->jd_tick;
-      #(jd_high_ns - jd_quarter_ns);
-      clk_jd = 1'b0;
       #(jd_low_ns);
     end
   endtask
@@ -175,11 +172,10 @@ module camrose_jd_tb;
       ctl_cycle++;
       ctl_reset_at_edge = rst_ctl_n;
       request_at_edge = reg_req;
-      #(ctl_quarter_ns);
+      #(ctl_high_ns);
+      clk_ctl = 1'b0;
       ctl_sample();
       ->ctl_tick;
-      #(ctl_high_ns - ctl_quarter_ns);
-      clk_ctl = 1'b0;
       #(ctl_low_ns);
     end
   endtask
@@ -267,7 +263,6 @@ module camrose_jd_tb;
   longint first_symbol_cycle;
   longint last_symbol_cycle;
   longint last_symbol_ctl;
-  logic [31:0] trace_signature;
   longint start_raise_cycle;
   longint start_ack_cycle;
 
@@ -287,12 +282,55 @@ module camrose_jd_tb;
     last_read_cycle = 0;
     first_symbol_cycle = 0;
     last_symbol_cycle = 0;
-    trace_signature = '0;
   endtask
 
-  function automatic void mix_trace(logic [31:0] value);
-    trace_signature = {trace_signature[30:0], trace_signature[31]} ^ value;
-    trace_signature = trace_signature * 32'h0001_0193 + 32'h9E37_79B9;
+  // golden trace of the workload: one word a transaction, cycles counted from the slot's first read
+  localparam int TRACE_WORDS = SLOT_READS + MAX_SYMBOLS + 2;
+  localparam logic [3:0] TRACE_READ = 4'd1;
+  localparam logic [3:0] TRACE_SYMBOL = 4'd2;
+  localparam logic [3:0] TRACE_END = 4'd3;
+  bit trace_on;
+  bit trace_record;
+  int trace_slot;
+  int trace_index;
+  int trace_length;
+  logic [63:0] golden [0:TRACE_WORDS-1];
+
+  // word 0 is the count, and the slot's end is the last word, so a short file cannot pass
+  task automatic load_golden(int slot);
+    string file;
+    file = $sformatf("tests/cases/golden/workload%0d.hex", slot);
+    for (int i = 0; i < TRACE_WORDS; i++)
+      golden[i] = '1;
+    $readmemh(file, golden);
+    trace_length = golden[0] < 64'(TRACE_WORDS) ? int'(golden[0]) : 0;
+    if (trace_length < 2 || golden[trace_length] === '1 || golden[trace_length][63:60] !== TRACE_END)
+      fail($sformatf("golden trace %s is missing or short", file));
+  endtask
+
+  function automatic string describe_trace(logic [63:0] word);
+    case (word[63:60])
+      TRACE_READ: return $sformatf("cycle %0d read address %03h", word[59:40], word[9:0]);
+      TRACE_SYMBOL: return $sformatf("cycle %0d data %08h code %0d last %0d", word[59:40], word[31:0], word[35:32], word[36]);
+      TRACE_END: return $sformatf("end SLOT_CYCLES %0d STATUS %08h", word[59:40], word[31:0]);
+      default: return $sformatf("unknown word %016h", word);
+    endcase
+  endfunction
+
+  function automatic void trace(logic [3:0] kind, longint cycle, logic [4:0] tag, logic [31:0] data);
+    logic [63:0] word;
+    if (!trace_on)
+      return;
+    word = {kind, 20'(cycle), 3'd0, tag, data};
+    $display("TRACE slot %0d index %0d %s word %016h", trace_slot, trace_index, describe_trace(word), word);
+    if (!trace_record) begin
+      if (trace_index >= trace_length)
+        fail($sformatf("slot %0d transaction %0d (%s) is past the end of the golden trace", trace_slot, trace_index, describe_trace(word)));
+      else if (word !== golden[trace_index + 1])
+        fail($sformatf("slot %0d transaction %0d differs from the golden trace: expected %s, got %s",
+                       trace_slot, trace_index, describe_trace(golden[trace_index + 1]), describe_trace(word)));
+    end
+    trace_index++;
   endfunction
 
   function automatic void check_read(logic [9:0] address);
@@ -316,7 +354,7 @@ module camrose_jd_tb;
       first_read_time = $realtime;
     end
     last_read_cycle = jd_cycle;
-    mix_trace({22'd0, address} ^ 32'(jd_cycle - first_read_cycle) << 12);
+    trace(TRACE_READ, jd_cycle - first_read_cycle, 5'd0, {22'd0, address});
     read_count++;
   endfunction
 
@@ -335,8 +373,7 @@ module camrose_jd_tb;
       first_symbol_cycle = jd_cycle;
     last_symbol_cycle = jd_cycle;
     last_symbol_ctl = ctl_cycle;
-    mix_trace(word[31:0]);
-    mix_trace({27'd0, word[36:32]} ^ 32'(jd_cycle - first_read_cycle) << 5);
+    trace(TRACE_SYMBOL, jd_cycle - first_read_cycle, word[36:32], word[31:0]);
     symbol_index++;
   endfunction
 
@@ -908,9 +945,18 @@ module camrose_jd_tb;
     longint worst;
     string worst_case;
     worst = 0;
+    trace_record = $test$plusargs("record");
     for (int n = 0; n < 4; n++) begin
+      if (!trace_record)
+        load_golden(n);
+      trace_on = 1'b1;
+      trace_slot = n;
+      trace_index = 0;
       run_case($sformatf("workload%0d", n), READY_ALWAYS, n[0]);
-      $display("TRACE %s signature %08h", slot_case, trace_signature);
+      trace(TRACE_END, longint'(last_slot_cycles), 5'd0, last_slot_status);
+      trace_on = 1'b0;
+      if (!trace_record && trace_index != trace_length)
+        fail($sformatf("slot %0d gave %0d transactions, the golden trace %0d", n, trace_index, trace_length));
       $display("slot %s phases: load %0d cycles, load end to first symbol %0d cycles, output %0d cycles",
                slot_case, last_read_cycle - first_read_cycle + 1, first_symbol_cycle - last_read_cycle,
                last_symbol_cycle - first_symbol_cycle + 1);
@@ -924,15 +970,23 @@ module camrose_jd_tb;
     if (worst > CYCLE_BUDGET)
       fail($sformatf("slot %s takes %0d cycles, over the budget of %0d", worst_case, worst, CYCLE_BUDGET));
     covered("sustained workload, workload0 to workload3 back to back with sym_ready high");
+    if (trace_record)
+      $display("golden trace printed, not compared");
+    else
+      covered("every read and symbol of the workload and each slot's SLOT_CYCLES match the golden trace, cycles included");
   endtask
 
+  // the first code is dropped in reset_jd, middle codes in the workload and reset_both, none in pivots and reset_ctl
   task automatic test_codes();
-    run_case("drop_first", READY_ALWAYS, 1'b1);
-    run_case("drop_middle", READY_RANDOM, 1'b0);
     run_case("drop_last", READY_ALWAYS, 1'b0);
-    run_case("no_drop", READY_RANDOM, 1'b1);
     run_case("all_drop", READY_ALWAYS, 1'b1);
-    covered("drops at the first, middle and last code, no code dropped, every code dropped");
+    covered("a drop at the last code, every code dropped");
+    run_case("out_saturate", READY_RANDOM, 1'b1);
+    covered("soft symbols saturated at both limits");
+    run_case("noise_dead", READY_RANDOM, 1'b0);
+    covered("a code dead at the noise pivot, output by the first solve and dropped");
+    run_case("single_code", READY_ALWAYS, 1'b1);
+    covered("one active code, the refactor over a single code");
   endtask
 
   task automatic test_pivots();
@@ -941,6 +995,18 @@ module camrose_jd_tb;
     covered("a response 45 dB down and a response exactly zero");
     run_case("mid_death", READY_ALWAYS, 1'b0);
     covered("a code dying mid-factorization");
+
+    // the same responses with every chip zero give no power, so every code is dropped and only the status shows the slot
+    for (int i = 0; i < 1024; i++)
+      case_chips[i] = '0;
+    fill_buffer(0);
+    case_name = "mid_death without chips";
+    case_status = {16'h0000, 5'd0, case_status[3], 3'b010};
+    case_symbol_count = 0;
+    clear_flags();
+    start_slot(case_registers[1]);
+    finish_slot(32'd0, 1'b0);
+    covered("a slot with every chip zero: no power, every code dropped, ranker exponent below zero");
     run_case("noise_below", READY_ALWAYS, 1'b0);
     run_case("noise_above", READY_RANDOM, 1'b0);
     covered("a noise-only code just below and just above the threshold");
@@ -1239,6 +1305,16 @@ module camrose_jd_tb;
     end
     covered("START accepted as the previous slot ends: its final status sets IRQ_STATUS.DONE and its results, STATUS.DONE stays 0");
 
+    // test_mode bypasses the reset synchronizers, so an access raised right after the release is not held off
+    test_mode = 1'b1;
+    pulse_resets(1'b1, 1'b1, RESET_NS);
+    access(1'b0, REG_ID, 32'd0);
+    if (last_dropped || last_cycles > 3 || last_rdata !== ID_VALUE)
+      fail($sformatf("ID read in the first clk_ctl cycle after both resets in test_mode: %0d clk_ctl cycles, read data %08h", last_cycles, last_rdata));
+    test_mode = 1'b0;
+    expect_register(REG_THRESHOLD, RESET_THRESHOLD, "after both resets in test_mode");
+    covered("both resets with test_mode set: an access in the first clk_ctl cycle after the release completes in three cycles");
+
   endtask
 
   // rst_jd_n alone in mid-slot, during a stall, and accesses around it
@@ -1246,7 +1322,7 @@ module camrose_jd_tb;
     logic [31:0] value;
     logic [31:0] status;
     int pointer;
-    load_case("workload1");
+    load_case("drop_first");
     fill_buffer(0);
     write_responses();
     write_configuration(case_registers[1]);
@@ -1260,7 +1336,7 @@ module camrose_jd_tb;
       @(jd_tick);
     wait_jd_cycles(200 + random_below(1000));
     if (symbol_index != 0)
-      fail("case workload1: symbols before the reset point");
+      fail("case drop_first: symbols before the reset point");
 
     // held in reset with accesses that need clk_jd
     rst_jd_n = 1'b0;
@@ -1317,7 +1393,7 @@ module camrose_jd_tb;
     while (sym_valid !== 1'b1 && !failed) begin
       @(jd_tick);
       if (jd_cycle - start_raise_cycle > slot_timeout)
-        fail("case workload1: no symbol offered");
+        fail("case drop_first: no symbol offered");
     end
     wait_jd_cycles(20 + random_below(50));
     pointer = 32'h0C4;
@@ -1345,7 +1421,7 @@ module camrose_jd_tb;
     clear_flags();
     start_slot(case_registers[1]);
     finish_slot(32'd0, 1'b1);
-    covered("full slot after rst_jd_n with the response memory and registers kept");
+    covered("full slot after rst_jd_n with the response memory and registers kept, a drop at the first code");
   endtask
 
   // rst_ctl_n alone in mid-slot and while idle
@@ -1395,10 +1471,27 @@ module camrose_jd_tb;
     reg_write(REG_IRQ_ENABLE, 32'h7);
     expect_irq(1'b0, "after rst_ctl_n in mid-slot");
     covered("rst_ctl_n alone mid-slot during an access: access dropped, registers at reset values, STATUS.BUSY reads 1");
+
+    // again while the first symbol waits
+    ready_mode = READY_LOW;
+    while (sym_valid !== 1'b1 && !failed) begin
+      @(jd_tick);
+      if (jd_cycle - start_raise_cycle > slot_timeout)
+        fail("case m_max: no symbol offered");
+    end
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    wait_jd_cycles(300);
+    reg_read(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("rst_ctl_n while a symbol waits: STATUS.BUSY expected 1, got %08h", status));
+    expect_register(REG_IRQ_STATUS, 32'd0, "rst_ctl_n while a symbol waits");
+    covered("rst_ctl_n alone while a symbol waits: STATUS.BUSY reads 1, no interrupt");
+    ready_mode = READY_RANDOM;
     finish_slot(32'd0, 1'b1);
     if (!last_slot_status[3])
       fail("case m_max: STATUS.UNSETTLED not set");
-    covered("slot completes undisturbed with the captured configuration, DONE interrupt after the reset");
+    covered("slot completes undisturbed with the captured configuration after the two resets, every symbol checked, DONE interrupt");
     covered("a slot reaching M_max before settling, STATUS.UNSETTLED");
 
     // reset while idle: the first status raises no DONE
@@ -1422,25 +1515,6 @@ module camrose_jd_tb;
     expect_register(REG_IRQ_STATUS, 32'd0, "first status after rst_ctl_n while idle");
     expect_irq(1'b0, "first status after rst_ctl_n while idle");
     covered("rst_ctl_n alone while idle: access in the first cycle after release, STATUS.BUSY 1 until the first status, no DONE interrupt");
-
-    // reset while a symbol waits, then a new slot from the kept memory
-    reg_write(REG_IRQ_ENABLE, 32'd0);
-    write_configuration(case_registers[1]);
-    clear_flags();
-    ready_mode = READY_LOW;
-    start_slot(case_registers[1]);
-    while (sym_valid !== 1'b1 && !failed)
-      @(jd_tick);
-    pulse_resets(1'b0, 1'b1, RESET_NS);
-    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
-    wait_jd_cycles(300);
-    reg_read(REG_STATUS, status);
-    if (status[0] !== 1'b1)
-      fail($sformatf("rst_ctl_n while a symbol waits: STATUS.BUSY expected 1, got %08h", status));
-    expect_register(REG_IRQ_STATUS, 32'd0, "rst_ctl_n while a symbol waits");
-    ready_mode = READY_RANDOM;
-    finish_slot(32'd0, 1'b1);
-    covered("new slot after rst_ctl_n, then rst_ctl_n while a symbol waits and a later DONE");
 
     // rst_jd_n from the release of rst_ctl_n, before the first status: no slot is known, so none is aborted
     write_configuration(case_registers[1]);
@@ -1570,7 +1644,12 @@ module camrose_jd_tb;
   endtask
 
   // START with rst_jd_n asserted offset clk_jd cycles after the request
-  task automatic start_under_jd_reset(int offset);
+  // a slot follows every fourth offset and the last, as the next offset's START shows the rest
+  function automatic bit follow_with_slot(int offset, int last);
+    return offset % 4 == 3 || offset == last;
+  endfunction
+
+  task automatic start_under_jd_reset(int offset, bit follow);
     logic [31:0] error;
     logic [31:0] status;
     logic [31:0] flags;
@@ -1616,12 +1695,14 @@ module camrose_jd_tb;
       outcome_count[1]++;
     else
       outcome_count[2]++;
-    run_zero_slot(SWEEP_FIELD_BASE);
-    check_zero_slot_length();
+    if (follow) begin
+      run_zero_slot(SWEEP_FIELD_BASE);
+      check_zero_slot_length();
+    end
   endtask
 
   // START with rst_ctl_n asserted offset clk_ctl cycles after the request
-  task automatic start_under_ctl_reset(int offset);
+  task automatic start_under_ctl_reset(int offset, bit follow);
     logic [31:0] status;
     logic [31:0] flags;
     logic [31:0] cycles;
@@ -1691,8 +1772,10 @@ module camrose_jd_tb;
     end
     slot_open = 1'b0;
     reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
-    run_zero_slot(SWEEP_FIELD_BASE);
-    check_zero_slot_length();
+    if (follow) begin
+      run_zero_slot(SWEEP_FIELD_BASE);
+      check_zero_slot_length();
+    end
   endtask
 
   task automatic test_sweep_start();
@@ -1701,19 +1784,19 @@ module camrose_jd_tb;
     setup_zero_slots(SWEEP_FIELD_BASE);
     calibrate_zero_slot(jd_latency, ctl_latency);
     for (int offset = 0; offset <= jd_latency + 30 && !failed; offset++)
-      start_under_jd_reset(offset);
+      start_under_jd_reset(offset, follow_with_slot(offset, jd_latency + 30));
     step = "";
     report_outcomes($sformatf("START with rst_jd_n at each of %0d clk_jd cycles", jd_latency + 31));
-    covered("rst_jd_n asserted in each clk_jd cycle of a START transfer and of the BUSY status that follows, then a status read and a new slot");
+    covered("rst_jd_n asserted in each clk_jd cycle of a START transfer and of the BUSY status that follows, then a status read and, every fourth cycle, a new slot");
     for (int offset = 0; offset <= ctl_latency + 14 && !failed; offset++)
-      start_under_ctl_reset(offset);
+      start_under_ctl_reset(offset, follow_with_slot(offset, ctl_latency + 14));
     step = "";
     report_outcomes($sformatf("START with rst_ctl_n at each of %0d clk_ctl cycles", ctl_latency + 15));
-    covered("rst_ctl_n asserted in each clk_ctl cycle of a START transfer, access in the first cycle after release, then a new slot");
+    covered("rst_ctl_n asserted in each clk_ctl cycle of a START transfer, access in the first cycle after release, then, every fourth cycle, a new slot");
   endtask
 
   // RESPONSE_DATA to an unread word, after a write of zero to a read word whose address differs in every bit
-  task automatic response_under_reset(bit jd, int offset);
+  task automatic response_under_reset(bit jd, int offset, bit follow);
     logic [31:0] error;
     logic [31:0] pointer_after;
     logic [31:0] flags;
@@ -1771,8 +1854,10 @@ module camrose_jd_tb;
       outcome_count[dropped ? 3 : 0]++;
       reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
     end
-    run_zero_slot(SWEEP_FIELD_BASE);
-    check_zero_slot_length();
+    if (follow) begin
+      run_zero_slot(SWEEP_FIELD_BASE);
+      check_zero_slot_length();
+    end
   endtask
 
   task automatic test_sweep_response();
@@ -1786,15 +1871,15 @@ module camrose_jd_tb;
     ctl_latency = last_cycles;
     $display("RESPONSE_DATA completes in %0d clk_ctl cycles (%0d clk_jd)", ctl_latency, jd_latency);
     for (int offset = 0; offset <= jd_latency + 4 && !failed; offset++)
-      response_under_reset(1'b1, offset);
+      response_under_reset(1'b1, offset, follow_with_slot(offset, jd_latency + 4));
     step = "";
     report_outcomes($sformatf("RESPONSE_DATA with rst_jd_n at each of %0d clk_jd cycles", jd_latency + 5));
-    covered("rst_jd_n asserted in each clk_jd cycle of a RESPONSE_DATA transfer: ERROR.JD_RESET, pointer and memory whole, then a status read and a new slot");
+    covered("rst_jd_n asserted in each clk_jd cycle of a RESPONSE_DATA transfer: ERROR.JD_RESET, pointer and memory whole, then a status read and, every fourth cycle, a new slot");
     for (int offset = 0; offset <= ctl_latency + 2 && !failed; offset++)
-      response_under_reset(1'b0, offset);
+      response_under_reset(1'b0, offset, follow_with_slot(offset, ctl_latency + 2));
     step = "";
     report_outcomes($sformatf("RESPONSE_DATA with rst_ctl_n at each of %0d clk_ctl cycles", ctl_latency + 3));
-    covered("rst_ctl_n asserted in each clk_ctl cycle of a RESPONSE_DATA transfer: memory whole, then a status read and a new slot");
+    covered("rst_ctl_n asserted in each clk_ctl cycle of a RESPONSE_DATA transfer: memory whole, then a status read and, every fourth cycle, a new slot");
   endtask
 
   // a zero slot with the given reset offset from its first read, around the DONE status transfer
@@ -1939,10 +2024,8 @@ module camrose_jd_tb;
 
     jd_period_ps = int'(jd_period_ns * 1000.0);
     ctl_period_ps = int'(CTL_PERIOD_NS * 1000.0);
-    jd_quarter_ns = (jd_period_ps / 4) * 0.001;
     jd_high_ns = (jd_period_ps / 2) * 0.001;
     jd_low_ns = (jd_period_ps - jd_period_ps / 2) * 0.001;
-    ctl_quarter_ns = (ctl_period_ps / 4) * 0.001;
     ctl_high_ns = (ctl_period_ps / 2) * 0.001;
     ctl_low_ns = (ctl_period_ps - ctl_period_ps / 2) * 0.001;
     jd_phase = random_below(jd_period_ps) * 0.001;
@@ -1977,6 +2060,11 @@ module camrose_jd_tb;
     slot_open = 1'b0;
     slot_aborted = 1'b0;
     slot_case = "none";
+    trace_on = 1'b0;
+    trace_record = 1'b0;
+    trace_slot = 0;
+    trace_index = 0;
+    trace_length = 0;
     read_count = 0;
     symbol_total = 0;
     symbol_index = 0;
