@@ -146,14 +146,53 @@ module jd_lane (
   // accumulate stage
   logic signed [39:0] accumulator_re [2];
   logic signed [39:0] accumulator_im [2];
-  logic signed [39:0] sum_re;
-  logic signed [39:0] sum_im;
-  logic signed [39:0] carry_re;
-  logic signed [39:0] carry_im;
+  logic signed [39:0] term_rr;
+  logic signed [39:0] term_ii;
+  logic signed [39:0] term_ri;
+  logic signed [39:0] term_ir;
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
   logic signed [39:0] next_re;
   logic signed [39:0] next_im;
+
+  // The accumulator and both products are added as one carry-save step and
+  // a parallel-prefix adder, because the default mapping of two chained
+  // 40-bit adders is a ripple that misses the clock. The negations' carries
+  // enter at bit 0 of the carry word and as the carry input.
+  function automatic logic [39:0] prefix_add(input logic [39:0] a, input logic [39:0] b, input logic carry_in);
+    logic [39:0] generated;
+    logic [39:0] propagated;
+    logic [39:0] generated_next;
+    logic [39:0] propagated_next;
+    generated = a & b;
+    propagated = a ^ b;
+    generated[0] = generated[0] | (propagated[0] & carry_in);
+    for (int distance = 1; distance < 40; distance = distance * 2) begin
+      for (int position = 0; position < 40; position++) begin
+        if (position >= distance) begin
+          generated_next[position] = generated[position] | (propagated[position] & generated[position - distance]);
+          propagated_next[position] = propagated[position] & propagated[position - distance];
+        end
+        else begin
+          generated_next[position] = generated[position];
+          propagated_next[position] = propagated[position];
+        end
+      end
+      generated = generated_next;
+      propagated = propagated_next;
+    end
+    return a ^ b ^ {generated[38:0], carry_in};
+  endfunction
+
+  function automatic logic [39:0] accumulate(input logic [39:0] base, input logic [39:0] first,
+                                             input logic [39:0] second, input logic first_flip,
+                                             input logic second_flip);
+    logic [39:0] sum;
+    logic [39:0] carry;
+    sum = base ^ first ^ second;
+    carry = (base & first) | (base & second) | (first & second);
+    return prefix_add(sum, {carry[38:0], first_flip}, second_flip);
+  endfunction
 
   // signs of the four products: conjugate flips ii and ir, negate flips all
   logic flip_rr;
@@ -165,14 +204,14 @@ module jd_lane (
   assign flip_ii = product_negate ^ !product_conjugate;
   assign flip_ri = product_negate;
   assign flip_ir = product_negate ^ product_conjugate;
-  assign sum_re = (flip_rr ? ~40'(product_rr) : 40'(product_rr)) + (flip_ii ? ~40'(product_ii) : 40'(product_ii));
-  assign sum_im = (flip_ri ? ~40'(product_ri) : 40'(product_ri)) + (flip_ir ? ~40'(product_ir) : 40'(product_ir));
-  assign carry_re = 40'({1'b0, flip_rr} + {1'b0, flip_ii});
-  assign carry_im = 40'({1'b0, flip_ri} + {1'b0, flip_ir});
+  assign term_rr = flip_rr ? ~40'(product_rr) : 40'(product_rr);
+  assign term_ii = flip_ii ? ~40'(product_ii) : 40'(product_ii);
+  assign term_ri = flip_ri ? ~40'(product_ri) : 40'(product_ri);
+  assign term_ir = flip_ir ? ~40'(product_ir) : 40'(product_ir);
   assign base_re = product_first ? 40'sd0 : accumulator_re[product_accumulator];
   assign base_im = product_first ? 40'sd0 : accumulator_im[product_accumulator];
-  assign next_re = base_re + sum_re + carry_re;
-  assign next_im = base_im + sum_im + carry_im;
+  assign next_re = accumulate(base_re, term_rr, term_ii, flip_rr, flip_ii);
+  assign next_im = accumulate(base_im, term_ri, term_ir, flip_ri, flip_ir);
 
   for (genvar index = 0; index < 2; index++) begin : g_accumulator
     logic accumulator_clk;

@@ -86,6 +86,50 @@ module jd_result #(
 
   localparam int DUMP_DELAY = 5;
 
+  // shift amount of the write-back for a shift s, clamped to -16..47
+  function automatic logic [5:0] write_back_amount(input logic signed [7:0] shift);
+    if (shift > 8'sd47)
+      return 6'd63;
+    if (shift < -8'sd16)
+      return 6'd0;
+    return 6'(shift + 8'sd16);
+  endfunction
+
+  // parallel-prefix adder for the lane sums, because the default mapping of
+  // a 40-bit adder is a ripple that misses the clock
+  function automatic logic [39:0] prefix_add(input logic [39:0] a, input logic [39:0] b, input logic carry_in);
+    logic [39:0] generated;
+    logic [39:0] propagated;
+    logic [39:0] generated_next;
+    logic [39:0] propagated_next;
+    generated = a & b;
+    propagated = a ^ b;
+    generated[0] = generated[0] | (propagated[0] & carry_in);
+    for (int distance = 1; distance < 40; distance = distance * 2) begin
+      for (int position = 0; position < 40; position++) begin
+        if (position >= distance) begin
+          generated_next[position] = generated[position] | (propagated[position] & generated[position - distance]);
+          propagated_next[position] = propagated[position] & propagated[position - distance];
+        end
+        else begin
+          generated_next[position] = generated[position];
+          propagated_next[position] = propagated[position];
+        end
+      end
+      generated = generated_next;
+      propagated = propagated_next;
+    end
+    return a ^ b ^ {generated[38:0], carry_in};
+  endfunction
+
+  function automatic logic [39:0] add_three(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    logic [39:0] sum;
+    logic [39:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return prefix_add(sum, {carry[38:0], 1'b0}, 1'b0);
+  endfunction
+
   typedef struct packed {
     logic       valid;
     logic       accumulator;
@@ -314,14 +358,14 @@ module jd_result #(
   end
 
   always_ff @(posedge clk) begin
-    pair01_re <= (tag6.lanes[0] ? dump_re[0][tag6.accumulator] : 40'sd0) + (tag6.lanes[1] ? dump_re[1][tag6.accumulator] : 40'sd0);
-    pair01_im <= (tag6.lanes[0] ? dump_im[0][tag6.accumulator] : 40'sd0) + (tag6.lanes[1] ? dump_im[1][tag6.accumulator] : 40'sd0);
-    pair23_re <= (tag6.lanes[2] ? dump_re[2][tag6.accumulator] : 40'sd0) + (tag6.lanes[3] ? dump_re[3][tag6.accumulator] : 40'sd0);
-    pair23_im <= (tag6.lanes[2] ? dump_im[2][tag6.accumulator] : 40'sd0) + (tag6.lanes[3] ? dump_im[3][tag6.accumulator] : 40'sd0);
+    pair01_re <= prefix_add(tag6.lanes[0] ? dump_re[0][tag6.accumulator] : 40'sd0, tag6.lanes[1] ? dump_re[1][tag6.accumulator] : 40'sd0, 1'b0);
+    pair01_im <= prefix_add(tag6.lanes[0] ? dump_im[0][tag6.accumulator] : 40'sd0, tag6.lanes[1] ? dump_im[1][tag6.accumulator] : 40'sd0, 1'b0);
+    pair23_re <= prefix_add(tag6.lanes[2] ? dump_re[2][tag6.accumulator] : 40'sd0, tag6.lanes[3] ? dump_re[3][tag6.accumulator] : 40'sd0, 1'b0);
+    pair23_im <= prefix_add(tag6.lanes[2] ? dump_im[2][tag6.accumulator] : 40'sd0, tag6.lanes[3] ? dump_im[3][tag6.accumulator] : 40'sd0, 1'b0);
     start_re <= 40'(signed'(start_value[15:0])) <<< 14;
     start_im <= 40'(signed'(start_value[31:16])) <<< 14;
-    total_re <= pair01_re + pair23_re + start_re;
-    total_im <= pair01_im + pair23_im + start_im;
+    total_re <= add_three(pair01_re, pair23_re, start_re);
+    total_im <= add_three(pair01_im, pair23_im, start_im);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,7 +403,6 @@ module jd_result #(
   end
 
   // scale by a reciprocal
-  logic signed [7:0]  scale_shift;
   logic [15:0]        scaled_re;
   logic [15:0]        scaled_im;
   logic signed [15:0] first_re;
@@ -377,17 +420,55 @@ module jd_result #(
   logic signed [39:0] first_in_re;
   logic signed [39:0] first_in_im;
 
+  // The first write-back shifts by 14 or 18 minus the element's reciprocal
+  // exponent. The shift is formed a cycle early from tag7, with the reciprocal
+  // written in that cycle forwarded, and the next tile word is selected a
+  // cycle early, so the write-back itself starts from registers.
+  logic               draining_next;
+  logic [3:0]         drain_step_next;
+  logic signed [5:0]  early_e;
+  logic signed [7:0]  early_shift;
+  logic [5:0]         first_amount;
+  logic signed [39:0] drain_re;
+  logic signed [39:0] drain_im;
+
+  always_comb begin
+    draining_next = draining;
+    drain_step_next = drain_step + 4'd1;
+    if (tag6.valid && tag6.action == ACTION_TILE) begin
+      draining_next = 1'b1;
+      drain_step_next = 4'd0;
+    end
+    else if (draining && drain_step == 4'd7)
+      draining_next = 1'b0;
+    if (pivot_done && pivot_index == tag7.recip)
+      early_e = pivot_dead ? 6'sd0 : pivot_e;
+    else if (recip_delay_valid[1] && recip_delay_index[1] == tag7.recip)
+      early_e = recip_load[21:16];
+    else
+      early_e = recip_e[tag7.recip];
+    if (draining_next)
+      early_shift = tile_shift;
+    else if (tag7.action == ACTION_DIAGONAL)
+      early_shift = 8'sd18 - 8'(early_e);
+    else
+      early_shift = 8'sd14 - 8'(early_e);
+  end
+
+  tile_shift_steady: assert property (@(posedge clk) disable iff (!rst_n) draining |-> $stable(tile_shift));
+
+  always_ff @(posedge clk) begin
+    first_amount <= write_back_amount(early_shift);
+    drain_re <= dump_re[drain_step_next[2:1]][drain_step_next[0]];
+    drain_im <= dump_im[drain_step_next[2:1]][drain_step_next[0]];
+  end
+
   always_comb begin
     if (draining) begin
-      scale_shift = tile_shift;
-      first_in_re = dump_re[drain_step[2:1]][drain_step[0]];
-      first_in_im = dump_im[drain_step[2:1]][drain_step[0]];
+      first_in_re = drain_re;
+      first_in_im = drain_im;
     end
     else begin
-      if (tag8.action == ACTION_DIAGONAL)
-        scale_shift = 8'sd18 - 8'(recip_e[tag8.recip]);
-      else
-        scale_shift = 8'sd14 - 8'(recip_e[tag8.recip]);
       first_in_re = total_re;
       first_in_im = total_im;
     end
@@ -395,13 +476,13 @@ module jd_result #(
 
   jd_write_back u_first_re (
     .value (first_in_re),
-    .shift (scale_shift),
+    .amount(first_amount),
     .result(scaled_re)
   );
 
   jd_write_back u_first_im (
     .value (first_in_im),
-    .shift (scale_shift),
+    .amount(first_amount),
     .result(scaled_im)
   );
 
@@ -421,13 +502,13 @@ module jd_result #(
 
   jd_write_back u_final_re (
     .value (product_re),
-    .shift (8'sd14),
+    .amount(6'd30),
     .result(final_re)
   );
 
   jd_write_back u_final_im (
     .value (product_im),
-    .shift (8'sd14),
+    .amount(6'd30),
     .result(final_im)
   );
 

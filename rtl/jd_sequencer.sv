@@ -270,26 +270,38 @@ module jd_sequencer #(
     return count;
   endfunction
 
-  function automatic logic [3:0] code_at(input logic [15:0] mask, input logic [3:0] position);
-    logic [4:0] seen;
-    logic [3:0] code;
-    seen = 5'd0;
-    code = 4'd0;
-    for (int index = 0; index < 16; index++) begin
-      if (mask[index] && seen == {1'b0, position})
-        code = 4'(index);
-      seen = seen + {4'd0, mask[index]};
+  // compaction: each code's position is the count of set mask bits below
+  // it, every count formed on its own so that no count waits for another
+  function automatic logic [15:0][3:0] positions_below(input logic [15:0] mask);
+    logic [15:0][3:0] positions;
+    for (int index = 0; index < 16; index++)
+      positions[index] = 4'(population(mask & 16'((17'd1 << index) - 17'd1)));
+    return positions;
+  endfunction
+
+  function automatic logic [15:0][3:0] compaction(input logic [15:0] mask);
+    logic [15:0][3:0] positions;
+    logic [15:0][3:0] codes;
+    positions = positions_below(mask);
+    codes = '0;
+    for (int position = 0; position < 16; position++) begin
+      for (int index = 0; index < 16; index++) begin
+        if (mask[index] && positions[index] == 4'(position))
+          codes[position] = codes[position] | 4'(index);
+      end
     end
-    return code;
+    return codes;
+  endfunction
+
+  function automatic logic [3:0] code_at(input logic [15:0] mask, input logic [3:0] position);
+    logic [15:0][3:0] codes;
+    codes = compaction(mask);
+    return codes[position];
   endfunction
 
   function automatic logic [3:0] position_of(input logic [15:0] mask, input logic [3:0] code);
     logic [4:0] count;
-    count = 5'd0;
-    for (int index = 0; index < 16; index++) begin
-      if (4'(index) < code)
-        count = count + {4'd0, mask[index]};
-    end
+    count = population(mask & 16'((17'd1 << code) - 17'd1));
     return count[3:0];
   endfunction
 
@@ -297,8 +309,8 @@ module jd_sequencer #(
     logic [5:0] length;
     length = 6'd0;
     for (int position = 0; position < 40; position++) begin
-      if (value[position])
-        length = 6'(position + 1);
+      if (value[position] && (value >> (position + 1)) == 40'd0)
+        length = length | 6'(position + 1);
     end
     return length;
   endfunction
@@ -335,6 +347,13 @@ module jd_sequencer #(
   logic        output_issued;
   logic [1:0]  push_valid_late;
 
+  // issue handshake
+  logic       next_valid;
+  logic       advance;
+  logic       context_used;
+  logic       next_move;
+  logic       counts_used;
+
   // loop counters
   logic [1:0] tile_q;
   logic [4:0] tile_r;
@@ -364,14 +383,12 @@ module jd_sequencer #(
   logic [2:0]  below_row;
   logic [2:0]  active_row;
   logic [15:0] mask;
-  logic [15:0] below_mask;
   logic [4:0]  count;
   logic [4:0]  below_count;
   logic [7:0]  base;
   logic [7:0]  previous_base;
   logic [7:0]  below_base;
   logic [3:0]  column_code;
-  logic [15:0] previous_mask;
   logic [4:0]  previous_count;
   logic [3:0]  previous_code;
   logic [4:0]  forward_off_count;
@@ -400,41 +417,168 @@ module jd_sequencer #(
     endcase
   end
 
+  // issue context: the masks of the rows in use, their counts and bases are
+  // registered from the same state a cycle earlier. Every change of that
+  // state is followed by a cycle that issues nothing (a barrier, a row start
+  // or a drain), so the registered copy is current whenever a bundle reads it.
+  logic [15:0] context_mask;
+  logic [15:0] context_previous_mask;
+  logic [15:0] context_below_mask;
+  logic [7:0]  context_base;
+  logic [7:0]  context_previous_base;
+  logic [7:0]  context_off_base;
+  logic [7:0]  context_second_base;
+  logic [7:0]  context_lower_base;
+  logic [7:0]  context_below_base;
+  logic [20:0] context_key;
+  logic [20:0] context_key_held;
+  logic        context_written;
+  logic        context_stale;
+  logic [15:0] previous_mask;
+
+  logic [15:0][3:0] code_table;
+  logic [15:0][3:0] previous_table;
+
   always_comb begin
     symbol_row = (symbol >= {2'd0, row_count}) ? row_count - 3'd1 : symbol[2:0];
     below_row = (symbol + 5'd1 >= {2'd0, row_count}) ? row_count - 3'd1 : 3'(symbol + 5'd1);
-    active_row = (phase == PHASE_FACTOR) ? row : symbol_row;
-    mask = ((phase == PHASE_FACTOR && kind == KIND_NOISE) || phase == PHASE_GAIN) ? forward_live : row_mask[active_row];
-    below_mask = row_mask[below_row];
-    count = population(mask);
-    below_count = population(below_mask);
-    base = row_base(slot_in_use(kind, active_row, scratch));
-    previous_base = row_base(slot_in_use(kind, row - 3'd1, scratch));
-    off_base = (kind == KIND_NOISE) ? row_base(forward_count - 3'd1) : base;
-    second_base = row_base(back_slot);
-    lower_base = (kind == KIND_NOISE) ? row_base(noise_slot) : base;
-    below_base = row_base(below_row);
-    column_code = code_at(mask, column);
+    active_row = (phase == PHASE_FACTOR || phase == PHASE_GAIN) ? row : symbol_row;
+    context_mask = ((phase == PHASE_FACTOR && kind == KIND_NOISE) || phase == PHASE_GAIN) ? forward_live : row_mask[active_row];
+    context_below_mask = row_mask[below_row];
+    context_base = row_base(slot_in_use(kind, active_row, scratch));
+    context_previous_base = row_base(slot_in_use(kind, row - 3'd1, scratch));
+    context_off_base = (kind == KIND_NOISE) ? row_base(forward_count - 3'd1) : context_base;
+    context_second_base = row_base(back_slot);
+    context_lower_base = (kind == KIND_NOISE) ? row_base(noise_slot) : context_base;
+    context_below_base = row_base(below_row);
 
     // off-diagonal columns of a row keep the previous row's own compaction,
     // so a code that died there leaves a zero column
-    previous_mask = (active_row == 3'd0) ? 16'd0 : row_mask[active_row - 3'd1];
-    previous_count = population(previous_mask);
-    previous_code = code_at(previous_mask, column);
-    forward_off_count = population(forward_mask[forward_count - 3'd2]);
-    second_count = population(row_mask[row_count - 3'd2]);
+    context_previous_mask = (active_row == 3'd0) ? 16'd0 : row_mask[active_row - 3'd1];
+    context_key = {(phase == PHASE_GAIN) ? PHASE_FACTOR : phase, kind, active_row, below_row, row_count, back_slot, forward_count};
+  end
+
+  always_ff @(posedge clk) begin
+    mask <= context_mask;
+    count <= population(context_mask);
+    below_count <= population(context_below_mask);
+    previous_count <= population(context_previous_mask);
+    forward_off_count <= population(forward_mask[forward_count - 3'd2]);
+    second_count <= population(row_mask[row_count - 3'd2]);
+    base <= context_base;
+    previous_base <= context_previous_base;
+    off_base <= context_off_base;
+    second_base <= context_second_base;
+    lower_base <= context_lower_base;
+    below_base <= context_below_base;
+    previous_mask <= context_previous_mask;
+    code_table <= compaction(mask);
+    previous_table <= compaction(previous_mask);
+    context_key_held <= context_key;
+  end
+
+  assign context_stale = context_written || context_key != context_key_held;
+
+  context_current: assert property (@(posedge clk) disable iff (!rst_n) next_valid && context_used |-> !context_stale);
+
+  // The code tables are formed from the registered masks, a cycle later
+  // still. A row change reaches its first code lookup through a row start and
+  // a load step, or through a reciprocal step, so the tables are current.
+  tables_current: assert property (@(posedge clk) disable iff (!rst_n)
+    next_valid && counts_used |-> code_table == compaction(context_mask) && previous_table == compaction(context_previous_mask));
+
+  assign column_code = code_table[column];
+  assign previous_code = previous_table[column];
+
+  // output order: the code of each output element and its position in the
+  // compaction of every row, for the element in use and for the next one, so
+  // that both are ready when the symbol count wraps. Outside the power and
+  // output phases they are formed for element 0 from the masks that those
+  // phases will use.
+  logic [3:0]  output_element;
+  logic [15:0] output_final;
+  logic [15:0] output_rows [6];
+  logic        output_wrap;
+  logic [3:0]  output_code_held;
+  logic [3:0]  output_code_next;
+  logic [3:0]  output_positions [6];
+  logic [3:0]  output_positions_next [6];
+  logic [4:0]  final_count;
+  logic [4:0]  forward_live_count;
+
+  always_comb begin
+    context_used = phase == PHASE_FACTOR || phase == PHASE_FORWARD || phase == PHASE_BACKWARD || phase == PHASE_GAIN;
+    output_element = (phase == PHASE_POWER || phase == PHASE_OUTPUT) ? element : 4'd0;
+    output_final = (phase == PHASE_RANK) ? forward_live : final_mask;
+    for (int index = 0; index < 6; index++)
+      output_rows[index] = (phase == PHASE_RANK) ? forward_mask[index] : row_mask[index];
+    output_wrap = advance && symbol == 5'd21 && (phase == PHASE_POWER || (phase == PHASE_OUTPUT && sub[0]));
+  end
+
+  always_ff @(posedge clk) begin
+    output_code_next <= code_at(output_final, output_element + 4'd1);
+    for (int index = 0; index < 6; index++)
+      output_positions_next[index] <= position_of(output_rows[index], output_code_next);
+    if (output_wrap) begin
+      output_code_held <= output_code_next;
+      output_positions <= output_positions_next;
+    end
+    else begin
+      output_code_held <= code_at(output_final, output_element);
+      for (int index = 0; index < 6; index++)
+        output_positions[index] <= position_of(output_rows[index], output_code_held);
+    end
+    final_count <= population(final_mask);
+    forward_live_count <= population(forward_live);
   end
 
   // per-lane term counts
+  typedef struct packed {
+    logic [LANES-1:0][2:0] off;
+    logic [LANES-1:0][2:0] second;
+    logic [LANES-1:0][2:0] lower;
+    logic [LANES-1:0][3:0] total;
+    logic [LANES-1:0][3:0] lead;
+    logic [3:0]            last;
+  } term_counts_t;
+
+  function automatic term_counts_t term_counts(input logic [4:0] off, input logic [4:0] second,
+                                               input logic [4:0] lower, input logic gain);
+    term_counts_t counts;
+    logic [3:0]   terms;
+    terms = 4'd0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counts.off[lane] = count_below(2'(lane), off);
+      counts.second[lane] = count_below(2'(lane), second);
+      counts.lower[lane] = count_below(2'(lane), lower);
+      counts.total[lane] = {1'b0, counts.off[lane]} + {1'b0, counts.second[lane]} + {1'b0, counts.lower[lane]};
+      if (gain)
+        counts.total[lane] = {1'b0, counts.lower[lane]} - {1'b0, counts.off[lane]};
+      if (counts.total[lane] > terms)
+        terms = counts.total[lane];
+    end
+    counts.last = (terms == 4'd0) ? 4'd0 : terms - 4'd1;
+    for (int lane = 0; lane < LANES; lane++)
+      counts.lead[lane] = counts.last + 4'd1 - counts.total[lane];
+    return counts;
+  endfunction
+
   logic [LANES-1:0][2:0] count_off;
   logic [LANES-1:0][2:0] count_second;
   logic [LANES-1:0][2:0] count_lower;
   logic [LANES-1:0][3:0] count_total;
-  logic [3:0]            terms;
   logic [3:0]            term_last;
   logic [4:0]            off_limit;
   logic [4:0]            second_limit;
   logic [4:0]            lower_limit;
+  logic [4:0]            following_off_limit;
+  logic [4:0]            following_lower_limit;
+  logic [3:0]            following_element;
+  logic                  following_gain;
+  logic                  element_finished;
+  term_counts_t          counts_now;
+  term_counts_t          counts_following;
+  term_counts_t          counts_held;
 
   always_comb begin
     off_limit = 5'd0;
@@ -465,19 +609,56 @@ module jd_sequencer #(
       off_limit = {1'b0, column};
       lower_limit = gain_element ? count : {1'b0, element};
     end
-    terms = 4'd0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      count_off[lane] = count_below(2'(lane), off_limit);
-      count_second[lane] = count_below(2'(lane), second_limit);
-      count_lower[lane] = count_below(2'(lane), lower_limit);
-      count_total[lane] = {1'b0, count_off[lane]} + {1'b0, count_second[lane]} + {1'b0, count_lower[lane]};
-      if (phase == PHASE_GAIN)
-        count_total[lane] = {1'b0, count_lower[lane]} - {1'b0, count_off[lane]};
-      if (count_total[lane] > terms)
-        terms = count_total[lane];
-    end
-    term_last = (terms == 4'd0) ? 4'd0 : terms - 4'd1;
   end
+
+  // The counts are registered. Every change of their inputs passes a cycle
+  // that uses none of them, except the end of an element in the forward
+  // substitution and the gains, and the start of the gains, for which the
+  // counts of the following element are loaded instead.
+  always_comb begin
+    following_element = ({1'b0, element} == count - 5'd1) ? 4'd0 : element + 4'd1;
+    following_gain = 1'b0;
+    following_off_limit = off_limit;
+    following_lower_limit = {1'b0, following_element};
+    element_finished = 1'b0;
+    if (phase == PHASE_FORWARD)
+      element_finished = step == STEP_ELEMENT && advance && sub[0] && term == term_last;
+    if (phase == PHASE_GAIN) begin
+      element_finished = advance && term == term_last;
+      following_gain = 1'b1;
+      if (gain_element) begin
+        following_off_limit = {1'b0, column} + 5'd1;
+        following_lower_limit = {1'b0, column} + 5'd1;
+      end
+      else if ({1'b0, element} == count - 5'd1)
+        following_lower_limit = count;
+      else
+        following_lower_limit = {1'b0, element} + 5'd1;
+    end
+    if (phase == PHASE_FACTOR && step == STEP_ROW_END && kind == KIND_NOISE) begin
+      element_finished = 1'b1;
+      following_gain = 1'b1;
+      following_off_limit = 5'd0;
+      following_lower_limit = 5'd0;
+    end
+    counts_now = term_counts(off_limit, second_limit, lower_limit, phase == PHASE_GAIN);
+    counts_following = term_counts(following_off_limit, 5'd0, following_lower_limit, following_gain);
+  end
+
+  always_ff @(posedge clk) begin
+    counts_held <= element_finished ? counts_following : counts_now;
+  end
+
+  assign counts_used = (phase == PHASE_FACTOR && (step == STEP_OFF_PAIRS || step == STEP_DIAGONAL || step == STEP_PAIRS))
+                    || (phase == PHASE_FORWARD && step == STEP_ELEMENT) || phase == PHASE_GAIN;
+
+  counts_current: assert property (@(posedge clk) disable iff (!rst_n) next_valid && counts_used |-> counts_held == counts_now);
+
+  assign count_off = counts_held.off;
+  assign count_second = counts_held.second;
+  assign count_lower = counts_held.lower;
+  assign count_total = counts_held.total;
+  assign term_last = counts_held.last;
 
   // a code that died at row M-2 leaves the reused last row's off-diagonal
   // columns one compaction behind its rows; the columns are moved down to the
@@ -487,23 +668,51 @@ module jd_sequencer #(
   logic [15:0] last_mask;
   logic [15:0] before_last_mask;
   logic [4:0]  last_count;
-  logic [3:0]  move_position;
-  logic [3:0]  move_other;
   logic [3:0]  move_source;
   logic [3:0]  move_target;
   logic [7:0]  last_base;
 
+  logic [15:0][3:0] last_table;
+  logic [15:0][3:0] before_last_positions;
+
+  // the last two rows' compactions, registered with the issue context
   always_comb begin
     last_mask = row_mask[row_count - 3'd1];
     before_last_mask = row_mask[row_count - 3'd2];
-    mismatch = row_count >= 3'd2 && last_mask != before_last_mask;
-    last_count = population(last_mask);
-    move_position = compacted ? 4'(last_count - 5'd1) - element : element;
-    move_other = position_of(before_last_mask, code_at(last_mask, move_position));
-    move_source = compacted ? move_position : move_other;
-    move_target = compacted ? move_other : move_position;
-    last_base = row_base(row_count - 3'd1);
   end
+
+  always_ff @(posedge clk) begin
+    mismatch <= row_count >= 3'd2 && last_mask != before_last_mask;
+    last_count <= population(last_mask);
+    last_base <= row_base(row_count - 3'd1);
+    last_table <= compaction(last_mask);
+    before_last_positions <= positions_below(before_last_mask);
+  end
+
+  // the pair of positions is registered, and at each move the pair of the
+  // following position is loaded
+  function automatic logic [7:0] move_pair(input logic [3:0] index, input logic moved_down,
+                                           input logic [4:0] codes);
+    logic [3:0] position;
+    logic [3:0] other;
+    position = moved_down ? 4'(codes - 5'd1) - index : index;
+    other = before_last_positions[last_table[position]];
+    return moved_down ? {position, other} : {other, position};
+  endfunction
+
+  logic       move_step;
+  logic [7:0] move_held;
+
+  always_ff @(posedge clk) begin
+    move_held <= move_step ? move_pair(element + 4'd1, compacted, last_count) : move_pair(element, compacted, last_count);
+  end
+
+  move_current: assert property (@(posedge clk) disable iff (!rst_n)
+    next_valid && step == STEP_MOVE |-> move_held == move_pair(element, compacted, last_count));
+
+  assign move_source = move_held[7:4];
+  assign move_target = move_held[3:0];
+  assign move_step = step == STEP_MOVE && advance && (term == 4'd7 || !next_move);
 
   // stationary loads skip slots whose lowest column is past the limit
   logic [3:0] load_next;
@@ -529,28 +738,78 @@ module jd_sequencer #(
   end
 
   // backward rounds: lane j works on its column of slot g
+  typedef struct packed {
+    logic [3:0] high;
+    logic [3:0] span;
+    logic [3:0] below_pairs;
+    logic [3:0] lower_pairs;
+    logic [3:0] groups_last;
+    logic [3:0] lower_start;
+    logic       single;
+    logic       empty;
+  } round_t;
+
+  function automatic round_t round_of(input logic [3:0] round_column, input logic [4:0] codes,
+                                      input logic [4:0] codes_below, input logic last_symbol);
+    round_t     round;
+    logic [3:0] low;
+    logic [3:0] groups;
+    low = {round_column[1:0], 2'd0};
+    round.high = (codes - 5'd1 < {1'b0, low} + 5'd3) ? 4'(codes - 5'd1) : low + 4'd3;
+    round.span = round.high - low;
+    round.below_pairs = last_symbol ? 4'd0 : 4'((codes_below + 5'd1) >> 1);
+    round.lower_pairs = ({1'b0, low} + 5'd4 < codes) ? 4'((codes - {1'b0, low} - 5'd3) >> 1) : 4'd0;
+    round.empty = round.below_pairs + round.lower_pairs == 4'd0;
+    groups = round.empty ? 4'd1 : round.below_pairs + round.lower_pairs;
+    round.groups_last = groups - 4'd1;
+    round.lower_start = {round_column[1:0], 1'b1} + 4'd1 - round.below_pairs;
+    round.single = {1'b0, low} + 5'd4 >= codes;
+    return round;
+  endfunction
+
+  // The round is registered from the round that the next cycle works on: a
+  // drain moves to the previous round, and the counts are taken from the
+  // rows' own registered counts because the barrier before a symbol can last
+  // one cycle. The rows are written long before the backward pass.
+  logic [4:0] row_counts [6];
+  logic [3:0] round_column;
+  round_t     round_now;
+  round_t     round_ahead;
+  round_t     round;
   logic [3:0] round_low;
   logic [3:0] round_high;
   logic [3:0] below_pairs;
   logic [3:0] lower_pairs;
-  logic [3:0] groups;
   logic [3:0] finisher;
   logic [3:0] chain_target;
   logic [3:0] finisher_init;
 
   always_comb begin
+    round_column = (phase == PHASE_BACKWARD && step == STEP_DRAIN && column != 4'd0) ? column - 4'd1 : column;
+    round_ahead = round_of(round_column, row_counts[symbol_row], row_counts[below_row], symbol == 5'd21);
+    round_now = round_of(column, count, below_count, symbol == 5'd21);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 6; index++)
+      row_counts[index] <= population(row_mask[index]);
+    round <= round_ahead;
+  end
+
+  round_current: assert property (@(posedge clk) disable iff (!rst_n)
+    next_valid && phase == PHASE_BACKWARD && (step == STEP_INIT || step == STEP_GROUPS || step == STEP_CHAIN) |-> round == round_now);
+
+  always_comb begin
     round_low = {column[1:0], 2'd0};
-    round_high = (count - 5'd1 < {1'b0, round_low} + 5'd3) ? 4'(count - 5'd1) : round_low + 4'd3;
-    below_pairs = (symbol == 5'd21) ? 4'd0 : 4'((below_count + 5'd1) >> 1);
-    lower_pairs = ({1'b0, round_low} + 5'd4 < count) ? 4'((count - {1'b0, round_low} - 5'd3) >> 1) : 4'd0;
-    groups = (below_pairs + lower_pairs == 4'd0) ? 4'd1 : below_pairs + lower_pairs;
+    round_high = round.high;
+    below_pairs = round.below_pairs;
+    lower_pairs = round.lower_pairs;
     chain_target = round_high - element + 4'd1;
     finisher = (step == STEP_CHAIN) ? round_high - element : round_high;
     finisher_init = round_high - element;
   end
 
   // issue bundle
-  logic                  next_valid;
   logic [LANES-1:0]      next_lanes;
   logic                  next_first;
   logic                  next_last;
@@ -591,12 +850,10 @@ module jd_sequencer #(
   logic [1:0]            next_recip_lane;
   logic                  next_recip_half;
   logic                  next_copy;
-  logic                  next_move;
   logic                  next_push;
   logic                  wait_gap;
   logic [11:0]           next_reads;
   logic                  stall;
-  logic                  advance;
 
   logic [3:0]            code_j;
   logic [3:0]            row_position;
@@ -676,13 +933,13 @@ module jd_sequencer #(
     code_j = {tile_r[2:0], sub[0]};
     pair = element[2:0];
     row_position = {element[2:0], sub[0]};
-    row_code = code_at(mask, row_position);
-    element_code = code_at(mask, element);
+    row_code = code_table[row_position];
+    element_code = code_table[element];
     half = 1'b0;
     lane_column = 4'd0;
     lane_term = 4'd0;
-    output_code = code_at(final_mask, element);
-    output_position = position_of(mask, output_code);
+    output_code = output_code_held;
+    output_position = output_positions[symbol_row];
 
     case (phase)
       PHASE_ENERGY: begin
@@ -943,10 +1200,10 @@ module jd_sequencer #(
           next_last = term == term_last;
           wait_gap = next_last && sub == 2'd0 && since < 5'(CHAIN_GAP);
           for (int lane = 0; lane < LANES; lane++) begin
-            lane_term = term + count_total[lane] - term_last - 4'd1;
+            lane_term = term - counts_held.lead[lane];
             next_b_select[lane] = element[0] ? SELECT_HIGH : SELECT_LOW;
             next_a_select[lane] = SELECT_REGISTER;
-            if (term + count_total[lane] <= term_last)
+            if (term < counts_held.lead[lane])
               next_b_select[lane] = SELECT_ZERO;
             else if (lane_term < {1'b0, count_off[lane]}) begin
               next_a_index[lane] = {~symbol[0], sub[0], lane_term[1:0]};
@@ -1023,9 +1280,9 @@ module jd_sequencer #(
           if (step == STEP_GROUPS) begin
             // column terms shared by every lane: x of the symbol below, then x of later rounds
             wait_gap = sub == 2'd0 && since_write < 5'(SCALE_GAP)
-                    && ((term == below_pairs && lower_pairs != 4'd0) || (term == 4'd0 && {1'b0, column[1:0], 2'd0} + 5'd4 >= count));
+                    && ((term == below_pairs && lower_pairs != 4'd0) || (term == 4'd0 && round.single));
             next_first = term == 4'd0 && !sub[1];
-            next_last = term == groups - 4'd1 && sub[1];
+            next_last = term == round.groups_last && sub[1];
             for (int lane = 0; lane < LANES; lane++) begin
               lane_column = column_of(2'(lane), column[1:0]);
               next_lanes[lane] = 1'b1;
@@ -1039,17 +1296,17 @@ module jd_sequencer #(
                 if (term < below_pairs)
                   fac_address[lane] = below_base + {3'd0, column[1:0], 3'd0} + {5'd0, term[2:0]};
                 else
-                  fac_address[lane] = triangle_word(base, 2'(lane), column[1:0], 3'(term - below_pairs + {column[1:0], 1'b1} + 4'd1));
+                  fac_address[lane] = triangle_word(base, 2'(lane), column[1:0], 3'(term + round.lower_start));
               end
             end
             if (term < below_pairs) begin
               if ({term, half} >= below_count)
                 for (int lane = 0; lane < LANES; lane++) next_a_select[lane] = SELECT_ZERO;
             end
-            else if (below_pairs + lower_pairs == 4'd0) begin
+            else if (round.empty) begin
               for (int lane = 0; lane < LANES; lane++) next_a_select[lane] = SELECT_ZERO;
             end
-            else if ({term - below_pairs + {column[1:0], 1'b1} + 4'd1, half} >= count) begin
+            else if ({term + round.lower_start, half} >= count) begin
               for (int lane = 0; lane < LANES; lane++) next_a_select[lane] = SELECT_ZERO;
             end
             if (sub == 2'd0) begin
@@ -1057,7 +1314,7 @@ module jd_sequencer #(
                 cb0_address = {symbol + 5'd1, 3'd0} + {4'd0, term};
               end
               else begin
-                cb0_address = {symbol, 3'd0} + {4'd0, term - below_pairs + {column[1:0], 1'b1} + 4'd1};
+                cb0_address = {symbol, 3'd0} + {4'd0, term + round.lower_start};
               end
               cb1_address = cb0_address;
               sol0_address = cb0_address;
@@ -1143,10 +1400,10 @@ module jd_sequencer #(
         next_last = term == term_last;
         wait_gap = next_last && since < 5'(CHAIN_GAP);
         for (int lane = 0; lane < LANES; lane++) begin
-          lane_term = term + count_total[lane] - term_last - 4'd1 + {1'b0, count_off[lane]};
+          lane_term = term - counts_held.lead[lane] + {1'b0, count_off[lane]};
           next_a_select[lane] = SELECT_REGISTER;
           next_a_index[lane] = {2'b11, lane_term[1:0]};
-          if ((element == column && !gain_element) || term + count_total[lane] <= term_last)
+          if ((element == column && !gain_element) || term < counts_held.lead[lane])
             next_b_select[lane] = SELECT_ZERO;
           else if (gain_element) begin
             next_b_select[lane] = SELECT_REGISTER;
@@ -1374,7 +1631,7 @@ module jd_sequencer #(
   logic        output_last;
   logic [63:0] push_word;
 
-  assign output_last = element == 4'(population(final_mask) - 5'd1) && sub[0] && symbol == 5'd21;
+  assign output_last = element == 4'(final_count - 5'd1) && sub[0] && symbol == 5'd21;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -1416,12 +1673,24 @@ module jd_sequencer #(
   // exponents
   logic [5:0]  energy_length;
   logic [15:0] diagonal_max;
+  logic [5:0]  diagonal_amount;
 
   assign energy_length = bit_length(energy_max);
 
+  // the floor is needed only from the first pivot on, so the shift amount of
+  // its write-back is registered ahead
+  always_ff @(posedge clk) begin
+    if (s_t > 8'sd47)
+      diagonal_amount <= 6'd63;
+    else if (s_t < -8'sd16)
+      diagonal_amount <= 6'd0;
+    else
+      diagonal_amount <= 6'(s_t + 8'sd16);
+  end
+
   jd_write_back u_diagonal_max (
     .value (energy_max),
-    .shift (s_t),
+    .amount(diagonal_amount),
     .result(diagonal_max)
   );
 
@@ -1514,10 +1783,12 @@ module jd_sequencer #(
       back_slot <= 3'd0;
       for (int index = 0; index < 6; index++)
         row_mask[index] <= 16'd0;
+      context_written <= 1'b1;
     end
     else begin
       done <= 1'b0;
       load_start <= 1'b0;
+      context_written <= 1'b0;
       rank_decide <= 1'b0;
       if (since != 5'd31)
         since <= since + 5'd1;
@@ -1627,6 +1898,7 @@ module jd_sequencer #(
                         resume <= STEP_ROW_START;
                         row <= 3'd0;
                         row_mask[0] <= 16'hffff;
+                        context_written <= 1'b1;
                         live <= 16'hffff;
                         row_settled <= 1'b1;
                         term <= 4'd0;
@@ -1677,6 +1949,7 @@ module jd_sequencer #(
               end
               else begin
                 row_mask[row + 3'd1] <= live;
+                context_written <= 1'b1;
                 if ((row != 3'd0 && row_settled) || row == 3'd4 || live == 16'd0) begin
                   compacted <= 1'b0;
                   row_count <= row + 3'd1;
@@ -1894,7 +2167,7 @@ module jd_sequencer #(
             STEP_INIT: begin
               if (advance) begin
                 element <= element + 4'd1;
-                if (element == round_high - round_low) begin
+                if (element == round.span) begin
                   element <= 4'd0;
                   term <= 4'd0;
                   sub <= 2'd0;
@@ -1910,12 +2183,12 @@ module jd_sequencer #(
                   since <= 5'd0;
                 if (sub == 2'd3) begin
                   term <= term + 4'd1;
-                  if (term == groups - 4'd1) begin
+                  if (term == round.groups_last) begin
                     term <= 4'd0;
                     element <= 4'd1;
                     sub <= 2'd0;
                     step <= STEP_CHAIN;
-                    if (round_high == round_low)
+                    if (round.span == 4'd0)
                       step <= STEP_DRAIN;
                   end
                 end
@@ -1929,7 +2202,7 @@ module jd_sequencer #(
                   since <= 5'd0;
                 if (sub[0]) begin
                   element <= element + 4'd1;
-                  if (element == round_high - round_low)
+                  if (element == round.span)
                     step <= STEP_DRAIN;
                 end
               end
@@ -1989,7 +2262,7 @@ module jd_sequencer #(
             if (symbol == 5'd21) begin
               symbol <= 5'd0;
               element <= element + 4'd1;
-              if ({1'b0, element} == population(forward_live) - 5'd1) begin
+              if ({1'b0, element} == forward_live_count - 5'd1) begin
                 // backward recursion over the live codes, in free factor slots
                 phase <= PHASE_FACTOR;
                 kind <= KIND_BACKWARD;
@@ -1999,6 +2272,7 @@ module jd_sequencer #(
                 for (int index = 0; index < 6; index++)
                   forward_mask[index] <= row_mask[index];
                 row_mask[0] <= forward_live;
+                context_written <= 1'b1;
                 live <= forward_live;
                 row_settled <= 1'b1;
               end
@@ -2045,6 +2319,7 @@ module jd_sequencer #(
               for (int index = 0; index < 6; index++)
                 row_mask[index] <= forward_mask[index];
               row_count <= forward_count;
+              context_written <= 1'b1;
               final_mask <= forward_live;
               output_issued <= 1'b0;
               phase <= PHASE_OUTPUT;
@@ -2060,6 +2335,7 @@ module jd_sequencer #(
               resume <= STEP_ROW_START;
               row <= 3'd0;
               row_mask[0] <= rank_keep;
+              context_written <= 1'b1;
               live <= rank_keep;
               row_settled <= 1'b1;
               pass_two <= 1'b1;

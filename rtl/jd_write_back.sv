@@ -1,38 +1,27 @@
 module jd_write_back (
   input  logic signed [39:0] value,
-  input  logic signed [7:0]  shift,
+  input  logic [5:0]         amount,
   output logic [15:0]        result
 );
 
-  // right shifts round half up, left shifts are at most 16 places
-  logic signed [56:0] widened;
-  logic signed [56:0] rounded;
+  // WB(x, s) as one right shift: t = x * 2^(1-s), rounded down, is
+  // (x << 17) >>> (s + 16) with s clamped to -16..47, and the result is
+  // (t + 1) / 2 rounded down, saturated to 16 bits. The caller forms the
+  // amount s + 16 ahead of the value.
   logic signed [56:0] shifted;
-  logic [5:0]         right;
-  logic [4:0]         left;
+  logic               above;
+  logic               below;
 
   always_comb begin
-    widened = 57'(value);
-    right = 6'd0;
-    left = 5'd0;
-    if (shift > 8'sd0)
-      right = (shift > 8'sd47) ? 6'd47 : 6'(shift);
-    else if (shift < 8'sd0)
-      left = (shift < -8'sd16) ? 5'd16 : 5'(-shift);
-    if (right != 6'd0)
-      rounded = widened + (57'sd1 <<< (right - 6'd1));
-    else
-      rounded = widened;
-    shifted = (rounded >>> right) <<< left;
-  end
-
-  always_comb begin
-    if (shifted > 57'sd32767)
+    shifted = $signed({value, 17'd0}) >>> amount;
+    above = !shifted[56] && (|shifted[55:16] || &shifted[15:0]);
+    below = shifted[56] && !(&shifted[55:16]) && !(&shifted[55:17] && !shifted[16] && &shifted[15:0]);
+    if (above)
       result = 16'h7fff;
-    else if (shifted < -57'sd32768)
+    else if (below)
       result = 16'h8000;
     else
-      result = shifted[15:0];
+      result = shifted[16:1] + {15'd0, shifted[0]};
   end
 
 endmodule
