@@ -1,0 +1,115 @@
+set top $::env(TOP)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(STDCELL_LEF)
+  foreach master $::env(SRAM_MASTERS) {
+    read_lef $::env(SRAM_DIR)/lef/$master.lef
+  }
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {name} {
+  read_db $::env(BUILD_DIR)/$name.odb
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc write_stage {name} {
+  write_db $::env(BUILD_DIR)/$name.odb
+}
+
+# Every object query in the SDC must match something, so a constraint on a renamed or
+# removed object stops the flow instead of being dropped with a warning.
+proc read_constraints {sdc} {
+  set ::clock_tree_built 0
+  foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename ::$command ::strict_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set found [::strict_COMMAND {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraints: COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {source $sdc} message]
+  foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename ::$command {}
+    rename ::strict_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Endpoints without a clock or a bound would pass every timing report unseen. Only the
+# asynchronous inputs, which a set_max_delay bounds, may go without an input delay.
+proc check_constraints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -no_output_delay]} {
+    error "constraints: check_setup found unconstrained or unclocked paths"
+  }
+  foreach error [sta::check_timing_cmd 1 0 0 0 0 0 0] {
+    foreach port [lrange $error 1 end] {
+      if {$port ni $::env(ASYNC_INPUTS)} {
+        error "constraints: input $port has no input delay"
+      }
+    }
+  }
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(SRAM_MASTERS)} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_macro {key} {
+  set found {}
+  foreach inst [macros] {
+    if {[string match -nocase "*$key*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] macros match $key"
+  }
+  return [lindex $found 0]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Every supply pin is on its net, and each net reaches the block's pins.
+proc check_supplies {args} {
+  global_connect
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+}

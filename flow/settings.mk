@@ -1,0 +1,65 @@
+# kit
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export STDCELL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export STDCELL_LEF = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export THREADS = 8
+export ASYNC_INPUTS = rst_jd_n rst_ctl_n
+
+# synthesis
+export ABC_DELAY_PS = 7000
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS = 4
+SYNTH_SETTINGS = ABC_DELAY_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS DONT_USE_CELLS
+
+# floorplan
+# CELL_AREA_UM2 empty sizes the core from the netlist; it is fixed at RTL freeze
+export CELL_AREA_UM2 =
+export CORE_UTILIZATION = 52
+export CORE_ASPECT = 1.6
+export CORE_MARGIN = 10.08
+export CHANNEL_NORTH = 120
+export CHANNEL_SOUTH = 110
+export CORRIDOR_WIDTH = 300
+export MACRO_HALO = 6
+export MOUTH_DEPTH = 40
+export PIN_LAYER_VERTICAL = Metal2
+export PIN_LAYER_HORIZONTAL = Metal3
+FLOORPLAN_SETTINGS = CELL_AREA_UM2 CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_NORTH \
+  CHANNEL_SOUTH CORRIDOR_WIDTH MACRO_HALO MOUTH_DEPTH PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL
+
+# power grid
+export STRAP_WIDTH = 4.0
+export STRAP_PITCH = 60.0
+export MACRO_STRAP_WIDTH = 2.0
+export MACRO_STRAP_PITCH = 20.0
+PDN_SETTINGS = STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+
+# global placement
+export PLACE_DENSITY = 0.60
+export TIMING_DRIVEN = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# scan and spares
+export SCAN_CHAINS_JD = 7
+export SPARE_FLOPS = 4
+export SPARE_GATES = 150
+SCAN_SETTINGS = SCAN_CHAINS_JD SPARE_FLOPS SPARE_GATES MACRO_HALO
+
+# repair and detailed placement
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS
+
+# global route
+export ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER

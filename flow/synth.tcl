@@ -1,0 +1,97 @@
+yosys -import
+
+set top $::env(TOP)
+set out $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+set stdcell_lib [lindex $::env(SLOW_LIBS) 0]
+
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -lib -overwrite $lib
+}
+
+# Register arrays stay flops: the design has no inferred RAM, and some arrays write each entry
+# on a clock gate of its own, which memory mapping cannot take.
+set slang_args [list --keep-hierarchy --no-implicit-memories --top $top -D SYNTHESIS --ignore-assertions]
+foreach dir $::env(RTL_INCLUDES) {
+  lappend slang_args -I $dir
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# units
+# The top's instances and theirs are mapped as modules of their own, so that the cell count of each
+# unit can be reported. They are register-bounded, and the netlist is flattened after mapping.
+proc children {module} {
+  set found {}
+  foreach name [split [tee -q -s result.string select -list $module/c:* %M] "\n"] {
+    if {$name ne "" && [string first / $name] < 0 && $name ne $module && ![rtlil::has_attr -mod $name blackbox]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+set units [children $top]
+foreach unit $units {
+  lappend units {*}[children $unit]
+}
+foreach unit $units {
+  rtlil::set_attr -mod -uint $unit keep_hierarchy 1
+}
+
+synth -top $top -flatten -booth -run :fine
+
+# clock gates on the remaining enable groups
+clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# parallel-prefix carries: the lanes' 40-bit accumulate and the result path's lane sums were ripple
+# chains of about 40 levels after the default mapping (runs r04 and r05)
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+
+synth -top $top -noabc -run fine:check
+opt -purge
+
+# readable register names for the equivalence check
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $stdcell_lib {*}$dont_use
+opt
+
+setundef -zero
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+
+# abc's own script with a delay target, not the buffering and upsizing one: on this design that one
+# gave 181,000 cells against 74,000, and placement repair sizes the critical paths anyway
+abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_DELAY_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+set stat_args {}
+foreach lib $::env(SLOW_LIBS) {
+  lappend stat_args -liberty $lib
+}
+tee -q -o $reports/synth_units.json stat -json {*}$stat_args
+
+# flat netlist
+foreach unit $units {
+  rtlil::set_attr -mod -uint $unit keep_hierarchy 0
+}
+flatten
+opt_clean -purge
+insbuf -buf sg13g2_buf_1 A X
+tee -q -o $reports/synth_flat.json stat -json {*}$stat_args
+tee -o $reports/synth_check.txt check -assert -mapped
+tee -o $reports/synth_stat.txt stat {*}$stat_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

@@ -1,0 +1,106 @@
+include = "signoff/camrose_jd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/camrose_jd/1_synth.v"
+odb = "build/camrose_jd/final.odb"
+gds = "build/camrose_jd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/camrose_jd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/camrose_jd.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "bb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.75]
+output_ns = [0.0, 4.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.30]
+output_ns = [0.0, 3.30]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 7.7]
+output_ns = [0.0, 7.7]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin at the floorplan and stitches the chains after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_send.req", "u_status_receive.ack"]
+reason = "four-phase request and acknowledge from clk_ctl, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_send.req", "u_command_receive.ack"]
+reason = "four-phase request and acknowledge from clk_jd, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_send.held", "u_status_send.held"]
+reason = "held command and status words, loaded only while their request is low and read once the synchronized request is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_jd_n", "rst_ctl_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_jd_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only between patterns"
