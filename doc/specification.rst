@@ -4,7 +4,7 @@ Camrose-JD specification
 Camrose-JD is the joint-detection active-code detector of a TD-SCDMA handset modem.
 For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip channel window) over both 352-chip data fields by zero forcing, drops every code whose output power is too weak against its own output noise, and equalizes the surviving codes again.
 The soft symbols of the surviving codes leave on the symbol port.
-The block is one flat partition in IHP SG13G2 with about 31,000 standard cells (estimate) and 12 single-port SRAMs, built around an array of four complex multiply-accumulate lanes that every phase shares.
+The block is one flat partition in IHP SG13G2 with about 81,000 standard cells (measured at synthesis, against the statement of work's estimate of 31,000) and 12 single-port SRAMs, built around an array of four complex multiply-accumulate lanes that every phase shares.
 What is seen at the ports and registers is specified in Camrose-JD interface.
 This document is the plan from which the RTL, the testbench, the reference model and the flow are written, and its source is Camrose-JD requirements.
 
@@ -15,7 +15,7 @@ clk_jd                 137 MHz (7.299 ns) at slow_1p08V_125C with 5% OCV, hold a
 clk_ctl                65 MHz (15.384 ns), asynchronous to clk_jd
 scan shift clock       20 MHz on both clock ports
 slot time              at most 60,000 clk_jd cycles from START to the last symbol accepted, worst slot, sym_ready high
-planned size           about 31,000 cells (estimate) and 12 SRAMs, four lanes
+planned size           about 81,000 cells (measured) and 12 SRAMs, four lanes     
 outline                rectangle of about 1.6:1, starting utilization 52%, fixed at RTL freeze
 routing                signals on Metal1 to Metal5, power on Metal5 and TopMetal1, TopMetal2 left to the chip
 clock insertion delay  at most 3.0 ns
@@ -124,43 +124,56 @@ The estimate leaves 5,600 cycles (9%) of the 60,000-cycle budget and uses about 
 Three lanes would need about 72,000 cycles, which is why the lane count stays at four (see LANES in the Units section).
 The measured figures enter the following table from the sustained workload's per-phase cycle counts and its line ``FIGURE slot_cycles``.
 
-.. list-table:: Measured cycles of the worst slot (not yet measured, replaces the estimate above)
+.. list-table:: Measured cycles of the worst slot (workload2, 15 codes kept, M = 5)
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
 
    * - phase
      - cycles, measured
-     - occupancy, measured
-   * - correlate and load
-     - not yet measured
-     - not yet measured
+     - lane occupancy, measured
+   * - response copy and code energies (load runs beneath)
+     - 256
+     - 48%
+   * - correlate (T0, T1)
+     - 2,200
+     - 100%
    * - match
-     - not yet measured
-     - not yet measured
+     - 5,456
+     - 100%
    * - factor
-     - not yet measured
-     - not yet measured
-   * - solve 1
-     - not yet measured
-     - not yet measured
-   * - noise
-     - not yet measured
-     - not yet measured
+     - 7,531
+     - 74%
+   * - solve 1 (forward, backward)
+     - 4,499 + 7,013
+     - 89%, 57%
+   * - output powers
+     - 352
+     - 50%
+   * - backward recursion and noise factor
+     - 9,278
+     - 76%
+   * - W and gains
+     - 1,360
+     - 15%
    * - rank
-     - not yet measured
-     - not yet measured
+     - 209
+     - 
    * - refactor
-     - not yet measured
-     - not yet measured
-   * - solve 2
-     - not yet measured
-     - not yet measured
+     - 6,929
+     - 73%
+   * - solve 2 (forward, backward)
+     - 4,086 + 6,792
+     - 86%, 52%
    * - output
-     - not yet measured
-     - not yet measured
-   * - slot_cycles (worst slot)
-     - not yet measured
-     - limit 60,000
+     - 666
+     - 
+   * - slot_cycles (worst slot, workload2)
+     - 56,712
+     - 72% mean, 163,519 MACs
+
+The phase counts come from the core-level harness at commit 2525db9, and the total is the figure bench_slot_cycles of the sign-off command's bench check on the same RTL (FIGURE slot_cycles 56712, against the limit of 60,000).
+The measured total is 2,300 cycles above the estimate, mainly because backward substitution keeps the lanes only 52 to 57% busy.
+Slots in which no code is dropped take about 35,400 cycles.
 
 A slot period of 675 us is 92,475 clk_jd cycles.
 A slot of 60,000 cycles (438 us) therefore leaves at least 237 us in which the block is idle and the host can write the next slot's 512 response words and its control registers.
@@ -418,6 +431,10 @@ The ten 256x64 macros (784.48 x 118.78 um, 93,181 um2 each) and the two 256x32 m
 The core is then (0.589 + 1.031) / 0.52 = 3.115 mm2, which at 1.6:1 is 2,232 x 1,395 um.
 On the kit's site of 0.48 x 3.78 um this becomes 4,646 sites by 369 rows, 2,230.08 x 1,394.82 um.
 The cell area is an estimate and the outline follows the measured area at RTL freeze.
+The first synthesis of the whole design (runs r01 and r04) measured 80,756 cells of 1.32 mm2 before scan, so the planned size is corrected to about 81,000 cells with no padding and no cut in function.
+The lanes are 37,084 of them, because a 16 x 16 multiplier maps to about 1,600 cells in this kit, which has no full-adder cell.
+With scan flops the flow measures 1.574 mm2 of cells, so the core becomes (1.574 + 1.031) / 0.52 = 5.01 mm2, 2,831 x 1,773 um at 1.6:1 (run r04).
+The rows, channels and corridors below keep their heights and widths, and the extra width and height go to the spine and the logic beside the macro rows.
 
 Two 256x64 macros fit side by side in a row of 2,230 um, so the ten need five rows.
 Macros with their pins down are placed R0 and those with their pins up MX, so that every pin row faces the logic it serves.
