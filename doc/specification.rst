@@ -231,7 +231,7 @@ A noise-only code can therefore appear up to 1.8 dB stronger against the thresho
 channel                                    g_k against mean of diag(R^-1)  g_k against middle-symbol value
 =========================================  ==============================  ===============================
 one to four paths                          -1.8 dB to +0.3 dB              -3.3 dB to 0.0 dB
-two equal paths 15 chips apart, full load  -2.1 dB                         -3.7 dB
+two equal paths 15 chips apart, full load  -2.1 dB                         -3.6 dB
 =========================================  ==============================  ===============================
 
 The understatement comes from factors that stop at five rows before they settle, and STATUS.UNSETTLED reports every slot in which that happened.
