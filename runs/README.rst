@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; its record is the file named in the first column.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, with ideal clocks before the tree.
+Overflow is the global router's total; DRC is the router's count after detailed routing, which no run has reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+   * - r01_first_synthesis
+     - 55c8000
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2.57 (201,665 cells)
+   * - r02_first_placement
+     - 55c8000
+     - placement
+     - -12.659
+     - -26,182
+     - -0.612
+     -
+     -
+     - 1.94 at floorplan
+   * - r03_global_route_corridors
+     - ad0b7b0
+     - global route
+     - -14.405
+     - -7,264
+     -
+     - 3,423
+     -
+     - 1.77 at floorplan
+   * - r04_area_mapped_synthesis
+     - 2525db9
+     - placement
+     - -3.695
+     - -4,964
+     - -0.691
+     -
+     -
+     - 1.57 at floorplan (80,756 cells)
+   * - r05_placement
+     - a3bcdea
+     - placement, early check, floorplan check
+     - -2.491
+     - -2,219
+     - -0.680
+     -
+     -
+     - 1.60 at floorplan (83,527 cells)

@@ -1,0 +1,58 @@
+# Camrose-JD
+
+Camrose-JD is the joint-detection active-code detector of a TD-SCDMA handset modem.
+For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip channel window) over both 352-chip data fields by zero forcing, drops every code whose output power is too weak against its own output noise, and equalizes the surviving codes again.
+It is one flat block in IHP SG13G2 at 137 MHz with four complex multiply-accumulate lanes and 12 single-port SRAMs.
+The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and the chip integration notes doc/integration.rst.
+
+![placed layout](runs/r05_placement.png)
+
+The picture is the placed design of run r05 (runs/r05_placement.rst): macro rows A (COR0, RSP0, COR1) and E (CB0, RSP1, CB1) on the north and south edges, SOL and FAC rows back to back above the spine, FAC2 and FAC3 below it, corridors at mid-width.
+
+## Status
+
+The design is not signed off.
+Work has reached placement and a global route; no clock tree, detailed route, GDS or ECO exists yet.
+Figures below come from commit a3bcdea (RTL of commit 2525db9) unless a row names another run; each run's record is in runs/.
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | sign-off bench check, workload run | met |
+| testbench runs on RTL | all pass | 11 of 11 | sign-off bench check (lock, design, bench) | met |
+| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run, golden trace | met |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -2.491 ns, TNS -2,219 ns | r05 | open |
+| clk_jd and clk_ctl setup and hold, every mode and corner, routed | 0 | not measured | none | open |
+| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 83,527, of which 5,157 buffers | r05 | planned size corrected to about 81,000 (r04) |
+| core outline | about 1.6:1 at 52% | 2,844 x 1,780 um (1.60:1) at 51.9% | r05 | not frozen |
+| clock insertion delay | 3.0 ns | no clock tree | none | open |
+| static IR drop | 3% per rail | not measured | none | open |
+| DRC, LVS, antennas | clean | not reached | none | open |
+| coverage | 90% lines and branches | 97.5% and 95.9% | sign-off coverage check, RTL of 23:15 | met on that RTL |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants check, RTL of 23:15 | met on that RTL |
+| functional ECO | proved and signed off | not started | none | open |
+
+## Building and testing
+
+The project needs the machine's `signoff` command (the sign-off tool), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, KLayout, the IHP SG13G2 kit under `$PDK_ROOT` and Python 3.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make check
+
+It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench`, the flow through placement (synthesis, floorplan, power grid, global placement, scan and spare set, placement), `signoff run --early` on the placed database and `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets.
+
+Other targets: `make bench` (the top-level testbench alone), `make units` (unit benches of the pivot, ranker, loader and output stage), `make cases` (regenerates tests/cases from the reference model), `make groute` (global route and the congestion map).
+`make` keeps each stage's database under build/camrose_jd and redoes a stage when the content of its inputs changes.
+
+## Open items
+
+- Timing: the placed design misses 7.299 ns by 2.49 ns (run r05). The worst paths are the sequencer's per-row counts, the lanes' one-stage multipliers, the result path, the memory ports' address and data from the sequencer, and the ranker.
+- No clock tree, detailed route, GDS, parasitics, IR drop, DRC or LVS yet, so every sign-off check after placement is unrun. `make signoff` does not exist yet.
+- The functional ECO has not started.
+- The locked planned size (62,000 cells) is twice the statement of work's estimate of 31,000 cells; signoff/pending lists it.
+- A code that dies in the backward recursion, or at the last forward row, is not mapped into the noise factor's compaction in the RTL; no case reaches it.
+- On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
+- The testbench's runs take 43 s together, over the 40 s that the sign-off command asks for.
+- Mutant survivors on the RTL of 23:15: a ranker alignment count that changes only cycles, a lane clock gate's clock inverted, one saturation arm of the final write-back, one accumulator bit stuck at 1.
+- The spare set sits in a region centred on the ranker's cells, which the placer put at the north-east corner rather than at the spine's centre.
+- Once in a placement of an intermediate netlist, detailed placement could not place a spare cell in its inclusive region (DPL-0017); the region is now exclusive, and that change has been run once since (run r06).
