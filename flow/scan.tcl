@@ -155,7 +155,7 @@ foreach inst $spares {
   }
 }
 
-# The region takes the spares at under a tenth of its area, since the placed logic already fills it.
+# The spares fill under a tenth of their region.
 set spare_area 0
 foreach inst $spares {
   set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
@@ -189,8 +189,10 @@ for {set ring 0} {$ring < 40 && $spare_left eq ""} {incr ring} {
 if {$spare_left eq ""} {
   error "scan: no room for the spare region near the ranker"
 }
+# Exclusive, so that the logic already placed there moves out: an inclusive region left the spares
+# no room beside the ranker's own cells (DPL-0017 on spare_tie, run r05).
 set spare_region [odb::dbRegion_create $block spare_region]
-$spare_region setRegionType INCLUSIVE
+$spare_region setRegionType EXCLUSIVE
 odb::dbBox_create $spare_region $spare_left $spare_bottom [expr {$spare_left + $spare_side}] [expr {$spare_bottom + $spare_side}]
 set spare_group [odb::dbGroup_create $spare_region spare_group]
 set columns [expr {int(ceil(sqrt([llength $spares])))}]
