@@ -284,6 +284,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+From the assertion of rst_jd_n until the first read or symbol after it, bb_rd, bb_addr, sym_valid, sym_code and sym_last are 0; sym_data is not defined until the first symbol.
 In test_mode the synchronizers are bypassed.
 Both resets must be held low for at least 4 clk_ctl cycles (62 ns), which covers the other domain's synchronizer and any transfer between the clocks that it must clear.
 They may be asserted and released in any order and at any time.

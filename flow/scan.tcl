@@ -112,7 +112,7 @@ set xs [lsort -integer $xs]
 set ys [lsort -integer $ys]
 
 set tie [odb::dbInst_create $block [master sg13g2_tielo] spare_tie]
-set tie_net [new_net spare_tie_low]
+set tie_net [new_net spare_low]
 [$tie findITerm L_LO] connect $tie_net
 set spares [list $tie]
 set spare_mix {
@@ -137,7 +137,7 @@ if {$count != $::env(SPARE_GATES)} {
 }
 set clock_net [[$block findBTerm clk_jd] getNet]
 set tie_high [odb::dbInst_create $block [master sg13g2_tiehi] spare_tie_high]
-set high_net [new_net spare_tie_high]
+set high_net [new_net spare_high]
 [$tie_high findITerm L_HI] connect $high_net
 lappend spares $tie_high
 for {set i 0} {$i < $::env(SPARE_FLOPS)} {incr i} {

@@ -44,19 +44,30 @@ module jd_loader (
     if (start) begin
       issue_field <= 1'b0;
       issue_chip <= 9'd0;
-      bb_addr <= base1;
       field2_base <= base2;
     end
     else if (issuing) begin
       if (issue_chip == LAST_CHIP) begin
         issue_field <= 1'b1;
         issue_chip <= 9'd0;
-        bb_addr <= field2_base;
       end
       else begin
         issue_chip <= issue_chip + 9'd1;
-        bb_addr <= bb_addr + 10'd1;
       end
+    end
+  end
+
+  // the port address is known from reset on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bb_addr <= 10'd0;
+    else if (start)
+      bb_addr <= base1;
+    else if (issuing) begin
+      if (issue_chip == LAST_CHIP)
+        bb_addr <= field2_base;
+      else
+        bb_addr <= bb_addr + 10'd1;
     end
   end
 

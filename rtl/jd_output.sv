@@ -155,7 +155,15 @@ module jd_output (
     .gated_clk(port_clk)
   );
 
+  // the port's control bits are known from reset on
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n)
+      {sym_last, sym_code} <= 5'd0;
+    else
+      {sym_last, sym_code} <= entry[read_pointer][36:32];
+  end
+
   always_ff @(posedge port_clk) begin
-    {sym_last, sym_code, sym_data} <= entry[read_pointer];
+    sym_data <= entry[read_pointer][31:0];
   end
 endmodule
