@@ -28,7 +28,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 all: groute
 
 # checks run by CI
-check: signoff-sources place signoff-early check-floorplan
+check: signoff-sources place signoff-early check-floorplan check-reset-x
 
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -106,3 +106,4 @@ clean-flow:
 include model/model.mk
 include tests/units/units.mk
 include tb/bench.mk
+include tests/own/own.mk
