@@ -189,17 +189,13 @@ for {set ring 0} {$ring < 40 && $spare_left eq ""} {incr ring} {
 if {$spare_left eq ""} {
   error "scan: no room for the spare region near the ranker"
 }
-# Exclusive, so that the logic already placed there moves out: an inclusive region left the spares
-# no room beside the ranker's own cells (DPL-0017 on spare_tie, run r05).
-set spare_region [odb::dbRegion_create $block spare_region]
-$spare_region setRegionType EXCLUSIVE
-odb::dbBox_create $spare_region $spare_left $spare_bottom [expr {$spare_left + $spare_side}] [expr {$spare_bottom + $spare_side}]
-set spare_group [odb::dbGroup_create $spare_region spare_group]
+# The spares are spread over a square beside the ranker and legalized with the other cells. A
+# placement region held them there, but detailed placement then failed to place a spare in it on
+# some netlists (DPL-0017 on spare_tie, inclusive and exclusive alike, runs r05 and r06).
 set columns [expr {int(ceil(sqrt([llength $spares])))}]
 set pitch [expr {$spare_side / $columns}]
 set index 0
 foreach inst $spares {
-  $spare_group addInst $inst
   $inst setLocation [expr {$spare_left + ($index % $columns) * $pitch}] [expr {$spare_bottom + ($index / $columns) * $pitch}]
   $inst setPlacementStatus PLACED
   incr index

@@ -124,11 +124,12 @@ module jd_lane (
   logic signed [31:0] product_ri;
   logic signed [31:0] product_ir;
   logic               product_valid;
-  logic               product_first;
   logic               product_last;
   logic               product_accumulator;
-  logic               product_conjugate;
-  logic               product_negate;
+  logic               flip_rr;
+  logic               flip_ii;
+  logic               flip_ri;
+  logic               flip_ir;
 
   always_ff @(posedge clk) begin
     product_rr <= a_re * b_re;
@@ -136,11 +137,12 @@ module jd_lane (
     product_ri <= a_re * b_im;
     product_ir <= a_im * b_re;
     product_valid <= operand_valid;
-    product_first <= operand_first;
     product_last <= operand_last;
     product_accumulator <= operand_accumulator;
-    product_conjugate <= operand_conjugate;
-    product_negate <= operand_negate;
+    flip_rr <= operand_negate && operand_valid;
+    flip_ii <= (operand_negate ^ !operand_conjugate) && operand_valid;
+    flip_ri <= operand_negate || !operand_valid;
+    flip_ir <= (operand_negate ^ operand_conjugate) || !operand_valid;
   end
 
   // accumulate stage
@@ -194,22 +196,37 @@ module jd_lane (
     return prefix_add(sum, {carry[38:0], first_flip}, second_flip);
   endfunction
 
-  // signs of the four products: conjugate flips ii and ir, negate flips all
-  logic flip_rr;
-  logic flip_ii;
-  logic flip_ri;
-  logic flip_ir;
-
-  assign flip_rr = product_negate;
-  assign flip_ii = product_negate ^ !product_conjugate;
-  assign flip_ri = product_negate;
-  assign flip_ir = product_negate ^ product_conjugate;
+  // signs of the four products, registered: conjugate flips ii and ir, negate flips all
+  // An idle lane's signs are don't-care, and each takes a different value there, so that
+  // synthesis keeps one register for each sign and lane instead of one for the whole array.
   assign term_rr = flip_rr ? ~40'(product_rr) : 40'(product_rr);
   assign term_ii = flip_ii ? ~40'(product_ii) : 40'(product_ii);
   assign term_ri = flip_ri ? ~40'(product_ri) : 40'(product_ri);
   assign term_ir = flip_ir ? ~40'(product_ir) : 40'(product_ir);
-  assign base_re = product_first ? 40'sd0 : accumulator_re[product_accumulator];
-  assign base_im = product_first ? 40'sd0 : accumulator_im[product_accumulator];
+
+  // The base of the next accumulate is loaded a cycle ahead, cleared for a
+  // first term and forwarded when the accumulate in flight writes the same
+  // accumulator, so that the first flag and the accumulator select act at
+  // the end of the adder instead of fanning out ahead of it.
+  logic forward_next;
+
+  assign forward_next = product_valid && product_accumulator == operand_accumulator;
+
+  always_ff @(posedge clk) begin
+    if (operand_first) begin
+      base_re <= 40'sd0;
+      base_im <= 40'sd0;
+    end
+    else if (forward_next) begin
+      base_re <= next_re;
+      base_im <= next_im;
+    end
+    else begin
+      base_re <= accumulator_re[operand_accumulator];
+      base_im <= accumulator_im[operand_accumulator];
+    end
+  end
+
   assign next_re = accumulate(base_re, term_rr, term_ii, flip_rr, flip_ii);
   assign next_im = accumulate(base_im, term_ri, term_ir, flip_ri, flip_ir);
 

@@ -17,17 +17,24 @@ module jd_pivot (
 
   // step sequence
   logic [3:0] step;
+  logic [3:0] step_next;
   logic       busy;
+
+  always_comb begin
+    step_next = step;
+    if (in_valid)
+      step_next = 4'd1;
+    else if (step == 4'(LATENCY))
+      step_next = 4'd0;
+    else if (step != 4'd0)
+      step_next = step + 4'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       step <= 4'd0;
-    else if (in_valid)
-      step <= 4'd1;
-    else if (step == 4'(LATENCY))
-      step <= 4'd0;
-    else if (step != 4'd0)
-      step <= step + 4'd1;
+    else
+      step <= step_next;
   end
 
   assign busy = step != 4'd0 && step != 4'(LATENCY);
@@ -113,10 +120,21 @@ module jd_pivot (
     .value(table_value)
   );
 
-  assign square_step = step == 4'd4 || step == 4'd8;
-  assign scale_step = step == 4'd5 || step == 4'd9;
-  assign subtract_step = step == 4'd6 || step == 4'd10;
-  assign update_step = step == 4'd7 || step == 4'd11;
+  // step decodes registered from the next step, ahead of the multiplier
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_step <= 1'b0;
+      scale_step <= 1'b0;
+      subtract_step <= 1'b0;
+      update_step <= 1'b0;
+    end
+    else begin
+      square_step <= step_next == 4'd4 || step_next == 4'd8;
+      scale_step <= step_next == 4'd5 || step_next == 4'd9;
+      subtract_step <= step_next == 4'd6 || step_next == 4'd10;
+      update_step <= step_next == 4'd7 || step_next == 4'd11;
+    end
+  end
 
   assign multiplicand = scale_step ? u : y;
   assign product = multiplicand * operand;

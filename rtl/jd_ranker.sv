@@ -241,7 +241,10 @@ module jd_ranker (
   logic [34:0]        multiplicand;
   logic signed [35:0] accumulator;
   logic signed [36:0] sum;
-  logic signed [36:0] addend;
+  logic [36:0]        addend;
+  logic [36:0]        magnitude;
+  logic               negative;
+  logic [37:0]        sum_wide;
   logic [2:0]         booth;
   logic               forming;
 
@@ -252,15 +255,18 @@ module jd_ranker (
     if (forming)
       booth = scan_code == 4'd2 ? 3'b011 : 3'b001;
     case (booth)
-      3'b001, 3'b010: addend = 37'(multiplicand);
-      3'b011:         addend = 37'({multiplicand, 1'b0});
-      3'b100:         addend = -37'({multiplicand, 1'b0});
-      3'b101, 3'b110: addend = -37'(multiplicand);
-      default:        addend = 37'sd0;
+      3'b001, 3'b010: magnitude = 37'(multiplicand);
+      3'b011, 3'b100: magnitude = 37'({multiplicand, 1'b0});
+      3'b101, 3'b110: magnitude = 37'(multiplicand);
+      default:        magnitude = 37'd0;
     endcase
+    negative = booth[2] && booth != 3'b111;
+    addend = negative ? ~magnitude : magnitude;
   end
 
-  assign sum = 37'(accumulator) + addend;
+  // the negation's carry enters below both operands, so the sum is one adder
+  assign sum_wide = {37'(accumulator), negative} + {addend, negative};
+  assign sum = signed'(sum_wide[37:1]);
 
   always_ff @(posedge clk) begin
     if (decide || (state == RANK && phase == 4'd0))

@@ -357,11 +357,35 @@ module jd_result #(
       start_value = {16'd0, recip_m[tag6.recip]};
   end
 
+  // The dump selects are decoded a cycle early, one register for each lane
+  // and accumulator, to keep the fanout of the tag off the lane sums.
+  logic [LANES-1:0][1:0] dump_pick;
+  logic [LANES-1:0][39:0] picked_re;
+  logic [LANES-1:0][39:0] picked_im;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dump_pick <= '0;
+    else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        dump_pick[lane][0] <= tag_pipe[DUMP_DELAY-2].lanes[lane] && !tag_pipe[DUMP_DELAY-2].accumulator;
+        dump_pick[lane][1] <= tag_pipe[DUMP_DELAY-2].lanes[lane] && tag_pipe[DUMP_DELAY-2].accumulator;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      picked_re[lane] = (dump_pick[lane][0] ? dump_re[lane][0] : 40'd0) | (dump_pick[lane][1] ? dump_re[lane][1] : 40'd0);
+      picked_im[lane] = (dump_pick[lane][0] ? dump_im[lane][0] : 40'd0) | (dump_pick[lane][1] ? dump_im[lane][1] : 40'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    pair01_re <= prefix_add(tag6.lanes[0] ? dump_re[0][tag6.accumulator] : 40'sd0, tag6.lanes[1] ? dump_re[1][tag6.accumulator] : 40'sd0, 1'b0);
-    pair01_im <= prefix_add(tag6.lanes[0] ? dump_im[0][tag6.accumulator] : 40'sd0, tag6.lanes[1] ? dump_im[1][tag6.accumulator] : 40'sd0, 1'b0);
-    pair23_re <= prefix_add(tag6.lanes[2] ? dump_re[2][tag6.accumulator] : 40'sd0, tag6.lanes[3] ? dump_re[3][tag6.accumulator] : 40'sd0, 1'b0);
-    pair23_im <= prefix_add(tag6.lanes[2] ? dump_im[2][tag6.accumulator] : 40'sd0, tag6.lanes[3] ? dump_im[3][tag6.accumulator] : 40'sd0, 1'b0);
+    pair01_re <= prefix_add(picked_re[0], picked_re[1], 1'b0);
+    pair01_im <= prefix_add(picked_im[0], picked_im[1], 1'b0);
+    pair23_re <= prefix_add(picked_re[2], picked_re[3], 1'b0);
+    pair23_im <= prefix_add(picked_im[2], picked_im[3], 1'b0);
     start_re <= 40'(signed'(start_value[15:0])) <<< 14;
     start_im <= 40'(signed'(start_value[31:16])) <<< 14;
     total_re <= add_three(pair01_re, pair23_re, start_re);

@@ -294,9 +294,15 @@ module jd_sequencer #(
   endfunction
 
   function automatic logic [3:0] code_at(input logic [15:0] mask, input logic [3:0] position);
-    logic [15:0][3:0] codes;
-    codes = compaction(mask);
-    return codes[position];
+    logic [15:0][3:0] positions;
+    logic [3:0]       code;
+    positions = positions_below(mask);
+    code = 4'd0;
+    for (int index = 0; index < 16; index++) begin
+      if (mask[index] && positions[index] == position)
+        code = code | 4'(index);
+    end
+    return code;
   endfunction
 
   function automatic logic [3:0] position_of(input logic [15:0] mask, input logic [3:0] code);
@@ -325,6 +331,8 @@ module jd_sequencer #(
   logic [39:0] energy_max;
   logic [15:0] row_mask [6];
   logic [2:0]  row_count;
+  logic [2:0]  last_row;
+  logic [2:0]  before_last_row;
   logic [15:0] live;
   logic        row_settled;
   logic        unsettled;
@@ -496,7 +504,6 @@ module jd_sequencer #(
   // output phases they are formed for element 0 from the masks that those
   // phases will use.
   logic [3:0]  output_element;
-  logic [15:0] output_final;
   logic [15:0] output_rows [6];
   logic        output_wrap;
   logic [3:0]  output_code_held;
@@ -509,14 +516,15 @@ module jd_sequencer #(
   always_comb begin
     context_used = phase == PHASE_FACTOR || phase == PHASE_FORWARD || phase == PHASE_BACKWARD || phase == PHASE_GAIN;
     output_element = (phase == PHASE_POWER || phase == PHASE_OUTPUT) ? element : 4'd0;
-    output_final = (phase == PHASE_RANK) ? forward_live : final_mask;
     for (int index = 0; index < 6; index++)
       output_rows[index] = (phase == PHASE_RANK) ? forward_mask[index] : row_mask[index];
     output_wrap = advance && symbol == 5'd21 && (phase == PHASE_POWER || (phase == PHASE_OUTPUT && sub[0]));
   end
 
+  // both masks are looked up and the phase picks the result, to keep the
+  // phase decode off the head of the lookup
   always_ff @(posedge clk) begin
-    output_code_next <= code_at(output_final, output_element + 4'd1);
+    output_code_next <= (phase == PHASE_RANK) ? code_at(forward_live, 4'd1) : code_at(final_mask, output_element + 4'd1);
     for (int index = 0; index < 6; index++)
       output_positions_next[index] <= position_of(output_rows[index], output_code_next);
     if (output_wrap) begin
@@ -524,7 +532,7 @@ module jd_sequencer #(
       output_positions <= output_positions_next;
     end
     else begin
-      output_code_held <= code_at(output_final, output_element);
+      output_code_held <= (phase == PHASE_RANK) ? code_at(forward_live, 4'd0) : code_at(final_mask, output_element);
       for (int index = 0; index < 6; index++)
         output_positions[index] <= position_of(output_rows[index], output_code_held);
     end
@@ -546,7 +554,8 @@ module jd_sequencer #(
                                                input logic [4:0] lower, input logic gain);
     term_counts_t counts;
     logic [3:0]   terms;
-    terms = 4'd0;
+    logic [3:0]   pair_low;
+    logic [3:0]   pair_high;
     for (int lane = 0; lane < LANES; lane++) begin
       counts.off[lane] = count_below(2'(lane), off);
       counts.second[lane] = count_below(2'(lane), second);
@@ -554,12 +563,16 @@ module jd_sequencer #(
       counts.total[lane] = {1'b0, counts.off[lane]} + {1'b0, counts.second[lane]} + {1'b0, counts.lower[lane]};
       if (gain)
         counts.total[lane] = {1'b0, counts.lower[lane]} - {1'b0, counts.off[lane]};
-      if (counts.total[lane] > terms)
-        terms = counts.total[lane];
     end
+
+    // largest total as a tree, and each lead as that largest total (at least
+    // 1) less the lane's own, which is last + 1 - total without the round trip
+    pair_low = (counts.total[1] > counts.total[0]) ? counts.total[1] : counts.total[0];
+    pair_high = (counts.total[3] > counts.total[2]) ? counts.total[3] : counts.total[2];
+    terms = (pair_high > pair_low) ? pair_high : pair_low;
     counts.last = (terms == 4'd0) ? 4'd0 : terms - 4'd1;
     for (int lane = 0; lane < LANES; lane++)
-      counts.lead[lane] = counts.last + 4'd1 - counts.total[lane];
+      counts.lead[lane] = {terms[3:1], terms[0] | (terms == 4'd0)} - counts.total[lane];
     return counts;
   endfunction
 
@@ -676,10 +689,15 @@ module jd_sequencer #(
   logic [15:0][3:0] before_last_positions;
 
   // the last two rows' compactions, registered with the issue context
+  // last_row and before_last_row are row_count - 1 and row_count - 2, held
+  // in registers of their own to keep the subtraction off the compaction
   always_comb begin
-    last_mask = row_mask[row_count - 3'd1];
-    before_last_mask = row_mask[row_count - 3'd2];
+    last_mask = row_mask[last_row];
+    before_last_mask = row_mask[before_last_row];
   end
+
+  last_rows_current: assert property (@(posedge clk) disable iff (!rst_n)
+    last_row == row_count - 3'd1 && before_last_row == row_count - 3'd2);
 
   always_ff @(posedge clk) begin
     mismatch <= row_count >= 3'd2 && last_mask != before_last_mask;
@@ -1762,6 +1780,8 @@ module jd_sequencer #(
       result_survivors <= 5'd0;
       result_unsettled <= 1'b0;
       row_count <= 3'd0;
+      last_row <= 3'd7;
+      before_last_row <= 3'd6;
       live <= 16'd0;
       row_settled <= 1'b0;
       unsettled <= 1'b0;
@@ -1953,6 +1973,8 @@ module jd_sequencer #(
                 if ((row != 3'd0 && row_settled) || row == 3'd4 || live == 16'd0) begin
                   compacted <= 1'b0;
                   row_count <= row + 3'd1;
+                  last_row <= row;
+                  before_last_row <= row - 3'd1;
                   recip_row <= slot_in_use(kind, row, scratch);
                   recip_loaded <= kind != KIND_BACKWARD;
                   if (row == 3'd4 && !row_settled)
@@ -2319,6 +2341,8 @@ module jd_sequencer #(
               for (int index = 0; index < 6; index++)
                 row_mask[index] <= forward_mask[index];
               row_count <= forward_count;
+              last_row <= forward_count - 3'd1;
+              before_last_row <= forward_count - 3'd2;
               context_written <= 1'b1;
               final_mask <= forward_live;
               output_issued <= 1'b0;
