@@ -62,3 +62,12 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
      -
      - 1.60 at floorplan (83,527 cells)
+   * - r06_timing_round_two
+     - d18ff5f
+     - placement
+     - -1.828
+     - -1,288
+     - -0.690
+     -
+     -
+     - 1.62 at floorplan (84,554 cells)

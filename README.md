@@ -5,25 +5,25 @@ For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip
 It is one flat block in IHP SG13G2 at 137 MHz with four complex multiply-accumulate lanes and 12 single-port SRAMs.
 The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and the chip integration notes doc/integration.rst.
 
-![placed layout](runs/r05_placement.png)
+![placed layout](runs/r06_placement.png)
 
-The picture is the placed design of run r05 (runs/r05_placement.rst): macro rows A (COR0, RSP0, COR1) and E (CB0, RSP1, CB1) on the north and south edges, SOL and FAC rows back to back above the spine, FAC2 and FAC3 below it, corridors at mid-width.
+The picture is the placed design of run r06 (runs/r06_timing_round_two.rst): macro rows A (COR0, RSP0, COR1) and E (CB0, RSP1, CB1) on the north and south edges, SOL and FAC rows back to back above the spine, FAC2 and FAC3 below it, corridors at mid-width.
 
 ## Status
 
 The design is not signed off.
 Work has reached placement and a global route; no clock tree, detailed route, GDS or ECO exists yet.
-Figures below come from commit a3bcdea (RTL of commit 2525db9) unless a row names another run; each run's record is in runs/.
+Figures below come from commit d18ff5f unless a row names another run; each run's record is in runs/.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | sign-off bench check, workload run | met |
 | testbench runs on RTL | all pass | 11 of 11 | sign-off bench check (lock, design, bench) | met |
 | cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run, golden trace | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -2.491 ns, TNS -2,219 ns | r05 | open |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -1.828 ns, TNS -1,288 ns | r06 | open |
 | clk_jd and clk_ctl setup and hold, every mode and corner, routed | 0 | not measured | none | open |
-| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 83,527, of which 5,157 buffers | r05 | planned size corrected to about 81,000 (r04) |
-| core outline | about 1.6:1 at 52% | 2,844 x 1,780 um (1.60:1) at 51.9% | r05 | not frozen |
+| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 84,554, of which 5,167 buffers | r06 | planned size corrected to about 81,000 (r04) |
+| core outline | about 1.6:1 at 52% | 2,859 x 1,788 um (1.60:1) at 52.0% | r06 | not frozen |
 | clock insertion delay | 3.0 ns | no clock tree | none | open |
 | static IR drop | 3% per rail | not measured | none | open |
 | DRC, LVS, antennas | clean | not reached | none | open |
@@ -46,7 +46,7 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 
 ## Open items
 
-- Timing: the placed design misses 7.299 ns by 2.49 ns (run r05). The worst paths are the sequencer's per-row counts, the lanes' one-stage multipliers, the result path, the memory ports' address and data from the sequencer, and the ranker.
+- Timing: the placed design misses the 5% bar (-0.365 ns) by 1.46 ns (run r06, WNS -1.828 ns). The worst paths are the lanes' one-stage multipliers, the sequencer's element and per-row count registers, the ranker's power stores and the result path's multiply.
 - No clock tree, detailed route, GDS, parasitics, IR drop, DRC or LVS yet, so every sign-off check after placement is unrun. `make signoff` does not exist yet.
 - The functional ECO has not started.
 - The locked planned size (62,000 cells) is twice the statement of work's estimate of 31,000 cells; signoff/pending lists it.
@@ -55,4 +55,4 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 - The testbench's runs take 43 s together, over the 40 s that the sign-off command asks for.
 - Mutant survivors on the RTL of 23:15: a ranker alignment count that changes only cycles, a lane clock gate's clock inverted, one saturation arm of the final write-back, one accumulator bit stuck at 1.
 - The spare set sits in a region centred on the ranker's cells, which the placer put at the north-east corner rather than at the spine's centre.
-- Once in a placement of an intermediate netlist, detailed placement could not place a spare cell in its inclusive region (DPL-0017); the region is now exclusive, and that change has been run once since (run r06).
+- Detailed placement failed twice to place a spare cell in its placement region (DPL-0017, inclusive and exclusive regions alike), so the spares are now legalized with the other cells without a region (run r06); the specification's placement region beside the ranker is therefore not held by a fence.
