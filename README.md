@@ -27,8 +27,8 @@ Figures below come from commit d18ff5f unless a row names another run; each run'
 | clock insertion delay | 3.0 ns | no clock tree | none | open |
 | static IR drop | 3% per rail | not measured | none | open |
 | DRC, LVS, antennas | clean | not reached | none | open |
-| coverage | 90% lines and branches | 97.5% and 95.9% | sign-off coverage check, RTL of 23:15 | met on that RTL |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off mutants check, RTL of 23:15 | met on that RTL |
+| coverage | 90% lines and branches | 97.97% and 96.43% | sign-off coverage check, commit d18ff5f | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants check, commit d18ff5f | met |
 | functional ECO | proved and signed off | not started | none | open |
 
 ## Building and testing
@@ -53,6 +53,6 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 - A code that dies in the backward recursion, or at the last forward row, is not mapped into the noise factor's compaction in the RTL; no case reaches it.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The testbench's runs take 43 s together, over the 40 s that the sign-off command asks for.
-- Mutant survivors on the RTL of 23:15: a ranker alignment count that changes only cycles, a lane clock gate's clock inverted, one saturation arm of the final write-back, one accumulator bit stuck at 1.
+- Mutant survivors at commit d18ff5f, not yet answered by better tests: a lane clock gate's clock inverted (13), the sequencer's reciprocal-capture enable inverted (97), a result-path tile step compare stuck at 1 (99), and one bit of the loader's next address inverted (105).
 - The spare set sits in a region centred on the ranker's cells, which the placer put at the north-east corner rather than at the spine's centre.
 - Detailed placement failed twice to place a spare cell in its placement region (DPL-0017, inclusive and exclusive regions alike), so the spares are now legalized with the other cells without a region (run r06); the specification's placement region beside the ranker is therefore not held by a fence.
