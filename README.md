@@ -39,9 +39,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench`, the flow through placement (synthesis, floorplan, power grid, global placement, scan and spare set, placement), `signoff run --early` on the placed database and `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets.
+It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench`, the flow through placement (synthesis, floorplan, power grid, global placement, scan and spare set, placement), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
 
-Other targets: `make bench` (the top-level testbench alone), `make units` (unit benches of the pivot, ranker, loader and output stage), `make cases` (regenerates tests/cases from the reference model), `make groute` (global route and the congestion map).
+Other targets: `make check-scan-shift` (shifts a pattern through all eight chains of the placed netlist in Icarus, about 3 minutes), `make bench` (the top-level testbench alone), `make units` (unit benches of the pivot, ranker, loader and output stage), `make cases` (regenerates tests/cases from the reference model), `make groute` (global route and the congestion map).
 `make` keeps each stage's database under build/camrose_jd and redoes a stage when the content of its inputs changes.
 
 ## Open items
