@@ -161,5 +161,5 @@ No clock tree, detailed route or ECO has been run yet, so the rows that need one
      - Soft symbols had no defined scale, so it changed with each slot's exponents.
      - serious
      - OUT_SCALE gives a fixed scale, and the output stage applies each slot's exponents.
-     - every case's symbols compared at the fixed OUT_SCALE scale, case out_saturate in run codes
-     - fixed, passes. Slots with different exponents at equal amplitude have no dedicated case yet.
+     - every case's symbols compared at the fixed OUT_SCALE scale, case out_saturate in run codes, and the fixed output scale check in run codes (code 6 at equal amplitude in cases scale_base and scale_strong, where code 13, 18 dB stronger, raises sY by one)
+     - fixed, passes

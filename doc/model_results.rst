@@ -129,8 +129,18 @@ The generator checks that each case's status is the one its name claims.
      - fffd00f2
      - 15
      - 3 3 3
+   * - scale_base
+     - codes 2, 6, 9 and 13 on one path at equal amplitude, no noise
+     - 22440042
+     - 4
+     - 2 2 0
+   * - scale_strong
+     - as scale_base with code 13 18 dB stronger, which raises the solution exponent by one
+     - 22440042
+     - 4
+     - 2 2 0
 
-STATUS.UNSETTLED is set in 10 of the 20 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
+STATUS.UNSETTLED is set in 10 of the 22 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
 
 Work per phase
 --------------

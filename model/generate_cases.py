@@ -75,6 +75,16 @@ def standard_responses(rng, delays, powers_db=None, gains_db=None):
     return b
 
 
+def fill_buffer(slot, rng):
+    # unused buffer words hold other traffic
+    filler = rng.standard_normal((jd.BUFFER_WORDS, 2)) * CHIP_PEAK / 4
+    buffer = [(int(np.clip(round(re), -2048, 2047)), int(np.clip(round(im), -2048, 2047))) for re, im in filler]
+    for f, base in enumerate(slot.field_base):
+        for c in range(jd.FIELD_CHIPS):
+            buffer[(base + c) % jd.BUFFER_WORDS] = slot.chips[f][c]
+    slot.buffer = buffer
+
+
 def transmit(slot, rng):
     """Chips of both fields with tails, scaled into 12 bits, and the burst buffer."""
     b = slot.responses
@@ -95,14 +105,7 @@ def transmit(slot, rng):
     slot.noise_power = sigma2 * slot.alpha ** 2
     slot.chips = [[(int(np.clip(np.round(c.real), -2048, 2047)), int(np.clip(np.round(c.imag), -2048, 2047)))
                    for c in scaled[f]] for f in range(2)]
-
-    # unused buffer words hold other traffic
-    filler = rng.standard_normal((jd.BUFFER_WORDS, 2)) * CHIP_PEAK / 4
-    buffer = [(int(np.clip(round(re), -2048, 2047)), int(np.clip(round(im), -2048, 2047))) for re, im in filler]
-    for f, base in enumerate(slot.field_base):
-        for c in range(jd.FIELD_CHIPS):
-            buffer[(base + c) % jd.BUFFER_WORDS] = slot.chips[f][c]
-    slot.buffer = buffer
+    fill_buffer(slot, rng)
 
     if slot.threshold is None:
         slot.threshold = min(int(round(16 * slot.threshold_factor * slot.noise_power)), 0xFFFFFF)
@@ -125,6 +128,37 @@ def workload(name, seed, active, delays, powers_db, snr_db, note, field_base=(0,
     b = quantize_responses(standard_responses(rng, delays, powers_db))
     slot = Slot(name, note, b, active, snr_db, seed, field_base=field_base)
     transmit(slot, rng)
+    return slot
+
+
+SCALE_CODES = [2, 6, 9, 13]
+SCALE_CODE = 6
+SCALE_STRONG = 13
+SCALE_UNIT = 256
+
+
+def scale_slot(name, note, strong_gain):
+    """Noise-free slot on one path whose chips are exact sums of the responses over SCALE_UNIT."""
+    rng = np.random.default_rng(125)
+    b = standard_responses(rng, [0])
+    b = b * (120 / max(np.abs(b.real).max(), np.abs(b.imag).max()))
+    unit = np.round(b.real) + 1j * np.round(b.imag)
+    unit[[k for k in range(jd.CODES) if k not in SCALE_CODES]] = 0
+    # OUT_SHIFT 19 puts the equal codes at 2048 and the strong code, 8 times larger, at 16384
+    slot = Slot(name, note, SCALE_UNIT * unit, SCALE_CODES, float("inf"), 125, threshold=0x400, out_shift=19)
+    slot.symbols = np.zeros((2, jd.SYMBOLS, jd.CODES), dtype=complex)
+    shape = (2, jd.SYMBOLS, len(SCALE_CODES))
+    slot.symbols[:, :, SCALE_CODES] = rng.choice([-1, 1], shape) + 1j * rng.choice([-1, 1], shape)
+    slot.symbols[:, :, SCALE_STRONG] *= strong_gain
+    chips = np.zeros((2, jd.FIELD_CHIPS), dtype=complex)
+    for f in range(2):
+        for s in range(jd.SYMBOLS):
+            for k in SCALE_CODES:
+                chips[f, 16 * s:16 * s + jd.TAPS] += slot.symbols[f, s, k] * unit[k]
+    assert max(np.abs(chips.real).max(), np.abs(chips.imag).max()) < 2048
+    slot.chips = [[(int(c.real), int(c.imag)) for c in chips[f]] for f in range(2)]
+    slot.alpha = 1 / SCALE_UNIT
+    fill_buffer(slot, rng)
     return slot
 
 
@@ -213,6 +247,10 @@ def build_cases():
     slot = workload("out_saturate", 123, without(1), [0, 2], [0, -3], 12.0, "output scale that saturates symbols")
     slot.out_shift += 4
     cases.append(slot)
+
+    # on one path the codes are orthogonal, so the strong code leaves no rounding in the others' symbols
+    cases.append(scale_slot("scale_base", "codes 2, 6, 9 and 13 at equal amplitude, one path, no noise", 1))
+    cases.append(scale_slot("scale_strong", "scale_base with code 13 raised by 18 dB", 8))
     return cases
 
 
@@ -391,7 +429,28 @@ def claims(slot, result):
         checks.append(keep == [9])
     if name == "out_saturate":
         checks.append(any(n == "sym" for _, n in result.stats.saturations))
+    if name.startswith("scale_"):
+        checks.append(keep == slot.active and result.refactor is None and not result.stats.saturations)
     return all(checks)
+
+
+def block_exponent(result):
+    # x times 2^(sY - sT - 14) is the zero-forcing estimate
+    return result.s_y - result.s_t - 14
+
+
+def check_scale_pair(results):
+    """Prints both slots' block exponents, which the stronger code must raise."""
+    base, strong = results["scale_base"], results["scale_strong"]
+    for name, result in (("scale_base", base), ("scale_strong", strong)):
+        print(f"{name:14s} block exponent {block_exponent(result)} (sT {result.s_t}, sY {result.s_y}, "
+              f"M_e {result.chip_max}), output shift {14 + result.s_t - result.s_y - result.out_shift}")
+    pairs = zip([v for k, v in base.symbols if k == SCALE_CODE], [v for k, v in strong.symbols if k == SCALE_CODE])
+    difference = max(abs(abs(a[i]) - abs(b[i])) for a, b in pairs for i in range(2))
+    ok = block_exponent(strong) > block_exponent(base)
+    print(f"code {SCALE_CODE} magnitudes differ by at most {difference} between the two slots, "
+          f"block exponent raised by {block_exponent(strong) - block_exponent(base)}  {'yes' if ok else 'NO'}")
+    return ok
 
 
 def main():
@@ -405,11 +464,13 @@ def main():
     if args.names:
         cases = [c for c in cases if c.name in args.names]
     failed = 0
+    results = {}
     print(f"{'case':14s} {'status':8s} surv keep  live  unset fwd bwd ref symbols macs    ok")
     for slot in cases:
         if hasattr(slot, "threshold_offset_db"):
             place_threshold(slot)
         result = run(slot)
+        results[slot.name] = result
         write_case(slot, result, Path(args.cases) / slot.name)
         dump(slot, result, Path(args.dump) / slot.name)
         ok = claims(slot, result)
@@ -418,8 +479,11 @@ def main():
         print(f"{slot.name:14s} {result.status:08x} {len(result.surviving):4d} {mask(result.surviving)} "
               f"{mask(result.live)}  {int(result.unsettled)}    {rows[0]}   {rows[1]}   {rows[2]}   "
               f"{len(result.symbols):5d}  {sum(result.stats.macs.values()):6d}  {'yes' if ok else 'NO'}")
+    if "scale_base" in results and "scale_strong" in results:
+        failed += not check_scale_pair(results)
     (Path(args.cases) / "README.rst").write_text(
-        "Generated by model/generate_cases.py; do not edit.\n")
+        "Generated by model/generate_cases.py; do not edit. The folder golden/ is the exception: "
+        "it is generated by scripts/record_golden_trace.sh, as its own README says.\n")
     return 1 if failed else 0
 
 

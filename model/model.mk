@@ -1,7 +1,8 @@
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 CASE_NAMES := workload0 workload1 workload2 workload3 drop_first drop_middle drop_last no_drop all_drop \
-	weak_45db zero_response mid_death m_max noise_below noise_above single_code low_snr base_wrap noise_dead out_saturate
+	weak_45db zero_response mid_death m_max noise_below noise_above single_code low_snr base_wrap noise_dead out_saturate \
+	scale_base scale_strong
 
 .PHONY: cases pivot-table model-results
 

@@ -258,6 +258,7 @@ module camrose_jd_tb;
   realtime first_read_time;
   longint last_read_cycle;
   logic [36:0] slot_symbols [0:MAX_SYMBOLS-1];
+  logic [36:0] slot_received [0:MAX_SYMBOLS-1];
   int symbol_total;
   int symbol_index;
   longint first_symbol_cycle;
@@ -374,6 +375,7 @@ module camrose_jd_tb;
     last_symbol_cycle = jd_cycle;
     last_symbol_ctl = ctl_cycle;
     trace(TRACE_SYMBOL, jd_cycle - first_read_cycle, word[36:32], word[31:0]);
+    slot_received[symbol_index] = word;
     symbol_index++;
   endfunction
 
@@ -976,6 +978,121 @@ module camrose_jd_tb;
       covered("every read and symbol of the workload and each slot's SLOT_CYCLES match the golden trace, cycles included");
   endtask
 
+  // fixed output scale: one code's symbols from two slots whose solution exponents differ
+  localparam int SCALE_CODE = 6;
+  localparam int CODE_SYMBOLS = 44;
+  string scale_case [0:1];
+  int scale_exponent [0:1];
+  int scale_out_shift [0:1];
+  int scale_count [0:1];
+  int scale_magnitude [0:1][0:2*CODE_SYMBOLS-1];
+
+  function automatic int bit_length(longint value);
+    int bits;
+    bits = 0;
+    while (value != 0) begin
+      bits++;
+      value = value >> 1;
+    end
+    return bits;
+  endfunction
+
+  function automatic int magnitude(logic signed [15:0] value);
+    return value < 0 ? -int'(value) : int'(value);
+  endfunction
+
+  // sY - sT - 14 of the loaded case from D_max and M_e, so that x times 2^exponent is the estimate
+  function automatic int case_solution_exponent();
+    longint energy;
+    longint largest;
+    int chip_max;
+    logic signed [15:0] tap [0:1];
+    logic signed [11:0] chip [0:1];
+    logic [9:0] address;
+    int bits;
+    int s_t;
+    int s_y;
+    largest = 0;
+    for (int k = 0; k < 16; k++) begin
+      energy = 0;
+      for (int n = 0; n < 31; n++) begin
+        {tap[1], tap[0]} = case_responses[32 * k + n];
+        energy += longint'(tap[0]) * tap[0] + longint'(tap[1]) * tap[1];
+      end
+      if (energy > largest)
+        largest = energy;
+    end
+    chip_max = 0;
+    for (int f = 0; f < 2; f++)
+      for (int c = 0; c < FIELD_CHIPS; c++) begin
+        address = (f == 0 ? case_registers[1][9:0] : case_registers[1][25:16]) + 10'(c);
+        {chip[1], chip[0]} = case_chips[address][23:0];
+        for (int part = 0; part < 2; part++)
+          if (magnitude(chip[part]) > chip_max)
+            chip_max = magnitude(chip[part]);
+      end
+    bits = bit_length(largest);
+    s_t = bits - 14;
+    s_y = 3 + (bits + 1) / 2 + bit_length(longint'(chip_max)) - 15;
+    return s_y - s_t - 14;
+  endfunction
+
+  // magnitudes of SCALE_CODE's symbols as the port delivered them in the slot just played
+  function automatic void keep_scale_symbols(int slot);
+    scale_case[slot] = slot_case;
+    scale_exponent[slot] = case_solution_exponent();
+    scale_out_shift[slot] = int'(case_registers[2][4:0]);
+    scale_count[slot] = 0;
+    for (int i = 0; i < symbol_total; i++)
+      if (slot_received[i][35:32] == 4'(SCALE_CODE) && scale_count[slot] < CODE_SYMBOLS) begin
+        scale_magnitude[slot][2 * scale_count[slot]] = magnitude(slot_received[i][15:0]);
+        scale_magnitude[slot][2 * scale_count[slot] + 1] = magnitude(slot_received[i][31:16]);
+        scale_count[slot]++;
+      end
+  endfunction
+
+  // a symbol can be one LSB of its slot's solution word from the estimate. That LSB is 2^(exponent + OUT_SHIFT) port LSBs, or one when the word is finer than the port.
+  function automatic int scale_step(int slot);
+    int bits;
+    bits = scale_exponent[slot] + scale_out_shift[slot];
+    return bits > 0 ? 1 << bits : 1;
+  endfunction
+
+  function automatic void check_fixed_scale();
+    int allowed;
+    int difference;
+    int largest;
+    if (scale_count[0] != CODE_SYMBOLS || scale_count[1] != CODE_SYMBOLS) begin
+      fail($sformatf("fixed output scale check: code %0d gave %0d symbols in %s and %0d in %s, expected %0d each",
+                     SCALE_CODE, scale_count[0], scale_case[0], scale_count[1], scale_case[1], CODE_SYMBOLS));
+      return;
+    end
+    if (scale_exponent[1] <= scale_exponent[0]) begin
+      fail($sformatf("fixed output scale check: solution exponent %0d in %s is not above %0d in %s, so the pair shows nothing",
+                     scale_exponent[1], scale_case[1], scale_exponent[0], scale_case[0]));
+      return;
+    end
+    allowed = scale_step(0) + scale_step(1);
+    largest = 0;
+    for (int i = 0; i < 2 * CODE_SYMBOLS; i++) begin
+      difference = scale_magnitude[0][i] - scale_magnitude[1][i];
+      if (difference < 0)
+        difference = -difference;
+      if (difference > largest)
+        largest = difference;
+      if (difference > allowed) begin
+        fail($sformatf("fixed output scale check: code %0d field %0d symbol %0d %s magnitude %0d in %s and %0d in %s, %0d apart, at most %0d allowed (solution exponents %0d and %0d, OUT_SHIFT %0d and %0d)",
+                       SCALE_CODE, i / CODE_SYMBOLS + 1, (i / 2) % (CODE_SYMBOLS / 2), i % 2 ? "Q" : "I",
+                       scale_magnitude[0][i], scale_case[0], scale_magnitude[1][i], scale_case[1], difference, allowed,
+                       scale_exponent[0], scale_exponent[1], scale_out_shift[0], scale_out_shift[1]));
+        return;
+      end
+    end
+    $display("fixed output scale: code %0d, %0d symbols, solution exponent %0d in %s and %0d in %s, OUT_SHIFT %0d and %0d, magnitudes at most %0d apart, %0d allowed",
+             SCALE_CODE, CODE_SYMBOLS, scale_exponent[0], scale_case[0], scale_exponent[1], scale_case[1],
+             scale_out_shift[0], scale_out_shift[1], largest, allowed);
+  endfunction
+
   // the first code is dropped in reset_jd, middle codes in the workload and reset_both, none in pivots and reset_ctl
   task automatic test_codes();
     run_case("drop_last", READY_ALWAYS, 1'b0);
@@ -987,6 +1104,12 @@ module camrose_jd_tb;
     covered("a code dead at the noise pivot, output by the first solve and dropped");
     run_case("single_code", READY_ALWAYS, 1'b1);
     covered("one active code, the refactor over a single code");
+    run_case("scale_base", READY_ALWAYS, 1'b0);
+    keep_scale_symbols(0);
+    run_case("scale_strong", READY_RANDOM, 1'b1);
+    keep_scale_symbols(1);
+    check_fixed_scale();
+    covered("equal symbols of one code on one output scale in two slots whose solution exponents differ");
   endtask
 
   task automatic test_pivots();
