@@ -22,13 +22,20 @@ LOG_DIR := $(BUILD_DIR)/logs
 HASH_DIR := $(BUILD_DIR)/hash
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all check signoff-sources signoff-early check-floorplan
-.PHONY: synth floorplan pdn gplace scan place groute run-tcl clean-flow
+.PHONY: all check signoff signoff-sources signoff-early check-floorplan
+.PHONY: synth floorplan pdn gplace scan place groute cts repair grt route final run-tcl clean-flow
 
 all: groute
 
 # checks run by CI
 check: signoff-sources place signoff-early check-floorplan check-reset-x
+
+# full sign-off of the routed design in both modes, with the project's own checks
+signoff: $(BUILD_DIR)/final.gds
+	@own=0; $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift \
+	  SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || own=1; \
+	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) || exit 1; \
+	  [ $$own -eq 0 ] || { echo "an own check failed"; exit 1; }
 
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -37,6 +44,9 @@ signoff-early: $(BUILD_DIR)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 check-floorplan: $(BUILD_DIR)/6_place.odb
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $<
+
+check-floorplan-final: $(BUILD_DIR)/final.odb
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $<
 
 # stage inputs
@@ -63,6 +73,16 @@ STAGE_INPUTS_place = flow/common.tcl flow/place.tcl $(SDC_FILES)
 STAGE_SETTINGS_place = $(PLACE_SETTINGS)
 STAGE_INPUTS_groute = flow/common.tcl flow/groute.tcl flow/congestion_map.py $(SDC_FILES)
 STAGE_SETTINGS_groute = $(GROUTE_SETTINGS)
+STAGE_INPUTS_cts = flow/common.tcl flow/cts.tcl $(SDC_FILES)
+STAGE_SETTINGS_cts = $(CTS_SETTINGS)
+STAGE_INPUTS_repair = flow/common.tcl flow/repair.tcl $(SDC_FILES)
+STAGE_SETTINGS_repair = $(REPAIR_SETTINGS)
+STAGE_INPUTS_grt = flow/common.tcl flow/grt.tcl $(SDC_FILES)
+STAGE_SETTINGS_grt = $(GRT_SETTINGS) $(REPAIR_SETTINGS)
+STAGE_INPUTS_route = flow/common.tcl flow/route.tcl
+STAGE_SETTINGS_route = $(ROUTE_SETTINGS)
+STAGE_INPUTS_final = flow/common.tcl flow/final.tcl $(SDC_FILES)
+STAGE_SETTINGS_final =
 
 # flow stages
 synth: $(BUILD_DIR)/1_synth.v
@@ -72,6 +92,11 @@ gplace: $(BUILD_DIR)/4_gplace.odb
 scan: $(BUILD_DIR)/5_scan.odb
 place: $(BUILD_DIR)/6_place.odb
 groute: $(BUILD_DIR)/7_groute.odb
+cts: $(BUILD_DIR)/8_cts.odb
+repair: $(BUILD_DIR)/9_repair.odb
+grt: $(BUILD_DIR)/10_grt.odb
+route: $(BUILD_DIR)/11_route.odb
+final: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR)
@@ -87,12 +112,38 @@ $(BUILD_DIR)/4_gplace.odb: $(BUILD_DIR)/3_pdn.odb $(HASH_DIR)/gplace.sha
 $(BUILD_DIR)/5_scan.odb: $(BUILD_DIR)/4_gplace.odb $(HASH_DIR)/scan.sha
 $(BUILD_DIR)/6_place.odb: $(BUILD_DIR)/5_scan.odb $(HASH_DIR)/place.sha
 $(BUILD_DIR)/7_groute.odb: $(BUILD_DIR)/6_place.odb $(HASH_DIR)/groute.sha
+$(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/6_place.odb $(HASH_DIR)/cts.sha
+$(BUILD_DIR)/9_repair.odb: $(BUILD_DIR)/8_cts.odb $(HASH_DIR)/repair.sha
+$(BUILD_DIR)/10_grt.odb: $(BUILD_DIR)/9_repair.odb $(HASH_DIR)/grt.sha
+$(BUILD_DIR)/11_route.odb: $(BUILD_DIR)/10_grt.odb $(HASH_DIR)/route.sha
 
 $(BUILD_DIR)/%.odb:
 	@mkdir -p $(LOG_DIR)
 	@stage=$(word 2,$(subst _, ,$*)); start=$$(date +%s); echo "$$stage"; \
 	  $(OPENROAD) flow/$$stage.tcl > $(LOG_DIR)/$$stage.log 2>&1 || { tail -20 $(LOG_DIR)/$$stage.log; exit 1; }; \
 	  echo "$$stage $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$$stage.time
+
+# final views and GDS
+# The layout's technology file is made at run time in the build folder, because KLayout finds the
+# LEF files relative to the DEF. Some of the SRAMs' bit-cell kit cells are empty in the kit's own
+# layout, so those alone may stay empty.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/11_route.odb $(HASH_DIR)/final.sha
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); echo final; \
+	  $(OPENROAD) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -20 $(LOG_DIR)/final.log; exit 1; }; \
+	  echo "final $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/final.time
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(STDCELL_LEF) \
+	  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef) \
+	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOG_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	mv $@.new $@
 
 # tools
 # make run-tcl SCRIPT=file.tcl runs a script of one's own with the flow's settings

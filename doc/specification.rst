@@ -529,6 +529,15 @@ A second tree serves clk_ctl from the north edge, with its sinks in channel N.
 The SRAM clock pins are on the register tree, not on a tree of their own.
 Insertion delay is at most 3.0 ns on both trees.
 
+Each tree is an H-tree from its pin with buffers at most 300 um apart on the trunk, which keeps clk_jd to about ten buffer levels across the 2.9 mm core.
+Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on clock nets too, and any tree buffer that is left with more loads hands the extra ones to a copy of itself on the same input net.
+Each clock gate drives a small tree of its own, and the tree builder balances those against the ungated leaves.
+
+The SRAMs are taken off the clock while the tree is built and are then given each a copy of the tree buffer that drives their own capture gate.
+An SRAM is therefore clocked one gate and one gated-tree level ahead of its capture flops and of most registers that drive its inputs, about 0.3 to 0.5 ns at the slow corner.
+That amount is taken from the DIN and address hold times above, which it reduces, and it is small against the macros' setup times and the slack of the address paths.
+A copy buffer whose input net already has 8 loads moves up one tree level, which clocks that SRAM earlier still.
+
 Power grid
 ----------
 

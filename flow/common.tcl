@@ -24,14 +24,29 @@ proc load_stage {name} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# From the clock tree on, repair and reports see the slow and the fast corner together.
+proc load_stage_corners {name} {
+  define_corners slow fast
+  read_db $::env(BUILD_DIR)/$name.odb
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 proc write_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb
 }
 
 # Every object query in the SDC must match something, so a constraint on a renamed or
 # removed object stops the flow instead of being dropped with a warning.
-proc read_constraints {sdc} {
-  set ::clock_tree_built 0
+proc read_constraints {sdc {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::strict_$command
     proc ::$command {args} [string map [list COMMAND $command] {
@@ -112,4 +127,22 @@ proc check_supplies {args} {
   foreach net {VDD VSS} {
     check_power_grid -net $net {*}$args
   }
+}
+
+# worst slack at each corner, then the worst paths
+proc write_timing {file title} {
+  set channel [open $file w]
+  puts $channel $title
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $channel "$corner wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+    puts $channel "$corner hold_wns_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+  }
+  puts $channel "tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  close $channel
+  report_clock_skew >> $file
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 -scenes slow >> $file
+  report_checks -path_delay min -digits 3 -scenes fast >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
 }

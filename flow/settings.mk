@@ -9,6 +9,8 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export STDCELL_LEF = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export THREADS = 8
 export ASYNC_INPUTS = rst_jd_n rst_ctl_n
@@ -63,3 +65,36 @@ PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS
 # global route
 export ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+# clock tree
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUFFER_DISTANCE = 600
+# Clock nets are routed on Metal4 and Metal5, so the tree is built and timed with Metal4's RC.
+export CLOCK_RC_LAYER = Metal4
+CTS_SETTINGS = CLOCK_RC_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
+
+# timing repair after the tree
+export SETUP_MARGIN = 0.0
+export HOLD_MARGIN = 0.05
+export REPAIR_TNS_PERCENT = 100
+export REPAIR_PASSES = 5
+export MAX_UTILIZATION = 70
+REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN
+
+# global route for routing, antennas and fill
+export MIN_CLOCK_LAYER = Metal4
+export ALLOW_CONGESTION = 0
+export GRT_ITERATIONS = 100
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
+  ALLOW_CONGESTION GRT_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
+
+# detailed route
+export ROUTE_ITERATIONS = 64
+ROUTE_SETTINGS = ROUTE_ITERATIONS
+export PYTHON_EXE ?= python3

@@ -1,10 +1,13 @@
 include = "signoff/camrose_jd.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/camrose_jd"
+
 [files]
-synth = "build/camrose_jd/1_synth.v"
-odb = "build/camrose_jd/final.odb"
-gds = "build/camrose_jd/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

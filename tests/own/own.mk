@@ -6,5 +6,14 @@ OWN_DIR := build/own
 check-reset-x: $(BUILD_DIR)/1_synth.v
 	scripts/check_reset_x.sh $< $(OWN_DIR)/reset_x
 
-check-scan-shift: $(BUILD_DIR)/6_place.odb
+SCAN_SHIFT_ODB ?= $(BUILD_DIR)/6_place.odb
+check-scan-shift: $(SCAN_SHIFT_ODB)
 	scripts/check_scan_shift.sh $< $(BUILD_DIR)/reports/scan_chains.txt $(OWN_DIR)/scan_shift
+
+# clock insertion delay and skew at the slow corner, on the routed design
+.PHONY: check-clock-tree
+CLOCK_TREE_ODB ?= $(BUILD_DIR)/final.odb
+check-clock-tree: $(CLOCK_TREE_ODB)
+	CLOCK_ODB=$< openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_clock_tree.tcl \
+	  2>&1 | tee $(BUILD_DIR)/reports/clock_tree.txt | grep -E '^(PASS|FAIL|clk_)'; \
+	grep -q '^PASS check-clock-tree' $(BUILD_DIR)/reports/clock_tree.txt

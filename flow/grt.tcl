@@ -1,0 +1,50 @@
+source flow/common.tcl
+
+load_stage_corners 9_repair
+read_constraints $::env(SDC_FUNC) 1
+
+# layers and adjustments
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+# Overflow stops the stage, since detailed routing of an overflowed route does not converge.
+set congestion {}
+if {$::env(ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose {*}$congestion \
+  -congestion_report_file $reports/grt_congestion.rpt
+
+# timing repair on global-route parasitics
+estimate_parasitics -global_routing
+write_timing $reports/grt_timing_before_repair.txt "mode func, propagated clocks, global-route parasitics, before repair"
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+  -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
+
+# antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_antennas -report_file $reports/grt_antennas.txt
+
+# fill
+# Fill goes in before detailed routing, and takes no decap cells, which break the Metal1 rules.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+
+# reports
+estimate_parasitics -global_routing
+write_timing $reports/grt_timing.txt "mode func, propagated clocks, global-route parasitics"
+
+write_stage 10_grt

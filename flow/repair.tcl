@@ -1,0 +1,24 @@
+source flow/common.tcl
+
+load_stage_corners 8_cts
+read_constraints $::env(SDC_FUNC) 1
+estimate_parasitics -placement
+
+# timing repair at both corners
+# The test controls are freed while repair runs, so shift paths through the scan muxes get their
+# hold buffers too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+  -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+write_timing $reports/repair_timing.txt "mode func, propagated clocks, placement parasitics, after repair"
+
+write_stage 9_repair

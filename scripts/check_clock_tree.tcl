@@ -1,0 +1,84 @@
+# usage: openroad -exit scripts/check_clock_tree.tcl, with CLOCK_ODB set to a database after the clock tree
+set limit_ns 3.0
+set clocks {clk_jd clk_ctl}
+set odb_file $::env(CLOCK_ODB)
+set build [file dirname $odb_file]
+
+proc fail {message} {
+  puts "FAIL check-clock-tree: $message"
+  exit 1
+}
+
+if {![file isfile $odb_file]} {
+  fail "no database at $odb_file"
+}
+read_db $odb_file
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+set ::clock_tree_built 1
+source $::env(SDC_FUNC)
+
+# parasitics
+# A routed database is extracted, anything earlier is estimated from placement.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# sinks: flop and latch clock pins, and the SRAMs' clock pins
+set failed 0
+foreach clock $clocks {
+  set sinks [all_registers -clock_pins -clock $clock]
+  # every SRAM is clocked by clk_jd
+  if {$clock eq "clk_jd"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] in $::env(SRAM_MASTERS)} {
+        lappend sinks [get_pins [$inst getName]/A_CLK]
+      }
+    }
+  }
+  if {[llength $sinks] == 0} {
+    fail "$clock reaches no register"
+  }
+  set latest -1e9
+  set earliest 1e9
+  set total 0.0
+  foreach pin $sinks {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+      fail "$clock has no arrival at [get_full_name $pin]"
+    }
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+    if {$early < $earliest} {
+      set earliest $early
+    }
+    set total [expr {$total + $late}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  puts [format "%s sinks %d insertion_max_ns %.3f insertion_min_ns %.3f mean_ns %.3f skew_ns %.3f latest %s" \
+    $clock [llength $sinks] $latest $earliest $mean [expr {$latest - $earliest}] $latest_pin]
+  if {$latest > $limit_ns} {
+    puts "FAIL check-clock-tree: $clock insertion delay [format %.3f $latest] ns is over $limit_ns ns"
+    set failed 1
+  }
+}
+if {$failed} {
+  exit 1
+}
+puts "PASS check-clock-tree: insertion delay of every clock within $limit_ns ns (slow corner)"
