@@ -534,8 +534,8 @@ Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on
 Each clock gate drives a small tree of its own, and the tree builder balances those against the ungated leaves.
 
 The SRAMs are taken off the clock while the tree is built and are then given each a copy of the tree buffer that drives their own capture gate.
-An SRAM is therefore clocked one gate and one gated-tree level ahead of its capture flops and of most registers that drive its inputs, about 0.3 to 0.5 ns at the slow corner.
-That amount is taken from the DIN and address hold times above, which it reduces, and it is small against the macros' setup times and the slack of the address paths.
+An SRAM is therefore clocked ahead of its capture flops and of most registers that drive its inputs by the delay of its capture gate and that gate's tree, 0.57 to 1.07 ns at the slow corner (run r09, placement parasitics).
+That lead is close to the DIN and address hold times above, so it removes most of their hold delay, and it costs only setup on the address and write paths, where the macros' setup times are small.
 A copy buffer whose input net already has 8 loads moves up one tree level, which clocks that SRAM earlier still.
 
 Power grid

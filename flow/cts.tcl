@@ -25,7 +25,8 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -balance_levels \
   -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load \
+  -apply_ndr none
 
 # A copy of a tree buffer, on the same input net, takes over the given loads. It keeps the level
 # count of the loads that it serves, so their arrival stays that of their neighbours.

@@ -22,15 +22,17 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -verbose {*}$congesti
 # timing repair on global-route parasitics
 estimate_parasitics -global_routing
 write_timing $reports/grt_timing_before_repair.txt "mode func, propagated clocks, global-route parasitics, before repair"
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
-  -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
+if {$::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+    -max_utilization $::env(MAX_UTILIZATION)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
+}
 
 # antennas
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)

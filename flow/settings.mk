@@ -63,7 +63,9 @@ export CAP_MARGIN = 20
 PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS
 
 # global route
-export ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Metal2 and Metal3 are derated most, to keep pin access free for detailed routing, but less than
+# 0.65 and 0.5, which left no capacity in the gcells on the SRAMs' pin edges.
+export ROUTING_ADJUSTMENT = Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15
 GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # clock tree
@@ -88,11 +90,14 @@ REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_
 export MIN_CLOCK_LAYER = Metal4
 export ALLOW_CONGESTION = 0
 export GRT_ITERATIONS = 100
+# Repair on global-route parasitics took over half an hour at this size without finishing, so
+# it is off and the remaining misses are left to the routed database.
+export GRT_REPAIR = 0
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
-  ALLOW_CONGESTION GRT_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
+  ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 # detailed route
 export ROUTE_ITERATIONS = 64
