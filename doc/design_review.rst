@@ -65,8 +65,8 @@ No clock tree, detailed route or ECO has been run yet, so the rows that need one
      - The COR and SOL buses cannot pass a 120 um corridor in row C, which had 244 um of free width with RSP0 in it, because only Metal2 and Metal4 run vertically.
      - serious
      - RSP0 and RSP1 moved to the outer rows, COR and SOL share buses by phase, corridors of 300 um (1,250 tracks), Metal5 straps only over macro rows.
-     - r03, global route with the bus nets (corridors at 47.5% and 50.6% of their vertical tracks)
-     - fixed, covered by r03
+     - r03, global route with the bus nets (corridors at 47.5% and 50.6% of their vertical tracks), and r08, the same on the current netlist with every net routed (35.3% south, 49.2% north)
+     - fixed, covered by r03 and r08
    * - DR8
      - With columns taken mod 4, lane 0 holds 52 words of a block row, so five rows need 260 of 256 words.
      - serious

@@ -35,7 +35,9 @@ if {$::env(GRT_REPAIR)} {
 }
 
 # antennas
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+if {$::env(ANTENNA_REPAIR)} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+}
 check_antennas -report_file $reports/grt_antennas.txt
 
 # fill

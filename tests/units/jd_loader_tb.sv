@@ -148,7 +148,7 @@ module jd_loader_tb;
     run_slot(1, 2);
     run_slot(1 + 2 * SLOT_WORDS, 0);
     $display("jd_loader: %0d slots and 2 resets in mid-traffic, %0d errors", slots + 2, errors);
-    if (errors == 0)
+    if (errors == 0 && slots > 0)
       $display("PASS jd_loader");
     else
       $display("FAIL jd_loader");

@@ -193,7 +193,7 @@ module jd_output_tb;
 
     $display("jd_output: %0d scenarios, %0d symbols, %0d cycles, %0d errors", scenario, total_transfers, total_cycles,
              errors);
-    if (errors == 0)
+    if (errors == 0 && total_transfers > 0)
       $display("PASS jd_output");
     else
       $display("FAIL jd_output");

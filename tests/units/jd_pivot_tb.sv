@@ -84,7 +84,7 @@ module jd_pivot_tb;
     if (checked != count)
       errors++;
     $display("jd_pivot: %0d vectors, %0d checked, %0d dead, %0d errors", count, checked, dead_count, errors);
-    if (errors == 0)
+    if (errors == 0 && checked > 0)
       $display("PASS jd_pivot");
     else
       $display("FAIL jd_pivot");

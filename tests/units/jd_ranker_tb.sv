@@ -144,7 +144,7 @@ module jd_ranker_tb;
     end
     $display("jd_ranker: %0d slots, %0d codes kept, %0d dropped, done %0d to %0d cycles after decide, %0d errors",
              slot, kept, dropped, shortest + 1, longest + 1, errors);
-    if (errors == 0)
+    if (errors == 0 && slot > 0)
       $display("PASS jd_ranker");
     else
       $display("FAIL jd_ranker");

@@ -1,6 +1,7 @@
 UNITS_DIR := build/units
 UNITS := jd_pivot jd_ranker jd_loader jd_output
-UNITS_VECTORS := $(UNITS_DIR)/vectors/pivot.hex
+# the benches read their vectors from this fixed folder, whatever UNITS_DIR is
+UNITS_VECTORS := build/units/vectors/pivot.hex
 
 # the clock gate wrapper instantiates a kit cell, so its simulation model is compiled too
 UNITS_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -17,7 +18,7 @@ UNIT_SOURCES_jd_output := rtl/jd_output.sv
 units-build: $(foreach unit,$(UNITS),$(UNITS_DIR)/$(unit)/bench)
 
 $(UNITS_VECTORS): tests/units/unit_vectors.py model/jd_model.py
-	python3 tests/units/unit_vectors.py $(UNITS_DIR)/vectors
+	python3 tests/units/unit_vectors.py $(dir $(UNITS_VECTORS))
 
 .SECONDEXPANSION:
 $(UNITS_DIR)/%/bench: tests/units/%_tb.sv $$(UNIT_SOURCES_$$*) rtl/clock_gate.sv
