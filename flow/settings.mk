@@ -93,11 +93,12 @@ export GRT_ITERATIONS = 100
 # Repair on global-route parasitics took over half an hour at this size without finishing, so
 # it is off and the remaining misses are left to the routed database.
 export GRT_REPAIR = 0
+export ANTENNA_REPAIR = 1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
-  ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
+  ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR ANTENNA_REPAIR ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 # detailed route
 export ROUTE_ITERATIONS = 64
