@@ -11,6 +11,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# setup repair on placement parasitics, before the tree
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+
 # legal placement
 detailed_placement
 optimize_mirroring

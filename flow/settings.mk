@@ -16,7 +16,7 @@ export THREADS = 8
 export ASYNC_INPUTS = rst_jd_n rst_ctl_n
 
 # synthesis
-export ABC_DELAY_PS = 7000
+export ABC_DELAY_PS = 3000
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS = 4
 SYNTH_SETTINGS = ABC_DELAY_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS DONT_USE_CELLS
@@ -60,7 +60,7 @@ SCAN_SETTINGS = SCAN_CHAINS_JD SPARE_FLOPS SPARE_GATES MACRO_HALO
 # repair and detailed placement
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS
+PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS MAX_UTILIZATION
 
 # global route
 # Metal2 and Metal3 are derated most, to keep pin access free for detailed routing, but less than

@@ -69,9 +69,12 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 
-# abc's own script with a delay target, not the buffering and upsizing one: on this design that one
-# gave 181,000 cells against 74,000, and placement repair sizes the critical paths anyway
-abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_DELAY_PS)
+# A delay-mapping script without abc's area rewriting (dc2) and fraiging, which undid the hand-built
+# carry-save trees and prefix adders (a 40-bit prefix adder came out 14 gates deep). The buffering
+# and upsizing script of the flows gave 181,000 cells against 74,000, and placement repair sizes the
+# critical paths anyway.
+set abc_script "+strash;&get,-n;&st;&dch;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p"
+abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_DELAY_PS) -script $abc_script
 
 splitnets
 opt_clean -purge

@@ -93,82 +93,152 @@ module jd_lane (
     endcase
   end
 
+  // Each lane multiplies with radix-4 Booth digits. The digits are recoded
+  // in the operand stage, with the sign of each product folded into them,
+  // and the multiply stage leaves the two products of a component in
+  // carry-save form, so that the only carry-propagate adder is the
+  // accumulate's.
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negative;
+  } digits_t;
+
+  typedef struct packed {
+    logic [15:0] multiplicand;
+    digits_t     digits;
+  } factor_t;
+
+  function automatic digits_t recode(input logic [15:0] multiplier, input logic flip);
+    digits_t digits;
+    logic    low;
+    for (int digit = 0; digit < 8; digit++) begin
+      low = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
+      digits.one[digit] = multiplier[2 * digit] ^ low;
+      digits.two[digit] = (multiplier[2 * digit + 1] && !multiplier[2 * digit] && !low)
+                          || (!multiplier[2 * digit + 1] && multiplier[2 * digit] && low);
+      digits.negative[digit] = multiplier[2 * digit + 1] ^ flip;
+    end
+    return digits;
+  endfunction
+
+  // one partial product, offset by 2^16 so that its sign extension is a constant
+  function automatic logic [16:0] partial(input logic [15:0] multiplicand, input logic one,
+                                          input logic two, input logic negative);
+    logic [16:0] selected;
+    selected = ({17{one}} & {multiplicand[15], multiplicand}) | ({17{two}} & {multiplicand, 1'b0});
+    selected = selected ^ {17{negative}};
+    return {!selected[16], selected[15:0]};
+  endfunction
+
+  function automatic logic [79:0] compress(input logic [39:0] first, input logic [39:0] second,
+                                           input logic [39:0] third);
+    logic [39:0] carry;
+    carry = (first & second) | (third & (first ^ second));
+    return {carry[38:0], 1'b0, first ^ second ^ third};
+  endfunction
+
+  // the sum of the two products' offsets, -2 * 21845 * 2^16
+  localparam logic [39:0] PRODUCT_BIAS = 40'hff_5556_0000;
+
+  // sum and carry words of first + second, modulo 2^40
+  function automatic logic [79:0] complex_term(input factor_t first, input factor_t second);
+    logic [39:0] rows [17];
+    logic [39:0] level1 [12];
+    logic [39:0] level2 [8];
+    logic [39:0] level3 [6];
+    logic [39:0] level4 [4];
+    logic [39:0] level5 [3];
+    for (int digit = 0; digit < 8; digit++) begin
+      rows[digit] = 40'(partial(first.multiplicand, first.digits.one[digit], first.digits.two[digit],
+                                first.digits.negative[digit])) << (2 * digit);
+      rows[8 + digit] = 40'(partial(second.multiplicand, second.digits.one[digit], second.digits.two[digit],
+                                    second.digits.negative[digit])) << (2 * digit);
+      if (digit > 0) begin
+        rows[digit][2 * digit - 2] = first.digits.negative[digit - 1];
+        rows[8 + digit][2 * digit - 2] = second.digits.negative[digit - 1];
+      end
+    end
+    rows[16] = PRODUCT_BIAS;
+    rows[16][14] = first.digits.negative[7] ^ second.digits.negative[7];
+    rows[16][15] = first.digits.negative[7] && second.digits.negative[7];
+
+    for (int group = 0; group < 5; group++)
+      {level1[2 * group + 1], level1[2 * group]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    level1[10] = rows[15];
+    level1[11] = rows[16];
+    for (int group = 0; group < 4; group++)
+      {level2[2 * group + 1], level2[2 * group]} = compress(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
+    for (int group = 0; group < 2; group++)
+      {level3[2 * group + 1], level3[2 * group]} = compress(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]);
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int group = 0; group < 2; group++)
+      {level4[2 * group + 1], level4[2 * group]} = compress(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return compress(level5[0], level5[1], level5[2]);
+  endfunction
+
   // operand stage
-  logic signed [15:0] a_re;
-  logic signed [15:0] a_im;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
-  logic               operand_valid;
-  logic               operand_first;
-  logic               operand_last;
-  logic               operand_accumulator;
-  logic               operand_conjugate;
-  logic               operand_negate;
+  // The factors of the imaginary component hold all ones in an idle lane,
+  // so that synthesis keeps them apart from the real component's copies,
+  // which halves the fanout of each multiplicand and digit register.
+  factor_t rr_factor;
+  factor_t ii_factor;
+  factor_t ri_factor;
+  factor_t ir_factor;
+  logic    operand_valid;
+  logic    operand_first;
+  logic    operand_last;
+  logic    operand_accumulator;
 
   always_ff @(posedge clk) begin
-    a_re <= a_value[15:0];
-    a_im <= a_value[31:16];
-    b_re <= b_value[15:0];
-    b_im <= b_value[31:16];
+    rr_factor <= '{multiplicand: a_value[15:0], digits: recode(b_value[15:0], op_negate)};
+    ii_factor <= '{multiplicand: a_value[31:16], digits: recode(b_value[31:16], op_negate ^ !op_conjugate)};
+    ri_factor <= op_valid ? '{multiplicand: a_value[15:0], digits: recode(b_value[31:16], op_negate)} : '1;
+    ir_factor <= op_valid ? '{multiplicand: a_value[31:16], digits: recode(b_value[15:0], op_negate ^ op_conjugate)} : '1;
     operand_valid <= op_valid;
     operand_first <= op_first;
     operand_last <= op_last;
     operand_accumulator <= op_accumulator;
-    operand_conjugate <= op_conjugate;
-    operand_negate <= op_negate;
   end
 
   // multiply stage
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
-  logic               product_valid;
-  logic               product_last;
-  logic               product_accumulator;
-  logic               flip_rr;
-  logic               flip_ii;
-  logic               flip_ri;
-  logic               flip_ir;
+  logic [39:0] term_re_sum;
+  logic [39:0] term_re_carry;
+  logic [39:0] term_im_sum;
+  logic [39:0] term_im_carry;
+  logic        product_valid;
+  logic        product_last;
+  logic        product_accumulator;
 
   always_ff @(posedge clk) begin
-    product_rr <= a_re * b_re;
-    product_ii <= a_im * b_im;
-    product_ri <= a_re * b_im;
-    product_ir <= a_im * b_re;
+    {term_re_carry, term_re_sum} <= complex_term(rr_factor, ii_factor);
+    {term_im_carry, term_im_sum} <= complex_term(ri_factor, ir_factor);
     product_valid <= operand_valid;
     product_last <= operand_last;
     product_accumulator <= operand_accumulator;
-    flip_rr <= operand_negate && operand_valid;
-    flip_ii <= (operand_negate ^ !operand_conjugate) && operand_valid;
-    flip_ri <= operand_negate || !operand_valid;
-    flip_ir <= (operand_negate ^ operand_conjugate) || !operand_valid;
   end
 
   // accumulate stage
   logic signed [39:0] accumulator_re [2];
   logic signed [39:0] accumulator_im [2];
-  logic signed [39:0] term_rr;
-  logic signed [39:0] term_ii;
-  logic signed [39:0] term_ri;
-  logic signed [39:0] term_ir;
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
   logic signed [39:0] next_re;
   logic signed [39:0] next_im;
 
-  // The accumulator and both products are added as one carry-save step and
-  // a parallel-prefix adder, because the default mapping of two chained
-  // 40-bit adders is a ripple that misses the clock. The negations' carries
-  // enter at bit 0 of the carry word and as the carry input.
-  function automatic logic [39:0] prefix_add(input logic [39:0] a, input logic [39:0] b, input logic carry_in);
+  // The accumulator and the term's two words are added as one carry-save
+  // step and a parallel-prefix adder, because the default mapping of two
+  // chained 40-bit adders is a ripple that misses the clock.
+  function automatic logic [39:0] prefix_add(input logic [39:0] a, input logic [39:0] b);
     logic [39:0] generated;
     logic [39:0] propagated;
     logic [39:0] generated_next;
     logic [39:0] propagated_next;
     generated = a & b;
     propagated = a ^ b;
-    generated[0] = generated[0] | (propagated[0] & carry_in);
     for (int distance = 1; distance < 40; distance = distance * 2) begin
       for (int position = 0; position < 40; position++) begin
         if (position >= distance) begin
@@ -183,26 +253,15 @@ module jd_lane (
       generated = generated_next;
       propagated = propagated_next;
     end
-    return a ^ b ^ {generated[38:0], carry_in};
+    return a ^ b ^ {generated[38:0], 1'b0};
   endfunction
 
-  function automatic logic [39:0] accumulate(input logic [39:0] base, input logic [39:0] first,
-                                             input logic [39:0] second, input logic first_flip,
-                                             input logic second_flip);
-    logic [39:0] sum;
-    logic [39:0] carry;
-    sum = base ^ first ^ second;
-    carry = (base & first) | (base & second) | (first & second);
-    return prefix_add(sum, {carry[38:0], first_flip}, second_flip);
+  function automatic logic [39:0] accumulate(input logic [39:0] base, input logic [39:0] sum,
+                                             input logic [39:0] carry);
+    logic [79:0] words;
+    words = compress(base, sum, carry);
+    return prefix_add(words[39:0], words[79:40]);
   endfunction
-
-  // signs of the four products, registered: conjugate flips ii and ir, negate flips all
-  // An idle lane's signs are don't-care, and each takes a different value there, so that
-  // synthesis keeps one register for each sign and lane instead of one for the whole array.
-  assign term_rr = flip_rr ? ~40'(product_rr) : 40'(product_rr);
-  assign term_ii = flip_ii ? ~40'(product_ii) : 40'(product_ii);
-  assign term_ri = flip_ri ? ~40'(product_ri) : 40'(product_ri);
-  assign term_ir = flip_ir ? ~40'(product_ir) : 40'(product_ir);
 
   // The base of the next accumulate is loaded a cycle ahead, cleared for a
   // first term and forwarded when the accumulate in flight writes the same
@@ -227,8 +286,8 @@ module jd_lane (
     end
   end
 
-  assign next_re = accumulate(base_re, term_rr, term_ii, flip_rr, flip_ii);
-  assign next_im = accumulate(base_im, term_ri, term_ir, flip_ri, flip_ir);
+  assign next_re = accumulate(base_re, term_re_sum, term_re_carry);
+  assign next_im = accumulate(base_im, term_im_sum, term_im_carry);
 
   for (genvar index = 0; index < 2; index++) begin : g_accumulator
     logic accumulator_clk;

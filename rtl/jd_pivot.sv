@@ -136,8 +136,93 @@ module jd_pivot (
     end
   end
 
-  assign multiplicand = scale_step ? u : y;
-  assign product = multiplicand * operand;
+  // The operand is the Booth multiplier because it comes straight from a
+  // register, and the partial products are summed as a carry-save tree and
+  // a parallel-prefix adder. The default mapping chained a ripple into the
+  // multiplier's final adder.
+  function automatic logic [63:0] compress(input logic [31:0] first, input logic [31:0] second,
+                                           input logic [31:0] third);
+    logic [31:0] carry;
+    carry = (first & second) | (third & (first ^ second));
+    return {carry[30:0], 1'b0, first ^ second ^ third};
+  endfunction
+
+  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generated;
+    logic [31:0] propagated;
+    logic [31:0] generated_next;
+    logic [31:0] propagated_next;
+    generated = a & b;
+    propagated = a ^ b;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int position = 0; position < 32; position++) begin
+        if (position >= distance) begin
+          generated_next[position] = generated[position] | (propagated[position] & generated[position - distance]);
+          propagated_next[position] = propagated[position] & propagated[position - distance];
+        end
+        else begin
+          generated_next[position] = generated[position];
+          propagated_next[position] = propagated[position];
+        end
+      end
+      generated = generated_next;
+      propagated = propagated_next;
+    end
+    return a ^ b ^ {generated[30:0], 1'b0};
+  endfunction
+
+  // the eight signed partial products' offsets, -21845 * 2^17 modulo 2^32
+  localparam logic [31:0] PRODUCT_BIAS = 32'h5556_0000;
+
+  function automatic logic [31:0] multiply(input logic [15:0] factor, input logic [15:0] multiplier);
+    logic [31:0] rows [9];
+    logic [31:0] level1 [6];
+    logic [31:0] level2 [4];
+    logic [31:0] level3 [3];
+    logic [63:0] last;
+    logic [63:0] biased;
+    logic        low;
+    logic        one;
+    logic        two;
+    logic [17:0] selected;
+    for (int digit = 0; digit < 8; digit++) begin
+      low = (digit == 0) ? 1'b0 : multiplier[2 * digit - 1];
+      one = multiplier[2 * digit] ^ low;
+      two = (multiplier[2 * digit + 1] && !multiplier[2 * digit] && !low)
+            || (!multiplier[2 * digit + 1] && multiplier[2 * digit] && low);
+      selected = ({18{one}} & {2'b00, factor}) | ({18{two}} & {1'b0, factor, 1'b0});
+      selected = selected ^ {18{multiplier[2 * digit + 1]}};
+      rows[digit] = 32'({!selected[17], selected[16:0]}) << (2 * digit);
+      if (digit > 0)
+        rows[digit][2 * digit - 2] = multiplier[2 * digit - 1];
+    end
+    rows[8] = {factor & {16{multiplier[15]}}, 16'd0};
+    rows[8][14] = multiplier[15];
+    for (int group = 0; group < 3; group++)
+      {level1[2 * group + 1], level1[2 * group]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    for (int group = 0; group < 2; group++)
+      {level2[2 * group + 1], level2[2 * group]} = compress(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    last = compress(level3[0], level3[1], level3[2]);
+    biased = compress(last[31:0], last[63:32], PRODUCT_BIAS);
+    return prefix_add(biased[31:0], biased[63:32]);
+  endfunction
+
+  // The multiplicand is registered from the next step, with y forwarded
+  // in the cycle it is written, to keep the select off the partial products.
+  always_ff @(posedge clk) begin
+    if (step_next == 4'd5 || step_next == 4'd9)
+      multiplicand <= u;
+    else if (step == 4'd3 || update_step)
+      multiplicand <= operand_next;
+    else
+      multiplicand <= y;
+  end
+
+  multiplicand_current: assert property (@(posedge clk) disable iff (!rst_n)
+    step >= 4'd4 && step <= 4'd11 |-> multiplicand == (scale_step ? u : y));
+  assign product = multiply(multiplicand, operand);
 
   always_comb begin
     case (1'b1)

@@ -22,7 +22,41 @@ module jd_ranker (
   // Each value is stored as its top 16 significant bits and the shift that drops the rest. The block
   // exponent is never below a code's own shift, so floor(P / 2^eP) = (P >> shift) >> (eP - shift) exactly.
 
-  // normalize on arrival, P_k fits 37 bits and G_k 36 bits
+  // Arrivals are registered and normalized in the following cycle, because
+  // the sums come from the far side of the core. The decision never starts
+  // in an arrival's cycle, so every store is written before it is read.
+  logic        power_arrived;
+  logic [3:0]  power_arrived_code;
+  logic [36:0] power_arrived_value;
+  logic        gain_arrived;
+  logic [3:0]  gain_arrived_code;
+  logic [35:0] gain_arrived_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_arrived <= 1'b0;
+      gain_arrived <= 1'b0;
+    end
+    else begin
+      power_arrived <= power_valid;
+      gain_arrived <= gain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_valid) begin
+      power_arrived_code <= power_code;
+      power_arrived_value <= power[36:0];
+    end
+    if (gain_valid) begin
+      gain_arrived_code <= gain_code;
+      gain_arrived_value <= gain[35:0];
+    end
+  end
+
+  arrivals_settled: assert property (@(posedge clk) disable iff (!rst_n) decide |-> !power_valid && !gain_valid);
+
+  // normalize, P_k fits 37 bits and G_k 36 bits
   logic [5:0]  power_bits;
   logic [5:0]  gain_bits;
   logic [4:0]  power_shift_in;
@@ -33,7 +67,7 @@ module jd_ranker (
   always_comb begin
     power_bits = 6'd0;
     for (int bit_index = 0; bit_index < 37; bit_index++) begin
-      if (power[bit_index])
+      if (power_arrived_value[bit_index])
         power_bits = 6'(bit_index + 1);
     end
   end
@@ -41,15 +75,15 @@ module jd_ranker (
   always_comb begin
     gain_bits = 6'd0;
     for (int bit_index = 0; bit_index < 36; bit_index++) begin
-      if (gain[bit_index])
+      if (gain_arrived_value[bit_index])
         gain_bits = 6'(bit_index + 1);
     end
   end
 
   assign power_shift_in = power_bits > 6'd16 ? 5'(power_bits - 6'd16) : 5'd0;
   assign gain_shift_in = gain_bits > 6'd16 ? 5'(gain_bits - 6'd16) : 5'd0;
-  assign power_mantissa_in = 16'(power[36:0] >> power_shift_in);
-  assign gain_mantissa_in = 16'(gain[35:0] >> gain_shift_in);
+  assign power_mantissa_in = 16'(power_arrived_value >> power_shift_in);
+  assign gain_mantissa_in = 16'(gain_arrived_value >> gain_shift_in);
 
   // per-code stores
   wire [15:0] power_mantissa [0:15];
@@ -65,14 +99,14 @@ module jd_ranker (
 
     clock_gate u_power_gate (
       .clk      (clk),
-      .enable   (power_valid && power_code == 4'(code)),
+      .enable   (power_arrived && power_arrived_code == 4'(code)),
       .scan_en  (scan_en),
       .gated_clk(power_clk)
     );
 
     clock_gate u_gain_gate (
       .clk      (clk),
-      .enable   (gain_valid && gain_code == 4'(code)),
+      .enable   (gain_arrived && gain_arrived_code == 4'(code)),
       .scan_en  (scan_en),
       .gated_clk(gain_clk)
     );
@@ -105,45 +139,94 @@ module jd_ranker (
   assign scan_alive = live_mask[scan_code] && !noise_dead[scan_code];
   assign last_phase = phase == 4'd10;
 
+  state_t     state_next;
+  logic [3:0] scan_code_next;
+  logic [3:0] phase_next;
+
+  always_comb begin
+    state_next = state;
+    scan_code_next = scan_code;
+    phase_next = phase;
+    if (clear) begin
+      state_next = IDLE;
+      scan_code_next = 4'd0;
+      phase_next = 4'd0;
+    end
+    else begin
+      case (state)
+        IDLE:
+          if (decide)
+            state_next = FIND;
+        FIND: begin
+          scan_code_next = scan_code + 4'd1;
+          if (scan_code == 4'd15)
+            state_next = EXPONENT;
+        end
+        EXPONENT:
+          state_next = ALIGN;
+        ALIGN:
+          if (align_count == 6'd0)
+            state_next = RANK;
+        RANK: begin
+          phase_next = last_phase ? 4'd0 : phase + 4'd1;
+          if (last_phase) begin
+            scan_code_next = scan_code + 4'd1;
+            if (scan_code == 4'd15)
+              state_next = IDLE;
+          end
+        end
+        default:
+          state_next = IDLE;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       scan_code <= 4'd0;
       phase <= 4'd0;
     end
-    else if (clear) begin
-      state <= IDLE;
-      scan_code <= 4'd0;
-      phase <= 4'd0;
-    end
     else begin
-      case (state)
-        IDLE:
-          if (decide)
-            state <= FIND;
-        FIND: begin
-          scan_code <= scan_code + 4'd1;
-          if (scan_code == 4'd15)
-            state <= EXPONENT;
-        end
-        EXPONENT:
-          state <= ALIGN;
-        ALIGN:
-          if (align_count == 6'd0)
-            state <= RANK;
-        RANK: begin
-          phase <= last_phase ? 4'd0 : phase + 4'd1;
-          if (last_phase) begin
-            scan_code <= scan_code + 4'd1;
-            if (scan_code == 4'd15)
-              state <= IDLE;
-          end
-        end
-        default:
-          state <= IDLE;
-      endcase
+      state <= state_next;
+      scan_code <= scan_code_next;
+      phase <= phase_next;
     end
   end
+
+  // The stores of the code being scanned are read a cycle ahead into
+  // registers, with an arrival in that cycle forwarded, to keep the
+  // sixteen-way select off the compares and the multiplier.
+  logic [20:0] power_picked;
+  logic [20:0] gain_picked;
+  logic        forming;
+  logic        forming_last;
+
+  always_ff @(posedge clk) begin
+    if (power_arrived && power_arrived_code == scan_code_next)
+      power_picked <= {power_shift_in, power_mantissa_in};
+    else
+      power_picked <= {power_shift[scan_code_next], power_mantissa[scan_code_next]};
+    if (gain_arrived && gain_arrived_code == scan_code_next)
+      gain_picked <= {gain_shift_in, gain_mantissa_in};
+    else
+      gain_picked <= {gain_shift[scan_code_next], gain_mantissa[scan_code_next]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forming <= 1'b0;
+      forming_last <= 1'b0;
+    end
+    else begin
+      forming <= state_next == FIND && scan_code_next <= 4'd2;
+      forming_last <= scan_code_next == 4'd2;
+    end
+  end
+
+  picked_current: assert property (@(posedge clk) disable iff (!rst_n)
+    state == FIND || state == RANK |-> power_picked == {power_shift[scan_code], power_mantissa[scan_code]}
+                                      && gain_picked == {gain_shift[scan_code], gain_mantissa[scan_code]});
 
   // block exponents and the strongest mantissa
   logic [4:0]  power_exponent;
@@ -151,8 +234,8 @@ module jd_ranker (
   logic [15:0] power_mantissa_max;
   logic        stronger;
 
-  assign stronger = power_shift[scan_code] > power_exponent ||
-                    (power_shift[scan_code] == power_exponent && power_mantissa[scan_code] > power_mantissa_max);
+  assign stronger = power_picked[20:16] > power_exponent ||
+                    (power_picked[20:16] == power_exponent && power_picked[15:0] > power_mantissa_max);
 
   always_ff @(posedge clk) begin
     if (decide) begin
@@ -162,11 +245,11 @@ module jd_ranker (
     end
     else if (state == FIND && scan_alive) begin
       if (stronger) begin
-        power_exponent <= power_shift[scan_code];
-        power_mantissa_max <= power_mantissa[scan_code];
+        power_exponent <= power_picked[20:16];
+        power_mantissa_max <= power_picked[15:0];
       end
-      if (gain_shift[scan_code] > gain_exponent)
-        gain_exponent <= gain_shift[scan_code];
+      if (gain_picked[20:16] > gain_exponent)
+        gain_exponent <= gain_picked[20:16];
     end
   end
 
@@ -221,14 +304,14 @@ module jd_ranker (
     if (state == RANK && phase == 4'd0) begin
       code_a <= scan_code;
       live_a <= scan_alive;
-      power_mantissa_a <= power_mantissa[scan_code] >> (power_exponent - power_shift[scan_code]);
+      power_mantissa_a <= power_picked[15:0] >> (power_exponent - power_picked[20:16]);
     end
   end
 
   // gain mantissa, two bits a step, with the bit below them for the booth digit
   always_ff @(posedge clk) begin
     if (state == RANK && phase == 4'd0) begin
-      gain_digits <= gain_mantissa[scan_code] >> (gain_exponent - gain_shift[scan_code]);
+      gain_digits <= gain_picked[15:0] >> (gain_exponent - gain_picked[20:16]);
       gain_carry <= 1'b0;
     end
     else if (state == RANK) begin
@@ -246,14 +329,12 @@ module jd_ranker (
   logic               negative;
   logic [37:0]        sum_wide;
   logic [2:0]         booth;
-  logic               forming;
 
-  assign forming = state == FIND && scan_code <= 4'd2;
 
   always_comb begin
     booth = {gain_digits[1:0], gain_carry};
     if (forming)
-      booth = scan_code == 4'd2 ? 3'b011 : 3'b001;
+      booth = forming_last ? 3'b011 : 3'b001;
     case (booth)
       3'b001, 3'b010: magnitude = 37'(multiplicand);
       3'b011, 3'b100: magnitude = 37'({multiplicand, 1'b0});
@@ -280,7 +361,7 @@ module jd_ranker (
   always_ff @(posedge clk) begin
     if (decide)
       multiplicand <= 35'(threshold);
-    else if (forming && scan_code != 4'd2)
+    else if (forming && !forming_last)
       multiplicand <= {multiplicand[33:0], 1'b0};
     else if (state == FIND && scan_code == 4'd3)
       multiplicand <= 35'(accumulator);

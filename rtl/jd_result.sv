@@ -431,7 +431,14 @@ module jd_result #(
   logic [15:0]        scaled_im;
   logic signed [15:0] first_re;
   logic signed [15:0] first_im;
-  logic signed [16:0] multiplier;
+  logic [7:0]         multiplier_one;
+  logic [7:0]         multiplier_two;
+  logic [7:0]         multiplier_negative;
+  logic               multiplier_top;
+  logic [39:0]        product_re_sum;
+  logic [39:0]        product_re_carry;
+  logic [39:0]        product_im_sum;
+  logic [39:0]        product_im_carry;
   logic signed [39:0] product_re;
   logic signed [39:0] product_im;
   logic [15:0]        final_re;
@@ -510,19 +517,82 @@ module jd_result #(
     .result(scaled_im)
   );
 
+  // The reciprocal is recoded into radix-4 Booth digits as it is read, and
+  // the multiply leaves its product in carry-save form, so that the carry
+  // propagates in the final write-back's cycle.
+  function automatic logic [16:0] partial(input logic [15:0] multiplicand, input logic one,
+                                          input logic two, input logic negative);
+    logic [16:0] selected;
+    selected = ({17{one}} & {multiplicand[15], multiplicand}) | ({17{two}} & {multiplicand, 1'b0});
+    selected = selected ^ {17{negative}};
+    return {!selected[16], selected[15:0]};
+  endfunction
+
+  function automatic logic [79:0] compress(input logic [39:0] first, input logic [39:0] second,
+                                           input logic [39:0] third);
+    logic [39:0] carry;
+    carry = (first & second) | (third & (first ^ second));
+    return {carry[38:0], 1'b0, first ^ second ^ third};
+  endfunction
+
+  // sum and carry words of the product less PRODUCT_BIAS, modulo 2^40
+  function automatic logic [79:0] scale_term(input logic [15:0] multiplicand, input logic [7:0] one,
+                                             input logic [7:0] two, input logic [7:0] negative,
+                                             input logic top);
+    logic [39:0] rows [9];
+    logic [39:0] level1 [6];
+    logic [39:0] level2 [4];
+    logic [39:0] level3 [3];
+    for (int digit = 0; digit < 8; digit++) begin
+      rows[digit] = 40'(partial(multiplicand, one[digit], two[digit], negative[digit])) << (2 * digit);
+      if (digit > 0)
+        rows[digit][2 * digit - 2] = negative[digit - 1];
+    end
+    rows[8] = 40'(signed'(multiplicand & {16{top}})) << 16;
+    rows[8][14] = negative[7];
+    for (int group = 0; group < 3; group++)
+      {level1[2 * group + 1], level1[2 * group]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    for (int group = 0; group < 2; group++)
+      {level2[2 * group + 1], level2[2 * group]} = compress(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]);
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    return compress(level3[0], level3[1], level3[2]);
+  endfunction
+
+  // the eight partial products' offsets, -21845 * 2^16
+  localparam logic [39:0] PRODUCT_BIAS = 40'hff_aaab_0000;
+
+  function automatic logic [39:0] product_sum(input logic [39:0] sum, input logic [39:0] carry);
+    logic [79:0] words;
+    words = compress(sum, carry, PRODUCT_BIAS);
+    return prefix_add(words[39:0], words[79:40], 1'b0);
+  endfunction
+
+  logic [15:0] multiplier_value;
+
+  assign multiplier_value = (tag8.action == ACTION_DIAGONAL) ? 16'd16384 : recip_m[tag8.recip];
+
   always_ff @(posedge clk) begin
     first_re <= scaled_re;
     first_im <= scaled_im;
-    if (tag8.action == ACTION_DIAGONAL)
-      multiplier <= 17'sd16384;
-    else
-      multiplier <= 17'(recip_m[tag8.recip]);
+    for (int digit = 0; digit < 8; digit++) begin
+      logic low;
+      low = (digit == 0) ? 1'b0 : multiplier_value[2 * digit - 1];
+      multiplier_one[digit] <= multiplier_value[2 * digit] ^ low;
+      multiplier_two[digit] <= (multiplier_value[2 * digit + 1] && !multiplier_value[2 * digit] && !low)
+                               || (!multiplier_value[2 * digit + 1] && multiplier_value[2 * digit] && low);
+      multiplier_negative[digit] <= multiplier_value[2 * digit + 1];
+    end
+    multiplier_top <= multiplier_value[15];
   end
 
   always_ff @(posedge clk) begin
-    product_re <= 40'(first_re * multiplier);
-    product_im <= 40'(first_im * multiplier);
+    {product_re_carry, product_re_sum} <= scale_term(first_re, multiplier_one, multiplier_two, multiplier_negative, multiplier_top);
+    {product_im_carry, product_im_sum} <= scale_term(first_im, multiplier_one, multiplier_two, multiplier_negative, multiplier_top);
   end
+
+  assign product_re = product_sum(product_re_sum, product_re_carry);
+  assign product_im = product_sum(product_im_sum, product_im_carry);
 
   jd_write_back u_final_re (
     .value (product_re),

@@ -262,12 +262,18 @@ module jd_sequencer #(
     return count;
   endfunction
 
+  // summed as a tree, because a running count maps to a chain of sixteen adders
   function automatic logic [4:0] population(input logic [15:0] mask);
-    logic [4:0] count;
-    count = 5'd0;
-    for (int code = 0; code < 16; code++)
-      count = count + {4'd0, mask[code]};
-    return count;
+    logic [1:0] pairs [8];
+    logic [2:0] quads [4];
+    logic [3:0] octets [2];
+    for (int index = 0; index < 8; index++)
+      pairs[index] = {1'b0, mask[2 * index]} + {1'b0, mask[2 * index + 1]};
+    for (int index = 0; index < 4; index++)
+      quads[index] = {1'b0, pairs[2 * index]} + {1'b0, pairs[2 * index + 1]};
+    for (int index = 0; index < 2; index++)
+      octets[index] = {1'b0, quads[2 * index]} + {1'b0, quads[2 * index + 1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
   // compaction: each code's position is the count of set mask bits below
@@ -1734,6 +1740,24 @@ module jd_sequencer #(
       current_d <= pivot_d;
   end
 
+  // The settling compare is registered every cycle, in two steps. Its
+  // inputs are stable from the pivot's input to its result, which are at
+  // least twelve cycles apart, so the register holds the compare when the
+  // result arrives.
+  logic [28:0] previous_picked;
+  logic        d_moved;
+
+  always_ff @(posedge clk) begin
+    previous_picked <= previous_d[pivot_code];
+    if (current_d[28:0] >= previous_picked)
+      d_moved <= current_d[28:0] - previous_picked > {8'd0, d_magnitude[28:8]};
+    else
+      d_moved <= previous_picked - current_d[28:0] > {8'd0, d_magnitude[28:8]};
+  end
+
+  moved_current: assert property (@(posedge clk) disable iff (!rst_n)
+    pivot_done |-> d_moved == (d_difference > {8'd0, d_magnitude[28:8]}));
+
   for (genvar index = 0; index < 16; index++) begin : g_previous
     logic previous_clk;
 
@@ -1836,7 +1860,7 @@ module jd_sequencer #(
           noise_dead[pivot_code] <= 1'b1;
         else if (pivot_dead)
           live[pivot_code] <= 1'b0;
-        else if (row != 3'd0 && d_difference > {8'd0, d_magnitude[28:8]})
+        else if (row != 3'd0 && d_moved)
           row_settled <= 1'b0;
       end
 
