@@ -205,10 +205,10 @@ def loads(net):
 
 
 def through_buffers(net):
-    """Nets reached from a net through buffers."""
+    """Nets reached from a net through buffers and the hold repair's delay cells."""
     found = [net]
     for iterm in loads(net):
-        if re.match(r"sg13g2_buf_", iterm.getInst().getMaster().getName()):
+        if re.match(r"sg13g2_(buf_|dlygate)", iterm.getInst().getMaster().getName()):
             found += through_buffers(iterm.getInst().findITerm("X").getNet())
     return found
 

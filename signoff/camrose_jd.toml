@@ -97,6 +97,11 @@ from = ["u_command_send.held", "u_status_send.held"]
 reason = "held command and status words, loaded only while their request is low and read once the synchronized request is seen"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_command.reply"]
+reason = "the command outcome and slot tag, loaded in clk_jd when a command is taken and read in clk_ctl only with the synchronized acknowledge that follows it; no new command can be sent before that acknowledge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_jd_n", "rst_ctl_n"]
 modes = ["func"]
