@@ -32,10 +32,10 @@ check: signoff-sources place signoff-early check-floorplan check-reset-x
 
 # full sign-off of the routed design in both modes, with the project's own checks
 signoff: $(BUILD_DIR)/final.gds
-	@own=0; $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift \
-	  SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || own=1; \
-	  signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) || exit 1; \
-	  [ $$own -eq 0 ] || { echo "an own check failed"; exit 1; }
+	@so=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) || so=1; \
+	  $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift \
+	    SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || exit 1; \
+	  [ $$so -eq 0 ]
 
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something; its record is the file named in the first column.
-Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, with ideal clocks before the tree.
-Overflow is the global router's total; DRC is the router's count after detailed routing, which no run has reached.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, with ideal clocks before the tree and propagated clocks after it; r09's routed timing is the sign-off command's.
+Overflow is the global router's total; DRC is the router's count after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,48 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
      -
      - 1.62 at floorplan (84,554 cells)
+   * - r07_clock_tree
+     - 3bcacfa
+     - clock tree (placement parasitics)
+     - -2.216
+     - -1,742
+     - -0.216
+     -
+     -
+     - 3.06 after repair
+   * - r08_groute_placed
+     - 3bcacfa
+     - global route of the placed design
+     - -3.717
+     - -2,845
+     -
+     - 1,588
+     -
+     -
+   * - r09_first_full_pass
+     - 82a7878
+     - detailed route, GDS, sign-off
+     - -3.864
+     - -1,443
+     - -0.699
+     - 299
+     - 2
+     - 3.06 (60% of the core)
+   * - r10_timing_round_three
+     - 32589c5
+     - placement
+     - -0.704
+     - -139.3
+     - -0.695
+     -
+     -
+     - 1.39 synthesized (79,100 cells)
+   * - r11_tree_round_three
+     - 32589c5
+     - clock tree, repair, global route
+     - -1.507
+     - -348.2
+     - 0.029
+     - 596
+     -
+     -

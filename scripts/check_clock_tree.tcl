@@ -22,7 +22,9 @@ set ::clock_tree_built 1
 source $::env(SDC_FUNC)
 
 # parasitics
-# A routed database is extracted, anything earlier is estimated from placement.
+# A routed database is timed on the sign-off command's slow-corner SPEF, given as CLOCK_SPEF, because
+# the flow's own extraction without via resistance read 40% short; anything earlier is estimated
+# from placement.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -31,8 +33,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {![info exists ::env(CLOCK_SPEF)] || ![file isfile $::env(CLOCK_SPEF)]} {
+    fail "routed database without the sign-off SPEF (CLOCK_SPEF)"
+  }
+  read_spef $::env(CLOCK_SPEF)
 } else {
   estimate_parasitics -placement
 }
