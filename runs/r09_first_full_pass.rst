@@ -63,6 +63,21 @@ The lines below are those the run had printed when this record was written; gate
                       fail hold/func/fast_1p32V_m40C: -0.56764 ns (at least 0), u_regs.irq_enable[1]$_DFFE_PN0P_/Q to
                       u_regs.result_cycles[11]$_DFF_PN0_/SCD; 48 of 26029 endpoints miss
 
+Later lines of the same run:
+
+.. code-block:: text
+
+   FAIL  routing      fail rules/Min_Area/Metal2: 15883 ...; fail rules/Min_Area/Metal3: 2235 ...; fail rules/Min_Area/Metal4: 955 ...
+                      fail rules/Metal_Spacing/Metal2: 7 ...; fail shorts: 2 shorts: VSS to net67779 on Metal5 at 2181.140 1546.720 um, ...
+                      note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   PASS  exceptions, constrained, sdc, power
+   FAIL  clocks       fail slew/func/typ_1p20V_25C: 760.08 ps (at most 150), u_regs.result_cycles[11]$_DFF_PN0_/CLK; 11 of 12536 pins over
+   FAIL  lvs          fail shorts: 1 shorts: VDD [...] with VSS [...] with net67779 [_116936_/B1 (1440.96, 1638.63)]
+
+The minimum-area faults come from the final stage, which wrote its database and DEF after its own extraction; commit 15a3fca writes them first.
+Rewriting this run's final views that way (build/v7b) and checking routing again is recorded below if it finished.
+The clock slew and the clk_ctl hold miss sit on the same branch, the register file's result registers behind their clock gate, whose tree the builder gave four levels and about 544 um of average sink wire.
+
 The unlisted crossing is the command reply, which the register file reads only with the synchronized acknowledge; commit d6a44a0 lists it as a qualified crossing.
 Equivalence of the RTL and the routed netlist passed with scan_en and test_mode at 0.
 

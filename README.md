@@ -28,10 +28,12 @@ Each row names the run that gave its figure; each run's record is in runs/.
 | clock insertion delay | 3.0 ns | clk_jd 3.164 ns routed (2.68 ns estimated after the tree) | r09, `make check-clock-tree` on the sign-off SPEF | open |
 | synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100, of which 4,760 buffers | r10 | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,859 x 1,788 um (1.60:1) at 52.0% | r06 | not frozen |
-| detailed-route violations | 0 | 2 (Metal5 shorts over SOL1) | r09 | open |
+| detailed-route violations | 0 | 2 (Metal5 shorts over SOL1); sign-off routing check also 7 spacing and 19,073 minimum-area faults from the final stage's write order (mended) | r09 | open |
+| clock-pin slew at typical | 150 ps | 760 ps on 11 clk_ctl pins | r09, sign-off clocks check | open |
 | antennas | clean | 374 nets unrepaired | r09, sign-off antenna check | open |
 | static IR drop | 3% per rail | sign-off run still running at this commit | r09 | open |
-| DRC, LVS, gate simulation | clean, all runs pass | sign-off run still running at this commit | r09 | open |
+| LVS | clean | VDD, VSS and one signal net shorted (the router's two shorts) | r09, sign-off lvs check | open |
+| DRC, gate simulation | clean, all runs pass | sign-off run still running at this commit | r09 | open |
 | coverage | 90% lines and branches | 99.13% and 97.97% | sign-off coverage check, commit 32589c5 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants check, commit 32589c5 | met |
 | functional ECO | proved and signed off | not started | none | open |
