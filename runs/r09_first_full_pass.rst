@@ -73,6 +73,10 @@ Later lines of the same run:
    PASS  exceptions, constrained, sdc, power
    FAIL  clocks       fail slew/func/typ_1p20V_25C: 760.08 ps (at most 150), u_regs.result_cycles[11]$_DFF_PN0_/CLK; 11 of 12536 pins over
    FAIL  lvs          fail shorts: 1 shorts: VDD [...] with VSS [...] with net67779 [_116936_/B1 (1440.96, 1638.63)]
+   PASS  macros, gatesim (22 of 22 items)
+   PASS  ir           note: static, with ideal supplies: VDD over its 47 pin shapes on TopMetal1; VSS over its 48 pin shapes on TopMetal1
+
+The IR drop read 0.05% on VDD and 0.07% on VSS; fed at every TopMetal1 pin shape with no package or pad model, it says little about the grid itself.
 
 The minimum-area faults come from the final stage, which wrote its database and DEF after its own extraction; commit 15a3fca writes them first.
 Rewriting this run's final views that way (build/v7b) and checking routing again is recorded below if it finished.

@@ -31,9 +31,10 @@ Each row names the run that gave its figure; each run's record is in runs/.
 | detailed-route violations | 0 | 2 (Metal5 shorts over SOL1); sign-off routing check also 7 spacing and 19,073 minimum-area faults from the final stage's write order (mended) | r09 | open |
 | clock-pin slew at typical | 150 ps | 760 ps on 11 clk_ctl pins | r09, sign-off clocks check | open |
 | antennas | clean | 374 nets unrepaired | r09, sign-off antenna check | open |
-| static IR drop | 3% per rail | sign-off run still running at this commit | r09 | open |
+| static IR drop | 3% per rail | 0.05% VDD, 0.07% VSS, fed at every TopMetal1 pin shape, with no package or pad model | r09, sign-off ir check | met as the command measures it |
 | LVS | clean | VDD, VSS and one signal net shorted (the router's two shorts) | r09, sign-off lvs check | open |
-| DRC, gate simulation | clean, all runs pass | sign-off run still running at this commit | r09 | open |
+| gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r09, sign-off gatesim check | met |
+| DRC | clean | sign-off run still running at this commit | r09 | open |
 | coverage | 90% lines and branches | 99.13% and 97.97% | sign-off coverage check, commit 32589c5 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants check, commit 32589c5 | met |
 | functional ECO | proved and signed off | not started | none | open |
