@@ -73,13 +73,13 @@ Later lines of the same run:
    PASS  exceptions, constrained, sdc, power
    FAIL  clocks       fail slew/func/typ_1p20V_25C: 760.08 ps (at most 150), u_regs.result_cycles[11]$_DFF_PN0_/CLK; 11 of 12536 pins over
    FAIL  lvs          fail shorts: 1 shorts: VDD [...] with VSS [...] with net67779 [_116936_/B1 (1440.96, 1638.63)]
-   PASS  macros, gatesim (22 of 22 items)
+   PASS  macros, gatesim (22 of 22 items), mutants (29 of 30, 17 of 20 in control; the four survivors listed in the README)
    PASS  ir           note: static, with ideal supplies: VDD over its 47 pin shapes on TopMetal1; VSS over its 48 pin shapes on TopMetal1
 
 The IR drop read 0.05% on VDD and 0.07% on VSS; fed at every TopMetal1 pin shape with no package or pad model, it says little about the grid itself.
 
 The minimum-area faults come from the final stage, which wrote its database and DEF after its own extraction; commit 15a3fca writes them first.
-Rewriting this run's final views that way (build/v7b) and checking routing again is recorded below if it finished.
+With this run's final views written that way (build/v7b), `signoff run ... --only routing` left only the two Metal5 shorts: the spacing and minimum-area faults were gone.
 The clock slew and the clk_ctl hold miss sit on the same branch, the register file's result registers behind their clock gate, whose tree the builder gave four levels and about 544 um of average sink wire.
 
 The unlisted crossing is the command reply, which the register file reads only with the synchronized acknowledge; commit d6a44a0 lists it as a qualified crossing.

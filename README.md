@@ -28,7 +28,7 @@ Each row names the run that gave its figure; each run's record is in runs/.
 | clock insertion delay | 3.0 ns | clk_jd 3.164 ns routed (2.68 ns estimated after the tree) | r09, `make check-clock-tree` on the sign-off SPEF | open |
 | synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100, of which 4,760 buffers | r10 | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,859 x 1,788 um (1.60:1) at 52.0% | r06 | not frozen |
-| detailed-route violations | 0 | 2 (Metal5 shorts over SOL1); sign-off routing check also 7 spacing and 19,073 minimum-area faults from the final stage's write order (mended) | r09 | open |
+| detailed-route violations | 0 | 2 (Metal5 shorts over SOL1); the first sign-off routing check also had 7 spacing and 19,073 minimum-area faults from the final stage's write order, gone on views written first | r09, sign-off routing check | open |
 | clock-pin slew at typical | 150 ps | 760 ps on 11 clk_ctl pins | r09, sign-off clocks check | open |
 | antennas | clean | 374 nets unrepaired | r09, sign-off antenna check | open |
 | static IR drop | 3% per rail | 0.05% VDD, 0.07% VSS, fed at every TopMetal1 pin shape, with no package or pad model | r09, sign-off ir check | met as the command measures it |
@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench`, the flow through placement (synthesis, floorplan, power grid, global placement, scan and spare set, placement with setup repair), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-With setup repair at placement its stages' measured times add up to about 35 minutes at 8 threads, over the 20 minutes aimed at; CI has not been run on a clean clone since that change.
+With setup repair at placement it took about 37 minutes at 8 threads through `.ci/run` on a clean clone with an empty HOME (commit e47fc87, passing), over the 20 minutes aimed at.
 
 `make signoff` builds the design through the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`) and the final database, netlist and GDS (`final`), then runs the own checks below and `signoff run signoff/camrose_jd.toml` in both modes.
 With the committed settings the global route must end without overflow, which no run has shown yet; r09 reached GDS with ALLOW_CONGESTION=1, GRT_ITERATIONS=15 and ANTENNA_REPAIR=0, so `make signoff` from a clean checkout has not yet reached GDS.
