@@ -76,6 +76,11 @@ Later lines of the same run:
    PASS  macros, gatesim (22 of 22 items), mutants (29 of 30, 17 of 20 in control; the four survivors listed in the README)
    PASS  ir           note: static, with ideal supplies: VDD over its 47 pin shapes on TopMetal1; VSS over its 48 pin shapes on TopMetal1
 
+   FAIL  rtl          fail registers: 4865 of 12738 registers' next states differ from the RTL: u_core.u_sequencer.base[2], ...
+                      note: 129 registers of the RTL have no partner: u_core.u_sequencer.phase[2], u_core.cb_wdata[62], ...
+                      note: 45 registers of the final netlist have no partner: u_core.u_pivot.table_value[0], ...
+
+The equivalence of the synthesized and the routed netlist passed and gate simulation of both passed, so the RTL-to-layout mismatch is suspected to come from registers that synthesis merged, removed or created (the pivot table's value register has no RTL partner); it has not been traced.
 The IR drop read 0.05% on VDD and 0.07% on VSS; fed at every TopMetal1 pin shape with no package or pad model, it says little about the grid itself.
 
 The minimum-area faults come from the final stage, which wrote its database and DEF after its own extraction; commit 15a3fca writes them first.
