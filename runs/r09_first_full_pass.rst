@@ -49,7 +49,7 @@ Sign-off
 --------
 
 `signoff run signoff/camrose_jd.toml -D build=build/v7 -j 8`, from a checkout of commit 82a7878, started at 05:54 on this run's files.
-The lines below are those the run had printed when this record was written; gate simulation, mutants, DRC, LVS, IR drop and the remaining checks were still running, and their results are not recorded here.
+The lines below are those the run had printed when this record was written; gate simulation, mutants, DRC, LVS, IR drop and the remaining checks were still running; the later lines follow, and DRC had not finished when the records were last written.
 
 .. code-block:: text
 

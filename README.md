@@ -36,7 +36,7 @@ Each row names the run that gave its figure; each run's record is in runs/.
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r09, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r09, sign-off equiv check | met |
 | equivalence, RTL to routed netlist | proved | 4,865 of 12,738 register next states unmatched | r09, sign-off rtl check | open |
-| DRC | clean | sign-off run still running at this commit | r09 | open |
+| DRC | clean | not measured: the sign-off DRC of r09 had not finished after two and a half hours, on a GDS streamed before the write-order fix | r09 | open |
 | coverage | 90% lines and branches | 99.13% and 97.97% | sign-off coverage check, commit 32589c5 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants check, commit 32589c5 | met |
 | functional ECO | proved and signed off | not started | none | open |
