@@ -1,7 +1,7 @@
 r10: third timing round, cycle-exact
 ====================================
 
-Run: `make place` (8 threads) on commit 32589c5.
+Run: `make place` (8 threads) on commit 32589c5, and `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants -j 4` on the same RTL, which passed all five (slot cycles 56,712).
 
 Changes, each cycle-exact (workload run's golden trace matches, 11 of 11 bench runs pass, 4 of 4 unit benches pass, and the bench built with assertions on passes with none firing):
 

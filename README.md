@@ -19,9 +19,9 @@ Each row names the run that gave its figure; each run's record is in runs/.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | sign-off bench check, commit 32589c5 | met |
-| testbench runs on RTL | all pass | 11 of 11 | sign-off bench check, commit 32589c5 | met |
-| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run, golden trace, commit 32589c5 | met |
+| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r10 (sign-off bench check on commit 32589c5) | met |
+| testbench runs on RTL | all pass | 11 of 11 | r10 (sign-off bench check on commit 32589c5) | met |
+| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | r10 (workload run, golden trace, commit 32589c5) | met |
 | clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.704 ns, TNS -139.3 ns | r10 | open |
 | clk_jd and clk_ctl setup and hold, every mode and corner, routed | 0 | setup -3.864 ns (2,704 endpoints), hold -0.699 ns | r09, sign-off slack check | open |
 | slew, capacitance | Liberty and SDC limits | 225 slew and 167 capacitance misses at slow | r09, sign-off electrical check | open |
@@ -37,8 +37,8 @@ Each row names the run that gave its figure; each run's record is in runs/.
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r09, sign-off equiv check | met |
 | equivalence, RTL to routed netlist | proved | 4,865 of 12,738 register next states unmatched | r09, sign-off rtl check | open |
 | DRC | clean | not measured: the sign-off DRC of r09 had not finished after two and a half hours, on a GDS streamed before the write-order fix | r09 | open |
-| coverage | 90% lines and branches | 99.13% and 97.97% | sign-off coverage check, commit 32589c5 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | sign-off mutants check, commit 32589c5 | met |
+| coverage | 90% lines and branches | 99.13% and 97.97% | r10 (sign-off coverage check on commit 32589c5) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | r10 (sign-off mutants check on commit 32589c5) | met |
 | functional ECO | proved and signed off | not started | none | open |
 
 ## Building and testing
