@@ -430,7 +430,7 @@ At the estimate of 31,000 cells of about 19 um2 each with scan, the cells take 0
 The ten 256x64 macros (784.48 x 118.78 um, 93,181 um2 each) and the two 256x32 macros (416.64 x 118.78 um, 49,488 um2 each) take 1.031 mm2.
 The core is then (0.589 + 1.031) / 0.52 = 3.115 mm2, which at 1.6:1 is 2,232 x 1,395 um.
 On the kit's site of 0.48 x 3.78 um this becomes 4,646 sites by 369 rows, 2,230.08 x 1,394.82 um.
-The cell area is an estimate and the outline follows the measured area at RTL freeze.
+The cell area is an estimate and the outline follows the measured area at RTL freeze: the frozen netlist's 1.645 mm2 of cells with scan gives a core of 2,869.44 x 1,795.50 um and a die of 2,889.60 x 1,818.18 um, which the flow now holds fixed.
 The first synthesis of the whole design (runs r01 and r04) measured 80,756 cells of 1.32 mm2 before scan, so the planned size is corrected to about 81,000 cells with no padding and no cut in function.
 The lanes are 37,084 of them, because a 16 x 16 multiplier maps to about 1,600 cells in this kit, which has no full-adder cell.
 With scan flops the flow measures 1.574 mm2 of cells, so the core becomes (1.574 + 1.031) / 0.52 = 5.01 mm2, 2,831 x 1,773 um at 1.6:1 (run r04).
@@ -443,7 +443,7 @@ Macros with their pins down are placed R0 and those with their pins up MX, so th
 from north  height     orientation  contents
 ==========  =========  ===========  ========
 row A       118.78 um  R0           COR0, COR1 and RSP0 flush with the north edge, with a gap at mid-width for the register port
-channel N   120 um                  interface flops of rows A and B, register file and crossings below the register port
+channel N   160 um                  interface flops of rows A and B, register file and crossings below the register port
 row B       118.78 um  MX           SOL0, SOL1, back to back with row C
 row C       118.78 um  R0           FAC0, FAC1
 spine       550 um                  lanes 0 and 2 in the west half, lanes 1 and 3 in the east half, pivot unit, sequencer and issue loop at the centre, ranker and its spare set, loader at the west end, output stage at the east end
@@ -452,7 +452,8 @@ channel S   110 um                  interface flops of row E, clk_jd entry
 row E       118.78 um  MX           CB0, CB1 and RSP1 flush with the south edge, with a gap at mid-width for the south pins
 ==========  =========  ===========  ========
 
-The rows and channels add up to 1,373.9 um, and the remaining 20.9 um of the core height goes to the macro halos.
+The first plan gave channel N 120 um, and the rows and channels then added up to 1,373.9 um of the estimated core.
+A global route of the frozen netlist (run r11) overflowed only in the north, 315 of its 572 reported overflows in channel N, which five macros' pin edges face, and the rest over the rows beside it, so channel N is widened to 160 um and the spine gives up the 40 um.
 Rows B, C and D each keep 661 um of free width (2,230 less two 784.48 um macros), and rows A and E keep 244 um.
 The spine and the two channels hold 2,230 x 780 um = 1.739 mm2 of logic area, so cell density there starts near 34% (estimate), which leaves room for about 830 hold delay chains, repair buffers and a cell count above the estimate.
 The factor banks, which each lane reads and writes every cycle, face the spine from rows C and D.

@@ -22,12 +22,17 @@ export CLOCK_GATE_MIN_FLOPS = 4
 SYNTH_SETTINGS = ABC_DELAY_PS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS DONT_USE_CELLS
 
 # floorplan
-# CELL_AREA_UM2 empty sizes the core from the netlist; it is fixed at RTL freeze
-export CELL_AREA_UM2 =
+# The outline is fixed at RTL freeze: CELL_AREA_UM2 is the cell area, scan flops included, that the
+# floorplan stage measured on the frozen netlist, so the core is 2,869.44 x 1,795.50 um and the die
+# 2,889.60 x 1,818.18 um whatever a later synthesis gives. Empty sizes the core from the netlist.
+export CELL_AREA_UM2 = 1644824.4
 export CORE_UTILIZATION = 52
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10.08
-export CHANNEL_NORTH = 120
+# Channel N is 160 um rather than the first plan's 120: a global route of the frozen netlist (run r11)
+# overflowed only in the north, 315 of the 572 reported in channel N, where the pins of COR0, COR1,
+# RSP0, SOL0 and SOL1 all face it, and the rest over rows A to C beside it.
+export CHANNEL_NORTH = 160
 export CHANNEL_SOUTH = 110
 export CORRIDOR_WIDTH = 300
 export MACRO_HALO = 6
@@ -89,7 +94,9 @@ REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_
 # global route for routing, antennas and fill
 export MIN_CLOCK_LAYER = Metal4
 export ALLOW_CONGESTION = 0
-export GRT_ITERATIONS = 100
+# Thirty rounds of rip-up and reroute: r11's route of the older floorplan had stopped improving well
+# before that, and each round takes about 40 s at this size.
+export GRT_ITERATIONS = 30
 # Repair on global-route parasitics took over half an hour at this size without finishing, so
 # it is off and the remaining misses are left to the routed database.
 export GRT_REPAIR = 0
