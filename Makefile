@@ -23,7 +23,7 @@ HASH_DIR := $(BUILD_DIR)/hash
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all check signoff signoff-sources signoff-early check-floorplan
-.PHONY: synth floorplan pdn gplace scan place groute cts repair grt route final run-tcl clean-flow
+.PHONY: synth floorplan pdn gplace scan place groute cts repair grt route eco final run-tcl clean-flow
 
 all: groute
 
@@ -81,6 +81,8 @@ STAGE_INPUTS_grt = flow/common.tcl flow/grt.tcl $(SDC_FILES)
 STAGE_SETTINGS_grt = $(GRT_SETTINGS) $(REPAIR_SETTINGS)
 STAGE_INPUTS_route = flow/common.tcl flow/route.tcl
 STAGE_SETTINGS_route = $(ROUTE_SETTINGS)
+STAGE_INPUTS_eco = flow/common.tcl flow/eco.tcl $(SDC_FILES)
+STAGE_SETTINGS_eco = $(ECO_SETTINGS)
 STAGE_INPUTS_final = flow/common.tcl flow/final.tcl $(SDC_FILES)
 STAGE_SETTINGS_final =
 
@@ -96,6 +98,7 @@ cts: $(BUILD_DIR)/8_cts.odb
 repair: $(BUILD_DIR)/9_repair.odb
 grt: $(BUILD_DIR)/10_grt.odb
 route: $(BUILD_DIR)/11_route.odb
+eco: $(BUILD_DIR)/12_eco.odb
 final: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
@@ -116,6 +119,7 @@ $(BUILD_DIR)/8_cts.odb: $(BUILD_DIR)/6_place.odb $(HASH_DIR)/cts.sha
 $(BUILD_DIR)/9_repair.odb: $(BUILD_DIR)/8_cts.odb $(HASH_DIR)/repair.sha
 $(BUILD_DIR)/10_grt.odb: $(BUILD_DIR)/9_repair.odb $(HASH_DIR)/grt.sha
 $(BUILD_DIR)/11_route.odb: $(BUILD_DIR)/10_grt.odb $(HASH_DIR)/route.sha
+$(BUILD_DIR)/12_eco.odb: $(BUILD_DIR)/11_route.odb $(HASH_DIR)/eco.sha
 
 $(BUILD_DIR)/%.odb:
 	@mkdir -p $(LOG_DIR)
@@ -128,7 +132,7 @@ $(BUILD_DIR)/%.odb:
 # LEF files relative to the DEF. Some of the SRAMs' bit-cell kit cells are empty in the kit's own
 # layout, so those alone may stay empty.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/11_route.odb $(HASH_DIR)/final.sha
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/12_eco.odb $(HASH_DIR)/final.sha
 	@mkdir -p $(LOG_DIR)
 	@start=$$(date +%s); echo final; \
 	  $(OPENROAD) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -20 $(LOG_DIR)/final.log; exit 1; }; \
@@ -141,9 +145,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map > $(LOG_DIR)/gds.log 2>&1
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD_DIR)/final.def \
 	  -rd in_files="$(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
-	mv $@.new $@
+	mv $(@:.gds=.partial.gds) $@
 
 # tools
 # make run-tcl SCRIPT=file.tcl runs a script of one's own with the flow's settings

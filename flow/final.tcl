@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage_corners 11_route
+load_stage_corners 12_eco
 read_constraints $::env(SDC_FUNC) 1
 
 # views
