@@ -95,7 +95,7 @@ One pass has been routed (run r09) and no ECO has been run, so the rows that nee
      - With an empty surviving mask, refactor and solve 2 run on nothing and sym_last is never sent.
      - minor
      - An empty mask ends the slot with DONE, the interrupt, a survivor count of 0 and no symbols.
-     - case all_drop in run codes, and the slot with every chip zero in run pivots
+     - case all_drop and the slot with every chip zero, both in run codes
      - fixed, passes
    * - DR13
      - A two-entry skid buffer overflows with three or four output reads in flight when sym_ready falls.

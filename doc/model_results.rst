@@ -55,10 +55,10 @@ The generator checks that each case's status is the one its name claims.
      - 15
      - 5 5 5
    * - drop_middle
-     - code 7 carries noise only
-     - ff7f00f2
-     - 15
-     - 5 5 5
+     - codes 2, 6, 7, 9, 12 and 15 have responses and code 7 carries noise only, a short slot for the run of both resets
+     - 92440052
+     - 5
+     - 3 3 3
    * - drop_last
      - code 15 carries noise only
      - 7fff00fa
@@ -70,10 +70,10 @@ The generator checks that each case's status is the one its name claims.
      - 16
      - 4 4 0
    * - all_drop
-     - THRESHOLD 0xFFFFFF, no code kept, no symbols
+     - the responses and chips of scale_base with THRESHOLD 0xFFFFFF, no code kept, no symbols
      - 00000002
      - 0
-     - 4 4 0
+     - 2 2 0
    * - weak_45db
      - code 6 response 45 dB below the others, dead at its first pivot
      - ffbf00f2
@@ -105,20 +105,20 @@ The generator checks that each case's status is the one its name claims.
      - 16
      - 5 5 0
    * - single_code
-     - only code 9 active, refactor over one code
-     - 0200001a
+     - only code 13 active, refactor over one code, whose own pivots alone decide when the refactor settles (after three rows)
+     - 2000001a
      - 1
-     - 5 5 2
+     - 5 5 3
    * - low_snr
      - 10 codes active at 5 dB, THRESHOLD 16 times 1.6 times the noise power
      - 5b5b00a2
      - 10
      - 4 4 3
    * - base_wrap
-     - FIELD_BASE 800 and 300, so field 1 wraps past address 1023
-     - feff00fa
-     - 15
-     - 5 5 5
+     - FIELD_BASE 800 and 300, so field 1 wraps past address 1023, and codes 2, 4, 7, 8, 9 and 13 have responses with code 8 carrying noise only, a short slot for the back-pressure run
+     - 22940052
+     - 5
+     - 4 4 4
    * - noise_dead
      - code 5 response 27 dB below the others, live in both factors but dead at the noise pivot
      - ffdf00fa
@@ -140,7 +140,7 @@ The generator checks that each case's status is the one its name claims.
      - 4
      - 2 2 0
 
-STATUS.UNSETTLED is set in 10 of the 22 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
+STATUS.UNSETTLED is set in 9 of the 22 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
 
 Work per phase
 --------------

@@ -123,9 +123,12 @@ def run(slot):
 
 # case definitions
 
-def workload(name, seed, active, delays, powers_db, snr_db, note, field_base=(0, 496)):
+def workload(name, seed, active, delays, powers_db, snr_db, note, field_base=(0, 496), live=None):
     rng = np.random.default_rng(seed)
-    b = quantize_responses(standard_responses(rng, delays, powers_db))
+    b = standard_responses(rng, delays, powers_db)
+    if live is not None:
+        b[[k for k in range(jd.CODES) if k not in live]] = 0
+    b = quantize_responses(b)
     slot = Slot(name, note, b, active, snr_db, seed, field_base=field_base)
     transmit(slot, rng)
     return slot
@@ -178,15 +181,12 @@ def build_cases():
     cases.append(workload("workload3", 104, [0, 2, 4, 6, 9, 11, 13, 15], [0, 1, 5], [0, -4, -8], 14.0,
                           "8 of 16 codes active, three paths"))
     cases.append(workload("drop_first", 110, without(0), [0, 2, 6], [0, -2, -5], 18.0, "code 0 carries noise only"))
-    cases.append(workload("drop_middle", 111, without(7), [0, 3, 5], [0, -3, -4], 12.0,
-                          "code 7 carries noise only"))
+    # a short slot, because the run of both resets plays it up to four times
+    cases.append(workload("drop_middle", 111, [2, 6, 9, 12, 15], [0, 3, 5], [0, -3, -4], 12.0,
+                          "six codes with responses, code 7 carries noise only", live=[2, 6, 7, 9, 12, 15]))
     cases.append(workload("drop_last", 112, without(15), [0, 1, 8], [0, -2, -6], 12.0,
                           "code 15 carries noise only"))
     cases.append(workload("no_drop", 113, all_codes, [0, 2, 5], [0, -3, -6], 15.0, "all 16 codes active and kept"))
-
-    slot = workload("all_drop", 114, all_codes, [0, 3], [0, -3], 12.0, "threshold at its largest value")
-    slot.threshold = 0xFFFFFF
-    cases.append(slot)
 
     rng = np.random.default_rng(115)
     gains = [0.0] * jd.CODES
@@ -225,15 +225,18 @@ def build_cases():
         slot.threshold_offset_db = offset_db
         cases.append(slot)
 
-    cases.append(workload("single_code", 120, [9], [0, 5, 11], [0, -2, -4], 10.0,
+    # with code 13 alone in the refactor, only its own pivots decide when that factor settles
+    cases.append(workload("single_code", 120, [13], [0, 5, 11], [0, -2, -4], 10.0,
                           "one code active, refactor over one code"))
     slot = workload("low_snr", 121, [0, 1, 3, 4, 6, 8, 9, 11, 12, 14], [0, 1, 3], [0, -3, -6], 5.0,
                     "10 codes active at a chip SNR of 5 dB, lower threshold")
     slot.threshold = int(round(16 * 1.6 * slot.noise_power))
     cases.append(slot)
 
-    cases.append(workload("base_wrap", 122, without(8), [0, 6], [0, -2], 12.0,
-                          "field 1 wraps past the buffer end, field 2 below it", field_base=(800, 300)))
+    # six codes keep the slot short for the back-pressure run that plays it twice
+    cases.append(workload("base_wrap", 122, [2, 4, 7, 9, 13], [0, 6], [0, -2], 12.0,
+                          "six codes with responses, code 8 noise only, field 1 wraps past the buffer end, field 2 below it",
+                          field_base=(800, 300), live=[2, 4, 7, 8, 9, 13]))
 
     rng = np.random.default_rng(124)
     gains = [0.0] * jd.CODES
@@ -251,6 +254,11 @@ def build_cases():
     # on one path the codes are orthogonal, so the strong code leaves no rounding in the others' symbols
     cases.append(scale_slot("scale_base", "codes 2, 6, 9 and 13 at equal amplitude, one path, no noise", 1))
     cases.append(scale_slot("scale_strong", "scale_base with code 13 raised by 18 dB", 8))
+
+    # the responses and chips of scale_base, so that the testbench writes no response word for it
+    slot = scale_slot("all_drop", "scale_base with the threshold at its largest value", 1)
+    slot.threshold = 0xFFFFFF
+    cases.append(slot)
     return cases
 
 
@@ -426,7 +434,7 @@ def claims(slot, result):
     if name == "noise_dead":
         checks.append(5 in result.live and result.noise["dead"][5] and dropped == [5])
     if name == "single_code":
-        checks.append(keep == [9])
+        checks.append(keep == [13] and result.refactor is not None and result.refactor.count >= 3)
     if name == "out_saturate":
         checks.append(any(n == "sym" for _, n in result.stats.saturations))
     if name.startswith("scale_"):

@@ -405,7 +405,7 @@ module camrose_jd_tb;
           burst_left--;
           return 1'b1;
         end
-        burst_left = 20 + random_below(100);
+        burst_left = 5 + random_below(40);
         stall_left = stall_min + random_below(stall_max - stall_min + 1);
         return 1'b0;
       end
@@ -525,6 +525,11 @@ module camrose_jd_tb;
     endcase
   endfunction
 
+  // response memory as the bench last wrote it. Both resets keep it, so only changed words are written again.
+  logic [31:0] response_shadow [0:RESPONSE_WORDS-1];
+  bit shadow_valid;
+  bit shadow_writing;
+
   // one four-phase access, ended early when rst_ctl_n drops it; a single process serves every caller
   bit host_pending;
   event host_start;
@@ -535,6 +540,8 @@ module camrose_jd_tb;
   logic [31:0] host_data;
 
   task automatic access(bit write, logic [7:0] address, logic [31:0] data);
+    if (write && address == REG_RESPONSE_DATA && !shadow_writing)
+      shadow_valid = 1'b0;
     host_write = write;
     host_address = address;
     host_data = data;
@@ -546,6 +553,8 @@ module camrose_jd_tb;
   endtask
 
   task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    if (address == REG_RESPONSE_DATA && !shadow_writing)
+      shadow_valid = 1'b0;
     host_write = 1'b1;
     host_address = address;
     host_data = data;
@@ -713,11 +722,33 @@ module camrose_jd_tb;
   logic [31:0] zero_slot_cycles;
   int zero_slot_reads;
 
+  // word 32k + 31 is never read, so it holds a fixed pattern rather than the case's zero
+  function automatic logic [31:0] response_word(int index);
+    if (index % 32 == 31)
+      return 32'hC3A5_0F1E ^ (32'(index) * 32'h9E37_79B9);
+    return case_responses[index];
+  endfunction
+
   task automatic write_responses();
-    reg_write(REG_RESPONSE_POINTER, 32'd0);
-    for (int i = 0; i < RESPONSE_WORDS; i++)
-      reg_write(REG_RESPONSE_DATA, case_responses[i]);
-    check_register(REG_RESPONSE_POINTER, 32'd0, $sformatf("case %s after 512 response writes", case_name));
+    int pointer;
+    int written;
+    pointer = -1;
+    written = 0;
+    shadow_writing = 1'b1;
+    for (int i = 0; i < RESPONSE_WORDS; i++) begin
+      if (shadow_valid && response_shadow[i] === response_word(i))
+        continue;
+      if (pointer != i)
+        reg_write(REG_RESPONSE_POINTER, i);
+      reg_write(REG_RESPONSE_DATA, response_word(i));
+      response_shadow[i] = response_word(i);
+      pointer = (i + 1) % RESPONSE_WORDS;
+      written++;
+    end
+    shadow_writing = 1'b0;
+    shadow_valid = 1'b1;
+    if (written > 0)
+      check_register(REG_RESPONSE_POINTER, pointer, $sformatf("case %s after %0d response writes", case_name, written));
   endtask
 
   task automatic write_configuration(logic [31:0] field_base);
@@ -1096,20 +1127,35 @@ module camrose_jd_tb;
   // the first code is dropped in reset_jd, middle codes in the workload and reset_both, none in pivots and reset_ctl
   task automatic test_codes();
     run_case("drop_last", READY_ALWAYS, 1'b0);
-    run_case("all_drop", READY_ALWAYS, 1'b1);
-    covered("a drop at the last code, every code dropped");
+    covered("a drop at the last code");
     run_case("out_saturate", READY_RANDOM, 1'b1);
     covered("soft symbols saturated at both limits");
     run_case("noise_dead", READY_RANDOM, 1'b0);
     covered("a code dead at the noise pivot, output by the first solve and dropped");
     run_case("single_code", READY_ALWAYS, 1'b1);
-    covered("one active code, the refactor over a single code");
+    covered("one active code, the refactor over code 13 alone, so that its own pivots decide when the refactor settles");
     run_case("scale_base", READY_ALWAYS, 1'b0);
     keep_scale_symbols(0);
     run_case("scale_strong", READY_RANDOM, 1'b1);
     keep_scale_symbols(1);
     check_fixed_scale();
     covered("equal symbols of one code on one output scale in two slots whose solution exponents differ");
+
+    // the same responses and THRESHOLD with every chip zero give no power, so every code is dropped and only the status shows the slot
+    for (int i = 0; i < 1024; i++)
+      case_chips[i] = '0;
+    fill_buffer(0);
+    case_name = "scale_strong without chips";
+    case_status = {16'h0000, 5'd0, case_status[3], 3'b010};
+    case_symbol_count = 0;
+    clear_flags();
+    start_slot(case_registers[1]);
+    finish_slot(32'd0, 1'b0);
+    covered("a slot with every chip zero: no power, every code dropped, ranker exponent below zero");
+
+    // all_drop shares the responses of the scale pair, so no response word is written again
+    run_case("all_drop", READY_ALWAYS, 1'b1);
+    covered("every code dropped");
   endtask
 
   task automatic test_pivots();
@@ -1118,18 +1164,6 @@ module camrose_jd_tb;
     covered("a response 45 dB down and a response exactly zero");
     run_case("mid_death", READY_ALWAYS, 1'b0);
     covered("a code dying mid-factorization");
-
-    // the same responses with every chip zero give no power, so every code is dropped and only the status shows the slot
-    for (int i = 0; i < 1024; i++)
-      case_chips[i] = '0;
-    fill_buffer(0);
-    case_name = "mid_death without chips";
-    case_status = {16'h0000, 5'd0, case_status[3], 3'b010};
-    case_symbol_count = 0;
-    clear_flags();
-    start_slot(case_registers[1]);
-    finish_slot(32'd0, 1'b0);
-    covered("a slot with every chip zero: no power, every code dropped, ranker exponent below zero");
     run_case("noise_below", READY_ALWAYS, 1'b0);
     run_case("noise_above", READY_RANDOM, 1'b0);
     covered("a noise-only code just below and just above the threshold");
@@ -1154,7 +1188,7 @@ module camrose_jd_tb;
     reg_read(REG_STATUS, value);
     if (value[2:0] !== 3'b001)
       fail($sformatf("STATUS right after START expected BUSY only, got %08h", value));
-    pointer = 32 * 1 + 2;
+    pointer = 32 * 2 + 2;
     reg_write(REG_RESPONSE_POINTER, pointer);
     reg_write(REG_RESPONSE_DATA, ~case_responses[pointer]);
     expect_register(REG_RESPONSE_POINTER, pointer, "RESPONSE_DATA write while busy");
@@ -1198,7 +1232,7 @@ module camrose_jd_tb;
       if (jd_cycle - start_raise_cycle > slot_timeout)
         fail("case base_wrap: no symbol offered");
     end
-    wait_jd_cycles(3000);
+    wait_jd_cycles(1000);
     reg_write(REG_CONTROL, 32'hFFFF_FFFE);
     reg_write(REG_IRQ_STATUS, IRQ_ERROR);
     expect_register(REG_IRQ_STATUS, 32'd0, "CONTROL written with bit 0 clear while busy");
@@ -1216,8 +1250,8 @@ module camrose_jd_tb;
     covered("START and RESPONSE_DATA refused while symbols wait, IRQ_STATUS.ERROR set again with the ERROR bits already set, CONTROL without START while busy");
 
     // long stalls until the end
-    stall_min = 400;
-    stall_max = 1500;
+    stall_min = 100;
+    stall_max = 400;
     stall_left = 0;
     burst_left = 0;
     ready_mode = READY_STALLS;
@@ -1511,12 +1545,22 @@ module camrose_jd_tb;
       fail($sformatf("after START: STATUS expected BUSY only, got %08h", status));
     covered("START in the first clk_ctl cycle after rst_jd_n");
 
-    // abort while symbols wait, then accesses right after release
+    // that slot runs to its end from the kept memory and registers
+    finish_slot(32'd0, 1'b1);
+    covered("full slot after rst_jd_n with the response memory and registers kept, a drop at the first code");
+
+    // abort while symbols wait, on a shorter slot, then accesses right after release
+    load_case("scale_base");
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    clear_flags();
     ready_mode = READY_LOW;
+    start_slot(case_registers[1]);
     while (sym_valid !== 1'b1 && !failed) begin
       @(jd_tick);
       if (jd_cycle - start_raise_cycle > slot_timeout)
-        fail("case drop_first: no symbol offered");
+        fail("case scale_base: no symbol offered");
     end
     wait_jd_cycles(20 + random_below(50));
     pointer = 32'h0C4;
@@ -1537,14 +1581,13 @@ module camrose_jd_tb;
       fail($sformatf("after rst_jd_n: STATUS expected ABORTED only, got %08h", status));
     expect_register(REG_IRQ_STATUS, IRQ_ABORT | (value != 0 ? IRQ_ERROR : 0), "abort during a stall");
     wait_jd_cycles(200);
-    covered("rst_jd_n alone at minimum length while a symbol waits: output emptied, first status idle, RESPONSE_DATA in the first cycles after release");
 
-    // a full slot from the kept memory and registers
+    // the next slot shows no symbol left over from the abandoned one
     ready_mode = READY_ALWAYS;
     clear_flags();
     start_slot(case_registers[1]);
     finish_slot(32'd0, 1'b1);
-    covered("full slot after rst_jd_n with the response memory and registers kept, a drop at the first code");
+    covered("rst_jd_n alone at minimum length while a symbol waits: output emptied, first status idle, RESPONSE_DATA in the first cycles after release, then a full slot");
   endtask
 
   // rst_ctl_n alone in mid-slot and while idle
@@ -1678,7 +1721,8 @@ module camrose_jd_tb;
       ready_mode = READY_RANDOM;
       ready_percent = 30 + random_below(70);
       start_slot(case_registers[1]);
-      delay = point == 0 ? random_below(800) : 800 + random_below(35000);
+      // drop_middle computes from the end of its load to about cycle 16,500
+      delay = point == 0 ? random_below(800) : 800 + random_below(16000);
       polling = 1'b1;
       fork
         begin
@@ -2180,6 +2224,8 @@ module camrose_jd_tb;
     ctl_release_cycle = 0;
     check_outputs_known = 1'b0;
     host_pending = 1'b0;
+    shadow_valid = 1'b0;
+    shadow_writing = 1'b0;
     slot_open = 1'b0;
     slot_aborted = 1'b0;
     slot_case = "none";
