@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow that decided something; its record is the file named in the first column.
-Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, with ideal clocks before the tree and propagated clocks after it; r09's routed timing is the sign-off command's.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derate and 0.22 ns setup uncertainty, with ideal clocks before the tree and propagated clocks after it; r09's and r12's routed timing is the sign-off command's.
 Overflow is the global router's total; DRC is the router's count after detailed routing.
 
 .. list-table::
@@ -116,3 +116,12 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 596
      -
      -
+   * - r12_release_pass (pass A)
+     - 47078a6
+     - detailed route, GDS by hand, full sign-off
+     - -6.124
+     - -1,305
+     - -1.342
+     - 0
+     - 0
+     - 3.02 (59% of the core)
