@@ -39,8 +39,8 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r12 pass A, sign-off equiv check | met |
 | equivalence, RTL to routed netlist | proved | RTL_FIGURE | r12 pass A, sign-off rtl check | RTL_STATE |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r12 pass A, sign-off crossings check | met |
-| coverage | 90% lines and branches | passes (3 of 3 items) | r12 sign-off, and again on commit fbf71f0's bench | met |
-| mutants | 26 of 30, 14 of 20 in control | passes (2 of 2 items; survivors 13, 98, 100, 106) | r12 pass A sign-off (bench of b79584f) | met |
+| coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, sign-off mutants check on commit fbf71f0's bench (29 of 30 and 17 of 20 with the bench of b79584f) | met |
 | functional ECO | proved and signed off | not started | none | open |
 
 Pass B of r12 (`make signoff` in a clean clone of commit b79584f, which reused pass A's stages up to repair by content and rebuilt the rest with the resistance-aware global route and the new ECO stage) PASS_B_STATUS
@@ -84,6 +84,6 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 - A code that dies in the backward recursion, or at the last forward row, is not mapped into the noise factor's compaction in the RTL; no case reaches it.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The testbench's runs took 82 s under load in the sign-off bench check on commit 9f5e9ce (the command asks for under 40 s); their simulated time fell 18% in that commit, and the unloaded time was not measured.
-- Mutant survivors: 98 (code 13's stored previous row) is caught by the bench of commit 9f5e9ce, which the sign-off mutant check has not yet rerun; 100 (the result path's tile start at any capture step) passed every stimulus tried from the ports and may be equivalent there; 13 (a lane register-group clock gate's clock inverted) cannot show in zero-delay simulation, since the documents define no read of a register group in its load cycle; 106 (loader address bit 7) is not yet answered, as the copy built from its description was already caught.
+- Mutant survivors: 98 (code 13's stored previous row) is caught by the bench of commit 9f5e9ce (sign-off mutants check, r12); 100 (the result path's tile start at any capture step) passed every stimulus tried from the ports and may be equivalent there; 13 (a lane register-group clock gate's clock inverted) cannot show in zero-delay simulation, since the documents define no read of a register group in its load cycle; 106 (loader address bit 7) is not yet answered, as the copy built from its description was already caught.
 - The bench of commit 9f5e9ce uses 4- to 6-code slots in the stalls, reset_both, abort, all_drop and zero-chip cases to save time; the 16-code variety stays in the other cases.
 - The spare set is legalized with the other cells without a placement region (DPL-0017 with both region types), so the specification's region beside the ranker is not held by a fence.
