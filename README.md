@@ -37,7 +37,7 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | static IR drop | 3% per rail | met, fed at every TopMetal1 pin shape, with no package or pad model | r12 pass A, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r12 pass A, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r12 pass A, sign-off equiv check | met |
-| equivalence, RTL to routed netlist | proved | RTL_FIGURE | r12 pass A, sign-off rtl check | RTL_STATE |
+| equivalence, RTL to routed netlist | proved | outputs, clocks, resets and macro inputs proved; 4,558 of 13,506 register next states unmatched | r12 pass A, sign-off rtl check | open |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r12 pass A, sign-off crossings check | met |
 | coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, sign-off mutants check on commit fbf71f0's bench (29 of 30 and 17 of 20 with the bench of b79584f) | met |
@@ -76,7 +76,7 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 - Pass A's routed timing (setup -6.124 ns, hold -1.342 ns), slew and capacitance misses and clk_jd insertion (4.462 ns) come from a global route that reached zero overflow by detouring nets and clock nets (1,647 nets over 300 um longer than their bounding box, global-route WNS -3.98 ns). The resistance-aware global route of commit b79584f gave -1.62 ns on the same placement; pass B routes with it.
 - Pass A left 65 antenna nets after detailed routing and had no repair after routing; the ECO stage (commit b79584f) repairs electrical and hold misses and antennas on the routed database, and has not yet finished a run.
 - The flow's own extraction leaves via resistance out and reads far too well (pass A: slow WNS +0.530 ns against the sign-off command's -6.124 ns); its report is a log only, and the ECO stage uses it only for capacitance, slew and hold.
-- The sign-off RTL check: RTL_OPEN_ITEM
+- The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
 - The tree is the tree builder's H-tree with the project's SRAM placement and fanout splitting; behind clock gates it builds binary H-trees of up to eight buf_16 levels, and six trials of its options did not lower clk_jd's latest sink below 2.81 ns at placement (r12).
 - The kit's stricter antenna check at the SRAM edges (diodes beside each macro input and each gate a macro drives) is not in the flow and was not run.
 - The functional ECO has not started.
