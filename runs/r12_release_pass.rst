@@ -89,4 +89,45 @@ Sign-off of pass A
 ------------------
 
 `signoff run signoff/camrose_jd.toml -D build=<pass A> -j 12` in a clean clone of commit b79584f, whose RTL, testbench and constraints equal those of 47078a6.
-Results are in the section added when the run ends.
+Every check but DRC had ended by 14:29; DRC had run eight of its nine rule decks and the largest was still running, so DRC is unmeasured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, placement, structure, grid, crossings, coverage, equiv, parasitics, corners, macros, exceptions, constrained, sdc, power, gatesim, ir, mutants
+     - pass
+   * - routing, lvs
+     - clean; each failed only because its pending row from r09 had nothing left under it (rows removed)
+   * - slack
+     - setup -6.124 ns at slow (1,908 of 27,375 endpoints), -0.284 ns at typical; hold -1.342 ns (slow), -0.767 ns (typical), -0.421 ns (fast)
+   * - electrical
+     - 286 slew and 167 capacitance misses at slow
+   * - antenna
+     - 65 nets (worst ratio 515.7 against 200)
+   * - clocks
+     - clock-pin slew 301 ps at typical on 24 pins
+   * - rtl
+     - outputs, clocks, resets and macro inputs proved; 4,558 of 13,506 register next states unmatched
+   * - drc
+     - not finished
+
+The worst setup path starts at u_core.u_result.tile_active and ends in a wide port's write data; the worst hold paths end on the sequencer's result and busy registers, which sit behind clk_jd's latest branch.
+`make check-clock-tree` on the sign-off SPEF read clk_jd insertion at 4.462 ns (mean 2.526 ns, latest u_core.u_sequencer.busy) and clk_ctl at 1.135 ns.
+The flow's own extraction had read +0.530 ns for the same database.
+
+Pass B
+------
+
+`make signoff THREADS=8` in a clean clone of commit b79584f, on pass A's build folder, reused synthesis to repair by content and rebuilt from the global route on.
+The resistance-aware global route had no overflow and read slow WNS -1.646 ns, TNS -495.7 ns and hold -0.106 ns on global-route parasitics (pass A: -3.983 ns, -972.5 ns, -0.694 ns), and detailed routing ended with no violations in 3,194 s.
+The new ECO stage then read slow WNS -5.663 ns on the flow's own extraction, added 502 cells in repair, destroyed the wires of 1,137 nets and stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2623.045, 129.99) end=(2623.2, 130.62), layer Metal2 on net net268
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2717.28, 129.99) end=(2719.68, 142.38), layer Metal2 on net net8412
+
+Both wires start at y = 129.99 um, on the top edge of row E's macros, and lie on nets that the stage did not reroute; why they are bent, and why the extraction reads so differently from pass A's, has not been found.
+Pass B has no GDS and no sign-off run.

@@ -33,7 +33,7 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | detailed-route violations | 0 | 0 | r12 pass A, router and sign-off routing check | met |
 | antennas | clean | 65 nets | r12 pass A, sign-off antenna check | open |
 | LVS | clean | clean | r12 pass A, sign-off lvs check | met |
-| DRC | clean | DRC_FIGURE | r12 pass A, sign-off drc check | DRC_STATE |
+| DRC | clean | not measured yet: eight of the nine rule decks had ended and the largest was still running at 14:29, after 1 h 45 min | r12 pass A, sign-off drc check | open |
 | static IR drop | 3% per rail | met, fed at every TopMetal1 pin shape, with no package or pad model | r12 pass A, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r12 pass A, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r12 pass A, sign-off equiv check | met |
@@ -43,7 +43,7 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, sign-off mutants check on commit fbf71f0's bench (29 of 30 and 17 of 20 with the bench of b79584f) | met |
 | functional ECO | proved and signed off | not started | none | open |
 
-Pass B of r12 (`make signoff` in a clean clone of commit b79584f, which reused pass A's stages up to repair by content and rebuilt the rest with the resistance-aware global route and the new ECO stage) PASS_B_STATUS
+Pass B of r12 (`make signoff` in a clean clone of commit b79584f, which reused pass A's stages up to repair by content and rebuilt the rest with the resistance-aware global route and the new ECO stage) rebuilt the global route (zero overflow; slow WNS -1.646 ns and hold -0.106 ns on global-route parasitics) and the detailed route (0 violations, 3,194 s), then stopped in the ECO stage: after the repair had added 502 cells and the wires of 1,137 touched nets were destroyed, the detailed router refused two remaining Metal2 wires as non-orthogonal (DRT-1010 on net268 and net8412). Pass B has no GDS and no sign-off run, so `make signoff` from a clean checkout of the current flow does not reach GDS.
 
 ## Building and testing
 
@@ -58,7 +58,7 @@ With setup repair at placement it took about 37 minutes at 8 threads through `.c
 
 `make signoff` builds the design through the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`: electrical and hold repair on the flow's own extraction, rerouting, antenna diodes) and the final database, netlist and GDS (`final`), then runs the own checks below and `signoff run signoff/camrose_jd.toml` in both modes.
 The global route must end without overflow; it did in r12.
-From a clean checkout, pass A (commit 47078a6) reached detailed routing and stopped at the GDS write, which commit b79584f mends; no make has yet reached GDS and the sign-off run in one go.
+From a clean checkout, pass A (commit 47078a6) reached detailed routing and stopped at the GDS write, which commit b79584f mends, and pass B (commit b79584f) stopped in the ECO stage's detailed route (DRT-1010); no make has yet reached GDS and the sign-off run in one go.
 
 Own checks, for the targets that the sign-off command does not measure:
 
@@ -74,7 +74,7 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 
 - Setup: the frozen RTL places at -0.588 ns against the -0.365 ns bar (r12). A post-freeze candidate on branch rtl4 (commit 1ce4289: sequencer term and row counts in parallel, pivot product slices selected last; cycle-exact, bench, assertions, golden trace and unit benches pass) placed at -0.447 ns with its sequencer part alone and at -1.109 ns with the pivot part too, where placement repair strung twelve single buffers on one path; it is not on main and not routed.
 - Pass A's routed timing (setup -6.124 ns, hold -1.342 ns), slew and capacitance misses and clk_jd insertion (4.462 ns) come from a global route that reached zero overflow by detouring nets and clock nets (1,647 nets over 300 um longer than their bounding box, global-route WNS -3.98 ns). The resistance-aware global route of commit b79584f gave -1.62 ns on the same placement; pass B routes with it.
-- Pass A left 65 antenna nets after detailed routing and had no repair after routing; the ECO stage (commit b79584f) repairs electrical and hold misses and antennas on the routed database, and has not yet finished a run.
+- Pass A left 65 antenna nets after detailed routing and had no repair after routing. The ECO stage (commit b79584f), which repairs electrical and hold misses and antennas on the routed database, stopped in its first run (pass B) when the detailed router met two non-orthogonal Metal2 wires (DRT-1010) left on nets that the stage did not reroute; which edit bent them is not yet known. On pass B's route the flow's own extraction read slow WNS -5.663 ns before the ECO, against +0.530 ns on pass A's, which is also not yet explained.
 - The flow's own extraction leaves via resistance out and reads far too well (pass A: slow WNS +0.530 ns against the sign-off command's -6.124 ns); its report is a log only, and the ECO stage uses it only for capacitance, slew and hold.
 - The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
 - The tree is the tree builder's H-tree with the project's SRAM placement and fanout splitting; behind clock gates it builds binary H-trees of up to eight buf_16 levels, and six trials of its options did not lower clk_jd's latest sink below 2.81 ns at placement (r12).
