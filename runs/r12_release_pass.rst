@@ -89,7 +89,7 @@ Sign-off of pass A
 ------------------
 
 `signoff run signoff/camrose_jd.toml -D build=<pass A> -j 12` in a clean clone of commit b79584f, whose RTL, testbench and constraints equal those of 47078a6.
-Every check but DRC had ended by 14:29; DRC had run eight of its nine rule decks and the largest was still running, so DRC is unmeasured.
+The run ended at 14:45 with SIGNOFF FAIL; DRC took 7,936 s and passed.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,49 @@ Every check but DRC had ended by 14:29; DRC had run eight of its nine rule decks
    * - rtl
      - outputs, clocks, resets and macro inputs proved; 4,558 of 13,506 register next states unmatched
    * - drc
-     - not finished
+     - pass (density not checked; the SRAMs are black boxes)
+   * - record
+     - error: runs/signoff.csv has no row for camrose_jd
+
+From the sign-off log:
+
+.. code-block:: text
+
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   frozen       the configuration freezes nothing
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   OPEN  antenna      0 of 1 items passed, 244 s
+   PASS  bench        15 of 15 items passed, 72 s
+   OPEN  clocks       14 of 16 items passed, 738 s
+   PASS  constrained  19 of 19 items passed, 738 s
+   PASS  corners      12 of 12 items passed, 468 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  crossings    8 of 8 items passed, 294 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  drc          3 of 3 items passed, 7936 s
+   OPEN  electrical   9 of 19 items passed, 436 s
+   PASS  equiv        6 of 6 items passed, 335 s
+   PASS  exceptions   3 of 3 items passed, 737 s
+   PASS  gatesim      22 of 22 items passed, 1828 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  grid         7 of 7 items passed, 241 s
+   PASS  ir           2 of 2 items passed, 1993 s
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  lvs          11 of 12 items passed, 2054 s
+   PASS  macros       11 of 11 items passed, 575 s
+   PASS  mutants      2 of 2 items passed, 2015 s
+   PASS  parasitics   3 of 3 items passed, 436 s
+   PASS  placement    3 of 3 items passed, 77 s
+   PASS  power        4 of 4 items passed, 1637 s
+   FAIL  routing      6 of 7 items passed, 1313 s
+   OPEN  rtl          5 of 6 items passed, 3591 s
+   PASS  sdc          21 of 21 items passed, 752 s
+   PASS  size         2 of 2 items passed, 23 s
+   OPEN  slack        31 of 39 items passed, 458 s
+   PASS  structure    6 of 6 items passed, 135 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL camrose_jd (not signed off): 22 passed; failed: routing, lvs, record; open: rtl, antenna, slack, clocks, electrical; not applicable: froz
 
 The worst setup path starts at u_core.u_result.tile_active and ends in a wide port's write data; the worst hold paths end on the sequencer's result and busy registers, which sit behind clk_jd's latest branch.
 `make check-clock-tree` on the sign-off SPEF read clk_jd insertion at 4.462 ns (mean 2.526 ns, latest u_core.u_sequencer.busy) and clk_ctl at 1.135 ns.

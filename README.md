@@ -33,7 +33,7 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | detailed-route violations | 0 | 0 | r12 pass A, router and sign-off routing check | met |
 | antennas | clean | 65 nets | r12 pass A, sign-off antenna check | open |
 | LVS | clean | clean | r12 pass A, sign-off lvs check | met |
-| DRC | clean | not measured yet: eight of the nine rule decks had ended and the largest was still running at 14:29, after 1 h 45 min | r12 pass A, sign-off drc check | open |
+| DRC | clean | clean (3 of 3 items; density not checked, the kit's SRAMs not checked inside) | r12 pass A, sign-off drc check | met |
 | static IR drop | 3% per rail | met, fed at every TopMetal1 pin shape, with no package or pad model | r12 pass A, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r12 pass A, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r12 pass A, sign-off equiv check | met |
@@ -41,6 +41,7 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r12 pass A, sign-off crossings check | met |
 | coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, sign-off mutants check on commit fbf71f0's bench (29 of 30 and 17 of 20 with the bench of b79584f) | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing and lvs clean but failed on stale pending rows (removed since), record has no baseline row in runs/signoff.csv | r12 pass A | open |
 | functional ECO | proved and signed off | not started | none | open |
 
 Pass B of r12 (`make signoff` in a clean clone of commit b79584f, which reused pass A's stages up to repair by content and rebuilt the rest with the resistance-aware global route and the new ECO stage) rebuilt the global route (zero overflow; slow WNS -1.646 ns and hold -0.106 ns on global-route parasitics) and the detailed route (0 violations, 3,194 s), then stopped in the ECO stage: after the repair had added 502 cells and the wires of 1,137 touched nets were destroyed, the detailed router refused two remaining Metal2 wires as non-orthogonal (DRT-1010 on net268 and net8412). Pass B has no GDS and no sign-off run, so `make signoff` from a clean checkout of the current flow does not reach GDS.
