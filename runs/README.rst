@@ -125,3 +125,21 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0
      - 3.02 (59% of the core)
+   * - r12_release_pass (pass B)
+     - b79584f
+     - global and detailed route, stopped in the ECO stage (DRT-1010)
+     - -1.646 (global route)
+     - -495.7 (global route)
+     - -0.106 (global route)
+     - 0
+     - 0
+     -
+   * - r13_rtl_candidate
+     - 1ce4289 (branch rtl4)
+     - placement
+     - -1.109 (-0.447 with the sequencer part alone)
+     - -110.2 (-13.9)
+     - -0.696
+     -
+     -
+     - 78,672 cells synthesized

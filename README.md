@@ -27,20 +27,21 @@ The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sou
 | slew, capacitance | Liberty and SDC limits | 286 slew and 167 capacitance misses at slow | r12 pass A, sign-off electrical check | open |
 | clock insertion delay | 3.0 ns | clk_jd 4.462 ns routed | r12 pass A, `make check-clock-tree` on the sign-off SPEF | open |
 | clock-pin slew at typical | 150 ps | 301 ps on 24 pins | r12 pass A, sign-off clocks check | open |
-| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100, of which 4,760 buffers | r10, r12 (same netlist) | planned size corrected to about 81,000 (r04) |
+| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100 in the synthesis report, of which 4,760 buffers; 74,259 without buffers and ties in the sign-off size check | r10 and r12 (same netlist), r12 pass A size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
 | global-route overflow | 0 | 0 | r12 pass A | met |
 | detailed-route violations | 0 | 0 | r12 pass A, router and sign-off routing check | met |
 | antennas | clean | 65 nets | r12 pass A, sign-off antenna check | open |
 | LVS | clean | clean | r12 pass A, sign-off lvs check | met |
 | DRC | clean | clean (3 of 3 items; density not checked, the kit's SRAMs not checked inside) | r12 pass A, sign-off drc check | met |
-| static IR drop | 3% per rail | met, fed at every TopMetal1 pin shape, with no package or pad model | r12 pass A, sign-off ir check | met as the command measures it |
+| static IR drop | 3% per rail | 0.060% VDD, 0.083% VSS, fed at every TopMetal1 pin shape, with no package or pad model | r12 pass A, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r12 pass A, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r12 pass A, sign-off equiv check | met |
 | equivalence, RTL to routed netlist | proved | outputs, clocks, resets and macro inputs proved; 4,558 of 13,506 register next states unmatched | r12 pass A, sign-off rtl check | open |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r12 pass A, sign-off crossings check | met |
 | coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, sign-off mutants check on commit fbf71f0's bench (29 of 30 and 17 of 20 with the bench of b79584f) | met |
+| power, workload run at typical | reported | 107.9 mW | r12 pass A, sign-off power check | reported |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing and lvs clean but failed on stale pending rows (removed since), record has no baseline row in runs/signoff.csv | r12 pass A | open |
 | functional ECO | proved and signed off | not started | none | open |
 
@@ -73,8 +74,8 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 
 ## Open items
 
-- Setup: the frozen RTL places at -0.588 ns against the -0.365 ns bar (r12). A post-freeze candidate on branch rtl4 (commit 1ce4289: sequencer term and row counts in parallel, pivot product slices selected last; cycle-exact, bench, assertions, golden trace and unit benches pass) placed at -0.447 ns with its sequencer part alone and at -1.109 ns with the pivot part too, where placement repair strung twelve single buffers on one path; it is not on main and not routed.
-- Pass A's routed timing (setup -6.124 ns, hold -1.342 ns), slew and capacitance misses and clk_jd insertion (4.462 ns) come from a global route that reached zero overflow by detouring nets and clock nets (1,647 nets over 300 um longer than their bounding box, global-route WNS -3.98 ns). The resistance-aware global route of commit b79584f gave -1.62 ns on the same placement; pass B routes with it.
+- Setup: the frozen RTL places at -0.588 ns against the -0.365 ns bar (r12). A post-freeze candidate on branch rtl4 (commit 1ce4289: sequencer term and row counts in parallel, pivot product slices selected last; cycle-exact, bench, assertions, golden trace and unit benches pass) placed at -0.447 ns with its sequencer part alone and at -1.109 ns with the pivot part too, where placement repair strung twelve single buffers on one path; it is not on main and not routed (r13).
+- Pass A's routed timing (setup -6.124 ns, hold -1.342 ns), slew and capacitance misses and clk_jd insertion (4.462 ns) come from a global route that reached zero overflow by detouring nets and clock nets (1,647 nets over 300 um longer than their bounding box, global-route WNS -3.98 ns). The resistance-aware global route of commit b79584f gave -1.62 ns on the same placement, and -1.646 ns in pass B, which then stopped in the ECO stage, so no routed or signed-off result uses it yet.
 - Pass A left 65 antenna nets after detailed routing and had no repair after routing. The ECO stage (commit b79584f), which repairs electrical and hold misses and antennas on the routed database, stopped in its first run (pass B) when the detailed router met two non-orthogonal Metal2 wires (DRT-1010) left on nets that the stage did not reroute; which edit bent them is not yet known. On pass B's route the flow's own extraction read slow WNS -5.663 ns before the ECO, against +0.530 ns on pass A's, which is also not yet explained.
 - The flow's own extraction leaves via resistance out and reads far too well (pass A: slow WNS +0.530 ns against the sign-off command's -6.124 ns); its report is a log only, and the ECO stage uses it only for capacitance, slew and hold.
 - The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
