@@ -31,8 +31,9 @@ all: groute
 check: signoff-sources place signoff-early check-floorplan check-reset-x
 
 # full sign-off of the routed design in both modes, with the project's own checks
+SIGNOFF_JOBS ?= 10
 signoff: $(BUILD_DIR)/final.gds
-	@so=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) || so=1; \
+	@so=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || so=1; \
 	  $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift \
 	    SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || exit 1; \
 	  [ $$so -eq 0 ]

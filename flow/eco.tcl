@@ -70,7 +70,31 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched"
+
+# The detailed router cannot read back its own wires to off-grid pins: where it reached an SRAM's
+# or a port's pin, the stored path starts with an extended point, and a later detailed_route
+# misreads it as a diagonal step and stops (DRT-1010, run r12 pass B, 4,004 such nets, all on
+# SRAM or port pins). Those wires are destroyed before each detailed route, and routed again.
+proc destroy_unreadable_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT_EXT} {
+        odb::dbWire_destroy $wire
+        incr count
+        break
+      }
+    }
+  }
+  puts "eco: wires of $count nets with an extended point destroyed before detailed routing"
+}
 
 # guides
 # Incremental global routing needs its own parasitics during repair, so the repair reads the
@@ -92,12 +116,14 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware -cr
 # detailed route, then antenna repair on the routed wires
 filler_placement $::env(FILL_CELLS)
 global_connect
+destroy_unreadable_wires
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   filler_placement $::env(FILL_CELLS)
   global_connect
+  destroy_unreadable_wires
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.txt
