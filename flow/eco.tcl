@@ -65,41 +65,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched"
-
-# The detailed router cannot read back its own wires to off-grid pins: where it reached an SRAM's
-# or a port's pin, the stored path starts with an extended point, and a later detailed_route
-# misreads it as a diagonal step and stops (DRT-1010, run r12 pass B, 4,004 such nets, all on
-# SRAM or port pins). Those wires are destroyed before each detailed route, and routed again.
-proc destroy_unreadable_wires {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_POINT_EXT} {
-        odb::dbWire_destroy $wire
-        incr count
-        break
-      }
-    }
-  }
-  puts "eco: wires of $count nets with an extended point destroyed before detailed routing"
-}
 
 # guides
 # Incremental global routing needs its own parasitics during repair, so the repair reads the
-# extracted ones and the whole design is routed globally again afterwards. The detailed router
-# keeps the wires that are left and routes the nets that have none.
+# extracted ones and the whole design is routed globally again afterwards.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
@@ -114,16 +84,28 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware -cr
   -congestion_report_file $reports/eco_congestion.rpt
 
 # detailed route, then antenna repair on the routed wires
+# Every signal wire is routed again from the new guides. A detailed route of this version does not
+# take over the wires of a database that an earlier session routed: in run r12 pass B it misread
+# the wires to off-grid SRAM and port pins as diagonal steps and stopped (DRT-1010), and in pass C,
+# with those wires destroyed, it routed every net again over the old wires (1,498,026 violations
+# after the first iteration, twice the wire length). Within this session, the antenna rounds'
+# detailed routes continue from its own result.
+set n_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr n_wires
+  }
+}
+puts "eco: wires of $n_wires nets destroyed before detailed routing"
 filler_placement $::env(FILL_CELLS)
 global_connect
-destroy_unreadable_wires
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   filler_placement $::env(FILL_CELLS)
   global_connect
-  destroy_unreadable_wires
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/eco_antennas.txt
