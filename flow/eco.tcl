@@ -50,7 +50,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# wires of every net whose pins were added, resized or moved are routed again
+# nets whose pins were added, resized or moved, counted for the log (every wire is routed again below)
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -14,6 +14,64 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # setup repair on placement parasitics, before the tree
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
 
+# Repair leaves chains of single buffers in series (rebuffer*), pure delay on the path they sit
+# on: six of them, 0.6 ns, on r12's worst placed path. The links of such chains are removed and
+# setup repaired once more by sizing and swaps only, which took the frozen RTL's placement from
+# -0.588 to -0.517 ns (run r16).
+proc repair_chain_links {} {
+  set series [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]
+        || [$inst isDoNotTouch]} {
+      continue
+    }
+    set in NULL
+    set out NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set in [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set out [$iterm getNet]
+      }
+    }
+    if {$in eq "NULL" || $out eq "NULL" || [llength [$in getBTerms]] > 0 || [llength [$out getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach net [list $in $out] {
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr count
+        }
+      }
+      lappend loads $count
+    }
+    if {$loads eq {1 1}} {
+      dict set series [$inst getName] [list [$in getName] [$out getName]]
+    }
+  }
+  set inputs [dict create]
+  set outputs [dict create]
+  dict for {name nets} $series {
+    dict set inputs [lindex $nets 0] $name
+    dict set outputs [lindex $nets 1] $name
+  }
+  set links {}
+  dict for {name nets} $series {
+    if {[dict exists $outputs [lindex $nets 0]] || [dict exists $inputs [lindex $nets 1]]} {
+      lappend links $name
+    }
+  }
+  puts "place: [llength $links] buffers in chains removed"
+  # remove_buffers with no argument would remove every buffer
+  if {[llength $links] > 0} {
+    remove_buffers {*}$links
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION) -skip_buffering
+  }
+}
+repair_chain_links
+
 # legal placement
 detailed_placement
 optimize_mirroring
