@@ -68,8 +68,22 @@ foreach inst [$block getInsts] {
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched"
 
 # guides
-# Incremental global routing needs its own parasitics during repair, so the repair reads the
-# extracted ones and the whole design is routed globally again afterwards.
+# Every signal wire is destroyed, the whole design is routed globally again and then in detail.
+# global_route does nothing on a database that still holds detailed wires (run r14 pass C, whose
+# ECO so kept the route stage's guides and left the new cells' nets to the detailed router without
+# guides). A detailed route of this version does not take over the wires that an earlier session
+# routed: in run r12 pass B it misread the wires to off-grid SRAM and port pins as diagonal steps
+# and stopped (DRT-1010), and in pass C's first try, with those wires destroyed, it routed every
+# net again over the old ones (1,498,026 violations after its first iteration). Within this
+# session, the antenna rounds' detailed routes continue from its own result.
+set n_wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr n_wires
+  }
+}
+puts "eco: wires of $n_wires nets destroyed before global routing"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
@@ -84,20 +98,6 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware -cr
   -congestion_report_file $reports/eco_congestion.rpt
 
 # detailed route, then antenna repair on the routed wires
-# Every signal wire is routed again from the new guides. A detailed route of this version does not
-# take over the wires of a database that an earlier session routed: in run r12 pass B it misread
-# the wires to off-grid SRAM and port pins as diagonal steps and stopped (DRT-1010), and in pass C,
-# with those wires destroyed, it routed every net again over the old wires (1,498,026 violations
-# after the first iteration, twice the wire length). Within this session, the antenna rounds'
-# detailed routes continue from its own result.
-set n_wires 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr n_wires
-  }
-}
-puts "eco: wires of $n_wires nets destroyed before detailed routing"
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
