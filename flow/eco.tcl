@@ -112,8 +112,11 @@ check_antennas -report_file $reports/eco_antennas.txt
 check_placement -verbose
 check_supplies
 
+# The database is written before the extraction, which drops the router's minimum-area patches
+# from the wires (run r14 pass C wrote it after, and the sign-off routing check found 18,742
+# minimum-area misses on Metal2 to Metal4).
+write_stage 12_eco
+
 # reports
 extract_routed
 write_timing $reports/eco_timing.txt "mode func, propagated clocks, extracted parasitics (no via resistance), after the ECO"
-
-write_stage 12_eco
