@@ -143,3 +143,30 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
      -
      - 78,672 cells synthesized
+   * - r14_release_pass_c (pass C)
+     - 88ee591
+     - ECO stage, GDS, full sign-off (make signoff; stages to detailed route taken over from r12 pass B by content)
+     - -5.409
+     - -1,503
+     - met
+     - 0 (route stage)
+     - 0 (router); 18,742 minimum-area misses in the sign-off routing check
+     - 3.03 (59% of the core)
+   * - r15_macro_row_detours (branch chan)
+     - c031fe1
+     - global route with channels partly blocked for the global placer
+     - -1.423 (global route)
+     - -500.0 (global route)
+     - -0.059 (global route)
+     - 0
+     -
+     -
+   * - r16_repair_chains
+     - 495f314
+     - placement (frozen RTL, on r12 pass B's scan database)
+     - -0.488
+     - -49.9
+     - -0.701
+     -
+     -
+     -

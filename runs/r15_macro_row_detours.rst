@@ -37,11 +37,49 @@ Branch fence (commit 5baeedc, not merged) tried placement regions with the place
    * - the same regions between the outer rows' ends, each with the gap of its outer row
      - global placement WNS -4.35 ns, area inflated by 44%; detailed placement failed on 41 repair buffers (DPL-0036)
 
+Partial blockages
+-----------------
+
+Branch chan (commit c031fe1, not merged; placement stage of commit 495f314 with the chain-link removal of r16) blocks channels S and N between the outer rows' ends to a density of 0.25 for the global placer, and removes the blockages before legalization, since the legalizer took them as full blockages (a first try with them kept failed on 87 repair buffers, DPL-0036).
+`make grt THREADS=5`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r12 pass B (b79584f)
+     - partial blockages
+   * - cells in channels S and N between the rows' ends after global placement (lane, ranker, unnamed logic, other)
+     - 401, 95, 6,931, 6,190
+     - 2, 0, 21, 543
+   * - global placement WNS, area inflation
+     - -1.30 ns, 6.8%
+     - -1.17 ns, 5.8%
+   * - placed WNS, TNS
+     - -0.588 ns, -88.4 ns (-0.488 ns, -49.9 ns with r16's stage)
+     - -0.501 ns, -16.7 ns
+   * - after the tree and repair, slow WNS
+     - not kept for pass B (-0.645 ns in pass A)
+     - -1.054 ns
+   * - global route: overflow, wire length
+     - 0, 11,174,407 um
+     - 0, 11,798,884 um
+   * - global-route parasitics: slow WNS, TNS, hold slow and fast
+     - -1.646, -495.7, -0.106, -0.119 ns
+     - -1.423, -500.0, -0.059, -0.069 ns
+   * - nets whose guides run over 200 um longer than their pins' box; of them with pins below and above a macro; mean excess
+     - 540; 450; 408 um
+     - 550; 266; 336 um
+
+The channels empty, and the nets that straddle a macro row fall from 450 to 266, but as many nets still run long, the route is 6% longer, and slow WNS at global route improves by only 0.22 ns.
+The interface flops then sit in a line along the SRAM pin edges, and every path from them to the spine takes a corridor or a row's end.
+The change is not on main.
+
 The regions keep the channels free of spine logic, but with them the rest of the core reads 59.6% utilization against a target density of 0.60, and the routability mode inflates cells until timing suffers; repair buffers belong to no region and could not all be legalized.
-None of the three reached global route, so whether the detours go away was not measured.
+None of the three region tries reached global route.
 
 Open
 ----
 
 The detours stand in the current flow and are the main cause of the routed setup and slew misses (camrose_jd:slack, camrose_jd:electrical in signoff/pending).
-Fixes not yet tried: regions with a lower density target or a larger share of the core; moving the spine's cells out of the channels after global placement and placing again incrementally; narrower channels; buffering the crossing nets through the corridors.
+Fixes not yet tried: regions with a lower density target or a larger share of the core; moving the spine's cells out of the channels after global placement and placing again incrementally; narrower channels; buffering the crossing nets through the corridors; finding which nets the remaining 284 long detours belong to.

@@ -5,47 +5,50 @@ For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip
 It is one flat block in IHP SG13G2 at 137 MHz with four complex multiply-accumulate lanes and 12 single-port SRAMs.
 The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and the chip integration notes doc/integration.rst.
 
-![routed layout](runs/r12_routed.png)
+![routed layout](runs/r14_routed.png)
 
-The picture is the routed design of run r12 pass A (runs/r12_release_pass.rst): macro rows A (COR0, RSP0, COR1) and E (CB0, RSP1, CB1) on the north and south edges, SOL and FAC rows back to back above the spine with channel N (160 um) between them and row A, FAC2 and FAC3 below the spine, corridors at mid-width; the logic area is filled with cells and filler.
+The picture is the routed design of run r14 pass C (runs/r14_release_pass_c.rst): macro rows A (COR0, RSP0, COR1) and E (CB0, RSP1, CB1) on the north and south edges, SOL and FAC rows back to back above the spine with channel N (160 um) between them and row A, FAC2 and FAC3 below the spine, corridors at mid-width; the logic area is filled with cells and filler.
 
 ## Status
 
 The design is not signed off.
 The RTL is frozen at commit 32589c5 (rtl/ unchanged since), and the outline is fixed from commit 47078a6 on: core 2,869.44 x 1,795.50 um, die 2,889.60 x 1,818.18 um, from the frozen netlist's 1.645 mm2 of cells at 52% with the macros.
-Run r12 pass A ran `make signoff` in a clean clone of commit 47078a6 with an empty build folder; it routed with no violations and stopped at the GDS write (a Makefile fault, fixed in commit b79584f), its GDS was streamed by hand with the same commands, and the sign-off command ran on it in both modes.
+Run r14 pass C is the first `make signoff` from a clean checkout (commit 88ee591) that reached GDS and a complete sign-off run in both modes: make took over the stages from synthesis to detailed route from r12 pass B's build folder by content (their inputs are equal), and redid the ECO stage, the final views, the GDS and the sign-off.
+Its verdict is not SIGNOFF PASS: routing fails on minimum-area misses that the ECO stage caused (mended in commit 17233b3, not yet run), and slack, electrical, antenna, clocks and rtl stay open.
 Each row names the run that gave its figure; each run's record is in runs/.
-The table's figures come from commits 47078a6 (layout) and b79584f (sign-off sources, equal to 47078a6 in RTL, testbench and constraints), except where a row says otherwise.
+The flow on main has changed since pass C in three ways, none yet run end to end: the placement stage removes repair's buffer chains (495f314, run r16 at placement), the ECO stage destroys the wires before its global route (e678b42) and writes its database before its closing extraction (17233b3).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r12 (sign-off bench check) | met |
-| testbench runs on RTL | all pass | 11 of 11 (15 items) | r12 sign-off; again on commit 9f5e9ce's bench | met |
+| testbench runs on RTL | all pass | 15 of 15 items | r14 pass C, sign-off bench check | met |
 | cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | r10 (workload run, golden trace, commit 32589c5) | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.588 ns, TNS -88.4 ns | r12 | open |
-| setup and hold, every mode and corner, routed | 0 | setup -6.124 ns at slow (1,908 endpoints), -0.284 ns at typical; hold -1.342 ns at slow | r12 pass A, sign-off slack check | open |
-| slew, capacitance | Liberty and SDC limits | 286 slew and 167 capacitance misses at slow | r12 pass A, sign-off electrical check | open |
-| clock insertion delay | 3.0 ns | clk_jd 4.462 ns routed | r12 pass A, `make check-clock-tree` on the sign-off SPEF | open |
-| clock-pin slew at typical | 150 ps | 301 ps on 24 pins | r12 pass A, sign-off clocks check | open |
-| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100 in the synthesis report, of which 4,760 buffers; 74,259 without buffers and ties in the sign-off size check | r10 and r12 (same netlist), r12 pass A size check | planned size corrected to about 81,000 (r04) |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.488 ns, TNS -49.9 ns (-0.588 ns before buffer-chain removal) | r16 (placement stage of 495f314) | open |
+| setup, every mode and corner, routed | 0 | -5.409 ns at slow (1,986 endpoints), -0.177 ns at typical; recovery -0.961 ns at slow | r14 pass C, sign-off slack check | open |
+| hold, every mode and corner, routed | 0 | met (pass A: -1.342 ns at slow) | r14 pass C, sign-off slack check | met |
+| slew, capacitance | Liberty and SDC limits | 214 slew and 145 capacitance misses at slow | r14 pass C, sign-off electrical check | open |
+| clock insertion delay | 3.0 ns | clk_jd 4.462 ns routed (pass A); pass C's own check not finished at this writing | r12 pass A, `make check-clock-tree` on the sign-off SPEF | open |
+| clock-pin slew at typical | 150 ps | 201.76 ps on 17 pins | r14 pass C, sign-off clocks check | open |
+| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100 in the synthesis report, of which 4,760 buffers; 74,259 without buffers and ties in the sign-off size check | r10 and r12 (same netlist) | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
-| global-route overflow | 0 | 0 | r12 pass A | met |
-| detailed-route violations | 0 | 0 | r12 pass A, router and sign-off routing check | met |
-| antennas | clean | 65 nets | r12 pass A, sign-off antenna check | open |
-| LVS | clean | clean | r12 pass A, sign-off lvs check | met |
-| DRC | clean | clean (3 of 3 items; density not checked, the kit's SRAMs not checked inside) | r12 pass A, sign-off drc check | met |
-| static IR drop | 3% per rail | 0.060% VDD, 0.083% VSS, fed at every TopMetal1 pin shape, with no package or pad model | r12 pass A, sign-off ir check | met as the command measures it |
-| gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r12 pass A, sign-off gatesim check | met |
-| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r12 pass A, sign-off equiv check | met |
-| equivalence, RTL to routed netlist | proved | outputs, clocks, resets and macro inputs proved; 4,558 of 13,506 register next states unmatched | r12 pass A, sign-off rtl check | open |
-| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r12 pass A, sign-off crossings check | met |
-| coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, sign-off mutants check on commit fbf71f0's bench (29 of 30 and 17 of 20 with the bench of b79584f) | met |
-| power, workload run at typical | reported | 107.9 mW | r12 pass A, sign-off power check | reported |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing and lvs clean but failed on stale pending rows (removed since), record has no baseline row in runs/signoff.csv | r12 pass A | open |
+| global-route overflow | 0 | 0 | r12 pass B (taken over by pass C) | met |
+| detailed-route violations | 0 | 0 (router) | r14 pass C, ECO stage | met by the router |
+| routing check | clean | 18,742 minimum-area misses, 6 spacing, 2 NS (the ECO stage dropped the router's patches) | r14 pass C, sign-off routing check | open (fix in 17233b3 not run) |
+| antennas | clean | 2 nets | r14 pass C, sign-off antenna check | open |
+| LVS | clean | clean | r14 pass C, sign-off lvs check | met |
+| DRC | clean | pass A: clean (density not checked, the kit's SRAMs not checked inside); pass C's DRC was still running at this writing | r12 pass A | open for pass C |
+| static IR drop | 3% per rail | 0.060% VDD, 0.083% VSS (pass A), fed at every TopMetal1 pin shape, with no package or pad model; pass C's ir check passes | r12 pass A, r14 pass C | met as the command measures it |
+| gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r14 pass C, sign-off gatesim check | met |
+| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r14 pass C, sign-off equiv check | met |
+| equivalence, RTL to routed netlist | proved | outputs, clocks, resets and macro inputs proved; 4,558 of 13,505 register next states unmatched or differing | r14 pass C, sign-off rtl check | open |
+| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r14 pass C, sign-off crossings check | met |
+| coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench; passes again in r14 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12 and r14 pass C, sign-off mutants check | met |
+| power, workload run at typical | reported | 107.9 mW (pass A) | r12 pass A, sign-off power check | reported |
+| sign-off verdict | SIGNOFF PASS | not SIGNOFF PASS (routing fails; five checks open) | r14 pass C | open |
 | functional ECO | proved and signed off | not started | none | open |
 
-Pass B of r12 (`make signoff` in a clean clone of commit b79584f, which reused pass A's stages up to repair by content and rebuilt the rest with the resistance-aware global route and the new ECO stage) rebuilt the global route (zero overflow; slow WNS -1.646 ns and hold -0.106 ns on global-route parasitics) and the detailed route (0 violations, 3,194 s), then stopped in the ECO stage: after the repair had added 502 cells and the wires of 1,137 touched nets were destroyed, the detailed router refused two remaining Metal2 wires as non-orthogonal (DRT-1010 on net268 and net8412). Pass B has no GDS and no sign-off run, so `make signoff` from a clean checkout of the current flow does not reach GDS.
+The table's figures come from commit 88ee591 (pass C), 47078a6 and b79584f (r12), 495f314 (r16), except where a row says otherwise.
 
 ## Building and testing
 
@@ -56,11 +59,11 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench`, the flow through placement (synthesis, floorplan, power grid, global placement, scan and spare set, placement with setup repair), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-With setup repair at placement it took about 37 minutes at 8 threads through `.ci/run` on a clean clone with an empty HOME (commit e47fc87, passing), and 1,786 s in CI at commit d2a708e, over the 20 minutes aimed at.
+With setup repair at placement it took about 37 minutes at 8 threads through `.ci/run` on a clean clone with an empty HOME (commit e47fc87, passing), 1,786 s in CI at commit d2a708e and 1,680 s in the last CI run before this session's commits, over the 20 minutes aimed at; the placement stage's second repair (495f314) adds about three minutes.
 
-`make signoff` builds the design through the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`: electrical and hold repair on the flow's own extraction, rerouting, antenna diodes) and the final database, netlist and GDS (`final`), then runs the own checks below and `signoff run signoff/camrose_jd.toml` in both modes.
-The global route must end without overflow; it did in r12.
-From a clean checkout, pass A (commit 47078a6) reached detailed routing and stopped at the GDS write, which commit b79584f mends, and pass B (commit b79584f) stopped in the ECO stage's detailed route (DRT-1010); no make has yet reached GDS and the sign-off run in one go.
+`make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`: electrical and hold repair on the flow's own extraction, rerouting, antenna diodes) and the final database, netlist and GDS (`final`), then runs the own checks below and `signoff run signoff/camrose_jd.toml` in both modes.
+The global route must end without overflow; it did in r12. The ECO stage destroys every signal wire and routes the design again, globally and in detail, because this OpenROAD's detailed router cannot take over the wires of a database that an earlier session routed (r14).
+From a clean checkout, pass C (commit 88ee591, r14) reached GDS and ran the sign-off command completely; it took over the stages up to detailed route from pass B's build folder by content. The ECO stage as it stands on main (commits e678b42 and 17233b3) has not been run.
 
 Own checks, for the targets that the sign-off command does not measure:
 
@@ -74,19 +77,20 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 
 ## Open items
 
-- Setup: the frozen RTL places at -0.588 ns against the -0.365 ns bar (r12). A post-freeze candidate on branch rtl4 (commit 1ce4289: sequencer term and row counts in parallel, pivot product slices selected last; cycle-exact, bench, assertions, golden trace and unit benches pass) placed at -0.447 ns with its sequencer part alone and at -1.109 ns with the pivot part too, where placement repair strung twelve single buffers on one path; it is not on main and not routed (r13).
-- Pass A's routed timing (setup -6.124 ns, hold -1.342 ns), slew and capacitance misses and clk_jd insertion (4.462 ns) come from a global route that reached zero overflow by detouring nets and clock nets (1,647 nets over 300 um longer than their bounding box, global-route WNS -3.98 ns). The resistance-aware global route of commit b79584f gave -1.62 ns on the same placement, and -1.646 ns in pass B, which then stopped in the ECO stage, so no routed or signed-off result uses it yet.
-- Pass A left 65 antenna nets after detailed routing and had no repair after routing. The ECO stage (commit b79584f), which repairs electrical and hold misses and antennas on the routed database, stopped in its first run (pass B) when the detailed router met two non-orthogonal Metal2 wires (DRT-1010) left on nets that the stage did not reroute; which edit bent them is not yet known. On pass B's route the flow's own extraction read slow WNS -5.663 ns before the ECO, against +0.530 ns on pass A's, which is also not yet explained.
-- The flow's own extraction leaves via resistance out and reads far too well (pass A: slow WNS +0.530 ns against the sign-off command's -6.124 ns); its report is a log only, and the ECO stage uses it only for capacitance, slew and hold.
-- The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
+- Setup at placement: the frozen RTL places at -0.488 ns against the -0.365 ns bar with the placement stage of commit 495f314, which removes the links of repair's buffer chains and repairs again by sizing (r16; -0.588 ns before). A post-freeze candidate on branch rtl4 (commit 1ce4289, cycle-exact, all benches pass) placed at -1.109 ns, and -0.828 ns with the chain links removed (r16); it is not on main.
+- Routed setup, slew and capacitance: the placer spreads the spine's logic into channels S and N, and the global route takes those nets round the macro rows, which no vertical signal layer crosses (r15: 540 nets over 200 um longer than their pins' box, 450 of them with pins below and above a macro; a lane net with a 5 um wide box routed from x = 488 to 921 um). Pass C's sign-off reads setup -5.409 ns and 214 slew misses at slow. Channel regions failed at placement; partial blockages for the global placer (branch chan, commit c031fe1) emptied the channels and cut the straddling nets to 266 but left slow WNS at global route at -1.423 ns (from -1.646); not on main (r15).
+- Recovery: -0.961 ns at slow on 232 endpoints of clk_jd's reset tree, built from a mux2_1 and single-strength fanout buffers with slews up to 2.56 ns (r14).
+- The ECO stage of pass C routed the nets of its 502 new cells without guides (its global route did nothing on a database with wires) and dropped the router's minimum-area patches by extracting before writing, which the sign-off routing check fails (18,742 misses); both are mended on main (e678b42, 17233b3), not yet run. The stage takes about 90 minutes at 8 threads (5,309 s in pass C), most of it a detailed route of the whole design.
+- The flow's own extraction leaves via resistance out; pass C's ECO read -4.666 ns after repair against the sign-off command's -5.409 ns.
+- The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12; 4,558 of 13,505 in r14). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
 - The tree is the tree builder's H-tree with the project's SRAM placement and fanout splitting; behind clock gates it builds binary H-trees of up to eight buf_16 levels, and six trials of its options did not lower clk_jd's latest sink below 2.81 ns at placement (r12).
-- The own scan-shift and final floorplan checks were not run on pass A's routed database (r12); they last passed on r09's.
+- The own scan-shift, clock-tree and final floorplan checks run after the sign-off command in `make signoff`; on pass C they had not finished when this README was written, and on pass A they were not run (clock tree run by hand: 4.462 ns).
 - The kit's stricter antenna check at the SRAM edges (diodes beside each macro input and each gate a macro drives) is not in the flow and was not run.
 - The functional ECO has not started.
 - The locked planned size (62,000 cells) is twice the statement of work's estimate of 31,000 cells; signoff/pending lists it.
 - A code that dies in the backward recursion, or at the last forward row, is not mapped into the noise factor's compaction in the RTL; no case reaches it.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
-- The testbench's runs took 82 s under load in the sign-off bench check on commit 9f5e9ce (the command asks for under 40 s); their simulated time fell 18% in that commit, and the unloaded time was not measured.
+- The testbench's runs took 96 s under load in r14 pass C's sign-off bench check and 82 s on commit 9f5e9ce (the command asks for under 40 s); their simulated time fell 18% in that commit, and the unloaded time was not measured.
 - Mutant survivors: 98 (code 13's stored previous row) is caught by the bench of commit 9f5e9ce (sign-off mutants check, r12); 100 (the result path's tile start at any capture step) passed every stimulus tried from the ports and may be equivalent there; 13 (a lane register-group clock gate's clock inverted) cannot show in zero-delay simulation, since the documents define no read of a register group in its load cycle; 106 (loader address bit 7) is not yet answered, as the copy built from its description was already caught.
 - The bench of commit 9f5e9ce uses 4- to 6-code slots in the stalls, reset_both, abort, all_drop and zero-chip cases to save time; the 16-code variety stays in the other cases.
 - The spare set is legalized with the other cells without a placement region (DPL-0017 with both region types), so the specification's region beside the ranker is not held by a fence.
