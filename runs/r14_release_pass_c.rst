@@ -83,10 +83,19 @@ Sign-off
    * - rtl
      - open: 4,558 of 13,505 register next states differ or are unmatched, as in pass A; 132 RTL and 47 netlist registers without a partner
    * - drc
-     - still running when this record was written
+     - fail (9,096 s): minimum area 112,018 on Metal2 (M2.d), 36,982 on Metal3, 18,749 on Metal4, from the same dropped patches; Metal2 width 12 (M2.a) and space or notch 10 (M2.b), at the north SRAM pin edge (y 1,527.8 to 1,528.0 um) and at (2,694.67, 1,677.55 um); 3 of 8 items pass; density not checked
+   * - record
+     - open (no baseline row in runs/signoff.csv)
+
+Verdict: SIGNOFF FAIL, 22 checks passed; failed: routing, drc; open: rtl, antenna, slack, clocks, electrical, record.
 
 The recovery path's reset tree: the synchronizer's output goes through a mux2_1 (175 fF) and single-strength fanout buffers, one driving 405 fF with a 2.56 ns slew, to the result unit's registers.
 
-Own checks (make runs them after the sign-off command): not finished when this record was written.
+Own checks, run by make after the sign-off command:
+
+- check-reset-x: pass.
+- check-clock-tree on the sign-off command's slow SPEF: fail, clk_jd insertion 3.633 ns against 3.0 ns (earliest 1.427 ns, mean 2.558 ns, skew 2.205 ns, latest u_core.u_sequencer.result_unsettled), 12,975 sinks; clk_ctl 1.154 ns, skew 0.214 ns. Pass A read 4.462 ns.
+- check-floorplan-final: passed.
+- check-scan-shift on final.odb: still running when this record was written.
 
 Layout picture: runs/r14_routed.png (final.def of this pass, cell outlines).

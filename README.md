@@ -14,7 +14,7 @@ The picture is the routed design of run r14 pass C (runs/r14_release_pass_c.rst)
 The design is not signed off.
 The RTL is frozen at commit 32589c5 (rtl/ unchanged since), and the outline is fixed from commit 47078a6 on: core 2,869.44 x 1,795.50 um, die 2,889.60 x 1,818.18 um, from the frozen netlist's 1.645 mm2 of cells at 52% with the macros.
 Run r14 pass C is the first `make signoff` from a clean checkout (commit 88ee591) that reached GDS and a complete sign-off run in both modes: make took over the stages from synthesis to detailed route from r12 pass B's build folder by content (their inputs are equal), and redid the ECO stage, the final views, the GDS and the sign-off.
-Its verdict is not SIGNOFF PASS: routing fails on minimum-area misses that the ECO stage caused (mended in commit 17233b3, not yet run), and slack, electrical, antenna, clocks and rtl stay open.
+Its verdict is SIGNOFF FAIL: routing and DRC fail on minimum-area misses that the ECO stage caused (mended in commit 17233b3, not yet run), and slack, electrical, antenna, clocks, rtl and record stay open.
 Each row names the run that gave its figure; each run's record is in runs/.
 The flow on main has changed since pass C in three ways, none yet run end to end: the placement stage removes repair's buffer chains (495f314, run r16 at placement), the ECO stage destroys the wires before its global route (e678b42) and writes its database before its closing extraction (17233b3).
 
@@ -27,7 +27,7 @@ The flow on main has changed since pass C in three ways, none yet run end to end
 | setup, every mode and corner, routed | 0 | -5.409 ns at slow (1,986 endpoints), -0.177 ns at typical; recovery -0.961 ns at slow | r14 pass C, sign-off slack check | open |
 | hold, every mode and corner, routed | 0 | met (pass A: -1.342 ns at slow) | r14 pass C, sign-off slack check | met |
 | slew, capacitance | Liberty and SDC limits | 214 slew and 145 capacitance misses at slow | r14 pass C, sign-off electrical check | open |
-| clock insertion delay | 3.0 ns | clk_jd 4.462 ns routed (pass A); pass C's own check not finished at this writing | r12 pass A, `make check-clock-tree` on the sign-off SPEF | open |
+| clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.205 ns), clk_ctl 1.154 ns; pass A: 4.462 ns | r14 pass C, `make check-clock-tree` on the sign-off SPEF | open |
 | clock-pin slew at typical | 150 ps | 201.76 ps on 17 pins | r14 pass C, sign-off clocks check | open |
 | synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100 in the synthesis report, of which 4,760 buffers; 74,259 without buffers and ties in the sign-off size check | r10 and r12 (same netlist) | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
@@ -36,7 +36,7 @@ The flow on main has changed since pass C in three ways, none yet run end to end
 | routing check | clean | 18,742 minimum-area misses, 6 spacing, 2 NS (the ECO stage dropped the router's patches) | r14 pass C, sign-off routing check | open (fix in 17233b3 not run) |
 | antennas | clean | 2 nets | r14 pass C, sign-off antenna check | open |
 | LVS | clean | clean | r14 pass C, sign-off lvs check | met |
-| DRC | clean | pass A: clean (density not checked, the kit's SRAMs not checked inside); pass C's DRC was still running at this writing | r12 pass A | open for pass C |
+| DRC | clean | 167,749 minimum-area misses on Metal2 to Metal4 (the ECO stage's dropped patches), 12 Metal2 width and 10 Metal2 space misses; density not checked, the kit's SRAMs not checked inside (pass A: clean) | r14 pass C, sign-off drc check | open (fix in 17233b3 not run) |
 | static IR drop | 3% per rail | 0.060% VDD, 0.083% VSS (pass A), fed at every TopMetal1 pin shape, with no package or pad model; pass C's ir check passes | r12 pass A, r14 pass C | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r14 pass C, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r14 pass C, sign-off equiv check | met |
@@ -45,7 +45,7 @@ The flow on main has changed since pass C in three ways, none yet run end to end
 | coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench; passes again in r14 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12 and r14 pass C, sign-off mutants check | met |
 | power, workload run at typical | reported | 107.9 mW (pass A) | r12 pass A, sign-off power check | reported |
-| sign-off verdict | SIGNOFF PASS | not SIGNOFF PASS (routing fails; five checks open) | r14 pass C | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing and drc fail; rtl, antenna, slack, clocks, electrical and record open | r14 pass C | open |
 | functional ECO | proved and signed off | not started | none | open |
 
 The table's figures come from commit 88ee591 (pass C), 47078a6 and b79584f (r12), 495f314 (r16), except where a row says otherwise.
@@ -84,7 +84,7 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 - The flow's own extraction leaves via resistance out; pass C's ECO read -4.666 ns after repair against the sign-off command's -5.409 ns.
 - The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12; 4,558 of 13,505 in r14). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
 - The tree is the tree builder's H-tree with the project's SRAM placement and fanout splitting; behind clock gates it builds binary H-trees of up to eight buf_16 levels, and six trials of its options did not lower clk_jd's latest sink below 2.81 ns at placement (r12).
-- The own scan-shift, clock-tree and final floorplan checks run after the sign-off command in `make signoff`; on pass C they had not finished when this README was written, and on pass A they were not run (clock tree run by hand: 4.462 ns).
+- The own checks run after the sign-off command in `make signoff`: on pass C the reset check and the final floorplan check pass, the clock-tree check fails (3.633 ns), and the scan-shift simulation on the routed netlist was still running when this README was written; on pass A they were not run.
 - The kit's stricter antenna check at the SRAM edges (diodes beside each macro input and each gate a macro drives) is not in the flow and was not run.
 - The functional ECO has not started.
 - The locked planned size (62,000 cells) is twice the statement of work's estimate of 31,000 cells; signoff/pending lists it.
