@@ -96,6 +96,8 @@ Own checks, run by make after the sign-off command:
 - check-reset-x: pass.
 - check-clock-tree on the sign-off command's slow SPEF: fail, clk_jd insertion 3.633 ns against 3.0 ns (earliest 1.427 ns, mean 2.558 ns, skew 2.205 ns, latest u_core.u_sequencer.result_unsettled), 12,975 sinks; clk_ctl 1.154 ns, skew 0.214 ns. Pass A read 4.462 ns.
 - check-floorplan-final: passed.
-- check-scan-shift on final.odb: still running when this record was written.
+- check-scan-shift on final.odb: pass, 8 chains, 2,107 shift cycles, no mismatch.
+
+make signoff ended with an error, as it should while the sign-off verdict is FAIL and the clock-tree check fails.
 
 Layout picture: runs/r14_routed.png (final.def of this pass, cell outlines).

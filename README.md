@@ -84,7 +84,7 @@ Other targets: `make bench` (the top-level testbench alone), `make units` (unit 
 - The flow's own extraction leaves via resistance out; pass C's ECO read -4.666 ns after repair against the sign-off command's -5.409 ns.
 - The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,558 of 13,506 register next states unmatched (r12; 4,558 of 13,505 in r14). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
 - The tree is the tree builder's H-tree with the project's SRAM placement and fanout splitting; behind clock gates it builds binary H-trees of up to eight buf_16 levels, and six trials of its options did not lower clk_jd's latest sink below 2.81 ns at placement (r12).
-- The own checks run after the sign-off command in `make signoff`: on pass C the reset check and the final floorplan check pass, the clock-tree check fails (3.633 ns), and the scan-shift simulation on the routed netlist was still running when this README was written; on pass A they were not run.
+- The own checks run after the sign-off command in `make signoff`: on pass C the reset check and the final floorplan check pass, the scan-shift simulation through all eight chains on the routed netlist passes (2,107 shift cycles), and the clock-tree check fails (3.633 ns); on pass A they were not run.
 - The kit's stricter antenna check at the SRAM edges (diodes beside each macro input and each gate a macro drives) is not in the flow and was not run.
 - The functional ECO has not started.
 - The locked planned size (62,000 cells) is twice the statement of work's estimate of 31,000 cells; signoff/pending lists it.
