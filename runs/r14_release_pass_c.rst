@@ -87,6 +87,8 @@ Sign-off
    * - record
      - open (no baseline row in runs/signoff.csv)
 
+Figures of the run: 79,088 synthesized cells (74,259 without buffers and ties), 112,838 placed cells, 1.998 mm2 of cells (58.8% of the core with the macros), 9,295,113 um of wire, power 109.3 mW at typical on the workload, IR drop 0.084% (1.003 mV), clk_jd arrival 2.413 ns at slow, slot cycles 56,712.
+
 Verdict: SIGNOFF FAIL, 22 checks passed; failed: routing, drc; open: rtl, antenna, slack, clocks, electrical, record.
 
 The recovery path's reset tree: the synchronizer's output goes through a mux2_1 (175 fF) and single-strength fanout buffers, one driving 405 fF with a 2.56 ns slew, to the result unit's registers.

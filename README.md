@@ -29,7 +29,7 @@ The flow on main has changed since pass C in three ways, none yet run end to end
 | slew, capacitance | Liberty and SDC limits | 214 slew and 145 capacitance misses at slow | r14 pass C, sign-off electrical check | open |
 | clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.205 ns), clk_ctl 1.154 ns; pass A: 4.462 ns | r14 pass C, `make check-clock-tree` on the sign-off SPEF | open |
 | clock-pin slew at typical | 150 ps | 201.76 ps on 17 pins | r14 pass C, sign-off clocks check | open |
-| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,100 in the synthesis report, of which 4,760 buffers; 74,259 without buffers and ties in the sign-off size check | r10 and r12 (same netlist) | planned size corrected to about 81,000 (r04) |
+| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,088 synthesized, 74,259 without buffers and ties; 112,838 placed cells with scan, tree, repair and diodes, 1.998 mm2 (58.8% of the core with the macros) | r14 pass C, sign-off size and placement checks (same netlist as r10 and r12) | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
 | global-route overflow | 0 | 0 | r12 pass B (taken over by pass C) | met |
 | detailed-route violations | 0 | 0 (router) | r14 pass C, ECO stage | met by the router |
@@ -37,14 +37,14 @@ The flow on main has changed since pass C in three ways, none yet run end to end
 | antennas | clean | 2 nets | r14 pass C, sign-off antenna check | open |
 | LVS | clean | clean | r14 pass C, sign-off lvs check | met |
 | DRC | clean | 167,749 minimum-area misses on Metal2 to Metal4 (the ECO stage's dropped patches), 12 Metal2 width and 10 Metal2 space misses; density not checked, the kit's SRAMs not checked inside (pass A: clean) | r14 pass C, sign-off drc check | open (fix in 17233b3 not run) |
-| static IR drop | 3% per rail | 0.060% VDD, 0.083% VSS (pass A), fed at every TopMetal1 pin shape, with no package or pad model; pass C's ir check passes | r12 pass A, r14 pass C | met as the command measures it |
+| static IR drop | 3% per rail | 0.084% (1.003 mV) worst rail, fed at every TopMetal1 pin shape, with no package or pad model (pass A: 0.060% VDD, 0.083% VSS) | r14 pass C, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r14 pass C, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r14 pass C, sign-off equiv check | met |
 | equivalence, RTL to routed netlist | proved | outputs, clocks, resets and macro inputs proved; 4,558 of 13,505 register next states unmatched or differing | r14 pass C, sign-off rtl check | open |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r14 pass C, sign-off crossings check | met |
 | coverage | 90% lines and branches | 99.13% and 97.97% | r12, sign-off coverage check on commit fbf71f0's bench; passes again in r14 | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12 and r14 pass C, sign-off mutants check | met |
-| power, workload run at typical | reported | 107.9 mW (pass A) | r12 pass A, sign-off power check | reported |
+| power, workload run at typical | reported | 109.3 mW (clock 39.6 mW, macros 4.4 mW, leakage 0.03 mW; pass A: 107.9 mW) | r14 pass C, sign-off power check | reported |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing and drc fail; rtl, antenna, slack, clocks, electrical and record open | r14 pass C | open |
 | functional ECO | proved and signed off | not started | none | open |
 
