@@ -54,3 +54,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_slot_cycles"
 max = 60000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5254000
