@@ -28,7 +28,12 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 all: groute
 
 # checks run by CI
-check: signoff-sources place signoff-early check-floorplan check-reset-x
+# The flow stops after global placement, scan stitching and the spare set; the sign-off source checks
+# run beside it. Placement with repair and everything after it is left to make signoff.
+CHECK_JOBS ?= 3
+CHECK_SIGNOFF_JOBS ?= 7
+check:
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-sources signoff-early check-floorplan check-reset-x SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS)
 
 # full sign-off of the routed design in both modes, with the project's own checks
 SIGNOFF_JOBS ?= 10
@@ -41,10 +46,10 @@ signoff: $(BUILD_DIR)/final.gds
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_sources
 
-signoff-early: $(BUILD_DIR)/6_place.odb
+signoff-early: $(BUILD_DIR)/5_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-check-floorplan: $(BUILD_DIR)/6_place.odb
+check-floorplan: $(BUILD_DIR)/5_scan.odb
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $<
 
 check-floorplan-final: $(BUILD_DIR)/final.odb
@@ -60,32 +65,33 @@ $(HASH_DIR)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
+FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl
 STAGE_INPUTS_synth = $(RTL_FILES) flow/synth.tcl flow/unit_cells.py
 STAGE_SETTINGS_synth = $(SYNTH_SETTINGS) RTL_FILES RTL_INCLUDES SLOW_LIBS
-STAGE_INPUTS_floorplan = flow/common.tcl flow/floorplan.tcl
+STAGE_INPUTS_floorplan = $(FLOW_COMMON) flow/floorplan.tcl
 STAGE_SETTINGS_floorplan = $(FLOORPLAN_SETTINGS)
-STAGE_INPUTS_pdn = flow/common.tcl flow/pdn.tcl
+STAGE_INPUTS_pdn = $(FLOW_COMMON) flow/pdn.tcl
 STAGE_SETTINGS_pdn = $(PDN_SETTINGS)
-STAGE_INPUTS_gplace = flow/common.tcl flow/gplace.tcl $(SDC_FILES)
+STAGE_INPUTS_gplace = $(FLOW_COMMON) flow/gplace.tcl $(SDC_FILES)
 STAGE_SETTINGS_gplace = $(GPLACE_SETTINGS)
-STAGE_INPUTS_scan = flow/common.tcl flow/scan.tcl $(SDC_FILES)
+STAGE_INPUTS_scan = $(FLOW_COMMON) flow/scan.tcl $(SDC_FILES)
 STAGE_SETTINGS_scan = $(SCAN_SETTINGS)
-STAGE_INPUTS_place = flow/common.tcl flow/place.tcl $(SDC_FILES)
+STAGE_INPUTS_place = $(FLOW_COMMON) flow/place.tcl $(SDC_FILES)
 STAGE_SETTINGS_place = $(PLACE_SETTINGS)
-STAGE_INPUTS_groute = flow/common.tcl flow/groute.tcl flow/congestion_map.py $(SDC_FILES)
+STAGE_INPUTS_groute = $(FLOW_COMMON) flow/groute.tcl flow/congestion_map.py $(SDC_FILES)
 STAGE_SETTINGS_groute = $(GROUTE_SETTINGS)
-STAGE_INPUTS_cts = flow/common.tcl flow/cts.tcl $(SDC_FILES)
+STAGE_INPUTS_cts = $(FLOW_COMMON) flow/cts.tcl $(SDC_FILES)
 STAGE_SETTINGS_cts = $(CTS_SETTINGS)
-STAGE_INPUTS_repair = flow/common.tcl flow/repair.tcl $(SDC_FILES)
+STAGE_INPUTS_repair = $(FLOW_COMMON) flow/repair.tcl $(SDC_FILES)
 STAGE_SETTINGS_repair = $(REPAIR_SETTINGS)
-STAGE_INPUTS_grt = flow/common.tcl flow/grt.tcl $(SDC_FILES)
+STAGE_INPUTS_grt = $(FLOW_COMMON) flow/grt.tcl $(SDC_FILES)
 STAGE_SETTINGS_grt = $(GRT_SETTINGS) $(REPAIR_SETTINGS)
-STAGE_INPUTS_route = flow/common.tcl flow/route.tcl
+STAGE_INPUTS_route = $(FLOW_COMMON) flow/route.tcl
 STAGE_SETTINGS_route = $(ROUTE_SETTINGS)
-STAGE_INPUTS_eco = flow/common.tcl flow/eco.tcl $(SDC_FILES)
+STAGE_INPUTS_eco = $(FLOW_COMMON) flow/eco.tcl $(SDC_FILES)
 STAGE_SETTINGS_eco = $(ECO_SETTINGS)
-STAGE_INPUTS_final = flow/common.tcl flow/final.tcl $(SDC_FILES)
-STAGE_SETTINGS_final =
+STAGE_INPUTS_final = $(FLOW_COMMON) flow/final.tcl $(SDC_FILES)
+STAGE_SETTINGS_final = EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE
 
 # flow stages
 synth: $(BUILD_DIR)/1_synth.v

@@ -20,7 +20,7 @@ proc load_stage {name} {
   foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
@@ -34,9 +34,26 @@ proc load_stage_corners {name} {
   foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/layer_rc.tcl
   set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Routed parasitics at each corner. The extraction rules are nominal, and the sign-off command's
+# slow and fast SPEF carry 1.12 and 0.88 times its capacitance with the same resistance (run r17
+# pass D), so the flow scales its own extraction alike; read at nominal, slow setup came out about
+# 1 ns better than at sign-off.
+proc extract_corners {prefix} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef ${prefix}_nominal.spef
+  set scale 1.0
+  foreach corner {slow fast} factor [list $::env(EXTRACTION_SLOW_CAP_SCALE) $::env(EXTRACTION_FAST_CAP_SCALE)] {
+    adjust_rc -cc_factor [expr {$factor / $scale}] -gndc_factor [expr {$factor / $scale}]
+    set scale $factor
+    write_spef ${prefix}_$corner.spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
 }
 
 proc write_stage {name} {

@@ -16,15 +16,15 @@ read_db $odb_file
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 set ::clock_tree_built 1
 source $::env(SDC_FUNC)
 
 # parasitics
 # A routed database is timed on the sign-off command's slow-corner SPEF, given as CLOCK_SPEF, because
-# the flow's own extraction without via resistance read 40% short; anything earlier is estimated
-# from placement.
+# the flow's own extraction is nominal and read 40% short; anything earlier is estimated from
+# placement.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
