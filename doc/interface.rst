@@ -309,3 +309,10 @@ In functional operation scan_en and test_mode are 0.
 In shift mode both clocks run at 20 MHz with scan_en and test_mode at 1.
 Chains 0 to 6 hold the clk_jd flops and chain 7 the clk_ctl flops.
 scan_out carries no functional data.
+
+ECO revision
+------------
+
+The ECO revision has the same ports, registers, reset values and timing as the base revision, and ID reads 0x4A440100 in both.
+It differs only in which codes survive a slot, because a code that passes the threshold can also be dropped by the 12 dB rule (see the specification, section ECO revision).
+STATUS.KEEP and SURVIVORS show the smaller surviving set, the symbol output carries only its codes, and SLOT_CYCLES includes the refactor and second solve that a drop by this rule starts.

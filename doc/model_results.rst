@@ -124,6 +124,16 @@ The generator checks that each case's status is the one its name claims.
      - ffdf00fa
      - 15
      - 5 5 4
+   * - death_backward
+     - code 2 response 28 dB below the others, its pivot 0.20 dB above the floor in every forward row and 0.13 dB below it at backward row 1, code 9 noise only 0.15 dB below the keep boundary (THRESHOLD 400,975)
+     - fdfb00ea
+     - 14
+     - 5 5 5
+   * - death_last_row
+     - 16 codes on two equal paths 15 chips apart, code 1 response 27.86 dB below the others and dead at row 4, the last forward row (0.09 dB above the floor at row 3, 0.08 dB below at row 4), codes 10 and 15 noise only, code 10 0.15 dB below the keep boundary (THRESHOLD 1,020,894)
+     - 7bfd00da
+     - 13
+     - 5 5 5
    * - out_saturate
      - OUT_SHIFT 4 above the nominal value, 986 saturated symbol components
      - fffd00f2
@@ -140,7 +150,48 @@ The generator checks that each case's status is the one its name claims.
      - 4
      - 2 2 0
 
-STATUS.UNSETTLED is set in 9 of the 22 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
+STATUS.UNSETTLED is set in 11 of the 24 cases, because at full load a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
+
+In death_backward and death_last_row, the generator also forms N with B or B' addressed through a mask other than the block's own (by rows, by columns or both, for every mask in the slot that differs from it) and checks that each such misread that moves a G value changes at least one keep decision.
+Reading B' over the live mask in death_backward flips 8 keep bits, and reading B over the live mask in death_last_row flips 9.
+A misread by columns alone only reorders the terms of each sum when the reader's mask holds every stored column, and then nothing changes.
+
+ECO revision cases
+~~~~~~~~~~~~~~~~~~
+
+The cases named eco_* hold the expected outputs of the ECO revision, whose rule the model applies with its option eco (``jd_model.py --eco``).
+The generator checks that the base revision keeps every active code of each of them and that the ECO revision keeps the codes in the table.
+``generate_cases.py --eco`` writes every case with the ECO rule under build/eco/tests/cases, and only scale_strong then differs from its base outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 12 10 10
+
+   * - case
+     - slot
+     - STATUS
+     - kept
+     - rows
+   * - eco_boundary
+     - codes 3, 5, 8, 10, 12 and 14 on one path without noise, each symbol component of a code at one of two adjacent amplitudes, so that Pm_max = 61,952 and codes 5, 8, 10, 12 and 14 lie 11.90, 12.02, exactly 12.04 (16 Pm = Pm_max), 12.042 (one mantissa step beyond) and 12.10 dB below code 3; codes 3, 5, 8 and 10 kept
+     - 05280042
+     - 4
+     - 2 2 2
+   * - eco_scale_strong
+     - the slot of scale_strong, where codes 2, 6 and 9 lie 18.06 dB below code 13 and only code 13 is kept
+     - 20000012
+     - 1
+     - 2 2 2
+   * - eco_single_code
+     - code 7 is the only response, three paths, 12 dB, so it is its own strongest code
+     - 00800012
+     - 1
+     - 3 3 0
+   * - eco_multipath
+     - responses of codes 1, 2, 4, 6, 9, 11, 12 and 14 on four paths at 20 dB, codes 1, 4, 6, 9, 11 and 14 sent at 0, -4, -10, -12.5, -14 and -18 dB and codes 2 and 12 noise only; the threshold keeps the six sent codes and the rule drops codes 9, 11 and 14 (12.50, 13.87 and 17.58 dB below code 1)
+     - 00520032
+     - 3
+     - 4 4 3
 
 Work per phase
 --------------

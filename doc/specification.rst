@@ -244,14 +244,28 @@ The ranker receives P_k and G_k of every live code, holds the strongest power an
 Each decision passes through one registered keep term into the surviving mask, which is the head of the issue loop.
 Powers and gains are held as 16-bit mantissas on the slot's exponents eP and eG, so the keep compare is exact on the mantissas as the Arithmetic section states.
 
-The base revision also holds the strongest power as a 16-bit mantissa (Pm_max), which no base logic reads, for the functional change of Camrose-JD requirements, section 5.
-That change drops a code when 16 times its power mantissa is below the strongest, which is the statement of work's shifted compare and a ratio of 12.04 dB.
-A code 12.02 dB below the strongest is therefore kept.
-The compare is a 20-bit comparison of registered operands, and it enters the keep term through one AND gate, for which the base revision leaves slack on that path.
+The ranker also holds the strongest power as a 16-bit mantissa (Pm_max), which the base revision's keep term does not use and the ECO revision below compares with.
+The ECO revision's compare is a 20-bit comparison of registered operands, and it enters the keep term through one AND gate, for which the base revision leaves slack on that path.
 Four spare scan flops and about 150 spare gates with tied inputs are placed beside the ranker right after global placement, before scan stitching and the clock tree, so that the chains and the tree include them.
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision is delivered beside the base revision and adds the functional change of Camrose-JD requirements, section 5: a code is also dropped when its output power is more than 12 dB below the slot's strongest code.
+The rule is the statement of work's shifted compare on the ranker's mantissas, exactly:
+
+- keep_k = 0 also when 16 Pm_k < Pm_max, where Pm_max = floor(P_max / 2^eP) is the strongest code's mantissa and Pm_k, eP and P_max are those of Ranking and the keep rule in the Arithmetic section.
+
+A ratio of 16 is 12.04 dB, and a code at exactly that ratio (16 Pm_k = Pm_max) is kept, so a code 12.02 dB below the strongest is kept and the strongest code always passes.
+The rule only clears keep bits that the threshold compare has set, and the refactor, solve 2 and the output then run over the smaller surviving set as in the base revision.
+STATUS.KEEP and SURVIVORS report the result, no register or status bit is added, and ID reads the same in both revisions.
+
 P_max is taken only over the codes that are alive at both pivots.
-A code that is dead at the noise pivot can hold a noise-enhanced power far above every live code (18 dB in the case noise_dead), and the 12 dB compare against it would otherwise drop every live code.
+A code that is dead at the noise pivot can hold a noise-enhanced power far above every live code (18 dB in the case noise_dead), and the compare against it would otherwise drop every live code.
+
+Because the rule acts on mantissas, the dB figures of a test are mantissa ratios.
+The case eco_boundary has Pm_max = 61,952 and places codes at 11.90 dB (Pm_k = 4,000), 12.02 dB (3,891) and exactly 12.04 dB (3,872, so 16 Pm_k = Pm_max), which are kept, and one mantissa step beyond the boundary (3,871, 12.042 dB) and at 12.10 dB (3,820), which are dropped.
+On the ECO revision, the base case scale_strong loses codes 2, 6 and 9, which lie 18.06 dB below code 13, and every other base case gives the same outputs as on the base revision.
 
 Memories
 --------
@@ -333,6 +347,11 @@ The noise phase uses the words of block row 0 in every lane after solve 1.
 The backward recursion keeps its current triangle in words 0 to 16 and its off-diagonal block B' in words 17 to 48, in the same map.
 The noise factor C then replaces the triangle, and W replaces words 17 to 33 once C is complete.
 The forward factor's last off-diagonal block, which N needs, stays in row M - 1, and M is at least 2.
+
+The backward recursion starts from the mask of row M - 1 of the forward factor, and N, C and W take their positions from the same mask, so B, B' and the noise factor are read with one compaction.
+A code that died at the last forward row, or that dies in the backward recursion, keeps its position in every later backward row and in N, and each of its pivots there is taken as dead, so its reciprocal is zero and its column adds nothing to any other entry.
+Such a slot therefore carries one more position for each of these codes through the rest of the backward recursion, the noise factor and the gains.
+Read at the live mask's positions instead, B or B' would give every code above the dead one the entries of another code, which the cases death_last_row and death_backward turn into wrong keep decisions.
 
 Chip and solution memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 """Writes the test cases in tests/cases and their value dumps in build/model."""
 
 import argparse
+import json
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -59,6 +60,8 @@ class Slot:
     noise_power: float = 0.0
     buffer: list = None
     expect: dict = field(default_factory=dict)
+    symbol_db: dict = None
+    eco: bool = False
 
 
 def quantize_responses(b):
@@ -91,6 +94,8 @@ def transmit(slot, rng):
     slot.symbols = np.zeros((2, jd.SYMBOLS, jd.CODES), dtype=complex)
     for k in slot.active:
         slot.symbols[:, :, k] = qpsk(rng, (2, jd.SYMBOLS))
+        if slot.symbol_db:
+            slot.symbols[:, :, k] *= 10 ** (slot.symbol_db.get(k, 0.0) / 20)
     clean = np.zeros((2, jd.FIELD_CHIPS), dtype=complex)
     for f in range(2):
         for s in range(jd.SYMBOLS):
@@ -117,8 +122,9 @@ def integer_responses(b):
     return [[(int(v.real), int(v.imag)) for v in b[k]] for k in range(jd.CODES)]
 
 
-def run(slot):
-    return jd.run_slot(integer_responses(slot.responses), slot.chips, slot.threshold, slot.out_shift)
+def run(slot, eco=None):
+    return jd.run_slot(integer_responses(slot.responses), slot.chips, slot.threshold, slot.out_shift,
+                       slot.eco if eco is None else eco)
 
 
 # case definitions
@@ -130,6 +136,16 @@ def workload(name, seed, active, delays, powers_db, snr_db, note, field_base=(0,
         b[[k for k in range(jd.CODES) if k not in live]] = 0
     b = quantize_responses(b)
     slot = Slot(name, note, b, active, snr_db, seed, field_base=field_base)
+    transmit(slot, rng)
+    return slot
+
+
+def weak_slot(name, seed, delays, powers_db, weak, gain_db, active, snr_db, note):
+    rng = np.random.default_rng(seed)
+    gains = [0.0] * jd.CODES
+    gains[weak] = gain_db
+    b = quantize_responses(standard_responses(rng, delays, powers_db, gains))
+    slot = Slot(name, note, b, active, snr_db, seed)
     transmit(slot, rng)
     return slot
 
@@ -163,6 +179,63 @@ def scale_slot(name, note, strong_gain):
     slot.alpha = 1 / SCALE_UNIT
     fill_buffer(slot, rng)
     return slot
+
+
+def amplitude_slot(name, note, amplitudes, seed):
+    """Noise-free slot on one path; code k's symbol components have amplitude a, the first n of them a + 1."""
+    rng = np.random.default_rng(seed)
+    codes = spreading_codes(rng)
+    unit = np.zeros((jd.CODES, jd.TAPS), dtype=complex)
+    for k in amplitudes:
+        unit[k, :jd.SPREAD] = np.round(codes[k].real) + 1j * np.round(codes[k].imag)
+    slot = Slot(name, note, SCALE_UNIT * unit, sorted(amplitudes), float("inf"), seed, threshold=0x400, out_shift=10)
+    slot.symbols = np.zeros((2, jd.SYMBOLS, jd.CODES), dtype=complex)
+    for k, (a, n) in amplitudes.items():
+        size = np.full(4 * jd.SYMBOLS, a)
+        size[:n] += 1
+        signed = rng.choice([-1, 1], 4 * jd.SYMBOLS) * size
+        slot.symbols[:, :, k] = (signed[0::2] + 1j * signed[1::2]).reshape(2, jd.SYMBOLS)
+    chips = np.zeros((2, jd.FIELD_CHIPS), dtype=complex)
+    for f in range(2):
+        for s in range(jd.SYMBOLS):
+            for k in amplitudes:
+                chips[f, 16 * s:16 * s + jd.TAPS] += slot.symbols[f, s, k] * unit[k]
+    assert max(np.abs(chips.real).max(), np.abs(chips.imag).max()) < 2048
+    slot.chips = [[(int(c.real), int(c.imag)) for c in chips[f]] for f in range(2)]
+    slot.alpha = 1 / SCALE_UNIT
+    fill_buffer(slot, rng)
+    return slot
+
+
+# code: (amplitude, components one above it), chosen so that the power mantissas Pm of codes 5, 8, 10, 12 and 14
+# lie 11.90, 12.02, exactly 12.04 (16 Pm = Pm_max), one mantissa step beyond 12.04 and 12.10 dB below code 3
+ECO_BOUNDARY = {3: (600, 33), 5: (152, 56), 8: (150, 34), 10: (149, 86), 12: (149, 84), 14: (149, 7)}
+
+
+def eco_cases():
+    slot = amplitude_slot("eco_boundary", "noise-free, one path, codes 5, 8, 10, 12 and 14 at 11.90, 12.02, "
+                          "exactly 12.04 (16 Pm = Pm_max), one mantissa step beyond 12.04 and 12.10 dB below code 3",
+                          ECO_BOUNDARY, 130)
+    slot.eco = True
+    cases = [slot]
+
+    slot = scale_slot("eco_scale_strong", "scale_strong on the ECO revision, codes 2, 6 and 9 18.06 dB below code 13", 8)
+    slot.eco = True
+    cases.append(slot)
+
+    slot = workload("eco_single_code", 131, [7], [0, 3, 9], [0, -2, -5], 12.0, "code 7 the only response", live=[7])
+    slot.eco = True
+    cases.append(slot)
+
+    rng = np.random.default_rng(132)
+    b = standard_responses(rng, [0, 3, 8, 12], [0, -2, -4, -7])
+    b[[k for k in range(jd.CODES) if k not in (1, 2, 4, 6, 9, 11, 12, 14)]] = 0
+    slot = Slot("eco_multipath", "eight responses on four paths, codes 1, 4, 6, 9, 11 and 14 sent at 0, -4, -10, "
+                "-12.5, -14 and -18 dB, codes 2 and 12 noise only", quantize_responses(b), [1, 4, 6, 9, 11, 14], 20.0, 132,
+                symbol_db={4: -4.0, 6: -10.0, 9: -12.5, 11: -14.0, 14: -18.0}, eco=True)
+    transmit(slot, rng)
+    cases.append(slot)
+    return cases
 
 
 def build_cases():
@@ -247,6 +320,19 @@ def build_cases():
     transmit(slot, rng)
     cases.append(slot)
 
+    # code 2 clears the floor in every forward row but not at backward row 1, so B' of the last backward row has no code 2
+    slot = weak_slot("death_backward", 35, [0, 2, 5, 13], [0, 0, -0.6, -5.7], 2, -28.0, without(9), 15.0,
+                     "code 2 response 28 dB below the others, dead from backward row 1, code 9 noise only")
+    slot.threshold_offset_db = 0.15
+    cases.append(slot)
+
+    # code 1 crosses the floor at row 4, the last stored row, so B of that row keeps code 1's row and column
+    slot = weak_slot("death_last_row", 118, [0, 15], [0, 0], 1, -27.86, without(10, 15), 15.0,
+                     "code 1 response 27.86 dB below the others on two equal paths, dead at the last forward row, "
+                     "codes 10 and 15 noise only")
+    slot.threshold_offset_db = 0.15
+    cases.append(slot)
+
     slot = workload("out_saturate", 123, without(1), [0, 2], [0, -3], 12.0, "output scale that saturates symbols")
     slot.out_shift += 4
     cases.append(slot)
@@ -259,7 +345,7 @@ def build_cases():
     slot = scale_slot("all_drop", "scale_base with the threshold at its largest value", 1)
     slot.threshold = 0xFFFFFF
     cases.append(slot)
-    return cases
+    return cases + eco_cases()
 
 
 def place_threshold(slot):
@@ -271,6 +357,53 @@ def place_threshold(slot):
     left = rank["p_mant"][code] * 2.0 ** exponent
     boundary = left / (44 * rank["g_mant"][code])
     slot.threshold = int(round(boundary * 10 ** (slot.threshold_offset_db / 10)))
+
+
+def read_block(row, mask, rows=True, columns=True):
+    """The off-diagonal block of a stored row as a reader sees it that addresses the block with another mask."""
+    stored = list(row.columns)
+
+    def source(code, moved):
+        if not moved:
+            return code
+        n = mask.index(code)
+        return stored[n] if n < len(stored) else None
+
+    seen = jd.FactorRow(row.index, list(mask), live=list(row.live))
+    seen.columns = list(mask) if columns else stored
+    for a in mask:
+        entries = row.off.get(source(a, rows), {})
+        seen.off[a] = {k: entries.get(source(k, columns), (0, 0)) for k in seen.columns}
+    return seen
+
+
+def misread_checks(slot, result):
+    """Keep decisions when the noise phase addresses B or B' with a mask other than the block's own."""
+    if result.noise is None:
+        return []
+    forward, backward = result.forward, result.backward
+    masks = {"the live mask": result.live, "the mask of row M - 1": forward.rows[-1].columns,
+             "the backward live mask": backward.live}
+    reads = {(True, True): "rows and columns", (True, False): "rows", (False, True): "columns"}
+    keep = result.ranking["keep"]
+    checks = []
+    seen_masks = []
+    for label, mask in masks.items():
+        if mask in seen_masks:
+            continue
+        seen_masks.append(mask)
+        for block, fac in (("B", forward), ("B'", backward)):
+            if fac.rows[-1].columns == mask:
+                continue
+            for (rows, columns), what in reads.items():
+                wrong = jd.Factor(fac.rows[:-1] + [read_block(fac.rows[-1], mask, rows, columns)], fac.unsettled)
+                noise = jd.noise_factor(result.t0, wrong if block == "B" else forward,
+                                        wrong if block == "B'" else backward, result.floor, jd.Stats())
+                ranking = jd.rank(result.solution1, result.live, noise, result.s_t, result.s_y, slot.threshold,
+                                  jd.Stats(), slot.eco)
+                flips = [k for k in result.live if ranking["keep"][k] != keep[k]]
+                checks.append((f"{block} {what} over {label}", noise["g"] != result.noise["g"], flips))
+    return checks
 
 
 # files
@@ -431,6 +564,17 @@ def claims(slot, result):
         checks.append(not first.dead[12] and result.forward.rows[1].dead[12] and dropped == [12])
     if name == "m_max":
         checks.append(result.forward.count == 5 and result.forward.unsettled and result.unsettled)
+    if name == "death_backward":
+        died = [row.index for row in result.backward.rows if row.dead.get(2)]
+        checks.append(2 in result.live and died == [1] and result.backward.count > 2
+                      and result.noise["dead"][2] and dropped == [2, 9])
+    if name == "death_last_row":
+        died = [row.index for row in result.forward.rows if row.dead.get(1)]
+        checks.append(died == [result.forward.count - 1] and dropped == [1, 10, 15])
+    if name.startswith("death_"):
+        # every misread that moves a noise value must show in the keep decisions
+        misreads = misread_checks(slot, result)
+        checks.append(misreads and all(flips or not changed for _, changed, flips in misreads))
     if name == "noise_dead":
         checks.append(5 in result.live and result.noise["dead"][5] and dropped == [5])
     if name == "single_code":
@@ -439,6 +583,21 @@ def claims(slot, result):
         checks.append(any(n == "sym" for _, n in result.stats.saturations))
     if name.startswith("scale_"):
         checks.append(keep == slot.active and result.refactor is None and not result.stats.saturations)
+    if name.startswith("eco_"):
+        checks.append(slot.eco and run(slot, eco=False).surviving == slot.active)
+    if name == "eco_boundary":
+        mantissa = result.ranking["p_mant"]
+        strongest = result.ranking["p_max"] >> result.ranking["e_p"]
+        below = {k: 10 * np.log10(strongest / mantissa[k]) for k in (5, 8, 14)}
+        checks.append(mantissa[3] == strongest and 16 * mantissa[10] == strongest
+                      and 16 * mantissa[12] == strongest - 16 and keep == [3, 5, 8, 10]
+                      and all(abs(below[k] - db) < 0.005 for k, db in ((5, 11.9), (8, 12.02), (14, 12.1))))
+    if name == "eco_scale_strong":
+        checks.append(keep == [SCALE_STRONG] and result.refactor is not None)
+    if name == "eco_single_code":
+        checks.append(result.live == [7] and keep == [7])
+    if name == "eco_multipath":
+        checks.append(keep == [1, 4, 6] and result.refactor is not None)
     return all(checks)
 
 
@@ -463,35 +622,57 @@ def check_scale_pair(results):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
-    parser.add_argument("--dump", default=str(ROOT / "build" / "model"))
+    parser.add_argument("--cases")
+    parser.add_argument("--dump")
+    parser.add_argument("--eco", action="store_true", help="every case with the ECO revision's keep rule")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    # the base cases' expected outputs on the ECO revision never go to tests/cases
+    top = ROOT / "build" / "eco" if args.eco else ROOT
+    args.cases = args.cases or str(top / "tests" / "cases")
+    args.dump = args.dump or str(ROOT / "build" / ("eco_model" if args.eco else "model"))
 
     cases = build_cases()
     if args.names:
         cases = [c for c in cases if c.name in args.names]
+    differ = []
     failed = 0
     results = {}
-    print(f"{'case':14s} {'status':8s} surv keep  live  unset fwd bwd ref symbols macs    ok")
+    print(f"{'case':16s} {'status':8s} surv keep  live  unset fwd bwd ref symbols macs    ok")
     for slot in cases:
         if hasattr(slot, "threshold_offset_db"):
             place_threshold(slot)
+        if args.eco and not slot.eco:
+            slot.eco = True
+            if run(slot, eco=False).status != run(slot).status:
+                differ.append(slot.name)
         result = run(slot)
         results[slot.name] = result
         write_case(slot, result, Path(args.cases) / slot.name)
         dump(slot, result, Path(args.dump) / slot.name)
-        ok = claims(slot, result)
+        # the base cases' claims hold for the base revision only
+        ok = claims(slot, result) if not args.eco or slot.name.startswith("eco_") else True
         failed += not ok
         rows = [f.count if f is not None else 0 for f in (result.forward, result.backward, result.refactor)]
-        print(f"{slot.name:14s} {result.status:08x} {len(result.surviving):4d} {mask(result.surviving)} "
+        print(f"{slot.name:16s} {result.status:08x} {len(result.surviving):4d} {mask(result.surviving)} "
               f"{mask(result.live)}  {int(result.unsettled)}    {rows[0]}   {rows[1]}   {rows[2]}   "
               f"{len(result.symbols):5d}  {sum(result.stats.macs.values()):6d}  {'yes' if ok else 'NO'}")
-    if "scale_base" in results and "scale_strong" in results:
+    for slot in cases:
+        for what, changed, flips in misread_checks(slot, results[slot.name]):
+            print(f"{slot.name:16s} misread of {what:46s} G {'changed' if changed else 'same   '} "
+                  f"keep flips {' '.join(str(k) for k in flips) or 'none'}")
+    if args.eco:
+        print(f"cases whose STATUS differs from the base revision: {' '.join(differ) or 'none'}")
+    elif "scale_base" in results and "scale_strong" in results:
         failed += not check_scale_pair(results)
     (Path(args.cases) / "README.rst").write_text(
         "Generated by model/generate_cases.py; do not edit. The folder golden/ is the exception: "
         "it is generated by scripts/record_golden_trace.sh, as its own README says.\n")
+    if not args.eco:
+        # the ECO revision's bench runs: the base runs, with the codes run also playing the eco_* cases
+        runs = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+        lines = [line + " +eco" if line == "+test=codes" else line for line in runs]
+        (Path(args.cases) / "eco_runs.txt").write_text("".join(line + "\n" for line in lines))
     return 1 if failed else 0
 
 

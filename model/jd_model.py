@@ -337,7 +337,7 @@ def solve(fac, y, stats):
     return fields
 
 
-def rank(solution, live, noise, s_t, s_y, threshold, stats):
+def rank(solution, live, noise, s_t, s_y, threshold, stats, eco=False):
     stats.phase = "rank"
     power = [0] * CODES
     for k in range(CODES):
@@ -365,6 +365,9 @@ def rank(solution, live, noise, s_t, s_y, threshold, stats):
             keep[k] = int(p_mant[k] << exponent > right)
         else:
             keep[k] = int(p_mant[k] > right << -exponent)
+        # functional ECO: also drop a code more than 12.04 dB below the strongest
+        if eco and 16 * p_mant[k] < p_max >> e_p:
+            keep[k] = 0
     return dict(power=power, p_max=p_max, e_p=e_p, p_mant=p_mant, g_max=g_max, e_g=e_g,
                 g_mant=g_mant, exponent=exponent, keep=keep)
 
@@ -407,8 +410,8 @@ class SlotResult:
         return sum(1 << k for k in codes)
 
 
-def run_slot(responses, fields, threshold, out_shift):
-    """responses: 16 lists of 31 (I, Q); fields: 2 lists of 367 (I, Q) chips."""
+def run_slot(responses, fields, threshold, out_shift, eco=False):
+    """responses: 16 lists of 31 (I, Q); fields: 2 lists of 367 (I, Q) chips; eco: the ECO revision's keep rule."""
     stats = Stats()
     result = SlotResult(responses, fields, threshold, out_shift, stats)
     result.chip_max = max(max(abs(re), abs(im)) for chips in fields for re, im in chips)
@@ -434,7 +437,7 @@ def run_slot(responses, fields, threshold, out_shift):
     stats.phase = "solve1"
     result.solution1 = solve(result.forward, result.y, stats)
     result.ranking = rank(result.solution1, result.live, result.noise, result.s_t, result.s_y,
-                          threshold, stats)
+                          threshold, stats, eco)
     surviving = [k for k in result.live if result.ranking["keep"][k]]
     if not surviving:
         return result
@@ -496,9 +499,9 @@ def load_case(folder):
     return responses, fields, threshold & 0xFFFFFF, out_scale & 0x1F
 
 
-def check_case(folder):
+def check_case(folder, eco=False):
     responses, fields, threshold, out_shift = load_case(folder)
-    result = run_slot(responses, fields, threshold, out_shift)
+    result = run_slot(responses, fields, threshold, out_shift, eco)
     status = read_hex(Path(folder) / "status.hex")[0]
     symbols = read_hex(Path(folder) / "symbols.hex")
     ok = status == result.status and symbols == [len(result.symbols)] + symbol_words(result)
@@ -748,9 +751,10 @@ def measure(argv):
 def main(argv):
     if argv and argv[0] == "measure":
         return measure(argv[1:])
+    eco = "--eco" in argv
     failed = 0
-    for folder in argv:
-        ok, result = check_case(folder)
+    for folder in [a for a in argv if a != "--eco"]:
+        ok, result = check_case(folder, eco)
         print(f"{Path(folder).name:16s} {'ok' if ok else 'MISMATCH'} status {result.status:08x} "
               f"symbols {len(result.symbols)}")
         failed += not ok

@@ -292,6 +292,7 @@ module camrose_jd_tb;
   localparam logic [3:0] TRACE_END = 4'd3;
   bit trace_on;
   bit trace_record;
+  bit eco_revision;
   int trace_slot;
   int trace_index;
   int trace_length;
@@ -418,6 +419,7 @@ module camrose_jd_tb;
   bit transfer_pending;
   bit hold_pending;
   logic [36:0] port_word;
+  bit idle_since_reset;
 
   function automatic void jd_sample();
     bit in_reset;
@@ -447,6 +449,14 @@ module camrose_jd_tb;
       fail($sformatf("bb_rd is %b while rst_jd_n is asserted", bb_rd));
     if (in_reset && sym_valid !== 1'b0)
       fail($sformatf("sym_valid is %b while rst_jd_n is asserted", sym_valid));
+
+    // reset values until the first read or symbol
+    if (!rst_jd_n)
+      idle_since_reset = 1'b1;
+    if (bb_rd === 1'b1 || sym_valid === 1'b1)
+      idle_since_reset = 1'b0;
+    if (idle_since_reset && (bb_addr !== 10'd0 || sym_code !== 4'd0 || sym_last !== 1'b0))
+      fail($sformatf("bb_addr %03h sym_code %0d sym_last %b with no read or symbol since rst_jd_n", bb_addr, sym_code, sym_last));
 
     // data for the read seen a cycle ago is held across the next edge only
     noise = random_word();
@@ -1136,10 +1146,16 @@ module camrose_jd_tb;
     covered("one active code, the refactor over code 13 alone, so that its own pivots decide when the refactor settles");
     run_case("scale_base", READY_ALWAYS, 1'b0);
     keep_scale_symbols(0);
-    run_case("scale_strong", READY_RANDOM, 1'b1);
-    keep_scale_symbols(1);
-    check_fixed_scale();
-    covered("equal symbols of one code on one output scale in two slots whose solution exponents differ");
+    if (eco_revision) begin
+      // the 12 dB rule drops codes 2, 6 and 9 of scale_strong, so only its strongest code is output
+      run_case("eco_scale_strong", READY_RANDOM, 1'b1);
+      covered("ECO revision: every code but the strongest dropped by the 12 dB rule");
+    end else begin
+      run_case("scale_strong", READY_RANDOM, 1'b1);
+      keep_scale_symbols(1);
+      check_fixed_scale();
+      covered("equal symbols of one code on one output scale in two slots whose solution exponents differ");
+    end
 
     // the same responses and THRESHOLD with every chip zero give no power, so every code is dropped and only the status shows the slot
     for (int i = 0; i < 1024; i++)
@@ -1156,6 +1172,15 @@ module camrose_jd_tb;
     // all_drop shares the responses of the scale pair, so no response word is written again
     run_case("all_drop", READY_ALWAYS, 1'b1);
     covered("every code dropped");
+
+    if (eco_revision) begin
+      run_case("eco_boundary", READY_ALWAYS, 1'b0);
+      covered("ECO revision: codes 11.90, 12.02 and exactly 12.04 dB below the strongest kept, one mantissa step beyond 12.04 and 12.10 dB dropped");
+      run_case("eco_single_code", READY_RANDOM, 1'b1);
+      covered("ECO revision: a slot with one code, which is its own strongest");
+      run_case("eco_multipath", READY_RANDOM, 1'b0);
+      covered("ECO revision: four paths with noise, codes 12.5, 14 and 18 dB down dropped after the threshold kept them");
+    end
   endtask
 
   task automatic test_pivots();
@@ -1167,6 +1192,10 @@ module camrose_jd_tb;
     run_case("noise_below", READY_ALWAYS, 1'b0);
     run_case("noise_above", READY_RANDOM, 1'b0);
     covered("a noise-only code just below and just above the threshold");
+    run_case("death_backward", READY_ALWAYS, 1'b0);
+    covered("a code dead in the backward recursion, missing from B' of the last backward row");
+    run_case("death_last_row", READY_RANDOM, 1'b1);
+    covered("a code dead at the last forward row, present in B of that row");
   endtask
 
   // back-pressure, refused requests while busy, and configuration captured at START
@@ -2184,6 +2213,7 @@ module camrose_jd_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", jd_period_ns));
+    eco_revision = $test$plusargs("eco");
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 32'h1;
@@ -2241,6 +2271,7 @@ module camrose_jd_tb;
     transfer_pending = 1'b0;
     hold_pending = 1'b0;
     port_word = '0;
+    idle_since_reset = 1'b0;
     ready_mode = READY_ALWAYS;
     ready_percent = 50;
     stall_left = 0;
