@@ -412,6 +412,8 @@ module jd_core (
   logic [15:0]            pivot_m;
   logic signed [5:0]      pivot_e;
   logic                   pivot_dead;
+  logic                   pivot_below;
+  logic                   pivot_held;
   logic                   gain_valid;
   logic                   power_valid;
   logic [3:0]             sum_code;
@@ -511,6 +513,7 @@ module jd_core (
     .pivot_d          (pivot_d),
     .pivot_done       (pivot_done),
     .pivot_dead       (pivot_dead),
+    .pivot_held       (pivot_held),
     .floor_d          (floor_d),
     .s_t              (s_t),
     .s_y              (s_y),
@@ -644,8 +647,11 @@ module jd_core (
     .out_valid(pivot_done),
     .out_m    (pivot_m),
     .out_e    (pivot_e),
-    .out_dead (pivot_dead)
+    .out_dead (pivot_below)
   );
+
+  // a code held dead by the sequencer takes a zero reciprocal whatever its pivot
+  assign pivot_dead = pivot_below || pivot_held;
 
   // ranker
   logic [4:0]  rank_survivors;

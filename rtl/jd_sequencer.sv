@@ -105,6 +105,7 @@ module jd_sequencer #(
   input  logic signed [39:0]     pivot_d,
   input  logic                   pivot_done,
   input  logic                   pivot_dead,
+  output logic                   pivot_held,
   output logic [39:0]            floor_d,
   output logic signed [7:0]      s_t,
   output logic signed [7:0]      s_y,
@@ -358,6 +359,7 @@ module jd_sequencer #(
   logic [15:0] forward_mask [6];
   logic [2:0]  forward_count;
   logic [15:0] forward_live;
+  logic [15:0] held_dead;
   logic [2:0]  back_slot;
   logic        ranked;
   logic        gain_element;
@@ -463,7 +465,7 @@ module jd_sequencer #(
     symbol_row = (symbol >= {2'd0, row_count}) ? row_count - 3'd1 : symbol[2:0];
     below_row = (symbol + 5'd1 >= {2'd0, row_count}) ? row_count - 3'd1 : 3'(symbol + 5'd1);
     active_row = (phase == PHASE_FACTOR || phase == PHASE_GAIN) ? row : symbol_row;
-    context_mask = ((phase == PHASE_FACTOR && kind == KIND_NOISE) || phase == PHASE_GAIN) ? forward_live : row_mask[active_row];
+    context_mask = row_mask[active_row];
     context_below_mask = row_mask[below_row];
     context_base = row_base(slot_in_use(kind, active_row, scratch));
     context_previous_base = row_base(slot_in_use(kind, row - 3'd1, scratch));
@@ -1854,6 +1856,8 @@ module jd_sequencer #(
       gain_element <= 1'b0;
       compacted <= 1'b0;
       noise_dead <= 16'd0;
+      held_dead <= 16'd0;
+      pivot_held <= 1'b0;
       kind <= KIND_FORWARD;
       forward_count <= 3'd0;
       forward_live <= 16'd0;
@@ -1887,10 +1891,14 @@ module jd_sequencer #(
         pivot_busy <= 1'b1;
         pivot_code <= column_code;
       end
+      // pivot_code is set at the pivot's issue, many cycles before its result
+      pivot_held <= (kind == KIND_BACKWARD || kind == KIND_NOISE) && held_dead[pivot_code];
       if (pivot_done) begin
         pivot_busy <= 1'b0;
         if (pivot_dead && kind == KIND_NOISE)
           noise_dead[pivot_code] <= 1'b1;
+        else if (pivot_dead && kind == KIND_BACKWARD)
+          held_dead[pivot_code] <= 1'b1;
         else if (pivot_dead)
           live[pivot_code] <= 1'b0;
         else if (row != 3'd0 && d_moved)
@@ -1918,6 +1926,7 @@ module jd_sequencer #(
             final_mask <= 16'd0;
             recip_loaded <= 1'b0;
             noise_dead <= 16'd0;
+            held_dead <= 16'd0;
           end
         end
 
@@ -2050,7 +2059,7 @@ module jd_sequencer #(
                       phase <= (live == 16'd0) ? PHASE_FINISH : PHASE_FORWARD;
                     end
                     KIND_BACKWARD: begin
-                      // noise factor over the forward factor's live codes
+                      // noise factor over the same mask, held codes dead at their pivots
                       back_slot <= slot_in_use(kind, row, scratch);
                       kind <= KIND_NOISE;
                       row <= 3'd0;
@@ -2346,16 +2355,20 @@ module jd_sequencer #(
               symbol <= 5'd0;
               element <= element + 4'd1;
               if ({1'b0, element} == forward_live_count - 5'd1) begin
-                // backward recursion over the live codes, in free factor slots
+                // Backward recursion in free factor slots, over the mask of the
+                // forward factor's last row. A code that died in that row or dies
+                // in this recursion keeps its position with a zero reciprocal, so
+                // that B, B' and the noise factor are read with one compaction.
                 phase <= PHASE_FACTOR;
                 kind <= KIND_BACKWARD;
                 step <= STEP_BARRIER;
                 resume <= STEP_ROW_START;
                 for (int index = 0; index < 6; index++)
                   forward_mask[index] <= row_mask[index];
-                row_mask[0] <= forward_live;
+                row_mask[0] <= last_mask;
                 context_written <= 1'b1;
-                live <= forward_live;
+                live <= last_mask;
+                held_dead <= last_mask & ~forward_live;
                 row_settled <= 1'b1;
               end
             end
