@@ -169,3 +169,5 @@ include model/model.mk
 include tests/units/units.mk
 include tb/bench.mk
 include tests/own/own.mk
+include eco/eco.mk
+include flow/handoff.mk
