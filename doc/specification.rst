@@ -434,38 +434,99 @@ The cell area is an estimate and the outline follows the measured area at RTL fr
 The first synthesis of the whole design (runs r01 and r04) measured 80,756 cells of 1.32 mm2 before scan, so the planned size is corrected to about 81,000 cells with no padding and no cut in function.
 The lanes are 37,084 of them, because a 16 x 16 multiplier maps to about 1,600 cells in this kit, which has no full-adder cell.
 With scan flops the flow measures 1.574 mm2 of cells, so the core becomes (1.574 + 1.031) / 0.52 = 5.01 mm2, 2,831 x 1,773 um at 1.6:1 (run r04).
-The rows, channels and corridors below keep their heights and widths, and the extra width and height go to the spine and the logic beside the macro rows.
+The outline has not changed since: the macros and the logic areas below are arranged inside it.
 
-Two 256x64 macros fit side by side in a row of 2,230 um, so the ten need five rows.
-Macros with their pins down are placed R0 and those with their pins up MX, so that every pin row faces the logic it serves.
+Over an SRAM no signal layer runs vertically.
+The macros obstruct Metal1 to Metal4, Metal5 runs horizontally, and TopMetal1 and TopMetal2 carry no signals.
+The first floorplan had five macro rows, three of them inside the core, and each inner row walled the logic on its two sides apart: hundreds of nets were routed round the rows' ends, and the design placed within 0.5 ns but routed 4.7 ns short at slow (runs r15 and r17).
+The floorplan therefore follows three rules.
+No macro lies between a macro's pins and the logic that they connect to, and no row of macros divides the logic area.
+Pins face the logic that they serve.
+Where logic must connect across a macro it does so on Metal5, and the nets crossing each macro, gap and channel are counted against its tracks below.
 
-==========  =========  ===========  ========
-from north  height     orientation  contents
-==========  =========  ===========  ========
-row A       118.78 um  R0           COR0, COR1 and RSP0 flush with the north edge, with a gap at mid-width for the register port
-channel N   160 um                  interface flops of rows A and B, register file and crossings below the register port
-row B       118.78 um  MX           SOL0, SOL1, back to back with row C
-row C       118.78 um  R0           FAC0, FAC1
-spine       550 um                  lanes 0 and 2 in the west half, lanes 1 and 3 in the east half, pivot unit, sequencer and issue loop at the centre, ranker and its spare set, loader at the west end, output stage at the east end
-row D       118.78 um  MX           FAC2, FAC3
-channel S   110 um                  interface flops of row E, clk_jd entry
-row E       118.78 um  MX           CB0, CB1 and RSP1 flush with the south edge, with a gap at mid-width for the south pins
-==========  =========  ===========  ========
+The eight broadcast memories fill two flush rows on the north and south edges with their pins facing the core.
+Four macros in a row (three 256x64 and one 256x32) take 2,770.08 um of the 2,869.44 um edge, so each row keeps one gap of 99.36 um.
+The north gap holds the register port, the south gap the clock and scan entry.
+The chip memories sit at the west end, where the loader writes them, and the solution memories at the east end, where the output stage reads them.
+The response memories sit beside the gaps, next to the register file that writes them.
 
-The first plan gave channel N 120 um, and the rows and channels then added up to 1,373.9 um of the estimated core.
-A global route of the frozen netlist (run r11) overflowed only in the north, 315 of its 572 reported overflows in channel N, which five macros' pin edges face, and the rest over the rows beside it, so channel N is widened to 160 um and the spine gives up the 40 um.
-Rows B, C and D each keep 661 um of free width (2,230 less two 784.48 um macros), and rows A and E keep 244 um.
-The spine and the two channels hold 2,230 x 780 um = 1.739 mm2 of logic area, so cell density there starts near 34% (estimate), which leaves room for about 830 hold delay chains, repair buffers and a cell count above the estimate.
-The factor banks, which each lane reads and writes every cycle, face the spine from rows C and D.
-The response memories sit in the outer rows, where their host writes are local to the register file (RSP0) or to channel S (RSP1).
-No macro touches the west or east edge at the spine's height, so the burst port and the symbol port own those edges.
+The four factor banks are turned upright, so that a bank blocks vertical routing over only its 118.78 um width and Metal5 crosses it.
+They stand on the south row like teeth, 150 um clear of it, and reach to 1,064.6 um, 59% of the core's height.
+FAC0 and FAC3 are flush with the west and east edges, and FAC1 and FAC2 stand 717.36 um in from them.
+Each lane lies between its bank's pins and the back of the next bank: lane 0 east of FAC0, lane 1 east of FAC1, lane 2 west of FAC2 and lane 3 west of FAC3, so lanes 1 and 2 share the 1,197 um between FAC1 and FAC2 and lanes 0 and 3 have 599 um each.
+No bank stands between a lane and the spine, which takes the north half above the banks: the sequencer and address generator, the result path, the ranker with the spare set, the pivot unit, the lane array's operand selection and the register file.
+The south row's pins under a bank keep the 150 um channel to their logic, and the nets from one lane's area to the next pass through it.
 
-Only Metal2 and Metal4 run vertically, and the macros obstruct Metal1 to Metal4, so every bus between an outer row and the spine passes a corridor.
-The north corridor, at mid-width through rows B and C, carries about 370 nets (estimate) for the two shared COR and SOL bus pairs, RSP0 reads and the crossings.
-The south corridor, through row D, carries about 380 nets (estimate) for the CB buses, RSP1 reads and writes and the clk_jd trunk.
-Each corridor is 300 um wide, which gives 625 tracks on each of Metal2 and Metal4 at their 0.48 um pitch, or 1,250 vertical tracks against about 380 nets (30%).
-A global route of the bare floorplan with these bus nets confirms the widths before RTL freeze.
-Channel mouths and corridors carry soft placement blockages, and the floorplan script places every macro by a query on its instance name.
+===========  ===========================  ===========  ==================================================
+macro        lower left corner (um)       orientation  place
+===========  ===========================  ===========  ==================================================
+CB0          10.08, 1,688.06              R0           north row, west end
+RSP0         794.56, 1,688.06             R0           north row, west of the register port gap
+COR0         1,310.56, 1,688.06           R0           north row, east of the gap
+SOL0         2,095.04, 1,688.06           R0           north row, east end
+CB1          10.08, 11.34                 MX           south row, west end
+RSP1         794.56, 11.34                MX           south row, west of the clock entry gap
+COR1         1,310.56, 11.34              MX           south row, east of the gap
+SOL1         2,095.04, 11.34              MX           south row, east end
+FAC0         10.08, 280.12                R90          west edge, pins east to lane 0
+FAC1         727.44, 280.12               R90          pins east to lane 1
+FAC2         2,043.38, 280.12             R270         pins west to lane 2
+FAC3         2,760.74, 280.12             R270         east edge, pins west to lane 3
+===========  ===========================  ===========  ==================================================
+
+Turned R90 a bank's pins face east and turned R270 west. MXR90 would also face them west, but the global placer reads that orientation's pins on the wrong side (run r21).
+Its 346 signal pins (0.26 um Metal2 squares) lie along its side at spacings down to 0.51 um, mostly off the routing grid, and Metal3 is obstructed over the whole macro, so each pin is reached by a Metal2 stub across the preferred direction.
+The detailed router's pin access on the turned banks was run before the floorplan was taken (run r21): every pin of the twelve macros has an access point.
+
+The ports own the edges at their logic.
+The burst port's 35 pins enter the west edge in the 200 um above FAC0, at the loader, and the symbol port's 39 pins the east edge above FAC3, at the output stage.
+The register port, clk_ctl and rst_ctl_n (78 pins) take the north gap on Metal2 and Metal4, and clk_jd, rst_jd_n, scan_en, test_mode and the 16 scan pins (20 pins) the south gap.
+The register file sits below the north gap.
+
+The logic area is the core less the macros and their 6 um halos, about 4.0 mm2.
+The netlist's 1.645 mm2 of cells fill 41% of it, and after the tree and repair, about 2.0 mm2, near 50%.
+
+Crossings
+~~~~~~~~~
+
+Each figure counts routing tracks at the layers' 0.48 um (vertical) and 0.42 um (horizontal) pitches, and the nets are those of the current netlist (the counts of run r21's global route are given with each).
+
+The global route derates Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 0.15, so the usable tracks are given after those derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - crossing
+     - tracks, usable
+     - nets planned
+     - nets in run r21 (fp6)
+   * - north gap, 87.4 um between the halos, Metal2 and Metal4
+     - 364, 227
+     - 78 pins and the register file's logic
+     - 266
+   * - south gap, the same width
+     - 364, 227
+     - 20 pins and the clock entry
+     - 37
+   * - over an inner bank, Metal5 between the bank straps
+     - 1,297, 1,102
+     - lane-to-lane and spine nets that take the short way across
+     - 232 (FAC1), 227 (FAC2)
+   * - over an edge bank
+     - 1,297, 1,102
+     - none
+     - 0
+   * - channel under an inner bank, Metal3 and Metal5, 90 um in fp6
+     - 428, 310
+     - the south row's pins under the bank and the broadcast nets between lanes
+     - 348 (FAC1), 383 (FAC2), so the channel is widened to 150 um (714, 517)
+   * - line of the banks' upper ends, lanes to spine, 2,393 um of free width, Metal2 and Metal4
+     - 9,970, 6,480
+     - about 3,500 (each lane's 810 nets to the result path and operand selection, the banks' read data to the result path and sequencer)
+     - 2,414
+
+Every crossing is within its usable tracks except the 90 um channels under the inner banks, which overflowed and are widened.
 
 Timing budgets
 --------------
@@ -525,25 +586,34 @@ The drivers and loads of every port are those of the specification's limits (sg1
 Clock tree
 ----------
 
-One tree serves clk_jd from its south entry, rising through the south corridor and branching at the spine's centre.
-A second tree serves clk_ctl from the north edge, with its sinks in channel N.
-The SRAM clock pins are on the register tree, not on a tree of their own.
-Insertion delay is at most 3.0 ns on both trees.
+One tree serves clk_jd from its south entry and a second serves clk_ctl from the north edge.
+Insertion delay is at most 3.0 ns, and the tree is designed for at most 2.8 ns at slow with about 0.3 ns of skew among the clk_jd flops and at most 150 ps of clock-pin slew at typical.
+The first full pass used the tree builder's binary H-trees behind each clock gate and reached 3.633 ns of insertion with 2.233 ns of skew at slow (run r17), so the tree is now built by the flow's own script.
 
-Each tree is an H-tree from its pin with buffers at most 300 um apart on the trunk, which keeps clk_jd to about ten buffer levels across the 2.9 mm core.
-Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8 holds on clock nets too, and any tree buffer that is left with more loads hands the extra ones to a copy of itself on the same input net.
-Each clock gate drives a small tree of its own, and the tree builder balances those against the ungated leaves.
+Every clock gate is moved to the centre of its flops, or to the nearest point outside a macro if that centre falls on one.
+Ungated flops are cut into groups of about 64, each headed by the weakest buffer, sg13g2_buf_1, whose delay is closest to a gate's.
+Below each gate or head there are always three stages: the head itself, a group buffer beside it sized to its load, and leaf buffers of at most 8 flops, split further where the flops span more than 400 um.
+The kit's fanout limit of 8 holds on clock nets too, so no clock net drives more than 8 loads, the gates included.
+From the entry buffer at the pin five levels of top-tree nodes reach every head, so every group is the same number of buffers from the pin.
+Each branch is balanced to the mean arrival at its own flops, so that a gate's own delay into its load counts; balancing at the gate inputs would leave about 0.56 ns between a 4-flop and a 40-flop group at slow.
+Late heads move up to an earlier node of the top tree, and the rest of the difference is made up by 0.12 ns delay buffers.
 
-The SRAMs are taken off the clock while the tree is built and are then given each a copy of the tree buffer that drives their own capture gate.
-An SRAM is therefore clocked ahead of its capture flops and of most registers that drive its inputs by the delay of its capture gate and that gate's tree, 0.57 to 1.07 ns at the slow corner (run r09, placement parasitics).
-That lead is close to the DIN and address hold times above, so it removes most of their hold delay, and it costs only setup on the address and write paths, where the macros' setup times are small.
-A copy buffer whose input net already has 8 loads moves up one tree level, which clocks that SRAM earlier still.
+Each SRAM clock pin has a buffer of its own on the register tree, balanced to arrive 0.6 ns before the flops.
+The SRAMs are therefore clocked ahead of their capture flops and of most registers that drive their inputs, which removes most of the DIN and address hold delay, and costs only setup on the address and write paths, where the macros' setup times are small.
+
+On the placed database of run r21's first trial, with placement parasitics, the tree gave clk_jd 2.229 ns of insertion at slow (mean 2.104 ns), 0.209 ns between the earliest and latest flop (0.451 ns with the 5% derates), 81 ps of clock-pin slew at typical and the SRAMs 0.52 to 0.69 ns ahead of their capture flops, with 2,760 clock buffers; clk_ctl reached 0.880 ns.
+The tree builder's H-trees gave 2.863 ns and 0.792 ns on the same database.
+These are estimates before routing; the routed figures come from the sign-off SPEF (scripts/check_clock_tree.tcl).
 
 Power grid
 ----------
 
 Metal1 follow-pins are joined by via stacks directly to vertical TopMetal1 straps, which are the block's supply pins.
-Horizontal Metal5 straps lie only over the macro rows, where they cross the macros' Metal4 VDD!, VDDARRAY! and VSS! pins, so Metal5 stays free for signals over the logic.
+Over the edge rows, horizontal Metal5 straps 2 um wide at a 20 um pitch cross the macros' upright Metal4 VDD!, VDDARRAY! and VSS! pins and reach the TopMetal1 straps above.
+Over a turned bank the Metal4 supply bands run across, 2.81 um wide at a 5.62 um pitch with VSS and VDD in turn, and the VDD bands carry VDD! near the pins and VDDARRAY! over the array.
+Metal5 straps as wide as the bands lie along every other pair of bands (a VDD and a VSS strap in each 22.48 um), joined to their bands by Via4 over their whole length and to the TopMetal1 straps where these cross. R90 and R270 put the bands at different heights above a bank's lower edge, so each orientation has its own macro grid.
+A strap on every band would leave only about 740 of the bank's 1,867 Metal5 tracks free, and every other pair leaves about 1,300 for the nets that cross the bank.
+Metal5 carries no strap over the logic, so it stays free for signals there.
 TopMetal2 is left to the chip.
 
 Static IR drop is at most 3% of the supply on each rail, 36 mV at 1.20 V, fed from the TopMetal1 pins.

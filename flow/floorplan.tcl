@@ -79,37 +79,26 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# macro rows
-# Signal pins of both SRAMs lie on the bottom edge, so R0 faces them south and MX north, and every
-# row faces the logic next to it. Rows B, C and D leave a corridor at mid-width for the buses between
-# the outer rows and the spine. Rows A and E hold a gap above and below it for the register and south
-# pins, with the response memories beside the gap, so that their buses also take the corridors.
+# macro places
+# The broadcast memories fill flush rows on the north and south edges with their pins facing the
+# core, each row with one gap: the register port's in the north, the clock and scan entry in the
+# south. Each factor bank is turned upright beside its own lane, so that it blocks vertical routing
+# over its 119 um width only and Metal5 crosses it. The lanes take the south half between the
+# banks, and the spine the north half.
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_right [microns [$core xMax]]
 set core_top [microns [$core yMax]]
-set middle [expr {($core_left + $core_right) / 2.0}]
 set macro_height [microns [[[find_macro cor0] getMaster] getHeight]]
-
-set row_a [expr {$core_top - $macro_height}]
-set row_b [expr {$row_a - $::env(CHANNEL_NORTH) - $macro_height}]
-set row_c [expr {$row_b - $macro_height}]
-set row_e $core_bottom
-set row_d [expr {$row_e + $macro_height + $::env(CHANNEL_SOUTH)}]
-set spine_bottom [expr {$row_d + $macro_height}]
-set spine_top $row_c
-if {$spine_top - $spine_bottom < 300} {
-  error "floorplan: the spine is [expr {$spine_top - $spine_bottom}] um high"
-}
+set row_north [expr {$core_top - $macro_height}]
+set row_south $core_bottom
 
 proc place_macro_at {key x y orient} {
   set inst [find_macro $key]
   set grid [[ord::get_db_tech] getManufacturingGrid]
-  set x [expr {round([dbu $x] / double($grid)) * $grid}]
-  set y [expr {round([dbu $y] / double($grid)) * $grid}]
   $inst setOrient $orient
-  $inst setLocation $x $y
+  $inst setLocation [expr {round([dbu $x] / double($grid)) * $grid}] [expr {round([dbu $y] / double($grid)) * $grid}]
   $inst setPlacementStatus FIRM
 }
 
@@ -117,48 +106,38 @@ proc macro_width {key} {
   return [microns [[[find_macro $key] getMaster] getWidth]]
 }
 
-# An outer row has a gap at mid-width as wide as the corridors below it, with one group of macros
-# on each side against it. A core too narrow for that gets both groups flush with its edges.
-proc place_outer_row {west east y orient} {
-  set west_width 0.0
-  foreach key $west {
-    set west_width [expr {$west_width + [macro_width $key]}]
-  }
-  set east_width 0.0
-  foreach key $east {
-    set east_width [expr {$east_width + [macro_width $key]}]
-  }
-  set gap_left [expr {$::middle - $::env(CORRIDOR_WIDTH) / 2.0}]
-  set gap_right [expr {$::middle + $::env(CORRIDOR_WIDTH) / 2.0}]
-  if {$gap_left - $west_width < $::core_left || $gap_right + $east_width > $::core_right} {
-    set gap_left [expr {$::core_left + $west_width}]
-    set gap_right [expr {$::core_right - $east_width}]
-  }
-  set x [expr {$gap_left - $west_width}]
+# An edge row is flush with both side edges, and the slack between its two groups is its gap.
+proc place_edge_row {west east y orient} {
+  set x $::core_left
   foreach key $west {
     place_macro_at $key $x $y $orient
     set x [expr {$x + [macro_width $key]}]
   }
-  set x $gap_right
-  foreach key $east {
+  set gap_left $x
+  set x $::core_right
+  foreach key [lreverse $east] {
+    set x [expr {$x - [macro_width $key]}]
     place_macro_at $key $x $y $orient
-    set x [expr {$x + [macro_width $key]}]
   }
-  return [list $gap_left $gap_right]
+  return [list $gap_left $x]
 }
 
-# An inner row has its two macros flush with the corridor.
-proc place_inner_row {west east y orient} {
-  set half [expr {$::env(CORRIDOR_WIDTH) / 2.0}]
-  place_macro_at $west [expr {$::middle - $half - [macro_width $west]}] $y $orient
-  place_macro_at $east [expr {$::middle + $half}] $y $orient
-}
+set gap_north [place_edge_row {cb0 rsp0} {cor0 sol0} $row_north R0]
+set gap_south [place_edge_row {cb1 rsp1} {cor1 sol1} $row_south MX]
 
-set gap_north [place_outer_row {cor0} {rsp0 cor1} $row_a R0]
-place_inner_row sol0 sol1 $row_b MX
-place_inner_row fac0 fac1 $row_c R0
-place_inner_row fac2 fac3 $row_d MX
-set gap_south [place_outer_row {cb0} {rsp1 cb1} $row_e MX]
+# Turned R90 a bank's pins face east, turned R270 west. MXR90 would face them west too and keep
+# the supply bands where R90 has them, but the global placer then reads the pins on the east side
+# (run r21: the wrappers' cells of such a bank sat behind it).
+# The banks stand on the south row like teeth: each lane lies between its bank's pins and the next
+# bank's back, open to the spine above.
+set bank_width $macro_height
+set bank_height [macro_width fac0]
+set bank_bottom [expr {$row_south + $macro_height + $::env(BANK_ROW_CHANNEL)}]
+set bank_top [expr {$bank_bottom + $bank_height}]
+place_macro_at fac0 $core_left $bank_bottom R90
+place_macro_at fac1 [expr {$core_left + $::env(BANK_INNER_OFFSET)}] $bank_bottom R90
+place_macro_at fac2 [expr {$core_right - $::env(BANK_INNER_OFFSET) - $bank_width}] $bank_bottom R270
+place_macro_at fac3 [expr {$core_right - $bank_width}] $bank_bottom R270
 
 # macro legality
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -184,30 +163,22 @@ foreach inst $placed {
 }
 
 # keep-outs
-# Rows stop a halo short of every macro. Soft blockages keep the global placer out of the
-# corridors and their mouths, which later buffers may still use.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
-set corridor_left [expr {$middle - $::env(CORRIDOR_WIDTH) / 2.0}]
-set corridor_right [expr {$middle + $::env(CORRIDOR_WIDTH) / 2.0}]
-set mouth $::env(MOUTH_DEPTH)
-set north_corridor [list $corridor_left [expr {$row_c - $mouth}] $corridor_right [expr {$row_a - $::env(CHANNEL_NORTH) + $mouth}]]
-set south_corridor [list $corridor_left [expr {$row_d - $mouth}] $corridor_right [expr {$spine_bottom + $mouth}]]
-create_blockage -region $north_corridor -soft
-create_blockage -region $south_corridor -soft
 
 # pins
-# The burst-buffer and symbol ports own the west and east edges at the spine's height. The register
-# port and clk_ctl enter through the gap in row A, clk_jd, the resets' south pin and scan through
-# the gap in row E.
-set pin_margin 20
-set spine_pins "[expr {$spine_bottom + $pin_margin}]-[expr {$spine_top - $pin_margin}]"
+# The burst-buffer port enters on the west edge and the symbol port on the east edge, each just
+# above the bank at that edge. The register port, clk_ctl and rst_ctl_n take the north gap on Metal2 and Metal4,
+# since its 78 pins do not fit one layer at the pin spacing; clk_jd, rst_jd_n and scan take the
+# south gap.
+set pin_margin [expr {$::env(MACRO_HALO) + 4}]
+set side_pins "[expr {$bank_top + $pin_margin}]-[expr {$bank_top + 200}]"
 set north_pins "[expr {[lindex $gap_north 0] + $pin_margin}]-[expr {[lindex $gap_north 1] - $pin_margin}]"
 set south_pins "[expr {[lindex $gap_south 0] + $pin_margin}]-[expr {[lindex $gap_south 1] - $pin_margin}]"
-set_io_pin_constraint -pin_names [get_ports {bb_*}] -region left:$spine_pins
-set_io_pin_constraint -pin_names [get_ports {sym_*}] -region right:$spine_pins
+set_io_pin_constraint -pin_names [get_ports {bb_*}] -region left:$side_pins
+set_io_pin_constraint -pin_names [get_ports {sym_*}] -region right:$side_pins
 set_io_pin_constraint -pin_names [get_ports {reg_* clk_ctl rst_ctl_n}] -region top:$north_pins
 set_io_pin_constraint -pin_names [get_ports {clk_jd rst_jd_n scan_* test_mode}] -region bottom:$south_pins
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) -min_distance 0.96
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -224,12 +195,12 @@ puts $channel "macro_area_um2 [format %.1f $macro_area]"
 puts $channel "core_um [format %.2f $core_width] x [format %.2f $core_height]"
 puts $channel "die_um [format %.2f $die_width] x [format %.2f $die_height]"
 puts $channel "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"
-puts $channel "spine_um [format %.2f $spine_bottom] [format %.2f $spine_top]"
 puts $channel "gap_north_um [format %.2f [lindex $gap_north 0]] [format %.2f [lindex $gap_north 1]]"
 puts $channel "gap_south_um [format %.2f [lindex $gap_south 0]] [format %.2f [lindex $gap_south 1]]"
-puts $channel "corridor_um [format %.2f $corridor_left] [format %.2f $corridor_right]"
-puts $channel "north_corridor_blockage_um $north_corridor"
-puts $channel "south_corridor_blockage_um $south_corridor"
+foreach key {fac0 fac1 fac2 fac3} {
+  set box [[find_macro $key] getBBox]
+  puts $channel "${key}_um [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] [[find_macro $key] getOrient]"
+}
 close $channel
 
 write_stage 2_floorplan

@@ -29,32 +29,38 @@ export CELL_AREA_UM2 = 1644824.4
 export CORE_UTILIZATION = 52
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10.08
-# Channel N is 160 um rather than the first plan's 120: a global route of the frozen netlist (run r11)
-# overflowed only in the north, 315 of the 572 reported in channel N, where the pins of COR0, COR1,
-# RSP0, SOL0 and SOL1 all face it, and the rest over rows A to C beside it.
-export CHANNEL_NORTH = 160
-export CHANNEL_SOUTH = 110
-export CORRIDOR_WIDTH = 300
+# The factor banks stand 150 um clear of the south row: at 90 um the channels under the two inner
+# banks carried 348 and 383 nets across on Metal3 and Metal5 and overflowed (run r21, trial fp6).
+# The inner banks stand 717.36 um in from the side edges, which gives the two outer lanes 598.6 um
+# each and the two inner lanes 1,197 um between them.
+export BANK_ROW_CHANNEL = 150
+export BANK_INNER_OFFSET = 717.36
 export MACRO_HALO = 6
-export MOUTH_DEPTH = 40
-export PIN_LAYER_VERTICAL = Metal2
+export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYER_HORIZONTAL = Metal3
-FLOORPLAN_SETTINGS = CELL_AREA_UM2 CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CHANNEL_NORTH \
-  CHANNEL_SOUTH CORRIDOR_WIDTH MACRO_HALO MOUTH_DEPTH PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL
+FLOORPLAN_SETTINGS = CELL_AREA_UM2 CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BANK_ROW_CHANNEL \
+  BANK_INNER_OFFSET MACRO_HALO PIN_LAYERS_VERTICAL PIN_LAYER_HORIZONTAL
 
 # power grid
 export STRAP_WIDTH = 4.0
 export STRAP_PITCH = 60.0
 export MACRO_STRAP_WIDTH = 2.0
 export MACRO_STRAP_PITCH = 20.0
-PDN_SETTINGS = STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH
+export BANK_STRAP_WIDTH = 2.81
+export BANK_STRAP_PITCH = 22.48
+# strap centres above a turned bank's lower edge, on its first VDD band (R90) or VSS band (R270)
+export BANK_STRAP_OFFSET_R90 = 5.665
+export BANK_STRAP_OFFSET_R270 = 8.875
+export BANK_STRAP_SPACING = 2.81
+PDN_SETTINGS = STRAP_WIDTH STRAP_PITCH MACRO_STRAP_WIDTH MACRO_STRAP_PITCH BANK_STRAP_WIDTH \
+  BANK_STRAP_PITCH BANK_STRAP_OFFSET_R90 BANK_STRAP_OFFSET_R270 BANK_STRAP_SPACING
 
 # global placement
 export PLACE_DENSITY = 0.60
 export TIMING_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL
 
 # scan and spares
 export SCAN_CHAINS_JD = 7
@@ -74,14 +80,30 @@ export ROUTING_ADJUSTMENT = Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15
 GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # clock tree
-export CTS_ROOT_BUFFER = sg13g2_buf_16
+# Every net of the tree, the gates' own included, drives at most the kit's fanout limit of 8.
+export CTS_FANOUT = 8
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUFFER_DISTANCE = 600
+export CTS_TREE_BUFFER = sg13g2_buf_16
+export CTS_GROUP_BUFFER = sg13g2_buf_8
+export CTS_LEAF_BUFFER = sg13g2_buf_8
+# An ungated group's head is the weakest buffer, whose delay into one group buffer is nearest the
+# clock gate's.
+export CTS_HEAD_BUFFER = sg13g2_buf_1
+export CTS_LEAF_SPAN = 400
+# The sign-off bar is 150 ps at the typical corner, where slews read about two thirds of the slow
+# corner's, and the extracted clock wires load more than the estimate.
+export CTS_SLEW_LIMIT = 0.15
+# A buf_2 driving the next one in a chain takes about 0.12 ns at the slow corner.
+export CTS_PAD_BUFFER = sg13g2_buf_2
+export CTS_PAD_DELAY = 0.12
+# With about 0.4 ns of clock-to-output at the slow corner, a lead of 0.6 ns covers nearly all of the
+# 1.05 ns DIN hold time from the wrapper's flops, and costs the address and write paths, whose setup
+# times are small, the same 0.6 ns.
+export CTS_SRAM_LEAD = 0.6
 # Clock nets are routed on Metal4 and Metal5, so the tree is built and timed with Metal4's RC.
 export CLOCK_RC_LAYER = Metal4
-CTS_SETTINGS = CLOCK_RC_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE
+CTS_SETTINGS = CLOCK_RC_LAYER CTS_FANOUT CTS_BUFFERS CTS_TREE_BUFFER CTS_GROUP_BUFFER CTS_LEAF_BUFFER \
+  CTS_HEAD_BUFFER CTS_LEAF_SPAN CTS_SLEW_LIMIT CTS_PAD_BUFFER CTS_PAD_DELAY CTS_SRAM_LEAD CLOCK_GATE_CELL
 
 # timing repair after the tree
 export SETUP_MARGIN = 0.0

@@ -1,8 +1,3 @@
-"""Holds a placed database and the flow's settings to the floorplan and scan targets.
-
-Run as: openroad -no_init -exit -python scripts/check_floorplan.py build/camrose_jd/6_place.odb
-"""
-
 import re
 import sys
 from pathlib import Path
@@ -12,22 +7,39 @@ import odb
 # targets
 UTILIZATION_PCT = 52.0
 ASPECT = 1.6
-CHANNEL_NORTH_UM = 160.0
-CHANNEL_SOUTH_UM = 110.0
-CORRIDOR_UM = 300.0
 SCAN_CHAINS = 8
 JD_CHAINS = range(0, 7)
 CTL_CHAINS = [7]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-PIN_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal2", "south": "Metal2"}
+PIN_LAYERS = {"west": {"Metal3"}, "east": {"Metal3"}, "north": {"Metal2", "Metal4"}, "south": {"Metal2", "Metal4"}}
+SIDE_PINS_UM = 200.0
+LANE_WIDTH_UM = 500.0
+BANK_TOP_FRACTION = 0.60
+BANK_METAL5_TRACKS = 1280
 MASTERS = {"RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"}
-ROWS = {
-    "cor0": ("A", "R0"), "cor1": ("A", "R0"), "rsp0": ("A", "R0"),
-    "sol0": ("B", "MX"), "sol1": ("B", "MX"),
-    "fac0": ("C", "R0"), "fac1": ("C", "R0"),
-    "fac2": ("D", "MX"), "fac3": ("D", "MX"),
-    "cb0": ("E", "MX"), "cb1": ("E", "MX"), "rsp1": ("E", "MX"),
+STAGES_BEFORE_SCAN = {"2_floorplan.odb", "3_pdn.odb", "4_gplace.odb"}
+
+# macro places
+# Each edge row lists its macros west to east, before and after its gap.
+EDGE_ROWS = {
+    "north": (["cb0", "rsp0"], ["cor0", "sol0"], "R0"),
+    "south": (["cb1", "rsp1"], ["cor1", "sol1"], "MX"),
 }
+# The banks stand on the south row, each flush with its side edge or BANK_INNER_OFFSET in from it.
+BANKS = {
+    "fac0": ("west", "flush", "R90"),
+    "fac1": ("west", "inner", "R90"),
+    "fac2": ("east", "inner", "R270"),
+    "fac3": ("east", "flush", "R270"),
+}
+# The global placer reads the pins of a mirrored and turned macro on the wrong side (run r21).
+MISREAD_ORIENTS = {"MXR90", "MYR90"}
+PORTS = [
+    (r"bb_", "west"),
+    (r"sym_", "east"),
+    (r"reg_|clk_ctl$|rst_ctl_n$", "north"),
+    (r"clk_jd$|rst_jd_n$|scan_|test_mode$", "south"),
+]
 
 failures = []
 
@@ -55,6 +67,7 @@ if database.getChip() is None or database.getChip().getBlock() is None:
     sys.exit(f"floorplan check: {sys.argv[1]} holds no design")
 block = database.getChip().getBlock()
 micron = block.getDbUnitsPerMicron()
+grid = database.getTech().getManufacturingGrid()
 flow = settings(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.mk")
 
 
@@ -62,18 +75,43 @@ def um(value):
     return value / micron
 
 
+def setting(name):
+    try:
+        return float(flow[name])
+    except (KeyError, ValueError):
+        check(False, f"settings: {name} is {flow.get(name, 'not set')}, not a number")
+        return 0.0
+
+
+def extent(inst):
+    box = inst.getBBox()
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def apart(first, second):
+    """The clearance between two boxes along x and along y, negative where they overlap."""
+    return max(first[0] - second[2], second[0] - first[2]), max(first[1] - second[3], second[1] - first[3])
+
+
 core, die = block.getCoreArea(), block.getDieArea()
+core_box = core.xMin(), core.yMin(), core.xMax(), core.yMax()
 
 # flow settings
-check(float(flow.get("CORE_UTILIZATION", 0)) == UTILIZATION_PCT, f"settings: CORE_UTILIZATION is {flow.get('CORE_UTILIZATION')}, not {UTILIZATION_PCT:g}")
-check(float(flow.get("CORE_ASPECT", 0)) == ASPECT, f"settings: CORE_ASPECT is {flow.get('CORE_ASPECT')}, not {ASPECT:g}")
-check(float(flow.get("CHANNEL_NORTH", 0)) == CHANNEL_NORTH_UM, "settings: CHANNEL_NORTH differs from the plan")
-check(float(flow.get("CHANNEL_SOUTH", 0)) == CHANNEL_SOUTH_UM, "settings: CHANNEL_SOUTH differs from the plan")
-check(float(flow.get("CORRIDOR_WIDTH", 0)) == CORRIDOR_UM, "settings: CORRIDOR_WIDTH differs from the plan")
-for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+check(setting("CORE_UTILIZATION") == UTILIZATION_PCT, f"settings: CORE_UTILIZATION is {flow.get('CORE_UTILIZATION')}, not {UTILIZATION_PCT:g}")
+check(setting("CORE_ASPECT") == ASPECT, f"settings: CORE_ASPECT is {flow.get('CORE_ASPECT')}, not {ASPECT:g}")
+for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLOCK_LAYER"):
     check(flow.get(name) in SIGNAL_LAYERS, f"settings: {name} is {flow.get(name)}, outside Metal1 to Metal5")
 for name in re.findall(r"(\w+) [\d.]+", flow.get("ROUTING_ADJUSTMENT", "")):
     check(name in SIGNAL_LAYERS, f"settings: routing adjustment on {name}")
+check(set(flow.get("PIN_LAYER_HORIZONTAL", "").split()) <= PIN_LAYERS["west"], f"settings: PIN_LAYER_HORIZONTAL is {flow.get('PIN_LAYER_HORIZONTAL')}")
+check(set(flow.get("PIN_LAYERS_VERTICAL", "").split()) <= PIN_LAYERS["north"], f"settings: PIN_LAYERS_VERTICAL is {flow.get('PIN_LAYERS_VERTICAL')}")
+check(setting("SCAN_CHAINS_JD") == len(JD_CHAINS), f"settings: SCAN_CHAINS_JD is {flow.get('SCAN_CHAINS_JD')}, not {len(JD_CHAINS)}")
+distances = {name: setting(name) for name in ("MACRO_HALO", "BANK_ROW_CHANNEL", "BANK_INNER_OFFSET", "BANK_STRAP_WIDTH",
+                                               "BANK_STRAP_PITCH", "BANK_STRAP_SPACING", "BANK_STRAP_OFFSET_R90", "BANK_STRAP_OFFSET_R270")}
+for name, value in distances.items():
+    check(value > 0, f"settings: {name} is {flow.get(name)}, not a positive distance")
+halo, channel, inner_offset = distances["MACRO_HALO"], distances["BANK_ROW_CHANNEL"], distances["BANK_INNER_OFFSET"]
+halo_dbu, channel_dbu, offset_dbu, lane_dbu = (round(value * micron) for value in (halo, channel, inner_offset, LANE_WIDTH_UM))
 
 # outline and utilization
 width, height = um(core.dx()), um(core.dy())
@@ -96,106 +134,185 @@ if check(record.exists(), f"utilization: {record} is missing"):
 check(placed_pct <= UTILIZATION_PCT + 12, f"utilization: {placed_pct:.1f}% placed leaves too little room for the tree and repairs")
 
 # macros
+plan = [key for west, east, _ in EDGE_ROWS.values() for key in west + east] + list(BANKS)
 macros = {}
 for inst in block.getInsts():
-    if inst.getMaster().getName() in MASTERS:
-        keys = [key for key in ROWS if key in inst.getName().lower()]
-        if check(len(keys) == 1, f"macros: {inst.getName()} matches {keys or 'no name'} of the plan"):
+    if inst.getMaster().isBlock():
+        keys = [key for key in plan if re.search(rf"(^|[._]){key}($|[._])", inst.getName().lower())]
+        if check(inst.getMaster().getName() in MASTERS and len(keys) == 1, f"macros: {inst.getName()} ({inst.getMaster().getName()}) matches {keys or 'no macro'} of the plan"):
             macros[keys[0]] = inst
-check(len(macros) == len(ROWS), f"macros: {len(macros)} of {len(ROWS)} found")
-grid = database.getTech().getManufacturingGrid()
-macro_height = um(next(iter(macros.values())).getMaster().getHeight()) if macros else 0.0
-top, bottom = um(core.yMax()), um(core.yMin())
-row_bottom = {"A": top - macro_height}
-row_bottom["B"] = row_bottom["A"] - CHANNEL_NORTH_UM - macro_height
-row_bottom["C"] = row_bottom["B"] - macro_height
-row_bottom["E"] = bottom
-row_bottom["D"] = bottom + macro_height + CHANNEL_SOUTH_UM
+check(len(macros) == len(plan), f"macros: {len(macros)} of {len(plan)} found, {sorted(set(plan) - set(macros))} missing")
+boxes = {key: extent(inst) for key, inst in macros.items()}
 for key, inst in macros.items():
-    row, orient = ROWS[key]
-    box = inst.getBBox()
-    check(inst.getOrient() == orient, f"macros: {inst.getName()} is {inst.getOrient()}, row {row} wants {orient}")
-    check(abs(um(box.yMin()) - row_bottom[row]) < 1.0, f"macros: {inst.getName()} at y {um(box.yMin()):.2f}, row {row} is at {row_bottom[row]:.2f}")
-    check(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"macros: {inst.getName()} is off the manufacturing grid")
-    check(core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin() and box.yMax() <= core.yMax(),
-          f"macros: {inst.getName()} leaves the core")
+    box = boxes[key]
+    check(box[0] % grid == 0 and box[1] % grid == 0, f"macros: {inst.getName()} is off the manufacturing grid")
+    check(core_box[0] <= box[0] and box[2] <= core_box[2] and core_box[1] <= box[1] and box[3] <= core_box[3], f"macros: {inst.getName()} leaves the core")
     check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"macros: {inst.getName()} is not fixed")
-for first in macros.values():
-    for second in macros.values():
-        a, b = first.getBBox(), second.getBBox()
-        if first.getName() < second.getName():
-            check(not (a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()),
-                  f"macros: {first.getName()} overlaps {second.getName()}")
 
-# corridors, gaps and edges
-middle = (um(core.xMin()) + um(core.xMax())) / 2
-corridor = (middle - CORRIDOR_UM / 2, middle + CORRIDOR_UM / 2)
+
+def pin_sides(inst):
+    """The edges of a macro nearest to each of its signal pins."""
+    box = extent(inst)
+    sides = set()
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = iterm.getBBox()
+        reach = {"west": pin.xMin() - box[0], "east": box[2] - pin.xMax(), "south": pin.yMin() - box[1], "north": box[3] - pin.yMax()}
+        sides.add(min(reach, key=reach.get))
+    return sides
+
+
+# pins facing the core
+# The strip in front of a macro's pin edge must lie in the core and hold no other macro, and the pin
+# edge must face the core's centre rather than its nearest side. The strip is a channel deep in
+# front of an edge row and a lane deep in front of a bank.
+centre = ((core_box[0] + core_box[2]) / 2, (core_box[1] + core_box[3]) / 2)
+facing = {}
 for key, inst in macros.items():
-    box = inst.getBBox()
-    if ROWS[key][0] in "BCD":
-        check(um(box.xMax()) <= corridor[0] + 0.5 or um(box.xMin()) >= corridor[1] - 0.5, f"corridors: {inst.getName()} enters the corridor at mid-width")
+    sides = pin_sides(inst)
+    if not check(len(sides) == 1, f"pins facing the core: {inst.getName()} has signal pins on {sorted(sides) or 'no'} edges"):
+        continue
+    side = facing[key] = sides.pop()
+    x0, y0, x1, y1 = boxes[key]
+    depth = lane_dbu if key in BANKS else channel_dbu
+    front = {"west": (x0 - depth, y0, x0, y1), "east": (x1, y0, x1 + depth, y1),
+             "south": (x0, y0 - depth, x1, y0), "north": (x0, y1, x1, y1 + depth)}[side]
+    check(core_box[0] <= front[0] and front[2] <= core_box[2] and core_box[1] <= front[1] and front[3] <= core_box[3],
+          f"pins facing the core: {inst.getName()} faces the {side} edge of the core ({inst.getOrient()})")
+    for other in macros:
+        if other != key:
+            check(max(apart(front, boxes[other])) >= 0, f"pins facing the core: {inst.getName()} faces {macros[other].getName()} within {um(depth):g} um")
+    inward = {"west": centre[0] < x0, "east": centre[0] > x1, "south": centre[1] < y0, "north": centre[1] > y1}[side]
+    check(inward, f"pins facing the core: {inst.getName()} faces {side}, away from the core's centre")
 
+# spacing and halos
+# Neighbours in an edge row abut, which leaves no sliver of rows between them. Every other pair of
+# macros stands at least a halo apart.
+neighbours = set()
+for west, east, _ in EDGE_ROWS.values():
+    for group in (west, east):
+        neighbours |= {frozenset(pair) for pair in zip(group, group[1:])}
+for first in macros:
+    for second in macros:
+        if first >= second:
+            continue
+        along_x, along_y = apart(boxes[first], boxes[second])
+        names = f"{macros[first].getName()} and {macros[second].getName()}"
+        if along_x < 0 and along_y < 0:
+            check(False, f"spacing: {names} overlap")
+        elif frozenset((first, second)) in neighbours:
+            check(along_x == 0 and along_y < 0, f"spacing: {names} do not abut in their row")
+        else:
+            check(max(along_x, along_y) >= halo_dbu, f"spacing: {names} are {um(max(along_x, along_y)):.2f} um apart, inside the {halo:g} um halo")
 
-def gap(row):
-    """The free span of an outer row nearest to mid-width."""
-    spans = sorted((um(macros[key].getBBox().xMin()), um(macros[key].getBBox().xMax())) for key in macros if ROWS[key][0] == row)
-    edges = [um(core.xMin())] + [edge for span in spans for edge in span] + [um(core.xMax())]
-    free = [(edges[i], edges[i + 1]) for i in range(0, len(edges), 2)]
-    return min(free, key=lambda span: abs((span[0] + span[1]) / 2 - middle))
+# edge rows
+gaps, row_bottom, row_top = {}, {}, {}
+for edge, (west, east, orient) in EDGE_ROWS.items():
+    keys = [key for key in west + east if key in macros]
+    if not keys:
+        continue
+    row_bottom[edge] = min(boxes[key][1] for key in keys)
+    row_top[edge] = max(boxes[key][3] for key in keys)
+    for key in keys:
+        inst, box = macros[key], boxes[key]
+        check(inst.getOrient() == orient, f"edge rows: {inst.getName()} is {inst.getOrient()}, the {edge} row is {orient}")
+        flush = box[3] == core_box[3] if edge == "north" else box[1] == core_box[1]
+        check(flush, f"edge rows: {inst.getName()} is not flush with the {edge} edge of the core")
+    order = sorted(keys, key=lambda key: boxes[key][0])
+    check(order == [key for key in west + east if key in macros], f"edge rows: the {edge} row runs {', '.join(order)} from west to east")
+    edges = [core_box[0]] + [value for key in order for value in (boxes[key][0], boxes[key][2])] + [core_box[2]]
+    free = [(edges[index], edges[index + 1]) for index in range(0, len(edges), 2) if edges[index + 1] > edges[index]]
+    if check(len(free) == 1, f"edge rows: the {edge} row has {len(free)} gaps ({', '.join(f'{um(low):.2f} to {um(high):.2f}' for low, high in free)}), not one"):
+        gaps[edge] = free[0]
+        low, high = free[0]
+        between = west[-1] in macros and east[0] in macros and low == boxes[west[-1]][2] and high == boxes[east[0]][0]
+        check(between, f"edge rows: the {edge} gap is not between {west[-1]} and {east[0]}")
+        print(f"edge rows: {edge} gap {um(low):.2f} to {um(high):.2f} um")
 
+# factor banks
+top_limit = core_box[1] + BANK_TOP_FRACTION * core.dy()
+for key, (side, place, orient) in BANKS.items():
+    if key not in macros:
+        continue
+    inst = macros[key]
+    x0, y0, x1, y1 = boxes[key]
+    if inst.getOrient() in MISREAD_ORIENTS:
+        check(False, f"banks: {inst.getName()} is {inst.getOrient()}, whose pins the global placer misreads")
+    else:
+        check(inst.getOrient() == orient, f"banks: {inst.getName()} is {inst.getOrient()}, not {orient}")
+    check(y1 - y0 > x1 - x0, f"banks: {inst.getName()} is not upright ({um(x1 - x0):.2f} x {um(y1 - y0):.2f} um)")
+    if "south" in row_top:
+        check(abs(y0 - row_top["south"] - channel_dbu) <= grid, f"banks: {inst.getName()} stands {um(y0 - row_top['south']):.2f} um above the south row, not {channel:g}")
+    check(y1 <= top_limit, f"banks: {inst.getName()} reaches {100 * (y1 - core_box[1]) / core.dy():.1f}% of the core's height, above {100 * BANK_TOP_FRACTION:g}%")
+    inset = x0 - core_box[0] if side == "west" else core_box[2] - x1
+    wanted = 0 if place == "flush" else offset_dbu
+    check(abs(inset - wanted) <= grid, f"banks: {inst.getName()} stands {um(inset):.2f} um in from the {side} edge, not {um(wanted):g}")
 
-gaps = {"north": gap("A"), "south": gap("E")} if len(macros) == len(ROWS) else {}
-for side, (low, high) in gaps.items():
-    check(low <= middle <= high, f"gaps: the {side} gap ({low:.0f} to {high:.0f}) misses mid-width {middle:.0f}")
-spine = (row_bottom["D"] + macro_height, row_bottom["C"])
-for key, inst in macros.items():
-    box = inst.getBBox()
-    check(um(box.yMax()) <= spine[0] + 0.5 or um(box.yMin()) >= spine[1] - 0.5, f"edges: {inst.getName()} lies at the spine's height")
+# no wall of banks
+# Banks that stand closer than a lane's width leave a compartment too narrow for a lane, and two at
+# the same x stand one above the other, a wall that only Metal5 crosses.
+for first in BANKS:
+    for second in BANKS:
+        if first < second and first in macros and second in macros:
+            along_x = apart(boxes[first], boxes[second])[0]
+            names = f"{macros[first].getName()} and {macros[second].getName()}"
+            if along_x < 0:
+                check(False, f"banks: {names} share {um(-along_x):.2f} um of x, a wall across the core")
+            else:
+                check(along_x >= lane_dbu, f"banks: {names} leave {um(along_x):.2f} um between them, less than a lane's {LANE_WIDTH_UM:g} um")
+standing = sorted((key for key in BANKS if key in macros), key=lambda key: boxes[key][0])
+compartments = [um(boxes[right][0] - boxes[left][2]) for left, right in zip(standing, standing[1:])]
+print(f"banks: compartments of {', '.join(f'{width:.2f}' for width in compartments)} um, tops at "
+      f"{', '.join(f'{100 * (boxes[key][3] - core_box[1]) / core.dy():.1f}%' for key in standing)} of the core's height")
 
 # keep-outs
-soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
-for name, (low, high) in (("north", (row_bottom["C"], row_bottom["B"] + macro_height)), ("south", (row_bottom["D"], row_bottom["D"] + macro_height))):
-    covers = [box for box in soft if um(box.xMin()) <= corridor[0] + 1 and um(box.xMax()) >= corridor[1] - 1
-              and um(box.yMin()) <= low - 1 and um(box.yMax()) >= high + 1]
-    check(covers, f"keep-outs: no soft blockage covers the {name} corridor and its mouths")
-halo = float(flow.get("MACRO_HALO", 0))
-check(halo > 0, "keep-outs: MACRO_HALO is not set")
-for inst in macros.values():
-    near = inst.getBBox()
-    reach = halo * micron - 1
+for key, inst in macros.items():
+    near = boxes[key]
+    reach = halo_dbu - 1
     inside = [row.getName() for row in block.getRows()
-              if row.getBBox().xMin() < near.xMax() + reach and near.xMin() - reach < row.getBBox().xMax()
-              and row.getBBox().yMin() < near.yMax() + reach and near.yMin() - reach < row.getBBox().yMax()]
+              if row.getBBox().xMin() < near[2] + reach and near[0] - reach < row.getBBox().xMax()
+              and row.getBBox().yMin() < near[3] + reach and near[1] - reach < row.getBBox().yMax()]
     check(not inside, f"keep-outs: {len(inside)} rows, such as {inside[:1]}, enter the halo of {inst.getName()}")
 
 # pins
+side_banks = {side: boxes[key] for key, (side, place, _) in BANKS.items() if place == "flush" and key in macros}
+misplaced = {}
 for bterm in block.getBTerms():
     name = bterm.getName()
     if bterm.getSigType() in ("POWER", "GROUND"):
         layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
         check(layers == {"TopMetal1"}, f"pins: supply {name} on {sorted(layers)}, not TopMetal1")
         continue
-    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
-    if not check(boxes, f"pins: {name} is not placed"):
+    pins = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if not pins:
+        misplaced.setdefault("not placed", []).append(name)
         continue
-    box = boxes[0]
+    box = pins[0]
     side = ("west" if box.xMin() <= die.xMin() else "east" if box.xMax() >= die.xMax() else
             "south" if box.yMin() <= die.yMin() else "north" if box.yMax() >= die.yMax() else "inside")
-    if re.match(r"bb_", name):
-        wanted = "west"
-    elif re.match(r"sym_", name):
-        wanted = "east"
-    elif re.match(r"reg_|clk_ctl$|rst_ctl_n$", name):
-        wanted = "north"
-    else:
-        wanted = "south"
-    check(side == wanted, f"pins: {name} on the {side} edge, not {wanted}")
-    check(box.getTechLayer().getName() == PIN_LAYERS.get(side), f"pins: {name} on {box.getTechLayer().getName()}")
-    along = um((box.xMin() + box.xMax()) / 2) if side in ("north", "south") else um((box.yMin() + box.yMax()) / 2)
-    if side in ("west", "east"):
-        check(spine[0] <= along <= spine[1], f"pins: {name} at y {along:.1f}, outside the spine {spine[0]:.0f} to {spine[1]:.0f}")
+    wanted = next((edge for pattern, edge in PORTS if re.match(pattern, name)), None)
+    if wanted is None:
+        misplaced.setdefault("in no port group", []).append(name)
+        continue
+    if side != wanted:
+        misplaced.setdefault(f"on the {side} edge, not {wanted}", []).append(name)
+        continue
+    layer = box.getTechLayer().getName()
+    if layer not in PIN_LAYERS[side]:
+        misplaced.setdefault(f"on {layer}, not {' or '.join(sorted(PIN_LAYERS[side]))}", []).append(name)
+    if side in ("west", "east") and check(side in side_banks, f"pins: no bank above the {side} pins"):
+        along = (box.yMin() + box.yMax()) / 2
+        low, high = side_banks[side][3] + halo_dbu, side_banks[side][3] + SIDE_PINS_UM * micron
+        if not low <= along <= high:
+            misplaced.setdefault(f"outside y {um(low):.2f} to {um(high):.2f} above the {side} bank", []).append(f"{name} at {um(along):.2f}")
     elif side in gaps:
-        check(gaps[side][0] <= along <= gaps[side][1], f"pins: {name} at x {along:.1f}, outside the {side} gap")
+        along = (box.xMin() + box.xMax()) / 2
+        low, high = gaps[side][0] + halo_dbu, gaps[side][1] - halo_dbu
+        if not low <= along <= high:
+            misplaced.setdefault(f"outside x {um(low):.2f} to {um(high):.2f} in the {side} gap", []).append(f"{name} at {um(along):.2f}")
+for reason, names in misplaced.items():
+    check(False, f"pins: {len(names)} {reason}: {', '.join(names[:3])}{' and more' if len(names) > 3 else ''}")
 
 # scan chains
 
@@ -227,37 +344,47 @@ def clock_port(inst):
 
 flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
 check(not [inst for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())], "scan: plain flops remain")
-chained, lengths = set(), {}
-for index in range(SCAN_CHAINS):
-    port = block.findBTerm(f"scan_in[{index}]")
-    if not check(port is not None and port.getNet() is not None, f"scan: scan_in[{index}] drives nothing"):
-        continue
-    nets, order = through_buffers(port.getNet()), []
-    while True:
-        steps = [iterm.getInst() for net in nets for iterm in loads(net) if iterm.getMTerm().getName() == "SCD"]
-        outputs = [bterm.getName() for net in nets for bterm in net.getBTerms()]
-        if not steps:
-            check(f"scan_out[{index}]" in outputs, f"scan: chain {index} ends at {outputs or 'nothing'}, not scan_out[{index}]")
-            break
-        if not check(len(steps) == 1 and steps[0].getName() not in chained, f"scan: chain {index} forks or loops at {steps[0].getName()}"):
-            break
-        order.append(steps[0])
-        chained.add(steps[0].getName())
-        nets = through_buffers(steps[0].findITerm("Q").getNet())
-    lengths[index] = len(order)
-    domains = {clock_port(inst) for inst in order}
-    wanted = "clk_ctl" if index in CTL_CHAINS else "clk_jd"
-    check(domains == {wanted}, f"scan: chain {index} holds flops of {sorted(map(str, domains))}, not only {wanted}")
-    if order:
-        check("sync" not in order[-1].getName().lower(), f"scan: chain {index} ends on the synchronizer flop {order[-1].getName()}")
-check(len(lengths) == SCAN_CHAINS, f"scan: {len(lengths)} chains, not {SCAN_CHAINS}")
-missing = sorted(set(flops) - chained)
-check(not missing, f"scan: {len(missing)} flops on no chain, such as {missing[:3]}")
-for group in (JD_CHAINS, CTL_CHAINS):
-    counts = [lengths[index] for index in group if index in lengths]
-    check(not counts or max(counts) - min(counts) <= 1, f"scan: chains {list(group)} are unbalanced ({counts})")
+
+# The chains are stitched after global placement, so a database of an earlier stage has none.
+stage = Path(sys.argv[1]).name
+lengths = {}
+if stage in STAGES_BEFORE_SCAN:
+    print(f"scan: chains not checked, {stage} precedes their stitching")
+else:
+    chained = set()
+    for index in range(SCAN_CHAINS):
+        port = block.findBTerm(f"scan_in[{index}]")
+        if not check(port is not None and port.getNet() is not None, f"scan: scan_in[{index}] drives nothing"):
+            continue
+        nets, order = through_buffers(port.getNet()), []
+        while True:
+            steps = [iterm.getInst() for net in nets for iterm in loads(net) if iterm.getMTerm().getName() == "SCD"]
+            outputs = [bterm.getName() for net in nets for bterm in net.getBTerms()]
+            if not steps:
+                check(f"scan_out[{index}]" in outputs, f"scan: chain {index} ends at {outputs or 'nothing'}, not scan_out[{index}]")
+                break
+            if not check(len(steps) == 1 and steps[0].getName() not in chained, f"scan: chain {index} forks or loops at {steps[0].getName()}"):
+                break
+            order.append(steps[0])
+            chained.add(steps[0].getName())
+            nets = through_buffers(steps[0].findITerm("Q").getNet())
+        lengths[index] = len(order)
+        domains = {clock_port(inst) for inst in order}
+        wanted = "clk_ctl" if index in CTL_CHAINS else "clk_jd"
+        check(domains == {wanted}, f"scan: chain {index} holds flops of {sorted(map(str, domains))}, not only {wanted}")
+        if order:
+            check("sync" not in order[-1].getName().lower(), f"scan: chain {index} ends on the synchronizer flop {order[-1].getName()}")
+    check(len(lengths) == SCAN_CHAINS, f"scan: {len(lengths)} chains, not {SCAN_CHAINS}")
+    missing = sorted(set(flops) - chained)
+    check(not missing, f"scan: {len(missing)} flops on no chain, such as {missing[:3]}")
+    for group in (JD_CHAINS, CTL_CHAINS):
+        counts = [lengths[index] for index in group if index in lengths]
+        check(not counts or max(counts) - min(counts) <= 1, f"scan: chains {list(group)} are unbalanced ({counts})")
 
 # layers
+metal5 = database.getTech().findLayer("Metal5")
+bank_straps = {key: [] for key in BANKS if key in macros}
+stray = []
 for net in block.getNets():
     special = net.getSigType() in ("POWER", "GROUND")
     for swire in net.getSWires():
@@ -265,12 +392,16 @@ for net in block.getNets():
             layer = box.getTechLayer().getName() if not box.isVia() else None
             if layer == "TopMetal2":
                 check(False, f"layers: {net.getName()} uses TopMetal2")
-            if special and layer == "Metal5" and box.getDX() > 20 * micron:
-                reach = halo * micron
-                check(any(inst.getBBox().xMin() - reach <= box.xMin() and box.xMax() <= inst.getBBox().xMax() + reach
-                          and inst.getBBox().yMin() - reach <= box.yMin() and box.yMax() <= inst.getBBox().yMax() + reach
-                          for inst in macros.values()),
-                      f"layers: a Metal5 strap of {net.getName()} leaves the macros at ({um(box.xMin()):.1f}, {um(box.yMin()):.1f})")
+            if not special or layer != "Metal5":
+                continue
+            strap = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+            for key in bank_straps:
+                if max(apart(strap, boxes[key])) < 0:
+                    bank_straps[key].append(strap)
+            if box.getDX() > 20 * micron and not any(
+                    boxes[key][0] - halo_dbu <= strap[0] and strap[2] <= boxes[key][2] + halo_dbu
+                    and boxes[key][1] - halo_dbu <= strap[1] and strap[3] <= boxes[key][3] + halo_dbu for key in macros):
+                stray.append(f"{net.getName()} at ({um(strap[0]):.1f}, {um(strap[1]):.1f})")
     wire = net.getWire()
     if wire is not None and not special:
         decoder = odb.dbWireDecoder()
@@ -280,8 +411,49 @@ for net in block.getNets():
             if layer is not None:
                 check(layer.getName() in SIGNAL_LAYERS, f"layers: signal {net.getName()} on {layer.getName()}")
 
-print(f"scan: {len(lengths)} chains of {', '.join(str(lengths[index]) for index in sorted(lengths))} flops")
-print(f"macros: {len(macros)} placed in rows {''.join(sorted(ROWS[key][0] for key in macros))}")
+check(not stray, f"layers: {len(stray)} Metal5 straps leave the macros, such as {', '.join(stray[:2])}")
+
+# bank straps on their bands
+# R90 and R270 put a bank's supply bands at different heights, so each orientation has its own strap
+# offset, and a strap off its band gets no vias.
+pitch_dbu = round(distances["BANK_STRAP_PITCH"] * micron)
+
+
+def off_pitch(distance):
+    return min(distance % pitch_dbu, -distance % pitch_dbu)
+
+
+for key, straps in bank_straps.items():
+    orient = macros[key].getOrient()
+    if f"BANK_STRAP_OFFSET_{orient}" not in distances or pitch_dbu <= 0:
+        continue
+    first = round(distances[f"BANK_STRAP_OFFSET_{orient}"] * micron)
+    second = first + round((distances["BANK_STRAP_WIDTH"] + distances["BANK_STRAP_SPACING"]) * micron)
+    y0, y1 = boxes[key][1], boxes[key][3]
+    straps = [strap for strap in straps if strap[2] - strap[0] > 20 * micron]
+    heights = [(low + high) / 2 - y0 for _, low, _, high in straps]
+    off_band = sorted(um(height) for height in heights if min(off_pitch(height - place) for place in (first, second)) > grid)
+    if off_band:
+        check(False, f"layers: {len(off_band)} Metal5 straps over {macros[key].getName()} ({orient}) miss its bands, the lowest centred {off_band[0]:.3f} um above its lower edge")
+    wanted = 2 * ((y1 - y0) // pitch_dbu)
+    check(len(straps) >= wanted, f"layers: {len(straps)} Metal5 straps over {macros[key].getName()}, fewer than {wanted}")
+
+# Metal5 tracks across each bank
+# The crossing count over a bank takes the tracks that a strap on every other band pair leaves
+# (about 1,300), so a denser strap pattern fails here.
+tracks = block.findTrackGrid(metal5)
+clearance = metal5.getSpacing() + metal5.getWidth() // 2
+free_tracks = {}
+for key, straps in bank_straps.items():
+    x0, y0, x1, y1 = boxes[key]
+    across = [y for y in (tracks.getGridY() if tracks is not None else []) if y0 <= y <= y1]
+    free_tracks[key] = sum(1 for y in across if not any(low - clearance < y < high + clearance for _, low, _, high in straps))
+    check(free_tracks[key] >= BANK_METAL5_TRACKS, f"layers: only {free_tracks[key]} of {len(across)} Metal5 tracks across {macros[key].getName()} are free, below {BANK_METAL5_TRACKS}")
+
+print(f"macros: {len(macros)} placed, signal pins facing {', '.join(f'{key} {side}' for key, side in sorted(facing.items()))}")
+print(f"layers: free Metal5 tracks across the banks {', '.join(f'{key} {count}' for key, count in sorted(free_tracks.items()))}")
+if lengths:
+    print(f"scan: {len(lengths)} chains of {', '.join(str(lengths[index]) for index in sorted(lengths))} flops")
 seen = set()
 for message in failures:
     if message not in seen:
