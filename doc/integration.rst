@@ -2,130 +2,240 @@ Camrose-JD integration notes
 ============================
 
 Camrose-JD is delivered as one hard block, camrose_jd, with its own power grid up to TopMetal1 and its own clock trees.
-The core is planned at about 2,230 x 1,395 um with a margin of about 10 um to the block edge on every side, so the block is about 2,250 x 1,415 um (estimate, fixed at RTL freeze).
+Two revisions are delivered, the base revision and the ECO revision, with the same outline, pins and clock tree.
+The die is 2,889.60 x 1,818.18 um and the core 2,869.44 x 1,795.50 um, with its lower left corner at (10.08, 11.34) um.
+The outline is fixed from RTL freeze on.
 The ports and registers are specified in Camrose-JD interface, and the plan of the block in Camrose-JD specification.
+
+Layers
+------
+
+Signals are routed on Metal2 to Metal5, and the cells use Metal1.
+The power grid uses Metal1 follow-pins, the SRAMs' Metal4 supply pins, Metal5 straps over the SRAMs and vertical TopMetal1 straps over the whole block, joined through vias up to TopVia1.
+TopVia2 and TopMetal2 are left to the chip, which may route across the whole block on TopMetal2.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes nothing else over the block.
+The GDS of run r17 pass D holds no shape on TopVia2 or TopMetal2.
 
 Pins
 ----
 
-Every signal pin lies on the edge of the interface it serves.
-Port budgets are the delays outside the block, referred to the mean arrival of the block's own clock at its port registers.
+Every signal pin lies on the die edge of the interface that it serves.
+A Metal2 pin is 0.20 um wide and reaches 0.72 um into the block, and a Metal3 pin is 0.20 um high and reaches 0.72 um in.
+The table gives the pin centres of the current floorplan, read from the database of run r22.
+The north and south pins lie in the 99.36 um gaps of the two edge rows of SRAMs (x from 1,211.20 to 1,310.56 um), and the west and east pins lie just above the factor banks at those edges, which end at y = 1,064.60 um.
+The order of the pins within a span is set by the pin placer, and the abstract LEF of each revision gives every pin's position.
+Databases routed before the floorplan was redesigned, up to run r17 pass D, have the first floorplan's pin positions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 44 12 18
+   :widths: 12 30 22 6 8 14 8
 
-   * - interface
-     - edge
+   * - edge
+     - inputs
+     - outputs
      - pins
-     - clock
-     - outside, in and out
-   * - burst buffer
-     - west
-     - bb_addr[9:0], bb_rd out, bb_rdata[23:0] in
-     - clk_jd
-     - 4.75 ns
-   * - symbol output
-     - east
-     - sym_valid, sym_data[31:0], sym_code[3:0], sym_last out, sym_ready in
-     - clk_jd
-     - 3.30 ns
-   * - register port
-     - north
-     - reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0] in, reg_ack, reg_rdata[31:0], reg_irq out
-     - clk_ctl
-     - 7.7 ns
-   * - clk_ctl domain
-     - north
-     - clk_ctl, rst_ctl_n
-     -
-     -
-   * - clk_jd domain
-     - south
-     - clk_jd, rst_jd_n
-     -
-     -
-   * - scan
-     - south
-     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-     - shift
-     -
-   * - supplies
-     - top
-     - VDD, VSS on TopMetal1
-     -
-     -
+     - layer
+     - span (um)
+     - pitch (um)
+   * - west, x = 0
+     - bb_rdata[23:0]
+     - bb_addr[9:0], bb_rd
+     - 35
+     - Metal3
+     - y 1,075.20 to 1,118.04
+     - 1.26
+   * - east, x = 2,889.60
+     - sym_ready
+     - sym_valid, sym_data[31:0], sym_code[3:0], sym_last
+     - 39
+     - Metal3
+     - y 1,075.20 to 1,123.08
+     - 1.26
+   * - north, y = 1,818.18
+     - clk_ctl, rst_ctl_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0]
+     - reg_ack, reg_rdata[31:0], reg_irq
+     - 78
+     - Metal2
+     - x 1,225.92 to 1,299.84
+     - 0.96
+   * - south, y = 0
+     - clk_jd, rst_jd_n, scan_en, test_mode, scan_in[7:0]
+     - scan_out[7:0]
+     - 20
+     - Metal2
+     - x 1,222.08 to 1,299.84
+     - 0.96
 
-Each port is constrained for a sg13g2_buf_4 driver and a load of 10 fF.
-The burst-buffer neighbor decodes bb_addr straight into its SRAM and returns unregistered data two clk_jd edges after the address, so its 4.75 ns on each side must hold its decode, its SRAM and the wires between the blocks.
-The neighbor should therefore abut the west edge.
+Every port is constrained for an sg13g2_buf_4 driver and a load of 10 fF, and each switching port has a buffer of its own inside the block.
+The burst-buffer neighbour decodes bb_addr straight into its SRAM and returns unregistered data two clk_jd edges after the address, so its 4.75 ns on each side must hold its decode, its SRAM and the wires between the blocks.
+The neighbour should therefore abut the west edge.
 reg_irq is a level formed from clk_ctl registers through a few gates, so it should be sampled with clk_ctl or synchronized by the receiver.
+The abstract carries no antenna data, so the chip places an sg13g2_antennanp beside each of the block's input pins and beside each gate that a block output drives.
 
-Clocks
-------
-
-clk_jd runs at 137 MHz and clk_ctl at 65 MHz, and the two are asynchronous, so the chip needs no phase relation between them.
-In shift mode both clock ports take the 20 MHz shift clock.
-Each clock has one tree inside the block with an insertion delay of at most 3.0 ns.
-The Liberty view gives port timing against the clock pin, insertion delay included.
-
-Constraints
+Port timing
 -----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 36 50
-
-   * - mode
-     - file
-     - contents
-   * - func
-     - constraints/camrose_jd.func.sdc
-     - clk_jd and clk_ctl as asynchronous groups, uncertainties, port delays, drivers and loads, scan_en and test_mode at 0
-   * - shift
-     - constraints/camrose_jd.shift.sdc
-     - both clock ports at 50 ns, scan_en and test_mode at 1, scan ports
-
-Hand-off views
---------------
-
-make builds every view from the block's own checkout and the installed tools, from the routed database of the base revision and of the ECO revision.
+Each budget below is the part of the period that the chip takes outside the block.
+It is counted from the mean arrival of the block's own clock at its registers, not from the clock pin, and the constraints name the register nearest that mean as the reference pin of every port delay.
+The block's insertion delay therefore does not shorten the chip's part, provided that the chip clocks the neighbouring registers at that mean arrival, which means that its tree reaches the block's clock pin earlier by the block's insertion delay.
+The minimum delays are 0, so the chip must hold an input until that mean arrival and must not take an output before it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 12 18 18 22
 
-   * - view
-     - contents
-   * - GDS
-     - the full layout with the kit's SRAM macros
-   * - LEF
-     - outline, pins, TopMetal1 supply pins and obstructions on Metal1 to Metal5 and TopMetal1
-   * - Liberty
-     - timing model of the block at the slow, typical and fast corners
-   * - netlist
-     - the final Verilog netlist with scan stitched
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - the constraints of both modes, as listed above
+   * - ports
+     - clock
+     - input delay, max (ns)
+     - output delay, max (ns)
+     - mode
+   * - burst buffer
+     - clk_jd
+     - 4.75
+     - 4.75
+     - func
+   * - symbol output
+     - clk_jd
+     - 3.30
+     - 3.30
+     - func
+   * - register port
+     - clk_ctl
+     - 7.7
+     - 7.7
+     - func
+   * - scan_in[6:0], scan_out[6:0]
+     - clk_jd
+     - 3.65
+     - 3.65
+     - func
+   * - scan_in[7], scan_out[7]
+     - clk_ctl
+     - 7.7
+     - 7.7
+     - func
+   * - scan_in, scan_out
+     - shift clock
+     - 20.0
+     - 20.0
+     - shift
+
+rst_jd_n and rst_ctl_n have no input delay.
+They are bounded to one clk_jd period (7.299 ns) from the pin to the synchronizers in func mode and to 25 ns in shift mode, with no hold check.
+
+The Liberty models give the same ports against the clock pin, with the block's insertion delay included, so a chip that times the block by its model with propagated clocks sees the budgets directly.
+The figures below are those of the models of run r17 pass D at a 10 fF load.
+They rest on the first floorplan and on a clock tree that missed the insertion limit, and they change with every routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 12 12 12
+
+   * - ports
+     - clock to output, slow, max (ns)
+     - clock to output, fast, min (ns)
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - bb_addr, bb_rd
+     - 3.54
+     - 1.28
+     -
+     -
+     -
+   * - bb_rdata
+     -
+     -
+     - -1.32
+     - 1.60
+     - 0.77
+   * - sym_valid, sym_data, sym_code, sym_last
+     - 3.30
+     - 1.16
+     -
+     -
+     -
+   * - sym_ready
+     -
+     -
+     - 1.18
+     - 1.00
+     - 0.56
+   * - reg_ack, reg_rdata, reg_irq
+     - 2.13
+     - 0.57
+     -
+     -
+     -
+   * - reg_req, reg_we, reg_addr, reg_wdata
+     -
+     -
+     - 4.92
+     - 0.22
+     - 0.16
+
+Clocks and resets
+-----------------
+
+clk_jd and clk_ctl are asynchronous to each other, so the chip needs no phase relation between them.
+In shift mode both clock ports take the 20 MHz shift clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 16 20 22
+
+   * - clock
+     - pin (um)
+     - period
+     - uncertainty, setup and hold
+     - insertion delay, r17 pass D, slow
+   * - clk_jd
+     - south edge, x = 1,229.76
+     - 7.299 ns (137 MHz)
+     - 0.22 ns, 0.05 ns
+     - 1.400 to 3.633 ns, mean 2.544 ns
+   * - clk_ctl
+     - north edge, x = 1,225.92
+     - 15.384 ns (65 MHz)
+     - 0.462 ns, 0.05 ns
+     - 0.906 to 1.134 ns, mean 1.087 ns
+   * - shift clock
+     - both clock pins
+     - 50 ns (20 MHz)
+     - 1.5 ns, 0.05 ns
+     -
+
+Each clock has one tree inside the block, with an insertion delay of at most 3.0 ns.
+In run r17 pass D clk_jd exceeded that limit (3.633 ns, measured by scripts/check_clock_tree.tcl on the sign-off SPEF), which stays an open item of the sign-off.
+
+rst_jd_n and rst_ctl_n are asynchronous and active low, and each is released through a two-flop synchronizer in its own domain.
+Each must be held low for at least 4 clk_ctl cycles (61.5 ns) while both clocks run.
+They may be asserted and released in any order and at any time, and their release needs no timing against either clock.
+In test_mode the synchronizers are bypassed, and the resets are held inactive while the chains shift.
+After power-up the response memories hold no defined contents, so the host writes every response word before the first START.
+The memories keep their contents across both resets.
+The outcome of each reset alone is given in Camrose-JD interface, section Resets.
 
 Power
 -----
 
-The block has one supply, VDD, and its ground, VSS, on vertical TopMetal1 straps over the whole block, which are its supply pins.
+The block has one supply, VDD, and its ground, VSS, both at the kit's 1.20 V core voltage (1.08 V to 1.32 V over the corners).
 The macros' VDD! and VDDARRAY! pins both join VDD.
-TopMetal2 belongs to the chip, and the chip's grid on it must connect to the TopMetal1 straps along their length.
+The supply pins are the vertical TopMetal1 straps, 48 for each net, each 4.0 um wide and running the core's height (y from 11.12 to 1,807.06 um), at a pitch of 60 um for each net.
+VSS straps start at x = 23.08 um and VDD straps at x = 53.08 um (left edges).
+The chip's grid on TopMetal2 must connect to every strap, through TopVia2 at each crossing.
 
-The block's static IR drop is at most 3% of the supply on each rail, measured from its TopMetal1 pins to every cell.
-The drop of the chip's grid up to those pins adds to it, so the chip's budget for its own grid is its total allowance less the block's 3%.
+The static IR drop is at most 3% of the supply on each rail, measured from the block's TopMetal1 pins to every cell.
+Run r17 pass D measured 0.083% (0.999 mV) on the worst rail, at the workload's power of 108.7 mW at typical (about 91 mA at 1.20 V, of which the clock takes 39.3 mW).
+That figure assumes a feed at every TopMetal1 pin shape, with no package or pad model, so a chip grid that joins the straps at fewer points adds to it.
+The drops of the levels add, so the chip's own grid up to the straps gets the chip's total allowance less the block's 3%.
 
 Scan
 ----
 
 Every flop of the block is in one of eight chains, shifted at 20 MHz with scan_en and test_mode at 1.
 In functional operation scan_en and test_mode must be 0, and scan_out carries no functional data.
-The chain lengths are filled in from the flow once the chains are stitched.
+The chains are balanced within each clock domain, and no chain crosses domains.
 
 .. list-table::
    :header-rows: 1
@@ -135,23 +245,72 @@ The chain lengths are filled in from the flow once the chains are stitched.
      - scan input
      - scan output
      - domain
-     - length
-   * - 0 to 6
-     - scan_in[0] to scan_in[6]
-     - scan_out[0] to scan_out[6]
+     - flops, r17 pass D
+   * - 0 to 5
+     - scan_in[0] to scan_in[5]
+     - scan_out[0] to scan_out[5]
      - clk_jd
-     - not yet stitched
+     - 1,850 each
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - clk_jd
+     - 1,851
    * - 7
      - scan_in[7]
      - scan_out[7]
      - clk_ctl
-     - not yet stitched
+     - 209
 
-Reset sequencing
-----------------
+Revisions
+---------
 
-rst_jd_n and rst_ctl_n are asynchronous and active low, and each is released through a synchronizer in its own domain.
-Each must be held low for at least 4 clk_ctl cycles (61.5 ns) while both clocks run, and they may be released in any order.
-After power-up the response memories hold no defined contents, so the host writes every response word before the first START.
-The memories keep their contents across both resets.
-The outcome of each reset alone is given in Camrose-JD interface, section Resets.
+The ECO revision adds one functional change: a code is also dropped when its output power is more than 12 dB below the slot's strongest code (Camrose-JD specification, section ECO revision).
+It is a script on the routed base database that adds a 20-bit compare and one AND gate to the ranker's keep term, with at most 250 cells added or moved and no flop.
+Its sign-off configuration holds the ports, the pin shapes and their order, the outline, the clock tree, and TopVia1, TopMetal1, TopVia2 and TopMetal2 equal to the base revision's.
+
+For the chip, the two revisions therefore have the same abstract, pins, supply straps, clocks, resets and chains.
+Their GDS, netlists and SPEF differ, and their Liberty models can differ slightly where the ECO's rerouting reaches a port path.
+The ports, registers and reset values are the same, and ID reads 0x4A440100 in both, so software can tell the revisions apart only by which codes survive (Camrose-JD interface, section ECO revision).
+
+Hand-off views
+--------------
+
+make handoff writes the views of one revision's routed database into its handoff folder (HANDOFF_DIR, by default BUILD_DIR/handoff).
+BUILD_DIR is build/camrose_jd for the base revision and build/camrose_jd_eco for the ECO revision.
+It needs final.odb and final.gds of that build folder and the SPEF that the sign-off command's run of the same database writes (under build/signoff/camrose_jd or build/signoff/camrose_jd_eco, or HANDOFF_SPEF_DIR), and it stops if any of them is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - camrose_jd.gds
+     - the full layout with the kit's SRAM layouts, a copy of final.gds
+   * - camrose_jd.lef
+     - abstract: outline, signal pins, VDD and VSS straps on TopMetal1, obstructions on Metal1 to TopMetal1 over the whole outline
+   * - camrose_jd_slow_1p08V_125C.lib, camrose_jd_typ_1p20V_25C.lib, camrose_jd_fast_1p32V_m40C.lib
+     - timing model of the func mode at each corner
+   * - camrose_jd.v, camrose_jd.pg.v
+     - final netlist with scan stitched, without and with supply pins, fill cells left out
+   * - camrose_jd_slow_1p08V_125C.spef, camrose_jd_typ_1p20V_25C.spef, camrose_jd_fast_1p32V_m40C.spef
+     - parasitics of the routed block from the sign-off command's extraction, with via resistance and each corner's RC
+   * - camrose_jd.func.sdc, camrose_jd.shift.sdc
+     - the constraints of each mode as the flow reads them with the tree built, port delays referred to a register's clock pin
+   * - SHA256SUMS
+     - checksums of the files above
+
+Each model is written in an OpenROAD session of its own with only that corner's Liberty files (the SRAMs' fast view is characterized at -55 C) and that corner's SPEF, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip.
+The models are written from the func constraints without their set_driving_cell, because write_timing_model would add the clock port's driver to every arc, and the chip times its own drivers.
+They include the constraints' 5% derates.
+scan_en and test_mode are held at 0 in them, so shift timing is taken from the shift SDC with the netlist and the SPEF.
+The SDC files name only the block's own ports and pins, so flat timing at the chip reads them with the block's instance path.
+
+The views of run r17 pass D (base revision, first floorplan) were built in 4 minutes with 3 sessions at a time and read back.
+The GDS (138.3 MB) has one top cell, camrose_jd, of the die's size.
+The abstract (32 kB) reads into OpenROAD as a block with 172 signal pins and 48 VDD and 48 VSS straps.
+Each model (141 kB) reads into OpenSTA without a warning and has 91 clock-to-output, 79 setup, 75 hold and 4 clock-tree arcs, and a top that holds only the block was timed with each.
+The netlists (15.8 and 19.2 MB) equal those that the sign-off command writes.
+With the netlist, the slow SPEF and the written func SDC, OpenSTA annotated every driver but the 150 unconnected spare-gate outputs and read a setup WNS of -4.847 ns at slow, against the sign-off command's -4.674 ns, which reads the platform's copies of the Liberty files.
+The views of the ECO revision have not been built, because it has no routed database yet.
