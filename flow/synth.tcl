@@ -39,7 +39,25 @@ foreach unit $units {
   rtlil::set_attr -mod -uint $unit keep_hierarchy 1
 }
 
-synth -top $top -flatten -booth -run :fine
+# coarse
+# Flip-flops are marked keep until they are mapped, so that none is merged with an equal one, and
+# there is no state recoding and no register moved into the pivot table (-nordff). The rtl check
+# pairs registers by name and fails on those. wreduce keeps don't-care bits for the same reason.
+yosys proc
+setattr -set keep 1 t:\$*dff*
+flatten
+opt_expr
+opt_clean
+opt
+wreduce -keepdc
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory -nomap -nordff
+opt_clean
 
 # clock gates on the remaining enable groups
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
@@ -54,6 +72,7 @@ opt -purge
 # readable register names for the equivalence check
 splitnets
 yosys rename -wire t:\$_*DFF*
+setattr -unset keep t:\$_*DFF*
 
 set dont_use {}
 foreach cell $::env(DONT_USE_CELLS) {
