@@ -3,6 +3,7 @@ Camrose-JD design review
 
 The plan was reviewed before design work against Camrose-JD requirements, and every finding below was shown with a failing case.
 Rows DR1 to DR17 are the findings of that review, and rows R1 to R6 are cases found in a second reading of the plan.
+Rows DR18 to DR24 were read from the records of the first full pass (runs r17 and r19), rows DR25 to DR28 from a review of the revised floorplan and clock plan, and rows FR1 to FR11 from a review of the floorplan as the specification states it, by a reader who had no part in it and ran no flow.
 Each row gives the fix that the specification now contains, or the reason that there is none, and the test or run that covers it.
 
 A row is covered when the test or run that it names exists and passes.
@@ -119,8 +120,8 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - A shift by 4 is 12.04 dB, not 12 dB, so a code 12.02 dB below the strongest is kept.
      - minor
      - The rule is stated exactly as the shifted compare of the statement of work (16 times the power mantissa below the strongest).
-     - bench run on the ECO revision: codes at 11.9, 12.02 and 12.1 dB below the strongest
-     - fixed, not yet covered (no ECO revision)
+     - bench run on the ECO revision: case eco_boundary (codes at 11.90, 12.02 and exactly 12.04 dB below the strongest kept, one mantissa step beyond and 12.10 dB dropped) in run codes +eco
+     - fixed, passes (ECO run list 11 of 11 on the RTL of commit 114ed03 with the patch of eco/)
    * - DR17
      - The load phase was left out of the cycle count.
      - minor
@@ -163,3 +164,135 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - OUT_SCALE gives a fixed scale, and the output stage applies each slot's exponents.
      - every case's symbols compared at the fixed OUT_SCALE scale, case out_saturate in run codes, and the fixed output scale check in run codes (code 6 at equal amplitude in cases scale_base and scale_strong, where code 13, 18 dB stronger, raises sY by one)
      - fixed, passes
+   * - DR18
+     - The first floorplan placed within 0.5 ns and signed off 4.674 ns short at slow, because rows B, C and D walled the logic apart and 755 nets ran over 500 um round them; row B faced away from its readers.
+     - serious
+     - Floorplan redesigned inside the fixed outline: broadcast memories in flush edge rows, the factor banks turned upright and standing on the south row as teeth, each lane between its bank's pins and the next bank's back (specification, Floorplan).
+     - run r21 (floorplan trials, global route of the current netlist), run r22 (the flow on the new floorplan to detailed route)
+     - fixed in the plan; r21 trial fp6 placed at -0.309 ns and no net left its pins' box by over 500 um (old floorplan 59), but over 200 um only 15% fewer (368 against 433), so the order-of-magnitude aim is met only over 500 um; r22 not finished
+   * - DR19
+     - The platform's layer RC read long nets at about half their extracted capacitance, so repair before routing saw too little load (global route -1.474 ns, sign-off -4.674 ns).
+     - serious
+     - Per-layer resistance and capacitance fitted on this design's routed database against the nominal extraction (scripts/derive_layer_rc.tcl, flow/layer_rc.tcl), read by every stage; the flow's extraction scaled to the sign-off corners.
+     - the fit's table by layer and length on run r17 pass D's database; global-route and signed-off WNS of one run
+     - fixed; on pass D's database the global-route estimate with the table reads -6.596 ns against -6.594 ns extracted (platform values -1.538 ns); not yet compared with a sign-off of the same run
+   * - DR20
+     - The tree builder's H-trees gave clk_jd 3.633 ns of insertion and 2.233 ns of skew at slow, and 215 ps of clock-pin slew.
+     - serious
+     - Designed tree (flow/cts.tcl): gates at their flops, a sized group buffer behind every gate or group head, a five-level top tree balanced to each branch's flops, SRAMs 0.6 ns ahead.
+     - scripts/check_clock_tree.tcl on the sign-off SPEF; sign-off clocks check
+     - fixed in the flow; estimates before routing: 2.229 ns and 0.209 ns flop spread on r21 trial fp1, head arrivals 2.253 to 2.378 ns in r22; not routed or signed off
+   * - DR21
+     - The ECO stage destroys every signal wire and reroutes the design (88 minutes), because the detailed router misreads wires to off-grid SRAM and port pins (DRT-1010).
+     - serious
+     - Cause to be found and removed so that an incremental route keeps the route stage's wires.
+     - a closure ECO on a routed database with the sign-off frozen figures
+     - open (not fixed this session; see the README)
+   * - DR22
+     - The sign-off rtl check left 4,422 of 13,505 register next states unmatched; synthesis recodes state machines and merges registers.
+     - serious
+     - Synthesis keeps flops from merging, does no state recoding, keeps don't-care bits in wreduce and moves no register into the pivot table.
+     - sign-off rtl check
+     - fixed; the rtl check passes on the synthesized netlist of commit d4f2ba7 linked into a database of its own (13,434 of 13,470 proved, 36 by random runs), +0.18% area; not yet on a routed netlist
+   * - DR23
+     - A code that dies in the backward recursion or at the last forward row was not mapped into the noise factor's compaction, and no case reached it.
+     - serious
+     - B, B' and the noise factor read with one compaction (commit 114ed03).
+     - cases death_backward and death_last_row in run pivots; the workload's golden-trace match
+     - fixed; both cases failed on the RTL before the fix and pass after it, bench 11 of 11 with the golden trace
+   * - DR24
+     - CI ran placement with setup repair and then coverage and mutants, about an hour a landing against 20 minutes.
+     - minor
+     - CI runs the flow through global placement with the sign-off source checks beside it.
+     - CI time on a clean clone
+     - fixed; 1,573 s on a clean clone with an empty HOME at commit 90b96a6, with run r22 on the machine beside it, over the 20 minutes aimed at (mutants 930 s)
+   * - DR25
+     - With a strap pad on every supply band of a turned 256x64, only 740 of its 1,867 Metal5 tracks stay free.
+     - serious
+     - Metal5 straps along every other pair of bands; crossings counted against the tracks left; the macro's IR drop checked.
+     - crossing count and global route; sign-off ir check
+     - partly fixed; the floorplan check counts 1,297 to 1,300 free tracks, but the straps follow a 22.48 um period that the bands keep only in each bank's lower half (review FR3), and the ir check has not run on the new floorplan
+   * - DR26
+     - A turned bank's 346 pins need wrong-way Metal2 stubs at spacings down to 0.51 um, and at most 13 lie on the grid.
+     - serious
+     - The detailed router's pin access on the turned banks run before the floorplan is taken.
+     - pin access in run r21; detailed-route DRC
+     - pin access clean (every one of 3,868 macro pins has an access point, run r21); the detailed route of the turned banks has not finished (r22)
+   * - DR27
+     - Four macros in an edge row leave 99 um for the register port or the south pins.
+     - moderate
+     - Row order, one gap at the register port and one at the clock entry stated, register file below the north gap.
+     - the floorplan check's pin sides and keep-outs
+     - fixed; the floorplan check passes on r22's and r21's databases (78 pins in the north gap, 20 in the south gap)
+   * - DR28
+     - sg13g2_slgcp_1 has one drive strength, so a top tree balanced at the gate inputs leaves about 0.56 ns of skew.
+     - serious
+     - The tree is balanced to each branch's flops with the gate's own delay counted, and a sized buffer follows every gate.
+     - scripts/check_clock_tree.tcl on the sign-off SPEF
+     - fixed in the flow; estimates only (see DR20)
+   * - FR1
+     - The crossing counts leave out the via stacks that join every Metal1 rail to the TopMetal1 straps; with them the 150 um channel under an inner bank has about 361 usable tracks, not 517, against 383 nets in r21.
+     - serious
+     - Keep the stacks out of the channel rows and halos, or widen the channel to 180 to 200 um; count the stack pads in every row of the crossings.
+     - r22's global route
+     - open; the global route sees the stacks as blockages, and r22's overflow will show the channel's state
+   * - FR2
+     - The north gap holds 266 nets in r21 against about 236 usable tracks, because the placer puts register-file cells in it.
+     - moderate
+     - A hard placement blockage over the gap, so that only the 78 pin nets cross it.
+     - r22's global route
+     - open
+   * - FR3
+     - The supply bands of a 256x64 are not periodic (126 steps of 5.62 um, 7 of 5.15 um, 2 of 14.49 um), so straps at a 22.48 um period land on the bands only in one half of each bank, and R90 and R270 in fact put the bands at the same heights.
+     - moderate
+     - Place each bank's straps from its own band shapes, with one grid for both orientations.
+     - sign-off grid and ir checks
+     - open; the grid's connectivity check passes (every shape of VDD and VSS connected), the ir check has not run
+   * - FR4
+     - The output stage also reads CB0 and CB1 at the west end, 2.8 to 4.1 mm away, and the plan does not count those nets.
+     - minor
+     - Name and count the path; register it in the spine if its slack needs it.
+     - placed timing
+     - open
+   * - FR5
+     - RSP1, in the south row, is 1,730 um from the register file that writes it.
+     - minor
+     - Correct the text, and capture the write crossing at RSP1's pins.
+     - placed timing
+     - open
+   * - FR6
+     - The pins of CB1 under FAC0 and of SOL1 under FAC3 detour about 240 um out of their pockets, against about 59 um.
+     - minor
+     - State the exception or list those 44 bit paths for timing.
+     - placed timing
+     - open
+   * - FR7
+     - The IR estimate and one sizing sentence use the first estimated outline.
+     - minor
+     - Recompute on the fixed outline (9.43 ohm a strap, 47 straps a net, 1.58 mV).
+     - specification
+     - open
+   * - FR8
+     - TopMetal1 straps cover 13.3% against the layer's 25% minimum density, and no fill is stated.
+     - minor
+     - State the fill step or widen the straps.
+     - sign-off drc check
+     - open; pass D's DRC passed with the same straps (density not checked by the command's deck, README)
+   * - FR9
+     - Four macro pairs in the edge rows abut although the halos are 6 um.
+     - minor
+     - State that they abut on purpose, check DRC at the joints.
+     - sign-off drc check
+     - open
+   * - FR10
+     - An access point per pin does not show that the 1,384 stubs of the turned banks route clean together.
+     - minor
+     - A detailed route with its DRC count on the stubs before the floorplan is accepted.
+     - r22's detailed route
+     - open
+   * - FR11
+     - The tabled floorplan (150 um channel) has not been routed, and its acceptance figure (at most about 75 nets over 200 um, against 755) is not stated.
+     - minor
+     - Route it, state the count against the aim.
+     - r22
+     - open
