@@ -197,3 +197,30 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
      -
      -
+   * - r20 (record in r21_floorplan_trials)
+     - 02036c1
+     - placement on the old floorplan, then the groute stage (the run was stopped at the clock tree, since pass D's routed database served instead)
+     - -1.190 (global route, ideal clocks)
+     - -500 (global route)
+     -
+     - 0
+     -
+     -
+   * - r21_floorplan_trials
+     - 865331d (branch floorplan, trial scripts of the session)
+     - placement and a global route of three iterations, six arrangements; best fp6
+     - -0.309 placed; -1.047 (global route, fp6)
+     - -8.6 placed; -446 (global route, fp6)
+     - -0.690 placed
+     - 2,304 after three iterations (fp6)
+     -
+     -
+   * - r22_new_floorplan
+     - 90b96a6
+     - synthesis to global route and detailed route on the new floorplan (in progress at landing)
+     - -0.789 placed (new layer RC); -1.323 after the tree and repair
+     - -62.5 placed; -218.5 after repair
+     - +0.160 slow, +0.027 fast after repair
+     - see the record
+     -
+     -
