@@ -470,11 +470,11 @@ The chip memories sit at the west end, where the loader writes them, and the sol
 The response memories sit beside the gaps, next to the register file that writes them.
 
 The four factor banks are turned upright, so that a bank blocks vertical routing over only its 118.78 um width and Metal5 crosses it.
-They stand on the south row like teeth, 150 um clear of it, and reach to 1,064.6 um, 59% of the core's height.
+They stand on the south row like teeth, 190 um clear of it, and reach to 1,104.6 um, 61% of the core's height.
 FAC0 and FAC3 are flush with the west and east edges, and FAC1 and FAC2 stand 717.36 um in from them.
 Each lane lies between its bank's pins and the back of the next bank: lane 0 east of FAC0, lane 1 east of FAC1, lane 2 west of FAC2 and lane 3 west of FAC3, so lanes 1 and 2 share the 1,197 um between FAC1 and FAC2 and lanes 0 and 3 have 599 um each.
 No bank stands between a lane and the spine, which takes the north half above the banks: the sequencer and address generator, the result path, the ranker with the spare set, the pivot unit, the lane array's operand selection and the register file.
-The south row's pins under a bank keep the 150 um channel to their logic, and the nets from one lane's area to the next pass through it.
+The south row's pins under a bank keep the 190 um channel to their logic, and the nets from one lane's area to the next pass through it.
 
 ===========  ===========================  ===========  ==================================================
 macro        lower left corner (um)       orientation  place
@@ -487,10 +487,10 @@ CB1          10.08, 11.34                 MX           south row, west end
 RSP1         794.56, 11.34                MX           south row, west of the clock entry gap
 COR1         1,310.56, 11.34              MX           south row, east of the gap
 SOL1         2,095.04, 11.34              MX           south row, east end
-FAC0         10.08, 280.12                R90          west edge, pins east to lane 0
-FAC1         727.44, 280.12               R90          pins east to lane 1
-FAC2         2,043.38, 280.12             R270         pins west to lane 2
-FAC3         2,760.74, 280.12             R270         east edge, pins west to lane 3
+FAC0         10.08, 320.12                R90          west edge, pins east to lane 0
+FAC1         727.44, 320.12               R90          pins east to lane 1
+FAC2         2,043.38, 320.12             R270         pins west to lane 2
+FAC3         2,760.74, 320.12             R270         east edge, pins west to lane 3
 ===========  ===========================  ===========  ==================================================
 
 Turned R90 a bank's pins face east and turned R270 west. MXR90 would also face them west, but the global placer reads that orientation's pins on the wrong side (run r21).
@@ -539,7 +539,7 @@ The global route derates Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 
    * - channel under an inner bank, Metal3 and Metal5, 90 um in fp6
      - 428, 310
      - the south row's pins under the bank and the broadcast nets between lanes
-     - 348 (FAC1), 383 (FAC2), so the channel is widened to 150 um (714, 517)
+     - 348 (FAC1), 383 (FAC2), so the channel is widened; at 150 um run r22's global route still ended with 6 overflows there, since the supply via stacks take about a third of its horizontal tracks (design review FR1), and it is widened to 190 um
    * - line of the banks' upper ends, lanes to spine, 2,393 um of free width, Metal2 and Metal4
      - 9,970, 6,480
      - about 3,500 (each lane's 810 nets to the result path and operand selection, the banks' read data to the result path and sequencer)

@@ -29,11 +29,13 @@ export CELL_AREA_UM2 = 1644824.4
 export CORE_UTILIZATION = 52
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 10.08
-# The factor banks stand 150 um clear of the south row: at 90 um the channels under the two inner
-# banks carried 348 and 383 nets across on Metal3 and Metal5 and overflowed (run r21, trial fp6).
+# The factor banks stand 190 um clear of the south row. At 90 um the channels under the two inner
+# banks carried 348 and 383 nets across on Metal3 and Metal5 and overflowed (run r21, trial fp6),
+# and at 150 um the global route still ended with 6 overflows, all in those channels (run r22),
+# since the supply via stacks there take about a third of the horizontal tracks.
 # The inner banks stand 717.36 um in from the side edges, which gives the two outer lanes 598.6 um
 # each and the two inner lanes 1,197 um between them.
-export BANK_ROW_CHANNEL = 150
+export BANK_ROW_CHANNEL = 190
 export BANK_INNER_OFFSET = 717.36
 export MACRO_HALO = 6
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
