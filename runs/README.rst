@@ -217,10 +217,10 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
    * - r22_new_floorplan
      - 90b96a6
-     - synthesis to global route and detailed route on the new floorplan (in progress at landing)
+     - synthesis to global route on the new floorplan (stopped by 6 overflows under the inner banks)
      - -0.789 placed (new layer RC); -1.323 after the tree and repair
      - -62.5 placed; -218.5 after repair
      - +0.160 slow, +0.027 fast after repair
-     - see the record
+     - 6
      -
      -

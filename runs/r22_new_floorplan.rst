@@ -35,5 +35,16 @@ After repair the worst setup path is a clock-gating check: u_core.u_sequencer.ph
 Balancing each branch to its flops puts every clock gate that much ahead of the registers around it, so every enable path loses it; this is the price of finding DR28's fix and is not yet repaired.
 The tightest hold check after repair is u_core.g_fac[1].u_port.wdata[42] to FAC1's A_DIN[42] at fast, +0.027 ns, with the SRAM clocked 0.12 ns ahead of the port register there.
 
-Global route and detailed route: not finished at the time of this record.
-Not run: the ECO stage, the final stage and the sign-off command.
+The global route stage ran its 30 congestion iterations and ended with 6 overflows, which stops the flow by design (ALLOW_CONGESTION = 0); run time 111 minutes from synthesis to there.
+
+::
+
+   Metal3          794245        473654           59.64%             1 /  0 /  1
+   Metal5         1119325        281696           25.17%             1 /  0 /  5
+   Total          3166533       1285740           40.60%             2 /  0 /  6
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+All six are horizontal, one track over a capacity of 21 in a gcell, in the 150 um channels under the inner banks: five under FAC2 (x 2,030 to 2,066 um, y 194 to 266 um) and one under FAC1 (x 828 um, y 259 um).
+Their nets are lane 2's and lane 1's register cells placed in the channel, SOL1's read data and the banks' read data on their way between lanes, which is the crossing that trial fp6 showed and that the floorplan review (FR1) found short of tracks once the supply via stacks are counted.
+The fix is a 190 um channel (commit 6f95d6f), run in r23.
+Not run on this database: the timing after global route, the detailed route, the ECO stage, the final stage and the sign-off command.
