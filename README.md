@@ -5,33 +5,32 @@ For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip
 It is one flat block in IHP SG13G2 at 137 MHz with four complex multiply-accumulate lanes and 12 single-port SRAMs.
 The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and the chip integration notes doc/integration.rst.
 
-![routed layout](runs/r17_routed.png)
+![placement by unit](runs/r21_fp6_units.png)
 
-The picture is the routed design of run r17 pass D (runs/r17_release_pass_d.rst): macro rows A (COR0, RSP0, COR1) and E (CB0, RSP1, CB1) on the north and south edges, SOL and FAC rows back to back above the spine with channel N (160 um) between them and row A, FAC2 and FAC3 below the spine, corridors at mid-width; the logic area is filled with cells and filler.
+The picture is the globally placed design of run r21's trial fp6 (runs/r21_floorplan_trials.rst), the arrangement that the flow now uses with a wider channel under the banks: the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, each lane (red, orange, green, blue) between its bank's pins and the next bank's back, and the spine (sequencer purple, result path magenta, ranker dark red) in the north half. Its congestion map is runs/r21_fp6_congestion.png. The last routed layout is still the first floorplan's, runs/r17_routed.png (run r17 pass D).
 
 ## Status
 
 The design is not signed off.
-The RTL was frozen at commit 32589c5, and the outline is fixed from commit 47078a6 on: core 2,869.44 x 1,795.50 um, die 2,889.60 x 1,818.18 um, from the frozen netlist's 1.645 mm2 of cells at 52% with the macros. One change has followed the freeze, for a report: commit 1b01ef4 shortens the sequencer's longest cone, cycle-exactly, because the placed timing missed its bar (r17 pass D, r18, r19); the outline stays as it is.
-Run r17 pass D is the first `make signoff` from a clean checkout (commit cd4d11e) with an empty build folder: every stage from synthesis to GDS ran in it, about 3 hours 15 minutes at 12 threads, and the sign-off command then ran in both modes.
-Routing, LVS, gate simulation, equivalence of the netlists, crossings, coverage, mutants, IR drop and power pass; setup at slow, hold on one endpoint at slow and at fast, slew and capacitance, antennas (3 nets), the clock tree's insertion delay and the RTL check's register matching stay open. Routing and DRC are clean, and the verdict SIGNOFF FAIL comes from their stale pending rows, since removed.
-Each row names the run that gave its figure; each run's record is in runs/.
-Main has changed since pass D: the sequencer change above (1b01ef4), the final stage's timing log (3d05f48), and the ECO stage's diodes before its detailed route and a hold margin of 0.08 ns (2e67b6c); none of them has been run end to end, and 1b01ef4 only to global route (r19).
+The last signed-off figures are those of run r17 pass D (commit cd4d11e, the first floorplan), the first `make signoff` from a clean checkout: routing, DRC and LVS clean, setup -4.674 ns at slow, hold -0.026 ns, slew, capacitance, antennas, clock insertion and the RTL check open.
+Since then the floorplan has been redesigned (commits 865331d and 6f95d6f, finding DR18), the flow reads per-layer RC fitted on pass D's routed database (16dd656, DR19), the clock tree is built by the flow's own script (865331d, DR20 and DR28), the sequencer's DR23 fault is fixed (114ed03), synthesis keeps register names so that the RTL check passes on its netlist (d4f2ba7, DR22), CI stops after global placement (16dd656, DR24), and the functional ECO's patch, tests, make targets, sign-off configuration and the hand-off views exist (7cea003).
+None of these has been routed in detail or signed off: run r22 (commit 90b96a6) reached the global route on the new floorplan and stopped on 6 overflows under the inner banks, and run r23 (commit 6f95d6f, 190 um channel) was started at landing.
+The RTL was frozen at 32589c5; two changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r12 (sign-off bench check) | met |
-| testbench runs on RTL | all pass | 15 of 15 items | r17 pass D, sign-off bench check; again on commit 1b01ef4's RTL (r19) | met |
-| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | r10 (workload run, golden trace, commit 32589c5) | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.337 ns, TNS -8.6 ns, worst path in the pivot unit (frozen RTL: -0.488 ns) | r19 (RTL of commit 1b01ef4, flow of cd4d11e) | met |
+| testbench runs on RTL | all pass | 15 of 15 items, including the DR23 cases death_backward and death_last_row | CI run at commit 90b96a6 (sign-off bench check) | met |
+| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace on the RTL of 114ed03 (make bench, 11 of 11) | met |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.309 ns with the platform's RC (r21 fp6); -0.789 ns with the fitted RC, worst path in the pivot unit (r22) | r21, r22 | met with the platform's RC, missed with the fitted RC |
 | setup, every mode and corner, routed | 0 | -4.674 ns at slow (1,955 endpoints, 1,257 ns in all); typical and recovery met (r14 pass C: -5.409 ns, -0.177 ns typical, -0.961 ns recovery) | r17 pass D, sign-off slack check | open |
 | hold, every mode and corner, routed | 0 | -0.026 ns at slow and -0.013 ns at fast, one endpoint each (r14 pass C: met) | r17 pass D, sign-off slack check | open |
 | slew, capacitance | Liberty and SDC limits | 126 slew and 141 capacitance misses at slow, 90 and 49 capacitance misses at typical and fast | r17 pass D, sign-off electrical check | open |
-| clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.233 ns), clk_ctl 1.134 ns; pass A: 4.462 ns | r17 pass D, check_clock_tree.tcl on the sign-off SPEF | open |
+| clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.233 ns), clk_ctl 1.134 ns; designed tree, placement estimate: 2.229 ns (r21 fp1), heads 2.253 to 2.378 ns (r22) | r17 pass D, check_clock_tree.tcl on the sign-off SPEF; r21, r22 estimates | open |
 | clock-pin slew at typical | 150 ps | 215.04 ps on 14 pins (SOL1's capture flops) | r17 pass D, sign-off clocks check | open |
-| synthesized cells | about 31,000 (statement of work), 93,000 logic cells (size check) | 79,088 synthesized, 74,259 without buffers and ties; 58.8% of the core with the macros when placed and routed | r17 pass D, sign-off size check (same netlist as r10 to r14) | planned size corrected to about 81,000 (r04) |
+| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 79,278 cells, 13,225 flops at commit d4f2ba7 (79,088 in r17 pass D) | synthesis of d4f2ba7; r17 pass D, sign-off size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
-| global-route overflow | 0 | 0 | r17 pass D, global-route and ECO stages | met |
+| global-route overflow | 0 | 6, all under the inner banks, on the new floorplan (r22); 0 on the first floorplan (r17 pass D) | r22 | open |
 | detailed-route violations | 0 | 0 (router) | r17 pass D, route and ECO stages | met by the router |
 | routing check | clean | clean; the check fails only on its stale pending row, since removed | r17 pass D, sign-off routing check | met |
 | antennas | clean | 3 nets (ratios 212.7 to 337.9 against 200) | r17 pass D, sign-off antenna check | open |
@@ -40,15 +39,16 @@ Main has changed since pass D: the sequencer change above (1b01ef4), the final s
 | static IR drop | 3% per rail | 0.083% (0.999 mV) worst rail, fed at every TopMetal1 pin shape, with no package or pad model | r17 pass D, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r17 pass D, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r17 pass D, sign-off equiv check | met |
-| equivalence, RTL to routed netlist | proved | outputs, clocks, resets and macro inputs proved; 4,422 of 13,505 register next states unmatched or differing | r17 pass D, sign-off rtl check | open |
+| equivalence, RTL to routed netlist | proved | r17 pass D: 4,422 of 13,505 register next states unmatched; the synthesis of d4f2ba7 passes on its own linked netlist (13,434 of 13,470 proved, 36 by random runs) | r17 pass D; rtl check on d4f2ba7's synthesis | open until a routed netlist passes |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r17 pass D, sign-off crossings check | met |
 | coverage | 90% lines and branches | 99.13% and 97.97% (r12) | passes again in r17 pass D and on commit 1b01ef4's RTL (r19) | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 13, 100, 106) | r12, r14 pass C; passes again in r17 pass D and on commit 1b01ef4's RTL with the same survivors (r19) | met |
+| mutants | 26 of 30, 14 of 20 in control | 19 of 20 in control; survivors 13 and 100 (106 killed by the bench's reset-value check) | sign-off mutants check on the RTL of 114ed03 and in CI at 90b96a6 | met |
 | power, workload run at typical | reported | 108.7 mW (clock 39.3 mW, macros 4.4 mW, leakage 0.03 mW) | r17 pass D, sign-off power check | reported |
+| CI time | 20 minutes aimed at | 1,573 s on a clean clone with an empty HOME (run r22 beside it on the machine) | .ci/run at commit 90b96a6 | over the aim |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing and drc fail only on their stale pending rows (both clean, rows removed); rtl, antenna, slack, clocks, electrical and record open | r17 pass D | open |
-| functional ECO | proved and signed off | not started | none | open |
+| functional ECO | proved and signed off | RTL patch, model option, 5 cases, ECO run list 11 of 11 on the bench, make targets and sign-off configuration; no ECO on a routed database | bench on the ECO revision (RTL of 114ed03) | open |
 
-The table's figures come from commit cd4d11e (r17 pass D) and 1b01ef4 (r19), except where a row says otherwise.
+Rows without another run name come from commit cd4d11e (r17 pass D), the last signed-off pass, on the first floorplan.
 
 ## Building and testing
 
@@ -58,39 +58,35 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants`, the flow through placement (synthesis, floorplan, power grid, global placement, scan and spare set, placement with setup repair), `signoff run --early` on the placed database, `scripts/check_floorplan.py`, which holds the placed design to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-With setup repair at placement it took about 37 minutes at 8 threads through `.ci/run` on a clean clone with an empty HOME (commit e47fc87, passing), 1,786 s in CI at commit d2a708e, 1,680 s before the placement stage's second repair (495f314) and 2,027 s in CI at commit cd4d11e with it, over the 20 minutes aimed at. Coverage and mutants joined the test command after that (they took 283 s and 1,194 s at 3 cores beside other runs, r19's RTL), so CI now takes longer, by a time not yet measured.
+It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
+On a clean clone with an empty HOME it passed in 1,573 s at commit 90b96a6, with run r22 on the machine beside it (mutants 930 s, bench 161 s, coverage 211 s), over the 20 minutes aimed at.
 
-`make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`: electrical and hold repair on the flow's own extraction, rerouting, antenna diodes) and the final database, netlist and GDS (`final`), then runs the own checks below and `signoff run signoff/camrose_jd.toml` in both modes.
-The global route must end without overflow; it did in r17 pass D. The ECO stage destroys every signal wire and routes the design again, globally and in detail, because this OpenROAD's detailed router cannot take over the wires of a database that an earlier session routed (r14).
-From a clean checkout with an empty build folder, pass D (commit cd4d11e, r17) ran every stage to GDS and the sign-off command completely in 346 minutes. The ECO stage's diodes before its detailed route and its 0.08 ns hold margin (2e67b6c), and the final stage's timing log (3d05f48), came after it and have not been run end to end.
+`make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
+The global route must end without overflow. The ECO stage still destroys every signal wire and routes the design again (finding DR21, open).
+Every stage reads flow/layer_rc.tcl, the per-layer resistance and capacitance that `scripts/derive_layer_rc.tcl` fitted on run r17 pass D's routed database, and the final stage scales its extraction to the sign-off command's corner factors.
 
 Own checks, for the targets that the sign-off command does not measure:
 
 - `make check-scan-shift` shifts a pattern through all eight chains in Icarus (placed netlist by default, `SCAN_SHIFT_ODB` for another).
 - `make check-reset-x`, the four-state reset simulation above.
-- `make check-clock-tree` measures the insertion delay and skew of each clock at the slow corner and fails over 3.0 ns; it failed, as it should, on a database without a tree (55.4 ns).
-- `make check-floorplan` and `make check-floorplan-final` hold the placed and the routed database to utilization, keep-outs, pin sides, macro orientations, scan chains and routing layers.
+- `make check-clock-tree` measures the insertion delay and skew of each clock at the slow corner and fails over 3.0 ns.
+- `make check-floorplan` and `make check-floorplan-final` hold the placed and the routed database to utilization, keep-outs, macro places, orientations and pin sides, bank straps, pin edges, scan chains and routing layers.
 
-Other targets: `make bench` (the top-level testbench alone), `make units` (unit benches of the pivot, ranker, loader and output stage, which fail if they read no vectors), `make cases` (regenerates tests/cases from the reference model), `make groute` (global route of the placed design and the congestion map).
+Other targets: `make bench`, `make units`, `make cases`, `make groute` (global route of the placed design and the congestion map), `make eco-rtl`, `make bench-eco` and `make synth-eco` (the functional ECO revision, built from rtl/ with eco/keep_12db.patch applied to a copy), and `make handoff` (GDS, abstract LEF, Liberty models at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode from a routed database).
 `make` keeps each stage's database under build/camrose_jd and redoes a stage when the content of its inputs changes.
 
 ## Open items
 
-- Setup at placement: the frozen RTL placed at -0.488 ns (r16, r17 pass D), and no setting of the placement stage reached the bar (r18). Commit 1b01ef4 shortens the sequencer's row and term-count cones cycle-exactly and places at -0.337 ns (r19), 28 ps inside the bar on a pivot-unit path that it does not touch; the clock tree, routing and a full sign-off of that RTL have not been run.
-- Routed setup, slew and capacitance: the placer spreads the spine's logic into channels S and N, and the global route takes those nets round the macro rows, which no vertical signal layer crosses (r15). On pass D's route, lane 2's nets that cross row D are the worst paths, and long nets read about half their extracted capacitance in the global-route estimate, so the global route (-1.474 ns) hides most of the routed miss (-4.674 ns at sign-off) (r18). Channel regions failed at placement (r15); capture flops moved to their SRAM pins overflowed the global route, partial channel blockages left as many long detours, and electrical repair on global-route parasitics with an incremental route made slack worse (r18). Commit 1b01ef4's RTL moves the global route's worst path from lane 2 to the pivot unit and reads -1.186 ns there (r19), not yet routed in detail.
-- Recovery: met at every corner in r17 pass D (r14 pass C: -0.961 ns at slow on clk_jd's reset tree of single-strength buffers).
-- The ECO stage reroutes the whole design, globally and in detail, because this OpenROAD's detailed router cannot take over an earlier session's wires (r14); in pass D it took 5,273 s, with 277 antenna nets after its route (the route stage's diodes fit the old guides) and two rounds of diodes to reach 3. Commit 2e67b6c places diodes on the new guides before the detailed route (277 to 0 on pass D's database, run to the global route only).
-- The flow's own extraction leaves via resistance out; pass D's ECO stage read -4.016 ns after repair against the sign-off command's -4.674 ns, and its hold, +0.037 ns at slow, against -0.026 ns.
-- The sign-off RTL check proves every output, clock, reset and macro input equal, but leaves 4,422 of 13,505 register next states unmatched in r17 pass D (4,558 in r12 and r14). Synthesis recodes three state machines (u_ranker.state, u_sequencer.kind and u_sequencer.phase, whose bits are among the 130 RTL registers without a partner) and merges equal registers; synthesis without state recoding is the next thing to try, and would change the frozen netlist.
-- The tree is the tree builder's H-tree with the project's SRAM placement and fanout splitting; behind clock gates it builds binary H-trees of up to eight buf_16 levels, and six trials of its options did not lower clk_jd's latest sink below 2.81 ns at placement (r12).
-- The own checks, on pass D's final database and the sign-off command's slow SPEF (scripts run beside the sign-off, which `make signoff` repeats after it): the scan-shift simulation through all eight chains passes (2,107 shift cycles), the final floorplan check passes (58.8% placed), the reset check passes, and the clock-tree check fails (clk_jd 3.633 ns, skew 2.233 ns).
-- The kit's stricter antenna check at the SRAM edges (diodes beside each macro input and each gate a macro drives) is not in the flow and was not run.
-- The functional ECO has not started.
-- The locked planned size (62,000 cells) is twice the statement of work's estimate of 31,000 cells; signoff/pending lists it.
-- A code that dies in the backward recursion, or at the last forward row, is not mapped into the noise factor's compaction in the RTL; no case reaches it.
+- The new floorplan has not been routed in detail: r22 stopped at the global route with 6 overflows in the channels under the inner banks; r23, with a 190 um channel, was started at landing. Over 200 um, the nets routed beyond their pins' box fell only from 433 to 368 in r21's fp6 (none over 500 um, against 59), so the order-of-magnitude aim holds only over 500 um.
+- The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement. Trials fp1 to fp5 were judged with the misread pins.
+- The bank straps follow a 22.48 um period that a 256x64's supply bands keep only in one half (the floorplan review, FR3); the grid's connectivity check passes, but half of each bank's bands are joined only by narrow overlaps and the macros' IR drop has not been checked on the new grid. The review's other faults (FR1, FR2, FR4 to FR11) are in doc/design_review.rst, all open.
+- With the fitted RC the placed worst path (pivot unit, operand to multiplicand) misses the placed bar (-0.789 ns, r22), and after the designed tree and repair the worst path is a clock-gate enable (-1.323 ns): balancing each branch to its flops clocks every gate about 1.1 ns ahead of the registers around it (r22).
+- Setup, hold, slew, capacitance, antennas, clock-pin slew, insertion delay and the RTL check remain open at sign-off from pass D; signoff/pending lists each with its figure.
+- The ECO stage reroutes the whole design (DR21); an incremental ECO that keeps the route stage's wires has not been made to work, so the functional ECO on a routed database, its frozen figures and the hand-off views of both revisions are not built. The ECO revision's RTL, model, cases and bench runs pass.
+- The flow's own extraction includes via resistance (about 20 ohm a via in the fit); comments that said otherwise were corrected.
+- Mutant survivors: 100 (the result path's tile starts at any capture step) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
+- The specification's Factor memories section describes the mask of B_p's columns and the word order of the triangle and B differently from the RTL (two older mismatches found while fixing DR23); the outputs are not affected, and the text is not yet corrected.
+- The minimum reset length reads 62 ns in the interface and 61.5 ns (4 clk_ctl cycles) in the specification.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
-- The testbench's runs take far longer than the 40 s that the sign-off command asks for: 141 s in all for 1,172,000 clk_jd cycles (about 8,300 cycles a second, Verilator, machine under load), and 96 s under load in r14 pass C's sign-off bench check. A profile of the workload and codes runs put about 33% of the time in the kit's clock-gate cell model (sg13g2_slgcp_1, about 160 instances), 32% in the simulator's scheduler, 14% in the sequencer (its compaction and position functions, evaluated every cycle) and under 3% in the bench's own code, delays and file reads included, so no change on the bench side reaches 40 s; it would take 3.4 times the speed, or half the simulated cycles, which means fewer or shorter full-length slots and is not done.
-- Mutant survivors: 98 (code 13's stored previous row) is caught by the bench of commit 9f5e9ce (sign-off mutants check, r12); 100 (the result path's tile start at any capture step) passed every stimulus tried from the ports and may be equivalent there; 13 (a lane register-group clock gate's clock inverted) cannot show in zero-delay simulation, since the documents define no read of a register group in its load cycle; 106 (loader address bit 7) is not yet answered, as the copy built from its description was already caught.
-- The bench of commit 9f5e9ce uses 4- to 6-code slots in the stalls, reset_both, abort, all_drop and zero-chip cases to save time; the 16-code variety stays in the other cases.
-- The spare set is legalized with the other cells without a placement region (DPL-0017 with both region types), so the specification's region beside the ranker is not held by a fence.
+- The testbench's runs take far longer than the 40 s that the sign-off command asks for (161 s in CI).
+- The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
