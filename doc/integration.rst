@@ -21,8 +21,8 @@ Pins
 
 Every signal pin lies on the die edge of the interface that it serves.
 A Metal2 pin is 0.20 um wide and reaches 0.72 um into the block, and a Metal3 pin is 0.20 um high and reaches 0.72 um in.
-The table gives the pin centres of the current floorplan, read from the database of run r22.
-The north and south pins lie in the 99.36 um gaps of the two edge rows of SRAMs (x from 1,211.20 to 1,310.56 um), and the west and east pins lie just above the factor banks at those edges, which end at y = 1,064.60 um.
+The table gives the pin centres of the current floorplan, read from the database of run r23.
+The north and south pins lie in the 99.36 um gaps of the two edge rows of SRAMs (x from 1,211.20 to 1,310.56 um), and the west and east pins lie just above the factor banks at those edges, which end at y = 1,104.60 um.
 The order of the pins within a span is set by the pin placer, and the abstract LEF of each revision gives every pin's position.
 Databases routed before the floorplan was redesigned, up to run r17 pass D, have the first floorplan's pin positions.
 
@@ -42,14 +42,14 @@ Databases routed before the floorplan was redesigned, up to run r17 pass D, have
      - bb_addr[9:0], bb_rd
      - 35
      - Metal3
-     - y 1,075.20 to 1,118.04
+     - y 1,115.52 to 1,158.36
      - 1.26
    * - east, x = 2,889.60
      - sym_ready
      - sym_valid, sym_data[31:0], sym_code[3:0], sym_last
      - 39
      - Metal3
-     - y 1,075.20 to 1,123.08
+     - y 1,115.52 to 1,163.40
      - 1.26
    * - north, y = 1,818.18
      - clk_ctl, rst_ctl_n, reg_req, reg_we, reg_addr[7:0], reg_wdata[31:0]
