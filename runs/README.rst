@@ -224,3 +224,12 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 6
      -
      -
+   * - r23_wide_channel
+     - 6f95d6f
+     - synthesis to global route on the new floorplan with a 190 um channel (detailed route started)
+     - -1.109 placed; -2.159 after repair; -6.420 after global route (fitted RC)
+     - -349 placed; -1,289 after global route
+     - +0.107 slow, -0.035 fast after global route
+     - 0
+     -
+     -
