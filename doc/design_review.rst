@@ -187,7 +187,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - serious
      - Cause to be found and removed so that an incremental route keeps the route stage's wires.
      - a closure ECO on a routed database with the sign-off frozen figures
-     - open (not fixed this session; see the README)
+     - open (not fixed; see the README)
    * - DR22
      - The sign-off rtl check left 4,422 of 13,505 register next states unmatched; synthesis recodes state machines and merges registers.
      - serious

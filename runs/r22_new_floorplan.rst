@@ -2,7 +2,7 @@ r22: the flow on the new floorplan
 ==================================
 
 Question: does the floorplan of commit 865331d (no interior macro rows, banks as teeth on the south row with a 150 um channel), with the designed clock tree, the per-layer RC of this design and the DR23 RTL, hold its placed timing through the tree, repair and routing.
-`make route THREADS=8` ran in a clean checkout of commit 90b96a6 with an empty build folder, beside CI's measurement run and the session's helpers (load up to 22 on 15 cores, so the stage times are long).
+`make route THREADS=8` ran in a clean checkout of commit 90b96a6 with an empty build folder, beside CI's measurement run and other simulations and trials (load up to 22 on 15 cores, so the stage times are long).
 The netlist predates commit d4f2ba7 (register names for the rtl check).
 
 Stage times: synthesis 291 s, floorplan 67 s, power grid 23 s, global placement 1,091 s, scan 8 s, placement 1,860 s, clock tree 181 s, repair 2,077 s.

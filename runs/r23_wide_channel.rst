@@ -4,6 +4,8 @@ r23: the new floorplan with a 190 um channel and the DR22 netlist
 Question: does widening the channel under the banks from 150 to 190 um remove r22's six global-route overflows.
 `make route THREADS=12` ran in a clean checkout of commit 6f95d6f with an empty build folder, so its netlist is the synthesis of commit d4f2ba7 (register names kept for the rtl check, DR22), unlike r22's.
 
+The same netlist (RTL of 114ed03, synthesis script of d4f2ba7), linked into a database of its own beside the run, passes the sign-off rtl check (`signoff run --only rtl`): 13,434 of 13,470 registers' next states proved equal and the other 36, sequencer population counts and compaction tables, equal over 64 random runs of 20,000 cycles; the previous synthesis script gave 4,525 of 13,506 differing, with 132 RTL and 47 netlist registers unpaired.
+
 Stage times: synthesis 182 s, floorplan 45 s, power grid 13 s, global placement 629 s, scan 7 s, placement 1,900 s, clock tree 239 s, repair 1,219 s.
 The floorplan check passes on the scan database (1,297 to 1,300 free Metal5 tracks over each bank, 8 chains of 1,860 and one of 209 flops).
 

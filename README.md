@@ -14,7 +14,7 @@ The picture is the globally placed design of run r21's trial fp6 (runs/r21_floor
 The design is not signed off.
 The last signed-off figures are those of run r17 pass D (commit cd4d11e, the first floorplan), the first `make signoff` from a clean checkout: routing, DRC and LVS clean, setup -4.674 ns at slow, hold -0.026 ns, slew, capacitance, antennas, clock insertion and the RTL check open.
 Since then the floorplan has been redesigned (commits 865331d and 6f95d6f, finding DR18), the flow reads per-layer RC fitted on pass D's routed database (16dd656, DR19), the clock tree is built by the flow's own script (865331d, DR20 and DR28), the sequencer's DR23 fault is fixed (114ed03), synthesis keeps register names so that the RTL check passes on its netlist (d4f2ba7, DR22), CI stops after global placement (16dd656, DR24), and the functional ECO's patch, tests, make targets, sign-off configuration and the hand-off views exist (7cea003).
-None of these has been routed in detail or signed off: run r22 (commit 90b96a6) reached the global route on the new floorplan and stopped on 6 overflows under the inner banks, and run r23 (commit 6f95d6f, 190 um channel, the DR22 netlist) globally routed with no overflow but reads -6.420 ns at slow on global-route parasitics with the fitted RC (-2.159 ns after repair at placement parasitics); its detailed route was running when the session ended.
+None of these has been routed in detail or signed off: run r22 (commit 90b96a6) reached the global route on the new floorplan and stopped on 6 overflows under the inner banks, and run r23 (commit 6f95d6f, 190 um channel, the DR22 netlist) globally routed with no overflow but reads -6.420 ns at slow on global-route parasitics with the fitted RC (-2.159 ns after repair at placement parasitics); its detailed route had not finished when this was written.
 The RTL was frozen at 32589c5; two changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
@@ -28,7 +28,7 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | slew, capacitance | Liberty and SDC limits | 126 slew and 141 capacitance misses at slow, 90 and 49 capacitance misses at typical and fast | r17 pass D, sign-off electrical check | open |
 | clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.233 ns), clk_ctl 1.134 ns; designed tree, placement estimate: 2.229 ns (r21 fp1), heads 2.253 to 2.378 ns (r22) | r17 pass D, check_clock_tree.tcl on the sign-off SPEF; r21, r22 estimates | open |
 | clock-pin slew at typical | 150 ps | 215.04 ps on 14 pins (SOL1's capture flops) | r17 pass D, sign-off clocks check | open |
-| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 79,278 cells, 13,225 flops at commit d4f2ba7 (79,088 in r17 pass D) | synthesis of d4f2ba7; r17 pass D, sign-off size check | planned size corrected to about 81,000 (r04) |
+| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 79,278 cells, 13,225 flops (79,088 in r17 pass D) | r23 synthesis (script of d4f2ba7); r17 pass D, sign-off size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
 | global-route overflow | 0 | 0 on the new floorplan with a 190 um channel (r23); 6 with 150 um (r22) | r23 | met |
 | detailed-route violations | 0 | 0 (router) | r17 pass D, route and ECO stages | met by the router |
@@ -39,9 +39,9 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | static IR drop | 3% per rail | 0.083% (0.999 mV) worst rail, fed at every TopMetal1 pin shape, with no package or pad model | r17 pass D, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r17 pass D, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r17 pass D, sign-off equiv check | met |
-| equivalence, RTL to routed netlist | proved | r17 pass D: 4,422 of 13,505 register next states unmatched; the synthesis of d4f2ba7 passes on its own linked netlist (13,434 of 13,470 proved, 36 by random runs) | r17 pass D; rtl check on d4f2ba7's synthesis | open until a routed netlist passes |
+| equivalence, RTL to routed netlist | proved | r17 pass D: 4,422 of 13,505 register next states unmatched; the synthesis of d4f2ba7 passes on its own linked netlist (13,434 of 13,470 proved, 36 by random runs) | r17 pass D; r23's netlist, rtl check on its own linked database (runs/r23_wide_channel.rst) | open until a routed netlist passes |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r17 pass D, sign-off crossings check | met |
-| coverage | 90% lines and branches | 99.13% and 97.97% (r12) | passes again in r17 pass D and on commit 1b01ef4's RTL (r19) | met |
+| coverage | 90% lines and branches | 99.13% and 97.97% (r12) | passes again in r17 pass D, r19, and CI at 90b96a6 (3 of 3 items) | met |
 | mutants | 26 of 30, 14 of 20 in control | 19 of 20 in control; survivors 13 and 100 (106 killed by the bench's reset-value check) | sign-off mutants check on the RTL of 114ed03 and in CI at 90b96a6 | met |
 | power, workload run at typical | reported | 108.7 mW (clock 39.3 mW, macros 4.4 mW, leakage 0.03 mW) | r17 pass D, sign-off power check | reported |
 | CI time | 20 minutes aimed at | 1,573 s on a clean clone with an empty HOME (run r22 beside it on the machine) | .ci/run at commit 90b96a6 | over the aim |
