@@ -226,10 +226,10 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
    * - r23_wide_channel
      - 6f95d6f
-     - synthesis to global route on the new floorplan with a 190 um channel (detailed route started)
-     - -1.109 placed; -2.159 after repair; -6.420 after global route (fitted RC)
-     - -349 placed; -1,289 after global route
-     - +0.107 slow, -0.035 fast after global route
+     - synthesis to detailed route on the new floorplan with a 190 um channel, then the flow's extraction of the route stage's database (no ECO stage, no sign-off)
+     - -1.109 placed; -2.159 after repair; -6.420 after global route (fitted RC); -6.581 extracted after detailed route
+     - -349 placed; -1,289 after global route; -1,127 extracted
+     - -0.171 slow, -0.101 fast extracted
      - 0
-     -
+     - 0 (detailed router)
      -

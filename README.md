@@ -14,7 +14,7 @@ The picture is the globally placed design of run r21's trial fp6 (runs/r21_floor
 The design is not signed off.
 The last signed-off figures are those of run r17 pass D (commit cd4d11e, the first floorplan), the first `make signoff` from a clean checkout: routing, DRC and LVS clean, setup -4.674 ns at slow, hold -0.026 ns, slew, capacitance, antennas, clock insertion and the RTL check open.
 Since then the floorplan has been redesigned (commits 865331d and 6f95d6f, finding DR18), the flow reads per-layer RC fitted on pass D's routed database (16dd656, DR19), the clock tree is built by the flow's own script (865331d, DR20 and DR28), the sequencer's DR23 fault is fixed (114ed03), synthesis keeps register names so that the RTL check passes on its netlist (d4f2ba7, DR22), CI stops after global placement (16dd656, DR24), and the functional ECO's patch, tests, make targets, sign-off configuration and the hand-off views exist (7cea003).
-None of these has been routed in detail or signed off: run r22 (commit 90b96a6) reached the global route on the new floorplan and stopped on 6 overflows under the inner banks, and run r23 (commit 6f95d6f, 190 um channel, the DR22 netlist) globally routed with no overflow but reads -6.420 ns at slow on global-route parasitics with the fitted RC (-2.159 ns after repair at placement parasitics); its detailed route had not finished when this was written.
+None of these has been routed in detail or signed off: run r22 (commit 90b96a6) reached the global route on the new floorplan and stopped on 6 overflows under the inner banks, and run r23 (commit 6f95d6f, 190 um channel, the DR22 netlist) routed with no overflow and no detailed-route violation but reads -6.581 ns at slow on the flow's extraction of its routed database (-6.420 ns at global route with the fitted RC, -2.159 ns after repair at placement parasitics); its ECO stage, final stage and sign-off were not run. The cause is placement behind the inner banks (lane 1 and FAC1's port logic west of FAC1, runs/r23_wide_channel.rst), which lane fences address in run r24.
 The RTL was frozen at 32589c5; two changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
@@ -77,9 +77,9 @@ Other targets: `make bench`, `make units`, `make cases`, `make groute` (global r
 
 ## Open items
 
-- The new floorplan has not been routed in detail: r22 stopped at the global route with 6 overflows in the channels under the inner banks; r23, with a 190 um channel, routed globally without overflow at -6.420 ns (fitted RC), and its detailed route was not finished.
+- The new floorplan has been routed in detail once (r23: no violation, 92 antenna nets) but not signed off: its extraction reads -6.581 ns at slow, because the global placer put lane 1's and FAC1's port logic behind FAC1 and their nets were routed round the bank's end (a 171 um net routed 2,023 um).
 - The DR22 synthesis (no state recoding, no merged flops) moved the placed worst path into the sequencer and made placed TNS five times worse (r23: -1.109 ns, -349 ns against r22's -0.789 ns, -62.5 ns); its timing cost was not measured before it landed.
-- The global-route stage's repair on global-route parasitics worsens setup by 1.2 ns (r23), as r18 found. Over 200 um, the nets routed beyond their pins' box fell only from 433 to 368 in r21's fp6 (none over 500 um, against 59), so the order-of-magnitude aim holds only over 500 um.
+- The global-route stage's antenna repair (1,313 diodes and their reroute) worsened setup by 1.2 ns in r23; the stage runs no timing repair. Over 200 um, the nets routed beyond their pins' box fell only from 433 to 368 in r21's fp6 (none over 500 um, against 59), so the order-of-magnitude aim holds only over 500 um.
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement. Trials fp1 to fp5 were judged with the misread pins.
 - The bank straps follow a 22.48 um period that a 256x64's supply bands keep only in one half (the floorplan review, FR3); the grid's connectivity check passes, but half of each bank's bands are joined only by narrow overlaps and the macros' IR drop has not been checked on the new grid. The review's other faults (FR1, FR2, FR4 to FR11) are in doc/design_review.rst, all open.
 - With the fitted RC the placed worst path (pivot unit, operand to multiplicand) misses the placed bar (-0.789 ns, r22), and after the designed tree and repair the worst path is a clock-gate enable (-1.323 ns): balancing each branch to its flops clocks every gate about 1.1 ns ahead of the registers around it (r22).
