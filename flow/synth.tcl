@@ -108,7 +108,7 @@ tee -q -o $reports/synth_units.json stat -json {*}$stat_args
 # Cells keep their unit's name after flattening (u_core.u_lanes.g_lane[0].u_lane._c12_), so that
 # global placement can fence each lane with its logic.
 foreach unit $units {
-  rename -enumerate -pattern _c%_ $unit/t:*
+  yosys rename -enumerate -pattern _c%_ $unit/t:*
 }
 
 # flat netlist
