@@ -56,9 +56,10 @@ puts "gplace: [expr {[llength $proxies] / 3}] macro pins held by proxies"
 # The placer measures wire by bounding box and does not see that a bank blocks every layer but
 # Metal5, so without fences it put parts of a lane and of its bank's port on the far side of a bank
 # (run r23: 208 of FAC1's port cells and 196 of lane 1's behind FAC1, their nets detoured round the
-# bank's end). Each lane, its bank's port and wrapper are fenced between its bank's pins and the next
-# bank's back, as the floorplan plans them, for global placement only: the fences are removed before
-# legalization, so that buffers and the clock tree added later are placed freely.
+# bank's end). The two pockets between the edge banks and the inner ones hold lanes 0 and 3 with
+# their banks' ports and wrappers and nothing else. Lanes 1 and 2 share the centre with the spine,
+# since fencing them too left the result path only the channels and gaps (run r24's first try).
+# The fences hold for global placement only, so that buffers and the clock tree are placed freely.
 set halo [dbu $::env(MACRO_HALO)]
 set bank {}
 foreach k {0 1 2 3} {
@@ -66,37 +67,30 @@ foreach k {0 1 2 3} {
 }
 set south [expr {[[[find_macro u_mem_cb1] getBBox] yMax] + $halo}]
 set top [[lindex $bank 0] yMax]
-set centre_top [dbu $::env(CENTRE_FENCE_TOP)]
-set middle [expr {([[lindex $bank 1] xMax] + [[lindex $bank 2] xMin]) / 2}]
-set fence_boxes [list \
-  [list [expr {[[lindex $bank 0] xMax] + $halo}] $south [expr {[[lindex $bank 1] xMin] - $halo}] $top] \
-  [list [expr {[[lindex $bank 1] xMax] + $halo}] $south $middle $centre_top] \
-  [list $middle $south [expr {[[lindex $bank 2] xMin] - $halo}] $centre_top] \
-  [list [expr {[[lindex $bank 2] xMax] + $halo}] $south [expr {[[lindex $bank 3] xMin] - $halo}] $top]]
-set fences {}
-foreach k {0 1 2 3} box $fence_boxes {
+set fences [dict create]
+foreach {k left right} {0 0 1 3 2 3} {
   set region [odb::dbRegion_create $block lane$k]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region lane$k]
-  lappend fences $region $group
+  odb::dbBox_create $region [expr {[[lindex $bank $left] xMax] + $halo}] $south \
+    [expr {[[lindex $bank $right] xMin] - $halo}] $top
+  dict set fences $k [list $region [odb::dbGroup_create $region lane$k]]
 }
-set fenced [dict create]
+set fenced [dict create 0 0 3 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  set name [$inst getName]
-  if {[regexp {^u_core\.(?:u_lanes\.g_lane\\?\[|g_fac\\?\[|u_mem_fac)(\d)} $name -> k]} {
-    [lindex $fences [expr {2 * $k + 1}]] addInst $inst
+  if {[regexp {^u_core\.(?:u_lanes\.g_lane\\?\[|g_fac\\?\[|u_mem_fac)([03])} [$inst getName] -> k]} {
+    [lindex [dict get $fences $k] 1] addInst $inst
     dict incr fenced $k
   }
 }
-puts "gplace: fenced cells by lane [dict get $fenced 0] [dict get $fenced 1] [dict get $fenced 2] [dict get $fenced 3]"
+puts "gplace: fenced cells, lane 0 [dict get $fenced 0], lane 3 [dict get $fenced 3]"
 
 global_placement {*}$options
 
-foreach {region group} $fences {
+dict for {k fence} $fences {
+  lassign $fence region group
   foreach inst [$group getInsts] {
     $group removeInst $inst
   }

@@ -62,11 +62,8 @@ export PLACE_DENSITY = 0.60
 export TIMING_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Lanes 1 and 2 are fenced up to this height between the inner banks, which leaves the band above
-# them to the spine.
-export CENTRE_FENCE_TOP = 950
 GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL \
-  MACRO_HALO CENTRE_FENCE_TOP
+  MACRO_HALO
 
 # scan and spares
 export SCAN_CHAINS_JD = 7

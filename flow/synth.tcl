@@ -31,9 +31,15 @@ proc children {module} {
   }
   return $found
 }
-set units [children $top]
-foreach unit $units {
-  lappend units {*}[children $unit]
+set units {}
+set level [children $top]
+while {[llength $level] > 0} {
+  lappend units {*}$level
+  set next {}
+  foreach unit $level {
+    lappend next {*}[children $unit]
+  }
+  set level $next
 }
 foreach unit $units {
   rtlil::set_attr -mod -uint $unit keep_hierarchy 1
