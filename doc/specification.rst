@@ -475,6 +475,10 @@ FAC0 and FAC3 are flush with the west and east edges, and FAC1 and FAC2 stand 71
 Each lane lies between its bank's pins and the back of the next bank: lane 0 east of FAC0, lane 1 east of FAC1, lane 2 west of FAC2 and lane 3 west of FAC3, so lanes 1 and 2 share the 1,197 um between FAC1 and FAC2 and lanes 0 and 3 have 599 um each.
 No bank stands between a lane and the spine, which takes the north half above the banks: the sequencer and address generator, the result path, the ranker with the spare set, the pivot unit, the lane array's operand selection and the register file.
 The south row's pins under a bank keep the 190 um channel to their logic, and the nets from one lane's area to the next pass through it.
+The global placer measures a net by its bounding box and cannot see that a bank blocks every layer but Metal5, so it put FAC1's port and part of lane 1 behind FAC1 (run r23).
+For global placement the two pockets between an edge bank and an inner one are therefore fenced: each holds its lane, that lane's bank port and bank wrapper, and no other cell, from the south row's halo to the banks' upper ends.
+The fences are removed before legalization, so that the buffers and the clock tree added later are placed freely.
+Synthesis names every cell after its innermost unit, so that a lane's logic is fenced with its registers.
 
 ===========  ===========================  ===========  ==================================================
 macro        lower left corner (um)       orientation  place
@@ -546,6 +550,10 @@ The global route derates Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 
      - 2,414
 
 Every crossing is within its usable tracks except the 90 um channels under the inner banks, which overflowed and are widened.
+
+The global router of this OpenROAD version blocks every macro on the top layer that it is given, although no macro obstructs Metal5: with Metal5 as its top layer it read about 2 of the 17 Metal5 tracks of a gcell row over a bank as free, and routed r23's crossing nets round the banks' ends.
+It is therefore given TopMetal1 as its top layer with no capacity, so that no signal is routed there, and the detailed router stops at Metal5.
+On r23's repaired database the nets routed across FAC1 and FAC2 on Metal5 then rose from 179 and 165 to 576 and 524 after five rounds, and the total wire fell by 5%.
 
 Timing budgets
 --------------

@@ -84,8 +84,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $n_wires nets destroyed before global routing"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -106,13 +106,15 @@ repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_
 # detailed route, then antenna repair on the routed wires
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
 check_antennas -report_file $reports/eco_antennas.txt
 check_placement -verbose

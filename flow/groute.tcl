@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 # layers and adjustments
 # Metal2 and Metal3 carry most pin access, so their capacity is derated harder, which also keeps
 # detailed routing quick.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -4,8 +4,8 @@ load_stage_corners 9_repair
 read_constraints $::env(SDC_FUNC) 1
 
 # layers and adjustments
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -62,6 +62,11 @@ export PLACE_DENSITY = 0.60
 export TIMING_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# This version's global router blocks every macro on the top layer that it is given, so Metal5 over
+# the banks read about 2 of its 17 tracks a gcell row and the nets crossing a bank were routed round
+# its end (run r24's record). The global router is therefore given TopMetal1 as well, with no
+# capacity, so that no signal is routed on it, and the detailed router stops at Metal5.
+export GROUTE_TOP_LAYER = TopMetal1
 GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL \
   MACRO_HALO
 
@@ -79,8 +84,8 @@ PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS MAX_UTILIZATION
 # global route
 # Metal2 and Metal3 are derated most, to keep pin access free for detailed routing, but less than
 # 0.65 and 0.5, which left no capacity in the gcells on the SRAMs' pin edges.
-export ROUTING_ADJUSTMENT = Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15
-GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export ROUTING_ADJUSTMENT = Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 1.0
+GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_TOP_LAYER
 
 # clock tree
 # Every net of the tree, the gates' own included, drives at most the kit's fanout limit of 8.
@@ -129,12 +134,12 @@ export ANTENNA_REPAIR = 1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
+GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_TOP_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
   ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR ANTENNA_REPAIR ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS
 
 # detailed route
 export ROUTE_ITERATIONS = 64
-ROUTE_SETTINGS = ROUTE_ITERATIONS
+ROUTE_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # routed extraction
 # The sign-off command's slow and fast SPEF carry these multiples of the nominal extraction's
@@ -149,6 +154,6 @@ export EXTRACTION_FAST_CAP_SCALE = 0.88
 export ECO_HOLD_MARGIN = 0.08
 export ECO_ANTENNA_ROUNDS = 2
 ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS MAX_UTILIZATION ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ALLOW_CONGESTION GRT_ITERATIONS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_TOP_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ALLOW_CONGESTION GRT_ITERATIONS \
   EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE
 export PYTHON_EXE ?= python3
