@@ -551,7 +551,7 @@ The global route derates Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 
 
 Every crossing is within its usable tracks except the 90 um channels under the inner banks, which overflowed and are widened.
 
-The global router of this OpenROAD version blocks every macro on the top layer that it is given, although no macro obstructs Metal5: with Metal5 as its top layer it read about 2 of the 17 Metal5 tracks of a gcell row over a bank as free, and routed r23's crossing nets round the banks' ends.
+The global router of this OpenROAD version treats Metal5 over every macro as blocked when Metal5 is its top layer, although no macro obstructs Metal5: it read about 2 of the 17 Metal5 tracks of a gcell row over a bank as free, and routed r23's crossing nets round the banks' ends. With TopMetal1 as its top layer, Metal5 over the macros is free.
 It is therefore given TopMetal1 as its top layer with no capacity, so that no signal is routed there, and the detailed router stops at Metal5.
 On r23's repaired database the nets routed across FAC1 and FAC2 on Metal5 then rose from 179 and 165 to 576 and 524 after five rounds, and the total wire fell by 5%.
 

@@ -62,10 +62,10 @@ export PLACE_DENSITY = 0.60
 export TIMING_DRIVEN = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# This version's global router blocks every macro on the top layer that it is given, so Metal5 over
-# the banks read about 2 of its 17 tracks a gcell row and the nets crossing a bank were routed round
-# its end (run r24's record). The global router is therefore given TopMetal1 as well, with no
-# capacity, so that no signal is routed on it, and the detailed router stops at Metal5.
+# With Metal5 as its top layer, this version's global router treats Metal5 over every macro as
+# blocked: about 2 of 17 tracks a gcell row over a bank were left, and nets crossing a bank were
+# routed round its end (run r24's record). It is given TopMetal1 as its top layer, with no capacity
+# so that no signal is routed there, and the detailed router stops at Metal5.
 export GROUTE_TOP_LAYER = TopMetal1
 GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL \
   MACRO_HALO
