@@ -99,7 +99,13 @@ close $constraints
 # and upsizing script of the flows gave 181,000 cells against 74,000, and placement repair sizes the
 # critical paths anyway.
 set abc_script "+strash;&get,-n;&st;&dch;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p"
-abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_DELAY_PS) -script $abc_script
+abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_DELAY_PS) -script $abc_script * jd_sequencer* %d
+
+# The sequencer alone is restructured for depth (&syn2, twice) before mapping. Its worst paths run
+# from symbol and step through the read enables to stall and advance (run r23), and it holds no
+# carry-save tree or prefix adder for the rewriting to undo.
+set sequencer_script "+strash;&get,-n;&st;&syn2;&syn2;&dch;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p"
+abc -liberty $stdcell_lib {*}$dont_use -constr $out/abc.constr -D $::env(ABC_DELAY_PS) -script $sequencer_script jd_sequencer*
 
 splitnets
 opt_clean -purge
