@@ -169,7 +169,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - serious
      - Floorplan redesigned inside the fixed outline: broadcast memories in flush edge rows, the factor banks turned upright and standing on the south row as teeth, each lane between its bank's pins and the next bank's back (specification, Floorplan).
      - run r21 (floorplan trials, global route of the current netlist), run r22 (the flow on the new floorplan to detailed route)
-     - fixed in the plan; r21 trial fp6 placed at -0.309 ns and no net left its pins' box by over 500 um (old floorplan 59), but over 200 um only 15% fewer (368 against 433), so the order-of-magnitude aim is met only over 500 um; r22 not finished
+     - fixed in the plan; r21 trial fp6 placed at -0.309 ns and no net left its pins' box by over 500 um (old floorplan 59), but over 200 um only 15% fewer (368 against 433), so the order-of-magnitude aim is met only over 500 um; r23 routed in detail with no violation but read -6.581 ns extracted, because the placer put FAC1's port and part of lane 1 behind FAC1 and the global router, with Metal5 as its top layer, treated Metal5 over every macro as blocked; pocket fences for global placement and a global route up to a zero-capacity TopMetal1 answer both (runs r24, r25)
    * - DR19
      - The platform's layer RC read long nets at about half their extracted capacitance, so repair before routing saw too little load (global route -1.474 ns, sign-off -4.674 ns).
      - serious
@@ -193,7 +193,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - serious
      - Synthesis keeps flops from merging, does no state recoding, keeps don't-care bits in wreduce and moves no register into the pivot table.
      - sign-off rtl check
-     - fixed; the rtl check passes on the synthesized netlist of commit d4f2ba7 linked into a database of its own (13,434 of 13,470 proved, 36 by random runs), +0.18% area; not yet on a routed netlist
+     - fixed; the rtl check passes on the synthesized netlist of commit d4f2ba7 linked into a database of its own (13,434 of 13,470 proved, 36 by random runs), +0.18% area, and on that of commit 48043f9 (13,433 of 13,470 proved, 37 by random runs); not yet on a routed netlist. At the netlist none of the name-keeping settings costs the sequencer more than ABC's own spread (+0.55 to +1.01 ns worst slack over equivalent inputs); the sequencer is now restructured for depth before mapping (+1.550 ns against +0.998 ns)
    * - DR23
      - A code that dies in the backward recursion or at the last forward row was not mapped into the noise factor's compaction, and no case reached it.
      - serious
