@@ -19,7 +19,50 @@ proc extract_routed {} {
     read_spef -corner $corner $::build/12_eco_extracted.spef
   }
 }
+
+# The extraction joins each wire's segments into paths in connection order and drops the
+# router's minimum-area patches. A later detailed route reads a path that turns into the extended
+# point at an off-grid SRAM or port pin as one diagonal segment and stops (DRT-1010 on 2,511 nets
+# of run r23's database), so the wires as routed are copied before the extraction and put back.
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend routed $net $copy
+  }
+}
 extract_routed
+foreach {net copy} $routed {
+  $net destroyParasitics
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+unset routed
+
+# clock tree
+# Registers on the tree keep their size, since a resized register moves its clock pin and the
+# tree's wire to it (repair resized eleven sg13g2_sdfrbpq cells of run r17 pass D's database).
+set sink_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master getType] eq "CORE"} {
+        dict set sink_cells [$master getName] 1
+      }
+    }
+  }
+}
+set families {}
+foreach name [dict keys $sink_cells] {
+  set cell [lindex [get_lib_cells */$name] 0]
+  if {![$cell is_buffer] && ![$cell is_inverter] && [regsub {_[0-9]+$} $name {_*} family]} {
+    lappend families $family
+  }
+}
+set_dont_use [lsort -unique $families]
+
 write_timing $reports/eco_timing_before.txt "mode func, propagated clocks, extracted parasitics (no via resistance), before the ECO"
 
 # cells as routed
@@ -27,6 +70,15 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# The global router follows the repairs from here on. At the end it routes again only the nets
+# that they change, around the wires of all others, and removes those nets' wires.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 # repairs
 # Only cells that the repair adds or resizes may move, so every other cell is locked while the
@@ -50,13 +102,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets whose pins were added, resized or moved, counted for the log (every wire is routed again below)
+# nets whose pins were added, resized or moved
+set added 0
+set resized 0
+set moved 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
+  if {![dict exists $before $name]} {
+    incr added
+  } else {
+    lassign [dict get $before $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+    } else {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -65,45 +128,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets touched"
+puts "eco: $added cells added, $resized resized, $moved moved, [dict size $touched] nets touched"
 
-# guides
-# Every signal wire is destroyed, the whole design is routed globally again and then in detail.
-# global_route does nothing on a database that still holds detailed wires (run r14 pass C, whose
-# ECO so kept the route stage's guides and left the new cells' nets to the detailed router without
-# guides). A detailed route of this version does not take over the wires that an earlier session
-# routed: in run r12 pass B it misread the wires to off-grid SRAM and port pins as diagonal steps
-# and stopped (DRT-1010), and in pass C's first try, with those wires destroyed, it routed every
-# net again over the old ones (1,498,026 violations after its first iteration). Within this
-# session, the antenna rounds' detailed routes continue from its own result.
-set n_wires 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr n_wires
-  }
-}
-puts "eco: wires of $n_wires nets destroyed before global routing"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set congestion {}
 if {$::env(ALLOW_CONGESTION)} {
   set congestion -allow_congestion
 }
-global_route -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware -critical_nets_percentage 10 \
-  {*}$congestion \
+global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware \
+  -critical_nets_percentage 10 {*}$congestion \
   -congestion_report_file $reports/eco_congestion.rpt
 
-# antennas on the new guides
-# The route stage's diodes were placed for its own guides: after the full route of run r17 pass D,
-# 277 nets broke the antenna rule (63 after the route stage), and two rounds of diodes and
-# rerouting were needed. Diodes placed on the new guides first leave fewer nets to those rounds.
-repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+# A touched net that the global router left wired would keep a stub to the old pin position.
+set stale 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stale
+  }
+}
+puts "eco: $stale touched nets kept their wires through the global route and lost them here"
 
-# detailed route, then antenna repair on the routed wires
+# antennas
+# The check reads the kept wires and, for the touched nets, wires that it builds from their
+# guides and leaves in the database. Those are removed again, as are the wires of nets that get
+# a diode.
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets to route in detail"
+
+# detailed route
+# The router keeps every net that has a wire and routes the others; in later iterations it may
+# reroute kept nets where violations lie.
 filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
@@ -114,7 +190,7 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {inc
   filler_placement $::env(FILL_CELLS)
   global_connect
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 }
 check_antennas -report_file $reports/eco_antennas.txt
 check_placement -verbose
