@@ -185,9 +185,9 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
    * - DR21
      - The ECO stage destroys every signal wire and reroutes the design (88 minutes), because the detailed router misreads wires to off-grid SRAM and port pins (DRT-1010).
      - serious
-     - Cause to be found and removed so that an incremental route keeps the route stage's wires.
+     - The stage's first extraction joins each wire's two-point paths into chains, and the detailed router reads a jog ending in the extended point at an off-grid pin as one diagonal (2,511 nets of r23's database after it, none before); the wires are copied before the extraction and put back, and the stage routes only the nets that its repair touches (commit 3ad598a).
      - a closure ECO on a routed database with the sign-off frozen figures
-     - open (not fixed; see the README)
+     - fixed in the flow; on a copy of r23's routed database 987 nets were rerouted with no DRT-1010, 0 violations and 0 antenna nets at the end, 109,029 of 109,392 untouched signal nets and 3,171 of 3,188 clock nets unchanged, in 133 minutes at 4 threads; not yet run inside make signoff
    * - DR22
      - The sign-off rtl check left 4,422 of 13,505 register next states unmatched; synthesis recodes state machines and merges registers.
      - serious
