@@ -84,7 +84,10 @@ PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS MAX_UTILIZATION
 # global route
 # Metal2 and Metal3 are derated most, to keep pin access free for detailed routing, but less than
 # 0.65 and 0.5, which left no capacity in the gcells on the SRAMs' pin edges.
-export ROUTING_ADJUSTMENT = Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 1.0
+# Metal5 keeps only 0.05 back: over the inner banks it is the only layer for the nets crossing them,
+# and at 0.15 it was full in 76 of FAC1's 109 gcell rows, with crossing nets routed 3.5 times their
+# box round the bank's end (run r24); it is 22% used over the whole block.
+export ROUTING_ADJUSTMENT = Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.05 TopMetal1 1.0
 GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_TOP_LAYER
 
 # clock tree
