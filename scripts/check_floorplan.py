@@ -101,8 +101,13 @@ check(setting("CORE_UTILIZATION") == UTILIZATION_PCT, f"settings: CORE_UTILIZATI
 check(setting("CORE_ASPECT") == ASPECT, f"settings: CORE_ASPECT is {flow.get('CORE_ASPECT')}, not {ASPECT:g}")
 for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLOCK_LAYER"):
     check(flow.get(name) in SIGNAL_LAYERS, f"settings: {name} is {flow.get(name)}, outside Metal1 to Metal5")
-for name in re.findall(r"(\w+) [\d.]+", flow.get("ROUTING_ADJUSTMENT", "")):
-    check(name in SIGNAL_LAYERS, f"settings: routing adjustment on {name}")
+# A layer above the signal layers may reach the global router only with no capacity, since the
+# router is given one so that Metal5 over the macros stays free.
+for name, value in re.findall(r"(\w+) ([\d.]+)", flow.get("ROUTING_ADJUSTMENT", "")):
+    check(name in SIGNAL_LAYERS or float(value) == 1.0, f"settings: routing adjustment {value} on {name}")
+top = flow.get("GROUTE_TOP_LAYER", "")
+check(top in SIGNAL_LAYERS or f"{top} 1.0" in flow.get("ROUTING_ADJUSTMENT", ""),
+      f"settings: global-route top layer {top} has signal capacity")
 check(set(flow.get("PIN_LAYER_HORIZONTAL", "").split()) <= PIN_LAYERS["west"], f"settings: PIN_LAYER_HORIZONTAL is {flow.get('PIN_LAYER_HORIZONTAL')}")
 check(set(flow.get("PIN_LAYERS_VERTICAL", "").split()) <= PIN_LAYERS["north"], f"settings: PIN_LAYERS_VERTICAL is {flow.get('PIN_LAYERS_VERTICAL')}")
 check(setting("SCAN_CHAINS_JD") == len(JD_CHAINS), f"settings: SCAN_CHAINS_JD is {flow.get('SCAN_CHAINS_JD')}, not {len(JD_CHAINS)}")
