@@ -233,3 +233,21 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0 (detailed router)
      -
+   * - r24_fences
+     - 4a62a13 to global placement (a first try with all four lanes fenced, 6acd8c8, stopped there); 5502979 from the global route, route stage script of 9a56afb
+     - synthesis to detailed route with the pocket fences and the global route up to TopMetal1, then the flow's extraction of the route stage's database; ECO stage, final stage and sign-off started by a session script
+     - -0.983 placed; -1.484 after repair; -1.460 and -2.116 at global route before and after antenna repair; -2.519 extracted after detailed route
+     - -120.6 placed; -496.9 after repair; -1,138.5 after global route; -970.7 extracted
+     - -0.211 slow, -0.112 fast extracted
+     - 0
+     - 0 (detailed router)
+     - 1.403 synthesized
+   * - r25_sequencer_mapping
+     - 48043f9, restarted on 3b5ec1c before the global route
+     - synthesis to global route with the sequencer mapped for depth and Metal5 derated by 0.05; detailed route started
+     - -0.784 placed; -1.821 after repair (a 48-buffer repair chain); -1.549 and -2.323 at global route before and after antenna repair
+     - -64.7 placed; -371.4 after repair; -591.5 after global route
+     - +0.097 slow, -0.014 fast at global route
+     - 0
+     -
+     - 1.410 synthesized

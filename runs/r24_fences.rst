@@ -1,0 +1,118 @@
+r24: pocket fences and the global route up to a zero-capacity TopMetal1
+=======================================================================
+
+Question: with r23's cause removed, do the crossing nets go over the inner banks, and what is left at placement, global route and detailed route.
+`make route THREADS=10` ran in a worktree with an empty build folder on r23's floorplan, RTL of 114ed03 and the synthesis of commit 4a62a13 (every cell named after its innermost unit, the sequencer mapped as before); from the global route on, the flow of commit 5502979 (global route up to TopMetal1, detailed route up to Metal5).
+
+Fences
+------
+
+A first try fenced all four lanes with their banks' ports (commit 6acd8c8, lanes 1 and 2 between the inner banks up to y = 950 um).
+The result path and much of the sequencer then had only the north band, the channels and the gaps: u_result's lane sums were spread from the channel under FAC0 to the east edge (pair01_im at 61, 232 um, total_im at 2,619, 1,155 um), and global placement read -14.81 ns (TNS -3,283 ns) against r23's -2.00 ns.
+It was stopped after global placement.
+
+The run itself fences only the two pockets between an edge bank and an inner one, each with its lane, that lane's bank port and bank wrapper (9,744 cells each) and no other cell, for global placement only (commit 4a62a13).
+Every cell of lanes 0 and 3 and of the FAC0 and FAC3 ports then lies in its pocket, and none of FAC1's or FAC2's port cells lies behind its bank (r23: 208 and 66).
+
+.. image:: r24_units_gplace.png
+
+Lane 0 and lane 3 lean against the inner banks' backs, towards the operand selection in the centre, so 592 and 585 nets still have pins on both sides of FAC1 and FAC2 within their height (r23: 714 and 585); they are meant to cross on Metal5.
+
+Placement, clock tree and repair
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, slow corner
+     - r23 (no fences)
+     - r24
+   * - global placement, WNS and TNS (ns)
+     - -2.00, -671
+     - -4.02, -910
+   * - placement after repair, ideal clocks (ns)
+     - -1.109, -349.0
+     - -0.983, -120.6
+   * - clock tree, before repair (ns)
+     - -3.903, -622
+     - -2.682, -338
+   * - repair, propagated clocks (ns)
+     - -2.159, -750.2
+     - -1.484, -496.9
+   * - hold after repair, slow and fast (ns)
+     - +0.128, +0.039
+     - +0.152, +0.032
+   * - clk_jd head arrivals (ns)
+     - 2.226 to 2.354
+     - 2.234 to 2.362
+
+After repair the failing endpoints are the sequencer's (269 inside it down to -1.484 ns, and 150 from it into the ports and their clock-gate enables), the ranker (244 to -0.367 ns), the output stage (146 to -0.125 ns), the pivot unit (48 to -0.963 ns) and the operand selection's broadcast into lanes 0 and 3 (123 to -0.434 ns).
+The worst is u_core.u_sequencer.context_key[15] to the FAC0 port's hold-gate enable.
+
+Global route
+------------
+
+The first global route of this run stopped on the flow change of commit cfbdd7b, which was made while the repair ran: a bare test block with one SRAM, in either orientation and with or without the power grid, showed that this OpenROAD's global router treats Metal5 over a macro as blocked while Metal5 is its top layer (usage 17 of 17 tracks in every gcell row over an R0 macro with no route there), and leaves it free with TopMetal1 as the top layer.
+The stage was rerun from the repair database with TopMetal1 as the global router's top layer at zero capacity.
+
+::
+
+   Metal5         1236981        269648           21.80%             0 /  0 /  0
+   Total          3285035       1205575           36.70%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 10937973 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route, slow corner, fitted RC
+     - r23
+     - r24
+   * - overflow
+     - 0
+     - 0
+   * - WNS, TNS before antenna repair (ns)
+     - -5.179, -1,067
+     - -1.460, -532.9
+   * - diodes
+     - 1,313
+     - 578
+   * - WNS, TNS after antenna repair and fill (ns)
+     - -6.420, -1,289
+     - -2.116, -1,138.5
+   * - hold after, slow and fast (ns)
+     - +0.107, -0.035
+     - +0.109, +0.006
+
+Before the antenna repair the worst path is inside the sequencer (phase[3] to step[3]) and no longer a detour.
+After it, the worst path is the operand selection's delay_load_source[1] into lane 0's stored registers, whose nets cross FAC1 at y = 820 um: with 333 um between their pins they were given 1,152 to 1,310 um of guides, round the bank's end.
+Metal5 over FAC1 and FAC2 is then full in 76 and 78 of their 109 gcell rows, at an average of 15.0 and 15.2 of 17 tracks against 10.0 over FAC0, which nothing crosses; the straps and the 0.15 derate take those 10.
+So the crossings over the inner banks now use Metal5 but fill it, and the antenna repair's incremental reroutes pushed some of them round.
+The derate of Metal5 is lowered to 0.05 from run r25 on (commit 3b5ec1c); straps laid only on the bands that they connect to (design review FR3, about half of them) would free more.
+
+Detailed route
+--------------
+
+The route stage first stopped at once: this OpenROAD refuses detailed_route's own layer options (DRT-0509), and the stage now limits the layers with set_routing_layers (commit 9a56afb).
+Checking that commit out in the run's worktree also changed the synthesis script, so `make` started the synthesis again; it was stopped before writing anything, the worktree was put back to commit 5502979 with the route and ECO scripts of 9a56afb, and the route stage was run from the global-route database by `make run-tcl SCRIPT=flow/route.tcl` at 10 threads.
+The ECO stage, the final stage, the GDS and the sign-off command were then run the same way, by a session script, since `make` would have redone the synthesis.
+
+The route stage (62 min at 10 threads) ended with no violation on 8.87 m of wire (r23: 9.08 m) and 810,899 vias; its antenna check found 49 nets and 57 pins over the ratio, which the ECO stage repairs.
+The route stage's database, extracted by the flow's own extraction scaled to the sign-off corners (the scratch script of r23, at 2 threads beside the ECO stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route stage, extracted
+     - r23
+     - r24
+   * - slow setup WNS, TNS (ns)
+     - -6.581, -1,127
+     - -2.519, -970.7
+   * - hold WNS, slow and fast (ns)
+     - -0.171, -0.101
+     - -0.211, -0.112
+
+The worst path is again the operand selection's delay_load_source[1] into lane 0 across FAC1, and the worst hold an SRAM data input (FAC3's A_DIN[53]), which the ECO stage repairs.
+The global-route estimate after the antenna repair (-2.116 ns) reads 16% better than this extraction; before the antenna repair it read -1.460 ns.
+
+Not run when this record was written: the ECO stage (started at 18:53 by a session script, with the incremental stage of commit 3ad598a), the final stage, the GDS and the sign-off command, which follow it in the same script.

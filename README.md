@@ -5,16 +5,18 @@ For each downlink timeslot it equalizes up to 16 candidate codes (SF 16, 16-chip
 It is one flat block in IHP SG13G2 at 137 MHz with four complex multiply-accumulate lanes and 12 single-port SRAMs.
 The specification is doc/specification.rst, the port and register behaviour doc/interface.rst, and the chip integration notes doc/integration.rst.
 
-![placement by unit](runs/r21_fp6_units.png)
+![placement by unit](runs/r24_units_gplace.png)
 
-The picture is the globally placed design of run r21's trial fp6 (runs/r21_floorplan_trials.rst), the arrangement that the flow now uses with a wider channel under the banks: the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, each lane (red, orange, green, blue) between its bank's pins and the next bank's back, and the spine (sequencer purple, result path magenta, ranker dark red) in the north half. Its congestion map is runs/r21_fp6_congestion.png. The last routed layout is still the first floorplan's, runs/r17_routed.png (run r17 pass D).
+The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The last signed-off layout is still the first floorplan's, runs/r17_routed.png (run r17 pass D).
 
 ## Status
 
 The design is not signed off.
 The last signed-off figures are those of run r17 pass D (commit cd4d11e, the first floorplan), the first `make signoff` from a clean checkout: routing, DRC and LVS clean, setup -4.674 ns at slow, hold -0.026 ns, slew, capacitance, antennas, clock insertion and the RTL check open.
 Since then the floorplan has been redesigned (commits 865331d and 6f95d6f, finding DR18), the flow reads per-layer RC fitted on pass D's routed database (16dd656, DR19), the clock tree is built by the flow's own script (865331d, DR20 and DR28), the sequencer's DR23 fault is fixed (114ed03), synthesis keeps register names so that the RTL check passes on its netlist (d4f2ba7, DR22), CI stops after global placement (16dd656, DR24), and the functional ECO's patch, tests, make targets, sign-off configuration and the hand-off views exist (7cea003).
-None of these has been routed in detail or signed off: run r22 (commit 90b96a6) reached the global route on the new floorplan and stopped on 6 overflows under the inner banks, and run r23 (commit 6f95d6f, 190 um channel, the DR22 netlist) routed with no overflow and no detailed-route violation but reads -6.581 ns at slow on the flow's extraction of its routed database (-6.420 ns at global route with the fitted RC, -2.159 ns after repair at placement parasitics); its ECO stage, final stage and sign-off were not run. The cause is placement behind the inner banks (lane 1 and FAC1's port logic west of FAC1, runs/r23_wide_channel.rst), which lane fences address in run r24.
+Run r23 (commit 6f95d6f) routed the new floorplan with no violation but read -6.581 ns at slow on the flow's extraction: the global placer had put lane 1's and FAC1's port logic behind FAC1, and this OpenROAD's global router treats Metal5 over every macro as blocked while Metal5 is its top layer, so the nets crossing the inner banks were routed round their ends (runs/r23_wide_channel.rst).
+Fences for the two pockets during global placement (4a62a13) and a global route up to a zero-capacity TopMetal1 (cfbdd7b) answer both: run r24 reads -1.460 ns at global route before its antenna repair and -2.116 ns after it (r23: -5.179 and -6.420 ns), routes in detail with no violation on 8.87 m of wire, and its worst paths are inside the sequencer and on the operand selection's nets across FAC1, where Metal5 is now full in 76 of 109 gcell rows (runs/r24_fences.rst).
+The ECO stage now keeps the route stage's wires and reroutes only the nets that it touches (3ad598a, DR21), and the sequencer is mapped for depth (48043f9); run r25 carries both with a lower Metal5 derate. Neither r24 nor r25 has been signed off yet.
 The RTL was frozen at 32589c5; two changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
@@ -22,16 +24,16 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r12 (sign-off bench check) | met |
 | testbench runs on RTL | all pass | 15 of 15 items, including the DR23 cases death_backward and death_last_row | CI run at commit 90b96a6 (sign-off bench check) | met |
 | cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace on the RTL of 114ed03 (make bench, 11 of 11) | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.309 ns with the platform's RC (r21 fp6); -0.789 ns with the fitted RC, worst path in the pivot unit (r22) | r21, r22 | met with the platform's RC, missed with the fitted RC |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.784 ns, TNS -64.7 ns with the fitted RC (r25); -0.983 ns (r24); -0.309 ns with the platform's RC (r21 fp6) | r25, r24, r21 | missed with the fitted RC |
 | setup, every mode and corner, routed | 0 | -4.674 ns at slow (1,955 endpoints, 1,257 ns in all); typical and recovery met (r14 pass C: -5.409 ns, -0.177 ns typical, -0.961 ns recovery) | r17 pass D, sign-off slack check | open |
 | hold, every mode and corner, routed | 0 | -0.026 ns at slow and -0.013 ns at fast, one endpoint each (r14 pass C: met) | r17 pass D, sign-off slack check | open |
 | slew, capacitance | Liberty and SDC limits | 126 slew and 141 capacitance misses at slow, 90 and 49 capacitance misses at typical and fast | r17 pass D, sign-off electrical check | open |
 | clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.233 ns), clk_ctl 1.134 ns; designed tree, placement estimate: 2.229 ns (r21 fp1), heads 2.253 to 2.378 ns (r22) | r17 pass D, check_clock_tree.tcl on the sign-off SPEF; r21, r22 estimates | open |
 | clock-pin slew at typical | 150 ps | 215.04 ps on 14 pins (SOL1's capture flops) | r17 pass D, sign-off clocks check | open |
-| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 79,278 cells, 13,225 flops (79,088 in r17 pass D) | r23 synthesis (script of d4f2ba7); r17 pass D, sign-off size check | planned size corrected to about 81,000 (r04) |
+| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,211 cells, 13,233 flops (79,088 in r17 pass D) | r25 synthesis (script of 48043f9); r17 pass D, sign-off size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
-| global-route overflow | 0 | 0 on the new floorplan with a 190 um channel (r23); 6 with 150 um (r22) | r23 | met |
-| detailed-route violations | 0 | 0 (router) | r17 pass D, route and ECO stages | met by the router |
+| global-route overflow | 0 | 0 (r24, global route up to a zero-capacity TopMetal1; r23); 6 with a 150 um channel (r22) | r24, r23 | met |
+| detailed-route violations | 0 | 0 (router) on the new floorplan, 8.87 m of wire, 49 antenna nets before the ECO stage | r24 route stage; r17 pass D | met by the router |
 | routing check | clean | clean; the check fails only on its stale pending row, since removed | r17 pass D, sign-off routing check | met |
 | antennas | clean | 3 nets (ratios 212.7 to 337.9 against 200) | r17 pass D, sign-off antenna check | open |
 | LVS | clean | clean (11 of 11 items; the kit's SRAMs are black boxes) | r17 pass D, sign-off lvs check | met |
@@ -39,7 +41,7 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | static IR drop | 3% per rail | 0.083% (0.999 mV) worst rail, fed at every TopMetal1 pin shape, with no package or pad model | r17 pass D, sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 22 of 22 items | r17 pass D, sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r17 pass D, sign-off equiv check | met |
-| equivalence, RTL to routed netlist | proved | r17 pass D: 4,422 of 13,505 register next states unmatched; the synthesis of d4f2ba7 passes on its own linked netlist (13,434 of 13,470 proved, 36 by random runs) | r17 pass D; r23's netlist, rtl check on its own linked database (runs/r23_wide_channel.rst) | open until a routed netlist passes |
+| equivalence, RTL to routed netlist | proved | r17 pass D: 4,422 of 13,505 register next states unmatched; the synthesized netlists of d4f2ba7 and 48043f9 pass on their own linked databases (13,434 and 13,433 of 13,470 proved, the rest by 64 random runs) | r17 pass D; rtl check on the linked synthesized netlists (runs/r23_wide_channel.rst, design review DR22) | open until a routed netlist passes |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r17 pass D, sign-off crossings check | met |
 | coverage | 90% lines and branches | 99.13% and 97.97% (r12) | passes again in r17 pass D, r19, and CI at 90b96a6 (3 of 3 items) | met |
 | mutants | 26 of 30, 14 of 20 in control | 19 of 20 in control; survivors 13 and 100 (106 killed by the bench's reset-value check) | sign-off mutants check on the RTL of 114ed03 and in CI at 90b96a6 | met |
@@ -62,7 +64,7 @@ It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,m
 On a clean clone with an empty HOME it passed in 1,573 s at commit 90b96a6, with run r22 on the machine beside it (mutants 930 s, bench 161 s, coverage 211 s), over the 20 minutes aimed at.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
-The global route must end without overflow. The ECO stage still destroys every signal wire and routes the design again (finding DR21, open).
+The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction and reroutes only the nets that it touches (finding DR21).
 Every stage reads flow/layer_rc.tcl, the per-layer resistance and capacitance that `scripts/derive_layer_rc.tcl` fitted on run r17 pass D's routed database, and the final stage scales its extraction to the sign-off command's corner factors.
 
 Own checks, for the targets that the sign-off command does not measure:
@@ -77,14 +79,14 @@ Other targets: `make bench`, `make units`, `make cases`, `make groute` (global r
 
 ## Open items
 
-- The new floorplan has been routed in detail once (r23: no violation, 92 antenna nets) but not signed off: its extraction reads -6.581 ns at slow, because the global placer put lane 1's and FAC1's port logic behind FAC1 and their nets were routed round the bank's end (a 171 um net routed 2,023 um).
-- The DR22 synthesis (no state recoding, no merged flops) moved the placed worst path into the sequencer and made placed TNS five times worse (r23: -1.109 ns, -349 ns against r22's -0.789 ns, -62.5 ns); its timing cost was not measured before it landed.
-- The global-route stage's antenna repair (1,313 diodes and their reroute) worsened setup by 1.2 ns in r23; the stage runs no timing repair. Over 200 um, the nets routed beyond their pins' box fell only from 433 to 368 in r21's fp6 (none over 500 um, against 59), so the order-of-magnitude aim holds only over 500 um.
+- No run of the new floorplan is signed off. Run r24 (fences, global route up to TopMetal1) routed in detail with no violation; its ECO stage, final stage and sign-off were started by a session script at the end of this session, and their figures are not in this README. Run r25 (sequencer mapped for depth, Metal5 derate 0.05) had reached the global route.
+- Setup: after repair at placement parasitics r24 misses by -1.484 ns (TNS -497 ns), mostly inside the sequencer and from it into the ports' clock-gate enables; one deep cone from the issue decode's read enables through advance feeds both the term counts and the hold gates (rtl/jd_sequencer.sv, advance and element_finished), which only an RTL change can cut. Copying the gates per leaf cluster made their enables later, not earlier (a scratch trial on r23's database: -3.416 against -3.019 ns after repair_design), so it was not kept.
+- Repair buffer chains: repair_timing strings rebuffer buf_1 cells in series on some paths (r25: 41 in one chain, a -1.821 ns path with about 2 ns of logic); removing the 149 buffers in chains of three or more from r25's repair database alone took it from -1.821 to -1.524 ns and TNS from -371 to -165 ns (scratch trial). The flow does not remove them yet.
+- The global-route stage's antenna repair costs setup: r24 read -1.460 ns before it and -2.116 ns after (578 diodes), and the nets across FAC1 were then given up to 3.5 times their box, with Metal5 full over the inner banks in 76 to 78 of 109 gcell rows.
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement. Trials fp1 to fp5 were judged with the misread pins.
 - The bank straps follow a 22.48 um period that a 256x64's supply bands keep only in one half (the floorplan review, FR3); the grid's connectivity check passes, but half of each bank's bands are joined only by narrow overlaps and the macros' IR drop has not been checked on the new grid. The review's other faults (FR1, FR2, FR4 to FR11) are in doc/design_review.rst, all open.
-- With the fitted RC the placed worst path (pivot unit, operand to multiplicand) misses the placed bar (-0.789 ns, r22), and after the designed tree and repair the worst path is a clock-gate enable (-1.323 ns): balancing each branch to its flops clocks every gate about 1.1 ns ahead of the registers around it (r22).
 - Setup, hold, slew, capacitance, antennas, clock-pin slew, insertion delay and the RTL check remain open at sign-off from pass D; signoff/pending lists each with its figure.
-- The ECO stage reroutes the whole design (DR21); an incremental ECO that keeps the route stage's wires has not been made to work, so the functional ECO on a routed database, its frozen figures and the hand-off views of both revisions are not built. The ECO revision's RTL, model, cases and bench runs pass.
+- The incremental ECO stage (DR21) took 133 minutes at 4 threads on r23's database, since each of its three detailed routes repeats pin access over the whole block, and the detailed router partly rerouted 17 clock nets that the ECO did not touch. The functional ECO on a routed database, its frozen figures and the hand-off views of both revisions are not built. The ECO revision's RTL, model, cases and bench runs pass.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit); comments that said otherwise were corrected.
 - Mutant survivors: 100 (the result path's tile starts at any capture step) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The specification's Factor memories section describes the mask of B_p's columns and the word order of the triangle and B differently from the RTL (two older mismatches found while fixing DR23); the outputs are not affected, and the text is not yet corrected.
