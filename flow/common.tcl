@@ -163,3 +163,47 @@ proc write_timing {file title} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   report_design_area >> $file
 }
+
+# Setup repair strings single-load rebuffer cells in series on some paths (run r25: 48 on one path,
+# about 5.6 ns). Chains of at least the given length are removed, by name, since remove_buffers
+# with no names strips every buffer, the clock tree's too.
+proc remove_buffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  foreach inst [$block getInsts] {
+    if {![chain_buffer $inst]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [chain_buffer [lindex $loads 0]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set inner [dict values $next]
+  set names {}
+  dict for {head tail} $next {
+    if {$head in $inner} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  puts "repair: [llength $names] buffers removed from chains of $min_length or more"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
+proc chain_buffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}

@@ -11,6 +11,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
   -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
+remove_buffer_chains $::env(BUFFER_CHAIN_LIMIT)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+  -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement

@@ -122,7 +122,11 @@ export HOLD_MARGIN = 0.05
 export REPAIR_TNS_PERCENT = 100
 export REPAIR_PASSES = 5
 export MAX_UTILIZATION = 70
-REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN
+# Series chains of this many repair buffers or more are removed after setup repair, which then
+# only resizes and swaps (run r25's scratch trial: -1.821 to -1.524 ns and TNS halved by the removal alone).
+export BUFFER_CHAIN_LIMIT = 3
+REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN \
+  BUFFER_CHAIN_LIMIT
 
 # global route for routing, antennas and fill
 export MIN_CLOCK_LAYER = Metal4
