@@ -514,7 +514,7 @@ Crossings
 
 Each figure counts routing tracks at the layers' 0.48 um (vertical) and 0.42 um (horizontal) pitches, and the nets are those of the current netlist (the counts of run r21's global route are given with each).
 
-The global route derates Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 0.15, so the usable tracks are given after those derates.
+The global route derated Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 0.15 when these figures were taken, so the usable tracks are given after those derates; Metal5 is derated by 0.05 from run r25 on.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ The global route derates Metal2 by 0.55, Metal3 by 0.4 and Metal4 and Metal5 by 
    * - over an inner bank, Metal5 between the bank straps
      - 1,297, 1,102
      - lane-to-lane and spine nets that take the short way across
-     - 232 (FAC1), 227 (FAC2)
+     - 232 (FAC1), 227 (FAC2); in r24, with the pockets fenced, about 590 nets have pins on both sides of each inner bank and Metal5 over FAC1 and FAC2 is full in 76 and 78 of 109 gcell rows
    * - over an edge bank
      - 1,297, 1,102
      - none
