@@ -112,6 +112,9 @@ The route stage's database, extracted by the flow's own extraction scaled to the
      - -0.171, -0.101
      - -0.211, -0.112
 
+.. image:: r24_routed.png
+
+The picture is the route stage's database (cell outlines, fill included; scripts/layout_picture.py on its DEF).
 The worst path is again the operand selection's delay_load_source[1] into lane 0 across FAC1, and the worst hold an SRAM data input (FAC3's A_DIN[53]), which the ECO stage repairs.
 The global-route estimate after the antenna repair (-2.116 ns) reads 16% better than this extraction; before the antenna repair it read -1.460 ns.
 
