@@ -33,7 +33,7 @@ Question: with r24's fences and global route, what do the sequencer's depth-mapp
      - 684
 
 TNS falls at every stage, but the worst path after repair is worse, and it is a tool artifact: u_core.u_sequencer.phase[0] to context_key[8] carries 48 rebuffer buf_1 cells in series from the setup repair, about 5.6 ns of about 8.5 ns of path.
-On a copy of the repair database, removing the 149 buffers that stand in series chains of three or more took WNS from -1.821 to -1.524 ns and TNS from -371 to -165 ns before any new repair (scratch script).
+On a copy of the repair database, removing the 149 buffers that stand in series chains of three or more took WNS from -1.821 to -1.524 ns and TNS from -371 to -165 ns before any new repair (scratch script); the setup repair run after it there, with buffering allowed, had made no move in 50 minutes at 2 threads beside three runs and was stopped, so its result is unknown. The repair stage now follows the removal with a setup pass that only resizes and swaps (commit 81e521d).
 After the antenna repair the worst path is the operand selection's delay_b_select[10] into lane 3 across FAC2, the mirror of r24's.
 
 Not run when this record was written: the detailed route (started at 19:10), the ECO stage, the final stage and the sign-off command.
