@@ -46,7 +46,7 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | coverage | 90% lines and branches | 99.13% and 97.97% (r12) | passes again in r17 pass D, r19, and CI at 90b96a6 (3 of 3 items) | met |
 | mutants | 26 of 30, 14 of 20 in control | 19 of 20 in control; survivors 13 and 100 (106 killed by the bench's reset-value check) | sign-off mutants check on the RTL of 114ed03 and in CI at 90b96a6 | met |
 | power, workload run at typical | reported | 108.7 mW (clock 39.3 mW, macros 4.4 mW, leakage 0.03 mW) | r17 pass D, sign-off power check | reported |
-| CI time | 20 minutes aimed at | 1,573 s on a clean clone with an empty HOME (run r22 beside it on the machine) | .ci/run at commit 90b96a6 | over the aim |
+| CI time | 20 minutes aimed at | 1,171 s in the project's CI at commit e93fa25; 1,573 s on a clean clone here with run r22 beside it (commit 90b96a6) | CI; .ci/run | met in CI, over the aim on a loaded machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing and drc fail only on their stale pending rows (both clean, rows removed); rtl, antenna, slack, clocks, electrical and record open | r17 pass D | open |
 | functional ECO | proved and signed off | RTL patch, model option, 5 cases, ECO run list 11 of 11 on the bench, make targets and sign-off configuration; no ECO on a routed database | bench on the ECO revision (RTL of 114ed03) | open |
 
@@ -61,7 +61,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone with an empty HOME it passed in 1,573 s at commit 90b96a6, with run r22 on the machine beside it (mutants 930 s, bench 161 s, coverage 211 s), over the 20 minutes aimed at.
+The project's CI passed it in 1,171 s at commit e93fa25. On a clean clone here with an empty HOME it passed in 1,573 s at commit 90b96a6, with run r22 on the machine beside it (mutants 930 s, bench 161 s, coverage 211 s). The commits of this session changed synthesis and global placement (unit cell names, the sequencer's mapping, the pocket fences); the early sign-off check, the floorplan check and the reset check pass on run r25's databases of those stages, but the whole test command was not rerun here.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction and reroutes only the nets that it touches (finding DR21).
