@@ -247,7 +247,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - moderate
      - Place each bank's straps from its own band shapes, with one grid for both orientations.
      - sign-off grid and ir checks
-     - open; the grid's connectivity check passes (every shape of VDD and VSS connected), the ir check has not run
+     - open; the grid's connectivity check passes (every shape of VDD and VSS connected), the ir check has not run; in r23's routed DEF each bank has Metal4-to-Metal5 via arrays under about 16 of its 35 VDD and 16 of its 35 VSS straps, the same on R90 and R270, and since the global route was given Metal5 over the macros (r24) the straps and the derate take 10 of the 17 Metal5 tracks of a gcell row over a bank, which the crossing nets then fill, so straps only where they connect would also free crossing tracks
    * - FR4
      - The output stage also reads CB0 and CB1 at the west end, 2.8 to 4.1 mm away, and the plan does not count those nets.
      - minor
