@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 remove_fillers
 
 # routed parasitics
-# The flow's extraction leaves via resistance out, so it reads setup too well; capacitance, slew
-# and hold, which this stage repairs, depend little on it.
+# The nominal extraction is read at both corners, so slow setup reads better than at sign-off
+# (run r24: -1.813 ns here against -2.519 ns scaled to the slow corner's capacitance); slew,
+# capacitance and hold, which this stage repairs, depend less on the scale.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -63,7 +64,7 @@ foreach name [dict keys $sink_cells] {
 }
 set_dont_use [lsort -unique $families]
 
-write_timing $reports/eco_timing_before.txt "mode func, propagated clocks, extracted parasitics (no via resistance), before the ECO"
+write_timing $reports/eco_timing_before.txt "mode func, propagated clocks, nominal extracted parasitics, before the ECO"
 
 # cells as routed
 set before [dict create]
@@ -203,4 +204,4 @@ write_stage 12_eco
 
 # reports
 extract_routed
-write_timing $reports/eco_timing.txt "mode func, propagated clocks, extracted parasitics (no via resistance), after the ECO"
+write_timing $reports/eco_timing.txt "mode func, propagated clocks, nominal extracted parasitics, after the ECO"
