@@ -118,4 +118,25 @@ The picture is the route stage's database (cell outlines, fill included; scripts
 The worst path is again the operand selection's delay_load_source[1] into lane 0 across FAC1, and the worst hold an SRAM data input (FAC3's A_DIN[53]), which the ECO stage repairs.
 The global-route estimate after the antenna repair (-2.116 ns) reads 16% better than this extraction; before the antenna repair it read -1.460 ns.
 
-Not run when this record was written: the ECO stage (started at 18:53 by a session script, with the incremental stage of commit 3ad598a), the final stage, the GDS and the sign-off command, which follow it in the same script.
+ECO stage
+---------
+
+The incremental ECO stage (flow/eco.tcl of commit 3ad598a with the layer limits of 9a56afb) ran on the route stage's database by a session script at 10 threads, in 79 minutes.
+It added 480 cells and resized 2, rerouted 990 nets in detail with no DRT-1010 and no other error, ended its first detailed route with no violation and 6 antenna nets, and after one round of 20 diodes and another detailed route with no violation and no antenna net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage's own report, nominal extraction at both corners
+     - before
+     - after
+   * - slow setup WNS, TNS (ns)
+     - -1.813, -558.1
+     - -1.097, -242.1
+   * - hold WNS, slow and fast (ns)
+     - -0.236, -0.096
+     - +0.150, +0.060
+
+These figures read the nominal extraction at both corners; scaled to the slow corner's capacitance the route stage read -2.519 ns against -1.813 ns here, so the signed-off setup will read worse than -1.097 ns.
+
+Not run when this record was written: the final stage, the GDS and the sign-off command, which the same script started at 20:13; their figures are not in this record. Whether the ECO's detailed route rerouted clock nets that it did not touch was not checked on this run.

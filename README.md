@@ -79,14 +79,14 @@ Other targets: `make bench`, `make units`, `make cases`, `make groute` (global r
 
 ## Open items
 
-- No run of the new floorplan is signed off. Run r24 (fences, global route up to TopMetal1) routed in detail with no violation; its ECO stage, final stage and sign-off were started by a session script at the end of this session, and their figures are not in this README. Run r25 (sequencer mapped for depth, Metal5 derate 0.05) had reached the global route.
+- No run of the new floorplan is signed off. Run r24 (fences, global route up to TopMetal1) routed in detail with no violation, and its incremental ECO stage ended with no violation and no antenna net at -1.097 ns slow setup and +0.060 ns fast hold on the nominal extraction (the route stage read -2.519 ns scaled to the slow corner); its final stage and sign-off were started by a session script at the end of this session, and their figures are not in this README. Run r25 (sequencer mapped for depth, Metal5 derate 0.05) was in its detailed route.
 - Setup: after repair at placement parasitics r24 misses by -1.484 ns (TNS -497 ns), mostly inside the sequencer and from it into the ports' clock-gate enables; one deep cone from the issue decode's read enables through advance feeds both the term counts and the hold gates (rtl/jd_sequencer.sv, advance and element_finished), which only an RTL change can cut. Copying the gates per leaf cluster made their enables later, not earlier (a scratch trial on r23's database: -3.416 against -3.019 ns after repair_design), so it was not kept.
 - Repair buffer chains: repair_timing strings rebuffer buf_1 cells in series on some paths (r25: 41 in one chain, a -1.821 ns path with about 2 ns of logic); removing the 149 buffers in chains of three or more from r25's repair database alone took it from -1.821 to -1.524 ns and TNS from -371 to -165 ns (scratch trial). From commit 81e521d the repair stage removes them and repairs setup again by sizing and swaps only; no run has used it yet.
 - The global-route stage's antenna repair costs setup: r24 read -1.460 ns before it and -2.116 ns after (578 diodes), and the nets across FAC1 were then given up to 3.5 times their box, with Metal5 full over the inner banks in 76 to 78 of 109 gcell rows.
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement. Trials fp1 to fp5 were judged with the misread pins.
 - The bank straps follow a 22.48 um period that a 256x64's supply bands keep only in one half (the floorplan review, FR3); the grid's connectivity check passes, but half of each bank's bands are joined only by narrow overlaps and the macros' IR drop has not been checked on the new grid. The review's other faults (FR1, FR2, FR4 to FR11) are in doc/design_review.rst, all open.
 - Setup, hold, slew, capacitance, antennas, clock-pin slew, insertion delay and the RTL check remain open at sign-off from pass D; signoff/pending lists each with its figure.
-- The incremental ECO stage (DR21) took 133 minutes at 4 threads on r23's database, since each of its three detailed routes repeats pin access over the whole block, and the detailed router partly rerouted 17 clock nets that the ECO did not touch. The functional ECO on a routed database, its frozen figures and the hand-off views of both revisions are not built. The ECO revision's RTL, model, cases and bench runs pass.
+- The incremental ECO stage (DR21) took 133 minutes at 4 threads on r23's database and 79 minutes at 10 threads on r24's, since each of its detailed routes repeats pin access over the whole block, and on r23's database the detailed router partly rerouted 17 clock nets that the ECO did not touch. The functional ECO on a routed database, its frozen figures and the hand-off views of both revisions are not built. The ECO revision's RTL, model, cases and bench runs pass.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit); comments that said otherwise were corrected.
 - Mutant survivors: 100 (the result path's tile starts at any capture step) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The specification's Factor memories section describes the mask of B_p's columns and the word order of the triangle and B differently from the RTL (two older mismatches found while fixing DR23); the outputs are not affected, and the text is not yet corrected.
