@@ -139,4 +139,7 @@ It added 480 cells and resized 2, rerouted 990 nets in detail with no DRT-1010 a
 
 These figures read the nominal extraction at both corners; scaled to the slow corner's capacitance the route stage read -2.519 ns against -1.813 ns here, so the signed-off setup will read worse than -1.097 ns.
 
-Not run when this record was written: the final stage, the GDS and the sign-off command, which the same script started at 20:13; their figures are not in this record. Whether the ECO's detailed route rerouted clock nets that it did not touch was not checked on this run.
+The final stage (same script) wrote the views and the GDS in 5 minutes; its extraction, scaled to the sign-off corners, reads slow setup -1.695 ns (TNS -421.4 ns) and hold +0.159 ns at slow and +0.019 ns at fast.
+So the routed new floorplan after the ECO stage is 1.7 ns short at slow on the flow's own extraction, against pass D's -4.674 ns at sign-off on the first floorplan.
+
+Not run when this record was written: the sign-off command, which the same script started at 20:18; its figures are not in this record. Whether the ECO's detailed route rerouted clock nets that it did not touch was not checked on this run.
