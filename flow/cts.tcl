@@ -117,10 +117,12 @@ proc leaf_parts {items} {
 }
 
 # A new tree buffer at x y, fed by the given net, driving the given pins.
+# Its output net takes a name of its own: a net and a cell of one name break the netlist's reading
+# in Yosys (run r24's sign-off: "Cannot add cell clk_ctl_entry").
 proc add_buffer {master name x y input loads} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   if {$input ne ""} {
     [$inst findITerm A] connect $input
