@@ -142,4 +142,28 @@ These figures read the nominal extraction at both corners; scaled to the slow co
 The final stage (same script) wrote the views and the GDS in 5 minutes; its extraction, scaled to the sign-off corners, reads slow setup -1.695 ns (TNS -421.4 ns) and hold +0.159 ns at slow and +0.019 ns at fast.
 So the routed new floorplan after the ECO stage is 1.7 ns short at slow on the flow's own extraction, against pass D's -4.674 ns at sign-off on the first floorplan.
 
-Not run when this record was written: the sign-off command, which the same script started at 20:18; its figures are not in this record. Whether the ECO's detailed route rerouted clock nets that it did not touch was not checked on this run.
+Sign-off, partial
+-----------------
+
+The sign-off command (`signoff run signoff/camrose_jd.toml -D build=... -j 10`, started at 20:18 by the same script) had reported these checks when this record was written, 12 minutes in; drc, lvs, routing, clocks, mutants and the rest had not reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, placement, bench, grid, coverage, corners, macros
+     - pass
+   * - antenna
+     - fail only on its stale pending row ("nothing fails under the pending row camrose_jd:antenna"): no antenna violation; the row is removed
+   * - slack
+     - open: setup -1.6 ns at slow in func, 653 of 27,529 endpoints by 334.9 ns in all, worst u_core.u_lanes.delay_load_source[1] to lane 0's g_register[0].stored[24]; the other 38 items pass, hold among them
+   * - electrical
+     - open: 35 slew misses at slow (worst place46470/A 3.59 ns against 2.507) and 16 capacitance misses (worst u_core.u_mem_fac0.rdata[35] 458.8 fF against 300)
+   * - parasitics
+     - fail: 2,720 of 115,404 loaded nets have no or partial parasitics, clock leaf nets first (clk_jd_leaf_49 and others)
+   * - rtl, structure, crossings, equiv, power, ir, and one gatesim item
+     - error: Yosys could not read the routed netlist, because each clock-tree buffer and its output net share a name ("Cannot add cell clk_ctl_entry because a signal with the same name was already created")
+
+The netlist fault comes from the flow's clock-tree script (every tree buffer's output net was given the buffer's name); it is fixed from commit 5bcf1cb, not yet run.
+The 2,720 nets without parasitics are most likely the same names (the clock tree's buffers and nets), so this run's clock-net parasitics, and with them its slack figures, are not trusted until a run with the fix. Whether the ECO's detailed route rerouted clock nets that it did not touch was not checked on this run.

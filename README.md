@@ -79,7 +79,7 @@ Other targets: `make bench`, `make units`, `make cases`, `make groute` (global r
 
 ## Open items
 
-- No run of the new floorplan is signed off. Run r24 (fences, global route up to TopMetal1) routed in detail with no violation, and its incremental ECO stage ended with no violation and no antenna net at -1.097 ns slow setup and +0.060 ns fast hold on the nominal extraction; the final stage's extraction, scaled to the sign-off corners, reads -1.695 ns (TNS -421 ns) and hold +0.159 ns at slow and +0.019 ns at fast (pass D signed off at -4.674 ns on the first floorplan). Its sign-off was started by a session script at the end of this session, and its figures are not in this README. Run r25 (sequencer mapped for depth, Metal5 derate 0.05) was in its detailed route.
+- No run of the new floorplan is signed off. Run r24 (fences, global route up to TopMetal1) routed in detail with no violation, and its incremental ECO stage ended with no violation and no antenna net at -1.097 ns slow setup and +0.060 ns fast hold on the nominal extraction; the final stage's extraction, scaled to the sign-off corners, reads -1.695 ns (TNS -421 ns) and hold +0.159 ns at slow and +0.019 ns at fast (pass D signed off at -4.674 ns on the first floorplan). Its sign-off, started by a session script at the end of this session, had reported in part when this was written (runs/r24_fences.rst): setup -1.6 ns at slow (653 endpoints), hold and the other 38 timing items met, 35 slew and 16 capacitance misses, no antenna violation, but Yosys could not read the routed netlist because the clock-tree script gave each tree buffer's output net the buffer's name (fixed in 5bcf1cb, not yet run), which stopped rtl, structure, crossings, equiv, power and ir, and 2,720 nets, clock leaf nets first, had no parasitics, so those slack figures are not trusted yet. Run r25 (sequencer mapped for depth, Metal5 derate 0.05) was in its detailed route.
 - Setup: after repair at placement parasitics r24 misses by -1.484 ns (TNS -497 ns), mostly inside the sequencer and from it into the ports' clock-gate enables; one deep cone from the issue decode's read enables through advance feeds both the term counts and the hold gates (rtl/jd_sequencer.sv, advance and element_finished), which only an RTL change can cut. Copying the gates per leaf cluster made their enables later, not earlier (a scratch trial on r23's database: -3.416 against -3.019 ns after repair_design), so it was not kept.
 - Repair buffer chains: repair_timing strings rebuffer buf_1 cells in series on some paths (r25: 41 in one chain, a -1.821 ns path with about 2 ns of logic); removing the 149 buffers in chains of three or more from r25's repair database alone took it from -1.821 to -1.524 ns and TNS from -371 to -165 ns (scratch trial). From commit 81e521d the repair stage removes them and repairs setup again by sizing and swaps only; no run has used it yet.
 - The global-route stage's antenna repair costs setup: r24 read -1.460 ns before it and -2.116 ns after (578 diodes), and the nets across FAC1 were then given up to 3.5 times their box, with Metal5 full over the inner banks in 76 to 78 of 109 gcell rows.
