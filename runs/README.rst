@@ -235,7 +235,7 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
    * - r24_fences
      - 4a62a13 to global placement (a first try with all four lanes fenced, 6acd8c8, stopped there); 5502979 from the global route, route stage script of 9a56afb
-     - synthesis to detailed route with the pocket fences and the global route up to TopMetal1, the flow's extraction of the route stage's database, and the incremental ECO stage (session script); final stage and sign-off started, not recorded
+     - synthesis to detailed route with the pocket fences and the global route up to TopMetal1, the flow's extraction of the route stage's database, the incremental ECO stage and the final stage (session script), and a sign-off recorded in part (runs/r24_fences.rst: setup -1.6 ns at slow with clock-net parasitics missing, routed netlist unreadable in Yosys)
      - -0.983 placed; -1.484 after repair; -1.460 and -2.116 at global route before and after antenna repair; -2.519 extracted after detailed route; -1.097 after the ECO stage (nominal extraction); -1.695 in the final stage (extraction scaled to the sign-off corners)
      - -120.6 placed; -496.9 after repair; -1,138.5 after global route; -970.7 extracted; -242.1 after the ECO stage (nominal); -421.4 final stage
      - -0.211 slow, -0.112 fast extracted; +0.150 slow, +0.060 fast after the ECO stage (nominal); +0.159 slow, +0.019 fast final stage

@@ -7,7 +7,7 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![placement by unit](runs/r24_units_gplace.png)
 
-The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The last signed-off layout is still the first floorplan's, runs/r17_routed.png (run r17 pass D).
+The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The new floorplan's routed layout is runs/r24_routed.png (run r24's route stage); the last signed-off layout is still the first floorplan's, runs/r17_routed.png (run r17 pass D).
 
 ## Status
 
@@ -25,9 +25,9 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | testbench runs on RTL | all pass | 15 of 15 items, including the DR23 cases death_backward and death_last_row | CI run at commit 90b96a6 (sign-off bench check) | met |
 | cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace on the RTL of 114ed03 (make bench, 11 of 11) | met |
 | clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.784 ns, TNS -64.7 ns with the fitted RC (r25); -0.983 ns (r24); -0.309 ns with the platform's RC (r21 fp6) | r25, r24, r21 | missed with the fitted RC |
-| setup, every mode and corner, routed | 0 | -4.674 ns at slow (1,955 endpoints, 1,257 ns in all); typical and recovery met (r14 pass C: -5.409 ns, -0.177 ns typical, -0.961 ns recovery) | r17 pass D, sign-off slack check | open |
-| hold, every mode and corner, routed | 0 | -0.026 ns at slow and -0.013 ns at fast, one endpoint each (r14 pass C: met) | r17 pass D, sign-off slack check | open |
-| slew, capacitance | Liberty and SDC limits | 126 slew and 141 capacitance misses at slow, 90 and 49 capacitance misses at typical and fast | r17 pass D, sign-off electrical check | open |
+| setup, every mode and corner, routed | 0 | -4.674 ns at slow (1,955 endpoints, 1,257 ns in all); typical and recovery met (r14 pass C: -5.409 ns, -0.177 ns typical, -0.961 ns recovery); new floorplan: -1.6 ns at slow, 653 endpoints, typical met (r24 partial sign-off, clock-net parasitics missing, not trusted) | r24 partial sign-off; r17 pass D, sign-off slack check | open |
+| hold, every mode and corner, routed | 0 | met in every mode and corner on the new floorplan (r24 partial sign-off, clock-net parasitics missing); pass D: -0.026 ns at slow and -0.013 ns at fast, one endpoint each | r24 partial sign-off; r17 pass D, sign-off slack check | open until a trusted sign-off |
+| slew, capacitance | Liberty and SDC limits | 35 slew and 16 capacitance misses at slow (r24 partial sign-off); pass D: 126 and 141 at slow, 90 and 49 capacitance misses at typical and fast | r24 partial sign-off; r17 pass D, sign-off electrical check | open |
 | clock insertion delay | 3.0 ns | clk_jd 3.633 ns routed (skew 2.233 ns), clk_ctl 1.134 ns; designed tree, placement estimate: 2.229 ns (r21 fp1), heads 2.253 to 2.378 ns (r22) | r17 pass D, check_clock_tree.tcl on the sign-off SPEF; r21, r22 estimates | open |
 | clock-pin slew at typical | 150 ps | 215.04 ps on 14 pins (SOL1's capture flops) | r17 pass D, sign-off clocks check | open |
 | synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,211 cells, 13,233 flops (79,088 in r17 pass D) | r25 synthesis (script of 48043f9); r17 pass D, sign-off size check | planned size corrected to about 81,000 (r04) |
@@ -35,7 +35,7 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | global-route overflow | 0 | 0 (r24, global route up to a zero-capacity TopMetal1; r23); 6 with a 150 um channel (r22) | r24, r23 | met |
 | detailed-route violations | 0 | 0 (router) on the new floorplan, 8.87 m of wire, 49 antenna nets before the ECO stage | r24 route stage; r17 pass D | met by the router |
 | routing check | clean | clean; the check fails only on its stale pending row, since removed | r17 pass D, sign-off routing check | met |
-| antennas | clean | 3 nets (ratios 212.7 to 337.9 against 200) | r17 pass D, sign-off antenna check | open |
+| antennas | clean | clean, the check failing only on its stale pending row, since removed (r24 partial sign-off); pass D: 3 nets | r24 partial sign-off; r17 pass D | met on r24, not yet on a signed-off run |
 | LVS | clean | clean (11 of 11 items; the kit's SRAMs are black boxes) | r17 pass D, sign-off lvs check | met |
 | DRC | clean | clean; the check fails only on its stale pending row, since removed; density not checked, the kit's SRAMs not checked inside | r17 pass D, sign-off drc check | met |
 | static IR drop | 3% per rail | 0.083% (0.999 mV) worst rail, fed at every TopMetal1 pin shape, with no package or pad model | r17 pass D, sign-off ir check | met as the command measures it |
@@ -50,7 +50,7 @@ The RTL was frozen at 32589c5; two changes have followed the freeze, each with a
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing and drc fail only on their stale pending rows (both clean, rows removed); rtl, antenna, slack, clocks, electrical and record open | r17 pass D | open |
 | functional ECO | proved and signed off | RTL patch, model option, 5 cases, ECO run list 11 of 11 on the bench, make targets and sign-off configuration; no ECO on a routed database | bench on the ECO revision (RTL of 114ed03) | open |
 
-Rows without another run name come from commit cd4d11e (r17 pass D), the last signed-off pass, on the first floorplan.
+Rows without another run name come from commit cd4d11e (r17 pass D), the last signed-off pass, on the first floorplan. r24's partial sign-off ran on the layout of commits 4a62a13 (to global placement) and 5502979 with the route and ECO stages of 9a56afb; its checks that had not reported at landing (drc, lvs, routing, clocks, mutants and others) are not in this table.
 
 ## Building and testing
 
