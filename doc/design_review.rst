@@ -42,7 +42,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - A code about 45 dB below the strongest rounds T_kk to 0 while its cross terms stay nonzero, and the saturated reciprocal corrupts every later block, g_k and keep bit.
      - serious
      - Pivot floor at 2^-10 of T0_max. Below it the reciprocal is 0, the code is dead, its mask bit clears at once and its keep bit is 0.
-     - cases weak_45db, zero_response and mid_death in run pivots
+     - cases weak_45db (one response 45 dB down and twelve exactly zero) and mid_death in run pivots
      - fixed, passes
    * - DR4
      - DONE before the output drains lets the next START overwrite CB and SOL under unread symbols when sym_ready stays low.
@@ -90,7 +90,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - The compacted copy of COR had no phase, no cycles and too little space.
      - minor
      - No copy. A 16-entry table maps compacted index to code.
-     - cases drop_first in run reset_jd, drop_middle in run reset_both, drop_last in run codes, and the drops in middle codes of run workload
+     - cases drop_first in run reset_jd, drop_middle in run reset_both, out_saturate in run codes, and the drops in middle codes of run workload
      - fixed, passes
    * - DR12
      - With an empty surviving mask, refactor and solve 2 run on nothing and sym_last is never sent.

@@ -19,8 +19,9 @@ tests/cases holds one folder a case in the format of tests/cases/format.rst.
 Unless the table says otherwise, FIELD_BASE is the reset value, THRESHOLD is 16 times 2.5 times the chip noise power, and OUT_SHIFT places the symbols of a strong code near 2^12.
 Rows gives the stored block rows of the forward factor, the backward recursion and the refactor.
 The generator checks that each case's status is the one its name claims.
-Most directed cases give responses to three to six codes only, so that their slots take a quarter to a third of the cycles of a full one in the testbench.
-The workload cases, no_drop, low_snr, m_max, noise_dead, death_backward and death_last_row carry the full load, because their behaviour needs it.
+Most directed cases give responses to three to eight codes only, so that their slots take a quarter to a third of the cycles of a full one in the testbench.
+The workload cases, no_drop, low_snr, m_max and death_last_row carry the full load, because their behaviour needs it.
+The testbench does not play drop_last and zero_response, because out_saturate drops the last code and the twelve codes of weak_45db without a response are dead at their first pivot.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +58,9 @@ The workload cases, no_drop, low_snr, m_max, noise_dead, death_backward and deat
      - 3
      - 3 3 3
    * - drop_middle
-     - codes 2, 6, 7, 9, 12 and 15 have responses and code 7 carries noise only, a short slot for the run of both resets
-     - 92440052
-     - 5
+     - codes 2, 7, 12 and 15 have responses and code 7 carries noise only, a short slot for the run of both resets
+     - 90040032
+     - 3
      - 3 3 3
    * - drop_last
      - codes 3, 8, 12 and 15 have responses and code 15 carries noise only
@@ -97,14 +98,14 @@ The workload cases, no_drop, low_snr, m_max, noise_dead, death_backward and deat
      - 16
      - 5 5 0
    * - noise_below
-     - codes 1, 3, 5, 8, 12 and 14 have responses at 3 dB, code 5 noise only, its power 0.2 dB below the keep boundary (THRESHOLD 2,394,166); at 3 dB code 5 lies within 12 dB of the strongest code, so the ECO revision keeps the same codes
-     - 510a0052
-     - 5
+     - codes 1, 5, 8 and 14 have responses at 3 dB, code 5 noise only, its power 0.2 dB below the keep boundary (THRESHOLD 2,832,310); at 3 dB code 5 lies within 12 dB of the strongest code, so the ECO revision keeps the same codes
+     - 41020032
+     - 3
      - 3 3 3
    * - noise_above
-     - the same slot, 0.2 dB above the boundary (THRESHOLD 2,183,506)
-     - 512a0062
-     - 6
+     - the same slot, 0.2 dB above the boundary (THRESHOLD 2,583,097)
+     - 41220042
+     - 4
      - 3 3 0
    * - single_code
      - codes 6 and 13 have responses and only code 13 is active, so the refactor runs over one code, whose own pivots alone decide when it settles (after three rows)
@@ -117,27 +118,27 @@ The workload cases, no_drop, low_snr, m_max, noise_dead, death_backward and deat
      - 10
      - 4 4 3
    * - base_wrap
-     - FIELD_BASE 800 and 300, so field 1 wraps past address 1023, and codes 2, 4, 7, 8, 9 and 13 have responses with code 8 carrying noise only, a short slot for the back-pressure run
-     - 22940052
-     - 5
+     - FIELD_BASE 800 and 300, so field 1 wraps past address 1023, and codes 2, 8, 9 and 13 have responses with code 8 carrying noise only, a short slot for the back-pressure run
+     - 22040032
+     - 3
      - 4 4 4
    * - noise_dead
-     - code 5 response 27 dB below the others, live in both factors but dead at the noise pivot
-     - ffdf00fa
-     - 15
-     - 5 5 4
+     - codes 4 to 8, 12 and 14 have responses on three paths at a chip SNR of 8 dB, code 5's 29.4 dB below the others, live in both factors (0.09 dB above the floor) but dead at the noise pivot (0.07 dB below it), with a noise-enhanced power 18 dB above the strongest live code
+     - 51d00062
+     - 6
+     - 3 3 3
    * - death_backward
-     - code 2 response 28 dB below the others, its pivot 0.20 dB above the floor in every forward row and 0.13 dB below it at backward row 1, code 9 noise only 0.15 dB below the keep boundary (THRESHOLD 400,975)
-     - fdfb00ea
-     - 14
-     - 5 5 5
+     - codes 1, 2, 5, 6, 8, 9 and 10 have responses at a chip SNR of 0 dB, code 2's 29 dB below the others, its pivot at least 0.09 dB above the floor in every forward row and 0.13 dB below it at backward row 1, code 9 noise only, THRESHOLD 13,386,168 with the symbol powers of codes 1, 6 and 10 placing them 0.01 dB above their keep boundaries and codes 5 and 8 0.09 dB below theirs
+     - 04420032
+     - 3
+     - 3 4 3
    * - death_last_row
      - 16 codes on two equal paths 15 chips apart, code 1 response 27.86 dB below the others and dead at row 4, the last forward row (0.09 dB above the floor at row 3, 0.08 dB below at row 4), codes 10 and 15 noise only, code 10 0.15 dB below the keep boundary (THRESHOLD 1,020,894)
      - 7bfd00da
      - 13
      - 5 5 5
    * - out_saturate
-     - codes 0, 1, 6 and 11 have responses and code 1 carries noise only, OUT_SHIFT 4 above the nominal value, 264 saturated symbol components
+     - codes 0, 6, 11 and 15 have responses and code 15 carries noise only, OUT_SHIFT 4 above the nominal value, 264 saturated symbol components
      - 08410032
      - 3
      - 3 3 3
@@ -152,10 +153,12 @@ The workload cases, no_drop, low_snr, m_max, noise_dead, death_backward and deat
      - 4
      - 2 2 0
 
-STATUS.UNSETTLED is set in 6 of the 24 cases, all of them at full load, because there a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
+STATUS.UNSETTLED is set in 4 of the 24 cases, all of them at full load, because there a channel of three or more paths usually misses the settling rule within five rows (10 of 12 random slots).
 
 In death_backward and death_last_row, the generator also forms N with B or B' addressed through a mask other than the block's own (by rows, by columns or both, for every mask in the slot that differs from it) and checks that each such misread that moves a G value changes at least one keep decision.
-Reading B' over the live mask in death_backward flips 8 keep bits, and reading B over the live mask in death_last_row flips 9.
+Reading B' over the live mask in death_backward flips one keep bit and reading B over its backward live mask four, and reading B over the live mask in death_last_row flips 9.
+death_backward has seven responses only, so these misreads move G by 0.8 dB at most, and its THRESHOLD and symbol powers place every active code within 0.1 dB of its keep boundary, alternately above and below, so that such a move still changes a keep decision.
+With fewer than 16 responses the pivots of the last forward rows converge too closely (0.01 dB apart) for death_last_row's code to pass the floor between them.
 A misread by columns alone only reorders the terms of each sum when the reader's mask holds every stored column, and then nothing changes.
 
 ECO revision cases
@@ -456,7 +459,7 @@ Saturation appears only for codes whose response is far below the strongest, as 
      -
 
 A code becomes dead at the first pivot about 30 dB below the strongest, as the floor of 2^-10 of T0_max intends, and at the noise pivot about 1 dB earlier.
-Between 24 and 30 dB its noise-enhanced estimate exceeds the output range at the nominal OUT_SHIFT, and in the case noise_dead (27 dB) eight components of x saturate in solve 1.
+Between 24 and 30 dB its noise-enhanced estimate exceeds the output range at the nominal OUT_SHIFT, and in the case death_backward (29 dB) 27 components of x saturate in solve 1.
 These codes are far below any useful threshold, so the saturation does not change a keep bit in the cases.
 W, with 10 fractional bits, saturates at 32 only when a noise pivot lies within a factor of two above the floor and T0_max is below 16,384, and the measured effect on g_k is at most 0.2 dB.
 

@@ -279,8 +279,8 @@ def build_cases():
     cases.append(workload("drop_first", 110, [3, 9, 14], [0, 2, 6], [0, -2, -5], 18.0,
                           "four codes with responses, code 0 carries noise only", live=[0, 3, 9, 14]))
     # a short slot, because the run of both resets plays it up to four times
-    cases.append(workload("drop_middle", 111, [2, 6, 9, 12, 15], [0, 3, 5], [0, -3, -4], 12.0,
-                          "six codes with responses, code 7 carries noise only", live=[2, 6, 7, 9, 12, 15]))
+    cases.append(workload("drop_middle", 111, [2, 12, 15], [0, 3, 5], [0, -3, -4], 12.0,
+                          "four codes with responses, code 7 carries noise only", live=[2, 7, 12, 15]))
     cases.append(workload("drop_last", 112, [3, 8, 12], [0, 1, 8], [0, -2, -6], 12.0,
                           "four codes with responses, code 15 carries noise only", live=[3, 8, 12, 15]))
     cases.append(workload("no_drop", 113, all_codes, [0, 2, 5], [0, -3, -6], 15.0, "all 16 codes active and kept"))
@@ -322,9 +322,9 @@ def build_cases():
 
     for name, offset_db in (("noise_below", 0.2), ("noise_above", -0.2)):
         # at 3 dB the noise-only code lies within 12 dB of the strongest, so the ECO revision keeps it too
-        slot = workload(name, 119, [1, 3, 8, 12, 14], [0, 2, 6], [0, -3, -6], 3.0,
-                        f"codes 1, 3, 8, 12 and 14 active at 3 dB, code 5 noise only, mean power {abs(offset_db)} dB "
-                        f"{'below' if offset_db > 0 else 'above'} the threshold", live=[1, 3, 5, 8, 12, 14])
+        slot = workload(name, 119, [1, 8, 14], [0, 2, 6], [0, -3, -6], 3.0,
+                        f"codes 1, 8 and 14 active at 3 dB, code 5 noise only, mean power {abs(offset_db)} dB "
+                        f"{'below' if offset_db > 0 else 'above'} the threshold", live=[1, 5, 8, 14])
         slot.threshold_offset_db = offset_db
         cases.append(slot)
 
@@ -336,24 +336,36 @@ def build_cases():
     slot.threshold = int(round(16 * 1.6 * slot.noise_power))
     cases.append(slot)
 
-    # six codes keep the slot short for the back-pressure run that plays it twice
-    cases.append(workload("base_wrap", 122, [2, 4, 7, 9, 13], [0, 6], [0, -2], 12.0,
-                          "six codes with responses, code 8 noise only, field 1 wraps past the buffer end, field 2 below it",
-                          field_base=(800, 300), live=[2, 4, 7, 8, 9, 13]))
+    # four codes keep the slot short for the back-pressure run that plays it twice
+    cases.append(workload("base_wrap", 122, [2, 9, 13], [0, 6], [0, -2], 12.0,
+                          "four codes with responses, code 8 noise only, field 1 wraps past the buffer end, field 2 below it",
+                          field_base=(800, 300), live=[2, 8, 9, 13]))
 
-    rng = np.random.default_rng(124)
+    # seven responses at a chip SNR of 8 dB still leave code 5's noise-enhanced power 18 dB above the strongest live code
+    rng = np.random.default_rng(291)
     gains = [0.0] * jd.CODES
-    gains[5] = -27.0
-    b = quantize_responses(standard_responses(rng, [0, 1, 5], [0, -3, -6], gains))
-    slot = Slot("noise_dead", "code 5 response 27 dB below the others, dead at the noise pivot only", b,
-                all_codes, 15.0, 124)
+    gains[5] = -29.365
+    b = standard_responses(rng, [0, 3, 7], [0, -3, -6], gains)
+    live = [4, 5, 6, 7, 8, 12, 14]
+    b[[k for k in all_codes if k not in live]] = 0
+    slot = Slot("noise_dead", "seven codes with responses, code 5's 29.4 dB below the others, dead at the noise pivot only",
+                quantize_responses(b), live, 8.0, 291)
     transmit(slot, rng)
     cases.append(slot)
 
-    # code 2 clears the floor in every forward row but not at backward row 1, so B' of the last backward row has no code 2
-    slot = weak_slot("death_backward", 35, [0, 2, 5, 13], [0, 0, -0.6, -5.7], 2, -28.0, without(9), 15.0,
-                     "code 2 response 28 dB below the others, dead from backward row 1, code 9 noise only")
-    slot.threshold_offset_db = 0.15
+    # code 2 clears the floor in every forward row but not at backward row 1, so B' of the last backward row has no code 2.
+    # Seven responses give misreads of B and B' only small changes of G, so the symbol powers put codes 1, 6 and 10 just
+    # above their keep boundaries and codes 5 and 8 just below theirs, where such a change still flips a keep bit.
+    rng = np.random.default_rng(604)
+    gains = [0.0] * jd.CODES
+    gains[2] = -29.0123
+    b = standard_responses(rng, [0, 3, 7], [0, -1, -4], gains)
+    live = [1, 2, 5, 6, 8, 9, 10]
+    b[[k for k in all_codes if k not in live]] = 0
+    slot = Slot("death_backward", "seven codes with responses at a chip SNR of 0 dB, code 2's 29 dB below the others, "
+                "dead from backward row 1, code 9 noise only", quantize_responses(b), [k for k in live if k != 9], 0.0,
+                604, threshold=13386168, symbol_db={1: -0.997, 5: 2.013, 6: 0.641, 8: 0.716, 10: -0.481})
+    transmit(slot, rng)
     cases.append(slot)
 
     # code 1 crosses the floor at row 4, the last stored row, so B of that row keeps code 1's row and column
@@ -376,8 +388,9 @@ def build_cases():
                                    False, 11, 5.0, "eight responses on paths 0 and 12 chips, code 2 29.2 dB below "
                                    "the others and dead at row 3 of 5, code 11 noise only at its keep boundary"))
 
+    # the noise-only code is the last one, so this slot also gives the codes run its drop at the last code
     slot = workload("out_saturate", 123, [0, 6, 11], [0, 2], [0, -3], 12.0,
-                    "output scale that saturates symbols, code 1 noise only", live=[0, 1, 6, 11])
+                    "output scale that saturates symbols, code 15 noise only", live=[0, 6, 11, 15])
     slot.out_shift += 4
     cases.append(slot)
 
@@ -648,6 +661,10 @@ def claims(slot, result):
     if name in ("weak_45db", "zero_response"):
         weak = 6 if name == "weak_45db" else 10
         checks.append(result.live == slot.active and result.forward.rows[0].dead[weak])
+    if name == "weak_45db":
+        # the codes without a response stand in for zero_response in the pivots run
+        zero = [k for k in range(jd.CODES) if not np.any(slot.responses[k])]
+        checks.append(len(zero) == 12 and all(result.forward.rows[0].dead[k] for k in zero))
     if name == "mid_death":
         first = result.forward.rows[0]
         checks.append(not first.dead[12] and result.forward.rows[1].dead[12] and dropped == inactive)
@@ -656,7 +673,7 @@ def claims(slot, result):
     if name == "death_backward":
         died = [row.index for row in result.backward.rows if row.dead.get(2)]
         checks.append(2 in result.live and died == [1] and result.backward.count > 2
-                      and result.noise["dead"][2] and dropped == [2, 9])
+                      and result.noise["dead"][2] and [k for k in result.live if k not in keep] == [2, 5, 8, 9])
     if name == "death_last_row":
         died = [row.index for row in result.forward.rows if row.dead.get(1)]
         checks.append(died == [result.forward.count - 1] and dropped == [1, 10, 15])
@@ -678,7 +695,10 @@ def claims(slot, result):
                       and [k for k in result.live if not faulty[k]] == [slot.boundary_code]
                       and run(slot, eco=True).status == result.status)
     if name == "noise_dead":
-        checks.append(5 in result.live and result.noise["dead"][5] and dropped == [5])
+        # a P_max that took code 5 in would drop every live code on the ECO revision
+        power = result.ranking["power"]
+        checks.append(5 in result.live and result.noise["dead"][5] and [k for k in result.live if k not in keep] == [5]
+                      and all(16 * power[k] < power[5] for k in result.live if k != 5))
     if name == "single_code":
         checks.append(keep == [13] and result.refactor is not None and result.refactor.count >= 3)
     if name == "out_saturate":

@@ -1136,9 +1136,8 @@ module camrose_jd_tb;
 
   // the first code is dropped in reset_jd, middle codes in the workload and reset_both, none in pivots and reset_ctl
   task automatic test_codes();
-    run_case("drop_last", READY_ALWAYS, 1'b0);
-    covered("a drop at the last code");
     run_case("out_saturate", READY_RANDOM, 1'b1);
+    covered("a drop at the last code");
     covered("soft symbols saturated at both limits");
     run_case("noise_dead", READY_RANDOM, 1'b0);
     covered("a code dead at the noise pivot, output by the first solve and dropped");
@@ -1184,8 +1183,8 @@ module camrose_jd_tb;
   endtask
 
   task automatic test_pivots();
-    run_case("weak_45db", READY_ALWAYS, 1'b0);
-    run_case("zero_response", READY_RANDOM, 1'b1);
+    // the twelve codes of weak_45db without a response are dead at their first pivot as well
+    run_case("weak_45db", READY_RANDOM, 1'b1);
     covered("a response 45 dB down and a response exactly zero");
     run_case("mid_death", READY_ALWAYS, 1'b0);
     covered("a code dying mid-factorization");
@@ -1760,8 +1759,8 @@ module camrose_jd_tb;
       ready_mode = READY_RANDOM;
       ready_percent = 30 + random_below(70);
       start_slot(case_registers[1]);
-      // drop_middle computes from the end of its load to about cycle 16,500
-      delay = point == 0 ? random_below(800) : 800 + random_below(16000);
+      // drop_middle computes from the end of its load to about cycle 14,200
+      delay = point == 0 ? random_below(800) : 800 + random_below(12500);
       polling = 1'b1;
       fork
         begin
@@ -2089,7 +2088,7 @@ module camrose_jd_tb;
   endtask
 
   // a zero slot with the given reset offset from its first read, around the DONE status transfer
-  task automatic status_under_reset(bit jd, longint start_offset, int offset, longint irq_offset);
+  task automatic status_under_reset(bit jd, longint start_offset, int offset);
     logic [31:0] status;
     logic [31:0] flags;
     logic [31:0] error;
@@ -2098,12 +2097,14 @@ module camrose_jd_tb;
     realtime end_earliest;
     realtime end_latest;
     bit done_delivered;
+    bit reset_started;
     int reads_at_reset;
     step = $sformatf("[DONE status, %s at offset %0d] ", jd ? "rst_jd_n" : "rst_ctl_n", offset);
     clear_flags();
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
     start_slot(SWEEP_FIELD_BASE);
     irq_time = 0;
+    reset_started = 1'b0;
     fork
       begin
         while (read_count == 0 && !failed)
@@ -2114,13 +2115,16 @@ module camrose_jd_tb;
         else
           wait_ctl_cycles(offset);
         reads_at_reset = read_count;
+        reset_started = 1'b1;
         pulse_resets(jd, !jd, RESET_NS);
         release_time = $realtime;
       end
+
+      // an interrupt seen after the reset asserts is never counted as delivered, so the watch ends there
       begin
         while (read_count == 0 && !failed)
           @(jd_tick);
-        while (reg_irq !== 1'b1 && jd_cycle - first_read_cycle < irq_offset + 200 && !failed)
+        while (reg_irq !== 1'b1 && !reset_started && !failed)
           @(ctl_tick);
         if (reg_irq === 1'b1)
           irq_time = $realtime;
@@ -2196,7 +2200,7 @@ module camrose_jd_tb;
     $display("DONE interrupt %0d clk_jd cycles after the first read; sweep from %0d", irq_offset, start_offset);
     for (int offset = 0; offset <= 46 && !failed; offset++)
       if (offset >= 20 || offset % 4 == 0)
-        status_under_reset(1'b1, start_offset, offset, irq_offset);
+        status_under_reset(1'b1, start_offset, offset);
     step = "";
     $display("rst_jd_n around the DONE status transfer: %0d ended with DONE, %0d aborted", outcome_count[0], outcome_count[2]);
     clear_outcomes();
@@ -2205,7 +2209,7 @@ module camrose_jd_tb;
     start_offset = irq_offset > 64 ? irq_offset - 64 : 0;
     for (int offset = 0; offset <= 34 && !failed; offset++)
       if (offset >= 8 || offset % 4 == 0)
-        status_under_reset(1'b0, start_offset, offset, irq_offset);
+        status_under_reset(1'b0, start_offset, offset);
     step = "";
     $display("rst_ctl_n around the DONE status transfer: %0d with a DONE interrupt, %0d without", outcome_count[0], outcome_count[3]);
     clear_outcomes();

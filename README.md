@@ -42,7 +42,7 @@ The RTL was frozen at 32589c5; seven changes have followed the freeze, each with
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r12 (sign-off bench check) | met |
-| testbench runs on RTL | all pass | 12 of 12 runs, including moved_column (DR29) and the DR23 cases; 52 s of simulation in r36e's sign-off bench check on an unloaded machine, 81.5 s on a loaded one, against the 40 s asked for | make bench on commit 8eee33d; sign-off bench check in CI at 8eee33d | met; run time open |
+| testbench runs on RTL | all pass | 12 of 12 runs, including moved_column (DR29) and the DR23 cases; 32.3 s of simulation in the sign-off bench check beside other jobs, against the 40 s asked for (38.1 s for fb37047 in the same conditions, 52 s in r36e's check) | sign-off bench check (`--only bench,coverage -j 2`) and make bench on the commit after fb37047 | met |
 | cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace on the RTL of 114ed03 (make bench, 11 of 11) | met |
 | clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.733 ns, TNS -36.7 ns with the lane buffers (r38); -0.741 ns, TNS -77.2 ns with the pivot fix, worst the sequencer's context_key[16] to a port's address (r36); -1.079 ns, TNS -123.0 ns before it (r35, r34) | r38, r36, r35 | missed with the fitted RC |
 | setup, every mode and corner, routed | 0 | -0.707 ns at slow in func (43 of 27,675 endpoints, 12.8 ns, worst the sequencer's context_key[16] to a port's address) with a recovery miss of -1.024 ns (83 endpoints) in r38; -1.352 ns (109 endpoints, 42.6 ns, worst into lane 3) with recovery met in r36e; -1.137 ns in r35; -1.682 ns in r26 | r38, r36e, r35 and r26 sign-off slack checks | open |
@@ -63,8 +63,8 @@ The RTL was frozen at 32589c5; seven changes have followed the freeze, each with
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r26 sign-off equiv check | met |
 | equivalence, RTL to routed netlist | proved | passes on the routed netlist (7 of 7 items, part of the compare points on 20,000 random cycles, all in the sequencer; scan_en and test_mode at 0) | r36e and r26 sign-off rtl checks | met |
 | clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r26 sign-off crossings check | met |
-| coverage | 90% lines and branches | 99.14% and 97.97% (a2ada98); 99.13% and 97.97% (r12) | sign-off coverage check at commit a2ada98; passes in r17 pass D, r19, and CI at 90b96a6 (3 of 3 items) | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 100 (99 since the pivot change, the same mutant; make check on a clean clone at b999cd0) | r26 sign-off mutants check; CI at 8eee33d | met |
+| coverage | 90% lines and branches | 99.16% and 98.06% at fb37047 and with the shorter cases after it; 99.14% and 97.97% (a2ada98); 99.13% and 97.97% (r12) | sign-off coverage check at fb37047 and the commit after it, and at a2ada98; passes in r17 pass D, r19, and CI at 90b96a6 (3 of 3 items) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 100 (99 since the pivot change, the same mutant; make check on a clean clone at b999cd0) | r26 sign-off mutants check; CI at 8eee33d; sign-off mutants check with the shorter cases after fb37047 (the same result) | met |
 | power, workload run at typical | reported | 92.0 mW (r36e); 90.5 mW (r26; clock 22.1 mW, macros 4.4 mW, leakage 0.03 mW) | r36e and r26 sign-off power checks | reported |
 | CI time | 20 minutes aimed at | 1,133 s on a clean clone here with an empty HOME at commit cf08116 (the lane buffers and the sequencer's decode cut merged), beside two sign-offs and a detailed route; 906 s at b999cd0; 1,171 s in the project's CI at commit e93fa25 | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, slack, electrical and record open (r36e); r38: slack (setup -0.707 ns and recovery -1.024 ns) and electrical open, 24 further checks passed (drc, lvs, ir, rtl among them) and gatesim, mutants and goals not yet reported when this was written; r35: ended by the OOM killer; r26: SIGNOFF FAIL with 26 passed | r36e, r38, r35, r26 | open |
@@ -100,31 +100,39 @@ Other targets: `make bench`, `make units`, `make cases`, `make groute` (global r
 ### Testbench run time
 
 The sign-off command asks for all bench runs together under 40 s, because gatesim and mutants repeat them.
-The table gives each run's simulated clk_jd cycles and the simulator's own CPU time in the sign-off bench check (`signoff run ... --only bench,coverage -j 2`), before at commit fd65894 and after at commit a2ada98, both measured on this machine beside other jobs (load average 14 and 20), so the times carry about 20% of noise and the cycles are exact.
+The table gives each run's simulated clk_jd cycles and Verilator wall time in the sign-off bench check (`signoff run ... --only bench,coverage -j 2`), at commit fb37047 and now, both measured on this machine beside other jobs (load average 9 to 11 and 12 to 13), so the times carry 20% of noise or more (registers and sweep_response took longer with the same cycles) and the cycles are exact.
+Coverage is the same in both, 99.16% of lines and 98.06% of branches.
 
-| run | clk_jd cycles, fd65894 | clk_jd cycles, a2ada98 | CPU s, fd65894 | CPU s, a2ada98 |
+| run | clk_jd cycles, fb37047 | clk_jd cycles, now | s, fb37047 | s, now |
 |---|---|---|---|---|
-| workload | 230,276 | 230,277 | 18.2 | 19.2 |
-| codes | 280,466 | 170,119 | 27.8 | 13.9 |
-| pivots | 354,570 | 208,842 | 32.8 | 18.0 |
-| stalls, seed 1 | 49,616 | 49,617 | 3.6 | 3.7 |
-| registers | 35,422 | 35,423 | 2.8 | 2.6 |
-| reset_jd | 99,521 | 57,145 | 8.4 | 4.8 |
-| reset_ctl | 48,589 | 48,590 | 3.2 | 4.0 |
-| reset_both, seed 1 | 50,747 | 50,748 | 4.7 | 3.9 |
-| sweep_start | 41,364 | 41,365 | 3.3 | 3.6 |
-| sweep_response | 16,059 | 16,060 | 1.3 | 1.6 |
-| sweep_status | 89,647 | 68,251 | 7.6 | 6.1 |
-| all runs | 1,296,277 | 976,437 | 113.6 | 81.5 |
+| workload | 230,277 | 230,277 | 7.7 | 7.8 |
+| codes | 170,119 | 112,946 | 5.5 | 3.5 |
+| pivots | 208,842 | 153,294 | 7.4 | 5.1 |
+| moved_column | 66,404 | 66,404 | 2.5 | 2.2 |
+| stalls, seed 1 | 49,617 | 40,726 | 1.6 | 1.4 |
+| registers | 35,423 | 35,423 | 1.1 | 1.4 |
+| reset_jd | 57,145 | 57,145 | 2.5 | 2.0 |
+| reset_ctl | 48,590 | 48,590 | 1.7 | 1.9 |
+| reset_both, seed 1 | 50,748 | 39,040 | 2.5 | 2.1 |
+| sweep_start | 41,365 | 41,365 | 1.4 | 1.3 |
+| sweep_response | 16,060 | 16,060 | 0.5 | 1.0 |
+| sweep_status | 68,251 | 59,493 | 3.7 | 2.5 |
+| all runs | 1,042,841 | 900,763 | 38.1 | 32.3 |
 
-The simulation runs at about 12,000 clk_jd cycles a second whether the datapath is busy or idle, with three evaluations a cycle (both clk_jd edges and one clk_ctl edge on average).
+The simulation runs at about 28,000 clk_jd cycles a second in the sign-off check on this machine (900,763 cycles in 32.3 s), whether the datapath is busy or idle, with three evaluations a cycle (both clk_jd edges and one clk_ctl edge on average).
 A profile of the sign-off check's own build (perf, run reset_ctl) puts 57% of the time in Verilator's active region, where the clock gates' latches, the gated clocks and the logic of their enables are evaluated at every clock edge, 30% in the registers and the logic behind them, 6% in trigger evaluation and about 1% in the testbench's own processes.
 The sign-off check simulates the kit's clock gate from its Liberty function and allows its own models only for delay lines, oscillators and the project's own cells, so the clock gate keeps that model in its runs.
 `make bench` compiles a functional view of the same cell (tb/clock_gate_cell.v) instead of the kit's table primitive, which takes 45% off its run time (reset_ctl in 3.1 s instead of 5.6 s), and -O1, which shortens its build from about 150 s to 115 s.
 
-The time was taken from the directed cases: nine of them (drop_first, drop_last, weak_45db, zero_response, mid_death, noise_below, noise_above, single_code and out_saturate) now give responses to three to six codes and take 11,600 to 17,900 cycles a slot instead of 34,000 to 57,000, and sweep_status plays every reset offset near the DONE status transfer and every fourth one before it.
-All runs together still take about twice the 40 s.
-The workload's four slots at full load take 230,000 cycles (about 19 s) and stay as they are, because they measure the slot time and give the activity for power, and four cases stay at full load because their behaviour needs it, which together take about 203,000 more cycles: noise_dead, whose dead code must reach a power far above the live codes for the ECO revision's P_max rule (with three to six codes it stayed only 8 to 10 dB above them, too little for a wrong P_max to drop any live code), death_backward and death_last_row, which were seen to fail on the RTL before the DR23 fix and for which a short search over eight sets of four to nine codes found no smaller slot that keeps the generator's claims, and m_max, which fills 245 words of each factor bank.
+Most directed cases give responses to three to eight codes and take 11,600 to 19,900 cycles a slot.
+noise_dead has seven responses at a chip SNR of 8 dB, where its dead code's noise-enhanced power still ends 18 dB above the strongest live code, as the ECO revision's P_max rule needs.
+drop_middle, base_wrap, noise_below and noise_above have four responses each, and reset_both draws its reset points over drop_middle's shorter computation.
+The codes run takes its drop at the last code from out_saturate, whose noise-only code is code 15, and the pivots run takes its exactly zero responses from the twelve codes of weak_45db that have none, so drop_last and zero_response are not played.
+In sweep_status the watch for the DONE interrupt ends when the reset is asserted, since a later interrupt never counts as delivered.
+death_backward has seven responses at a chip SNR of 0 dB, and its THRESHOLD and symbol powers place each active code within 0.1 dB of its keep boundary, so that every misread of B or B' that moves G, which with few codes moves it by 0.8 dB at most, still flips a keep bit.
+Like the full-load case that it replaces, it fails on the RTL before the DR23 fix (114ed03's parent) at its first symbol, while drop_first passes there.
+The workload's four slots at full load take 230,000 cycles and stay as they are, because they measure the slot time and give the activity for power.
+Two cases stay at full load because their behaviour needs it, which together take about 97,000 more cycles: death_last_row, whose code must pass the floor between the last two forward rows, which with fewer than 16 responses converge to within 0.01 dB of each other, and m_max, which fills 245 words of each factor bank and is the only played slot that keeps all 16 codes.
 
 ## Open items
 
@@ -138,7 +146,7 @@ The workload's four slots at full load take 230,000 cycles (about 19 s) and stay
 - Clock tree: on r26's sign-off SPEF the insertion delay is met (clk_jd 2.399 ns). Its 0.829 ns of flop skew counted the SRAM clock pins and their 0.6 ns lead; the check now reports the flops apart, 0.190 ns on r35's tree with placement parasitics against the 0.3 ns aimed at (runs/r37_flop_skew.rst). A finer balancing (branch h29-skew, 0.182 ns) is not in the flow, since it costs hold margin and has not been routed.
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - FR2 (north gap net count), FR8 (TopMetal1 density) and FR9 (DRC at the abutting macro pairs) wait on a routed sign-off of the new floorplan; FR11 is missed (273 nets over 200 um beyond their box in r24 against about 75). FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
-- The testbench's runs take about 81 s of simulation in the sign-off bench check against the 40 s that the command asks for (114 s before commit c2f2a57); the rest is the workload and the cases that need the full load (see Testbench run time).
+- The testbench's runs take 32.3 s of simulation in the sign-off bench check (38.1 s for fb37047 in the same conditions), under the 40 s asked for with 7.7 s of margin for a more heavily loaded machine. The workload, death_last_row and m_max keep their full load and take 327,000 of the 901,000 cycles (see Testbench run time).
 - Mutant survivors: 99 (numbered 100 before the pivot change; the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
