@@ -10,6 +10,14 @@ proc extract_scaled {prefix} {
     set ::process_corner_defined 1
   }
   set block [ord::get_db_block]
+  # Placement estimates first, from the fitted layer RC of each corner, so that a net that the
+  # repairs add or change after this gets an estimate of its wire; the extraction read after it
+  # replaces the estimate of every routed net (r38's database read -0.822 ns either way). Without
+  # it the repairs sized their new nets on wire-load models (EST-0027): r38's ECO buffered the
+  # synchronized reset with a sg13g2_buf_1 that drove 534.5 fF after routing, which failed
+  # recovery by 1.024 ns at sign-off. On the same database, with the estimate, repair_design put
+  # sg13g2_buf_8 and sg13g2_buf_2 cells on four and three of those nets and resized three drivers.
+  estimate_parasitics -placement
   set routed {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -31,16 +31,33 @@ proc children {module} {
   }
   return $found
 }
+# A unit with no register, memory or instance of its own is combinational logic inside its parent:
+# it is flattened into the parent before mapping, so that constants at its inputs fold. Kept as a
+# module of its own, the write-back was mapped once for all five instances as a full 57-bit barrel
+# shifter, and the result path's fixed shift of 30 went through its mux levels (run r41's worst path
+# at global route, product_im_carry[8] into broadcast_data[24] through u_final_im).
+proc combinational_leaf {module} {
+  set own [tee -q -s result.string select -list $module/c:* $module/t:\$* %d]
+  set state [tee -q -s result.string select -list $module/t:\$*dff* $module/t:\$*dlatch* \
+    $module/t:\$mem* $module/t:\$*sr*]
+  return [expr {[string trim $own] eq "" && [string trim $state] eq ""}]
+}
 set units {}
+set dissolved {}
 set level [children $top]
 while {[llength $level] > 0} {
-  lappend units {*}$level
   set next {}
   foreach unit $level {
-    lappend next {*}[children $unit]
+    if {[combinational_leaf $unit]} {
+      lappend dissolved $unit
+    } else {
+      lappend units $unit
+      lappend next {*}[children $unit]
+    }
   }
   set level $next
 }
+puts "synth: combinational units flattened into their parents: [lsort -unique $dissolved]"
 foreach unit $units {
   rtlil::set_attr -mod -uint $unit keep_hierarchy 1
 }
