@@ -173,6 +173,26 @@ dict for {name net} $touched {
   }
 }
 
+# A net that keeps its pins can still lose part of its wire in the repairs: run r42's hold repair
+# reconnected the pins of reg_wdata[11] and reg_wdata[18], whose wires then joined the input buffer
+# to its diode but no longer reached the port, and the sign-off routing check found both open. Every
+# other net whose wire differs from the route stage's is routed again as well.
+set rewritten {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $wires_before $name]} {
+    continue
+  }
+  if {[dict get $wires_before $name] ne [route_key $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched $name $net
+    lappend rewritten $name
+  }
+}
+puts "eco: [llength $rewritten] nets with their pins kept and their wires changed, routed again: [lrange $rewritten 0 9]"
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
