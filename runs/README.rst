@@ -386,6 +386,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      -
      - 2.45 synthesized
+   * - r42_flat_write_back_and_eco_estimates
+     - branch r42 (91def65 on fb37047), empty build folder
+     - make signoff (8 threads): SIGNOFF FAIL, 23 passed; routing, lvs and parasitics on two port nets left open by the ECO stage, antenna on one net, stale electrical row; slack open (setup -0.327 ns, 11 endpoints, 1.93 ns); no slew or capacitance miss
+     - -0.465 placed; -0.815 clock tree; -0.752 after repair; -0.559 at global route; -0.481 before and after the ECO stage (scaled extraction)
+     - -3.7 placed; -82.2 clock tree; -14.3 after repair; -15.6 at global route; -3.7 final
+     - +0.108 slow, +0.008 fast final; sign-off +0.023 fast
+     - 0
+     - 0 (router and ECO stage), 38 clock nets changed by the ECO
+     - 2.43 synthesized (79,835 cells)
    * - h28_lane_buffers
      - fded07b
      - global placement to global route with the outer lanes' own buffers moved into their pockets (make place and make grt, THREADS=3, on r35's synthesis, floorplan and grid)
