@@ -84,8 +84,8 @@ Commit 1c4e463 routes again every net whose wire differs from the route stage's 
 The antenna net is left from the route stage: the ECO stage's two antenna rounds each put diodes beside fanout60042 (ANTENNA_519 and ANTENNA_520 in the rows above it), and the Metal2 piece at its input still reads 227.8 against 200, so the diodes' connections do not reach that piece; its geometry has not been read further.
 
 The other 23 checks pass, among them drc (without the kit's extra rules, 1,140 s), rtl, gatesim (24 of 24), mutants, ir, power (89.8 mW) and goals.
-The own checks: the reset check and the clock-tree check pass (clk_jd 2.323 ns insertion at most, flops 2.021 to 2.323 ns, a skew of 0.302 ns, SRAMs 0.52 to 0.62 ns ahead of the flops' mean; clk_ctl 0.940 ns, flop skew 0.105 ns).
-The run was stopped when it reached the functional ECO, which r42b repeats on the mended base; the scan-shift check had started.
+The own checks pass: the reset check, the clock-tree check (clk_jd 2.323 ns insertion at most, flops 2.021 to 2.323 ns, a skew of 0.302 ns, SRAMs 0.52 to 0.62 ns ahead of the flops' mean; clk_ctl 0.940 ns, flop skew 0.105 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,129 shift cycles, no mismatch).
+The run was stopped when it reached the functional ECO, which r42b repeats on the mended base.
 The run of the kit's extra DRC rules on this GDS was stopped after 25 minutes to free the machine for r42b.
 
 The picture runs/r42_final.png is r42's final DEF (scripts/layout_picture.py).
