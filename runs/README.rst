@@ -395,6 +395,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0 (router and ECO stage), 38 clock nets changed by the ECO
      - 2.43 synthesized (79,835 cells)
+   * - r42b_eco_rewired_nets
+     - 1c4e463 (sign-off at 8bd2188), on r42's stages up to the detailed route
+     - ECO stage, final stage and make signoff: SIGNOFF OPEN, 27 passed; antenna (one net), slack (setup -0.327 ns, 11 endpoints, 1.93 ns) and record open; routing, lvs and parasitics pass
+     - -0.481 before and after the ECO stage (scaled extraction); sign-off -0.327
+     - -3.7 final
+     - +0.105 slow, +0.007 fast final; sign-off +0.022 fast
+     - 0
+     - 0 (ECO stage), 22 clock nets changed by the ECO
+     - 2.43 synthesized (79,823 cells)
    * - h28_lane_buffers
      - fded07b
      - global placement to global route with the outer lanes' own buffers moved into their pockets (make place and make grt, THREADS=3, on r35's synthesis, floorplan and grid)

@@ -45,7 +45,7 @@ The RTL was frozen at 32589c5; seven changes have followed the freeze, each with
 | setup, every mode and corner, routed | 0 | -0.327 ns at slow in func, 11 of 27,692 endpoints by 1.93 ns, worst term[1] to g_fac[3].u_port.address[5] (r42b, r42); r41 -0.857 ns, r38 -0.707 ns, r36e -1.352 ns | r42b sign-off slack check | open |
 | hold, recovery and removal, every mode and corner | 0 | met: hold +0.022 ns at fast, recovery and removal met | r42b sign-off slack check (38 of 39 items) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items) | r42b sign-off electrical check | met |
-| clock insertion delay | 3.0 ns | clk_jd 2.323 ns at slow, clk_ctl 0.940 ns; flops 2.021 to 2.323 ns (skew 0.302 ns), the SRAMs 0.52 to 0.62 ns ahead of the flops' mean by design | scripts/check_clock_tree.tcl on r42's sign-off slow SPEF (the same tree and route as r42b) | met |
+| clock insertion delay | 3.0 ns | clk_jd 2.323 ns at slow, clk_ctl 0.940 ns; flops 2.021 to 2.323 ns (skew 0.302 ns), the SRAMs 0.52 to 0.62 ns ahead of the flops' mean by design | scripts/check_clock_tree.tcl on r42b's sign-off slow SPEF | met |
 | clock-pin slew at typical | 150 ps | every clock pin within the limit in both modes (16 items) | r42b sign-off clocks check | met |
 | synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 79,823 cells | r42b sign-off size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
