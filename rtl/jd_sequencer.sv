@@ -517,11 +517,18 @@ module jd_sequencer #(
   // the kind decode stays off its read requests and hence off the stall.
   logic [4:0] load_off_limit;
   logic [4:0] load_second_limit;
+  logic [4:0] load_off_next;
+  logic [4:0] load_second_next;
+
+  always_comb begin
+    load_off_next = (kind == KIND_NOISE) ? population(forward_mask[forward_count - 3'd2])
+                  : (active_row == 3'd0) ? 5'd0 : row_population[active_row - 3'd1];
+    load_second_next = (kind == KIND_NOISE) ? row_population[row_count - 3'd2] : 5'd0;
+  end
 
   always_ff @(posedge clk) begin
-    load_off_limit <= (kind == KIND_NOISE) ? population(forward_mask[forward_count - 3'd2])
-                    : (active_row == 3'd0) ? 5'd0 : row_population[active_row - 3'd1];
-    load_second_limit <= (kind == KIND_NOISE) ? row_population[row_count - 3'd2] : 5'd0;
+    load_off_limit <= load_off_next;
+    load_second_limit <= load_second_next;
   end
 
   assign context_stale = context_written || context_key != context_key_held;
@@ -852,6 +859,111 @@ module jd_sequencer #(
         load_finished = 1'b1;
     end
   end
+
+  // read lanes of a load term: the slot's lowest column against its part's limit
+  function automatic logic [LANES-1:0] load_lanes(input logic [3:0] position, input logic [4:0] off_bound,
+                                                  input logic [4:0] second_bound, input logic [3:0] column_bound);
+    logic [LANES-1:0] lanes;
+    logic [3:0]       lowest;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lowest = column_of(2'(lane), position[1:0]);
+      lanes[lane] = 1'b0;
+      if (position[3:2] == 2'd0)
+        lanes[lane] = {1'b0, lowest} < off_bound;
+      else if (position[3:2] == 2'd1)
+        lanes[lane] = {1'b0, lowest} < second_bound;
+      else if (position[3:2] == 2'd2)
+        lanes[lane] = lowest < column_bound;
+    end
+    return lanes;
+  endfunction
+
+  // The load step's read lanes are registered from the term of the next
+  // cycle: the following term after an advance, the same term after a stall,
+  // and term 0 on the way in, where only the first limit counts. The limits
+  // come from the inputs of their registers, because the barrier before a
+  // load can last one cycle.
+  logic [LANES-1:0] load_lanes_held;
+
+  always_ff @(posedge clk) begin
+    if (step != STEP_LOAD)
+      load_lanes_held <= load_lanes(4'd0, load_off_next, load_second_next, column);
+    else if (advance)
+      load_lanes_held <= load_lanes(load_next, load_off_next, load_second_next, column);
+    else
+      load_lanes_held <= load_lanes(term, load_off_next, load_second_next, column);
+  end
+
+  load_lanes_current: assert property (@(posedge clk) disable iff (!rst_n)
+    next_valid && phase == PHASE_FACTOR && step == STEP_LOAD
+    |-> load_lanes_held == load_lanes(term, load_off_limit, load_second_limit, column));
+
+  // a lane's term in a stationary row: off-diagonal slots 0-3, second 4-7, triangle 8-11
+  function automatic logic [3:0] stationary_term(input logic [3:0] position, input logic [2:0] off,
+                                                 input logic [2:0] second);
+    if (position < {1'b0, off})
+      return position;
+    if (position < {1'b0, off} + {1'b0, second})
+      return position - {1'b0, off} + 4'd4;
+    return position - {1'b0, off} - {1'b0, second} + 4'd8;
+  endfunction
+
+  function automatic logic [7:0] pair_word(input logic [1:0] lane, input logic [3:0] slot_term,
+                                           input logic [2:0] row_pair, input logic [7:0] off_word,
+                                           input logic [7:0] second_word, input logic [7:0] lower_word);
+    case (slot_term[3:2])
+      2'd0: return off_word + {3'd0, slot_term[1:0], 3'd0} + {5'd0, row_pair};
+      2'd1: return second_word + {3'd0, slot_term[1:0], 3'd0} + {5'd0, row_pair};
+      default: return triangle_word(lower_word, lane, slot_term[1:0], row_pair);
+    endcase
+  endfunction
+
+  // The pair step reads in the first cycle of a term, and that term is known
+  // a cycle ahead from the step's own registers: the next term after a second
+  // cycle, the same term after a first cycle, and the first term of the first
+  // pair on the way in from the diagonal. Its read lanes and addresses are
+  // registered from it, to keep the term decode off the factor ports.
+  logic [3:0]            pairs_term;
+  logic [2:0]            pairs_pair;
+  logic [LANES-1:0]      pairs_lanes;
+  logic [LANES-1:0][7:0] pairs_addresses;
+  logic [LANES-1:0]      pairs_lanes_exact;
+  logic [LANES-1:0][7:0] pairs_addresses_exact;
+
+  always_comb begin
+    pairs_term = term;
+    pairs_pair = element[2:0];
+    if (step != STEP_PAIRS) begin
+      pairs_term = 4'd0;
+      pairs_pair = column[3:1];
+    end
+    else if (sub[0] && term == term_last) begin
+      pairs_term = 4'd0;
+      pairs_pair = element[2:0] + 3'd1;
+    end
+    else if (sub[0])
+      pairs_term = term + 4'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pairs_lanes[lane] <= pairs_term < count_total[lane];
+      pairs_addresses[lane] <= pair_word(2'(lane), stationary_term(pairs_term, count_off[lane], count_second[lane]),
+                                         pairs_pair, off_base, second_base, lower_base);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      pairs_lanes_exact[lane] = term < count_total[lane];
+      pairs_addresses_exact[lane] = pair_word(2'(lane), stationary_term(term, count_off[lane], count_second[lane]),
+                                              element[2:0], off_base, second_base, lower_base);
+    end
+  end
+
+  pairs_reads_current: assert property (@(posedge clk) disable iff (!rst_n)
+    next_valid && phase == PHASE_FACTOR && step == STEP_PAIRS && sub == 2'd0
+    |-> pairs_lanes == pairs_lanes_exact && pairs_addresses == pairs_addresses_exact);
 
   // backward rounds: lane j works on its column of slot g
   typedef struct packed {
@@ -1210,21 +1322,13 @@ module jd_sequencer #(
             next_valid = 1'b1;
             wait_gap = term == 4'd0 && since_write < 5'(SCALE_GAP);
             for (int lane = 0; lane < LANES; lane++) begin
-              if (term[3:2] == 2'd0 && {1'b0, column_of(2'(lane), term[1:0])} < load_off_limit) begin
-                fac_read[lane] = 1'b1;
-                fac_address[lane] = off_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
-                next_load_valid[lane] = 1'b1;
-              end
-              if (term[3:2] == 2'd1 && {1'b0, column_of(2'(lane), term[1:0])} < load_second_limit) begin
-                fac_read[lane] = 1'b1;
-                fac_address[lane] = second_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
-                next_load_valid[lane] = 1'b1;
-              end
-              if (term[3:2] == 2'd2 && column_of(2'(lane), term[1:0]) < column) begin
-                fac_read[lane] = 1'b1;
-                fac_address[lane] = triangle_word(lower_base, 2'(lane), term[1:0], column[3:1]);
-                next_load_valid[lane] = 1'b1;
-              end
+              fac_read[lane] = load_lanes_held[lane];
+              next_load_valid[lane] = load_lanes_held[lane];
+              case (term[3:2])
+                2'd0: fac_address[lane] = off_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
+                2'd1: fac_address[lane] = second_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
+                default: fac_address[lane] = triangle_word(lower_base, 2'(lane), term[1:0], column[3:1]);
+              endcase
               next_load_index[lane] = term;
               next_load_source[lane] = {1'b0, column[0]};
             end
@@ -1237,12 +1341,7 @@ module jd_sequencer #(
             next_first = term == 4'd0;
             next_last = term == term_last;
             for (int lane = 0; lane < LANES; lane++) begin
-              if (term < {1'b0, count_off[lane]})
-                lane_term = term;
-              else if (term < {1'b0, count_off[lane]} + {1'b0, count_second[lane]})
-                lane_term = term - {1'b0, count_off[lane]} + 4'd4;
-              else
-                lane_term = term - {1'b0, count_off[lane]} - {1'b0, count_second[lane]} + 4'd8;
+              lane_term = stationary_term(term, count_off[lane], count_second[lane]);
               next_a_select[lane] = SELECT_REGISTER;
               next_a_index[lane] = lane_term;
               if (kind == KIND_NOISE && lane_term[3:2] == 2'd0 && moved_copy[column_of(2'(lane), lane_term[1:0])])
@@ -1253,13 +1352,9 @@ module jd_sequencer #(
               end
               else begin
                 next_b_select[lane] = sub[0] ? SELECT_HIGH : SELECT_LOW;
-                if (sub == 2'd0 && term < count_total[lane]) begin
+                if (sub == 2'd0 && pairs_lanes[lane]) begin
                   fac_read[lane] = 1'b1;
-                  case (lane_term[3:2])
-                    2'd0: fac_address[lane] = off_base + {3'd0, lane_term[1:0], 3'd0} + {5'd0, pair};
-                    2'd1: fac_address[lane] = second_base + {3'd0, lane_term[1:0], 3'd0} + {5'd0, pair};
-                    default: fac_address[lane] = triangle_word(lower_base, 2'(lane), lane_term[1:0], pair);
-                  endcase
+                  fac_address[lane] = pairs_addresses[lane];
                 end
               end
               if (term >= count_total[lane])
