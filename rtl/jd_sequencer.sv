@@ -517,18 +517,11 @@ module jd_sequencer #(
   // the kind decode stays off its read requests and hence off the stall.
   logic [4:0] load_off_limit;
   logic [4:0] load_second_limit;
-  logic [4:0] load_off_next;
-  logic [4:0] load_second_next;
-
-  always_comb begin
-    load_off_next = (kind == KIND_NOISE) ? population(forward_mask[forward_count - 3'd2])
-                  : (active_row == 3'd0) ? 5'd0 : row_population[active_row - 3'd1];
-    load_second_next = (kind == KIND_NOISE) ? row_population[row_count - 3'd2] : 5'd0;
-  end
 
   always_ff @(posedge clk) begin
-    load_off_limit <= load_off_next;
-    load_second_limit <= load_second_next;
+    load_off_limit <= (kind == KIND_NOISE) ? population(forward_mask[forward_count - 3'd2])
+                    : (active_row == 3'd0) ? 5'd0 : row_population[active_row - 3'd1];
+    load_second_limit <= (kind == KIND_NOISE) ? row_population[row_count - 3'd2] : 5'd0;
   end
 
   assign context_stale = context_written || context_key != context_key_held;
@@ -878,25 +871,28 @@ module jd_sequencer #(
     return lanes;
   endfunction
 
-  // The load step's read lanes are registered from the term of the next
-  // cycle: the following term after an advance, the same term after a stall,
-  // and term 0 on the way in, where only the first limit counts. The limits
-  // come from the inputs of their registers, because the barrier before a
-  // load can last one cycle.
+  // Within the load step its read lanes are registered from the term of the
+  // next cycle: the following term after an advance, the same term after a
+  // stall. Its first term reads the lanes below the first limit, taken
+  // straight from the limit register, since the barrier before a load can
+  // last one cycle and the limits are current only from the load on.
   logic [LANES-1:0] load_lanes_held;
+  logic             load_entry;
+  logic [LANES-1:0] load_reads;
 
   always_ff @(posedge clk) begin
-    if (step != STEP_LOAD)
-      load_lanes_held <= load_lanes(4'd0, load_off_next, load_second_next, column);
-    else if (advance)
-      load_lanes_held <= load_lanes(load_next, load_off_next, load_second_next, column);
+    load_entry <= step != STEP_LOAD;
+    if (advance)
+      load_lanes_held <= load_lanes(load_next, load_off_limit, load_second_limit, column);
     else
-      load_lanes_held <= load_lanes(term, load_off_next, load_second_next, column);
+      load_lanes_held <= load_lanes(term, load_off_limit, load_second_limit, column);
   end
 
-  load_lanes_current: assert property (@(posedge clk) disable iff (!rst_n)
+  assign load_reads = load_entry ? load_lanes(4'd0, load_off_limit, load_second_limit, column) : load_lanes_held;
+
+  load_reads_current: assert property (@(posedge clk) disable iff (!rst_n)
     next_valid && phase == PHASE_FACTOR && step == STEP_LOAD
-    |-> load_lanes_held == load_lanes(term, load_off_limit, load_second_limit, column));
+    |-> load_reads == load_lanes(term, load_off_limit, load_second_limit, column));
 
   // a lane's term in a stationary row: off-diagonal slots 0-3, second 4-7, triangle 8-11
   function automatic logic [3:0] stationary_term(input logic [3:0] position, input logic [2:0] off,
@@ -1322,8 +1318,8 @@ module jd_sequencer #(
             next_valid = 1'b1;
             wait_gap = term == 4'd0 && since_write < 5'(SCALE_GAP);
             for (int lane = 0; lane < LANES; lane++) begin
-              fac_read[lane] = load_lanes_held[lane];
-              next_load_valid[lane] = load_lanes_held[lane];
+              fac_read[lane] = load_reads[lane];
+              next_load_valid[lane] = load_reads[lane];
               case (term[3:2])
                 2'd0: fac_address[lane] = off_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
                 2'd1: fac_address[lane] = second_base + {3'd0, term[1:0], 3'd0} + {5'd0, column[3:1]};
@@ -2564,14 +2560,6 @@ module jd_sequencer #(
               end
             end
           end
-          if (symbol_last) begin
-            busy <= 1'b0;
-            done <= 1'b1;
-            phase <= PHASE_IDLE;
-            result_keep <= final_mask;
-            result_survivors <= population(final_mask);
-            result_unsettled <= unsettled;
-          end
         end
 
         PHASE_POWER: begin
@@ -2679,6 +2667,17 @@ module jd_sequencer #(
 
         default: phase <= PHASE_IDLE;
       endcase
+
+      // The last symbol's acceptance arrives from the east port late in the
+      // cycle, so it overrides the phase decode here instead of inside it.
+      if (phase == PHASE_OUTPUT && symbol_last) begin
+        busy <= 1'b0;
+        done <= 1'b1;
+        phase <= PHASE_IDLE;
+        result_keep <= final_mask;
+        result_survivors <= population(final_mask);
+        result_unsettled <= unsettled;
+      end
     end
   end
 
