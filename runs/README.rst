@@ -404,6 +404,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0 (ECO stage), 22 clock nets changed by the ECO
      - 2.43 synthesized (79,823 cells)
+   * - h32_sequencer_read_ahead
+     - branch h32-sequencer (17ff399, 86cdfda), from 91def65
+     - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass
+     - -0.087 placed, -0.145 after repair, -0.137 at global route (86cdfda); -0.186, -0.483, -0.599 (17ff399)
+     - -3.1 placed, -3.9 after repair, -4.6 at global route (86cdfda)
+     - -0.010 fast at global route (86cdfda)
+     - 0
+     -
+     -
    * - h28_lane_buffers
      - fded07b
      - global placement to global route with the outer lanes' own buffers moved into their pockets (make place and make grt, THREADS=3, on r35's synthesis, floorplan and grid)

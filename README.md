@@ -34,14 +34,18 @@ Since run r36e (SIGNOFF OPEN at -1.352 ns of setup with 2 slew and 3 capacitance
 - The ECO stage routes again every net whose wire its repairs changed, not only those whose pins changed (1c4e463, run r42b).
 - The testbench's twelve runs take 32.3 s instead of 38.1 s in the sign-off bench check, with the same coverage and mutant result (see Testbench run time).
 
-The RTL was frozen at 32589c5; seven changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36 and the sequencer's decode cut of run r40). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
+Merged into main after r42b and not yet through a sign-off: the sequencer registers its load and pair steps' read lanes and factor addresses a cycle ahead from the step's own registers, and decodes the last symbol's acceptance after the phase case (branch h32-sequencer, merged as d4d59b8, runs/h32_sequencer_read_ahead.rst), with every read, write and symbol in the same cycle (bench 12 of 12 with the golden trace and assertions on).
+Its build placed at -0.087 ns and globally routed at -0.137 ns, TNS -4.6 ns, against r42's -0.465 ns and -0.559 ns, TNS -15.6 ns, so the placed bar is met in that build.
+Run r43 is `make signoff` of d4d59b8 from an empty build folder; it was in its global placement when this was written.
+
+The RTL was frozen at 32589c5; eight changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r42b sign-off goals (bench_slot_cycles) | met |
 | testbench runs on RTL | all pass, under 40 s together | 12 of 12 runs; 32.3 s of simulation in the sign-off bench check beside other jobs (38.1 s at fb37047); r42b's bench check passed with no note of run time | sign-off bench checks of r42b and of the commit after fb37047 | met |
 | cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace (make bench, 12 of 12) | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.465 ns, TNS -3.7 ns (r42); -0.438 ns (r41); -0.428 ns (r40, best) | r42, r41, r40 | missed with the fitted RC |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.087 ns, TNS -3.1 ns with the sequencer's read-ahead (h32 build of 86cdfda); -0.465 ns, TNS -3.7 ns (r42, the signed-off base's RTL) | h32 (make place THREADS=4), r42 | met in the h32 build; missed in r42 |
 | setup, every mode and corner, routed | 0 | -0.327 ns at slow in func, 11 of 27,692 endpoints by 1.93 ns, worst term[1] to g_fac[3].u_port.address[5] (r42b, r42); r41 -0.857 ns, r38 -0.707 ns, r36e -1.352 ns | r42b sign-off slack check | open |
 | hold, recovery and removal, every mode and corner | 0 | met: hold +0.022 ns at fast, recovery and removal met | r42b sign-off slack check (38 of 39 items) | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items) | r42b sign-off electrical check | met |
@@ -134,7 +138,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 ## Open items
 
 - No run is signed off, and r42b's result has not come from one `make signoff` from an empty build folder (r42 was one, and failed on the ECO stage's two open nets).
-- Setup at slow, -0.327 ns at 11 endpoints (r42b). The worst paths run from the sequencer's term register through its term and address decode, the last cell an sg13g2_o21ai_1 driving 74 fF of wire (1.0 ns) into g_fac[3].u_port.address[5], whose clock arrives 0.31 ns before term's, since the port's address gate and its group hang on a shorter branch of the tree; term[0] into step[1] to step[3] follows at -0.25 ns. The flow's repair does not upsize or buffer that driver, and the ECO stage's setup repair is off (next item). An RTL change that registers the load and pair steps' read lanes and factor addresses a cycle ahead (branch h32-sequencer) placed at -0.186 ns but globally routed at -0.599 ns, TNS -57.6 ns, against r42's -0.559 ns and -15.6 ns, and is not taken. The placed bar (-0.365 ns) is missed in every run of the new floorplan (r42 -0.465 ns, best -0.428 ns in r40).
+- Setup at slow, -0.327 ns at 11 endpoints (r42b). The worst paths run from the sequencer's term register through its term and address decode, the last cell an sg13g2_o21ai_1 driving 74 fF of wire (1.0 ns) into g_fac[3].u_port.address[5], whose clock arrives 0.31 ns before term's, since the port's address gate and its group hang on a shorter branch of the tree; term[0] into step[1] to step[3] follows at -0.25 ns. The flow's repair does not upsize or buffer that driver, and the ECO stage's setup repair is off (next item). The sequencer's read-ahead (h32-sequencer, now in main) takes these paths off the worst list in its build (global route -0.137 ns, TNS -4.6 ns, worst the output stage's right_shift into entry), but it has not been routed or signed off (run r43). The placed bar (-0.365 ns) is missed in every run of the new floorplan (r42 -0.465 ns, best -0.428 ns in r40).
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: net60047 breaks the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) in r42 and r42b. The ECO stage's two antenna rounds put two diodes beside the pin, whose connections do not reach the Metal2 piece at the input; the stage ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO revision has no sign-off on the current base; run r39's on r35's base passed frozen, equiv, structure, antenna, routing, rtl and lvs, and its goals, drc, gatesim and scan-shift checks have not reported on any base.
