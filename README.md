@@ -138,7 +138,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 ## Open items
 
 - No run is signed off, and r42b's result has not come from one `make signoff` from an empty build folder (r42 was one, and failed on the ECO stage's two open nets).
-- Setup at slow, -0.327 ns at 11 endpoints (r42b). The worst paths run from the sequencer's term register through its term and address decode, the last cell an sg13g2_o21ai_1 driving 74 fF of wire (1.0 ns) into g_fac[3].u_port.address[5], whose clock arrives 0.31 ns before term's, since the port's address gate and its group hang on a shorter branch of the tree; term[0] into step[1] to step[3] follows at -0.25 ns. The flow's repair does not upsize or buffer that driver, and the ECO stage's setup repair is off (next item). The sequencer's read-ahead (h32-sequencer, now in main) takes these paths off the worst list in its build (global route -0.137 ns, TNS -4.6 ns, worst the output stage's right_shift into entry), but it has not been routed or signed off (run r43). The placed bar (-0.365 ns) is missed in every run of the new floorplan (r42 -0.465 ns, best -0.428 ns in r40).
+- Setup at slow, -0.327 ns at 11 endpoints (r42b). The worst paths run from the sequencer's term register through its term and address decode, the last cell an sg13g2_o21ai_1 driving 74 fF of wire (1.0 ns) into g_fac[3].u_port.address[5], whose clock arrives 0.31 ns before term's, since the port's address gate and its group hang on a shorter branch of the tree; term[0] into step[1] to step[3] follows at -0.25 ns. The flow's repair does not upsize or buffer that driver, and the ECO stage's setup repair is off (next item). The sequencer's read-ahead (h32-sequencer, now in main) takes these paths off the worst list in its build (global route -0.137 ns, TNS -4.6 ns, worst the output stage's right_shift into entry), but it has not been routed or signed off (run r43). The placed bar (-0.365 ns) is met in the h32 build (-0.087 ns) and missed in every run before it (r42 -0.465 ns).
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: net60047 breaks the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) in r42 and r42b. The ECO stage's two antenna rounds put two diodes beside the pin, whose connections do not reach the Metal2 piece at the input; the stage ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO revision has no sign-off on the current base; run r39's on r35's base passed frozen, equiv, structure, antenna, routing, rtl and lvs, and its goals, drc, gatesim and scan-shift checks have not reported on any base.
