@@ -67,7 +67,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | coverage | 90% lines and branches | 99.16% and 98.06% | r42b sign-off coverage check | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 99 | r42b sign-off mutants check | met |
 | power, workload run at typical | reported | 89.8 mW (internal 60.9, switching 28.9, leakage 0.03 mW) | r42b sign-off power check | reported |
-| CI time | 20 minutes aimed at | 1,133 s on a clean clone here with an empty HOME at commit cf08116, beside two sign-offs and a detailed route | .ci/run | met on this machine |
+| CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO; 1,133 s at cf08116 | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, antenna, slack and record open (r42b); r42: SIGNOFF FAIL, 23 passed | r42b, r42 | open |
 | functional ECO | proved and signed off | r39 on r35's base: 51 new cells, 0 moved, 103 nets rerouted, 0 of 3,201 clock nets changed, keep bits +2.466 ns; frozen, equiv, structure, antenna, routing, rtl and lvs pass; not yet signed off on r42b's base | r39 | open |
 
@@ -82,7 +82,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 906 s at commit b999cd0, beside the sign-offs of r36e and r38 and the global route of r41 (bench 66 s, coverage 88 s, mutants 421 s); the project's CI passed it in 1,171 s at commit e93fa25.
+On a clean clone here with an empty HOME it passed in 778 s at commit d4d59b8, beside run r43's placement and r42b's functional ECO (bench 61 s, coverage 76 s, mutants 394 s); the project's CI passed it in 1,171 s at commit e93fa25.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction and reroutes only the nets that it touches (finding DR21).
