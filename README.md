@@ -85,7 +85,7 @@ It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,m
 On a clean clone here with an empty HOME it passed in 778 s at commit d4d59b8, beside run r43's placement and r42b's functional ECO (bench 61 s, coverage 76 s, mutants 394 s); the project's CI passed it in 1,171 s at commit e93fa25.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
-The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction and reroutes only the nets that it touches (finding DR21).
+The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
 Every stage reads flow/layer_rc.tcl, the per-layer resistance and capacitance that `scripts/derive_layer_rc.tcl` fitted on run r17 pass D's routed database, and the final stage scales its extraction to the sign-off command's corner factors.
 
 Own checks, for the targets that the sign-off command does not measure:
