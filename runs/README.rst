@@ -404,6 +404,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0 (ECO stage), 22 clock nets changed by the ECO
      - 2.43 synthesized (79,823 cells)
+   * - r42b_functional_eco
+     - 49b4167 (the flow of 1c4e463), on r42b's final.odb
+     - functional ECO stage (50 cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed), ECO synthesis and the ECO revision's sign-off: SIGNOFF FAIL, 27 passed; routing and lvs fail on one Metal2 short between a FIXED clock wire and a new ECO net; slack open
+     - keep term +2.570 before, +2.444 after; sign-off -0.327 (the base's paths)
+     -
+     - sign-off +0.022 fast
+     -
+     - 0 (router); 1 short at sign-off
+     - 1.930 placed and routed
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass
