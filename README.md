@@ -23,7 +23,8 @@ Run r42 was one `make signoff` from an empty build folder at commit 91def65 (1 h
 For r42b its stages up to the detailed route were copied from r42 (the same inputs by content hash), the ECO stage of 1c4e463, which routes again every net whose wire the repairs changed (14 in r42b), and the final stage ran again, and the sign-off ran at commit 8bd2188, whose flow is 1c4e463's.
 So no single `make signoff` from an empty build folder has yet given r42b's result.
 
-The functional ECO revision on r42b's base was being built when this was written; its last full record is run r39 on r35's base (51 cells, no clock net changed, keep bits +2.466 ns; frozen, equiv, structure, antenna, routing, rtl and lvs passed).
+The functional ECO revision on r42b's base (runs/r42b_functional_eco.rst) adds 50 cells, moves none, reroutes 110 nets, changes no clock net and keeps the keep term at +2.444 ns at slow.
+Its sign-off is SIGNOFF FAIL with 27 checks passed (frozen, equiv against the changed RTL's synthesis, rtl against the changed RTL, goals, drc, gatesim, electrical and antenna among them): routing and lvs fail on one Metal2 short between a clock wire that the stage holds FIXED and one of its new nets, which the detailed router did not see, and slack is the base revision's.
 
 Since run r36e (SIGNOFF OPEN at -1.352 ns of setup with 2 slew and 3 capacitance pins), each change with its cause recorded:
 
@@ -69,7 +70,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | power, workload run at typical | reported | 89.8 mW (internal 60.9, switching 28.9, leakage 0.03 mW) | r42b sign-off power check | reported |
 | CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO; 1,133 s at cf08116 | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, antenna, slack and record open (r42b); r42: SIGNOFF FAIL, 23 passed | r42b, r42 | open |
-| functional ECO | proved and signed off | r39 on r35's base: 51 new cells, 0 moved, 103 nets rerouted, 0 of 3,201 clock nets changed, keep bits +2.466 ns; frozen, equiv, structure, antenna, routing, rtl and lvs pass; not yet signed off on r42b's base | r39 | open |
+| functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net, slack the base's | r42b-eco | open |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
 
@@ -141,7 +142,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - Setup at slow, -0.327 ns at 11 endpoints (r42b). The worst paths run from the sequencer's term register through its term and address decode, the last cell an sg13g2_o21ai_1 driving 74 fF of wire (1.0 ns) into g_fac[3].u_port.address[5], whose clock arrives 0.31 ns before term's, since the port's address gate and its group hang on a shorter branch of the tree; term[0] into step[1] to step[3] follows at -0.25 ns. The flow's repair does not upsize or buffer that driver, and the ECO stage's setup repair is off (next item). The sequencer's read-ahead (h32-sequencer, now in main) takes these paths off the worst list in its build (global route -0.137 ns, TNS -4.6 ns, worst the output stage's right_shift into entry), but it has not been routed or signed off (run r43). The placed bar (-0.365 ns) is met in the h32 build (-0.087 ns) and missed in every run before it (r42 -0.465 ns).
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: net60047 breaks the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) in r42 and r42b. The ECO stage's two antenna rounds put two diodes beside the pin, whose connections do not reach the Metal2 piece at the input; the stage ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
-- The functional ECO revision has no sign-off on the current base; run r39's on r35's base passed frozen, equiv, structure, antenna, routing, rtl and lvs, and its goals, drc, gatesim and scan-shift checks have not reported on any base.
+- The functional ECO stage holds the clock wires with wire type FIXED, and the detailed router does not treat a FIXED wire as an obstacle: on r42b's base it routed the new net eco_equal_n_6_out across clk_jd_leaf_1260_out on Metal2, reported no violation, and the ECO revision's routing and lvs checks fail on that short. Holding the wires needs another method (the held nets as special wires in a routing session of their own, with the new wiring spliced back), which has not been built.
 - The kit's extra DRC rules have not been run on a final GDS of the new floorplan (make signoff-extra-rules); the run on r42's GDS was stopped after 25 minutes to free the machine.
 - Release 1.0 is not made: `signoff run ... --release` was started on r42b's base when this was written.
 - Clock tree: the flops spread 0.302 ns on r42's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reaches 0.3 ns on single paths (above).
