@@ -74,6 +74,17 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
 
+### Acceptance
+
+| item | base revision (r42b) | ECO revision (r42b-eco) |
+|---|---|---|
+| database with GDS | final.odb and final.gds from `make signoff`; not committed | final.odb and final.gds from `make signoff-eco`; not committed |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b | built by `make handoff BUILD_DIR=build/camrose_jd_eco`; see runs/r42b_functional_eco.rst |
+| every target met | no: setup -0.327 ns at slow and one antenna net | no: the base's setup, and one Metal2 short in routing and lvs |
+| cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
+| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass |
+| signed off again | SIGNOFF OPEN, not signed off | SIGNOFF FAIL, not signed off |
+
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, OpenROAD-flow-scripts' KLayout utilities under `$FLOW_HOME`, the IHP SG13G2 kit under `$PDK_ROOT` and Python 3.
