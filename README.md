@@ -85,6 +85,12 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass |
 | signed off again | SIGNOFF OPEN, not signed off | SIGNOFF FAIL, not signed off |
 
+## Release
+
+Release 1.0 is not made, because neither revision is signed off.
+`signoff run signoff/camrose_jd.toml --release` was started on r42b's base at commit 8bd2188 and stopped after 543 s, once its antenna check had failed under the release bars, to free the machine; it gives no verdict.
+What stays open for the release is listed under Open items: setup at slow (-0.327 ns, r42b), the antenna net (r42b), the ECO revision's short between a FIXED clock wire and a new net (r42b-eco), the kit's extra DRC rules on a final GDS, and the baseline record row.
+
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off tool), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, OpenROAD-flow-scripts' KLayout utilities under `$FLOW_HOME`, the IHP SG13G2 kit under `$PDK_ROOT` and Python 3.
