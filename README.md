@@ -160,8 +160,8 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: net60047 breaks the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) in r42 and r42b. The ECO stage's two antenna rounds put two diodes beside the pin, whose connections do not reach the Metal2 piece at the input; the stage ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO stage holds the clock wires with wire type FIXED, and the detailed router does not treat a FIXED wire as an obstacle: on r42b's base it routed the new net eco_equal_n_6_out across clk_jd_leaf_1260_out on Metal2, reported no violation, and the ECO revision's routing and lvs checks fail on that short. Holding the wires needs another method (the held nets as special wires in a routing session of their own, with the new wiring spliced back), which has not been built.
-- The kit's extra DRC rules have not been run on a final GDS of the new floorplan (make signoff-extra-rules); the run on r42's GDS was stopped after 25 minutes to free the machine.
-- Release 1.0 is not made: `signoff run ... --release` was started on r42b's base when this was written.
+- The kit's extra DRC rules have not reported on a final GDS of the new floorplan: the run on r42's GDS was stopped after 25 minutes to free the machine, and the run on r42b's GDS (the recipe of make signoff-extra-rules, by hand beside the ECO revision's build) was still running when this was written.
+- Release 1.0 is not made (see Release).
 - Clock tree: the flops spread 0.302 ns on r42's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reaches 0.3 ns on single paths (above).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.070% worst rail in r42b); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
