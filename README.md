@@ -173,4 +173,5 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit).
+- Found on r42b and not yet read: 65 placement buffers (sg13g2_buf_1) drive no load in the final netlist, mostly on port address and data nets, and no sign-off check flags them; the hand-off views' flat timing in OpenSTA reads -0.481 ns against the sign-off's -0.327 ns on the same endpoint; scripts/check_clock_tree.tcl counts the 12 SRAM clock pins twice among its 13,134 clk_jd sinks, which moves the all-sink mean slightly (the flop figures are not affected); the bb_addr outputs carry up to 122 fF of wire inside the block.
 - Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35).
