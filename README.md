@@ -79,7 +79,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 | item | base revision (r42b) | ECO revision (r42b-eco) |
 |---|---|---|
 | database with GDS | final.odb and final.gds from `make signoff`; not committed | final.odb and final.gds from `make signoff-eco`; not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b | built by `make handoff BUILD_DIR=build/camrose_jd_eco`; see runs/r42b_functional_eco.rst |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells) | built and read back (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco HANDOFF_SPEF_DIR=build/camrose_jd_eco/signoff/parasitics` |
 | every target met | no: setup -0.327 ns at slow and one antenna net | no: the base's setup, and one Metal2 short in routing and lvs |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass |
