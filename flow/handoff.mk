@@ -7,9 +7,10 @@ HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
 
 # The SPEF is the sign-off command's extraction (its parasitics check), one file a corner with
 # via resistance and each corner's RC. The flow's own final_extracted.spef has one nominal corner
-# and no via resistance, so it is not handed off. The default folder is the sign-off command's
-# for build/camrose_jd and build/camrose_jd_eco; a run with --out elsewhere needs HANDOFF_SPEF_DIR.
-HANDOFF_SPEF_DIR ?= $(dir $(BUILD_DIR))signoff/$(notdir $(BUILD_DIR))/parasitics
+# and no via resistance, so it is not handed off. The default folder is the sign-off command's:
+# build/signoff/camrose_jd for the base, and the ECO build folder's own signoff folder, where
+# make signoff-eco writes it. A run with --out elsewhere needs HANDOFF_SPEF_DIR.
+HANDOFF_SPEF_DIR ?= $(if $(wildcard $(BUILD_DIR)/signoff/parasitics),$(BUILD_DIR)/signoff/parasitics,$(dir $(BUILD_DIR))signoff/$(notdir $(BUILD_DIR))/parasitics)
 
 # corners
 TYP_LIBS ?= $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -39,4 +39,4 @@ So the router does not treat a FIXED signal wire as an obstacle, and the wire ty
 Holding them needs another method, such as routing the changed nets in a session where the held nets are special wires, then splicing their wiring back; this has not been done.
 
 The own checks pass on the ECO netlist: the four-state reset check and the scan shift through all eight chains (2,129 shift cycles, no mismatch).
-`make handoff BUILD_DIR=build/camrose_jd_eco HANDOFF_SPEF_DIR=build/camrose_jd_eco/signoff/parasitics` built every view of the ECO revision, and make handoff-readback with the same settings read them back (174 LEF pins, 183 Liberty pins a corner, 113,514 cells in the netlist); without HANDOFF_SPEF_DIR the readback stops on the missing default SPEF folder, since make signoff-eco writes the sign-off into the ECO build folder.
+`make handoff BUILD_DIR=build/camrose_jd_eco HANDOFF_SPEF_DIR=build/camrose_jd_eco/signoff/parasitics` built every view of the ECO revision, and make handoff-readback with the same settings read them back (174 LEF pins, 183 Liberty pins a corner, 113,514 cells in the netlist); without HANDOFF_SPEF_DIR the readback stopped on the missing default SPEF folder, since make signoff-eco writes the sign-off into the ECO build folder; the default now looks there first.
