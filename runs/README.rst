@@ -404,6 +404,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0 (ECO stage), 22 clock nets changed by the ECO
      - 2.43 synthesized (79,823 cells)
+   * - r43_sequencer_read_ahead_signoff
+     - d4d59b8 (sign-off at a434eab), empty build folder
+     - make signoff (8 threads): SIGNOFF OPEN, 29 passed, only the record open; setup +0.305 ns, hold +0.053 ns
+     - -0.087 placed; -0.676 clock tree; -0.145 after repair; -0.137 at global route; +0.103 before and +0.184 after the ECO stage (scaled extraction); sign-off +0.305
+     - -3.1 placed; -70.2 clock tree; -3.9 after repair; -4.6 at global route; 0 final
+     - +0.158 slow, +0.030 fast final; sign-off +0.053 fast
+     - 0
+     - 0 (router and ECO stage), 20 clock nets changed by the ECO
+     - 2.43 synthesized (80,164 cells)
    * - r42b_functional_eco
      - 49b4167 (the flow of 1c4e463), on r42b's final.odb
      - functional ECO stage (50 cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed), ECO synthesis and the ECO revision's sign-off: SIGNOFF FAIL, 27 passed; routing and lvs fail on one Metal2 short between a FIXED clock wire and a new ECO net; slack open
