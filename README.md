@@ -7,89 +7,78 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![placement by unit](runs/r24_units_gplace.png)
 
-The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The new floorplan's final layout is runs/r42b_final.png (run r42b, whose sign-off leaves only slack, antenna and the record open); no layout is signed off.
+The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The new floorplan's final layout is runs/r43_final.png (run r43, whose sign-off leaves only the record open); no layout is signed off.
 
 ## Status
 
-The design is not signed off.
-Run r42b is the nearest: SIGNOFF OPEN with 27 checks passed and only slack, antenna and the record open (runs/r42b_eco_rewired_nets.rst, layout picture runs/r42b_final.png).
-Its setup misses by 0.327 ns at slow in func at 11 of 27,692 endpoints (1.93 ns in all), all in the sequencer's term and address decode into a factor port's address register, one net breaks the antenna rule (net60047, ratio 227.8 against 200 on Metal2), and no pin is over a slew or capacitance limit in any mode or corner.
-DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, routing, parasitics, the rtl check on the routed netlist, gatesim, mutants, IR (0.070%) and power (89.8 mW) pass, and hold is met by 0.022 ns at fast.
-The own checks pass on it: the four-state reset check, the clock-tree check (clk_jd 2.323 ns insertion at most, a flop skew of 0.302 ns), the final floorplan check and the scan shift through all eight chains of the final netlist.
-Its hand-off views were built and read back (make handoff, make handoff-readback: 174 LEF pins, 183 Liberty pins a corner, 113,464 cells).
+The base revision is not yet signed off, and every sign-off check but the record passes on it.
+Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
+Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
+`signoff run signoff/camrose_jd.toml --record` on r43's database, which writes the baseline row, was running when this was written, as were r43's clock-tree, final floorplan and scan-shift checks (its reset check passes) and the functional ECO revision on its base.
 
-r42b is run r42's base with the ECO stage of commit 1c4e463.
-Run r42 was one `make signoff` from an empty build folder at commit 91def65 (1 h 35 min from synthesis to the final database at 8 threads, then 33 min of sign-off); it ended SIGNOFF FAIL with 23 checks passed, because its ECO stage left two port nets open (reg_wdata[11] and reg_wdata[18], whose wires the hold repair cut from their ports while keeping their pins).
-For r42b its stages up to the detailed route were copied from r42 (the same inputs by content hash), the ECO stage of 1c4e463, which routes again every net whose wire the repairs changed (14 in r42b), and the final stage ran again, and the sign-off ran at commit 8bd2188, whose flow is 1c4e463's.
-So no single `make signoff` from an empty build folder has yet given r42b's result.
-
-The functional ECO revision on r42b's base (runs/r42b_functional_eco.rst) adds 50 cells, moves none, reroutes 110 nets, changes no clock net and keeps the keep term at +2.444 ns at slow.
-Its sign-off is SIGNOFF FAIL with 27 checks passed (frozen, equiv against the changed RTL's synthesis, rtl against the changed RTL, goals, drc, gatesim, electrical and antenna among them): routing and lvs fail on one Metal2 short between a clock wire that the stage holds FIXED and one of its new nets, which the detailed router did not see, and slack is the base revision's.
+The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
 Since run r36e (SIGNOFF OPEN at -1.352 ns of setup with 2 slew and 3 capacitance pins), each change with its cause recorded:
 
 - The lane buffers (fded07b, run r38): every global-placement buffer of lane 0's and lane 3's own nets is moved into its pocket.
 - The sequencer's read decode cut (ddd260e, run r40): placed -0.428 ns against -0.741 ns, bench 12 of 12 with assertions on.
 - Synthesis flattens combinational units into their parents before mapping (91def65): the write-backs of the result path had been mapped as full barrel shifters although their shift is the constant 30 (run r41's worst path at the global route).
-- The ECO stage starts its extraction from placement estimates (91def65), so that its repairs size new nets on an estimated wire: in r41 its buffers sized on wire-load models took setup from -0.222 to -1.000 ns and missed the capacitance limit (fanout64580/X 407.2 fF), and in r38 they failed recovery by 1.024 ns; in r42 the stage costs no setup (-0.481 ns before and after it on the flow's extraction).
-- The ECO stage routes again every net whose wire its repairs changed, not only those whose pins changed (1c4e463, run r42b).
+- The ECO stage starts its extraction from placement estimates (91def65), so that its repairs size new nets on an estimated wire: in r41 its buffers sized on wire-load models took setup from -0.222 to -1.000 ns and missed the capacitance limit (fanout64580/X 407.2 fF), and in r38 they failed recovery by 1.024 ns; in r42 the stage costs no setup.
+- The ECO stage routes again every net whose wire its repairs changed, not only those whose pins changed (1c4e463, run r42b; r42's hold repair had left two port nets open).
 - The testbench's twelve runs take 32.3 s instead of 38.1 s in the sign-off bench check, with the same coverage and mutant result (see Testbench run time).
-
-Merged into main after r42b and not yet through a sign-off: the sequencer registers its load and pair steps' read lanes and factor addresses a cycle ahead from the step's own registers, and decodes the last symbol's acceptance after the phase case (branch h32-sequencer, merged as d4d59b8, runs/h32_sequencer_read_ahead.rst), with every read, write and symbol in the same cycle (bench 12 of 12 with the golden trace and assertions on).
-Its build placed at -0.087 ns and globally routed at -0.137 ns, TNS -4.6 ns, against r42's -0.465 ns and -0.559 ns, TNS -15.6 ns, so the placed bar is met in that build.
-Run r43 is `make signoff` of d4d59b8 from an empty build folder; it was in its global placement when this was written.
+- The sequencer registers its load and pair steps' read lanes and factor addresses a cycle ahead from the step's own registers, and decodes the last symbol's acceptance after the phase case (h32-sequencer, merged as d4d59b8, runs/h32_sequencer_read_ahead.rst), with every read, write and symbol in the same cycle (bench 12 of 12 with the golden trace and assertions on): r43 placed at -0.087 ns and globally routed at -0.137 ns, against r42's -0.465 and -0.559 ns.
 
 The RTL was frozen at 32589c5; eight changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r42b sign-off goals (bench_slot_cycles) | met |
-| testbench runs on RTL | all pass, under 40 s together | 12 of 12 runs; 32.3 s of simulation in the sign-off bench check beside other jobs (38.1 s at fb37047); r42b's bench check passed with no note of run time | sign-off bench checks of r42b and of the commit after fb37047 | met |
-| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace (make bench, 12 of 12) | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.087 ns, TNS -3.1 ns with the sequencer's read-ahead (h32 build of 86cdfda); -0.465 ns, TNS -3.7 ns (r42, the signed-off base's RTL) | h32 (make place THREADS=4), r42 | met in the h32 build; missed in r42 |
-| setup, every mode and corner, routed | 0 | -0.327 ns at slow in func, 11 of 27,692 endpoints by 1.93 ns, worst term[1] to g_fac[3].u_port.address[5] (r42b, r42); r41 -0.857 ns, r38 -0.707 ns, r36e -1.352 ns | r42b sign-off slack check | open |
-| hold, recovery and removal, every mode and corner | 0 | met: hold +0.022 ns at fast, recovery and removal met | r42b sign-off slack check (38 of 39 items) | met |
-| slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items) | r42b sign-off electrical check | met |
-| clock insertion delay | 3.0 ns | clk_jd 2.323 ns at slow, clk_ctl 0.940 ns; flops 2.021 to 2.323 ns (skew 0.302 ns), the SRAMs 0.52 to 0.62 ns ahead of the flops' mean by design | scripts/check_clock_tree.tcl on r42b's sign-off slow SPEF | met |
-| clock-pin slew at typical | 150 ps | every clock pin within the limit in both modes (16 items) | r42b sign-off clocks check | met |
-| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 79,823 cells | r42b sign-off size check | planned size corrected to about 81,000 (r04) |
+| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r43 sign-off goals (bench_slot_cycles) | met |
+| testbench runs on RTL | all pass, under 40 s together | 12 of 12 runs; 32.3 s of simulation in the sign-off bench check beside other jobs (38.1 s at fb37047); r43's bench check passed with no note of run time | sign-off bench checks of r43 and of the commit after fb37047 | met |
+| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace (make bench, 12 of 12, at d4d59b8) | met |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.087 ns, TNS -3.1 ns | r43 | met with the fitted RC |
+| setup, every mode and corner, routed | 0 | +0.305 ns at slow in func, worst lane 0's delay_word_select[1] into g_register[6].stored[23] (r42b: -0.327 ns) | r43 sign-off slack check (39 of 39 items) | met |
+| hold, recovery and removal, every mode and corner | 0 | hold +0.053 ns at fast, recovery and removal +0.87 ns or more | r43 sign-off slack check | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items) | r43 sign-off electrical check | met |
+| clock insertion delay | 3.0 ns | clk_jd 2.323 ns at slow, clk_ctl 0.941 ns; flops 2.021 to 2.323 ns (skew 0.302 ns), the SRAMs 0.52 to 0.62 ns ahead of the flops' mean by design | scripts/check_clock_tree.tcl on r42b's sign-off slow SPEF; r43's was running | met on r42b |
+| clock-pin slew at typical | 150 ps | every clock pin within the limit in both modes (16 items) | r43 sign-off clocks check | met |
+| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,152 cells | r43 sign-off size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
-| global-route overflow | 0 | 0 | r42 | met |
-| detailed-route violations | 0 | 0 after the route stage (8.34 m, 1,607 s at 8 threads) and after the ECO stage | r42, r42b | met by the router |
-| routing check | clean | clean (6 of 6 items) | r42b sign-off routing check | met |
-| antennas | clean | 1 net over (net60047 at fanout60042/A, 227.8 against 200 on Metal2) | r42b and r42 sign-off antenna checks | open |
-| LVS | clean | clean (11 of 11 items; the kit's SRAMs are black boxes) | r42b sign-off lvs check | met |
-| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); the extra rules not run on this GDS; density not checked, the kit's SRAMs not checked inside | r42b sign-off drc check | met without the extra rules |
-| static IR drop | 3% per rail | 0.070% (0.844 mV on VDD, 0.786 mV on VSS), fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r42b sign-off ir check | met as the command measures it |
-| gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r42b sign-off gatesim check | met |
-| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r42b sign-off equiv check | met |
-| equivalence, RTL to routed netlist | proved | passes (7 of 7 items; 34 of 43,394 compare points on 20,000 random cycles, all in the sequencer; scan_en and test_mode at 0) | r42b sign-off rtl check | met |
-| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r42b sign-off crossings check | met |
-| coverage | 90% lines and branches | 99.16% and 98.06% | r42b sign-off coverage check | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 99 | r42b sign-off mutants check | met |
-| power, workload run at typical | reported | 89.8 mW (internal 60.9, switching 28.9, leakage 0.03 mW) | r42b sign-off power check | reported |
-| CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO; 1,133 s at cf08116 | .ci/run | met on this machine |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed, antenna, slack and record open (r42b); r42: SIGNOFF FAIL, 23 passed | r42b, r42 | open |
-| functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net, slack the base's | r42b-eco | open |
+| global-route overflow | 0 | 0 | r43 | met |
+| detailed-route violations | 0 | 0 after the route stage (8.43 m, 1,947 s at 8 threads) and after the ECO stage | r43 | met by the router |
+| routing check | clean | clean (6 of 6 items) | r43 sign-off routing check | met |
+| antennas | clean | clean (1 of 1 items) | r43 sign-off antenna check | met |
+| LVS | clean | clean (11 of 11 items; the kit's SRAMs are black boxes) | r43 sign-off lvs check | met |
+| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); the extra rules not run on this GDS; density not checked, the kit's SRAMs not checked inside | r43 sign-off drc check | met without the extra rules |
+| static IR drop | 3% per rail | 0.062% (0.74 mV on VDD), 0.040% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r43 sign-off ir check | met as the command measures it |
+| gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r43 sign-off gatesim check | met |
+| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r43 sign-off equiv check | met |
+| equivalence, RTL to routed netlist | proved | passes (7 of 7 items; 33 of 43,517 compare points on 20,000 random cycles, all in the sequencer; scan_en and test_mode at 0) | r43 sign-off rtl check | met |
+| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r43 sign-off crossings check | met |
+| coverage | 90% lines and branches | 99.17% and 98.07% (h32 build of 86cdfda); passes in r43 (3 of 3 items) | r43 sign-off coverage check | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 98 | r43 sign-off mutants check | met |
+| power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
+| CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO | .ci/run | met on this machine |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, only the record open (r43); the --record run was running | r43 | open |
+| functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net; on r43's base it was running | r42b-eco | open |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
 
 ### Acceptance
 
-| item | base revision (r42b) | ECO revision (r42b-eco) |
+| item | base revision | ECO revision |
 |---|---|---|
-| database with GDS | final.odb and final.gds from `make signoff`; not committed | final.odb and final.gds from `make signoff-eco`; not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells) | built and read back (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco HANDOFF_SPEF_DIR=build/camrose_jd_eco/signoff/parasitics` |
-| every target met | no: setup -0.327 ns at slow and one antenna net | no: the base's setup, and one Metal2 short in routing and lvs |
+| database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r42b-eco; r43's running); not committed |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells), not yet for r43 | built and read back for r42b-eco (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco` |
+| every target met | every sign-off check but the record passes (r43) | r42b-eco: no, the base's setup and one Metal2 short in routing and lvs |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
-| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass |
-| signed off again | SIGNOFF OPEN, not signed off | SIGNOFF FAIL, not signed off |
+| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r42b-eco) |
+| signed off again | SIGNOFF OPEN (r43), not signed off until the record row is written | SIGNOFF FAIL (r42b-eco), not signed off |
 
 ## Release
 
 Release 1.0 is not made, because neither revision is signed off.
-`signoff run signoff/camrose_jd.toml --release` was started on r42b's base at commit 8bd2188 and stopped after 543 s, once its antenna check had failed under the release bars, to free the machine; it gives no verdict.
-What stays open for the release is listed under Open items: setup at slow (-0.327 ns, r42b), the antenna net (r42b), the ECO revision's short between a FIXED clock wire and a new net (r42b-eco), the kit's extra DRC rules on a final GDS, and the baseline record row.
+`signoff run signoff/camrose_jd.toml --release` was started on r42b's base at commit 8bd2188 and stopped after 543 s, once its antenna check had failed under the release bars, to free the machine; it gives no verdict, and it has not been run on r43.
+What stays open for the release is listed under Open items: the baseline record row (r43's --record run), the functional ECO revision on r43's base, the kit's extra DRC rules on a final GDS, and the hand-off views of r43.
 
 ## Building and testing
 
@@ -155,16 +144,16 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 ## Open items
 
-- No run is signed off, and r42b's result has not come from one `make signoff` from an empty build folder (r42 was one, and failed on the ECO stage's two open nets).
-- Setup at slow, -0.327 ns at 11 endpoints (r42b). The worst paths run from the sequencer's term register through its term and address decode, the last cell an sg13g2_o21ai_1 driving 74 fF of wire (1.0 ns) into g_fac[3].u_port.address[5], whose clock arrives 0.31 ns before term's, since the port's address gate and its group hang on a shorter branch of the tree; term[0] into step[1] to step[3] follows at -0.25 ns. The flow's repair does not upsize or buffer that driver, and the ECO stage's setup repair is off (next item). The sequencer's read-ahead (h32-sequencer, now in main) takes these paths off the worst list in its build (global route -0.137 ns, TNS -4.6 ns, worst the output stage's right_shift into entry), but it has not been routed or signed off (run r43). The placed bar (-0.365 ns) is met in the h32 build (-0.087 ns) and missed in every run before it (r42 -0.465 ns).
+- No run is signed off: r43 has every check but the record, and its --record run was running when this was written.
+- Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
-- Antenna: net60047 breaks the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) in r42 and r42b. The ECO stage's two antenna rounds put two diodes beside the pin, whose connections do not reach the Metal2 piece at the input; the stage ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
+- Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO stage holds the clock wires with wire type FIXED, and the detailed router does not treat a FIXED wire as an obstacle: on r42b's base it routed the new net eco_equal_n_6_out across clk_jd_leaf_1260_out on Metal2, reported no violation, and the ECO revision's routing and lvs checks fail on that short. Holding the wires needs another method (the held nets as special wires in a routing session of their own, with the new wiring spliced back), which has not been built.
-- The kit's extra DRC rules have not reported on a final GDS of the new floorplan: the run on r42's GDS was stopped after 25 minutes to free the machine, and the run on r42b's GDS (the recipe of make signoff-extra-rules, by hand beside the ECO revision's build) was still running when this was written.
+- The kit's extra DRC rules have not reported on a final GDS of the new floorplan: the runs on r42's and r42b's GDS were stopped after 25 and 102 minutes to free the machine, and none has run on r43's.
 - Release 1.0 is not made (see Release).
-- Clock tree: the flops spread 0.302 ns on r42's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reaches 0.3 ns on single paths (above).
+- Clock tree: the flops spread 0.302 ns on r42b's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
-- The bank grid of r31: the sign-off ir check passes on it (0.070% worst rail in r42b); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
+- The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
 - The lane buffers are moved into the pockets by a geometric step, and the flow does not stop on a buffer left outside (scripts/lane_pockets.py is run by hand).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - FR2 (north gap net count), FR8 (TopMetal1 density) and FR9 (DRC at the abutting macro pairs) have not been answered on a routed database of the new floorplan; FR11 is missed (273 nets over 200 um beyond their box in r24 against about 75). FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
