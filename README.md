@@ -14,7 +14,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 The base revision is not yet signed off, and every sign-off check but the record passes on it.
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
 Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
-`signoff run signoff/camrose_jd.toml --record` on r43's database, which writes the baseline row, was running when this was written, as were r43's clock-tree, final floorplan and scan-shift checks (its reset check passes) and the functional ECO revision on its base.
+Its own reset, clock-tree (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns) and final floorplan checks pass; its scan shift, the functional ECO revision on its base and `signoff run signoff/camrose_jd.toml --record` on its database, which writes the baseline row, were running when this was written.
 
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
@@ -39,7 +39,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | setup, every mode and corner, routed | 0 | +0.305 ns at slow in func, worst lane 0's delay_word_select[1] into g_register[6].stored[23] (r42b: -0.327 ns) | r43 sign-off slack check (39 of 39 items) | met |
 | hold, recovery and removal, every mode and corner | 0 | hold +0.053 ns at fast, recovery and removal +0.87 ns or more | r43 sign-off slack check | met |
 | slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items) | r43 sign-off electrical check | met |
-| clock insertion delay | 3.0 ns | clk_jd 2.323 ns at slow, clk_ctl 0.941 ns; flops 2.021 to 2.323 ns (skew 0.302 ns), the SRAMs 0.52 to 0.62 ns ahead of the flops' mean by design | scripts/check_clock_tree.tcl on r42b's sign-off slow SPEF; r43's was running | met on r42b |
+| clock insertion delay | 3.0 ns | clk_jd 2.337 ns at slow, clk_ctl 0.987 ns; clk_jd flops 2.029 to 2.337 ns (skew 0.309 ns), the SRAMs ahead of the flops' mean by design; clk_ctl flop skew 0.089 ns | scripts/check_clock_tree.tcl on r43's sign-off slow SPEF | met |
 | clock-pin slew at typical | 150 ps | every clock pin within the limit in both modes (16 items) | r43 sign-off clocks check | met |
 | synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,152 cells | r43 sign-off size check | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
