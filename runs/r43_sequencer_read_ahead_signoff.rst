@@ -65,7 +65,7 @@ Every check passes except the record, which has no baseline row yet.
 Setup is met by 0.305 ns at slow in func (r42b: -0.327 ns), the worst path now lane 0's operand selection, delay_word_select[1] into g_register[6].stored[23]; hold is met by 0.053 ns at fast, recovery and removal by 0.87 ns or more.
 IR is 0.062% on VDD (0.74 mV) and 0.040% on VSS, power 90.2 mW at typical, DRC clean without the kit's extra rules (590 rules), and the rtl check rests 33 of 43,517 compare points on 20,000 random cycles, all in the sequencer.
 Mutants: 29 of 30 and 19 of 20 in control caught, survivors 13 and 98 (the earlier 99, renumbered by the sequencer's change).
-The four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flops 2.029 to 2.337 ns, a skew of 0.309 ns; clk_ctl 0.987 ns, flop skew 0.089 ns) and the final floorplan check pass; the scan shift and the functional ECO revision were running when this was written, and `signoff run signoff/camrose_jd.toml --record` on the same database had been started with its own --out to write the baseline row.
+The four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flops 2.029 to 2.337 ns, a skew of 0.309 ns; clk_ctl 0.987 ns, flop skew 0.089 ns) the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch) pass; the functional ECO revision was running when this was written, and `signoff run signoff/camrose_jd.toml --record` on the same database had been started with its own --out to write the baseline row.
 The kit's extra DRC rules have not been run on this GDS.
 
 The picture runs/r43_final.png is r43's final DEF (scripts/layout_picture.py).

@@ -14,7 +14,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 The base revision is not yet signed off, and every sign-off check but the record passes on it.
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
 Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
-Its own reset, clock-tree (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns) and final floorplan checks pass; its scan shift, the functional ECO revision on its base and `signoff run signoff/camrose_jd.toml --record` on its database, which writes the baseline row, were running when this was written.
+Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). The functional ECO revision on its base and `signoff run signoff/camrose_jd.toml --record` on its database, which writes the baseline row, were running when this was written.
 
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
