@@ -65,7 +65,31 @@ Every check passes except the record, which has no baseline row yet.
 Setup is met by 0.305 ns at slow in func (r42b: -0.327 ns), the worst path now lane 0's operand selection, delay_word_select[1] into g_register[6].stored[23]; hold is met by 0.053 ns at fast, recovery and removal by 0.87 ns or more.
 IR is 0.062% on VDD (0.74 mV) and 0.040% on VSS, power 90.2 mW at typical, DRC clean without the kit's extra rules (590 rules), and the rtl check rests 33 of 43,517 compare points on 20,000 random cycles, all in the sequencer.
 Mutants: 29 of 30 and 19 of 20 in control caught, survivors 13 and 98 (the earlier 99, renumbered by the sequencer's change).
-The four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flops 2.029 to 2.337 ns, a skew of 0.309 ns; clk_ctl 0.987 ns, flop skew 0.089 ns) the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch) pass; the functional ECO revision was running when this was written, and `signoff run signoff/camrose_jd.toml --record` on the same database had been started with its own --out to write the baseline row.
+The four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flops 2.029 to 2.337 ns, a skew of 0.309 ns; clk_ctl 0.987 ns, flop skew 0.089 ns) the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch) pass; the functional ECO revision was running when this was written.
+
+Baseline record
+---------------
+
+`signoff run signoff/camrose_jd.toml -D build=build/camrose_jd -j 6 --record --out ...` then ran on the same database at commit 6de49ec (the base revision's record row removed from signoff/pending, nothing else changed), and wrote runs/signoff.csv, the sign-off command's own file of 14 figures, committed as it wrote it:
+
+.. code-block:: text
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_slot_cycles=56712 synth_cells=80152 ... power_mw=90.211 period_ns=7.299 setup_slack_ns=0.30509 hold_slack_ns=0.05332 ...
+   SIGNOFF PASS camrose_jd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+So the base revision is signed off on r43's database, and a later make signoff compares its figures with that row.
+The worst setup path at slow, lane 0's operand selection (its launch clock at 2.253 ns, its capture clock at 1.956 ns after the period):
+
+.. code-block:: text
+
+     6   34.1900    0.1316    0.4578    2.7107 v u_core.u_lanes.delay_word_select[1]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+     4   96.6982    0.6140    0.6117    4.8279 ^ place49967/X (sg13g2_buf_1)
+     1   45.9099    0.2717    0.5546    5.6539 v u_core.u_lanes._c778_/X (sg13g2_or4_1)
+     3  187.0418    0.4924    0.5599    6.2138 v place47824/X (sg13g2_buf_2)
+     1   57.8986    1.1881    0.7935    7.3435 ^ u_core.u_lanes.g_lane[0].u_lane._c4597_/Y (sg13g2_a221oi_1)
+                    0.1724    0.0005    8.4030 v u_core.u_lanes.g_lane[0].u_lane.g_register[6].stored[23]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                        0.3051   slack (MET)
 The kit's extra DRC rules have not been run on this GDS.
 
 The picture runs/r43_final.png is r43's final DEF (scripts/layout_picture.py).
