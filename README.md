@@ -7,14 +7,14 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![placement by unit](runs/r24_units_gplace.png)
 
-The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The new floorplan's final layout is runs/r43_final.png (run r43, whose sign-off leaves only the record open); no layout is signed off.
+The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. The new floorplan's final layout is runs/r43_final.png (run r43, signed off).
 
 ## Status
 
-The base revision is not yet signed off, and every sign-off check but the record passes on it.
+The base revision is signed off: SIGNOFF PASS on run r43's database.
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
 Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
-Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). The functional ECO revision on its base and `signoff run signoff/camrose_jd.toml --record` on its database, which writes the baseline row, were running when this was written.
+Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. The functional ECO revision on r43's base was running when this was written.
 
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
@@ -58,7 +58,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 98 | r43 sign-off mutants check | met |
 | power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
 | CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO | .ci/run | met on this machine |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, only the record open (r43); the --record run was running | r43 | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed | r43 | met |
 | functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net; on r43's base it was running | r42b-eco | open |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
@@ -69,16 +69,16 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 |---|---|---|
 | database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r42b-eco; r43's running); not committed |
 | netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells), not yet for r43 | built and read back for r42b-eco (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco` |
-| every target met | every sign-off check but the record passes (r43) | r42b-eco: no, the base's setup and one Metal2 short in routing and lvs |
+| every target met | yes, SIGNOFF PASS (r43), the kit's extra DRC rules not run | r42b-eco: no, the base's setup and one Metal2 short in routing and lvs |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r42b-eco) |
-| signed off again | SIGNOFF OPEN (r43), not signed off until the record row is written | SIGNOFF FAIL (r42b-eco), not signed off |
+| signed off again | SIGNOFF PASS (r43, --record run) | SIGNOFF FAIL (r42b-eco), not signed off |
 
 ## Release
 
-Release 1.0 is not made, because neither revision is signed off.
+Release 1.0 is not made: the base revision is signed off (r43), the ECO revision is not, and `--release` has not been run on either.
 `signoff run signoff/camrose_jd.toml --release` was started on r42b's base at commit 8bd2188 and stopped after 543 s, once its antenna check had failed under the release bars, to free the machine; it gives no verdict, and it has not been run on r43.
-What stays open for the release is listed under Open items: the baseline record row (r43's --record run), the functional ECO revision on r43's base, the kit's extra DRC rules on a final GDS, and the hand-off views of r43.
+What stays open for the release is listed under Open items: the functional ECO revision on r43's base, the kit's extra DRC rules on a final GDS, the hand-off views of r43, and the --release runs.
 
 ## Building and testing
 
@@ -144,7 +144,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 ## Open items
 
-- No run is signed off: r43 has every check but the record, and its --record run was running when this was written.
+- The ECO revision is not signed off; the base revision is (r43).
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
