@@ -93,3 +93,29 @@ The worst setup path at slow, lane 0's operand selection (its launch clock at 2.
 The kit's extra DRC rules have not been run on this GDS.
 
 The picture runs/r43_final.png is r43's final DEF (scripts/layout_picture.py).
+
+Functional ECO on r43's base
+----------------------------
+
+make signoff went on to the functional ECO revision: flow/eco_functional.tcl on r43's final database (1,501 s), its final stage (115 s) and the ECO revision's synthesis (102 s).
+
+.. code-block:: text
+
+   keep_slack_slow_before_ns 2.067
+   keep_slack_slow_after_ns 2.021
+   cells_added 50
+   cells_moved 0
+   nets_rerouted 126
+   clock_nets_changed 0
+
+Its sign-off repeats r42b-eco's fault, with more shorts: routing and lvs fail on Metal2 shorts between the FIXED wire of clk_jd_leaf_1579_out and four of the ECO's new nets and one rewired ranker net (u_core.u_ranker.power_mantissa_max[8]), which the detailed router reported as clean.
+
+.. code-block:: text
+
+   FAIL  routing      4 of 6 items passed, 1045 s
+           fail shorts: 5 shorts: clk_jd_leaf_1579_out to u_core.u_ranker.power_mantissa_max[8] on Metal2 at 255.840 1604.820 um, clk_jd_leaf_1579_out to eco_equal_n_9_out on Metal2 at 273.120 1578.150 um, ...
+   FAIL  lvs          10 of 11 items passed, 1273 s
+
+Until those reported, 24 checks passed, among them slack (39 of 39), electrical, antenna, frozen (9 of 9), equiv, rtl, ir and power.
+The sign-off was then stopped, before gatesim, mutants and goals reported, to free the machine for the base revision's --release run; its own checks (reset and scan shift on the ECO netlist) did not run.
+The ECO revision is not signed off: the functional ECO stage must hold the clock wires by a method that the router sees, which has not been built.

@@ -14,7 +14,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 The base revision is signed off: SIGNOFF PASS on run r43's database.
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
 Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
-Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. The functional ECO revision on r43's base was running when this was written.
+Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. The functional ECO revision on r43's base (50 cells, none moved, 126 nets rerouted, no clock net changed, keep term +2.021 ns) fails routing and lvs on five Metal2 shorts between a clock wire that the stage holds FIXED and its new or rewired nets, as on r42b's base, so it is not signed off.
 
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
@@ -59,7 +59,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
 | CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed | r43 | met |
-| functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net; on r43's base it was running | r42b-eco | open |
+| functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net; on r43's base: the same fault with five shorts, slack, electrical, frozen, equiv and rtl passing | r42b-eco, r43 | open |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
 
@@ -67,12 +67,12 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 
 | item | base revision | ECO revision |
 |---|---|---|
-| database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r42b-eco; r43's running); not committed |
+| database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r42b-eco and r43); not committed |
 | netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells), not yet for r43 | built and read back for r42b-eco (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco` |
-| every target met | yes, SIGNOFF PASS (r43), the kit's extra DRC rules not run | r42b-eco: no, the base's setup and one Metal2 short in routing and lvs |
+| every target met | yes, SIGNOFF PASS (r43), the kit's extra DRC rules not run | no: Metal2 shorts between a FIXED clock wire and ECO nets in routing and lvs (r42b-eco, r43) |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r42b-eco) |
-| signed off again | SIGNOFF PASS (r43, --record run) | SIGNOFF FAIL (r42b-eco), not signed off |
+| signed off again | SIGNOFF PASS (r43, --record run) | not signed off (SIGNOFF FAIL on r42b's base; routing and lvs fail on r43's) |
 
 ## Release
 
