@@ -119,3 +119,15 @@ Its sign-off repeats r42b-eco's fault, with more shorts: routing and lvs fail on
 Until those reported, 24 checks passed, among them slack (39 of 39), electrical, antenna, frozen (9 of 9), equiv, rtl, ir and power.
 The sign-off was then stopped, before gatesim, mutants and goals reported, to free the machine for the base revision's --release run; its own checks (reset and scan shift on the ECO netlist) did not run.
 The ECO revision is not signed off: the functional ECO stage must hold the clock wires by a method that the router sees, which has not been built.
+
+Release bars
+------------
+
+`signoff run signoff/camrose_jd.toml -D build=build/camrose_jd --release -j 4` on r43's database at commit 6de49ec, with its own --out:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS camrose_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The base revision passes the release bars, and the record check now compares with the baseline row.

@@ -76,9 +76,10 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 
 ## Release
 
-Release 1.0 is not made: the base revision is signed off (r43), the ECO revision is not, and `--release` has not been run on either.
-`signoff run signoff/camrose_jd.toml --release` was started on r42b's base at commit 8bd2188 and stopped after 543 s, once its antenna check had failed under the release bars, to free the machine; it gives no verdict, and it has not been run on r43.
-What stays open for the release is listed under Open items: the functional ECO revision on r43's base, the kit's extra DRC rules on a final GDS, the hand-off views of r43, and the --release runs.
+Release 1.0 is not made, because the ECO revision is not signed off.
+The base revision passes the release bars: `signoff run signoff/camrose_jd.toml --release` on run r43's database at commit 6de49ec gives SIGNOFF PASS with 30 checks passed, the record check among them (runs/r43_sequencer_read_ahead_signoff.rst).
+The earlier --release run on r42b's base was stopped after its antenna check had failed under the release bars.
+What stays open for the release is listed under Open items: the functional ECO revision on r43's base (Metal2 shorts between a FIXED clock wire and ECO nets), the kit's extra DRC rules on a final GDS, and the hand-off views of r43.
 
 ## Building and testing
 
