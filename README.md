@@ -150,7 +150,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO stage holds the clock wires with wire type FIXED, and the detailed router does not treat a FIXED wire as an obstacle: on r42b's base it routed the new net eco_equal_n_6_out across clk_jd_leaf_1260_out on Metal2, reported no violation, and the ECO revision's routing and lvs checks fail on that short. Holding the wires needs another method (the held nets as special wires in a routing session of their own, with the new wiring spliced back), which has not been built.
-- The kit's extra DRC rules have not reported on a final GDS of the new floorplan: the runs on r42's and r42b's GDS were stopped after 25 and 102 minutes to free the machine, and none has run on r43's.
+- The kit's extra DRC rules have not reported on a final GDS of the new floorplan: the runs on r42's and r42b's GDS were stopped after 25 and 102 minutes to free the machine, and the run on r43's GDS (the recipe of make signoff-extra-rules, -j 4) had not reported when this was written.
 - Release 1.0 is not made (see Release).
 - Clock tree: the flops spread 0.302 ns on r42b's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
