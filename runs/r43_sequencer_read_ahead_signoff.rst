@@ -131,3 +131,16 @@ Release bars
    SIGNOFF PASS camrose_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The base revision passes the release bars, and the record check now compares with the baseline row.
+
+The kit's extra DRC rules
+-------------------------
+
+The recipe of make signoff-extra-rules (a run-time copy of the configuration with extra_rules = true, --only drc, its own --out) ran by hand on r43's GDS at -j 4:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3818 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It ran 862 rules and found no marker.

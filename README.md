@@ -48,7 +48,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | routing check | clean | clean (6 of 6 items) | r43 sign-off routing check | met |
 | antennas | clean | clean (1 of 1 items) | r43 sign-off antenna check | met |
 | LVS | clean | clean (11 of 11 items; the kit's SRAMs are black boxes) | r43 sign-off lvs check | met |
-| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); the extra rules not run on this GDS; density not checked, the kit's SRAMs not checked inside | r43 sign-off drc check | met without the extra rules |
+| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules), and clean with them (862 rules, 3,818 s); density not checked, the kit's SRAMs not checked inside | r43 sign-off drc check; the recipe of make signoff-extra-rules on r43's GDS | met |
 | static IR drop | 3% per rail | 0.062% (0.74 mV on VDD), 0.040% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r43 sign-off ir check | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r43 sign-off gatesim check | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r43 sign-off equiv check | met |
@@ -69,7 +69,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 |---|---|---|
 | database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r42b-eco and r43); not committed |
 | netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells), not yet for r43 | built and read back for r42b-eco (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco` |
-| every target met | yes, SIGNOFF PASS (r43), the kit's extra DRC rules not run | no: Metal2 shorts between a FIXED clock wire and ECO nets in routing and lvs (r42b-eco, r43) |
+| every target met | yes, SIGNOFF PASS (r43), with the kit's extra DRC rules clean as well | no: Metal2 shorts between a FIXED clock wire and ECO nets in routing and lvs (r42b-eco, r43) |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r42b-eco) |
 | signed off again | SIGNOFF PASS (r43, --record run) | not signed off (SIGNOFF FAIL on r42b's base; routing and lvs fail on r43's) |
@@ -79,7 +79,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 Release 1.0 is not made, because the ECO revision is not signed off.
 The base revision passes the release bars: `signoff run signoff/camrose_jd.toml --release` on run r43's database at commit 6de49ec gives SIGNOFF PASS with 30 checks passed, the record check among them (runs/r43_sequencer_read_ahead_signoff.rst).
 The earlier --release run on r42b's base was stopped after its antenna check had failed under the release bars.
-What stays open for the release is listed under Open items: the functional ECO revision on r43's base (Metal2 shorts between a FIXED clock wire and ECO nets), the kit's extra DRC rules on a final GDS, and the hand-off views of r43.
+What stays open for the release is listed under Open items: the functional ECO revision on r43's base (Metal2 shorts between a FIXED clock wire and ECO nets), the kit's extra DRC rules on the ECO revision's GDS, and the hand-off views of r43.
 
 ## Building and testing
 
@@ -150,7 +150,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO stage holds the clock wires with wire type FIXED, and the detailed router does not treat a FIXED wire as an obstacle: on r42b's base it routed the new net eco_equal_n_6_out across clk_jd_leaf_1260_out on Metal2, reported no violation, and the ECO revision's routing and lvs checks fail on that short. Holding the wires needs another method (the held nets as special wires in a routing session of their own, with the new wiring spliced back), which has not been built.
-- The kit's extra DRC rules have not reported on a final GDS of the new floorplan: the runs on r42's and r42b's GDS were stopped after 25 and 102 minutes to free the machine, and the run on r43's GDS (the recipe of make signoff-extra-rules, -j 4) had not reported when this was written.
+- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand); they have not been run on an ECO revision's GDS.
 - Release 1.0 is not made (see Release).
 - Clock tree: the flops spread 0.302 ns on r42b's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
