@@ -406,7 +406,7 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 2.43 synthesized (79,823 cells)
    * - r43_sequencer_read_ahead_signoff
      - d4d59b8 (sign-off at a434eab), empty build folder
-     - make signoff (8 threads): SIGNOFF OPEN, 29 passed, only the record open; setup +0.305 ns, hold +0.053 ns
+     - make signoff (8 threads): SIGNOFF OPEN, 29 passed, only the record open; then --record: SIGNOFF PASS, baseline row written; --release: SIGNOFF PASS, 30 passed; extra DRC rules clean; setup +0.305 ns, hold +0.053 ns; functional ECO revision fails routing and lvs (5 shorts at a FIXED clock wire)
      - -0.087 placed; -0.676 clock tree; -0.145 after repair; -0.137 at global route; +0.103 before and +0.184 after the ECO stage (scaled extraction); sign-off +0.305
      - -3.1 placed; -70.2 clock tree; -3.9 after repair; -4.6 at global route; 0 final
      - +0.158 slow, +0.030 fast final; sign-off +0.053 fast

@@ -13,8 +13,8 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 The base revision is signed off: SIGNOFF PASS on run r43's database.
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
-Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
-Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. The functional ECO revision on r43's base (50 cells, none moved, 126 nets rerouted, no clock net changed, keep term +2.021 ns) fails routing and lvs on five Metal2 shorts between a clock wire that the stage holds FIXED and its new or rewired nets, as on r42b's base, so it is not signed off.
+Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells, and with them in a run of their own: 862 rules, no marker), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
+Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. `signoff run ... --release` on the same database gives SIGNOFF PASS with 30 checks passed. The functional ECO revision on r43's base (50 cells, none moved, 126 nets rerouted, no clock net changed, keep term +2.021 ns) fails routing and lvs on five Metal2 shorts between a clock wire that the stage holds FIXED and its new or rewired nets, as on r42b's base, so it is not signed off.
 
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
