@@ -14,14 +14,14 @@ Signals are routed on Metal2 to Metal5, and the cells use Metal1.
 The power grid uses Metal1 follow-pins, the SRAMs' Metal4 supply pins, Metal5 straps over the SRAMs and vertical TopMetal1 straps over the whole block, joined through vias up to TopVia1.
 TopVia2 and TopMetal2 are left to the chip, which may route across the whole block on TopMetal2.
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes nothing else over the block.
-The GDS of run r42b holds no shape on TopVia2 or TopMetal2 (GDS layers 133 and 134, any datatype), and its highest layers are TopVia1 and TopMetal1, as read with the KLayout Python module.
+The GDS of run r43 holds no shape on TopVia2 or TopMetal2 (GDS layers 133 and 134, any datatype), and its highest layers are TopVia1 and TopMetal1, as read with the KLayout Python module.
 
 Pins
 ----
 
 Every signal pin lies on the die edge of the interface that it serves.
 A Metal2 pin is 0.20 um wide and reaches 0.72 um into the block, and a Metal3 pin is 0.20 um high and reaches 0.72 um in.
-The table gives the pin centres of run r42b, read from its abstract.
+The table gives the pin centres of run r43, read from its abstract, which is the same file, byte for byte, as that of run r42b.
 The north and south pins lie in the 99.36 um gaps of the two edge rows of SRAMs (x from 1,211.20 to 1,310.56 um), and the west and east pins lie just above the factor banks at those edges, which end at y = 1,104.60 um.
 The south pins lie in two groups, scan_out, clk_jd and scan_in first and then rst_jd_n, test_mode and scan_en.
 The order of the pins within a span is set by the pin placer, and the abstract LEF of each revision gives every pin's position.
@@ -125,9 +125,9 @@ They are bounded to one clk_jd period (7.299 ns) from the pin to the synchronize
 
 The Liberty models give the same ports against the clock pin, with the block's insertion delay included, so a chip that times the block by its model with propagated clocks sees the budgets directly.
 With ideal clocks OpenSTA takes the models' clock-tree arcs off every arc (its macro clock tree delay), so the figures no longer count from the clock pin.
-The table gives the worst figure of each port group in the models of run r42b, with 10 fF on every output and each clock propagated from its clock pin with no latency before it.
+The table gives the worst figure of each port group in the models of run r43, with 10 fF on every output and each clock propagated from its clock pin with no latency before it.
 It was made by scripts/model_port_timing.tcl, one corner for each OpenSTA session.
-Each output pin of a model carries the load of its net inside the block as its capacitance (up to 122 fF, on bb_addr[8] at slow), and the delay tables are indexed by the total load with that capacitance included, so a table entry read at 10 fF alone is up to 0.28 ns short.
+Each output pin of a model carries the load of its net inside the block as its capacitance (up to 197 fF, on bb_addr[9] at slow), and the delay tables are indexed by the total load with that capacitance included, so a table entry read at 10 fF alone is up to 0.44 ns short.
 The figures change with every routed database.
 
 .. list-table::
@@ -141,41 +141,41 @@ The figures change with every routed database.
      - hold, slow (ns)
      - hold, fast (ns)
    * - bb_addr, bb_rd
-     - 3.325
-     - 1.228
+     - 3.332
+     - 1.294
      -
      -
      -
    * - bb_rdata
      -
      -
-     - -0.753
-     - 1.101
-     - 0.529
+     - -0.864
+     - 1.192
+     - 0.551
    * - sym_valid, sym_data, sym_code, sym_last
-     - 3.238
-     - 1.116
+     - 3.130
+     - 1.095
      -
      -
      -
    * - sym_ready
      -
      -
-     - 0.708
-     - 1.131
-     - 0.556
+     - 0.909
+     - 1.194
+     - 0.592
    * - reg_ack, reg_rdata, reg_irq
-     - 1.907
-     - 0.567
+     - 1.932
+     - 0.570
      -
      -
      -
    * - reg_req, reg_we, reg_addr, reg_wdata
      -
      -
-     - 3.816
-     - 0.295
-     - 0.157
+     - 3.656
+     - 0.450
+     - 0.198
 
 Clocks and resets
 -----------------
@@ -191,17 +191,17 @@ In shift mode both clock ports take the 20 MHz shift clock.
      - pin (um)
      - period
      - uncertainty, setup and hold
-     - insertion delay, r42b, slow
+     - insertion delay, r43, slow
    * - clk_jd
      - south edge, x = 1,229.76
      - 7.299 ns (137 MHz)
      - 0.22 ns, 0.05 ns
-     - 1.384 to 2.323 ns, mean 2.174 ns
+     - 1.390 to 2.337 ns, mean 2.196 ns
    * - clk_ctl
      - north edge, x = 1,225.92
      - 15.384 ns (65 MHz)
      - 0.462 ns, 0.05 ns
-     - 0.731 to 0.941 ns, mean 0.885 ns
+     - 0.788 to 0.987 ns, mean 0.929 ns
    * - shift clock
      - both clock pins
      - 50 ns (20 MHz)
@@ -209,7 +209,7 @@ In shift mode both clock ports take the 20 MHz shift clock.
      -
 
 Each clock has one tree inside the block, with an insertion delay of at most 3.0 ns.
-In run r42b the clk_jd flops are clocked between 2.021 and 2.323 ns, and the SRAMs, which give the lower end of the range, 0.52 to 0.62 ns ahead of the flops' mean.
+In run r43 the clk_jd flops are clocked between 2.029 and 2.337 ns, and the SRAMs, which give the lower end of the range, 0.52 to 0.63 ns ahead of the flops' mean.
 The figures were measured by scripts/check_clock_tree.tcl on the sign-off SPEF.
 
 rst_jd_n and rst_ctl_n are asynchronous and active low, and each is released through a two-flop synchronizer in its own domain.
@@ -231,7 +231,7 @@ The three straps in the pin gaps (x = 1,223.08, 1,253.08 and 1,283.08 um) reach 
 The chip's grid on TopMetal2 must connect to every strap, through TopVia2 at each crossing.
 
 The static IR drop is at most 3% of the supply on each rail, measured from the block's TopMetal1 pins to every cell.
-In run r42b the sign-off command measured 0.070% (0.844 mV) on the worst rail, VDD, and 0.066% on VSS, at the workload's power of 89.8 mW at typical (about 75 mA at 1.20 V), of which 22.4 mW is clock power.
+In run r43 the sign-off command measured 0.062% (0.74 mV) on the worst rail, VDD, and 0.040% on VSS, at the workload's power of 90.2 mW at typical (about 75 mA at 1.20 V), of which 22.7 mW is clock power.
 That figure assumes a feed at every TopMetal1 pin shape, with no package or pad model, so a chip grid that joins the straps at fewer points adds to it.
 The drops of the levels add, so the chip's own grid up to the straps gets the chip's total allowance less the block's 3%.
 
@@ -250,17 +250,27 @@ The chains are balanced within each clock domain, and no chain crosses domains.
      - scan input
      - scan output
      - domain
-     - flops, r42b
+     - flops, r43
    * - 0
      - scan_in[0]
      - scan_out[0]
      - clk_jd
-     - 1,872
-   * - 1 to 6
-     - scan_in[1] to scan_in[6]
-     - scan_out[1] to scan_out[6]
+     - 1,878
+   * - 1 and 2
+     - scan_in[1], scan_in[2]
+     - scan_out[1], scan_out[2]
      - clk_jd
-     - 1,873 each
+     - 1,879 each
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - clk_jd
+     - 1,878
+   * - 4 to 6
+     - scan_in[4] to scan_in[6]
+     - scan_out[4] to scan_out[6]
+     - clk_jd
+     - 1,879 each
    * - 7
      - scan_in[7]
      - scan_out[7]
@@ -270,16 +280,18 @@ The chains are balanced within each clock domain, and no chain crosses domains.
 Revisions
 ---------
 
-The base revision of run r42b is not signed off.
-Its sign-off ends at SIGNOFF OPEN with 27 checks passed and three open: setup at slow misses by 0.327 ns at 11 endpoints (hold is met by 0.022 ns at fast), one net breaks an antenna rule (net60047, ratio 227.8 against 200), and runs/signoff.csv has no baseline row for the block yet.
+The base revision of run r43 is signed off.
+The sign-off command on its database gives SIGNOFF PASS with 29 checks passed in the --record run, which wrote the block's baseline row into runs/signoff.csv, and with 30 checks passed in the --release run.
+The run of make signoff before them ended at SIGNOFF OPEN with 29 checks passed and only the record open, because that row did not exist yet.
+Setup is met by 0.305 ns at slow and hold by 0.053 ns at fast, both in func mode.
 
 The ECO revision adds one functional change: a code is also dropped when its output power is more than 12 dB below the slot's strongest code (Camrose-JD specification, section ECO revision).
 It is a script on the routed base database (flow/eco_functional.tcl, `make eco-functional`, which reads build/camrose_jd/final.odb and writes build/camrose_jd_eco) that adds a 20-bit compare and one AND gate to the ranker's keep term, with at most 250 cells added or moved and no flop.
 The compare is a four-level greater-and-equal tree of new cells placed beside the mantissa registers, and its result is sent to a gate at the keep term's loads; a spare gate is used instead of a new cell only where one lies within 30 um of the cell's place.
 The nets that it touches are routed again around the base's wires with every clock wire fixed, and the stage fails if the wire of any clock net differs from the base's.
 Its sign-off configuration holds the ports, the pin shapes and their order, the outline, the clock tree, and TopVia1, TopMetal1, TopVia2 and TopMetal2 equal to the base revision's.
-The ECO revision on run r42b's base is built after the base's sign-off and has not been built yet.
-Its cell counts, timing and sign-off figures and its hand-off views are left to a later run.
+The ECO revision on run r43's base changes only that compare in the ranker's keep term, with no new pin and with the base's outline and clock tree.
+It is built and signed off in a run of its own, so its cell counts, timing and sign-off figures and its hand-off views are not given here and come with the record of that run.
 
 For the chip, the two revisions therefore have the same abstract, pins, supply straps, clocks, resets and chains.
 Their GDS, netlists and SPEF differ, and their Liberty models can differ slightly where the ECO's rerouting reaches a port path.
@@ -319,11 +331,14 @@ They include the constraints' 5% derates.
 scan_en and test_mode are held at 0 in them, so shift timing is taken from the shift SDC with the netlist and the SPEF.
 The SDC files name only the block's own ports and pins, so flat timing at the chip reads them with the block's instance path.
 
-The views of run r42b (base revision) were built in 5 minutes, one session at a time, and read back with the commands of make handoff-readback.
-The GDS (134.8 MB) has one top cell, camrose_jd, of the die's size.
+The views of run r43 (base revision) were built in under 4 minutes, one session at a time, and read back with the commands of make handoff-readback.
+The GDS (135.7 MB) has one top cell, camrose_jd, of the die's size.
 The abstract (32 kB) reads into OpenROAD as a block with 172 signal pins and 48 VDD and 48 VSS straps.
 Each model (141 kB) reads into OpenSTA without a warning and has 91 clock-to-output, 79 setup, 75 hold and 4 clock-tree arcs, and a top that holds only the block was timed with each (the port timing table above).
-The netlists (16.5 and 19.9 MB) are the same files, byte for byte, as those that the sign-off command writes, and the first reads into Yosys against the kit's cell models with 113,464 cells.
-With the netlist, the slow SPEF and the written func SDC, OpenSTA annotated every driver but the 150 unconnected spare-gate outputs and 65 placement buffers whose outputs drive nothing, and read a setup WNS of -0.481 ns at slow, against the sign-off command's -0.327 ns, with the same worst endpoint (u_core.g_fac[3].u_port.address[5]).
-The cause of that difference has not been traced.
-The views of the ECO revision have not been built, because it has no routed database yet.
+The netlists (16.6 and 20.0 MB) are the same files, byte for byte, as those that the sign-off command writes, and the first reads into Yosys against the kit's cell models with 114,174 cells.
+With the netlist, the slow SPEF and the written func SDC, OpenSTA annotated every driver but the 150 unconnected spare-gate outputs and 73 placement buffers whose outputs drive nothing, and read a setup WNS of +0.184 ns at slow in func mode (endpoint u_core.u_output.entry[10]), against the sign-off command's +0.305 ns (endpoint u_core.u_lanes.g_lane[0].u_lane.g_register[6].stored[23]), with no failing endpoint.
+The difference comes from the standard-cell Liberty.
+The flow, the models and that session read the kit's slow library (revision 0.1.4), and the sign-off command reads the OpenROAD platform's copy of it (revision 0.1.3).
+With the platform's copy loaded instead, the same session reads +0.305 ns at the sign-off's endpoint, and the hold WNS at slow moves from +0.158 to +0.190 ns, the sign-off's figure.
+A chip that times the block with the kit's library should therefore expect the lower figure.
+The views of the ECO revision come with the record of its run.
