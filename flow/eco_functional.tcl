@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/eco_patches.tcl
 
 # base revision's routed database
 define_corners slow fast
@@ -451,6 +452,12 @@ proc clock_low_boxes {} {
           continue
         }
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach patch [rect_boxes $wire] {
+      lassign $patch layer xl yl xh yh
+      if {[$layer getName] in {Metal1 Metal2}} {
+        lappend boxes [list $xl $yl $xh $yh]
       }
     }
   }

@@ -21,6 +21,7 @@
 # SCRATCH_WIRES, the file written; SCRATCH_DRC, the router's marker report.
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/eco_patches.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
@@ -69,10 +70,11 @@ foreach name [read_names $::env(SCRATCH_HELD)] {
 }
 
 # Each held net's wire as special boxes: a segment as its rectangle, extension and width included,
-# and a via at its place. A box of shape type NONE is read by the router as a path whose ends
+# a via at its place, and each patch. A box of shape type NONE is read by the router as a path whose ends
 # extend by half its width again (run r44b read 5,600 false spacing violations from the clock
 # wires), so the boxes are written as core wiring, whose ends the router truncates.
 set boxes 0
+set patches 0
 set shape [odb::dbWirePathShape]
 set path [odb::dbWirePath]
 dict for {name net} $held_names {
@@ -99,6 +101,12 @@ dict for {name net} $held_names {
       incr boxes
     }
   }
+  foreach patch [rect_boxes $wire] {
+    lassign $patch layer xl yl xh yh
+    odb::dbSBox_create $swire $layer $xl $yl $xh $yh COREWIRE
+    incr boxes
+    incr patches
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
 }
@@ -110,7 +118,7 @@ foreach net [$block getNets] {
     dict set keys [$net getName] [wire_key $net]
   }
 }
-puts "scratch: [dict size $held_names] nets held as special wiring ($boxes boxes), [dict size $routed] nets to route, [dict size $keys] routed nets free"
+puts "scratch: [dict size $held_names] nets held as special wiring ($boxes boxes, $patches of them patches), [dict size $routed] nets to route, [dict size $keys] routed nets free"
 
 read_guides $::env(SCRATCH_GUIDES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
