@@ -109,13 +109,13 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - minor
      - Spares added right after global placement, before scan stitching and the tree, without dont_touch.
      - the scan step's chain report (spares placed after global placement and stitched into the chains), the ECO's frozen clock tree and chain checks
-     - fixed, not yet covered (no clock tree or ECO run)
+     - fixed, passes (run r44: the functional ECO on r43's base rewires one spare gate and adds 50 cells, and the ECO revision's frozen check, clock tree and chains included, passes 9 of 9 items with no clock net changed)
    * - DR15
      - A 37-bit power compare for the ECO does not fit about 80 gates in one cycle.
      - minor
      - Powers held as 16-bit mantissas on the slot's exponent, so the ECO compare is 20 bits wide.
      - ECO timing and cell count
-     - fixed, not yet covered (no ECO run)
+     - fixed, passes (run r44: the 20-bit compare takes 50 new cells and one spare gate, and the keep bits meet setup at slow by 2.025 ns in the ECO stage; the ECO revision's sign-off slack check passes)
    * - DR16
      - A shift by 4 is 12.04 dB, not 12 dB, so a code 12.02 dB below the strongest is kept.
      - minor

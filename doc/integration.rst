@@ -288,10 +288,11 @@ Setup is met by 0.305 ns at slow and hold by 0.053 ns at fast, both in func mode
 The ECO revision adds one functional change: a code is also dropped when its output power is more than 12 dB below the slot's strongest code (Camrose-JD specification, section ECO revision).
 It is a script on the routed base database (flow/eco_functional.tcl, `make eco-functional`, which reads build/camrose_jd/final.odb and writes build/camrose_jd_eco) that adds a 20-bit compare and one AND gate to the ranker's keep term, with at most 250 cells added or moved and no flop.
 The compare is a four-level greater-and-equal tree of new cells placed beside the mantissa registers, and its result is sent to a gate at the keep term's loads; a spare gate is used instead of a new cell only where one lies within 30 um of the cell's place.
-The nets that it touches are routed again around the base's wires with every clock wire fixed, and the stage fails if the wire of any clock net differs from the base's.
+The nets that it touches are routed again in a routing session of their own, in which every clock net is held as fixed special wiring and the other signal nets may move beside them, and the new wiring is copied back into the database.
+The stage fails if the wire of any clock net differs from the base's.
 Its sign-off configuration holds the ports, the pin shapes and their order, the outline, the clock tree, and TopVia1, TopMetal1, TopVia2 and TopMetal2 equal to the base revision's.
-The ECO revision on run r43's base changes only that compare in the ranker's keep term, with no new pin and with the base's outline and clock tree.
-It is built and signed off in a run of its own, so its cell counts, timing and sign-off figures and its hand-off views are not given here and come with the record of that run.
+The ECO revision of run r44, on run r43's base, adds 50 cells and rewires one spare gate, moves no cell, reroutes 120 nets and changes no clock net.
+Its keep bits meet setup at slow by 2.025 ns in the ECO stage, and its sign-off gives the base revision's setup (+0.305 ns at slow) and hold (+0.053 ns at fast) at the same endpoints, with IR drop and power unchanged.
 
 For the chip, the two revisions therefore have the same abstract, pins, supply straps, clocks, resets and chains.
 Their GDS, netlists and SPEF differ, and their Liberty models can differ slightly where the ECO's rerouting reaches a port path.
@@ -341,4 +342,5 @@ The difference comes from the standard-cell Liberty.
 The flow, the models and that session read the kit's slow library (revision 0.1.4), and the sign-off command reads the OpenROAD platform's copy of it (revision 0.1.3).
 With the platform's copy loaded instead, the same session reads +0.305 ns at the sign-off's endpoint, and the hold WNS at slow moves from +0.158 to +0.190 ns, the sign-off's figure.
 A chip that times the block with the kit's library should therefore expect the lower figure.
-The views of the ECO revision come with the record of its run.
+The views of the ECO revision of run r44 were built and read back the same way.
+Its abstract is the same file, byte for byte, as the base revision's, its netlist reads into Yosys with 114,224 cells, and its models differ from the base's in six or seven delay and area values of each corner, each by less than 0.1%.
