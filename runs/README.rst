@@ -422,6 +422,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
      - 0 (router); 1 short at sign-off
      - 1.930 placed and routed
+   * - r44_functional_eco_scratch_route
+     - 0729df0 (trials r44a to r44e at d420cc7 and before), on r43's final.odb
+     - functional ECO stage (50 cells and one spare, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, scratch route clean after five iterations), ECO synthesis and the ECO revision's sign-off: SIGNOFF OPEN, 30 passed, only the record open; then --record: SIGNOFF PASS, 30 passed, baseline row written; --release: SIGNOFF PASS, 31 passed; extra DRC rules running
+     - keep term +2.067 before, +2.025 after; sign-off +0.305 (the base's endpoint)
+     -
+     - sign-off +0.053 fast
+     -
+     - 0 (scratch route and sign-off routing check)
+     - 1.937 placed and routed (sign-off cell_area_um2; r43 1.937 as well, 512 um2 less)
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass

@@ -11,10 +11,16 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
-The base revision is signed off: SIGNOFF PASS on run r43's database.
+Both revisions are signed off: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base).
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
 Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells, and with them in a run of their own: 862 rules, no marker), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
-Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. `signoff run ... --release` on the same database gives SIGNOFF PASS with 30 checks passed. The functional ECO revision on r43's base (50 cells, none moved, 126 nets rerouted, no clock net changed, keep term +2.021 ns) fails routing and lvs on five Metal2 shorts between a clock wire that the stage holds FIXED and its new or rewired nets, as on r42b's base, so it is not signed off.
+Its own checks pass: the four-state reset check, the clock-tree check (clk_jd 2.337 ns insertion at most, flop skew 0.309 ns), the final floorplan check and the scan shift through all eight chains of the final netlist (2,135 shift cycles, no mismatch). `signoff run signoff/camrose_jd.toml --record` on r43's database then gave SIGNOFF PASS with 29 checks passed and wrote the baseline row, runs/signoff.csv. `signoff run ... --release` on the same database gives SIGNOFF PASS with 30 checks passed.
+
+Run r44 is the functional ECO stage of commit 0729df0 on r43's final database, with the ECO revision's final stage, synthesis and sign-off (make signoff-eco, runs/r44_functional_eco_scratch_route.rst, layout picture runs/r44_final.png).
+The stage adds 50 cells and rewires one spare gate, moves no cell, reroutes 120 nets and changes none of the 3,183 clock nets, and the keep bits meet setup by 2.025 ns; it routes the changed nets in a scratch session with every clock net held as special wiring, since the detailed router did not treat FIXED clock wires as obstacles (r42b's and r43's first ECO revisions failed routing and lvs on Metal2 shorts at clock wires).
+Its sign-off ends SIGNOFF OPEN with 30 checks passed and only the record open (frozen, equiv, rtl, routing, lvs, drc, slack, electrical, antenna, gatesim, mutants and goals among them), with the base's setup and hold figures; its four-state reset check and its scan shift through all eight chains (2,135 shift cycles) pass.
+`signoff run signoff/camrose_jd_eco.toml --record` on r44's database then gave SIGNOFF PASS with 30 checks passed and wrote the ECO revision's baseline row.
+`signoff run signoff/camrose_jd_eco.toml --release` on the same database gives SIGNOFF PASS with 31 checks passed, the record check (17 of 17 items) among them.
 
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
@@ -27,6 +33,7 @@ Since run r36e (SIGNOFF OPEN at -1.352 ns of setup with 2 slew and 3 capacitance
 - The ECO stage routes again every net whose wire its repairs changed, not only those whose pins changed (1c4e463, run r42b; r42's hold repair had left two port nets open).
 - The testbench's twelve runs take 32.3 s instead of 38.1 s in the sign-off bench check, with the same coverage and mutant result (see Testbench run time).
 - The sequencer registers its load and pair steps' read lanes and factor addresses a cycle ahead from the step's own registers, and decodes the last symbol's acceptance after the phase case (h32-sequencer, merged as d4d59b8, runs/h32_sequencer_read_ahead.rst), with every read, write and symbol in the same cycle (bench 12 of 12 with the golden trace and assertions on): r43 placed at -0.087 ns and globally routed at -0.137 ns, against r42's -0.465 and -0.559 ns.
+- The functional ECO stage routes its changed nets in a scratch session in which every clock net is held as special wiring, patches included, with every other net's guides, and splices the new wiring back; its new cells are legalized away from clock wires over their pins (d420cc7, 0729df0, run r44 and its trials r44a to r44e). r42b's and r43's first ECO revisions had failed routing and lvs on Metal2 shorts at FIXED clock wires.
 
 The RTL was frozen at 32589c5; eight changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
@@ -57,9 +64,9 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | coverage | 90% lines and branches | 99.17% and 98.07% (h32 build of 86cdfda); passes in r43 (3 of 3 items) | r43 sign-off coverage check | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 98 | r43 sign-off mutants check | met |
 | power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
-| CI time | 20 minutes aimed at | 778 s on a clean clone here with an empty HOME at commit d4d59b8 (bench 61 s, coverage 76 s, mutants 394 s), beside run r43's placement and r42b's functional ECO | .ci/run | met on this machine |
+| CI time | 20 minutes aimed at | 637 s on a clean clone here with an empty HOME at commit f68a1cf, beside the ECO revision's --release run | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed | r43 | met |
-| functional ECO | proved and signed off | on r42b's base: 50 new cells, 0 moved, 110 nets rerouted, 0 of 3,172 clock nets changed, keep term +2.444 ns; SIGNOFF FAIL, 27 passed (frozen, equiv, rtl, goals 4 of 4 among them), routing and lvs fail on one Metal2 short between a FIXED clock wire and a new net; on r43's base: the same fault with five shorts, slack, electrical, frozen, equiv and rtl passing | r42b-eco, r43 | open |
+| functional ECO | proved and signed off | on r43's base: 50 new cells and one spare gate, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, keep term +2.025 ns; sign-off SIGNOFF OPEN with 30 passed and only the record open (frozen 9 of 9, equiv, rtl, routing, lvs, drc among them), then SIGNOFF PASS with 30 passed in the --record run, which wrote the baseline row; r42b's and r43's first ECO revisions failed routing and lvs on Metal2 shorts at FIXED clock wires | r44 | met |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
 
@@ -67,19 +74,26 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 
 | item | base revision | ECO revision |
 |---|---|---|
-| database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r42b-eco and r43); not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r42b (113,464 cells), not yet for r43 | built and read back for r42b-eco (113,514 cells) with `make handoff BUILD_DIR=build/camrose_jd_eco` |
-| every target met | yes, SIGNOFF PASS (r43), with the kit's extra DRC rules clean as well | no: Metal2 shorts between a FIXED clock wire and ECO nets in routing and lvs (r42b-eco, r43) |
+| database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r44); not committed |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r43 (174 LEF pins, 183 Liberty pins a corner, 114,174 cells) | built and read back for r44 with `make handoff BUILD_DIR=build/camrose_jd_eco` (the same abstract, 114,224 cells) |
+| every target met | yes, SIGNOFF PASS (r43), with the kit's extra DRC rules clean as well | yes, SIGNOFF PASS (r44); the kit's extra DRC rules on its GDS are not yet reported (see Open items) |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
-| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r42b-eco) |
-| signed off again | SIGNOFF PASS (r43, --record run) | not signed off (SIGNOFF FAIL on r42b's base; routing and lvs fail on r43's) |
+| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r44) |
+| signed off again | SIGNOFF PASS (r43, --record run) | SIGNOFF PASS (r44, --record run) |
 
 ## Release
 
-Release 1.0 is not made, because the ECO revision is not signed off.
-The base revision passes the release bars: `signoff run signoff/camrose_jd.toml --release` on run r43's database at commit 6de49ec gives SIGNOFF PASS with 30 checks passed, the record check among them (runs/r43_sequencer_read_ahead_signoff.rst).
-The earlier --release run on r42b's base was stopped after its antenna check had failed under the release bars.
-What stays open for the release is listed under Open items: the functional ECO revision on r43's base (Metal2 shorts between a FIXED clock wire and ECO nets), the kit's extra DRC rules on the ECO revision's GDS, and the hand-off views of r43.
+Release 1.0 is made, with both revisions signed off. Its design and flow are those of commit 0729df0; the commits after it add records and documents only.
+
+| revision | run | sign-off | release bars |
+|---|---|---|---|
+| base | r43: `make signoff` from an empty build folder at d4d59b8 (sign-off at a434eab) | SIGNOFF PASS, 29 passed, --record run at 6de49ec | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed (6de49ec) |
+| functional ECO | r44: `make signoff-eco` of 0729df0 in r43's build folder, which redid only the ECO stages | SIGNOFF PASS, 30 passed, --record run | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed, the record check among them |
+
+The two runs make up one `make signoff` of the flow at 0729df0 continued from kept stages: every base stage's input hash in r43's build folder is unchanged at 0729df0, whose flow differs from d4d59b8 only in the functional ECO stage (flow/eco_functional.tcl, flow/eco_scratch_route.tcl, flow/eco_patches.tcl) and in flow/handoff.mk, so make redid the ECO stage, its final stage and the ECO revision's synthesis, and nothing of the base.
+A single `make signoff` of the release commit from an empty build folder has not been run; it takes about 1 h 26 min to the base's final database, 35 min for the base's sign-off and about 40 min for the ECO revision.
+The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and were running on the ECO revision's at this commit, after a first run of them was ended by the out-of-memory killer.
+Every item still open is listed under Open items, with its figure and cause.
 
 ## Building and testing
 
@@ -90,7 +104,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 778 s at commit d4d59b8, beside run r43's placement and r42b's functional ECO (bench 61 s, coverage 76 s, mutants 394 s); the project's CI passed it in 1,171 s at commit e93fa25.
+On a clean clone here with an empty HOME it passed in 637 s at commit f68a1cf, beside the ECO revision's --release run; the project's CI passed it in 424 s at the previous landing.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
@@ -145,13 +159,12 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 ## Open items
 
-- The ECO revision is not signed off; the base revision is (r43).
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
-- The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage keeps its clock wires FIXED (0 changed in r39).
+- The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage now holds the clock wires as special wiring in a routing session of its own (0 of 3,183 changed in r44); the base revision's ECO stage does not use that method yet.
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
-- The functional ECO stage holds the clock wires with wire type FIXED, and the detailed router does not treat a FIXED wire as an obstacle: on r42b's base it routed the new net eco_equal_n_6_out across clk_jd_leaf_1260_out on Metal2, reported no violation, and the ECO revision's routing and lvs checks fail on that short. Holding the wires needs another method (the held nets as special wires in a routing session of their own, with the new wiring spliced back), which has not been built.
-- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand); they have not been run on an ECO revision's GDS.
-- Release 1.0 is not made (see Release).
+- The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
+- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) their first run was ended by the out-of-memory killer after 3,732 s, beside the ECO revision's --release run, and the second was running at this commit.
+- Release 1.0 rests on r43 and r44, one `make signoff` continued from r43's kept stages with only the ECO stages redone; a single `make signoff` of the release commit from an empty build folder has not been run (see Release).
 - Clock tree: the flops spread 0.302 ns on r42b's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
@@ -163,5 +176,5 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit).
-- Found on r42b and not yet read: 65 placement buffers (sg13g2_buf_1) drive no load in the final netlist, mostly on port address and data nets, and no sign-off check flags them; the hand-off views' flat timing in OpenSTA reads -0.481 ns against the sign-off's -0.327 ns on the same endpoint; scripts/check_clock_tree.tcl counts the 12 SRAM clock pins twice among its 13,134 clk_jd sinks, which moves the all-sink mean slightly (the flop figures are not affected); the bb_addr outputs carry up to 122 fF of wire inside the block.
+- Found on r42b and r43: unloaded placement buffers (sg13g2_buf_1) in the final netlist, mostly on port address and data nets (65 in r42b, 73 in r43), which no sign-off check flags; scripts/check_clock_tree.tcl counts the 12 SRAM clock pins twice among its 13,134 clk_jd sinks, which moves the all-sink mean slightly (the flop figures are not affected); the bb_addr outputs carry up to 197 fF of wire inside the block (r43). The hand-off views' flat timing reads +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views).
 - Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35).
