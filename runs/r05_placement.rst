@@ -62,7 +62,7 @@ Failing endpoints by unit (from a report of every failing endpoint on build/ci/6
 .. image:: r05_placement.png
 
 Diagnosis and next step.
-The placed design misses the issue's bar of -0.365 ns by 2.1 ns.
+The placed design misses the placed bar of -0.365 ns by 2.1 ns.
 The multiply stage of each lane holds a whole 16 x 16 Booth multiplier with its final carry-propagate adder; keeping the product in carry-save form and resolving it in the accumulate stage removes that adder from the stage without changing latency.
 The sequencer's per-row counts and the ranker's compare take a further register stage only where a barrier cycle already exists.
 Those changes are cycle-exact by construction and are checked by the golden trace in the workload run.
