@@ -424,7 +424,7 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 1.930 placed and routed
    * - r44_functional_eco_scratch_route
      - 0729df0 (trials r44a to r44e at d420cc7 and before), on r43's final.odb
-     - functional ECO stage (50 cells and one spare, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, scratch route clean after five iterations), ECO synthesis and the ECO revision's sign-off: SIGNOFF OPEN, 30 passed, only the record open; then --record: SIGNOFF PASS, 30 passed, baseline row written; --release: SIGNOFF PASS, 31 passed; extra DRC rules running
+     - functional ECO stage (50 cells and one spare, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, scratch route clean after five iterations), ECO synthesis and the ECO revision's sign-off: SIGNOFF OPEN, 30 passed, only the record open; then --record: SIGNOFF PASS, 30 passed, baseline row written; --release: SIGNOFF PASS, 31 passed; extra DRC rules clean
      - keep term +2.067 before, +2.025 after; sign-off +0.305 (the base's endpoint)
      -
      - sign-off +0.053 fast

@@ -144,4 +144,10 @@ The scan shift through all eight chains of the ECO revision's final netlist pass
 Its first attempt was ended by the out-of-memory killer after 969 s, while the kit's extra DRC rules ran beside it with four KLayout processes of about 7 GB each; the extra rules' KLayout was killed first (its score had been raised), and the sign-off's own process (11.6 GB) then as well.
 Both were run again, one after the other.
 
-The kit's extra DRC rules (the recipe of make signoff-extra-rules on the ECO configuration, -j 4) were running again on r44's GDS at this record's first commit.
+The kit's extra DRC rules (the recipe of make signoff-extra-rules on the ECO configuration, --only drc, -j 4, its own --out) pass on r44's GDS in their second run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3940 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked

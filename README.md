@@ -76,7 +76,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 |---|---|---|
 | database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r44); not committed |
 | netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r43 (174 LEF pins, 183 Liberty pins a corner, 114,174 cells) | built and read back for r44 with `make handoff BUILD_DIR=build/camrose_jd_eco` (the same abstract, 114,224 cells) |
-| every target met | yes, SIGNOFF PASS (r43), with the kit's extra DRC rules clean as well | yes, SIGNOFF PASS (r44); the kit's extra DRC rules on its GDS are not yet reported (see Open items) |
+| every target met | yes, SIGNOFF PASS (r43), with the kit's extra DRC rules clean as well | yes, SIGNOFF PASS (r44), with the kit's extra DRC rules clean as well |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r44) |
 | signed off again | SIGNOFF PASS (r43, --record run) | SIGNOFF PASS (r44, --record run) |
@@ -92,7 +92,7 @@ Release 1.0 is made, with both revisions signed off. Its design and flow are tho
 
 The two runs make up one `make signoff` of the flow at 0729df0 continued from kept stages: every base stage's input hash in r43's build folder is unchanged at 0729df0, whose flow differs from d4d59b8 only in the functional ECO stage (flow/eco_functional.tcl, flow/eco_scratch_route.tcl, flow/eco_patches.tcl) and in flow/handoff.mk, so make redid the ECO stage, its final stage and the ECO revision's synthesis, and nothing of the base.
 A single `make signoff` of the release commit from an empty build folder has not been run; it takes about 1 h 26 min to the base's final database, 35 min for the base's sign-off and about 40 min for the ECO revision.
-The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and were running on the ECO revision's at this commit, after a first run of them was ended by the out-of-memory killer.
+The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and on the ECO revision's (r44: no marker, 3,940 s), where a first run of them had been ended by the out-of-memory killer.
 Every item still open is listed under Open items, with its figure and cause.
 
 ## Building and testing
@@ -163,7 +163,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage now holds the clock wires as special wiring in a routing session of its own (0 of 3,183 changed in r44); the base revision's ECO stage does not use that method yet.
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
-- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) their first run was ended by the out-of-memory killer after 3,732 s, beside the ECO revision's --release run, and the second was running at this commit.
+- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either.
 - Release 1.0 rests on r43 and r44, one `make signoff` continued from r43's kept stages with only the ECO stages redone; a single `make signoff` of the release commit from an empty build folder has not been run (see Release).
 - Clock tree: the flops spread 0.302 ns on r42b's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
