@@ -164,17 +164,17 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
 - The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either.
-- Release 1.0 rests on r43 and r44, one `make signoff` continued from r43's kept stages with only the ECO stages redone; a single `make signoff` of the release commit from an empty build folder has not been run (see Release).
-- Clock tree: the flops spread 0.302 ns on r42b's sign-off SPEF against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
+- Release 1.0 rests on r43 and r44, one `make signoff` continued from r43's kept stages with only the ECO stages redone; a single `make signoff` of the release commit from an empty build folder has not been run to its end (see Release). Run r45, that `make signoff` at 8 threads, is started at this landing; the stages it finishes are kept in its build folder, and make resumes from them in the next session.
+- Clock tree: the flops spread 0.309 ns on r43's sign-off SPEF (2.029 to 2.337 ns) against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
 - The lane buffers are moved into the pockets by a geometric step, and the flow does not stop on a buffer left outside (scripts/lane_pockets.py is run by hand).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - FR2 (north gap net count), FR8 (TopMetal1 density) and FR9 (DRC at the abutting macro pairs) have not been answered on a routed database of the new floorplan; FR11 is missed (273 nets over 200 um beyond their box in r24 against about 75). FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
 - The testbench's runs take 32.3 s of simulation in the sign-off bench check, under the 40 s asked for with 7.7 s of margin for a more heavily loaded machine. The workload, death_last_row and m_max keep their full load and take 327,000 of the 901,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
-- Mutant survivors: 99 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
+- Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit).
 - Found on r42b and r43: unloaded placement buffers (sg13g2_buf_1) in the final netlist, mostly on port address and data nets (65 in r42b, 73 in r43), which no sign-off check flags; scripts/check_clock_tree.tcl counts the 12 SRAM clock pins twice among its 13,134 clk_jd sinks, which moves the all-sink mean slightly (the flop figures are not affected); the bb_addr outputs carry up to 197 fF of wire inside the block (r43). The hand-off views' flat timing reads +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views).
-- Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35).
+- Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35), nor did the extra DRC rules' four KLayout processes (about 7 GB each) beside a sign-off (r44).
