@@ -45,11 +45,19 @@ if {$routed} {
 set failed 0
 foreach clock $clocks {
   set sinks [all_registers -clock_pins -clock $clock]
-  # every SRAM is clocked by clk_jd
+  # every SRAM is clocked by clk_jd; all_registers already returns the SRAMs' clock pins that it
+  # recognizes as register clocks, so a pin is added only when it is not among them
   if {$clock eq "clk_jd"} {
+    set listed {}
+    foreach pin $sinks {
+      dict set listed [get_full_name $pin] 1
+    }
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] in $::env(SRAM_MASTERS)} {
-        lappend sinks [get_pins [$inst getName]/A_CLK]
+        set pin [get_pins [$inst getName]/A_CLK]
+        if {![dict exists $listed [get_full_name $pin]]} {
+          lappend sinks $pin
+        }
       }
     }
   }
