@@ -431,6 +431,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
      - 0 (scratch route and sign-off routing check)
      - 1.937 placed and routed (sign-off cell_area_um2; r43 1.937 as well, 512 um2 less)
+   * - r45_clean_make_signoff
+     - be85e51 (design and flow of 0729df0)
+     - make signoff THREADS=8 from an empty build folder: both revisions built and signed off (base SIGNOFF PASS, 30 passed; ECO SIGNOFF PASS, 31 passed, each with the record check), own checks pass; --release on each: SIGNOFF PASS, 30 and 31 passed; netlists and DEF byte-identical to r43's and r44's
+     - +0.184 final stage; sign-off +0.305 (r43's endpoint); keep term +2.025
+     -
+     - sign-off +0.053 fast
+     - 0
+     - 0
+     - 1.937 (sign-off cell_area_um2, both revisions)
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass

@@ -22,6 +22,8 @@ Its sign-off ends SIGNOFF OPEN with 30 checks passed and only the record open (f
 `signoff run signoff/camrose_jd_eco.toml --record` on r44's database then gave SIGNOFF PASS with 30 checks passed and wrote the ECO revision's baseline row.
 `signoff run signoff/camrose_jd_eco.toml --release` on the same database gives SIGNOFF PASS with 31 checks passed, the record check (17 of 17 items) among them.
 
+Run r45 is one `make signoff THREADS=8` of the release commit be85e51 from an empty build folder (runs/r45_clean_make_signoff.rst). It built and signed off both revisions again: SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against r43's and r44's baseline rows among them, with every own check passing. Its synthesized and final netlists and final DEF of each revision are byte-identical to r43's and r44's, and its GDS are identical outside their time stamps. `signoff run ... --release` on each of its revisions gives SIGNOFF PASS (30 and 31 checks passed).
+
 The run before it, r42b (r42's base with the ECO stage of 1c4e463), ended SIGNOFF OPEN with 27 checks passed and setup -0.327 ns and one antenna net open (runs/r42b_eco_rewired_nets.rst); its own checks passed, its hand-off views were built and read back, and its functional ECO revision ended SIGNOFF FAIL on one Metal2 short between a FIXED clock wire and a new ECO net (runs/r42b_functional_eco.rst).
 
 Since run r36e (SIGNOFF OPEN at -1.352 ns of setup with 2 slew and 3 capacitance pins), each change with its cause recorded:
@@ -89,9 +91,11 @@ Release 1.0 is made, with both revisions signed off. Its design and flow are tho
 |---|---|---|---|
 | base | r43: `make signoff` from an empty build folder at d4d59b8 (sign-off at a434eab) | SIGNOFF PASS, 29 passed, --record run at 6de49ec | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed (6de49ec) |
 | functional ECO | r44: `make signoff-eco` of 0729df0 in r43's build folder, which redid only the ECO stages | SIGNOFF PASS, 30 passed, --record run | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed, the record check among them |
+| base | r45: `make signoff THREADS=8` of be85e51 from an empty build folder | SIGNOFF PASS, 30 passed, the record check against r43's row among them | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed |
+| functional ECO | r45, the same `make signoff`, on r45's base | SIGNOFF PASS, 31 passed, the record check against r44's row among them | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed |
 
 The two runs make up one `make signoff` of the flow at 0729df0 continued from kept stages: every base stage's input hash in r43's build folder is unchanged at 0729df0, whose flow differs from d4d59b8 only in the functional ECO stage (flow/eco_functional.tcl, flow/eco_scratch_route.tcl, flow/eco_patches.tcl) and in flow/handoff.mk, so make redid the ECO stage, its final stage and the ECO revision's synthesis, and nothing of the base.
-A single `make signoff` of the release commit from an empty build folder has not been run; it takes about 1 h 26 min to the base's final database, 35 min for the base's sign-off and about 40 min for the ECO revision.
+Run r45 is the single `make signoff` of the release commit (be85e51) from an empty build folder: it built the base's final GDS in 4,313 s at 8 threads, signed off both revisions, and reproduced r43's and r44's netlists and DEF byte for byte (GDS equal outside the time stamps, scripts/compare_gds.py). Its ECO revision's sign-off was ended by a session stop once and ran again from the kept stages; no stage ran twice.
 The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and on the ECO revision's (r44: no marker, 3,940 s), where a first run of them had been ended by the out-of-memory killer.
 Every item still open is listed under Open items, with its figure and cause.
 
@@ -164,7 +168,6 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, but the ECO stage still ends on check_antennas without failing. The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
 - The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either.
-- Release 1.0 rests on r43 and r44, one `make signoff` continued from r43's kept stages with only the ECO stages redone; a single `make signoff` of the release commit from an empty build folder has not been run to its end (see Release). Run r45, that `make signoff` at 8 threads, is started at this landing; the stages it finishes are kept in its build folder, and make resumes from them in the next session.
 - Clock tree: the flops spread 0.309 ns on r43's sign-off SPEF (2.029 to 2.337 ns) against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
@@ -176,5 +179,5 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit).
-- Found on r42b and r43: unloaded placement buffers (sg13g2_buf_1) in the final netlist, mostly on port address and data nets (65 in r42b, 73 in r43), which no sign-off check flags; the bb_addr outputs carry up to 197 fF of wire inside the block (r43). The hand-off views' flat timing reads +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views).
+- Found on r42b and r43: unloaded placement buffers (sg13g2_buf_1) in the final netlist, on the nets of SRAM address and data pins (65 in r42b, 73 in r43 and r45), which no sign-off check flags. Cause (read on r45's databases): global placement hands each macro pin's net to a proxy cell, the timing-driven placer buffers 73 of those nets, and the pins were handed back to their first nets, leaving the buffers without a load from 4_gplace.odb on. Release 1.0 carries them; the bb_addr outputs carry up to 197 fF of wire inside the block (r43). The hand-off views' flat timing reads +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views).
 - Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35), nor did the extra DRC rules' four KLayout processes (about 7 GB each) beside a sign-off (r44).
