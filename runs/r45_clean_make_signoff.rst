@@ -54,6 +54,7 @@ Compared with r43's and r44's build folder:
      - identical outside the time stamps (scripts/compare_gds.py: 14,084,893 records, 2,144 bytes differ, all inside the 268 BGNLIB and BGNSTR records)
      - identical outside the time stamps (14,092,499 records, 2,144 bytes, all inside the 268 BGNLIB and BGNSTR records)
 
+No layout picture is made for r45: its final DEF are r43's and r44's byte for byte, whose pictures are runs/r43_final.png and runs/r44_final.png.
 The final stage's own extracted timing reads r43's figures: +0.184 ns setup and +0.158 ns hold at slow, +0.030 ns hold at fast.
 
 Base revision
