@@ -227,7 +227,9 @@ if {$::env(ECO_FIXED_CLOCKS)} {
     set_wire_type [$block findNet $name] ROUTED
   }
 }
-check_antennas -report_file $reports/eco_antennas.txt
+if {[check_antennas -report_file $reports/eco_antennas.txt]} {
+  error "eco: antenna violations remain after $::env(ECO_ANTENNA_ROUNDS) repair rounds ($reports/eco_antennas.txt)"
+}
 check_placement -verbose
 check_supplies
 

@@ -846,7 +846,9 @@ if {$repair_cells > 0} {
   global_connect
 }
 
-check_antennas -report_file $reports/eco_functional_antennas.txt
+if {[check_antennas -report_file $reports/eco_functional_antennas.txt]} {
+  error "eco: antenna violations remain after the stage ($reports/eco_functional_antennas.txt)"
+}
 check_placement -verbose
 check_supplies
 
