@@ -293,6 +293,7 @@ The stage fails if the wire of any clock net differs from the base's.
 Its sign-off configuration holds the ports, the pin shapes and their order, the outline, the clock tree, and TopVia1, TopMetal1, TopVia2 and TopMetal2 equal to the base revision's.
 The ECO revision of run r44, on run r43's base, adds 50 cells and rewires one spare gate, moves no cell, reroutes 120 nets and changes no clock net.
 Its keep bits meet setup at slow by 2.025 ns in the ECO stage, and its sign-off gives the base revision's setup (+0.305 ns at slow) and hold (+0.053 ns at fast) at the same endpoints, with IR drop and power unchanged.
+Run r45, one make signoff of release 1.0's commit from an empty build folder, built both revisions again with netlists and DEF equal to r43's and r44's byte for byte and GDS equal outside the time stamps, and signed off each (SIGNOFF PASS, 30 and 31 checks passed), so every figure here holds for its databases too.
 
 For the chip, the two revisions therefore have the same abstract, pins, supply straps, clocks, resets and chains.
 Their GDS, netlists and SPEF differ, and their Liberty models can differ slightly where the ECO's rerouting reaches a port path.
