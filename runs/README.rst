@@ -440,6 +440,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0
      - 1.937 (sign-off cell_area_um2, both revisions)
+   * - r46_proxy_hand_back
+     - 452e4bc (branch h35-proxy-nets, not merged; its antenna guards merged as ea646a3)
+     - make signoff THREADS=8 from an empty build folder, macro pins handed back behind their placement buffers (0 buffers without a load, against 73): base SIGNOFF FAIL, 29 passed, only the record failed (setup 0.144 against the baseline's 0.305, outside 0.146); ECO revision SIGNOFF FAIL, 30 passed, only the record failed (0 of 3,184 clock nets changed, keep term +1.916); own checks pass
+     - -0.153 after repair, -0.115 at global route, +0.048 final stage; sign-off +0.144
+     -
+     - sign-off +0.052 fast
+     - 0
+     - 0
+     - 1.937 (sign-off cell_area_um2 1.9369e+06 base, 1.9374e+06 ECO)
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass
