@@ -14,6 +14,9 @@ The count was read on r45's 4_gplace.odb, 6_place.odb and final.odb (73 in each,
 Change (branch h35-proxy-nets, 452e4bc)
 ---------------------------------------
 
+The change to the flow, its antenna guards aside, is runs/r46_proxy_hand_back.patch, written by `git diff` between 03feb8a and 452e4bc on Makefile, flow/gplace.tcl, flow/final.tcl and flow/unloaded_buffers.tcl; it applies to main with `git apply`.
+
+
 - Each macro pin takes the net that its proxy holds when the proxy is removed (73 pins now stand behind their placement buffers).
 - gplace and final stop with an error on any buffer whose output reaches no input pin and no port (flow/unloaded_buffers.tcl). On r45's final database it reports the 73.
 - Both ECO stages stop with an error on an antenna violation left after their repair rounds. The guard fails on r45's routed database before antenna repair (43 nets). This part is merged on main as ea646a3.
