@@ -66,7 +66,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | coverage | 90% lines and branches | 99.17% and 98.07% (h32 build of 86cdfda); passes in r43 (3 of 3 items) | r43 sign-off coverage check | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 98 | r43 sign-off mutants check | met |
 | power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
-| CI time | 20 minutes aimed at | 499 s on a clean clone here with an empty HOME at commit b30f9e8, beside run r46's ECO revision | .ci/run | met on this machine |
+| CI time | 20 minutes aimed at | 499 s on a clean clone here with an empty HOME at commit b30f9e8, with no other run beside it | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed | r43 | met |
 | functional ECO | proved and signed off | on r43's base: 50 new cells and one spare gate, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, keep term +2.025 ns; sign-off SIGNOFF OPEN with 30 passed and only the record open (frozen 9 of 9, equiv, rtl, routing, lvs, drc among them), then SIGNOFF PASS with 30 passed in the --record run, which wrote the baseline row; r42b's and r43's first ECO revisions failed routing and lvs on Metal2 shorts at FIXED clock wires | r44 | met |
 
@@ -108,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 499 s at commit b30f9e8, which carries the ECO stages' antenna guards, beside the ECO revision of run r46; the project's CI passed it in 429 s at the previous landing.
+On a clean clone here with an empty HOME it passed in 499 s at commit b30f9e8, which carries the ECO stages' antenna guards, with no other run beside it; the project's CI passed it in 429 s at the previous landing.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
