@@ -180,4 +180,5 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit).
 - Found on r42b and r43: unloaded placement buffers (sg13g2_buf_1) in the final netlist, on the nets of SRAM address and data pins (65 in r42b, 73 in r43 and r45), which no sign-off check flags. Cause (read on r45's databases): global placement hands each macro pin's net to a proxy cell, the timing-driven placer buffers 73 of those nets, and the pins were handed back to their first nets, leaving the buffers without a load from 4_gplace.odb on. Release 1.0 carries them. Run r46 (branch h35-proxy-nets, runs/r46_proxy_hand_back.rst) hands each pin back to the net its proxy holds and stops the flow on any buffer without a load: 0 such buffers, every target met, but setup at sign-off +0.144 ns against the baseline's +0.305 ns, so both revisions fail the record check and the change is not merged; the bb_addr outputs carry up to 197 fF of wire inside the block (r43). The hand-off views' flat timing reads +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views).
+- Repeated code in the flow: `duplicates` on flow/ lists 9 pairs of six lines or more, among them the held-box path loop (flow/eco_functional.tcl and flow/eco_scratch_route.tcl), the splice's wire encoder against encode_wire and the corner extraction loop (flow/eco_common.tcl against flow/eco_functional.tcl and flow/common.tcl), the wire and clock-net snapshot of both ECO stages, and the base database's corner loading in flow/eco_functional.tcl against load_stage_corners. They are left as they are, because changing the ECO code would rerun the stages that release 1.0 rests on.
 - Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35), nor did the extra DRC rules' four KLayout processes (about 7 GB each) beside a sign-off (r44).
