@@ -67,7 +67,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 98 | r43 sign-off mutants check | met |
 | power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
 | CI time | 20 minutes aimed at | 499 s on a clean clone here with an empty HOME at commit b30f9e8, with no other run beside it | .ci/run | met on this machine |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed | r43 | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed; r45, one make signoff of the release commit from an empty build folder: SIGNOFF PASS with 30 passed (31 on the ECO revision), the record check among them, and --release SIGNOFF PASS on each | r43, r45 | met |
 | functional ECO | proved and signed off | on r43's base: 50 new cells and one spare gate, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, keep term +2.025 ns; sign-off SIGNOFF OPEN with 30 passed and only the record open (frozen 9 of 9, equiv, rtl, routing, lvs, drc among them), then SIGNOFF PASS with 30 passed in the --record run, which wrote the baseline row; r42b's and r43's first ECO revisions failed routing and lvs on Metal2 shorts at FIXED clock wires | r44 | met |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
