@@ -3,7 +3,7 @@ Camrose-JD design review
 
 The plan was reviewed before design work against Camrose-JD requirements, and every finding below was shown with a failing case.
 Rows DR1 to DR17 are the findings of that review, and rows R1 to R6 are cases found in a second reading of the plan.
-Rows DR18 to DR24 were read from the records of the first full pass (runs r17 and r19), rows DR25 to DR28 from a review of the revised floorplan and clock plan, and rows FR1 to FR11 from a review of the floorplan as the specification states it, by a reader who had no part in it and ran no flow.
+Rows DR18 to DR24 were read from the records of the first full pass (runs r17 and r19), rows DR25 to DR28 from a review of the revised floorplan and clock plan, row DR30 from the power breakdown of release 1.0 (run r45), and rows FR1 to FR11 from a review of the floorplan as the specification states it, by a reader who had no part in it and ran no flow.
 Each row gives the fix that the specification now contains, or the reason that there is none, and the test or run that covers it.
 
 A row is covered when the test or run that it names exists and passes.
@@ -236,6 +236,12 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - The dead code's column reads as zero in N, as in both solves; a generated case with such a death, a nonzero B_(M-1) and a keep decision near the threshold.
      - cases moved_column_m3, _m4 and _m5 in run moved_column
      - fixed in commit 49cb090, where the noise phase takes the columns that the first move wrote and the move back did not as zero, with no added cycle; the run failed before it at the first case and each case failed alone, and it passes after it, with G_k of every live code of the three cases equal to the reference model's in a simulation probe (before, 18 of 21 differed, the noise-only codes by +1.26%, +2.76% and +4.51%); make bench 12 of 12 with the golden trace unchanged, the ECO revision's bench 12 of 12, and the sign-off bench check 16 of 16 items on the RTL of 49cb090
+   * - DR30
+     - In r45's sign-off power check (90.2 mW at typical over the workload) the clock network with the flops' clock pins draws 42% of the block. 4,813 of the 13,360 flops sit behind no clock gate and take 13.9 mW at their clock pins and about 15.6 mW more in the tree cells that clock only them, and 1,328 of them in the sequencer and 651 in the result path change in under 10% of the workload's cycles, against 81.2 mW aimed at for release 1.1.
+     - moderate
+     - Seventeen clock gates of the clock_gate wrapper, with scan_en, each on a load condition that the RTL already has. In the result path each element tag stage and the data that moves with it (lane sums, totals, Booth digits, products, write word, reciprocal) are clocked only when a valid tag enters the stage, the stage's valid on every cycle, and the first write-back's inputs only for an element or a tile word. In the sequencer the code tables are clocked only in the cycle after a mask change, the last rows' tables and the row counts only after a row write, and the response copy words, the pivot input and the slot settings only when they are loaded. In synthesis 10,143 of 13,359 flops sit behind 252 gates, against 8,547 of 13,356 behind 235 in release 1.0, and the cells fall from 80,164 to 80,034. The gated flops' clock pins draw about 4.2 mW less (1,596 flops at the gates' duty in the workload run: tag stages 0.129, tile drain 0.146, sequencer gates 0.005 or less), before the tree cells below the gates and the data path held between tags.
+     - make bench (12 runs with the golden trace and assertions), make bench-eco, the four-state reset check on the synthesized netlist; a placed and signed-off run
+     - fixed in the RTL; make bench passes 12 of 12 with every read and symbol of the workload at its golden-trace cycle, make bench-eco 12 of 12, and the reset check on the synthesized netlist passes; not yet placed, timed, measured for power or signed off
    * - FR1
      - The crossing counts leave out the via stacks that join every Metal1 rail to the TopMetal1 straps; with them the 150 um channel under an inner bank has about 361 usable tracks, not 517, against 383 nets in r21.
      - serious

@@ -723,6 +723,13 @@ memory port write data                      a waiting or a new write            
 memory port held write                      a new write                                         no write waits in the next cycle
 row masks                                   decoded phase and step only                         none
 forward factor's masks (copy for rank)      every cycle of the power phase                      the copy is not read in that phase
+sequencer code tables                       the cycle after a mask change                       none
+sequencer last rows' tables, row counts     the cycle after a row write, or the load wait       none
+sequencer response copy words               a copy load                                         none
+sequencer pivot input                       its load                                            none
+sequencer slot settings                     slot start and their loads                          none
+result path element tag stage and its data  a valid tag entering the stage                      none; the stage holds between tags, and every reader checks the stage's valid
+result path first write-back inputs         an element or a tile word                           none
 ==========================================  ==================================================  ==========================================
 
 The read window of a memory is registered at its port from the sequencer's look-ahead, which is formed from the phase registers alone and covers the memories that the current phase and every phase that can follow it may read.

@@ -150,14 +150,19 @@ module jd_result #(
     logic [3:0] lanes;
   } tag_t;
 
-  tag_t tag_in;
-  tag_t tag_pipe [DUMP_DELAY];
-  tag_t tag6;
-  tag_t tag7;
-  tag_t tag8;
-  tag_t tag9;
-  tag_t tag10;
-  tag_t tag11;
+  // tag line: tags[n] is the tag n cycles after its issue, the first
+  // DUMP_DELAY stages being the delay to the dumps
+  localparam int STAGES = DUMP_DELAY + 5;
+
+  tag_t            tag_in;
+  tag_t            tags [STAGES + 1];
+  logic [STAGES:1] stage_clk;
+  tag_t            tag6;
+  tag_t            tag7;
+  tag_t            tag8;
+  tag_t            tag9;
+  tag_t            tag10;
+  tag_t            tag11;
 
   assign tag_in = '{
     valid: tag_valid,
@@ -179,20 +184,50 @@ module jd_result #(
     lanes: tag_lanes
   };
 
-  // tag delay to the dumps
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < DUMP_DELAY; stage++)
-        tag_pipe[stage] <= '0;
+  assign tags[0] = tag_in;
+
+  // A stage's fields are clocked only when a valid tag enters it, and only
+  // its valid on every cycle. Between tags the fields hold, as does the data
+  // clocked with them below, and every use of either, here and in the units
+  // that take the results, is qualified by the stage's valid.
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_tag
+    logic tag_clk;
+
+    clock_gate u_gate (
+      .clk      (clk),
+      .enable   (tags[stage-1].valid),
+      .scan_en  (scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    logic valid;
+    tag_t fields;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        valid <= 1'b0;
+      else
+        valid <= tags[stage-1].valid;
     end
-    else begin
-      tag_pipe[0] <= tag_in;
-      for (int stage = 1; stage < DUMP_DELAY; stage++)
-        tag_pipe[stage] <= tag_pipe[stage-1];
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n)
+        fields <= '0;
+      else
+        fields <= tags[stage-1];
     end
+
+    // valid is the first field of the tag
+    assign tags[stage] = {valid, fields[$bits(tag_t)-2:0]};
+    assign stage_clk[stage] = tag_clk;
   end
 
-  assign tag6 = tag_pipe[DUMP_DELAY-1];
+  assign tag6 = tags[DUMP_DELAY];
+  assign tag7 = tags[DUMP_DELAY+1];
+  assign tag8 = tags[DUMP_DELAY+2];
+  assign tag9 = tags[DUMP_DELAY+3];
+  assign tag10 = tags[DUMP_DELAY+4];
+  assign tag11 = tags[DUMP_DELAY+5];
 
   // read data delay
   logic [1:0]       init_delay_valid;
@@ -368,8 +403,8 @@ module jd_result #(
       dump_pick <= '0;
     else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        dump_pick[lane][0] <= tag_pipe[DUMP_DELAY-2].lanes[lane] && !tag_pipe[DUMP_DELAY-2].accumulator;
-        dump_pick[lane][1] <= tag_pipe[DUMP_DELAY-2].lanes[lane] && tag_pipe[DUMP_DELAY-2].accumulator;
+        dump_pick[lane][0] <= tags[DUMP_DELAY-1].lanes[lane] && !tags[DUMP_DELAY-1].accumulator;
+        dump_pick[lane][1] <= tags[DUMP_DELAY-1].lanes[lane] && tags[DUMP_DELAY-1].accumulator;
       end
     end
   end
@@ -381,32 +416,18 @@ module jd_result #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[DUMP_DELAY+1]) begin
     pair01_re <= prefix_add(picked_re[0], picked_re[1], 1'b0);
     pair01_im <= prefix_add(picked_im[0], picked_im[1], 1'b0);
     pair23_re <= prefix_add(picked_re[2], picked_re[3], 1'b0);
     pair23_im <= prefix_add(picked_im[2], picked_im[3], 1'b0);
     start_re <= 40'(signed'(start_value[15:0])) <<< 14;
     start_im <= 40'(signed'(start_value[31:16])) <<< 14;
-    total_re <= add_three(pair01_re, pair23_re, start_re);
-    total_im <= add_three(pair01_im, pair23_im, start_im);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag7 <= '0;
-      tag8 <= '0;
-      tag9 <= '0;
-      tag10 <= '0;
-      tag11 <= '0;
-    end
-    else begin
-      tag7 <= tag6;
-      tag8 <= tag7;
-      tag9 <= tag8;
-      tag10 <= tag9;
-      tag11 <= tag10;
-    end
+  always_ff @(posedge stage_clk[DUMP_DELAY+2]) begin
+    total_re <= add_three(pair01_re, pair23_re, start_re);
+    total_im <= add_three(pair01_im, pair23_im, start_im);
   end
 
   assign energy_valid = tag6.valid && tag6.action == ACTION_ENERGY;
@@ -421,7 +442,7 @@ module jd_result #(
   assign sum_code = tag8.code;
   assign sum_value = total_re;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[DUMP_DELAY+3]) begin
     if (pivot_valid)
       pivot_index <= tag8.recip;
   end
@@ -488,7 +509,17 @@ module jd_result #(
 
   tile_shift_steady: assert property (@(posedge clk) disable iff (!rst_n) draining |-> $stable(tile_shift));
 
-  always_ff @(posedge clk) begin
+  // shift of the element in tag7 or of the next tile word
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk      (clk),
+    .enable   (draining_next || tag7.valid),
+    .scan_en  (scan_en),
+    .gated_clk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     first_amount <= write_back_amount(early_shift);
     drain_re <= dump_re[drain_step_next[2:1]][drain_step_next[0]];
     drain_im <= dump_im[drain_step_next[2:1]][drain_step_next[0]];
@@ -572,9 +603,21 @@ module jd_result #(
 
   assign multiplier_value = (tag8.action == ACTION_DIAGONAL) ? 16'd16384 : recip_m[tag8.recip];
 
-  always_ff @(posedge clk) begin
+  logic first_clk;
+
+  clock_gate u_first_gate (
+    .clk      (clk),
+    .enable   (tag8.valid || draining),
+    .scan_en  (scan_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     first_re <= scaled_re;
     first_im <= scaled_im;
+  end
+
+  always_ff @(posedge stage_clk[DUMP_DELAY+3]) begin
     for (int digit = 0; digit < 8; digit++) begin
       logic low;
       low = (digit == 0) ? 1'b0 : multiplier_value[2 * digit - 1];
@@ -586,7 +629,7 @@ module jd_result #(
     multiplier_top <= multiplier_value[15];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[DUMP_DELAY+4]) begin
     {product_re_carry, product_re_sum} <= scale_term(first_re, multiplier_one, multiplier_two, multiplier_negative, multiplier_top);
     {product_im_carry, product_im_sum} <= scale_term(first_im, multiplier_one, multiplier_two, multiplier_negative, multiplier_top);
   end
@@ -606,7 +649,7 @@ module jd_result #(
     .result(final_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[DUMP_DELAY+5]) begin
     value <= {final_im, final_re};
   end
 
@@ -616,20 +659,25 @@ module jd_result #(
   logic [31:0] low_value;
   logic [31:0] high_value;
 
-  // the reciprocal read for the scale travels with the element to the word
-  logic [15:0]       late_m [3];
-  logic signed [5:0] late_e [3];
+  // the reciprocal read for the scale travels with the element to the word,
+  // exponent and mantissa
+  logic [21:0] recip9;
+  logic [21:0] recip10;
+  logic [21:0] recip11;
 
-  always_ff @(posedge clk) begin
-    late_m[0] <= recip_m[tag8.recip];
-    late_e[0] <= recip_e[tag8.recip];
-    late_m[1] <= late_m[0];
-    late_e[1] <= late_e[0];
-    late_m[2] <= late_m[1];
-    late_e[2] <= late_e[1];
+  always_ff @(posedge stage_clk[DUMP_DELAY+3]) begin
+    recip9 <= {recip_e[tag8.recip], recip_m[tag8.recip]};
   end
 
-  assign recip_word = {{10{late_e[2][5]}}, late_e[2], late_m[2]};
+  always_ff @(posedge stage_clk[DUMP_DELAY+4]) begin
+    recip10 <= recip9;
+  end
+
+  always_ff @(posedge stage_clk[DUMP_DELAY+5]) begin
+    recip11 <= recip10;
+  end
+
+  assign recip_word = {{10{recip11[21]}}, recip11};
 
   always_comb begin
     case (tag11.low)
@@ -744,7 +792,7 @@ module jd_result #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[DUMP_DELAY+1]) begin
     if (tag6.valid && tag6.action == ACTION_TILE) begin
       tile_kind <= tag6.code[1:0];
       tile_q <= tag6.code[3:2];
@@ -831,9 +879,9 @@ module jd_result #(
   end
 
   always_comb begin
-    busy = tag_valid || draining || capturing || tag7.valid || tag8.valid || tag9.valid || tag10.valid || tag11.valid || tile_active;
-    for (int stage = 0; stage < DUMP_DELAY; stage++)
-      busy = busy || tag_pipe[stage].valid;
+    busy = tag_valid || draining || capturing || tile_active;
+    for (int stage = 1; stage <= STAGES; stage++)
+      busy = busy || tags[stage].valid;
   end
 
 endmodule

@@ -508,9 +508,31 @@ module jd_sequencer #(
     lower_base <= context_lower_base;
     below_base <= context_below_base;
     previous_mask <= context_previous_mask;
+    context_key_held <= context_key;
+  end
+
+  // The code tables are clocked only in the cycle after either registered
+  // mask has changed, since they are the masks' compactions.
+  logic tables_load;
+  logic tables_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tables_load <= 1'b1;
+    else
+      tables_load <= context_mask != mask || context_previous_mask != previous_mask;
+  end
+
+  clock_gate u_tables_gate (
+    .clk      (clk),
+    .enable   (tables_load),
+    .scan_en  (scan_en),
+    .gated_clk(tables_clk)
+  );
+
+  always_ff @(posedge tables_clk) begin
     code_table <= compaction(mask);
     previous_table <= compaction(previous_mask);
-    context_key_held <= context_key;
   end
 
   // The load step's limits are registered with the context as well, so that
@@ -782,7 +804,30 @@ module jd_sequencer #(
   last_rows_current: assert property (@(posedge clk) disable iff (!rst_n)
     last_row == row_count - 3'd1 && before_last_row == row_count - 3'd2);
 
-  always_ff @(posedge clk) begin
+  // The row masks, the row count and the last rows are written only with
+  // context_written set or in the load wait, so what is formed from them
+  // alone is clocked only in the cycle after either.
+  logic load_waited;
+  logic rows_written;
+  logic rows_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      load_waited <= 1'b0;
+    else
+      load_waited <= phase == PHASE_LOAD_WAIT;
+  end
+
+  assign rows_written = context_written || load_waited;
+
+  clock_gate u_rows_gate (
+    .clk      (clk),
+    .enable   (rows_written),
+    .scan_en  (scan_en),
+    .gated_clk(rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
     mismatch <= row_count >= 3'd2 && last_mask != before_last_mask;
     last_count <= population(last_mask);
     last_base <= row_base(row_count - 3'd1);
@@ -1015,9 +1060,12 @@ module jd_sequencer #(
     round_now = round_of(column, count, below_count, symbol == 5'd21);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rows_clk) begin
     for (int index = 0; index < 6; index++)
       row_counts[index] <= population(row_mask[index]);
+  end
+
+  always_ff @(posedge clk) begin
     round <= round_ahead;
   end
 
@@ -1889,8 +1937,18 @@ module jd_sequencer #(
       copy_second <= copy_now;
   end
 
-  always_ff @(posedge clk) begin
-    if (copy_pipe_valid[2] && !copy_pipe_tap[2][0]) begin
+  // the second word is read only in the cycle after a copy
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk      (clk),
+    .enable   (copy_pipe_valid[2]),
+    .scan_en  (scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!copy_pipe_tap[2][0]) begin
       copy_held0 <= rsp0_rdata;
       copy_held1 <= rsp1_rdata;
     end
@@ -1987,9 +2045,17 @@ module jd_sequencer #(
       d_difference = previous_d[pivot_code] - current_d[28:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (pivot_valid)
-      current_d <= pivot_d;
+  logic pivot_clk;
+
+  clock_gate u_pivot_gate (
+    .clk      (clk),
+    .enable   (pivot_valid),
+    .scan_en  (scan_en),
+    .gated_clk(pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
+    current_d <= pivot_d;
   end
 
   // The settling compare is registered every cycle, in two steps. Its
@@ -2051,7 +2117,6 @@ module jd_sequencer #(
       symbol <= 5'd0;
       since <= 5'd0;
       since_write <= 5'd31;
-      energy_max <= 40'd0;
       result_keep <= 16'd0;
       result_survivors <= 5'd0;
       result_unsettled <= 1'b0;
@@ -2096,12 +2161,6 @@ module jd_sequencer #(
         since_write <= 5'd0;
       if (load_done)
         loaded <= 1'b1;
-      if (energy_valid) begin
-        if (energy0 > energy_max && energy0 >= energy1)
-          energy_max <= energy0;
-        else if (energy1 > energy_max)
-          energy_max <= energy1;
-      end
 
       // pivot results
       if (advance && next_tag && next_action == ACTION_PIVOT) begin
@@ -2129,7 +2188,6 @@ module jd_sequencer #(
             busy <= 1'b1;
             load_start <= 1'b1;
             loaded <= 1'b0;
-            energy_max <= 40'd0;
             tile_q <= 2'd0;
             tile_r <= 5'd0;
             tap <= 5'd0;
@@ -2690,8 +2748,33 @@ module jd_sequencer #(
       forward_mask <= row_mask;
   end
 
-  // exponents of the slot
-  always_ff @(posedge clk) begin
+  // settings and exponents of the slot
+  logic slot_load;
+  logic slot_clk;
+
+  assign slot_load = (phase == PHASE_IDLE && start) || energy_valid || phase == PHASE_EXPONENT || phase == PHASE_LOAD_WAIT;
+
+  clock_gate u_slot_gate (
+    .clk      (clk),
+    .enable   (slot_load),
+    .scan_en  (scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n)
+      energy_max <= 40'd0;
+    else if (phase == PHASE_IDLE && start)
+      energy_max <= 40'd0;
+    else if (energy_valid) begin
+      if (energy0 > energy_max && energy0 >= energy1)
+        energy_max <= energy0;
+      else if (energy1 > energy_max)
+        energy_max <= energy1;
+    end
+  end
+
+  always_ff @(posedge slot_clk) begin
     if (phase == PHASE_IDLE && start) begin
       threshold <= cfg_threshold;
       output_scale <= cfg_out_shift;
@@ -2702,6 +2785,9 @@ module jd_sequencer #(
     if (phase == PHASE_LOAD_WAIT) begin
       s_y <= 8'sd3 + ((8'(energy_length) + 8'd1) >>> 1) + 8'(bit_length({28'd0, chip_max})) - 8'sd15;
     end
+  end
+
+  always_ff @(posedge clk) begin
     out_shift <= 8'sd14 + s_t - s_y - 8'(output_scale);
     floor_d <= {20'd0, diagonal_max, 4'd0};
   end
