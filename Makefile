@@ -20,9 +20,11 @@ export BUILD_DIR ?= build/$(TOP)
 include flow/settings.mk
 LOG_DIR := $(BUILD_DIR)/logs
 HASH_DIR := $(BUILD_DIR)/hash
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+# Every flow tool runs with only the variables that the flow's scripts read (flow/clean_env.sh).
+FLOW_TOOL := flow/clean_env.sh
+OPENROAD := $(FLOW_TOOL) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all check signoff signoff-eco signoff-extra-rules signoff-sources signoff-early check-floorplan
+.PHONY: all check signoff signoff-eco signoff-extra-rules signoff-sources signoff-early check-floorplan manifest
 .PHONY: synth floorplan pdn gplace scan place groute cts repair grt route eco final run-tcl clean-flow
 
 all: groute
@@ -43,6 +45,7 @@ signoff: $(BUILD_DIR)/final.gds
 	  $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift \
 	    SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || so=1; \
 	  $(MAKE) signoff-eco || so=1; \
+	  $(MAKE) manifest || so=1; \
 	  [ $$so -eq 0 ]
 
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
@@ -61,6 +64,20 @@ signoff-extra-rules: $(BUILD_DIR)/final.gds
 	grep -q '^extra_rules = true' $(BUILD_DIR)/$(TOP)_extra.toml
 	signoff run $(BUILD_DIR)/$(TOP)_extra.toml -D build=$(BUILD_DIR) --only drc -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff_extra_rules
+
+# stage outputs of both revisions, by size and sha256, to compare one build with another
+MANIFEST_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_gplace.odb 5_scan.odb 6_place.odb 8_cts.odb 9_repair.odb \
+  10_grt.odb 11_route.odb 12_eco.odb final.odb final.v final.def final.gds
+manifest:
+	@{ echo "# stage outputs by size and sha256, written by make manifest"; \
+	for dir in $(BUILD_DIR) $(ECO_BUILD_DIR); do \
+	  for name in $(MANIFEST_FILES); do \
+	    [ -f $$dir/$$name ] || continue; \
+	    echo "$$(basename $$dir)/$$name $$(stat -c %s $$dir/$$name) $$(sha256sum < $$dir/$$name | cut -d' ' -f1)"; \
+	  done; \
+	done; } > $(BUILD_DIR)/manifest.txt
+	@grep -q '/final.gds ' $(BUILD_DIR)/manifest.txt || { echo "manifest: no final GDS in $(BUILD_DIR)"; exit 1; }
+	@cat $(BUILD_DIR)/manifest.txt
 
 signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_sources
@@ -84,14 +101,14 @@ $(HASH_DIR)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 FORCE:
 
-FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl
-STAGE_INPUTS_synth = $(RTL_FILES) flow/synth.tcl flow/unit_cells.py
+FLOW_COMMON = flow/common.tcl flow/layer_rc.tcl flow/clean_env.sh flow/mirroring.tcl flow/mirror_session.tcl
+STAGE_INPUTS_synth = $(RTL_FILES) flow/synth.tcl flow/unit_cells.py flow/clean_env.sh
 STAGE_SETTINGS_synth = $(SYNTH_SETTINGS) RTL_FILES RTL_INCLUDES SLOW_LIBS
 STAGE_INPUTS_floorplan = $(FLOW_COMMON) flow/floorplan.tcl
 STAGE_SETTINGS_floorplan = $(FLOORPLAN_SETTINGS)
 STAGE_INPUTS_pdn = $(FLOW_COMMON) flow/pdn.tcl
 STAGE_SETTINGS_pdn = $(PDN_SETTINGS)
-STAGE_INPUTS_gplace = $(FLOW_COMMON) flow/gplace.tcl flow/lane_fences.tcl $(SDC_FILES)
+STAGE_INPUTS_gplace = $(FLOW_COMMON) flow/gplace.tcl flow/lane_fences.tcl flow/unloaded_cells.tcl flow/port_registers.tcl flow/tie_cells.tcl $(SDC_FILES)
 STAGE_SETTINGS_gplace = $(GPLACE_SETTINGS)
 STAGE_INPUTS_scan = $(FLOW_COMMON) flow/scan.tcl $(SDC_FILES)
 STAGE_SETTINGS_scan = $(SCAN_SETTINGS)
@@ -109,7 +126,7 @@ STAGE_INPUTS_route = $(FLOW_COMMON) flow/route.tcl
 STAGE_SETTINGS_route = $(ROUTE_SETTINGS)
 STAGE_INPUTS_eco = $(FLOW_COMMON) flow/eco_common.tcl flow/eco.tcl $(SDC_FILES)
 STAGE_SETTINGS_eco = $(ECO_SETTINGS)
-STAGE_INPUTS_final = $(FLOW_COMMON) flow/final.tcl $(SDC_FILES)
+STAGE_INPUTS_final = $(FLOW_COMMON) flow/final.tcl flow/unloaded_cells.tcl $(SDC_FILES)
 STAGE_SETTINGS_final = EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE
 
 # flow stages
@@ -130,7 +147,7 @@ final: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR)
 	@start=$$(date +%s); echo synth; \
-	  yosys -c flow/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
+	  $(FLOW_TOOL) yosys -c flow/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }; \
 	  echo "synth $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/synth.time
 	python3 flow/unit_cells.py $(BUILD_DIR)/reports/synth_units.json $(TOP) $(BUILD_DIR)/reports/synth_flat.json \
 	  > $(BUILD_DIR)/reports/synth_units.txt

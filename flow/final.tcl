@@ -2,6 +2,8 @@ source flow/common.tcl
 
 load_stage_corners 12_eco
 read_constraints $::env(SDC_FUNC) 1
+source flow/unloaded_cells.tcl
+check_unloaded_cells final
 
 # views
 # They are written before extraction, which drops the router's minimum-area patches from the wires.

@@ -106,16 +106,23 @@ proc macro_width {key} {
   return [microns [[[find_macro $key] getMaster] getWidth]]
 }
 
-# An edge row is flush with both side edges, and the slack between its two groups is its gap.
+# An edge row is flush with both side edges, its neighbours stand MACRO_JOINT_GAP apart, and the
+# slack between its two groups is its gap.
 proc place_edge_row {west east y orient} {
   set x $::core_left
   foreach key $west {
+    if {$x != $::core_left} {
+      set x [expr {$x + $::env(MACRO_JOINT_GAP)}]
+    }
     place_macro_at $key $x $y $orient
     set x [expr {$x + [macro_width $key]}]
   }
   set gap_left $x
   set x $::core_right
   foreach key [lreverse $east] {
+    if {$x != $::core_right} {
+      set x [expr {$x - $::env(MACRO_JOINT_GAP)}]
+    }
     set x [expr {$x - [macro_width $key]}]
     place_macro_at $key $x $y $orient
   }

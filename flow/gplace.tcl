@@ -3,6 +3,7 @@ source flow/lane_fences.tcl
 
 load_stage 3_pdn
 read_constraints $::env(SDC_FUNC)
+set_max_transition $::env(DATA_SLEW_TARGET) [current_design]
 
 # port buffers
 buffer_ports -inputs -outputs
@@ -91,12 +92,32 @@ dict for {k fence} $fences {
   odb::dbRegion_destroy $region
 }
 
+# The timing-driven placer may have buffered a proxy's net, which leaves the proxy on the buffer's
+# output net. The macro pin takes the net that its proxy holds now, so that such a buffer drives the
+# pin; handed back to its first net, the pin left the buffer driving nothing (73 placement buffers
+# without a load in r43's and r45's final netlists).
+set rebuffered 0
 foreach {proxy iterm net} $proxies {
+  set held [[$proxy findITerm A] getNet]
   odb::dbInst_destroy $proxy
+  if {$held ne "NULL" && $held ne $net} {
+    set net $held
+    incr rebuffered
+  }
   $iterm connect $net
 }
+puts "gplace: $rebuffered macro pins handed back behind a placement buffer"
+
+source flow/port_registers.tcl
+source flow/tie_cells.tcl
+share_ties $::env(TIE_BIN) $::env(TIE_FANOUT)
+
+source flow/unloaded_cells.tcl
+check_unloaded_cells gplace
 
 place_lane_buffers
+
+place_port_registers $::env(PORT_REGISTER_REACH) $reports/port_registers.txt
 
 estimate_parasitics -placement
 report_tns

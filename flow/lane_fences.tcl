@@ -28,7 +28,7 @@ proc lane_buffer {inst} {
   return [expr {[lane_of $inst] eq "" && [regexp {^sg13g2_(?:buf|inv)_} [[$inst getMaster] getName]]}]
 }
 
-proc lane_buffer_nets {inst} {
+proc buffer_nets {inst} {
   set in NULL
   set out NULL
   foreach iterm [$inst getITerms] {
@@ -44,7 +44,7 @@ proc lane_buffer_nets {inst} {
 # the cell that drives a buffer's tree, or NULL for a port
 proc lane_tree_root {inst} {
   while {[lane_buffer $inst]} {
-    set net [lindex [lane_buffer_nets $inst] 0]
+    set net [lindex [buffer_nets $inst] 0]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       return NULL
     }
@@ -64,7 +64,7 @@ proc lane_tree_root {inst} {
 
 # the cells that a buffer reaches through further buffers, NULL for a port
 proc lane_tree_loads {inst} {
-  set net [lindex [lane_buffer_nets $inst] 1]
+  set net [lindex [buffer_nets $inst] 1]
   if {$net eq "NULL"} {
     return {}
   }
@@ -143,7 +143,7 @@ proc place_lane_buffers {} {
       set x 0
       set y 0
       set count 0
-      foreach net [lane_buffer_nets $inst] {
+      foreach net [buffer_nets $inst] {
         foreach iterm [$net getITerms] {
           if {[$iterm getInst] ne $inst} {
             lassign [lane_centre [$iterm getInst]] pin_x pin_y

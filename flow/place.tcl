@@ -1,8 +1,10 @@
 source flow/common.tcl
+source flow/mirroring.tcl
 source flow/lane_fences.tcl
 
 load_stage 5_scan
 read_constraints $::env(SDC_FUNC)
+set_max_transition $::env(DATA_SLEW_TARGET) [current_design]
 
 # electrical repair
 # Case analysis holds the test controls constant in the functional mode, and repair_design leaves a
@@ -26,15 +28,7 @@ proc repair_chain_links {} {
         || [$inst isDoNotTouch]} {
       continue
     }
-    set in NULL
-    set out NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set in [$iterm getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        set out [$iterm getNet]
-      }
-    }
+    lassign [buffer_nets $inst] in out
     if {$in eq "NULL" || $out eq "NULL" || [llength [$in getBTerms]] > 0 || [llength [$out getBTerms]] > 0} {
       continue
     }
@@ -80,7 +74,7 @@ detailed_placement
 for {set pass 0} {$pass < 2 && [place_lane_buffers] > 0} {incr pass} {
   detailed_placement
 }
-optimize_mirroring
+mirror_in_session 6_place
 check_placement -verbose
 
 # checks

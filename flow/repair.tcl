@@ -1,7 +1,9 @@
 source flow/common.tcl
+source flow/mirroring.tcl
 
 load_stage_corners 8_cts
 read_constraints $::env(SDC_FUNC) 1
+set_max_transition $::env(DATA_SLEW_TARGET) [current_design]
 estimate_parasitics -placement
 
 # timing repair at both corners
@@ -18,7 +20,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-optimize_mirroring
+mirror_in_session 9_repair
 check_placement -verbose
 
 # reports

@@ -7,10 +7,10 @@ export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export STDCELL_LEF = $(STDCELL_DIR)/lef/sg13g2_stdcell.lef
-export SLOW_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export FAST_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+# The SRAMs' fast corner is characterized at -55 C, the cells' at -40 C.
+corner_libs = $(STDCELL_DIR)/lib/sg13g2_stdcell_$(1).lib $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_$(2).lib)
+export SLOW_LIBS = $(call corner_libs,slow_1p08V_125C,slow_1p08V_125C)
+export FAST_LIBS = $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export THREADS = 8
 export ASYNC_INPUTS = rst_jd_n rst_ctl_n
@@ -38,10 +38,16 @@ export CORE_MARGIN = 10.08
 export BANK_ROW_CHANNEL = 190
 export BANK_INNER_OFFSET = 717.36
 export MACRO_HALO = 6
+# Neighbours in an edge row stand two sites apart. Abutted, each SRAM's Metal1 shape 0.06 um inside
+# its edge lay 0.12 um from its neighbour's, under the kit's 0.18 um Metal1 spacing (101 M1.b
+# markers at each of r45's four joints); one site apart, the NWells that reach both edges stood
+# under their 0.62 um spacing (9 NW.b markers a joint). At 0.96 um every joint is clean in the
+# kit's main rules (scripts/joint_gap_drc.py).
+export MACRO_JOINT_GAP = 0.96
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYER_HORIZONTAL = Metal3
 FLOORPLAN_SETTINGS = CELL_AREA_UM2 CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BANK_ROW_CHANNEL \
-  BANK_INNER_OFFSET MACRO_HALO PIN_LAYERS_VERTICAL PIN_LAYER_HORIZONTAL
+  BANK_INNER_OFFSET MACRO_HALO MACRO_JOINT_GAP PIN_LAYERS_VERTICAL PIN_LAYER_HORIZONTAL
 
 # power grid
 export STRAP_WIDTH = 4.0
@@ -63,8 +69,20 @@ export MAX_ROUTING_LAYER = Metal5
 # routed round its end (run r24's record). It is given TopMetal1 as its top layer, with no capacity
 # so that no signal is routed there, and the detailed router stops at Metal5.
 export GROUTE_TOP_LAYER = TopMetal1
+# Data nets are repaired to this transition at every stage that buffers. The Liberty default of
+# 2.507 ns is the tables' last input-slew point and lets a sg13g2_buf_1 drive 0.3 pF; r46's worst
+# path ran through such buffers at 0.82 to 0.94 ns. The target is the tables' fifth point, past
+# which their steps double, and about a tenth of the clk_jd period.
+export DATA_SLEW_TARGET = 0.6408
+# A register that drives an output port or takes an input port alone is placed within this
+# distance of its pin (r45: the bb_addr registers stood 786 to 940 um from theirs).
+export PORT_REGISTER_REACH = 40
+# Tie cells of one kind within a 20 um bin share one cell, up to the kit's fanout limit of 8, which
+# took r45's global placement from 14,623 ties to 6,248.
+export TIE_BIN = 20
+export TIE_FANOUT = 8
 GPLACE_SETTINGS = PLACE_DENSITY TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL \
-  MACRO_HALO
+  MACRO_HALO DATA_SLEW_TARGET PORT_REGISTER_REACH TIE_BIN TIE_FANOUT
 
 # scan and spares
 export SCAN_CHAINS_JD = 7
@@ -75,7 +93,7 @@ SCAN_SETTINGS = SCAN_CHAINS_JD SPARE_FLOPS SPARE_GATES MACRO_HALO
 # repair and detailed placement
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS MAX_UTILIZATION MACRO_HALO
+PLACE_SETTINGS = SLEW_MARGIN CAP_MARGIN ASYNC_INPUTS MAX_UTILIZATION MACRO_HALO DATA_SLEW_TARGET PORT_REGISTER_REACH
 
 # global route
 # Metal2 and Metal3 are derated most, to keep pin access free for detailed routing, but less than
@@ -91,8 +109,11 @@ GROUTE_SETTINGS = ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_
 export CTS_FANOUT = 8
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_TREE_BUFFER = sg13g2_buf_16
-export CTS_GROUP_BUFFER = sg13g2_buf_8
-export CTS_LEAF_BUFFER = sg13g2_buf_8
+# Leaves and group buffers start at sg13g2_buf_4 and are sized up only where a load's slew needs it:
+# r45's 1,741 sg13g2_buf_8 leaves drew 12.5 mW of its 90.2 mW (sign-off power check), and a buf_4
+# switches about half of a buf_8's internal energy.
+export CTS_GROUP_BUFFER = sg13g2_buf_4
+export CTS_LEAF_BUFFER = sg13g2_buf_4
 # An ungated group's head is the weakest buffer, whose delay into one group buffer is nearest the
 # clock gate's.
 export CTS_HEAD_BUFFER = sg13g2_buf_1
@@ -122,7 +143,7 @@ export MAX_UTILIZATION = 70
 # only resizes and swaps (run r25's scratch trial: -1.821 to -1.524 ns and TNS halved by the removal alone).
 export BUFFER_CHAIN_LIMIT = 3
 REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN \
-  BUFFER_CHAIN_LIMIT
+  BUFFER_CHAIN_LIMIT DATA_SLEW_TARGET
 
 # global route for routing, antennas and fill
 export MIN_CLOCK_LAYER = Metal4

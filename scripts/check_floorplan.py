@@ -1,8 +1,11 @@
+import math
 import re
 import sys
 from pathlib import Path
 
 import odb
+
+import lane_pockets as lanes
 
 # targets
 UTILIZATION_PCT = 52.0
@@ -19,6 +22,13 @@ BANK_METAL5_TRACKS = 1580
 BANK_STRAP_STEP_MAX = 4
 MASTERS = {"RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"}
 STAGES_BEFORE_SCAN = {"2_floorplan.odb", "3_pdn.odb", "4_gplace.odb"}
+STAGES_BEFORE_PLACEMENT = {"2_floorplan.odb", "3_pdn.odb"}
+# Global placement puts a far port register at most 22 um inside the core edge, about 33 um from
+# its pin, and the legalizer moves it on from there. The allowance covers that move, which averaged
+# 2.5 um in r45's placement legalization.
+PORT_REGISTER_ALLOWANCE_UM = 20.0
+PORT_REGISTER_DEPTH = 4
+UNTRACED_PORTS = re.compile(r"^(clk_|rst_|scan_|test_mode)")
 
 # macro places
 # Each edge row lists its macros west to east, before and after its gap.
@@ -51,15 +61,6 @@ def check(condition, message):
     return condition
 
 
-def settings(path):
-    values = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
-    return values
-
-
 if len(sys.argv) < 2 or not Path(sys.argv[1]).is_file():
     sys.exit(f"floorplan check: no database at {sys.argv[1:2]}")
 database = odb.dbDatabase.create()
@@ -67,9 +68,10 @@ odb.read_db(database, sys.argv[1])
 if database.getChip() is None or database.getChip().getBlock() is None:
     sys.exit(f"floorplan check: {sys.argv[1]} holds no design")
 block = database.getChip().getBlock()
+stage = Path(sys.argv[1]).name
 micron = block.getDbUnitsPerMicron()
 grid = database.getTech().getManufacturingGrid()
-flow = settings(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.mk")
+flow = lanes.settings(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.mk")
 
 
 def um(value):
@@ -112,14 +114,14 @@ check(top in SIGNAL_LAYERS or f"{top} 1.0" in flow.get("ROUTING_ADJUSTMENT", "")
 check(set(flow.get("PIN_LAYER_HORIZONTAL", "").split()) <= PIN_LAYERS["west"], f"settings: PIN_LAYER_HORIZONTAL is {flow.get('PIN_LAYER_HORIZONTAL')}")
 check(set(flow.get("PIN_LAYERS_VERTICAL", "").split()) <= PIN_LAYERS["north"], f"settings: PIN_LAYERS_VERTICAL is {flow.get('PIN_LAYERS_VERTICAL')}")
 check(setting("SCAN_CHAINS_JD") == len(JD_CHAINS), f"settings: SCAN_CHAINS_JD is {flow.get('SCAN_CHAINS_JD')}, not {len(JD_CHAINS)}")
-distances = {name: setting(name) for name in ("MACRO_HALO", "BANK_ROW_CHANNEL", "BANK_INNER_OFFSET")}
+distances = {name: setting(name) for name in ("MACRO_HALO", "MACRO_JOINT_GAP", "BANK_ROW_CHANNEL", "BANK_INNER_OFFSET", "PORT_REGISTER_REACH")}
 for name, value in distances.items():
     check(value > 0, f"settings: {name} is {flow.get(name)}, not a positive distance")
 strap_step = setting("BANK_STRAP_STEP")
 check(strap_step == int(strap_step) and 1 <= strap_step <= BANK_STRAP_STEP_MAX,
       f"settings: BANK_STRAP_STEP is {flow.get('BANK_STRAP_STEP')}, not a whole step of 1 to {BANK_STRAP_STEP_MAX} bands")
-halo, channel, inner_offset = distances["MACRO_HALO"], distances["BANK_ROW_CHANNEL"], distances["BANK_INNER_OFFSET"]
-halo_dbu, channel_dbu, offset_dbu, lane_dbu = (round(value * micron) for value in (halo, channel, inner_offset, LANE_WIDTH_UM))
+halo, joint, channel, inner_offset = (distances[name] for name in ("MACRO_HALO", "MACRO_JOINT_GAP", "BANK_ROW_CHANNEL", "BANK_INNER_OFFSET"))
+halo_dbu, joint_dbu, channel_dbu, offset_dbu, lane_dbu = (round(value * micron) for value in (halo, joint, channel, inner_offset, LANE_WIDTH_UM))
 
 # outline and utilization
 width, height = um(core.dx()), um(core.dy())
@@ -195,8 +197,8 @@ for key, inst in macros.items():
     check(inward, f"pins facing the core: {inst.getName()} faces {side}, away from the core's centre")
 
 # spacing and halos
-# Neighbours in an edge row abut, which leaves no sliver of rows between them. Every other pair of
-# macros stands at least a halo apart.
+# Neighbours in an edge row stand exactly MACRO_JOINT_GAP apart, since their edge shapes broke the
+# kit's spacing rules across a narrower joint. Every other pair of macros stands at least a halo apart.
 neighbours = set()
 for west, east, _ in EDGE_ROWS.values():
     for group in (west, east):
@@ -210,7 +212,7 @@ for first in macros:
         if along_x < 0 and along_y < 0:
             check(False, f"spacing: {names} overlap")
         elif frozenset((first, second)) in neighbours:
-            check(along_x == 0 and along_y < 0, f"spacing: {names} do not abut in their row")
+            check(along_x == joint_dbu and along_y < 0, f"spacing: {names} stand {um(along_x):.2f} um apart in their row, not {joint:g} um")
         else:
             check(max(along_x, along_y) >= halo_dbu, f"spacing: {names} are {um(max(along_x, along_y)):.2f} um apart, inside the {halo:g} um halo")
 
@@ -229,14 +231,16 @@ for edge, (west, east, orient) in EDGE_ROWS.items():
         check(flush, f"edge rows: {inst.getName()} is not flush with the {edge} edge of the core")
     order = sorted(keys, key=lambda key: boxes[key][0])
     check(order == [key for key in west + east if key in macros], f"edge rows: the {edge} row runs {', '.join(order)} from west to east")
-    edges = [core_box[0]] + [value for key in order for value in (boxes[key][0], boxes[key][2])] + [core_box[2]]
-    free = [(edges[index], edges[index + 1]) for index in range(0, len(edges), 2) if edges[index + 1] > edges[index]]
+    # The joints between neighbours are left to the spacing part, so the one span left is the gap.
+    bounds = [(core_box[0], None)] + [(value, key) for key in order for value in (boxes[key][0], boxes[key][2])] + [(core_box[2], None)]
+    free = [(bounds[index][0], bounds[index + 1][0]) for index in range(0, len(bounds), 2)
+            if bounds[index + 1][0] > bounds[index][0] and frozenset((bounds[index][1], bounds[index + 1][1])) not in neighbours]
     if check(len(free) == 1, f"edge rows: the {edge} row has {len(free)} gaps ({', '.join(f'{um(low):.2f} to {um(high):.2f}' for low, high in free)}), not one"):
         gaps[edge] = free[0]
         low, high = free[0]
         between = west[-1] in macros and east[0] in macros and low == boxes[west[-1]][2] and high == boxes[east[0]][0]
         check(between, f"edge rows: the {edge} gap is not between {west[-1]} and {east[0]}")
-        print(f"edge rows: {edge} gap {um(low):.2f} to {um(high):.2f} um")
+        print(f"edge rows: {edge} gap {um(low):.2f} to {um(high):.2f} um ({um(high - low):.2f} um), joints of {joint:g} um")
 
 # factor banks
 top_limit = core_box[1] + BANK_TOP_FRACTION * core.dy()
@@ -322,6 +326,70 @@ for bterm in block.getBTerms():
 for reason, names in misplaced.items():
     check(False, f"pins: {len(names)} {reason}: {', '.join(names[:3])}{' and more' if len(names) > 3 else ''}")
 
+# lane buffers
+# A repair buffer whose tree starts and ends in a pocket must stand in it too (flow/lane_fences.tcl).
+pockets = lanes.lane_pockets(block, halo_dbu)
+if check(pockets is not None, "lane buffers: the banks and cb1 that bound the pockets are not all found"):
+    for lane, (_, _, within) in lanes.lane_buffers(block, pockets).items():
+        outside = [inst for inst in within if not lanes.inside(inst, pockets[lane])]
+        where = ", ".join(f"{inst.getName()} at ({um(lanes.centre(inst)[0]):.1f}, {um(lanes.centre(inst)[1]):.1f})" for inst in outside[:3])
+        check(not outside, f"lane buffers: lane {lane} has {len(outside)} of its pocket's {len(within)} buffers outside the pocket, such as {where}")
+        print(f"lane buffers: lane {lane} {len(within)} in its pocket's trees, {len(outside)} outside the pocket")
+
+# port registers
+# The register behind a port, traced as flow/port_registers.tcl traces it, or None.
+
+
+def port_register(bterm):
+    net = bterm.getNet()
+    output = bterm.getIoType() == "OUTPUT"
+    for _ in range(PORT_REGISTER_DEPTH):
+        if net is None:
+            return None
+        if output:
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if not drivers:
+                return None
+            inst = drivers[-1].getInst()
+        else:
+            sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if len(sinks) != 1 or len(net.getBTerms()) != 1:
+                return None
+            inst = sinks[0].getInst()
+        if inst.getMaster().isSequential():
+            return inst
+        if not inst.getMaster().getName().startswith("sg13g2_buf_"):
+            return None
+        onward = [iterm for iterm in inst.getITerms()
+                  if not iterm.isSpecial() and iterm.getNet() is not None and not iterm.getNet().isSpecial()
+                  and (iterm.isInputSignal() if output else iterm.isOutputSignal())]
+        if len(onward) != 1:
+            return None
+        net = onward[0].getNet()
+    return None
+
+
+reach = distances["PORT_REGISTER_REACH"] + PORT_REGISTER_ALLOWANCE_UM
+if stage in STAGES_BEFORE_PLACEMENT:
+    print(f"port registers: not checked, {stage} precedes global placement")
+else:
+    traced = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() != "SIGNAL" or bterm.getNet() is None or UNTRACED_PORTS.match(bterm.getName()):
+            continue
+        register = port_register(bterm)
+        if register is None:
+            continue
+        pin, box = bterm.getBBox(), register.getBBox()
+        distance = um(math.hypot((box.xMin() + box.xMax() - pin.xMin() - pin.xMax()) / 2,
+                                 (box.yMin() + box.yMax() - pin.yMin() - pin.yMax()) / 2))
+        traced.append((distance, bterm.getName(), register.getName()))
+    traced.sort(reverse=True)
+    distant = [f"{register} {distance:.1f} um from {port}" for distance, port, register in traced if distance > reach]
+    if check(traced, "port registers: no port traces through buffers to a register"):
+        print(f"port registers: {len(traced)} traced, farthest {traced[0][2]} {traced[0][0]:.1f} um from {traced[0][1]}")
+    check(not distant, f"port registers: {len(distant)} stand over {reach:g} um from their pins, such as {', '.join(distant[:3])}")
+
 # scan chains
 
 
@@ -354,7 +422,6 @@ flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().g
 check(not [inst for inst in block.getInsts() if re.match(r"sg13g2_df", inst.getMaster().getName())], "scan: plain flops remain")
 
 # The chains are stitched after global placement, so a database of an earlier stage has none.
-stage = Path(sys.argv[1]).name
 lengths = {}
 if stage in STAGES_BEFORE_SCAN:
     print(f"scan: chains not checked, {stage} precedes their stitching")

@@ -18,36 +18,22 @@ def settings(path):
     return values
 
 
-if len(sys.argv) < 2 or not Path(sys.argv[1]).is_file():
-    sys.exit(f"lane pockets: no database at {sys.argv[1:2]}")
-database = odb.dbDatabase.create()
-odb.read_db(database, sys.argv[1])
-block = database.getChip().getBlock() if database.getChip() else None
-if block is None:
-    sys.exit(f"lane pockets: {sys.argv[1]} holds no design")
-earlier = set()
-if len(sys.argv) > 2:
-    older = odb.dbDatabase.create()
-    odb.read_db(older, sys.argv[2])
-    earlier = {inst.getName() for inst in older.getChip().getBlock().getInsts()}
-flow = settings("flow/settings.mk")
-unit = block.getDbUnitsPerMicron()
-halo = round(float(flow["MACRO_HALO"]) * unit)
-
 # pockets, as flow/gplace.tcl draws them
-macros = {}
-for inst in block.getInsts():
-    match = re.search(r"u_mem_(fac\d|cb1)\.macro$", inst.getName())
-    if inst.getMaster().isBlock() and match:
-        macros[match.group(1)] = inst.getBBox()
-if sorted(macros) != ["cb1", "fac0", "fac1", "fac2", "fac3"]:
-    sys.exit(f"lane pockets: banks found {sorted(macros)}")
-south = macros["cb1"].yMax() + halo
-top = macros["fac0"].yMax()
-pockets = {
-    0: (macros["fac0"].xMax() + halo, south, macros["fac1"].xMin() - halo, top),
-    3: (macros["fac2"].xMax() + halo, south, macros["fac3"].xMin() - halo, top),
-}
+def lane_pockets(block, halo):
+    """The pocket of lanes 0 and 3, or None where the banks are not all found."""
+    macros = {}
+    for inst in block.getInsts():
+        match = re.search(r"u_mem_(fac\d|cb1)\.macro$", inst.getName())
+        if inst.getMaster().isBlock() and match:
+            macros[match.group(1)] = inst.getBBox()
+    if sorted(macros) != ["cb1", "fac0", "fac1", "fac2", "fac3"]:
+        return None
+    south = macros["cb1"].yMax() + halo
+    top = macros["fac0"].yMax()
+    return {
+        0: (macros["fac0"].xMax() + halo, south, macros["fac1"].xMin() - halo, top),
+        3: (macros["fac2"].xMax() + halo, south, macros["fac3"].xMin() - halo, top),
+    }
 
 
 def centre(inst):
@@ -55,8 +41,8 @@ def centre(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-def inside(inst, lane):
-    left, bottom, right, upper = pockets[lane]
+def inside(inst, pocket):
+    left, bottom, right, upper = pocket
     box = inst.getBBox()
     return left <= box.xMin() and box.xMax() <= right and bottom <= box.yMin() and box.yMax() <= upper
 
@@ -117,43 +103,74 @@ def leaves(inst, found, seen):
             found.append(load)
 
 
-stage = Path(sys.argv[1]).name
-failed = False
-for lane in pockets:
-    driving = outside_driving = 0
-    within = []
+def lane_buffers(block, pockets):
+    """For each lane, the count of repair buffers that drive its cells and of those outside its
+    pocket, and the buffers whose driver and loads all lie in the pocket."""
+    found = {lane: [0, 0, []] for lane in pockets}
     for inst in block.getInsts():
         if not is_repair_buffer(inst):
             continue
         _, sink = pins(inst)
-        if sink is not None and any(
-            iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()
-            and LANE_CELL.match(iterm.getInst().getName())
-            and LANE_CELL.match(iterm.getInst().getName()).group(1) == str(lane)
-            for iterm in sink.getITerms()
-        ):
-            driving += 1
-            outside_driving += not inside(inst, lane)
         head = root(inst)
-        if head is None or not inside(head, lane):
-            continue
-        loads = []
-        leaves(inst, loads, {inst.getName()})
-        if loads and all(load is not None and inside(load, lane) for load in loads):
-            within.append(inst)
-    outside = [inst for inst in within if not inside(inst, lane)]
-    older = sum(inst.getName() in earlier for inst in outside)
-    print(f"{stage} lane {lane}: buffers driving lane cells {driving}, outside the pocket {outside_driving}")
-    line = f"{stage} lane {lane}: buffers with driver and loads in the pocket {len(within)}, outside it {len(outside)}"
-    if earlier:
-        line += f" ({older} from the earlier database, {len(outside) - older} new)"
-    print(line)
-    for inst in outside[:5]:
-        x, y = centre(inst)
-        print(f"  {inst.getName()} {inst.getMaster().getName()} at {x / unit:.1f}, {y / unit:.1f} um")
-    failed |= bool(outside)
+        loads = None
+        for lane, pocket in pockets.items():
+            if sink is not None and any(
+                iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()
+                and LANE_CELL.match(iterm.getInst().getName())
+                and LANE_CELL.match(iterm.getInst().getName()).group(1) == str(lane)
+                for iterm in sink.getITerms()
+            ):
+                found[lane][0] += 1
+                found[lane][1] += not inside(inst, pocket)
+            if head is None or not inside(head, pocket):
+                continue
+            if loads is None:
+                loads = []
+                leaves(inst, loads, {inst.getName()})
+            if loads and all(load is not None and inside(load, pocket) for load in loads):
+                found[lane][2].append(inst)
+    return found
 
-if failed:
-    print("lane pockets: FAIL, buffers of pocket nets lie outside their pocket")
-    sys.exit(1)
-print("lane pockets: pass")
+
+def main():
+    if len(sys.argv) < 2 or not Path(sys.argv[1]).is_file():
+        sys.exit(f"lane pockets: no database at {sys.argv[1:2]}")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, sys.argv[1])
+    block = database.getChip().getBlock() if database.getChip() else None
+    if block is None:
+        sys.exit(f"lane pockets: {sys.argv[1]} holds no design")
+    earlier = set()
+    if len(sys.argv) > 2:
+        older = odb.dbDatabase.create()
+        odb.read_db(older, sys.argv[2])
+        earlier = {inst.getName() for inst in older.getChip().getBlock().getInsts()}
+    flow = settings("flow/settings.mk")
+    unit = block.getDbUnitsPerMicron()
+    pockets = lane_pockets(block, round(float(flow["MACRO_HALO"]) * unit))
+    if pockets is None:
+        sys.exit("lane pockets: the banks and the south row's cb1 are not all found")
+
+    stage = Path(sys.argv[1]).name
+    failed = False
+    for lane, (driving, outside_driving, within) in lane_buffers(block, pockets).items():
+        outside = [inst for inst in within if not inside(inst, pockets[lane])]
+        older = sum(inst.getName() in earlier for inst in outside)
+        print(f"{stage} lane {lane}: buffers driving lane cells {driving}, outside the pocket {outside_driving}")
+        line = f"{stage} lane {lane}: buffers with driver and loads in the pocket {len(within)}, outside it {len(outside)}"
+        if earlier:
+            line += f" ({older} from the earlier database, {len(outside) - older} new)"
+        print(line)
+        for inst in outside[:5]:
+            x, y = centre(inst)
+            print(f"  {inst.getName()} {inst.getMaster().getName()} at {x / unit:.1f}, {y / unit:.1f} um")
+        failed |= bool(outside)
+
+    if failed:
+        print("lane pockets: FAIL, buffers of pocket nets lie outside their pocket")
+        sys.exit(1)
+    print("lane pockets: pass")
+
+
+if __name__ == "__main__":
+    main()
