@@ -133,7 +133,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - serious
      - Each stored row keeps the mask in effect for it, and its readers address it with that mask. A death in the noise phase only forces the keep bit to 0 until the refactor.
      - case mid_death in run pivots, and three cases of a code dying two rows before the last, run only in a core-level harness that is not part of the repository
-     - open. Those cases pass, but a death in the backward recursion or at the last forward row is not mapped into the noise factor's compaction in the RTL, and no case reaches it.
+     - fixed; a death in the backward recursion and one at the last forward row are now reached by cases death_backward and death_last_row in run pivots, which came with the fix of DR23 (commit 114ed03, B, B' and the noise factor read with one compaction). On the RTL of r45 (commit be85e51, which contains 114ed03) the sign-off bench check passed run pivots with both cases (death_backward 132 symbols in 17,873 cycles, death_last_row 572 symbols in 57,008 cycles with sym_ready random) and mid_death, and passed 16 of 16 items
    * - R2
      - At five rows a factor that has not settled is reused, and on a channel of two equal paths 15 chips apart g_k is understated.
      - minor
@@ -253,7 +253,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - moderate
      - A hard placement blockage over the gap, so that only the 78 pin nets cross it.
      - r24's global route
-     - open; no blockage was added; r24's global route had no overflow and its detailed route no violation, but the gap's net count was not measured
+     - answered, no blockage needed; on r45's detailed route (11_route.odb) 123 nets cross the row's inner edge in the gap against 237 usable and 364 vertical tracks on Metal2 and Metal4 (86 tracks taken at mid-height), and 347 nets have wires in it; only 29 of the crossing nets carry one of the 78 pins, directly or through its port buffer, because the register file and the port buffers sit in the gap itself (259 cells: 140 of u_regs, 65 port buffers, 22 placement buffers, 14 of the command crossing and 9 of the clk_ctl tree); the route has no overflow or violation (scripts/gap_crossings.py; final.odb gives 123 crossing nets and 264 cells)
    * - FR3
      - The supply bands of a 256x64 are not periodic (126 steps of 5.62 um, 7 of 5.15 um, 2 of 14.49 um), so straps at a 22.48 um period land on the bands only in one half of each bank, and R90 and R270 in fact put the bands at the same heights.
      - moderate
@@ -289,13 +289,13 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - minor
      - State the fill step or widen the straps.
      - sign-off drc check
-     - open; pass D's DRC passed with the same straps (density not checked by the command's deck, README)
+     - open; in r45's final.gds TopMetal1 covers 13.13% of the block (0.690 of 5.254 mm2) against TM1.c's 25% minimum, a rule of the kit's deck over the whole chip with no window (800 um windows at 400 um steps read 12.82% to 13.50%); the flow makes no metal fill (its fill step places filler cells only), the sign-off drc check does not check density, and the kit's TopMetal fill fills inside the seal ring, so the fill must be made at chip level or in the block; with the kit's fill pattern the block would reach at most about 45% (estimate), and straps of about 7.7 um at the 60 um pitch would reach 25% without fill (scripts/layer_density.py)
    * - FR9
      - Four macro pairs in the edge rows abut although the halos are 6 um.
      - minor
      - State that they abut on purpose, check DRC at the joints.
      - sign-off drc check
-     - open
+     - open; the four pairs (CB0 and RSP0, COR0 and SOL0, CB1 and RSP1, COR1 and SOL1) each give 101 M1.b markers in the kit's main rules on a 20 um window round the joint of r45's final.gds, where a Metal1 shape of each macro lies 0.06 um from its edge, 0.12 um apart against 0.18 um; the 24 metal1_pin_Offgrid markers in each window are the SRAMs' own pins, which also appear at RSP0's and RSP1's free edges, where there is no M1.b marker; the sign-off drc check passed on r45, and it does not check inside the kit's SRAMs (project README), whose own shapes make these markers; since commit ce38a2f the flow places each pair 0.96 um apart, because at 0.48 um the two macros' NWells, which reach both edges, stand under the 0.62 um NWell spacing (9 NW.b markers a joint), and test layouts of the four pairs at 0.96 um are clean in the kit's main rules (scripts/joint_drc.py, scripts/joint_gap_drc.py); no routed database of that floorplan has been checked yet
    * - FR10
      - An access point per pin does not show that the 1,384 stubs of the turned banks route clean together.
      - minor
@@ -307,4 +307,4 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - minor
      - Route it, state the count against the aim.
      - r24's global route
-     - open; with the 190 um channel, r24's global route after antenna repair has 273 nets whose guides leave their pins' box by over 200 um and 10 by over 500 um (scripts/guide_detours.tcl and guide_counts.py on its 10_grt.odb), against the aim of about 75
+     - fixed; on r45's detailed route (11_route.odb) no net's wires leave its pins' box by over 200 um, so none by over 500 um, against the aim of about 75 (the largest is 129 um, 5 nets over 100 um), and final.odb gives the same; r45's global-route guides (10_grt.odb) also leave no box by over 200 um, where r24's had 273 and 10 (scripts/route_detours.py, scripts/guide_detours.tcl and guide_counts.py)

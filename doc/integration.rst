@@ -15,6 +15,9 @@ The power grid uses Metal1 follow-pins, the SRAMs' Metal4 supply pins, Metal5 st
 TopVia2 and TopMetal2 are left to the chip, which may route across the whole block on TopMetal2.
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so the chip routes nothing else over the block.
 The GDS of run r43 holds no shape on TopVia2 or TopMetal2 (GDS layers 133 and 134, any datatype), and its highest layers are TopVia1 and TopMetal1, as read with the KLayout Python module.
+The block makes no metal fill.
+Its TopMetal1 straps cover 13.13% of the outline in r45's GDS, and 12.82% to 13.50% in any 800 um window, against the kit's minimum TopMetal1 density of 25% over the chip (TM1.c).
+The chip's fill step, which in the kit fills inside the seal ring, must therefore fill TopMetal1 over the block as well, since the abstract's obstruction stands for routing only; straps of about 7.7 um at the same pitch would reach 25% without fill, and neither is done in the block.
 
 Pins
 ----
