@@ -297,6 +297,8 @@ Its sign-off configuration holds the ports, the pin shapes and their order, the 
 The ECO revision of run r44, on run r43's base, adds 50 cells and rewires one spare gate, moves no cell, reroutes 120 nets and changes no clock net.
 Its keep bits meet setup at slow by 2.025 ns in the ECO stage, and its sign-off gives the base revision's setup (+0.305 ns at slow) and hold (+0.053 ns at fast) at the same endpoints, with IR drop and power unchanged.
 Run r45, one make signoff of release 1.0's commit from an empty build folder, built both revisions again with netlists and DEF equal to r43's and r44's byte for byte and GDS equal outside the time stamps, and signed off each (SIGNOFF PASS, 30 and 31 checks passed), so every figure here holds for its databases too.
+A clean make signoff of release 1.0's commit (2ee4ab8) on another machine of this kind, which is slower, took 5 h 21 min and ended SIGNOFF FAIL in both revisions, on the record check alone (excepted_endpoints 2,728 against 2,730), because its repair stage flipped one flop's orientation differently and every later stage parted from r45's (runs/r47_repair_stage_repeatability.rst).
+A make signoff from an empty build folder should therefore be started with six hours in hand; make signoff ends by writing build/camrose_jd/manifest.txt, the size and sha256 of every stage output of both revisions, by which two builds are compared.
 
 For the chip, the two revisions therefore have the same abstract, pins, supply straps, clocks, resets and chains.
 Their GDS, netlists and SPEF differ, and their Liberty models can differ slightly where the ECO's rerouting reaches a port path.

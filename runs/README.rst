@@ -449,6 +449,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0
      - 1.937 (sign-off cell_area_um2 1.9369e+06 base, 1.9374e+06 ECO)
+   * - r47_repair_stage_repeatability
+     - 2ee4ab8
+     - 13 runs of the repair stage on r45's 8_cts.odb (2 gave another machine's 9_repair.odb, one flop mirrored the other way), then grt, route, eco and final on that one: every output equal to that machine's clean build; sign-off exceptions check 2,728 excepted endpoints against r45's 2,730 (one antenna diode fewer on a reset net)
+     - final stage +0.186
+     -
+     - +0.197 slow, +0.045 fast (final stage)
+     - 0
+     -
+     -
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass

@@ -97,6 +97,15 @@ Release 1.0 is made, with both revisions signed off. Its design and flow are tho
 The two runs make up one `make signoff` of the flow at 0729df0 continued from kept stages: every base stage's input hash in r43's build folder is unchanged at 0729df0, whose flow differs from d4d59b8 only in the functional ECO stage (flow/eco_functional.tcl, flow/eco_scratch_route.tcl, flow/eco_patches.tcl) and in flow/handoff.mk, so make redid the ECO stage, its final stage and the ECO revision's synthesis, and nothing of the base.
 Run r45 is the single `make signoff` of the release commit (be85e51) from an empty build folder: it built the base's final GDS in 4,313 s at 8 threads, signed off both revisions, and reproduced r43's and r44's netlists and DEF byte for byte (GDS equal outside the time stamps, scripts/compare_gds.py). Its ECO revision's sign-off was ended by a session stop once and ran again from the kept stages; no stage ran twice.
 The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and on the ECO revision's (r44: no marker, 3,940 s), where a first run of them had been ended by the out-of-memory killer.
+A clean build of release 1.0 on another machine of this kind ended SIGNOFF FAIL on the record check in both revisions.
+That run, `make signoff THREADS=8` of 2ee4ab8 from a fresh clone with an empty build folder, took 5 h 21 min on the slower machine (place 939 s, route 4,200 s, eco 2,803 s, the base's sign-off about 57 min).
+Its databases carry r45's sha256 up to 8_cts.odb and differ from 9_repair.odb on, where its repair stage's optimize_mirroring flipped one flop (u_core.u_sequencer.g_previous[2].stored[11]) the other way; the same stage does so here in 2 of 13 runs on r45's 8_cts.odb.
+Before its ECO stage setup read +0.160 ns (r43 +0.103 ns); its ECO stage added 421 cells, rerouted 1,091 nets and changed 20 of 3,183 clock nets, and its final stage read +0.186 ns, hold +0.197 ns at slow and +0.045 ns at fast.
+Its base sign-off ended SIGNOFF FAIL with 29 checks passed and only the record failing, on excepted_endpoints 2,728 against 2,730, with timed_endpoints 57,945 against 57,946, setup +0.330 ns, hold +0.055 ns, power 90.218 mW and the four-state reset check passing.
+Its functional ECO added 50 cells, moved none, rerouted 117 nets and changed none of the clock nets (keep term +2.010 ns), and the ECO revision's sign-off ended SIGNOFF FAIL with 30 passed on the same record item; its reset and scan-shift checks passed.
+The two endpoints are one antenna diode fewer on a reset net (6 against r45's 7), whose pin both of the shift mode's reset exceptions count, and the diodes follow the routed wires.
+Run r47 reproduced that build byte for byte, final netlist and DEF included, from the other repair outcome here, and the sign-off exceptions check on it reads 2,728 (runs/r47_repair_stage_repeatability.rst).
+Release 1.0 is therefore signed off on r45's machine only. Since ce38a2f the flow runs optimize_mirroring in a session of its own, and every tool with only the flow's variables.
 Every item still open is listed under Open items, with its figure and cause.
 
 ## Building and testing
@@ -123,6 +132,7 @@ Own checks, for the targets that the sign-off command does not measure:
 
 Other targets: `make bench`, `make units`, `make cases`, `make groute` (global route of the placed design and the congestion map), `make eco-rtl`, `make bench-eco` and `make synth-eco` (the functional ECO revision, built from rtl/ with eco/keep_12db.patch applied to a copy), and `make handoff` (GDS, abstract LEF, Liberty models at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode from a routed database).
 `make` keeps each stage's database under build/camrose_jd and redoes a stage when the content of its inputs changes.
+A clean `make signoff` took 75 minutes to the base's GDS and about 2 h 15 min in all here (r45), and 5 h 21 min on a slower machine of this kind, so it is started at the beginning of a session. It ends with `make manifest`, which writes build/camrose_jd/manifest.txt, the size and sha256 of every stage output of both revisions; runs/r45_manifest.txt is release 1.0's.
 
 ### Testbench run time
 
@@ -171,9 +181,9 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - Clock tree: the flops spread 0.309 ns on r43's sign-off SPEF (2.029 to 2.337 ns) against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
-- The lane buffers are moved into the pockets by a geometric step, and the flow does not stop on a buffer left outside (scripts/lane_pockets.py is run by hand).
+- The lane buffers are moved into the pockets by a geometric step; since ce38a2f the floorplan check fails on any lane buffer outside its pocket (none in r45).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
-- FR2 (north gap net count), FR8 (TopMetal1 density) and FR9 (DRC at the abutting macro pairs) have not been answered on a routed database of the new floorplan; FR11 is missed (273 nets over 200 um beyond their box in r24 against about 75). FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
+- Measured on r45 (runs/r45_floorplan_review.rst): FR2 answered (123 nets cross the north gap against 237 usable tracks), FR11 met (no net over 200 um beyond its pins' box), FR8 open (TopMetal1 13.13% against the kit's 25%, no fill made; the chip must fill it, doc/integration.rst), FR9 found 101 M1.b markers at each of the four abutting SRAM joints of release 1.0, which the sign-off drc check, blind inside the kit's SRAMs, passed; the flow places the pairs 0.96 um apart since ce38a2f, not yet checked on a routed database. FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
 - The testbench's runs take 32.3 s of simulation in the sign-off bench check, under the 40 s asked for with 7.7 s of margin for a more heavily loaded machine. The workload, death_last_row and m_max keep their full load and take 327,000 of the 901,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
 - Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
