@@ -642,6 +642,7 @@ Clock tree
 
 One tree serves clk_jd from its south entry and a second serves clk_ctl from the north edge.
 Insertion delay is at most 3.0 ns, and the tree is designed for at most 2.8 ns at slow with about 0.3 ns of skew among the clk_jd flops and at most 150 ps of clock-pin slew at typical.
+The output stage's entry registers are the exception: their gates' branches are balanced 0.4 ns after the other flops', because their inputs come through the output scaling's shifter, about 6.7 ns of logic at slow, while their outputs have over 4 ns to spare.
 The first full pass used the tree builder's binary H-trees behind each clock gate and reached 3.633 ns of insertion with 2.233 ns of skew at slow (run r17), so the tree is now built by the flow's own script.
 
 Every clock gate is moved to the centre of its flops, or to the nearest point outside a macro if that centre falls on one.

@@ -219,7 +219,13 @@ foreach clock {clk_jd clk_ctl} {
       $output setSigType CLOCK
       build_group $clock $sinks $output $x $y
       lappend heads [pin_item $load]
-      lappend balanced [list $clock $load $sinks 0]
+      set lead 0
+      foreach pattern $::env(CTS_LATE_GATES) {
+        if {[string match $pattern [$inst getName]]} {
+          set lead [expr {-$::env(CTS_LATE_LAG)}]
+        }
+      }
+      lappend balanced [list $clock $load $sinks $lead]
     } elseif {[dict exists $registers $load]} {
       lappend ungated [pin_item $load]
     } else {

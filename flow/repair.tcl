@@ -15,8 +15,14 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
   -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
 remove_buffer_chains $::env(BUFFER_CHAIN_LIMIT)
 estimate_parasitics -placement
+# A removed chain leaves its driver on the chain's whole load. A second pass by sizes and swaps only
+# did not restore such nets (r48's first repair: a nand2_2 on 73 fF and an o21ai_1 at 0.605 ns into
+# the output stage's entry registers, -0.414 ns before the removal and -0.670 ns after), so the nets
+# are held to the slew target again and the second pass may buffer.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
-  -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -skip_buffering -verbose
+  -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement

@@ -128,10 +128,15 @@ export CTS_PAD_DELAY = 0.12
 # 1.05 ns DIN hold time from the wrapper's flops, and costs the address and write paths, whose setup
 # times are small, the same 0.6 ns.
 export CTS_SRAM_LEAD = 0.6
+# The output stage's entry registers are clocked this much after the other flops. Their inputs come
+# through the output scaling's shifter, about 6.7 ns of logic from right_shift at slow, which missed
+# by 0.45 ns after r48b's repair, and their own outputs had 4.6 ns to spare.
+export CTS_LATE_GATES = u_core.u_output.g_entry*
+export CTS_LATE_LAG = 0.4
 # Clock nets are routed on Metal4 and Metal5, so the tree is built and timed with Metal4's RC.
 export CLOCK_RC_LAYER = Metal4
 CTS_SETTINGS = CLOCK_RC_LAYER CTS_FANOUT CTS_BUFFERS CTS_TREE_BUFFER CTS_GROUP_BUFFER CTS_LEAF_BUFFER \
-  CTS_HEAD_BUFFER CTS_LEAF_SPAN CTS_SLEW_LIMIT CTS_PAD_BUFFER CTS_PAD_DELAY CTS_SRAM_LEAD CLOCK_GATE_CELL
+  CTS_HEAD_BUFFER CTS_LEAF_SPAN CTS_SLEW_LIMIT CTS_PAD_BUFFER CTS_PAD_DELAY CTS_SRAM_LEAD CTS_LATE_GATES CTS_LATE_LAG CLOCK_GATE_CELL
 
 # timing repair after the tree
 export SETUP_MARGIN = 0.0
@@ -139,8 +144,8 @@ export HOLD_MARGIN = 0.05
 export REPAIR_TNS_PERCENT = 100
 export REPAIR_PASSES = 5
 export MAX_UTILIZATION = 70
-# Series chains of this many repair buffers or more are removed after setup repair, which then
-# only resizes and swaps (run r25's scratch trial: -1.821 to -1.524 ns and TNS halved by the removal alone).
+# Series chains of this many repair buffers or more are removed after setup repair, which then runs
+# again (run r25's scratch trial: -1.821 to -1.524 ns and TNS halved by the removal alone).
 export BUFFER_CHAIN_LIMIT = 3
 REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_PASSES MAX_UTILIZATION SLEW_MARGIN CAP_MARGIN \
   BUFFER_CHAIN_LIMIT DATA_SLEW_TARGET
