@@ -25,9 +25,12 @@ proc load_stage {name} {
 }
 
 # From the clock tree on, repair and reports see the slow and the fast corner together.
-proc load_stage_corners {name} {
+proc load_stage_corners {name {folder ""}} {
+  if {$folder eq ""} {
+    set folder $::env(BUILD_DIR)
+  }
   define_corners slow fast
-  read_db $::env(BUILD_DIR)/$name.odb
+  read_db $folder/$name.odb
   foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
   }
@@ -42,14 +45,18 @@ proc load_stage_corners {name} {
 # Routed parasitics at each corner. The extraction rules are nominal, and the sign-off command's
 # slow and fast SPEF carry 1.12 and 0.88 times its capacitance with the same resistance (run r17
 # pass D), so the flow scales its own extraction alike; read at nominal, slow setup came out about
-# 1 ns better than at sign-off.
+# 1 ns better than at sign-off. The process corner is defined once a session.
 proc extract_corners {prefix} {
-  define_process_corner -ext_model_index 0 X
+  if {![info exists ::process_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner_defined 1
+  }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef ${prefix}_nominal.spef
-  # adjust_rc scales from the nominal extraction by the ratio of its factor to the last one given,
-  # so each corner is given its own factor, and the factor returns to 1 (the fast corner came out at
-  # 0.786 of nominal with factor over scale, run r30)
+  # adjust_rc scales by the ratio of its factor to the last one given, and that factor carries into
+  # the next extraction of the session, so each corner is given its own factor and the factor
+  # returns to 1 (with factor over scale the fast corner came out at 0.786 of nominal and a second
+  # extraction's slow corner at 1.43, run r30)
   foreach corner {slow fast} factor [list $::env(EXTRACTION_SLOW_CAP_SCALE) $::env(EXTRACTION_FAST_CAP_SCALE)] {
     adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef ${prefix}_$corner.spef
@@ -99,6 +106,16 @@ proc check_constraints {} {
       }
     }
   }
+}
+
+# The output pin on a net or of an instance, or an empty string.
+proc output_iterm {object} {
+  foreach iterm [$object getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 proc macros {} {

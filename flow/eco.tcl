@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/eco_common.tcl
+source flow/eco_patches.tcl
 
 load_stage_corners 11_route
 read_constraints $::env(SDC_FUNC) 1
@@ -8,6 +9,37 @@ set block [ord::get_db_block]
 # Fillers come out before the parasitics are read, since removing cells afterwards leaves the
 # resizer's parasitics inconsistent (EST-0104).
 remove_fillers
+
+# Buffers that drive nothing come out here too, as the first part of the power recovery. Release
+# 1.0 carries 73 placement buffers on SRAM address and data nets whose pins were handed back to
+# their first nets after global placement. The nets that drove them are routed again.
+set power_area_before [rsz::design_area]
+set power_leakage_before [lindex [sta::design_power [sta::find_scene slow]] 2]
+set unloaded {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm X]
+  if {[$inst isDoNotTouch] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    lappend unloaded $inst
+  }
+}
+set unloaded_inputs {}
+foreach inst $unloaded {
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL"} {
+    lappend unloaded_inputs [$input getName]
+  }
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+set power_area_saved [expr {($power_area_before - [rsz::design_area]) * 1e12}]
+set power_leakage_saved [expr {($power_leakage_before - [lindex [sta::design_power [sta::find_scene slow]] 2]) * 1e6}]
 
 # routed parasitics
 # The repairs read the extraction scaled to the sign-off corners, as the final stage does. On the
@@ -46,37 +78,163 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [net_pins]
-set wires_before [dict create]
-set clock_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set wires_before [$net getName] [route_key $net]
-    if {[clock_net $net] && [$net getWire] ne "NULL"} {
-      lappend clock_nets [$net getName]
-    }
-  }
-}
+lassign [routed_wires] wires_before clock_nets
 
 # The global router follows the repairs from here on. At the end it routes again only the nets
 # that they change, around the wires of all others, and removes those nets' wires.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
+start_global_route
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend slacks "$corner setup [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] ns" \
+      "hold [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] ns"
+  }
+  return [join $slacks ", "]
 }
-global_route -start_incremental
 
 # repairs
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if {$::env(ECO_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_passes $::env(ECO_SETUP_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
+puts "eco: after the timing repairs [worst_slacks]"
+
+# power recovery
+# Cells off the clock network are downsized, widest first, each to the smallest size of its
+# kind at which the cell's output and the drivers of its inputs keep ECO_POWER_SLACK of setup slack
+# (or what they had, if less), hold keeps its margin likewise, the output slew stays within
+# ECO_POWER_SLEW (or what it was) and no pin of the output net misses a slew, capacitance or fanout
+# limit; a size that fails is undone and the next larger one tried. The slew bound stands in for
+# the repairs' margins, since no resizer command may follow these swaps (EST-0104), and it keeps the
+# cell's load far below its capacitance limit. Each try costs an incremental timing update of up to
+# 0.2 s, so the tries are capped at ECO_POWER_TRIES. Cells that the repairs above added are left
+# alone: their nets carry placement estimates, which the swap leaves stale, and a trial that read
+# them passed six wire buffers at SRAM pins that missed the pins' 0.6 ns slew limit after the route.
+set drives [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    set usable [regexp {^(sg13g2_.+)_([0-9]+)$} $name -> family drive]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      dict lappend drives $family $drive
+    }
+  }
+}
+set clocked_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [clock_net $net]} {
+    dict set clocked_nets [$net getName] 1
+  }
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $before [$inst getName]] || [$inst isDoNotTouch] || [$master getType] ne "CORE"
+      || ![regexp {^(sg13g2_.+)_([0-9]+)$} [$master getName] -> family drive]
+      || ![dict exists $drives $family] || [lindex [lsort -integer [dict get $drives $family]] 0] >= $drive} {
+    continue
+  }
+  set outputs 0
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $clocked_nets [$net getName]]} {
+      set clocked 1
+    }
+    incr outputs [$iterm isOutputSignal]
+  }
+  if {!$clocked && $outputs == 1} {
+    lappend candidates [list $inst [$master getWidth]]
+  }
+}
+set candidates [lsort -integer -decreasing -index 1 $candidates]
+set power_area_before [rsz::design_area]
+set power_leakage_before [lindex [sta::design_power [sta::find_scene slow]] 2]
+
+proc pin_slack {pin min_max} {
+  set slack [get_property $pin slack_$min_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+
+set power_floor $::env(ECO_POWER_SLACK)
+set hold_floor $::env(ECO_HOLD_MARGIN)
+set tries 0
+set downsized [dict create]
+foreach candidate $candidates {
+  if {$tries >= $::env(ECO_POWER_TRIES)} {
+    break
+  }
+  set inst [lindex $candidate 0]
+  set name [$inst getName]
+  set output ""
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    set pin [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    if {[$iterm isOutputSignal]} {
+      set output $pin
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers $driver
+      }
+    }
+  }
+  if {$output eq "" || [pin_slack $output max] < $power_floor} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $output]
+  set watched [concat [list $output] $drivers]
+  set slew_before [get_property $output slew_max]
+  set setup_before {}
+  set hold_before {}
+  foreach pin $watched {
+    lappend setup_before [expr {min($power_floor, [pin_slack $pin max])}]
+    lappend hold_before [expr {min($hold_floor, [pin_slack $pin min])}]
+  }
+  regexp {^(sg13g2_.+)_([0-9]+)$} [[$inst getMaster] getName] -> family drive
+  set original [[$inst getMaster] getName]
+  foreach smaller [lsort -integer -increasing [dict get $drives $family]] {
+    if {$smaller >= $drive || $tries >= $::env(ECO_POWER_TRIES)} {
+      break
+    }
+    replace_cell $name ${family}_$smaller
+    incr tries
+    set ok [expr {[get_property $output slew_max] <= max($::env(ECO_POWER_SLEW), $slew_before)}]
+    foreach pin $watched setup $setup_before hold $hold_before {
+      if {[pin_slack $pin max] < $setup || [pin_slack $pin min] < $hold} {
+        set ok 0
+        break
+      }
+    }
+    if {$ok && $net ne ""} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -max_capacitance -max_fanout -violators -net $net
+      set ok [expr {[string trim [sta::redirect_string_end]] eq ""}]
+    }
+    if {$ok} {
+      dict set downsized $name [list $original ${family}_$smaller]
+      break
+    }
+    replace_cell $name $original
+  }
+}
+set power_area_saved [expr {$power_area_saved + ($power_area_before - [rsz::design_area]) * 1e12}]
+set power_leakage_saved [expr {$power_leakage_saved + ($power_leakage_before - [lindex [sta::design_power [sta::find_scene slow]] 2]) * 1e6}]
+puts "eco: power recovery removed [llength $unloaded] unloaded buffers and downsized [dict size $downsized] of [llength $candidates] candidate cells in $tries tries, [format %.1f $power_area_saved] um2 and [format %.3f $power_leakage_saved] uW of leakage at slow saved"
+puts "eco: after power recovery [worst_slacks]"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Only cells that the repair added or resized may move.
+# Only cells that the repair added or resized may move, and none with a pin under a clock wire on
+# Metal1 or Metal2, since the route holds every clock wire.
 set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,7 +242,7 @@ foreach inst [$block getInsts] {
     lappend movable $inst
   }
 }
-legalize $movable
+legalize_clear $movable
 
 # nets whose pins were added, removed, resized or moved
 set added 0
@@ -112,11 +270,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set removed 0
+set removed [llength $unloaded]
 dict for {name cell} $before {
   if {[$block findInst $name] eq "NULL"} {
     incr removed
   }
+}
+foreach name $unloaded_inputs {
+  dict set touched $name [$block findNet $name]
 }
 set rewired 0
 dict for {name pins} [net_pins] {
@@ -134,13 +295,7 @@ dict for {name net} $touched {
   }
 }
 
-set congestion {}
-if {$::env(ALLOW_CONGESTION)} {
-  set congestion -allow_congestion
-}
-global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware \
-  -critical_nets_percentage 10 {*}$congestion \
-  -congestion_report_file $reports/eco_congestion.rpt
+end_global_route eco
 
 # A touched net that the global router left wired would keep a stub to the old pin position.
 set stale 0
@@ -157,16 +312,7 @@ puts "eco: $stale touched nets kept their wires through the global route and los
 # guides and leaves in the database. Those are removed again, as are the wires of nets that get
 # a diode.
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
+set touched [dict merge $touched [new_cell_nets $before]]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -202,31 +348,11 @@ foreach net [$block getNets] {
 puts "eco: $unrouted nets to route in detail"
 
 # detailed route
-# The router keeps every net that has a wire and routes the others; in later iterations it may
-# reroute kept nets where violations lie, but never a FIXED one, so the clock nets are FIXED
-# through the routes (run r24's ECO rerouted 17 clock nets in part) and ROUTED again after.
-filler_placement $::env(FILL_CELLS)
-global_connect
-if {$::env(ECO_FIXED_CLOCKS)} {
-  foreach name $clock_nets {
-    set_wire_type [$block findNet $name] FIXED
-  }
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route_eco $reports/eco_drc.rpt
-for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route_eco $reports/eco_drc.rpt
-}
-if {$::env(ECO_FIXED_CLOCKS)} {
-  foreach name $clock_nets {
-    set_wire_type [$block findNet $name] ROUTED
-  }
-}
+# The touched nets are routed in a session of their own with every clock net held as special
+# wiring. Routed in this session with the clock wires FIXED, the route stopped at 32 Metal2 shorts
+# beside the new cells (run r36d), and with them free it rerouted some of them (20 of 3,183 clock
+# nets in release 1.0).
+route_touched $touched eco
 if {[check_antennas -report_file $reports/eco_antennas.txt]} {
   error "eco: antenna violations remain after $::env(ECO_ANTENNA_ROUNDS) repair rounds ($reports/eco_antennas.txt)"
 }
@@ -234,38 +360,32 @@ check_placement -verbose
 check_supplies
 
 # wires changed
-set rerouted 0
-set clock_changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [route_key $net]} {
-    incr rerouted
-    if {[clock_net $net]} {
-      lappend clock_changed $name
-    }
-  }
-}
+lassign [rerouted_nets $wires_before] rerouted clock_changed
 set report [open $reports/eco.txt w]
 puts $report "cells_added $added"
 puts $report "cells_resized $resized"
 puts $report "cells_moved $moved"
 puts $report "cells_removed $removed"
 puts $report "nets_touched [dict size $touched]"
-puts $report "nets_rerouted $rerouted"
+puts $report "nets_rerouted [llength $rerouted]"
 puts $report "clock_nets [llength $clock_nets]"
 puts $report "clock_nets_changed [llength $clock_changed]"
+puts $report "power_buffers_removed [llength $unloaded]"
+puts $report "power_cells_downsized [dict size $downsized]"
+puts $report "power_tries $tries"
+puts $report "power_area_saved_um2 [format %.1f $power_area_saved]"
+puts $report "power_leakage_saved_uw [format %.3f $power_leakage_saved]"
 foreach name $clock_changed {
   puts $report "clock_net_changed $name"
 }
+dict for {name sizes} $downsized {
+  puts $report "power_downsized $name [join $sizes { }]"
+}
 close $report
-puts "eco: $rerouted nets rerouted, [llength $clock_changed] of [llength $clock_nets] clock nets changed"
+puts "eco: [llength $rerouted] nets rerouted, [llength $clock_changed] of [llength $clock_nets] clock nets changed"
 
-# With the clock wires FIXED a changed clock net fails the stage; its database is kept under another
-# name to be read. Without, the count is only reported.
-if {$::env(ECO_FIXED_CLOCKS) && [llength $clock_changed] > 0} {
+# A clock net whose wire changed fails the stage; its database is kept under another name to be read.
+if {[llength $clock_changed] > 0} {
   write_db $build/12_eco_rejected.odb
   error "eco: [llength $clock_changed] clock nets changed, [lrange $clock_changed 0 9]"
 }

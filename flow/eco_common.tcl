@@ -1,14 +1,6 @@
 # The extraction rewrites the routed wires, which a later detailed route then misreads (DRT-1010),
 # so each net's wire is copied before it and put back after.
-# adjust_rc multiplies by the ratio of its factor to the one given before, and that last factor
-# carries into the next extraction of the session: with factor over scale as in the final stage,
-# the fast corner came out at 0.786 of nominal and a second extraction's slow corner at 1.43 (run
-# r30). Each corner takes its own factor, and the factor returns to 1.
 proc extract_scaled {prefix} {
-  if {![info exists ::process_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner_defined 1
-  }
   set block [ord::get_db_block]
   # Placement estimates first, from the fitted layer RC of each corner, so that a net that the
   # repairs add or change after this gets an estimate of its wire; the extraction read after it
@@ -26,14 +18,7 @@ proc extract_scaled {prefix} {
       lappend routed $net $copy
     }
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef ${prefix}_nominal.spef
-  foreach corner {slow fast} factor [list $::env(EXTRACTION_SLOW_CAP_SCALE) $::env(EXTRACTION_FAST_CAP_SCALE)] {
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef ${prefix}_$corner.spef
-    read_spef -corner $corner ${prefix}_$corner.spef
-  }
-  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
+  extract_corners $prefix
   foreach {net copy} $routed {
     $net destroyParasitics
     odb::dbWire_destroy [$net getWire]
@@ -126,7 +111,9 @@ proc encode_wire {net steps type} {
     }
   }
   $encoder end
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   $wire attach $net
 }
 
@@ -162,6 +149,49 @@ proc route_key {net} {
     return [wire_geometry $net]
   }
   return [wire_key $net]
+}
+
+# Every signal net's wire key, and the names of the routed clock nets.
+proc routed_wires {} {
+  set wires [dict create]
+  set clocks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set wires [$net getName] [route_key $net]
+      if {[clock_net $net] && [$net getWire] ne "NULL"} {
+        lappend clocks [$net getName]
+      }
+    }
+  }
+  return [list $wires $clocks]
+}
+
+# The signal nets whose wire differs from its key, and the clock nets among them.
+proc rerouted_nets {wires_before} {
+  set rerouted {}
+  set clocks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [route_key $net]} {
+      lappend rerouted $name
+      if {[clock_net $net]} {
+        lappend clocks $name
+      }
+    }
+  }
+  return [list $rerouted $clocks]
+}
+
+proc start_global_route {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
 }
 
 proc clock_net {net} {
@@ -315,5 +345,319 @@ proc detailed_route_eco {drc_report} {
       puts "eco: DRT-1231 on $pin"
     }
     puts "eco: detailed route retried with $cleared more nets unrouted"
+  }
+}
+
+# The new cells' pins must not lie under a clock wire on Metal1 or Metal2, which the router may
+# not move: on r43's base the compare's cells eco_equal_n_2_0, eco_greater_1_1 and eco_greater_n_2_1
+# were legalized with pins under a Metal2 stub of clk_jd_leaf_1579_out, which the scratch route
+# could not clear (run r44c) and which the sign-off found shorted in r43's first ECO revision. A cell with
+# such a pin is legalized again away from a placement blockage over that wire piece, up to three
+# times, and the blockages are removed after.
+proc clock_low_boxes {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach name $::clock_nets {
+    set wire [[$block findNet $name] getWire]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        set layer [[lindex $shape 1] getBottomLayer]
+        set box [lrange $shape 4 7]
+      } else {
+        set layer [lindex $shape 1]
+        set box [lrange $shape 2 5]
+      }
+      if {[$layer getName] in {Metal1 Metal2}} {
+        lappend boxes $box
+      }
+    }
+    foreach patch [rect_boxes $wire] {
+      lassign $patch layer xl yl xh yh
+      if {[$layer getName] in {Metal1 Metal2}} {
+        lappend boxes [list $xl $yl $xh $yh]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pins_under_clock {insts boxes} {
+  set margin 200
+  set found {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set xl [expr {[$pin xMin] - $margin}]
+      set xh [expr {[$pin xMax] + $margin}]
+      foreach box $boxes {
+        lassign $box bxl byl bxh byh
+        if {$bxl < $xh && $bxh > $xl && $byl < [$pin yMax] && $byh > [$pin yMin]} {
+          lappend found [list $inst $box]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The new cells also keep a site free on each side, since the compare's 50 cells stand among the
+# ranker's registers, where the route is dense (r44d's route left Metal2 shorts between old nets
+# beside them).
+proc legalize_clear {movable} {
+  set block [ord::get_db_block]
+  set boxes [clock_low_boxes]
+  set names {}
+  foreach inst $movable {
+    lappend names [$inst getName]
+  }
+  set_placement_padding -instances $names -left 1 -right 1
+  legalize $movable
+  set blockages {}
+  for {set round 0} {1} {incr round} {
+    set conflicts [pins_under_clock $movable $boxes]
+    if {[llength $conflicts] == 0} {
+      break
+    }
+    if {$round >= 3} {
+      error "eco: [llength $conflicts] pins of new cells still lie under clock wires, first [[lindex $conflicts 0 0] getName]"
+    }
+    set moved [dict create]
+    foreach conflict $conflicts {
+      lassign $conflict inst box
+      lassign $box xl yl xh yh
+      lappend blockages [odb::dbBlockage_create $block [expr {$xl - 300}] $yl [expr {$xh + 300}] $yh]
+      dict set moved [$inst getName] $inst
+    }
+    puts "eco: [dict size $moved] new cells with pins under clock wires, legalized again ([dict keys $moved])"
+    legalize [dict values $moved]
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set_placement_padding -instances $names -left 0 -right 0
+}
+
+# Nets that a route must redo lose their wires and are routed in a session of their own, in which
+# every clock net is held as special wiring (flow/eco_scratch_route.tcl). In this session the
+# detailed router neither saw a FIXED clock wire as an obstacle nor kept from rerouting it: r42b's
+# and r43's routes here reported no violation, and the sign-off's routing and lvs checks then found
+# Metal2 shorts between held clock wires and the new nets. The global route of this session gives
+# the changed nets' guides. The wires of the changed nets, and of the other signal nets that the
+# router moved beside them, replace theirs here.
+set ::scratch_routes 0
+proc route_in_scratch {touched stage} {
+  global build reports
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  incr ::scratch_routes
+  set prefix $build/eco_scratch_$::scratch_routes
+  set names {}
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      error "eco: net $name, to be routed in the scratch session, still has a wire"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names $name
+    }
+  }
+  set channel [open $prefix.nets w]
+  puts $channel [join $names \n]
+  close $channel
+  set channel [open $prefix.held w]
+  puts $channel [join $::clock_nets \n]
+  close $channel
+  # Every signal net but the held ones keeps its guides from the session's global route, so that the
+  # router can move the nets beside the changed ones within their own guides. With the changed
+  # nets' guides alone (run r44d), it moved 470 neighbours outside any guide, took 64 iterations
+  # and 22 minutes and still ended at 5 violations on r43's base.
+  write_guides $prefix.all.guide
+  set held [dict create]
+  foreach name $::clock_nets {
+    dict set held $name 1
+  }
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set in [open $prefix.all.guide]
+  set out [open $prefix.guide w]
+  set keep 0
+  set depth 0
+  set guided 0
+  while {[gets $in line] >= 0} {
+    set text [string trim $line]
+    if {$depth == 0 && $text ne "(" && $text ne ""} {
+      set keep [expr {![dict exists $held $text]}]
+      incr guided [dict exists $wanted $text]
+    } elseif {$text eq "("} {
+      incr depth
+    } elseif {$text eq ")"} {
+      incr depth -1
+    }
+    if {$keep} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  file delete $prefix.all.guide
+  if {$guided != [llength $names]} {
+    error "eco: the global route gave guides to $guided of [llength $names] changed nets"
+  }
+  write_def $prefix.def
+  set ::env(SCRATCH_DEF) $prefix.def
+  set ::env(SCRATCH_NETS) $prefix.nets
+  set ::env(SCRATCH_HELD) $prefix.held
+  set ::env(SCRATCH_GUIDES) $prefix.guide
+  set ::env(SCRATCH_WIRES) $prefix.wires
+  set ::env(SCRATCH_DRC) $reports/${stage}_scratch_${::scratch_routes}_drc.rpt
+  file delete $prefix.wires
+  puts "eco: scratch route $::scratch_routes of [llength $names] nets"
+  if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco_scratch_route.tcl \
+                > $prefix.log 2>@1} message]} {
+    error "eco: the scratch route failed ($message), see $prefix.log"
+  }
+  # the new wires, encoded again on this database from their steps
+  set channel [open $prefix.wires]
+  set changed 0
+  set moved 0
+  while {[gets $channel line] >= 0} {
+    lassign $line name steps
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [clock_net $net]} {
+      error "eco: the scratch route returned net $name, which is no signal net here"
+    }
+    if {[dict exists $touched $name]} {
+      incr changed
+    } else {
+      incr moved
+    }
+    if {[$net getWire] ne "NULL" && [dict exists $touched $name]} {
+      error "eco: net $name, routed in the scratch session, has a wire here"
+    }
+    set resolved {}
+    foreach step $steps {
+      set values [lrange $step 1 end]
+      switch [lindex $step 0] {
+        path { lappend resolved [list path [find_layer $tech [lindex $values 0]]] }
+        short - virtual { lappend resolved [list [lindex $step 0] [lindex $values 0] [find_layer $tech [lindex $values 1]]] }
+        junction - point - point_ext - rect { lappend resolved $step }
+        via {
+          set via [$block findVia [lindex $values 0]]
+          if {$via eq "NULL"} {
+            error "eco: the scratch route used block via [lindex $values 0], which this database lacks"
+          }
+          lappend resolved [list via $via [lindex $values 1]]
+        }
+        tech_via {
+          set via [$tech findVia [lindex $values 0]]
+          if {$via eq "NULL"} {
+            error "eco: no tech via [lindex $values 0]"
+          }
+          lappend resolved [list tech_via $via [lindex $values 1]]
+        }
+        iterm {
+          set inst [$block findInst [lindex $values 0]]
+          set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [lindex $values 1]]}]
+          if {$iterm eq "NULL"} {
+            error "eco: no pin [join $values /] for the wire of $name"
+          }
+          lappend resolved [list iterm $iterm]
+        }
+        bterm {
+          set bterm [$block findBTerm [lindex $values 0]]
+          if {$bterm eq "NULL"} {
+            error "eco: no port [lindex $values 0] for the wire of $name"
+          }
+          lappend resolved [list bterm $bterm]
+        }
+        default { error "eco: step [lindex $step 0] of the wire of $name is not handled" }
+      }
+    }
+    encode_wire $net $resolved ROUTED
+  }
+  close $channel
+  if {$changed != [llength $names]} {
+    error "eco: the scratch route returned $changed of [llength $names] changed nets"
+  }
+  file delete $prefix.def
+  puts "eco: scratch route $::scratch_routes, wires spliced for $changed changed nets and $moved nets routed again beside them"
+}
+
+proc find_layer {tech name} {
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "eco: no layer $name"
+  }
+  return $layer
+}
+
+# The signal nets of every cell that the given dict does not name, none of which may be a clock net.
+proc new_cell_nets {known} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          if {[clock_net $net]} {
+            error "eco: new cell [$inst getName] is on clock net [$net getName]"
+          }
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc end_global_route {stage} {
+  global reports
+  set congestion {}
+  if {$::env(ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+  }
+  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware \
+    -critical_nets_percentage 10 {*}$congestion -congestion_report_file $reports/${stage}_congestion.rpt
+}
+
+# The touched nets lose what is left of their wires and are routed in the scratch session, after a
+# global route that gave them guides.
+proc route_touched {touched stage} {
+  set block [ord::get_db_block]
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  route_in_scratch $touched $stage
+  # Diodes that the antenna repair adds join nets whose wires then no longer reach every pin: those
+  # nets are routed again in the scratch session on guides from an incremental global route.
+  for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    remove_fillers
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells [$inst getName] 1
+    }
+    global_route -start_incremental
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    set diode_nets [new_cell_nets $cells]
+    puts "eco: antenna round [expr {$round + 1}], diodes on [dict size $diode_nets] nets"
+    end_global_route $stage
+    dict for {name net} $diode_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    if {[dict size $diode_nets] > 0} {
+      route_in_scratch $diode_nets $stage
+    }
   }
 }

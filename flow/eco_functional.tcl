@@ -3,17 +3,7 @@ source flow/eco_common.tcl
 source flow/eco_patches.tcl
 
 # base revision's routed database
-define_corners slow fast
-read_db $::env(ECO_BASE_DIR)/final.odb
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-source flow/layer_rc.tcl
-set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
+load_stage_corners final $::env(ECO_BASE_DIR)
 read_constraints $::env(SDC_FUNC) 1
 set block [ord::get_db_block]
 
@@ -27,24 +17,6 @@ foreach inst [$block getInsts] {
 # for each detailed route. Their names follow their rows and sites, so unchanged gaps get the
 # same fillers again.
 remove_fillers
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc driver_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "eco: [$inst getName] has no output"
-}
 
 proc sequential {inst} {
   return [expr {[[$inst getMaster] getType] ne "CORE" || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"}]
@@ -84,7 +56,7 @@ proc fan_in {net} {
       continue
     }
     dict set seen [$net getName] $net
-    set source [driver $net]
+    set source [output_iterm $net]
     if {$source eq "" || [sequential [$source getInst]]} {
       continue
     }
@@ -178,7 +150,11 @@ while {[llength $stack] > 0} {
     if {![$iterm isInputSignal] || [sequential [$iterm getInst]]} {
       continue
     }
-    set output [[driver_of [$iterm getInst]] getNet]
+    set source [output_iterm [$iterm getInst]]
+    if {$source eq ""} {
+      error "eco: [[$iterm getInst] getName] has no output"
+    }
+    set output [$source getNet]
     if {[dict exists $keep_cone [$output getName]]} {
       lappend stack [list $output [expr {$sense ^ [arc_sense $iterm]}]]
     }
@@ -189,7 +165,7 @@ if {[llength $senses] != 1} {
   error "eco: live_a reaches the keep term net [$keep_net getName] with senses $senses"
 }
 set keep_inverted [lindex $senses 0]
-set keep_driver [[driver $keep_net] getInst]
+set keep_driver [[output_iterm $keep_net] getInst]
 puts "eco: keep term on net [$keep_net getName] (inverted $keep_inverted), driven by [$keep_driver getName] ([[$keep_driver getMaster] getName]), [llength $keep_flops] keep bits"
 
 # parasitics of the base
@@ -211,23 +187,8 @@ report_checks -to $keep_pins -path_delay max -fields {slew cap fanout} -digits 3
   > $reports/eco_functional_keep_before.txt
 
 # wires as in the base
-set wires_before [dict create]
-set clock_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set wires_before [$net getName] [route_key $net]
-    if {[clock_net $net] && [$net getWire] ne "NULL"} {
-      lappend clock_nets [$net getName]
-    }
-  }
-}
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(GROUTE_TOP_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(GROUTE_TOP_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+lassign [routed_wires] wires_before clock_nets
+start_global_route
 
 # compare cells
 # Each cell goes where its inputs are, from the operand registers down the tree, and the last one
@@ -256,7 +217,7 @@ proc net_place {net} {
   if {[dict exists $places [$net getName]]} {
     return [dict get $places [$net getName]]
   }
-  return [center [[driver $net] getInst]]
+  return [center [[output_iterm $net] getInst]]
 }
 
 # One cell of the given kind at the given place, or at the mean place of its inputs, with its inputs
@@ -421,108 +382,7 @@ foreach iterm $loads {
 }
 puts "eco: compare in $level merge levels, [llength $added_cells] new cells, [llength $used] spare gates rewired, [llength $loads] keep term loads moved to [$keep_term getName]"
 
-# The new cells' pins must not lie under a clock wire on Metal1 or Metal2, which the router may
-# not move: on r43's base the compare's cells eco_equal_n_2_0, eco_greater_1_1 and eco_greater_n_2_1
-# were legalized with pins under a Metal2 stub of clk_jd_leaf_1579_out, which the scratch route
-# could not clear (run r44c) and which the sign-off found shorted in r43's first ECO revision. A cell with
-# such a pin is legalized again away from a placement blockage over that wire piece, up to three
-# times, and the blockages are removed after.
-proc clock_low_boxes {} {
-  set block [ord::get_db_block]
-  set boxes {}
-  set shape [odb::dbWirePathShape]
-  set path [odb::dbWirePath]
-  foreach name $::clock_nets {
-    set wire [[$block findNet $name] getWire]
-    set iterator [odb::dbWirePathItr]
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} {
-            set via [$box getVia]
-          }
-          set low [[$via getBottomLayer] getName]
-          if {$low ni {Metal1 Metal2}} {
-            continue
-          }
-        } elseif {[[$box getTechLayer] getName] ni {Metal1 Metal2}} {
-          continue
-        }
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    foreach patch [rect_boxes $wire] {
-      lassign $patch layer xl yl xh yh
-      if {[$layer getName] in {Metal1 Metal2}} {
-        lappend boxes [list $xl $yl $xh $yh]
-      }
-    }
-  }
-  return $boxes
-}
-
-proc pins_under_clock {insts boxes} {
-  set margin 200
-  set found {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      set xl [expr {[$pin xMin] - $margin}]
-      set xh [expr {[$pin xMax] + $margin}]
-      foreach box $boxes {
-        lassign $box bxl byl bxh byh
-        if {$bxl < $xh && $bxh > $xl && $byl < [$pin yMax] && $byh > [$pin yMin]} {
-          lappend found [list $inst $box]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# The new cells also keep a site free on each side, since the compare's 50 cells stand among the
-# ranker's registers, where the route is dense (r44d's route left Metal2 shorts between old nets
-# beside them).
-proc legalize_clear {movable} {
-  set block [ord::get_db_block]
-  set boxes [clock_low_boxes]
-  set names {}
-  foreach inst $movable {
-    lappend names [$inst getName]
-  }
-  set_placement_padding -instances $names -left 1 -right 1
-  legalize $movable
-  set blockages {}
-  for {set round 0} {1} {incr round} {
-    set conflicts [pins_under_clock $movable $boxes]
-    if {[llength $conflicts] == 0} {
-      break
-    }
-    if {$round >= 3} {
-      error "eco: [llength $conflicts] pins of new cells still lie under clock wires, first [[lindex $conflicts 0 0] getName]"
-    }
-    set moved [dict create]
-    foreach conflict $conflicts {
-      lassign $conflict inst box
-      lassign $box xl yl xh yh
-      lappend blockages [odb::dbBlockage_create $block [expr {$xl - 300}] $yl [expr {$xh + 300}] $yh]
-      dict set moved [$inst getName] $inst
-    }
-    puts "eco: [dict size $moved] new cells with pins under clock wires, legalized again ([dict keys $moved])"
-    legalize [dict values $moved]
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  set_placement_padding -instances $names -left 0 -right 0
-}
-
+# new cells, clear of the clock wires
 set movable {}
 foreach cell $added_cells {
   lappend movable [lindex $cell 0]
@@ -550,232 +410,10 @@ if {[llength $used] > 0} {
   dict set touched spare_low [$block findNet spare_low]
 }
 
-# Nets that a route must redo lose their wires and are routed in a session of their own, in which
-# every clock net is held as special wiring (flow/eco_scratch_route.tcl). In this session the
-# detailed router neither saw a FIXED clock wire as an obstacle nor kept from rerouting it: r42b's
-# and r43's routes here reported no violation, and the sign-off's routing and lvs checks then found
-# Metal2 shorts between held clock wires and the new nets. The global route of this session gives
-# the changed nets' guides. The wires of the changed nets, and of the other signal nets that the
-# router moved beside them, replace theirs here.
-set ::scratch_routes 0
-proc route_in_scratch {touched} {
-  global build reports
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  incr ::scratch_routes
-  set prefix $build/eco_scratch_$::scratch_routes
-  set names {}
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      error "eco: net $name, to be routed in the scratch session, still has a wire"
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend names $name
-    }
-  }
-  set channel [open $prefix.nets w]
-  puts $channel [join $names \n]
-  close $channel
-  set channel [open $prefix.held w]
-  puts $channel [join $::clock_nets \n]
-  close $channel
-  # Every signal net but the held ones keeps its guides from the session's global route, so that the
-  # router can move the nets beside the changed ones within their own guides. With the changed
-  # nets' guides alone (run r44d), it moved 470 neighbours outside any guide, took 64 iterations
-  # and 22 minutes and still ended at 5 violations on r43's base.
-  write_guides $prefix.all.guide
-  set held [dict create]
-  foreach name $::clock_nets {
-    dict set held $name 1
-  }
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
-  set in [open $prefix.all.guide]
-  set out [open $prefix.guide w]
-  set keep 0
-  set depth 0
-  set guided 0
-  while {[gets $in line] >= 0} {
-    set text [string trim $line]
-    if {$depth == 0 && $text ne "(" && $text ne ""} {
-      set keep [expr {![dict exists $held $text]}]
-      incr guided [dict exists $wanted $text]
-    } elseif {$text eq "("} {
-      incr depth
-    } elseif {$text eq ")"} {
-      incr depth -1
-    }
-    if {$keep} {
-      puts $out $line
-    }
-  }
-  close $in
-  close $out
-  file delete $prefix.all.guide
-  if {$guided != [llength $names]} {
-    error "eco: the global route gave guides to $guided of [llength $names] changed nets"
-  }
-  write_def $prefix.def
-  set ::env(SCRATCH_DEF) $prefix.def
-  set ::env(SCRATCH_NETS) $prefix.nets
-  set ::env(SCRATCH_HELD) $prefix.held
-  set ::env(SCRATCH_GUIDES) $prefix.guide
-  set ::env(SCRATCH_WIRES) $prefix.wires
-  set ::env(SCRATCH_DRC) $reports/eco_functional_scratch_${::scratch_routes}_drc.rpt
-  file delete $prefix.wires
-  puts "eco: scratch route $::scratch_routes of [llength $names] nets"
-  if {[catch {exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco_scratch_route.tcl \
-                > $prefix.log 2>@1} message]} {
-    error "eco: the scratch route failed ($message), see $prefix.log"
-  }
-  # the new wires, encoded again on this database from their steps
-  set channel [open $prefix.wires]
-  set changed 0
-  set moved 0
-  while {[gets $channel line] >= 0} {
-    lassign $line name steps
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [clock_net $net]} {
-      error "eco: the scratch route returned net $name, which is no signal net here"
-    }
-    if {[dict exists $touched $name]} {
-      incr changed
-    } else {
-      incr moved
-    }
-    if {[$net getWire] ne "NULL"} {
-      if {[dict exists $touched $name]} {
-        error "eco: net $name, routed in the scratch session, has a wire here"
-      }
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $block]
-    set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
-    set junctions [dict create]
-    foreach step $steps {
-      set values [lrange $step 1 end]
-      switch [lindex $step 0] {
-        path { $encoder newPath [find_layer $tech [lindex $values 0]] ROUTED }
-        junction { $encoder newPath [dict get $junctions [lindex $values 0]] ROUTED }
-        short { $encoder newPathShort [dict get $junctions [lindex $values 0]] [find_layer $tech [lindex $values 1]] ROUTED }
-        virtual { $encoder newPathVirtualWire [dict get $junctions [lindex $values 0]] [find_layer $tech [lindex $values 1]] ROUTED }
-        point { dict set junctions [lindex $values 2] [$encoder addPoint {*}[lrange $values 0 1]] }
-        point_ext { dict set junctions [lindex $values 3] [$encoder addPoint {*}[lrange $values 0 2]] }
-        via {
-          set via [$block findVia [lindex $values 0]]
-          if {$via eq "NULL"} {
-            error "eco: the scratch route used block via [lindex $values 0], which this database lacks"
-          }
-          dict set junctions [lindex $values 1] [$encoder addVia $via]
-        }
-        tech_via {
-          set via [$tech findVia [lindex $values 0]]
-          if {$via eq "NULL"} {
-            error "eco: no tech via [lindex $values 0]"
-          }
-          dict set junctions [lindex $values 1] [$encoder addTechVia $via]
-        }
-        rect { $encoder addRect {*}$values }
-        iterm {
-          set inst [$block findInst [lindex $values 0]]
-          set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [lindex $values 1]]}]
-          if {$iterm eq "NULL"} {
-            error "eco: no pin [join $values /] for the wire of $name"
-          }
-          $encoder addITerm $iterm
-        }
-        bterm {
-          set bterm [$block findBTerm [lindex $values 0]]
-          if {$bterm eq "NULL"} {
-            error "eco: no port [lindex $values 0] for the wire of $name"
-          }
-          $encoder addBTerm $bterm
-        }
-        default { error "eco: step [lindex $step 0] of the wire of $name is not handled" }
-      }
-    }
-    $encoder end
-    $wire attach $net
-  }
-  close $channel
-  if {$changed != [llength $names]} {
-    error "eco: the scratch route returned $changed of [llength $names] changed nets"
-  }
-  file delete $prefix.def
-  puts "eco: scratch route $::scratch_routes, wires spliced for $changed changed nets and $moved nets routed again beside them"
-}
-
-proc find_layer {tech name} {
-  set layer [$tech findLayer $name]
-  if {$layer eq "NULL"} {
-    error "eco: no layer $name"
-  }
-  return $layer
-}
-
-proc route_touched {touched} {
-  global reports
-  set block [ord::get_db_block]
-  set congestion {}
-  if {$::env(ALLOW_CONGESTION)} {
-    set congestion -allow_congestion
-  }
-  global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware \
-    -critical_nets_percentage 10 {*}$congestion -congestion_report_file $reports/eco_functional_congestion.rpt
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  route_in_scratch $touched
-  # Diodes that the antenna repair adds join nets whose wires then no longer reach every pin: those
-  # nets are routed again in the scratch session on guides from an incremental global route.
-  for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-    remove_fillers
-    set cells [dict create]
-    foreach inst [$block getInsts] {
-      dict set cells [$inst getName] 1
-    }
-    global_route -start_incremental
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    set diode_nets [dict create]
-    foreach inst [$block getInsts] {
-      if {![dict exists $cells [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            if {[clock_net $net]} {
-              error "eco: antenna repair put a diode on clock net [$net getName]"
-            }
-            dict set diode_nets [$net getName] $net
-          }
-        }
-      }
-    }
-    puts "eco: antenna round [expr {$round + 1}], diodes on [dict size $diode_nets] nets"
-    global_route -end_incremental -congestion_iterations $::env(GRT_ITERATIONS) -resistance_aware \
-      -critical_nets_percentage 10 {*}$congestion -congestion_report_file $reports/eco_functional_congestion.rpt
-    dict for {name net} $diode_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    if {[dict size $diode_nets] > 0} {
-      route_in_scratch $diode_nets
-    }
-  }
-}
-
 set compare_nets [dict size $touched]
 puts "eco: $compare_nets nets touched"
-route_touched $touched
+end_global_route eco_functional
+route_touched $touched eco_functional
 remove_fillers
 extract_scaled $build/eco_functional_extracted
 
@@ -838,7 +476,8 @@ if {$repair_cells > 0} {
       }
     }
   }
-  route_touched $touched
+  end_global_route eco_functional
+  route_touched $touched eco_functional
   extract_scaled $build/eco_functional_extracted
 } else {
   global_route -end_incremental
@@ -889,21 +528,7 @@ dict for {name cell} $before {
     }
   }
 }
-set rerouted 0
-set clock_changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set key [route_key $net]
-  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $key} {
-    incr rerouted
-    if {[clock_net $net]} {
-      lappend clock_changed $name
-    }
-  }
-}
+lassign [rerouted_nets $wires_before] rerouted clock_changed
 
 set keep_slack_after [keep_slack]
 write_timing $reports/eco_functional_timing.txt "mode func, propagated clocks, extracted parasitics scaled to the sign-off corners, ECO revision"
@@ -928,7 +553,7 @@ puts $report "cells_removed $removed"
 puts $report "fillers_added $fillers_added"
 puts $report "fillers_removed $fillers_removed"
 puts $report "nets_touched $compare_nets"
-puts $report "nets_rerouted $rerouted"
+puts $report "nets_rerouted [llength $rerouted]"
 puts $report "clock_nets_changed [llength $clock_changed]"
 foreach name $clock_changed {
   puts $report "clock_net_changed $name"
@@ -943,7 +568,7 @@ foreach cell $added_cells {
 }
 close $report
 puts "eco: keep term slack at slow $keep_slack_before ns before, $keep_slack_after ns after"
-puts "eco: $added cells added ([llength $added_cells] in the compare), [llength $used] spares rewired, $resized resized, $moved moved, $removed removed, $rerouted nets rerouted, [llength $clock_changed] of [llength $clock_nets] clock nets changed"
+puts "eco: $added cells added ([llength $added_cells] in the compare), [llength $used] spares rewired, $resized resized, $moved moved, $removed removed, [llength $rerouted] nets rerouted, [llength $clock_changed] of [llength $clock_nets] clock nets changed"
 
 # A clock net whose wire changed fails the stage; its database is kept under another name to be read.
 if {[llength $clock_changed] > 0} {

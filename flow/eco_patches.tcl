@@ -43,3 +43,32 @@ proc rect_boxes {wire} {
   }
   return $boxes
 }
+
+# A wire's segments and vias from odb's path iterator, as {segment layer xl yl xh yh} with the
+# segment's extensions and width included, or {via via x y xl yl xh yh} with its place and box.
+proc wire_shapes {wire} {
+  set shapes {}
+  set shape [odb::dbWirePathShape]
+  set path [odb::dbWirePath]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set point [$shape cget -point]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        if {$via eq "NULL"} {
+          error "eco: a via of [[$wire getNet] getName] has neither a tech nor a block via"
+        }
+        lappend shapes [list via $via [$point getX] [$point getY] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend shapes [list segment [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}

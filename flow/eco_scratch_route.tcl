@@ -1,5 +1,5 @@
-# Detailed route of the functional ECO's changed nets in a session of their own, in which every
-# clock net is held as special wiring.
+# Detailed route of an ECO's changed nets in a session of their own, in which every clock net is
+# held as special wiring.
 #
 # On a routed database the detailed router neither sees a FIXED signal wire as an obstacle nor
 # keeps from rerouting it: r42b's and r43's functional ECO routes reported no violation, while the
@@ -12,7 +12,7 @@
 # the 85 changed nets stuck at 57 violations on Metal2 (40 shorts, 17 spacing) after 17
 # iterations, where the new cells' pins lay under held Metal2 wires. The wires of the changed nets and of every net whose wire the router
 # changed are written out as decoded steps with each object by name, and the ECO session encodes
-# them again on its own database (flow/eco_functional.tcl, route_in_scratch). The session reads
+# them again on its own database (flow/eco_common.tcl, route_in_scratch). The session reads
 # the DEF, since making nets special on a database read from .odb has crashed OpenROAD.
 #
 # Inputs (environment): SCRATCH_DEF, the ECO session's database as DEF with the changed nets
@@ -75,31 +75,16 @@ foreach name [read_names $::env(SCRATCH_HELD)] {
 # wires), so the boxes are written as core wiring, whose ends the router truncates.
 set boxes 0
 set patches 0
-set shape [odb::dbWirePathShape]
-set path [odb::dbWirePath]
 dict for {name net} $held_names {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set iterator [odb::dbWirePathItr]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} {
-        set point [$shape cget -point]
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        if {$via eq "NULL"} {
-          error "scratch: a via of $name has neither a tech nor a block via"
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE
-      }
-      incr boxes
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 3] NONE
+    } else {
+      odb::dbSBox_create $swire {*}[lrange $shape 1 5] COREWIRE
     }
+    incr boxes
   }
   foreach patch [rect_boxes $wire] {
     lassign $patch layer xl yl xh yh
@@ -123,7 +108,7 @@ puts "scratch: [dict size $held_names] nets held as special wiring ($boxes boxes
 read_guides $::env(SCRATCH_GUIDES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(SCRATCH_DRC) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route_eco $::env(SCRATCH_DRC)
 
 # Every changed net must come out routed, and every held net must still be special.
 dict for {name net} $held_names {

@@ -12,21 +12,11 @@ proc master {name} {
   return $found
 }
 
-# The output pin on a net or of an instance.
-proc driver {object} {
-  foreach iterm [$object getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # The port whose clock reaches a flop, through clock gates and buffers.
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {[llength [$net getBTerms]] == 0} {
-    set source [driver $net]
+    set source [output_iterm $net]
     if {$source eq ""} {
       error "scan: the clock of [$inst getName] has no driver"
     }
@@ -301,7 +291,7 @@ close $report
 # Ties that served the scan outputs alone are gone.
 foreach inst [$block getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    set net [[driver $inst] getNet]
+    set net [[output_iterm $inst] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {

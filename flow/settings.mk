@@ -185,21 +185,26 @@ export ECO_ANTENNA_ROUNDS = 2
 # Slew and capacitance keep a tenth back for the difference between this stage's scaled extraction
 # and the sign-off command's own. A detailed route stopped by DRT-1231 or DRT-0206 is run again after
 # the named cell's or nets' wires are removed.
-# Setup repair is off: on run r36's database it took the slow corner from -1.387 to -0.820 ns by 45
-# resized cells and 74 pin swaps, but the detailed route after it stayed at 203 violations from its
-# eleventh iteration on with the clock wires FIXED, and read 237 after its third without (r36c,
-# stopped there); without setup repair the route converged (r36d).
+# Setup is repaired to 0.2 ns at the slow corner, the release target of +0.146 ns with about 50 ps
+# for the hold buffers, the reroute and the extraction after it. With no margin there is nothing to
+# repair, since release 1.0's routed database reads +0.103 ns here.
+# Power recovery keeps 0.3 ns of setup slack through every cell that it downsizes, and its output
+# slew within the Liberty tables' fifth input-slew point, past which their steps double. Its
+# downsizing is off (no tries): on release 1.0's database 1,125 cells downsized in 2,000 tries
+# left setup at -0.176 ns after the route, since the nets of a downsized cell are routed again and
+# can come out longer than the extraction that the tries read (fac_read_address[1], on the worst
+# path, from 0.063 to 0.092 pF).
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-export ECO_SETUP_REPAIR = 0
+export ECO_SETUP_REPAIR = 1
+export ECO_SETUP_MARGIN = 0.2
 export ECO_SETUP_PASSES = 5
 export ECO_ROUTE_RETRIES = 4
-# With the clock nets' wires FIXED through the ECO's detailed routes the route stopped at 32 Metal2
-# shorts beside the new cells (run r36d); left free it ended with none (r36e), and the stage counts
-# the clock nets that it changed.
-export ECO_FIXED_CLOCKS = 0
-ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_REPAIR ECO_SETUP_PASSES \
-  ECO_ROUTE_RETRIES ECO_FIXED_CLOCKS SETUP_MARGIN REPAIR_TNS_PERCENT \
+export ECO_POWER_SLACK = 0.3
+export ECO_POWER_SLEW = $(DATA_SLEW_TARGET)
+export ECO_POWER_TRIES = 0
+ECO_SETTINGS = ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_REPAIR ECO_SETUP_MARGIN \
+  ECO_SETUP_PASSES ECO_ROUTE_RETRIES ECO_POWER_SLACK ECO_POWER_SLEW ECO_POWER_TRIES REPAIR_TNS_PERCENT DONT_USE_CELLS \
   MAX_UTILIZATION ROUTE_ITERATIONS ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_TOP_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ALLOW_CONGESTION GRT_ITERATIONS \
   EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE

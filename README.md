@@ -174,7 +174,8 @@ Two cases stay at full load because their behaviour needs it, which together tak
 ## Open items
 
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
-- The ECO stage's setup repair by resizes and pin swaps left a detailed route that stopped converging (r36: 203 violations from the eleventh iteration on, after a DRT-0206 retry), and with the clock wires FIXED the route stopped at 32 Metal2 shorts (r36d), so both are off and the base revision's ECO partly reroutes clock nets (22 of 3,172 in r42b, 38 in r42). The cause of the non-convergence has not been read. The functional ECO stage now holds the clock wires as special wiring in a routing session of its own (0 of 3,183 changed in r44); the base revision's ECO stage does not use that method yet.
+- The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since the commit after 7ee2dd5). On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. The stage has not yet run in a make signoff: r48c used release 1.0's stage and changed 54 of 3,252 clock nets.
+- Power recovery in that stage (a sizing loop that keeps 0.3 ns of setup through every downsized cell, skips every cell with a pin on a clock net and every cell that the repairs added) is off: on r45's routed database 1,125 downsized buffers (18,846 um2) left setup at -0.176 ns after the route, since the downsized cells' nets were routed again longer than the extraction that the tries read. Only the removal of buffers without a load runs.
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, and both ECO stages now stop on one that their repair leaves (after release 1.0). The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
 - The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either.
@@ -189,6 +190,6 @@ Two cases stay at full load because their behaviour needs it, which together tak
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
 - The flow's own extraction includes via resistance (about 20 ohm a via in the fit).
-- Found on r42b and r43: unloaded placement buffers (sg13g2_buf_1) in the final netlist, on the nets of SRAM address and data pins (65 in r42b, 73 in r43 and r45), which no sign-off check flags. Cause (read on r45's databases): global placement hands each macro pin's net to a proxy cell, the timing-driven placer buffers 73 of those nets, and the pins were handed back to their first nets, leaving the buffers without a load from 4_gplace.odb on. Release 1.0 carries them. Run r46 (branch h35-proxy-nets, runs/r46_proxy_hand_back.rst) hands each pin back to the net its proxy holds and stops the flow on any buffer without a load: 0 such buffers, every target met, but setup at sign-off +0.144 ns against the baseline's +0.305 ns, so both revisions fail the record check and the change is not merged; the bb_addr outputs carry up to 197 fF of wire inside the block (r43). The hand-off views' flat timing reads +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views).
-- Repeated code in the flow: `duplicates` on flow/ lists 9 pairs of six lines or more, among them the held-box path loop (flow/eco_functional.tcl and flow/eco_scratch_route.tcl), the splice's wire encoder against encode_wire and the corner extraction loop (flow/eco_common.tcl against flow/eco_functional.tcl and flow/common.tcl), the wire and clock-net snapshot of both ECO stages, and the base database's corner loading in flow/eco_functional.tcl against load_stage_corners. They are left as they are, because changing the ECO code would rerun the stages that release 1.0 rests on.
+- Release 1.0 carries 73 placement buffers without a load (sg13g2_buf_1, on SRAM address and data nets), which no sign-off check flags: global placement hands each macro pin's net to a proxy cell, the timing-driven placer buffered 73 of those nets, and the pins were handed back to their first nets. Since ce38a2f each pin takes the net its proxy holds and gplace and final stop on any cell without a load (r48: 378 pins behind their placement buffers, none without a load). r46 had found this hand-back to cost setup at sign-off (+0.144 ns against +0.305 ns) through weak sg13g2_buf_1 placement buffers at up to 0.94 ns slew, which the data slew target of 0.6408 ns in gplace, place and repair now repairs; that target cost 7,014 buffers in r48's place stage. The hand-off views' flat timing read +0.184 ns at slow on r43 against the sign-off's +0.305 ns, because the flow and the models read the kit's standard-cell Liberty (revision 0.1.4) and the sign-off command the OpenROAD platform's copy (revision 0.1.3); with that copy the same views give +0.305 ns (doc/integration.rst, Hand-off views). bb_addr's registers stood 786 to 940 um from their pins in r45, with up to 197 fF of wire inside the block on their nets (r43); since ce38a2f they are moved to their pins after global placement.
+- Repeated code in the flow: of the 9 pairs that `duplicates` listed in flow/ at release 1.0, the ECO stages' held-box loop, splice encoder, snapshots and routes, the corner loading and extraction, and the place stage's buffer nets are folded into procs, and the corner Liberty lists into one function; the one pair left is a run of settings lines of the same shape in flow/settings.mk, which name different settings.
 - Sign-off runs go one at a time: four OpenROAD sessions of about 9.5 GB each beside the sign-off command (9.1 GB resident) did not fit in 48 GB (r35), nor did the extra DRC rules' four KLayout processes (about 7 GB each) beside a sign-off (r44).
