@@ -295,7 +295,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - minor
      - State that they abut on purpose, check DRC at the joints.
      - sign-off drc check
-     - open; the four pairs (CB0 and RSP0, COR0 and SOL0, CB1 and RSP1, COR1 and SOL1) each give 101 M1.b markers in the kit's main rules on a 20 um window round the joint of r45's final.gds, where a Metal1 shape of each macro lies 0.06 um from its edge, 0.12 um apart against 0.18 um; the 24 metal1_pin_Offgrid markers in each window are the SRAMs' own pins, which also appear at RSP0's and RSP1's free edges, where there is no M1.b marker; the sign-off drc check passed on r45, and it does not check inside the kit's SRAMs (project README), whose own shapes make these markers; since commit ce38a2f the flow places each pair 0.96 um apart, because at 0.48 um the two macros' NWells, which reach both edges, stand under the 0.62 um NWell spacing (9 NW.b markers a joint), and test layouts of the four pairs at 0.96 um are clean in the kit's main rules (scripts/joint_drc.py, scripts/joint_gap_drc.py); no routed database of that floorplan has been checked yet
+     - open; the four pairs (CB0 and RSP0, COR0 and SOL0, CB1 and RSP1, COR1 and SOL1) each give 101 M1.b markers in the kit's main rules on a 20 um window round the joint of r45's final.gds, where a Metal1 shape of each macro lies 0.06 um from its edge, 0.12 um apart against 0.18 um; the 24 metal1_pin_Offgrid markers in each window are the SRAMs' own pins, which also appear at RSP0's and RSP1's free edges, where there is no M1.b marker; the sign-off drc check passed on r45, and it does not check inside the kit's SRAMs (project README), whose own shapes make these markers; commit ce38a2f placed each pair 0.96 um apart, where test layouts of the four pairs alone were clean (scripts/joint_drc.py, scripts/joint_gap_drc.py), but the sign-off drc check of run r48c found NBL.c, NBL.d and NW.b1 at every joint (16, 16 and 8 markers), since on the chip the two macros' wells are on different nets; the flow now places them 3.36 um apart, over NBL.c's 3.2 um, which no routed run has checked yet
    * - FR10
      - An access point per pin does not show that the 1,384 stubs of the turned banks route clean together.
      - minor

@@ -25,7 +25,7 @@ Pins
 Every signal pin lies on the die edge of the interface that it serves.
 A Metal2 pin is 0.20 um wide and reaches 0.72 um into the block, and a Metal3 pin is 0.20 um high and reaches 0.72 um in.
 The table gives the pin centres of run r43, read from its abstract, which is the same file, byte for byte, as that of run r42b.
-The north and south pins lie in the 97.44 um gaps of the two edge rows of SRAMs (x from 1,212.16 to 1,309.60 um), and the west and east pins lie just above the factor banks at those edges, which end at y = 1,104.60 um.
+The north and south pins lie in the 92.64 um gaps of the two edge rows of SRAMs (x from 1,214.56 to 1,307.20 um), and the west and east pins lie just above the factor banks at those edges, which end at y = 1,104.60 um.
 The south pins lie in two groups, scan_out, clk_jd and scan_in first and then rst_jd_n, test_mode and scan_en.
 The order of the pins within a span is set by the pin placer, and the abstract LEF of each revision gives every pin's position.
 

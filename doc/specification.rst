@@ -489,7 +489,7 @@ Where logic must connect across a macro it does so on Metal5, and the nets cross
 
 The eight broadcast memories fill two flush rows on the north and south edges with their pins facing the core.
 Four macros in a row (three 256x64 and one 256x32) take 2,770.08 um of the 2,869.44 um edge.
-Neighbours in a row stand 0.96 um apart, since abutted SRAMs break the kit's Metal1 spacing and 0.48 um apart their NWells break the NWell spacing, so each row keeps one gap of 97.44 um.
+Neighbours in a row stand 3.36 um apart, since abutted SRAMs break the kit's Metal1 spacing and closer than 3.2 um their nBuLay regions break its nBuLay spacing (NBL.c), so each row keeps one gap of 92.64 um.
 The north gap holds the register port, the south gap the clock and scan entry.
 The chip memories sit at the west end, where the loader writes them, and the solution memories at the east end, where the output stage reads them.
 The response memories sit beside the gaps, next to the register file that writes them.

@@ -38,12 +38,13 @@ export CORE_MARGIN = 10.08
 export BANK_ROW_CHANNEL = 190
 export BANK_INNER_OFFSET = 717.36
 export MACRO_HALO = 6
-# Neighbours in an edge row stand two sites apart. Abutted, each SRAM's Metal1 shape 0.06 um inside
+# Neighbours in an edge row stand seven sites apart. Abutted, each SRAM's Metal1 shape 0.06 um inside
 # its edge lay 0.12 um from its neighbour's, under the kit's 0.18 um Metal1 spacing (101 M1.b
-# markers at each of r45's four joints); one site apart, the NWells that reach both edges stood
-# under their 0.62 um spacing (9 NW.b markers a joint). At 0.96 um every joint is clean in the
-# kit's main rules (scripts/joint_gap_drc.py).
-export MACRO_JOINT_GAP = 0.96
+# markers at each of r45's four joints). The SRAMs' NWell and nBuLay reach their edges, and the
+# sign-off drc check of r48c, at 0.96 um, found NBL.c (3.2 um between nBuLay regions), NBL.d and
+# NW.b1 at every joint; test layouts of the pairs alone had been clean there, since their wells
+# were on one net. 3.36 um is the first whole number of sites over 3.2 um.
+export MACRO_JOINT_GAP = 3.36
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYER_HORIZONTAL = Metal3
 FLOORPLAN_SETTINGS = CELL_AREA_UM2 CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BANK_ROW_CHANNEL \

@@ -118,3 +118,21 @@ scheme = "other"
 from = ["rst_jd_n", "rst_ctl_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only between patterns"
+
+# release 1.1: power and area below release 1.0's (90.2 mW and 1,936,590 um2 in r45), and 2% of the
+# period of setup kept for later ECOs
+[[goal]]
+figure = "power_mw"
+max = 81.2
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1936590
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.146
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0
