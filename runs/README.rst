@@ -449,6 +449,33 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0
      - 1.937 (sign-off cell_area_um2 1.9369e+06 base, 1.9374e+06 ECO)
+   * - r48_release_1_1_trial (r48)
+     - d21c31f RTL, ce38a2f flow
+     - make signoff from an empty build folder, stopped at the global route: repair 0.5 ns short of r45's on the output stage's entry registers
+     - -0.189 placed, -0.517 tree, -0.641 repair
+     - -20.3 placed, -105.2 repair
+     - +0.038 fast after repair
+     -
+     -
+     - design area 2.931 placed (with SRAMs)
+   * - r48_release_1_1_trial (r48b)
+     - r48 with the second setup pass buffering again
+     - repair from r48's 8_cts.odb, stopped in the detailed route
+     - -0.452 repair, -0.448 global route
+     - -62.2 repair, -69.5 global route
+     - -0.010 fast at global route
+     - 0
+     -
+     -
+   * - r48_release_1_1_trial (r48c)
+     - r48b with the entry registers clocked 0.4 ns late (7ee2dd5)
+     - tree from r48's 6_place.odb to sign-off, with release 1.0's ECO stage: SIGNOFF FAIL, 26 passed (rtl, drc at the joints, slack and record failed); power 71.732 mW against 90.211
+     - -0.208 repair, -0.193 global route, -0.243 final stage; sign-off -0.087
+     - -1.3 repair, -1.4 global route
+     - sign-off +0.016
+     - 0
+     - 0
+     - 1.980 (sign-off cell_area_um2 1.9795e+06)
    * - r47_repair_stage_repeatability
      - 2ee4ab8
      - 13 runs of the repair stage on r45's 8_cts.odb (2 gave another machine's 9_repair.odb, one flop mirrored the other way), then grt, route, eco and final on that one: every output equal to that machine's clean build; sign-off exceptions check 2,728 excepted endpoints against r45's 2,730 (one antenna diode fewer on a reset net)

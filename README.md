@@ -11,6 +11,12 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
+Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on this machine: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base), and again in r45, one `make signoff` from an empty build folder. A clean build of it on another machine ended SIGNOFF FAIL on the record check (see Release).
+
+Main is now on its way to release 1.1, power and area recovery, and is not signed off. Its first full trial, run r48c (runs/r48_release_1_1_trial.rst, layout picture runs/r48c_final.png, figures from the sign-off of that run), drew 71.732 mW at typical over the workload against release 1.0's 90.211 mW, and ended SIGNOFF FAIL with 26 checks passed: setup -0.087 ns on 7 sequencer endpoints with release 1.0's ECO stage, DRC at the SRAM joints (since moved to 3.36 um, f27f0c9), the rtl check on 8 registers behind the new clock gates, and the record, whose baseline is release 1.0's. Its cell area is 1,979,500 um2, 2.2% over release 1.0's. Release 1.1 needs one `make signoff` of its commit from an empty build folder, which is not yet run; the open items below list what stands in its way.
+
+The rest of this section is release 1.0's.
+
 Both revisions are signed off: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base).
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
 Setup is met by 0.305 ns at slow in func and hold by 0.053 ns at fast; no pin is over a slew or capacitance limit, and antennas, routing, parasitics, DRC (without the kit's extra rules, as at a release over 10,000 cells, and with them in a run of their own: 862 rules, no marker), LVS, the rtl check on the routed netlist, gatesim, mutants, IR (0.062%) and power (90.2 mW) pass.
@@ -172,6 +178,18 @@ The workload's four slots at full load take 230,000 cycles and stay as they are,
 Two cases stay at full load because their behaviour needs it, which together take about 97,000 more cycles: death_last_row, whose code must pass the floor between the last two forward rows, which with fewer than 16 responses converge to within 0.01 dB of each other, and m_max, which fills 245 words of each factor bank and is the only played slot that keeps all 16 codes.
 
 ## Open items
+
+Release 1.1 (from r48c's sign-off, runs/r48_release_1_1_trial.rst):
+
+- rtl check: 8 of 13,600 registers' next states differ from the RTL on r48c's routed netlist (the factor ports' address[7] and pending_address[7]), 9 registers of the RTL have no partner (the result path's product sums' low bits), and the sequencer's before_last_positions are undecided. They sit behind or next to the seventeen new clock gates (d21c31f); the cause is not diagnosed. make bench passes 12 of 12 with the golden trace, and the equiv check passes.
+- Cell area 1,979,500 um2 against the goal of 1,936,590 um2: the data slew target's 7,014 buffers in the place stage outweigh the 8,323 shared ties, and the ECO stage's power recovery, which would downsize, is off (below).
+- Setup -0.087 ns at sign-off on r48c, with release 1.0's ECO stage; the new ECO stage (setup repaired to 0.2 ns) has not run on this base.
+- DRC: NBL.c, NBL.d and NW.b1 at the 0.96 um SRAM joints of r48c; the joints are 3.36 um since f27f0c9, not yet routed.
+- Mutants: 28 of 30 caught and 18 of 20 in control on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) now survive, beside 13 and 99. The testbench is locked, so no test was added.
+- One lane buffer of r48c stands outside lane 0's pocket (place59573, 1.1 um above its top), which the floorplan check now fails on.
+- Power 71.732 mW meets the goal of 81.2 mW; no breakdown of r48c was made, so the saving is not split among its causes.
+
+Release 1.0:
 
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
 - The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since 344958e). On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. The stage has not yet run in a make signoff: r48c used release 1.0's stage and changed 54 of 3,252 clock nets.
