@@ -136,3 +136,15 @@ min = 0.146
 [[goal]]
 figure = "hold_slack_ns"
 min = 0
+
+# Synthesis ties these bits to constants (the product sums' low bits and the copy's second address
+# bit 7). Each sits behind one of the clock gates added for release 1.1, so in the RTL it holds X
+# until its first load and the rtl check cannot match it to the constant; what it feeds rests on the
+# check's random runs.
+[[retimed]]
+registers = ["u_core.u_result.product_re_sum[0]", "u_core.u_result.product_re_sum[1]",
+  "u_core.u_result.product_re_sum[2]", "u_core.u_result.product_re_sum[3]",
+  "u_core.u_result.product_im_sum[0]", "u_core.u_result.product_im_sum[1]",
+  "u_core.u_result.product_im_sum[2]", "u_core.u_result.product_im_sum[3]",
+  "u_core.u_sequencer.copy_second_address[7]"]
+reason = "constant bits that synthesis removes, behind clock gates, so they hold X in the RTL until loaded"

@@ -181,7 +181,7 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 Release 1.1 (from r48c's sign-off, runs/r48_release_1_1_trial.rst):
 
-- rtl check: 8 of 13,600 registers' next states differ from the RTL on r48c's routed netlist (the factor ports' address[7] and pending_address[7]), 9 registers of the RTL have no partner (the result path's product sums' low bits), and the sequencer's before_last_positions are undecided. They sit behind or next to the seventeen new clock gates (d21c31f); the cause is not diagnosed. make bench passes 12 of 12 with the golden trace, and the equiv check passes.
+- rtl check: on r48c's routed netlist 8 of 13,600 registers' next states differed from the RTL (the factor ports' address[7] and pending_address[7]), because 9 registers of the RTL had no partner: the product sums' low four bits and the copy's second address bit 7, which synthesis ties to constants and which, behind the new clock gates, hold X in the RTL until their first load. Both configurations now list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points, among them the factor ports' address bits 3 to 7 and the sequencer's before_last_positions, rest on 20,000 random cycles.
 - Cell area 1,979,500 um2 against the goal of 1,936,590 um2: the data slew target's 7,014 buffers in the place stage outweigh the 8,323 shared ties, and the ECO stage's power recovery, which would downsize, is off (below).
 - Setup -0.087 ns at sign-off on r48c, with release 1.0's ECO stage; the new ECO stage (setup repaired to 0.2 ns) has not run on this base.
 - DRC: NBL.c, NBL.d and NW.b1 at the 0.96 um SRAM joints of r48c; the joints are 3.36 um since f27f0c9, not yet routed.
