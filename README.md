@@ -13,7 +13,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on this machine: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base), and again in r45, one `make signoff` from an empty build folder. A clean build of it on another machine ended SIGNOFF FAIL on the record check (see Release).
 
-Main is now on its way to release 1.1, power and area recovery, and is not signed off. Its first full trial, run r48c (runs/r48_release_1_1_trial.rst, layout picture runs/r48c_final.png, figures from the sign-off of that run), drew 71.732 mW at typical over the workload against release 1.0's 90.211 mW, and ended SIGNOFF FAIL with 26 checks passed: setup -0.087 ns on 7 sequencer endpoints with release 1.0's ECO stage, DRC at the SRAM joints (since moved to 3.36 um, f27f0c9), the rtl check on 8 registers behind the new clock gates, and the record, whose baseline is release 1.0's. Its cell area is 1,979,500 um2, 2.2% over release 1.0's. Release 1.1 needs one `make signoff` of its commit from an empty build folder, which is not yet run; the open items below list what stands in its way.
+Main is now on its way to release 1.1, power and area recovery, and is not signed off. Its first full trial, run r48c (RTL of d21c31f, flow of 7ee2dd5 with release 1.0's ECO stage; runs/r48_release_1_1_trial.rst, layout picture runs/r48c_final.png, figures from the sign-off of that run), drew 71.732 mW at typical over the workload against release 1.0's 90.211 mW, and ended SIGNOFF FAIL with 26 checks passed: setup -0.087 ns on 7 sequencer endpoints with release 1.0's ECO stage, DRC at the SRAM joints (since moved to 3.36 um, f27f0c9), the rtl check on 8 registers behind the new clock gates (passing since dd17b33 with nine constant bits listed as retimed), and the record, whose baseline is release 1.0's. Its cell area is 1,979,500 um2, 2.2% over release 1.0's. Release 1.1 needs one `make signoff` of its commit from an empty build folder, which is not yet run; the open items below list what stands in its way.
 
 The rest of this section is release 1.0's.
 
