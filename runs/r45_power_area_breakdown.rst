@@ -472,6 +472,20 @@ The SRAM selects offer nothing, since none is high without an access and the 12 
 The gates with the highest duty clock small groups (17 flops at 0.867, 32 at 0.858), so they hold less than 0.13 mW of clock-pin power.
 The 682 delay buffers of the tree (sg13g2_buf_2) draw 2.50 mW, most of it above the gates.
 
+Recovery steps chosen
+---------------------
+
+Release 1.1 takes these steps, each against the figure above that it answers:
+
+- Seventeen clock gates in the sequencer and the result path (DR30): the 1,328 and 651 ungated flops of those units that change in under 10% of cycles.
+- Tree leaves and group buffers from sg13g2_buf_4, sized up only for slew: the 12.52 mW of the 1,741 sg13g2_buf_8 leaves.
+- Shared tie cells: the 14,611 ties, 5.5% of the cell area.
+- The macro pins handed back behind their placement buffers and a stop on any cell without a load: the 73 unloaded sg13g2_buf_1.
+- Power recovery by downsizing in the ECO stage: the 15,040 placement buffers and their 8.92 mW (written, but off after it missed setup on r45's database).
+
+The SRAM selects are left as they are, since none is high without an access.
+Run r48c (runs/r48_release_1_1_trial.rst) drew 71.732 mW with the first four together, against 90.211 mW here.
+
 Not run or not checked
 ----------------------
 
