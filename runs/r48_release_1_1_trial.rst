@@ -134,4 +134,12 @@ Causes and what followed
 - rtl: not diagnosed. The unmatched and undecided registers (the factor ports' address[7] and pending_address[7], the result path's product sums, the sequencer's before_last_positions) are the registers behind or fed by the new clock gates, so the check's register matching, or synthesis's handling of the gated registers, is where to look first.
 - Mutants: 98, 'resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens the new rows gate, survives; 23 (a constant bit of previous_table), proved equivalent in release 1.0, now survives; 13 and 99 (release 1.0's 98) survive as before. The testbench is locked, so no test was added.
 
-Not done: the ECO revision of r48c ran with release 1.0's functional ECO code and is not recorded here; no hand-off views were written.
+ECO revision
+------------
+
+The functional ECO stage on r48c's base ran with release 1.0's code (the same as the folded code in its result on r45's base): 53 cells added (51 in the compare), none moved, 105 nets rerouted, 0 of 3,252 clock nets changed, keep term +2.982 ns at slow.
+Its sign-off ends SIGNOFF FAIL with 27 checks passed (frozen 9 of 9, goals 4 of 4 with eco_cells_added_moved 51); rtl, drc, slack and record fail as in the base, with the base's setup, hold and power (71.732 mW) and cell area 1,980,000 um2.
+Its rtl check ran from a checkout without the [[retimed]] list of dd17b33.
+Its four-state reset check passes; its scan-shift check did not run, for want of the scan chain report in this build folder.
+
+Not done: no hand-off views were written, and no power breakdown of r48c was made.
