@@ -13,7 +13,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on this machine: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base), and again in r45, one `make signoff` from an empty build folder. A clean build of it on another machine ended SIGNOFF FAIL on the record check (see Release).
 
-Main is now on its way to release 1.1, power and area recovery, and is not signed off. Its first full trial, run r48c (RTL of d21c31f, flow of 7ee2dd5 with release 1.0's ECO stage; runs/r48_release_1_1_trial.rst, layout picture runs/r48c_final.png, figures from the sign-off of that run), drew 71.732 mW at typical over the workload against release 1.0's 90.211 mW, and ended SIGNOFF FAIL with 26 checks passed: setup -0.087 ns on 7 sequencer endpoints with release 1.0's ECO stage, DRC at the SRAM joints (since moved to 3.36 um, f27f0c9), the rtl check on 8 registers behind the new clock gates (passing since dd17b33 with nine constant bits listed as retimed), and the record, whose baseline is release 1.0's. Its cell area is 1,979,500 um2, 2.2% over release 1.0's. Release 1.1 needs one `make signoff` of its commit from an empty build folder, which is not yet run; the open items below list what stands in its way.
+Main is now on its way to release 1.1, power and area recovery, and is not signed off. Its first full trial, run r48c (RTL of d21c31f, flow of 7ee2dd5 with release 1.0's ECO stage; runs/r48_release_1_1_trial.rst, layout picture runs/r48c_final.png, figures from the sign-off of that run), drew 71.732 mW at typical over the workload against release 1.0's 90.211 mW, and ended SIGNOFF FAIL with 26 checks passed: setup -0.087 ns on 7 sequencer endpoints with release 1.0's ECO stage, DRC at the SRAM joints (since moved to 3.36 um, f27f0c9), the rtl check on 8 registers behind the new clock gates (passing since dd17b33 with nine constant bits listed as retimed), and the record, whose baseline is release 1.0's. Its cell area is 1,979,500 um2, 2.2% over release 1.0's. Release 1.1 needs one `make signoff` of its commit from an empty build folder, which is not yet run; the open items below list what stands in its way. Run r49, `make signoff THREADS=8` of dd17b33 (the flow of this commit) from an empty build folder, had not finished when this was written: it read -0.055 ns placed, -0.430 ns after the tree and -0.145 ns after repair (TNS -0.37 ns), and its stages are kept for the next session; no figure of its route or sign-off is here.
 
 The rest of this section is release 1.0's.
 
@@ -72,7 +72,7 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | coverage | 90% lines and branches | 99.17% and 98.07% (h32 build of 86cdfda); passes in r43 (3 of 3 items) | r43 sign-off coverage check | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors 13 and 98 | r43 sign-off mutants check | met |
 | power, workload run at typical | reported | 90.2 mW | r43 sign-off power check | reported |
-| CI time | 20 minutes aimed at | 499 s on a clean clone here with an empty HOME at commit b30f9e8, with no other run beside it | .ci/run | met on this machine |
+| CI time | 20 minutes aimed at | 711 s on a clean clone here with an empty HOME at commit f27f0c9, beside a sign-off and a flow run (499 s at b30f9e8 with no other run beside it) | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed; r45, one make signoff of the release commit from an empty build folder: SIGNOFF PASS with 30 passed (31 on the ECO revision), the record check among them, and --release SIGNOFF PASS on each | r43, r45 | met |
 | functional ECO | proved and signed off | on r43's base: 50 new cells and one spare gate, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, keep term +2.025 ns; sign-off SIGNOFF OPEN with 30 passed and only the record open (frozen 9 of 9, equiv, rtl, routing, lvs, drc among them), then SIGNOFF PASS with 30 passed in the --record run, which wrote the baseline row; r42b's and r43's first ECO revisions failed routing and lvs on Metal2 shorts at FIXED clock wires | r44 | met |
 
@@ -123,7 +123,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 499 s at commit b30f9e8, which carries the ECO stages' antenna guards, with no other run beside it; the project's CI passed it in 429 s at the previous landing.
+On a clean clone here with an empty HOME it passed in 711 s at commit f27f0c9, which carries every flow change since release 1.0, beside a sign-off and a flow run (499 s at b30f9e8 with no other run beside it).
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
