@@ -88,7 +88,7 @@ Ports
    * - reg_rdata
      - out
      - 32
-     - read data, valid while reg_ack is high, zero otherwise
+     - read data while reg_ack is high after a read, zero otherwise
    * - reg_irq
      - out
      - 1
@@ -144,12 +144,13 @@ Register port
 An access is a four-phase handshake on clk_ctl.
 The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds all four until reg_ack is high.
 The block raises reg_ack when the access is complete, with the read data on reg_rdata.
-The host then lowers reg_req, and the block lowers reg_ack in the cycle after it samples reg_req low.
+The host then lowers reg_req, and the block lowers reg_ack at the clk_ctl edge at which it samples reg_req low.
 The host starts the next access only after it has sampled reg_ack low.
 Accesses to local registers complete in at most three clk_ctl cycles.
 START and RESPONSE_DATA cross to clk_jd and complete in at most 16 clk_ctl cycles.
+An access's cycles are counted from the clk_ctl edge that first samples reg_req high to the edge that first samples reg_ack high.
 
-reg_ack stays low while rst_ctl_n is asserted and until the register file has left reset.
+reg_ack stays low while rst_ctl_n is asserted and until the register file has left reset, two or three clk_ctl edges after the release.
 A request that is raised in the first cycles after rst_ctl_n is released is held off until then, and then completes normally.
 
 Registers
@@ -297,7 +298,7 @@ The two resets may be asserted and released in any order and at any time.
    * - reset
      - effect
    * - rst_jd_n alone
-     - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side clears STATUS.BUSY while it sees the reset, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. After release the first status from clk_jd reports idle. SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined from then until the next slot ends. Register contents, the response pointer and the response memories are kept.
+     - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side sees the reset within four clk_ctl cycles of its assertion and then clears STATUS.BUSY while the reset lasts, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. The reset does not clear STATUS.DONE. After release the first status from clk_jd reports idle. SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined from then until the next slot ends. Register contents, the response pointer and the response memories are kept.
    * - rst_ctl_n alone
      - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, which it does within 12 clk_ctl cycles. If the last slot had already ended, that first status sets STATUS.DONE and loads the results without setting IRQ_STATUS.DONE, and the first status after the reset raises no DONE interrupt, even when it carries the end of a slot that ended after the release; a slot whose end is carried by a later status raises DONE as usual. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
    * - both

@@ -14,7 +14,7 @@ target                 value
 clk_jd                 137 MHz (7.299 ns) at slow_1p08V_125C with 5% OCV, hold at every corner
 clk_ctl                65 MHz (15.384 ns), asynchronous to clk_jd
 scan shift clock       20 MHz on both clock ports
-slot time              at most 60,000 clk_jd cycles from START to the last symbol accepted, worst slot, sym_ready high
+slot time              at most 60,000 clk_jd cycles from the clk_jd cycle in which START is accepted to the last symbol accepted, worst slot, sym_ready high
 planned size           about 81,000 cells (measured) and 12 SRAMs, four lanes     
 outline                rectangle of about 1.6:1, starting utilization 52%, fixed at RTL freeze
 routing                signals on Metal1 to Metal5, power on Metal5 and TopMetal1, TopMetal2 left to the chip
@@ -173,7 +173,7 @@ The measured figures enter the following table from the sustained workload's per
 
 The phase counts come from the core-level harness at commit 2525db9, and the total is the figure bench_slot_cycles of the sign-off command's bench check on the same RTL (FIGURE slot_cycles 56712, against the limit of 60,000).
 The measured total is 2,300 cycles above the estimate, mainly because backward substitution keeps the lanes only 52 to 57% busy.
-Slots in which no code is dropped take about 35,400 cycles.
+A slot in which no code is dropped skips the refactor and solve 2, 17,807 cycles of the worst slot.
 
 A slot period of 675 us is 92,475 clk_jd cycles.
 A slot of 60,000 cycles (438 us) therefore leaves at least 237 us in which the block is idle and the host can write the next slot's 512 response words and its control registers.
