@@ -62,6 +62,7 @@ module camrose_jd (
     logic [8:0]  rsp_addr;
     logic [31:0] rsp_wdata;
     logic        done;
+    logic        ending;
     logic [15:0] result_keep;
     logic [4:0]  result_survivors;
     logic        result_unsettled;
@@ -190,6 +191,7 @@ module camrose_jd (
         .rsp_addr        (rsp_addr),
         .rsp_wdata       (rsp_wdata),
         .done            (done),
+        .ending          (ending),
         .result_keep     (result_keep),
         .result_survivors(result_survivors),
         .result_unsettled(result_unsettled)
@@ -206,6 +208,7 @@ module camrose_jd (
         .cfg_out_shift   (cfg_out_shift),
         .busy            (),
         .done            (done),
+        .ending          (ending),
         .result_keep     (result_keep),
         .result_survivors(result_survivors),
         .result_unsettled(result_unsettled),

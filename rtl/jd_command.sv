@@ -22,6 +22,7 @@ module jd_command (
     output logic [8:0]  rsp_addr,
     output logic [31:0] rsp_wdata,
     input  logic        done,
+    input  logic        ending,
     input  logic [15:0] result_keep,
     input  logic [4:0]  result_survivors,
     input  logic        result_unsettled
@@ -40,6 +41,8 @@ module jd_command (
     logic        start_fire;
     logic        slot_tag;
     logic        done_event;
+    logic        ended_over_jd_reset;
+    logic        ended_over_ctl_reset;
     logic        status_pending;
     logic        ctl_ready_seen;
     logic        ctl_released;
@@ -149,6 +152,28 @@ module jd_command (
         end
     end
 
-    assign status_word = {slot_tag, slot_active, done_event, result_unsettled, result_survivors, result_keep, slot_cycles};
+    // end of the last slot, held until the next start
+    // Each copy is cleared by one reset only, so the end survives either reset alone and every
+    // status carries it until both resets have been asserted. The first copy is cleared by
+    // rst_ctl_n through its synchronizer into this domain, the second by rst_jd_n. A rst_jd_n
+    // that asserts just before an edge may clear ending in time or not, so the first copy can
+    // take either value there; it is read only by the status sent after the release.
+    always_ff @(posedge clk or negedge ctl_ready) begin
+        if (!ctl_ready) begin
+            ended_over_jd_reset <= 1'b0;
+        end else begin
+            ended_over_jd_reset <= ending | (ended_over_jd_reset & ~start_fire);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ended_over_ctl_reset <= 1'b0;
+        end else begin
+            ended_over_ctl_reset <= ending | (ended_over_ctl_reset & ~start_fire);
+        end
+    end
+
+    assign status_word = {slot_tag, slot_active, ended_over_jd_reset | ended_over_ctl_reset, result_unsettled, result_survivors, result_keep, slot_cycles};
 
 endmodule

@@ -11,6 +11,7 @@ module jd_sequencer #(
   input  logic [4:0]             cfg_out_shift,
   output logic                   busy,
   output logic                   done,
+  output logic                   ending,
   output logic [15:0]            result_keep,
   output logic [4:0]             result_survivors,
   output logic                   result_unsettled,
@@ -2096,6 +2097,10 @@ module jd_sequencer #(
   end
 
   // phase control
+  // A slot ends in the cycle in which its last symbol transfers, or in the finish phase of a slot
+  // without symbols. Slot control records the end at that edge, a cycle ahead of done, so that a
+  // reset in the next cycle cannot lose it.
+  assign ending = phase == PHASE_FINISH || (phase == PHASE_OUTPUT && symbol_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -2149,7 +2154,7 @@ module jd_sequencer #(
       context_written <= 1'b1;
     end
     else begin
-      done <= 1'b0;
+      done <= ending;
       load_start <= 1'b0;
       context_written <= 1'b0;
       rank_decide <= 1'b0;
@@ -2716,7 +2721,6 @@ module jd_sequencer #(
 
         PHASE_FINISH: begin
           busy <= 1'b0;
-          done <= 1'b1;
           phase <= PHASE_IDLE;
           result_keep <= final_mask;
           result_survivors <= population(final_mask);
@@ -2730,7 +2734,6 @@ module jd_sequencer #(
       // cycle, so it overrides the phase decode here instead of inside it.
       if (phase == PHASE_OUTPUT && symbol_last) begin
         busy <= 1'b0;
-        done <= 1'b1;
         phase <= PHASE_IDLE;
         result_keep <= final_mask;
         result_survivors <= population(final_mask);

@@ -164,14 +164,16 @@ module reg_file (
     // status from clk_jd
     // a status loaded before the start that this side last saw accepted is
     // stale: it may still report the previous slot's results and interrupt,
-    // but not its busy or done state
+    // but not its busy or done state. Every status carries the last slot's end
+    // until the next start, so once DONE is set a repeated end, sent again
+    // after a rst_jd_n, loads nothing and raises no interrupt.
     assign status_take = status_valid;
     assign status_tag = status_word[41];
     assign status_busy = status_word[40];
     assign status_done = status_word[39];
     assign status_use = status_valid & ~jd_down;
     assign status_stale = start_accepted | (~status_unknown & (status_tag != slot_tag));
-    assign result_load = status_use & status_done;
+    assign result_load = status_use & status_done & ~done_flag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -213,7 +215,8 @@ module reg_file (
         end
     end
 
-    assign busy = (slot_running | status_unknown) & ~jd_down;
+    // BUSY clears at the edge that sets ABORTED, so that a running slot never reads as neither
+    assign busy = slot_running | status_unknown;
 
     // gated registers with a reset also get their clock in reset, because a
     // simulator that starts with rst_n already low sees no edge to reset them
