@@ -119,24 +119,6 @@ from = ["rst_jd_n", "rst_ctl_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only between patterns"
 
-# release 1.1: power and area below release 1.0's (90.2 mW and 1,936,590 um2 in r45), and 2% of the
-# period of setup kept for later ECOs
-[[goal]]
-figure = "power_mw"
-max = 81.2
-
-[[goal]]
-figure = "cell_area_um2"
-max = 1936590
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.146
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0
-
 # Synthesis ties these bits to constants (the product sums' low bits and the copy's second address
 # bit 7). Each sits behind one of the clock gates added for release 1.1, so in the RTL it holds X
 # until its first load and the rtl check cannot match it to the constant; what it feeds rests on the

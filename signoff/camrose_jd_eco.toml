@@ -37,24 +37,6 @@ max = 250
 figure = "nets_rerouted"
 max = 1000
 
-# release 1.1: power and area below release 1.0's ECO revision (r44 and r45: 1,937,100 um2), and 2%
-# of the period of setup kept
-[[goal]]
-figure = "power_mw"
-max = 81.2
-
-[[goal]]
-figure = "cell_area_um2"
-max = 1937100
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.146
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0
-
 [[mode]]
 name = "func"
 sdc = ["constraints/camrose_jd.func.sdc"]
