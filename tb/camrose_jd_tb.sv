@@ -201,6 +201,7 @@ module camrose_jd_tb;
   logic [37:0] case_symbols [0:MAX_SYMBOLS];
   logic [31:0] case_status;
   int case_symbol_count;
+  bit case_data_known;
 
   // a missing or short file leaves the marker in the last word
   task automatic load_case(string name);
@@ -220,6 +221,7 @@ module camrose_jd_tb;
     case_name = name;
     case_status = case_status_words[0];
     case_symbol_count = int'(case_symbols[0]);
+    case_data_known = 1'b1;
     if (case_registers[2] == '1 || case_responses[RESPONSE_WORDS - 1] == '1 || case_chips[1023][24]
         || case_status == '1 || case_symbols[0] > MAX_SYMBOLS
         || (case_symbol_count > 0 && case_symbols[case_symbol_count][37]))
@@ -238,6 +240,108 @@ module camrose_jd_tb;
       case_chips[i] = 25'(random_word() & 32'hFF_FFFF);
     case_status = STATUS_DONE;
     case_symbol_count = 0;
+    case_data_known = 1'b1;
+  endtask
+
+  // codes 0 and 7 on one path at a chip SNR of 30 dB. THRESHOLD 0 keeps both, so the refactor and solve 2 are skipped and the slot is short.
+  localparam int PATH_DELAY = 5;
+  localparam logic [15:0] SCRAMBLE_SIGNS = 16'b1001_1101_0110_0010;
+  localparam real CHIP_SNR = 1000.0;
+
+  task automatic load_two_code_case();
+    real tap [0:1][0:31][0:1];
+    real chip [0:2*FIELD_CHIPS-1][0:1];
+    real data [0:1];
+    real power;
+    real peak;
+    real sigma;
+    real radius;
+    real angle;
+    int code_index;
+    int field;
+    int symbol;
+    int n;
+    int sign;
+    logic [1:0] draw;
+    logic [9:0] address;
+    logic [11:0] chip_part [0:1];
+    case_name = "two_code";
+    case_registers[0] = 32'd0;
+    case_registers[1] = RESET_FIELD_BASE;
+    case_registers[2] = RESET_OUT_SCALE;
+
+    // every loop is flat and longer than 64 passes, because Verilator unrolls shorter ones and the build then takes ten times as long
+
+    // Walsh code times the scrambling signs and j^n, through one path of gain 0.6 + 0.8j scaled to a peak of 31,000
+    for (int i = 0; i < RESPONSE_WORDS; i++) begin
+      case_responses[i] = '0;
+      if (i / 32 != 0 && i / 32 != 7)
+        continue;
+      code_index = i / 32 == 0 ? 0 : 1;
+      n = i % 32 - PATH_DELAY;
+      tap[code_index][i % 32][0] = 0.0;
+      tap[code_index][i % 32][1] = 0.0;
+      if (n < 0 || n >= 16)
+        continue;
+      sign = (($countones((i / 32) & n) % 2 == 1) != SCRAMBLE_SIGNS[n]) ? -1 : 1;
+      if (n % 4 >= 2)
+        sign = -sign;
+      if (n % 2 == 0) begin
+        tap[code_index][i % 32][0] = 23250.0 * sign;
+        tap[code_index][i % 32][1] = 31000.0 * sign;
+      end else begin
+        tap[code_index][i % 32][0] = -31000.0 * sign;
+        tap[code_index][i % 32][1] = 23250.0 * sign;
+      end
+      case_responses[i] = {16'(int'(tap[code_index][i % 32][1])), 16'(int'(tap[code_index][i % 32][0]))};
+    end
+
+    // QPSK symbols of both codes in both fields, then noise and the scale to a peak of 1,900
+    for (int i = 0; i < 2 * FIELD_CHIPS; i++) begin
+      chip[i][0] = 0.0;
+      chip[i][1] = 0.0;
+    end
+    for (int i = 0; i < 2 * 2 * 22 * 31; i++) begin
+      n = i % 31;
+      symbol = (i / 31) % 22;
+      code_index = (i / (31 * 22)) % 2;
+      field = i / (31 * 22 * 2);
+      if (n == 0) begin
+        draw = 2'(random_below(4));
+        data[0] = draw[0] ? -1.0 : 1.0;
+        data[1] = draw[1] ? -1.0 : 1.0;
+      end
+      chip[FIELD_CHIPS * field + 16 * symbol + n][0] += data[0] * tap[code_index][n][0] - data[1] * tap[code_index][n][1];
+      chip[FIELD_CHIPS * field + 16 * symbol + n][1] += data[0] * tap[code_index][n][1] + data[1] * tap[code_index][n][0];
+    end
+    power = 0.0;
+    for (int i = 0; i < 2 * FIELD_CHIPS; i++)
+      power += chip[i][0] * chip[i][0] + chip[i][1] * chip[i][1];
+    sigma = $sqrt(power / (2.0 * FIELD_CHIPS) / CHIP_SNR / 2.0);
+    peak = 0.0;
+    for (int i = 0; i < 2 * FIELD_CHIPS; i++) begin
+      radius = sigma * $sqrt(-2.0 * $ln((real'(random_below(1 << 24)) + 1.0) / 16777216.0));
+      angle = 6.283185307179586 * real'(random_below(1 << 24)) / 16777216.0;
+      chip[i][0] += radius * $cos(angle);
+      chip[i][1] += radius * $sin(angle);
+      peak = chip[i][0] > peak ? chip[i][0] : (-chip[i][0] > peak ? -chip[i][0] : peak);
+      peak = chip[i][1] > peak ? chip[i][1] : (-chip[i][1] > peak ? -chip[i][1] : peak);
+    end
+    for (int i = 0; i < 1024; i++)
+      case_chips[i] = '0;
+    for (int i = 0; i < 2 * FIELD_CHIPS; i++) begin
+      address = (i < FIELD_CHIPS ? case_registers[1][9:0] : case_registers[1][25:16]) + 10'(i % FIELD_CHIPS);
+      chip_part[0] = 12'(int'(chip[i][0] * 1900.0 / peak));
+      chip_part[1] = 12'(int'(chip[i][1] * 1900.0 / peak));
+      case_chips[address] = {1'b0, chip_part[1], chip_part[0]};
+    end
+
+    // 44 symbols a code in code order, their data not predicted here
+    case_status = 32'h0081_0022;
+    case_symbol_count = 88;
+    case_data_known = 1'b0;
+    for (int i = 0; i < case_symbol_count; i++)
+      case_symbols[i + 1] = {1'b0, i == case_symbol_count - 1, i < 44 ? 4'd0 : 4'd7, 32'd0};
   endtask
 
   // burst buffer holds the case chips moved up by shift addresses
@@ -258,6 +362,7 @@ module camrose_jd_tb;
   realtime first_read_time;
   longint last_read_cycle;
   logic [36:0] slot_symbols [0:MAX_SYMBOLS-1];
+  bit slot_data_known;
   logic [36:0] slot_received [0:MAX_SYMBOLS-1];
   int symbol_total;
   int symbol_index;
@@ -276,6 +381,7 @@ module camrose_jd_tb;
     read_count = 0;
     symbol_index = 0;
     symbol_total = case_symbol_count;
+    slot_data_known = case_data_known;
     for (int i = 0; i < case_symbol_count; i++)
       slot_symbols[i] = case_symbols[i + 1][36:0];
     first_read_cycle = 0;
@@ -367,6 +473,8 @@ module camrose_jd_tb;
       return;
     end
     expected = slot_symbols[symbol_index];
+    if (!slot_data_known)
+      expected[31:0] = word[31:0];
     if (word !== expected)
       fail($sformatf("case %s symbol %0d of %0d: expected code %0d data %08h last %0d, got code %0d data %08h last %0d",
                      slot_case, symbol_index, symbol_total, expected[35:32], expected[31:0], expected[36],
@@ -2087,8 +2195,79 @@ module camrose_jd_tb;
     covered("rst_ctl_n asserted in each clk_ctl cycle of a RESPONSE_DATA transfer: memory whole, then a status read and, every fourth cycle, a new slot");
   endtask
 
-  // a zero slot with the given reset offset from its first read, around the DONE status transfer
-  task automatic status_under_reset(bit jd, longint start_offset, int offset);
+  // a two-code slot with rst_jd_n offset clk_jd cycles after the edge at which its last symbol transfers.
+  // a negative offset is placed from the first read with the distance that the earlier slots showed at the ports
+  task automatic status_under_jd_reset(inout longint end_offset, input int offset);
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] error;
+    realtime irq_time;
+    bit done_delivered;
+    bit reset_started;
+    bit ended;
+    step = $sformatf("[DONE status, rst_jd_n at offset %0d] ", offset);
+    clear_flags();
+    start_slot(case_registers[1]);
+    irq_time = 0;
+    reset_started = 1'b0;
+    fork
+      begin
+        if (offset < 0) begin
+          while (read_count == 0 && !failed)
+            @(jd_tick);
+          wait_jd_cycles(first_read_cycle + end_offset + offset - jd_cycle);
+        end else begin
+          while (symbol_index < symbol_total && !failed)
+            @(jd_tick);
+          wait_jd_cycles(offset);
+        end
+        ended = symbol_total > 0 && symbol_index == symbol_total;
+        reset_started = 1'b1;
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+      end
+
+      // an interrupt seen after the reset asserts is never counted as delivered, so the watch ends there
+      begin
+        while (read_count == 0 && !failed)
+          @(jd_tick);
+        while (reg_irq !== 1'b1 && !reset_started && !failed)
+          @(ctl_tick);
+        if (reg_irq === 1'b1)
+          irq_time = $realtime;
+      end
+    join
+    done_delivered = irq_time != 0 && irq_time < reset_assert_time;
+    if (ended && reset_assert_jd - last_symbol_cycle != offset)
+      fail($sformatf("rst_jd_n placed %0d clk_jd cycles after the last symbol, not %0d", reset_assert_jd - last_symbol_cycle, offset));
+    if (ended && end_offset >= 0 && last_symbol_cycle - first_read_cycle != end_offset)
+      fail($sformatf("last symbol %0d clk_jd cycles after the first read, %0d in the earlier slots", last_symbol_cycle - first_read_cycle, end_offset));
+    if (ended)
+      end_offset = last_symbol_cycle - first_read_cycle;
+
+    wait_ctl_cycles(20);
+    wait_not_busy(status, 4, 400);
+    reg_read(REG_IRQ_STATUS, flags);
+    reg_read(REG_ERROR, error);
+    if (error !== 32'd0)
+      fail($sformatf("rst_jd_n at offset %0d of the status transfer: ERROR %08h", offset, error));
+    if (done_delivered && (status[2:0] !== 3'b010 || flags !== IRQ_DONE))
+      fail($sformatf("rst_jd_n after DONE arrived (offset %0d): STATUS %08h IRQ_STATUS %08h, expected DONE only", offset, status, flags));
+    if (ended && (status[1] !== 1'b1 || flags[0] !== 1'b1))
+      fail($sformatf("rst_jd_n %0d clk_jd cycles after the last symbol transferred: STATUS %08h IRQ_STATUS %08h, expected DONE", offset, status, flags));
+    if (!ended && (status[2:0] !== 3'b100 || flags !== IRQ_ABORT))
+      fail($sformatf("rst_jd_n before the last symbol transferred (offset %0d): STATUS %08h IRQ_STATUS %08h, expected ABORTED only", offset, status, flags));
+    if (status[2:0] == 3'b010 && status !== case_status)
+      fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h", offset, status));
+    if (status[2:1] == 2'b00 || flags[1] !== status[2] || flags[0] !== status[1])
+      fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h IRQ_STATUS %08h", offset, status, flags));
+    outcome_count[status[2] ? (status[1] ? 1 : 2) : 0]++;
+    if (done_delivered)
+      outcome_count[3]++;
+    slot_open = 1'b0;
+  endtask
+
+  // a zero slot with rst_ctl_n at the given offset from its first read, around the DONE status transfer
+  task automatic status_under_ctl_reset(longint start_offset, int offset);
     logic [31:0] status;
     logic [31:0] flags;
     logic [31:0] error;
@@ -2098,8 +2277,7 @@ module camrose_jd_tb;
     realtime end_latest;
     bit done_delivered;
     bit reset_started;
-    int reads_at_reset;
-    step = $sformatf("[DONE status, %s at offset %0d] ", jd ? "rst_jd_n" : "rst_ctl_n", offset);
+    step = $sformatf("[DONE status, rst_ctl_n at offset %0d] ", offset);
     clear_flags();
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
     start_slot(SWEEP_FIELD_BASE);
@@ -2110,13 +2288,9 @@ module camrose_jd_tb;
         while (read_count == 0 && !failed)
           @(jd_tick);
         wait_jd_cycles(start_offset);
-        if (jd)
-          wait_jd_cycles(offset);
-        else
-          wait_ctl_cycles(offset);
-        reads_at_reset = read_count;
+        wait_ctl_cycles(offset);
         reset_started = 1'b1;
-        pulse_resets(jd, !jd, RESET_NS);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
         release_time = $realtime;
       end
 
@@ -2134,9 +2308,7 @@ module camrose_jd_tb;
 
     // the datapath starts after the START request and by the first read, and the slot ends after its last read
     end_earliest = jd_edge_time(start_raise_cycle + longint'(zero_slot_cycles) - ZERO_SLOT_SPREAD);
-    if (jd && reads_at_reset < SLOT_READS)
-      end_earliest = $realtime + 1.0e6;
-    else if (jd_edge_time(last_read_cycle) > end_earliest)
+    if (jd_edge_time(last_read_cycle) > end_earliest)
       end_earliest = jd_edge_time(last_read_cycle);
     end_latest = jd_edge_time(first_read_cycle + longint'(zero_slot_cycles) + ZERO_SLOT_SPREAD - 1);
     wait_ctl_cycles(16);
@@ -2145,36 +2317,22 @@ module camrose_jd_tb;
     reg_read(REG_ERROR, error);
     if (error !== 32'd0)
       fail($sformatf("reset at offset %0d of the status transfer: ERROR %08h", offset, error));
-    if (!jd && read_count != SLOT_READS)
+    if (read_count != SLOT_READS)
       fail($sformatf("rst_ctl_n at offset %0d of the status transfer: %0d reads, expected %0d", offset, read_count, SLOT_READS));
-    if (jd) begin
-      if (done_delivered && (status[2:0] !== 3'b010 || flags !== IRQ_DONE))
-        fail($sformatf("rst_jd_n after DONE arrived (offset %0d): STATUS %08h IRQ_STATUS %08h, expected DONE only", offset, status, flags));
-      if (reset_assert_time + 4.0 * jd_period_ns < end_earliest && (status[2:0] !== 3'b100 || flags !== IRQ_ABORT))
-        fail($sformatf("rst_jd_n before the slot end (offset %0d): STATUS %08h IRQ_STATUS %08h, expected ABORTED only", offset, status, flags));
-      if (reset_assert_time > end_latest && (status[1] !== 1'b1 || flags[0] !== 1'b1))
-        fail($sformatf("rst_jd_n after the slot end (offset %0d): STATUS %08h IRQ_STATUS %08h, expected DONE", offset, status, flags));
-      if (status[2:0] == 3'b010 && status !== STATUS_DONE)
-        fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h", offset, status));
-      if (status[2:1] == 2'b00 || flags[1] !== status[2] || flags[0] !== status[1])
-        fail($sformatf("rst_jd_n at offset %0d of the status transfer: STATUS %08h IRQ_STATUS %08h", offset, status, flags));
-      outcome_count[status[2] ? 2 : 0]++;
-    end else begin
-      if (status[2] !== 1'b0 || (status[1] && status !== STATUS_DONE))
-        fail($sformatf("rst_ctl_n at offset %0d of the status transfer: STATUS %08h", offset, status));
-      if (done_delivered && flags !== 32'd0)
-        fail($sformatf("rst_ctl_n after DONE arrived (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
-      if (end_latest < release_time && flags !== 32'd0)
-        fail($sformatf("rst_ctl_n released after the slot end (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
+    if (status[2] !== 1'b0 || (status[1] && status !== STATUS_DONE))
+      fail($sformatf("rst_ctl_n at offset %0d of the status transfer: STATUS %08h", offset, status));
+    if (done_delivered && flags !== 32'd0)
+      fail($sformatf("rst_ctl_n after DONE arrived (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
+    if (end_latest < release_time && flags !== 32'd0)
+      fail($sformatf("rst_ctl_n released after the slot end (offset %0d): IRQ_STATUS %08h, the first status must raise no DONE", offset, flags));
 
-      // the first status after the release arrives within 12 clk_ctl cycles, and a slot that ends later raises DONE
-      if (release_time + 12.0 * CTL_PERIOD_NS < end_earliest && flags !== IRQ_DONE)
-        fail($sformatf("rst_ctl_n released 12 clk_ctl cycles before the slot end (offset %0d): IRQ_STATUS %08h, expected DONE", offset, flags));
-      if (flags & ~IRQ_DONE)
-        fail($sformatf("rst_ctl_n at offset %0d of the status transfer: IRQ_STATUS %08h", offset, flags));
-      outcome_count[flags[0] ? 0 : 3]++;
-      reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
-    end
+    // the first status after the release arrives within 12 clk_ctl cycles, and a slot that ends later raises DONE
+    if (release_time + 12.0 * CTL_PERIOD_NS < end_earliest && flags !== IRQ_DONE)
+      fail($sformatf("rst_ctl_n released 12 clk_ctl cycles before the slot end (offset %0d): IRQ_STATUS %08h, expected DONE", offset, flags));
+    if (flags & ~IRQ_DONE)
+      fail($sformatf("rst_ctl_n at offset %0d of the status transfer: IRQ_STATUS %08h", offset, flags));
+    outcome_count[flags[0] ? 0 : 3]++;
+    reg_write(REG_FIELD_BASE, SWEEP_FIELD_BASE);
     slot_open = 1'b0;
   endtask
 
@@ -2183,6 +2341,32 @@ module camrose_jd_tb;
     int ctl_latency;
     longint irq_offset;
     longint start_offset;
+    longint end_offset;
+    int last_offset;
+
+    // rst_jd_n from the two-code slot's last symbol to the first reset after its DONE interrupt, then in the three cycles before
+    load_two_code_case();
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    end_offset = -1;
+    last_offset = 0;
+    for (int offset = 0; outcome_count[3] == 0 && !failed; offset++) begin
+      if (offset > 40)
+        fail("no DONE interrupt before rst_jd_n 40 clk_jd cycles after the last symbol");
+      status_under_jd_reset(end_offset, offset);
+      last_offset = offset;
+    end
+    for (int offset = -1; offset >= -3 && !failed; offset--)
+      status_under_jd_reset(end_offset, offset);
+    step = "";
+    $display("rst_jd_n from 3 clk_jd cycles before the last symbol (%0d after the first read) to %0d after it: %0d DONE, %0d DONE and ABORTED, %0d ABORTED",
+             end_offset, last_offset, outcome_count[0], outcome_count[1], outcome_count[2]);
+    clear_outcomes();
+    covered("rst_jd_n asserted in each clk_jd cycle from 3 before the last symbol to the first after the DONE interrupt, DONE from the last symbol's edge on, then a status read and a new slot");
+
+    // rst_ctl_n around the end of a zero slot
     setup_zero_slots(SWEEP_FIELD_BASE);
     calibrate_zero_slot(jd_latency, ctl_latency);
     reg_write(REG_IRQ_ENABLE, IRQ_DONE);
@@ -2194,26 +2378,139 @@ module camrose_jd_tb;
       @(ctl_tick);
     irq_offset = jd_cycle - first_read_cycle;
     finish_slot(32'd0, 1'b1);
-    // the slot ends about 12 clk_jd cycles before the interrupt, so resets earlier than 20 cycles before it
-    // all abort a running slot and only every fourth of them is played
-    start_offset = irq_offset > 40 ? irq_offset - 40 : 0;
-    $display("DONE interrupt %0d clk_jd cycles after the first read; sweep from %0d", irq_offset, start_offset);
-    for (int offset = 0; offset <= 46 && !failed; offset++)
-      if (offset >= 20 || offset % 4 == 0)
-        status_under_reset(1'b1, start_offset, offset);
-    step = "";
-    $display("rst_jd_n around the DONE status transfer: %0d ended with DONE, %0d aborted", outcome_count[0], outcome_count[2]);
-    clear_outcomes();
-    covered("rst_jd_n asserted in each clk_jd cycle around the DONE status transfer, then a status read and a new slot");
+    $display("DONE interrupt %0d clk_jd cycles after the first read", irq_offset);
+
     // a reset in the first 8 clk_ctl cycles is released more than 12 clk_ctl cycles before the slot ends
     start_offset = irq_offset > 64 ? irq_offset - 64 : 0;
     for (int offset = 0; offset <= 34 && !failed; offset++)
       if (offset >= 8 || offset % 4 == 0)
-        status_under_reset(1'b0, start_offset, offset);
+        status_under_ctl_reset(start_offset, offset);
     step = "";
     $display("rst_ctl_n around the DONE status transfer: %0d with a DONE interrupt, %0d without", outcome_count[0], outcome_count[3]);
     clear_outcomes();
     covered("rst_ctl_n asserted in each clk_ctl cycle around the DONE status transfer, then a status read and a new slot");
+    status_after_end();
+  endtask
+
+  // a STATUS read whose request is first sampled offset_ns after rst_jd_n asserts in mid-slot
+  task automatic status_read_under_jd_reset(real offset_ns);
+    logic [31:0] status;
+    logic [31:0] flags;
+    real sample_ns;
+    real sampled_ns;
+    step = $sformatf("[STATUS read %0.1f ns after rst_jd_n] ", offset_ns);
+    clear_flags();
+    start_slot(SWEEP_FIELD_BASE);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b001)
+      fail($sformatf("STATUS before the reset: %08h, expected BUSY", status));
+
+    // the read is raised at the fifth falling clk_ctl edge from here and sampled at the rising edge after it
+    @(ctl_tick);
+    sample_ns = ctl_origin_ns + real'(ctl_cycle + 5) * ctl_step_ns;
+    fork
+      begin
+        #(sample_ns - offset_ns - $realtime);
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+      end
+      begin
+        wait_ctl_cycles(4);
+        reg_read(REG_STATUS, status);
+      end
+    join
+    sampled_ns = ctl_origin_ns + real'(last_raise_ctl) * ctl_step_ns - reset_assert_time;
+    if (sampled_ns > offset_ns + 0.01 || sampled_ns < offset_ns - 0.01)
+      fail($sformatf("STATUS request sampled %0.3f ns after the reset", sampled_ns));
+    if (status[2:0] !== 3'b001 && status[2:0] !== 3'b100)
+      fail($sformatf("STATUS read sampled %0.1f ns after rst_jd_n in mid-slot: %08h, expected BUSY, or ABORTED without BUSY", offset_ns, status));
+    outcome_count[status[0] ? 0 : 2]++;
+
+    wait_ctl_cycles(16);
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IRQ_STATUS, flags);
+    if (status[2:0] !== 3'b100 || flags !== IRQ_ABORT)
+      fail($sformatf("after rst_jd_n in mid-slot: STATUS %08h IRQ_STATUS %08h, expected ABORTED only", status, flags));
+    slot_open = 1'b0;
+  endtask
+
+  // either reset alone after a slot has ended, and a STATUS read as rst_jd_n arrives
+  task automatic status_after_end();
+    logic [31:0] status;
+    logic [31:0] flags;
+    logic [31:0] cycles;
+    logic [31:0] first_cycles;
+    longint end_cycle;
+    longint window_low;
+    longint window_high;
+    int delays [0:2];
+
+    // rst_ctl_n alone at three delays after the two-code slot's last symbol
+    load_two_code_case();
+    fill_buffer(0);
+    write_responses();
+    write_configuration(case_registers[1]);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, 32'd0);
+    ready_mode = READY_ALWAYS;
+    start_slot(case_registers[1]);
+    while (symbol_index < symbol_total && !failed)
+      @(jd_tick);
+    end_cycle = last_symbol_cycle;
+    window_low = end_cycle - (first_read_cycle < start_ack_cycle ? first_read_cycle : start_ack_cycle) + 1;
+    window_high = end_cycle - start_raise_cycle;
+    delays[0] = 0;
+    delays[1] = 100;
+    delays[2] = 2000;
+    first_cycles = '0;
+    for (int n = 0; n < 3 && !failed; n++) begin
+      step = $sformatf("[rst_ctl_n %0d clk_jd cycles after the last symbol] ", delays[n]);
+      if (jd_cycle > end_cycle + delays[n])
+        fail($sformatf("the reads after the last reset ended %0d clk_jd cycles after the last symbol", jd_cycle - end_cycle));
+      wait_jd_cycles(end_cycle + delays[n] - jd_cycle);
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      wait_ctl_cycles(22);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_SLOT_CYCLES, cycles);
+      reg_read(REG_IRQ_STATUS, flags);
+      if (n == 0)
+        first_cycles = cycles;
+      if (status !== case_status || flags !== 32'd0)
+        fail($sformatf("STATUS %08h IRQ_STATUS %08h, expected %08h and 00000000", status, flags, case_status));
+      if (slot_cycles_outside(cycles, window_low, window_high) || cycles !== first_cycles)
+        fail($sformatf("SLOT_CYCLES %0d, expected %0d to %0d and the same after every reset", cycles, window_low, window_high));
+    end
+    if (read_count != SLOT_READS)
+      fail($sformatf("case %s: %0d reads, expected %0d", slot_case, read_count, SLOT_READS));
+    slot_open = 1'b0;
+    step = "";
+    if (!failed)
+      $display("slot two_code after rst_ctl_n: STATUS %08h, SLOT_CYCLES %0d (measured %0d to %0d)", status, cycles, window_low, window_high);
+    covered("rst_ctl_n alone 0, 100 and 2,000 clk_jd cycles after a slot's last symbol: STATUS.DONE and the results loaded, no DONE interrupt");
+
+    // rst_jd_n alone after the DONE interrupt
+    setup_zero_slots(SWEEP_FIELD_BASE);
+    clear_flags();
+    reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+    start_slot(SWEEP_FIELD_BASE);
+    finish_slot(32'd0, 1'b1);
+    reg_write(REG_IRQ_STATUS, IRQ_DONE);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    wait_ctl_cycles(20);
+    reg_read(REG_IRQ_STATUS, flags);
+    reg_read(REG_STATUS, status);
+    if (flags !== 32'd0 || status[2:0] !== 3'b010)
+      fail($sformatf("rst_jd_n after the DONE interrupt was taken: IRQ_STATUS %08h STATUS %08h, expected no flag and DONE only", flags, status));
+    covered("rst_jd_n alone after the DONE interrupt: no second DONE, STATUS.DONE kept");
+
+    // STATUS read sampled 0.5 to 68 ns after rst_jd_n. The steps start at 0.5 ns so that the reset and the sampling edge never share a time step.
+    for (int n = 0; n < 28 && !failed; n++) begin
+      status_read_under_jd_reset(0.5 + 2.5 * n);
+      wait_ctl_cycles(16);
+    end
+    step = "";
+    $display("STATUS read during rst_jd_n: %0d BUSY, %0d ABORTED", outcome_count[0], outcome_count[2]);
+    clear_outcomes();
+    covered("STATUS read sampled every 2.5 ns from 0.5 to 68 ns after rst_jd_n in mid-slot: BUSY, or ABORTED without BUSY");
   endtask
 
   // main
@@ -2310,6 +2607,7 @@ module camrose_jd_tb;
       buffer[i] = '0;
     case_name = "none";
     case_symbol_count = 0;
+    case_data_known = 1'b1;
 
     $display("test %s seed %0d: clk_jd %0.3f ns from %0.3f ns, clk_ctl %0.3f ns from %0.3f ns",
              test_name, seed, jd_period_ns, jd_phase, CTL_PERIOD_NS, ctl_phase);
