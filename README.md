@@ -143,24 +143,25 @@ A clean `make signoff` took 75 minutes to the base's GDS and about 2 h 15 min in
 ### Testbench run time
 
 The sign-off command asks for all bench runs together under 40 s, because gatesim and mutants repeat them.
-The table gives each run's simulated clk_jd cycles and Verilator wall time in the sign-off bench check (`signoff run ... --only bench,coverage -j 2`), at commit fb37047 and now, both measured on this machine beside other jobs (load average 9 to 11 and 12 to 13), so the times carry 20% of noise or more (registers and sweep_response took longer with the same cycles) and the cycles are exact.
-Coverage is the same in both, 99.16% of lines and 98.06% of branches.
+The table gives each run's simulated clk_jd cycles and Verilator wall time in the sign-off bench check, before dcd3668 (`signoff run ... --only bench,coverage -j 2`, load average 12 to 13) and at dcd3668 (`signoff run ... --only lock,design,bench,coverage,mutants -j 4` beside a flow run at 8 threads), so the times carry 20% of noise or more and the cycles are exact.
+dcd3668 plays a two-code slot in sweep_status for every rst_jd_n from three cycles before its last symbol to past the DONE interrupt, and after the sweeps both resets alone after a slot's end and STATUS reads into rst_jd_n (Camrose-JD interface, Resets).
+Coverage at dcd3668 is 99.33% of lines and 98.27% of branches.
 
-| run | clk_jd cycles, fb37047 | clk_jd cycles, now | s, fb37047 | s, now |
+| run | clk_jd cycles, before | clk_jd cycles, dcd3668 | s, before | s, dcd3668 |
 |---|---|---|---|---|
-| workload | 230,277 | 230,277 | 7.7 | 7.8 |
-| codes | 170,119 | 112,946 | 5.5 | 3.5 |
-| pivots | 208,842 | 153,294 | 7.4 | 5.1 |
-| moved_column | 66,404 | 66,404 | 2.5 | 2.2 |
-| stalls, seed 1 | 49,617 | 40,726 | 1.6 | 1.4 |
-| registers | 35,423 | 35,423 | 1.1 | 1.4 |
-| reset_jd | 57,145 | 57,145 | 2.5 | 2.0 |
-| reset_ctl | 48,590 | 48,590 | 1.7 | 1.9 |
-| reset_both, seed 1 | 50,748 | 39,040 | 2.5 | 2.1 |
-| sweep_start | 41,365 | 41,365 | 1.4 | 1.3 |
-| sweep_response | 16,060 | 16,060 | 0.5 | 1.0 |
-| sweep_status | 68,251 | 59,493 | 3.7 | 2.5 |
-| all runs | 1,042,841 | 900,763 | 38.1 | 32.3 |
+| workload | 230,277 | 230,277 | 7.8 | 9.5 |
+| codes | 112,946 | 112,946 | 3.5 | 4.1 |
+| pivots | 153,294 | 153,294 | 5.1 | 6.1 |
+| moved_column | 66,404 | 66,404 | 2.2 | 2.4 |
+| stalls, seed 1 | 40,726 | 40,726 | 1.4 | 1.6 |
+| registers | 35,423 | 35,423 | 1.4 | 1.4 |
+| reset_jd | 57,145 | 57,145 | 2.0 | 2.1 |
+| reset_ctl | 48,590 | 48,590 | 1.9 | 1.8 |
+| reset_both, seed 1 | 39,040 | 39,040 | 2.1 | 1.2 |
+| sweep_start | 41,365 | 41,365 | 1.3 | 1.4 |
+| sweep_response | 16,060 | 16,060 | 1.0 | 0.8 |
+| sweep_status | 59,493 | 171,976 | 2.5 | 6.6 |
+| all runs | 900,763 | 1,013,246 | 32.3 | 39.1 |
 
 The simulation runs at about 28,000 clk_jd cycles a second in the sign-off check on this machine (900,763 cycles in 32.3 s), whether the datapath is busy or idle, with three evaluations a cycle (both clk_jd edges and one clk_ctl edge on average).
 A profile of the sign-off check's own build (perf, run reset_ctl) puts 57% of the time in Verilator's active region, where the clock gates' latches, the gated clocks and the logic of their enables are evaluated at every clock edge, 30% in the registers and the logic behind them, 6% in trigger evaluation and about 1% in the testbench's own processes.
@@ -172,6 +173,7 @@ noise_dead has seven responses at a chip SNR of 8 dB, where its dead code's nois
 drop_middle, base_wrap, noise_below and noise_above have four responses each, and reset_both draws its reset points over drop_middle's shorter computation.
 The codes run takes its drop at the last code from out_saturate, whose noise-only code is code 15, and the pivots run takes its exactly zero responses from the twelve codes of weak_45db that have none, so drop_last and zero_response are not played.
 In sweep_status the watch for the DONE interrupt ends when the reset is asserted, since a later interrupt never counts as delivered.
+The two-code slot of sweep_status (codes 0 and 7, one path, 30 dB, THRESHOLD 0) is built in the testbench, which predicts its status word (0x00810022) and its symbols' codes but not their data, so the data of that slot alone is not compared.
 death_backward has seven responses at a chip SNR of 0 dB, and its THRESHOLD and symbol powers place each active code within 0.1 dB of its keep boundary, so that every misread of B or B' that moves G, which with few codes moves it by 0.8 dB at most, still flips a keep bit.
 Like the full-load case that it replaces, it fails on the RTL before the DR23 fix (114ed03's parent) at its first symbol, while drop_first passes there.
 The workload's four slots at full load take 230,000 cycles and stay as they are, because they measure the slot time and give the activity for power.
@@ -203,7 +205,7 @@ Release 1.0:
 - The lane buffers are moved into the pockets by a geometric step; since ce38a2f the floorplan check fails on any lane buffer outside its pocket (none in r45).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - Measured on r45 (runs/r45_floorplan_review.rst): FR2 answered (123 nets cross the north gap against 237 usable tracks), FR11 met (no net over 200 um beyond its pins' box), FR8 open (TopMetal1 13.13% against the kit's 25%, no fill made; the chip must fill it, doc/integration.rst), FR9 found 101 M1.b markers at each of the four abutting SRAM joints of release 1.0, which the sign-off drc check, blind inside the kit's SRAMs, passed; the flow places the pairs 0.96 um apart since ce38a2f, not yet checked on a routed database. FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
-- The testbench's runs take 32.3 s of simulation in the sign-off bench check, under the 40 s asked for with 7.7 s of margin for a more heavily loaded machine. The workload, death_last_row and m_max keep their full load and take 327,000 of the 901,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
+- The testbench's runs take 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, under the 40 s asked for with 0.9 s of margin: the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). A more heavily loaded or slower machine can take the runs over 40 s. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
 - Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
