@@ -11,9 +11,11 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
-Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on this machine: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base), and again in r45, one `make signoff` from an empty build folder. A clean build of it on another machine ended SIGNOFF FAIL on the record check (see Release).
+Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on the machine that ran r43 to r45: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base), and again in r45, one `make signoff` from an empty build folder. A clean build of it on another machine ended SIGNOFF FAIL on the record check (see Release).
 
-Main is now on its way to release 1.1, power and area recovery, and is not signed off. Its first full trial, run r48c (RTL of d21c31f, flow of 7ee2dd5 with release 1.0's ECO stage; runs/r48_release_1_1_trial.rst, layout picture runs/r48c_final.png, figures from the sign-off of that run), drew 71.732 mW at typical over the workload against release 1.0's 90.211 mW, and ended SIGNOFF FAIL with 26 checks passed: setup -0.087 ns on 7 sequencer endpoints with release 1.0's ECO stage, DRC at the SRAM joints (since moved to 3.36 um, f27f0c9), the rtl check on 8 registers behind the new clock gates (passing since dd17b33 with nine constant bits listed as retimed), and the record, whose baseline is release 1.0's. Its cell area is 1,979,500 um2, 2.2% over release 1.0's. Release 1.1 needs one `make signoff` of its commit from an empty build folder, which is not yet run; the open items below list what stands in its way. Run r49, `make signoff THREADS=8` of dd17b33 (the flow of this commit) from an empty build folder, had not finished when this was written: it read -0.055 ns placed, -0.430 ns after the tree and -0.145 ns after repair (TNS -0.37 ns), and its stages are kept for the next session; no figure of its route or sign-off is here.
+Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
+
+Run r50 lays out and signs off the mended RTL: `make signoff THREADS=8` of f3e35eb from an empty build folder, continued at dcd3668 (testbench and documents only) with `make final THREADS=14` from the clock tree on, then both revisions' sign-offs with `--record` and the own checks (runs/r50_status_crossing_layout.rst). It placed at -0.114 ns (ideal clocks), read -0.381 ns after the tree, -0.073 ns after repair and -0.067 ns at the global route with no overflow, and the detailed route ended with no violation in 2,746 s; its ECO stage, final stage and sign-offs had not ended when this was written, so main is not signed off. Run r49, the same flow on the RTL before the mend, was lost with its build folder before its route.
 
 The rest of this section is release 1.0's.
 
@@ -181,15 +183,20 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 ## Open items
 
-Release 1.1 (from r48c's sign-off, runs/r48_release_1_1_trial.rst):
+Status crossing at resets (58da164, dcd3668):
 
-- rtl check: on r48c's routed netlist 8 of 13,600 registers' next states differed from the RTL (the factor ports' address[7] and pending_address[7]), because 9 registers of the RTL had no partner: the product sums' low four bits and the copy's second address bit 7, which synthesis ties to constants and which, behind the new clock gates, hold X in the RTL until their first load. Both configurations now list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points, among them the factor ports' address bits 3 to 7 and the sequencer's before_last_positions, rest on 20,000 random cycles.
-- Cell area 1,979,500 um2 against the goal of 1,936,590 um2: the data slew target's 7,014 buffers in the place stage outweigh the 8,323 shared ties, and the ECO stage's power recovery, which would downsize, is off (below).
-- Setup -0.087 ns at sign-off on r48c, with release 1.0's ECO stage; the new ECO stage (setup repaired to 0.2 ns) has not run on this base.
-- DRC: NBL.c, NBL.d and NW.b1 at the 0.96 um SRAM joints of r48c; the joints are 3.36 um since f27f0c9, not yet routed.
-- Mutants: 28 of 30 caught and 18 of 20 in control on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) now survive, beside 13 and 99. The testbench is locked, so no test was added.
-- One lane buffer of r48c stands outside lane 0's pocket (place59573, 1.1 um above its top), which the floorplan check now fails on.
-- Power 71.732 mW meets the goal of 81.2 mW; no breakdown of r48c was made, so the saving is not split among its causes.
+- The end of a slot is held by two flops, one cleared by each synchronized reset. The one that rst_jd_n does not clear takes ending from the sequencer, which rst_jd_n clears asynchronously, so a reset that asserts just before a clk_jd edge can leave that flop metastable at that edge. Either value is an allowed outcome there, since the end and the reset meet in one cycle, and the flop is read only by the status sent after the release, at least eight clk_jd cycles later. The sign-off command does not judge reset-domain crossings, and the testbench's zero-delay runs cannot show this case.
+- A slot that ended before a rst_jd_n may be reported DONE and ABORTED together (r50's RTL does so for a reset in the cycles before its end status reaches clk_ctl), as Camrose-JD interface allows; after such a reset SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined.
+- The two-code slot of sweep_status has its symbols' data unchecked, since the testbench does not predict it.
+
+Release 1.1, deferred (figures from r48c's sign-off, runs/r48_release_1_1_trial.rst, until r50's are in):
+
+- Its goals are out of both sign-off configurations while it is deferred (f3e35eb): power at most 81.2 mW (r48c: 71.732 mW, met), cell area at most release 1.0's 1,936,590 um2 (r48c: 1,979,500 um2, 2.2% over), setup at least +0.146 ns at slow (r48c: -0.087 ns with release 1.0's ECO stage) and hold met. The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
+- rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points rest on 20,000 random cycles.
+- DRC: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um SRAM joints; the joints are 3.36 um since f27f0c9, and r50 is their first routed run.
+- Mutants: 28 of 30 caught and 18 of 20 in control at dcd3668, as on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet.
+- One lane buffer of r48c stood outside lane 0's pocket (place59573, 1.1 um above its top), which the floorplan check fails on.
+- No power breakdown of r48c or r50 is made, so the saving is not split among its causes.
 
 Release 1.0:
 
