@@ -352,8 +352,10 @@ proc detailed_route_eco {drc_report} {
 # not move: on r43's base the compare's cells eco_equal_n_2_0, eco_greater_1_1 and eco_greater_n_2_1
 # were legalized with pins under a Metal2 stub of clk_jd_leaf_1579_out, which the scratch route
 # could not clear (run r44c) and which the sign-off found shorted in r43's first ECO revision. A cell with
-# such a pin is legalized again away from a placement blockage over that wire piece, up to three
-# times, and the blockages are removed after.
+# such a pin is legalized again away from a placement blockage over that wire piece, up to eight
+# times, and the blockages are removed after. The base's hold buffers need more rounds than the
+# compare's cells: in r50, 85 of its 90 new cells had such a pin, and 13, 3 and 1 still had one after
+# the first three rounds.
 proc clock_low_boxes {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -421,7 +423,7 @@ proc legalize_clear {movable} {
     if {[llength $conflicts] == 0} {
       break
     }
-    if {$round >= 3} {
+    if {$round >= 8} {
       error "eco: [llength $conflicts] pins of new cells still lie under clock wires, first [[lindex $conflicts 0 0] getName]"
     }
     set moved [dict create]
