@@ -311,8 +311,24 @@ puts "eco: $stale touched nets kept their wires through the global route and los
 # The check reads the kept wires and, for the touched nets, wires that it builds from their
 # guides and leaves in the database. Those are removed again, as are the wires of nets that get
 # a diode.
+# A clock net over the ratio gets its diode like any other net, and is then routed again in the
+# scratch session instead of being held: in r50 the detailed route left clk_jd_tree_3_2212_out at a
+# Metal4 ratio of 214 at a pad buffer's input, which no repair can mend without changing the net.
+# Every such net is reported as a changed clock net, and any other changed clock net still fails the
+# stage.
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-set touched [dict merge $touched [new_cell_nets $before]]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [clock_net $net] && [$net getName] ni $::clock_nets_free} {
+        lappend ::clock_nets_free [$net getName]
+      }
+    }
+  }
+}
+puts "eco: [llength $::clock_nets_free] clock nets get an antenna diode and are routed again: $::clock_nets_free"
+set touched [dict merge $touched [new_cell_nets $before $::clock_nets_free]]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -370,6 +386,7 @@ puts $report "nets_touched [dict size $touched]"
 puts $report "nets_rerouted [llength $rerouted]"
 puts $report "clock_nets [llength $clock_nets]"
 puts $report "clock_nets_changed [llength $clock_changed]"
+puts $report "clock_nets_with_diode [llength $::clock_nets_free]"
 puts $report "power_buffers_removed [llength $unloaded]"
 puts $report "power_cells_downsized [dict size $downsized]"
 puts $report "power_tries $tries"
@@ -384,10 +401,17 @@ dict for {name sizes} $downsized {
 close $report
 puts "eco: [llength $rerouted] nets rerouted, [llength $clock_changed] of [llength $clock_nets] clock nets changed"
 
-# A clock net whose wire changed fails the stage; its database is kept under another name to be read.
-if {[llength $clock_changed] > 0} {
+# A clock net whose wire changed fails the stage, unless it got an antenna diode; the database is
+# kept under another name to be read.
+set clock_unplanned {}
+foreach name $clock_changed {
+  if {$name ni $::clock_nets_free} {
+    lappend clock_unplanned $name
+  }
+}
+if {[llength $clock_unplanned] > 0} {
   write_db $build/12_eco_rejected.odb
-  error "eco: [llength $clock_changed] clock nets changed, [lrange $clock_changed 0 9]"
+  error "eco: [llength $clock_unplanned] clock nets changed without a diode, [lrange $clock_unplanned 0 9]"
 }
 
 # The database is written before the extraction, which drops the router's minimum-area patches

@@ -152,6 +152,9 @@ proc route_key {net} {
 }
 
 # Every signal net's wire key, and the names of the routed clock nets.
+# clock nets that a stage routes again instead of holding
+set ::clock_nets_free {}
+
 proc routed_wires {} {
   set wires [dict create]
   set clocks {}
@@ -468,8 +471,14 @@ proc route_in_scratch {touched stage} {
   set channel [open $prefix.nets w]
   puts $channel [join $names \n]
   close $channel
+  set held_names {}
+  foreach name $::clock_nets {
+    if {$name ni $::clock_nets_free} {
+      lappend held_names $name
+    }
+  }
   set channel [open $prefix.held w]
-  puts $channel [join $::clock_nets \n]
+  puts $channel [join $held_names \n]
   close $channel
   # Every signal net but the held ones keeps its guides from the session's global route, so that the
   # router can move the nets beside the changed ones within their own guides. With the changed
@@ -477,7 +486,7 @@ proc route_in_scratch {touched stage} {
   # and 22 minutes and still ended at 5 violations on r43's base.
   write_guides $prefix.all.guide
   set held [dict create]
-  foreach name $::clock_nets {
+  foreach name $held_names {
     dict set held $name 1
   }
   set wanted [dict create]
@@ -598,14 +607,14 @@ proc find_layer {tech name} {
 }
 
 # The signal nets of every cell that the given dict does not name, none of which may be a clock net.
-proc new_cell_nets {known} {
+proc new_cell_nets {known {clocks_allowed {}}} {
   set nets [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $known [$inst getName]]} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-          if {[clock_net $net]} {
+          if {[clock_net $net] && [$net getName] ni $clocks_allowed} {
             error "eco: new cell [$inst getName] is on clock net [$net getName]"
           }
           dict set nets [$net getName] $net
