@@ -538,7 +538,7 @@ proc route_in_scratch {touched stage} {
   while {[gets $channel line] >= 0} {
     lassign $line name steps
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [clock_net $net]} {
+    if {$net eq "NULL" || [$net isSpecial] || ([clock_net $net] && $name ni $::clock_nets_free)} {
       error "eco: the scratch route returned net $name, which is no signal net here"
     }
     if {[dict exists $touched $name]} {
@@ -657,7 +657,7 @@ proc route_touched {touched stage} {
     }
     global_route -start_incremental
     repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-    set diode_nets [new_cell_nets $cells]
+    set diode_nets [new_cell_nets $cells $::clock_nets_free]
     puts "eco: antenna round [expr {$round + 1}], diodes on [dict size $diode_nets] nets"
     end_global_route $stage
     dict for {name net} $diode_nets {
