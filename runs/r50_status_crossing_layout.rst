@@ -1,0 +1,78 @@
+r50: layout and sign-off of the status-crossing mend
+=====================================================
+
+Question: whether the RTL that mends the status crossing at resets (58da164), on the flow that main carries since release 1.1's recovery work, lays out and signs off in both revisions.
+
+The mend adds two flops in jd_command and one output of the sequencer (ending, the next state of done), and changes two terms of the register file, so the base revision needs a new layout from synthesis, and the functional ECO is made again on that base.
+
+Placement trial
+---------------
+
+Before the run, the place stage of the mended RTL ran twice side by side at 4 threads, to judge whether a looser data slew target could bring the cell area under release 1.0's, which release 1.1 had set as a goal (r48c was 43,000 um2 over it):
+
+.. code-block:: text
+
+   DATA_SLEW_TARGET 0.6408 ns: gplace wns -0.86 ns, tns -187.4 ns; place inserted 6869 buffers in 1791 nets, resized 966
+   DATA_SLEW_TARGET 1.263 ns:  gplace wns -3.08 ns, tns -582.7 ns; place inserted 4653 buffers in 1135 nets, resized 130
+
+The looser target saves about 2,200 buffers, some 16,000 um2, far short of the 43,000 um2, and leaves global placement 2.2 ns worse, so the run keeps the committed target and release 1.1's goals were taken out of the sign-off configurations while that release is deferred (f3e35eb).
+Both trials were stopped in the place stage's repair.
+
+The run
+-------
+
+`make signoff THREADS=8` started at f3e35eb (the mended RTL of 58da164, with release 1.1's goals out of the sign-off configurations) in a worktree whose build folder was empty.
+The checkout moved to dcd3668 while the place stage ran, which changes the testbench and documents only, so no stage's input hash changed.
+After the place stage the run was stopped and continued as `make final THREADS=14` from the clock tree on, since the machine ran the first stages at a third of r45's speed (place 1,704 s against 510 s) and the sign-offs had to end within the session; a `make signoff` at the default of 8 threads would therefore not give r50's databases byte for byte.
+Both revisions are signed off by hand with `--record` rather than by make signoff's own sign-off, because the record check's baseline is release 1.0's and the figures move by design (power, cell area).
+
+The base ECO stage stopped three times on r50's routed database, and each stop was mended in the flow before the stage ran again from 11_route.odb:
+
+- 3b6c4a9: one of its 90 hold buffers still had a pin under a clock wire after the three rounds of legalization allowed (85, 13, 3 and 1 such cells after the first legalization and each round). Eight rounds are now allowed, and the fourth cleared it.
+- 9022ec0: the detailed route left 25 nets over the antenna ratio, one of them the clock net clk_jd_tree_3_2212_out (Metal4 cumulative ratio 214.30 against 200 at clk_jd_pad_730/A, an sg13g2_buf_2 pad buffer), and the stage stopped on the diode that its repair put on that net, since it holds every clock net in the scratch route. Such a net now gets its diode and is routed again, and is reported as a changed clock net.
+- 28fcfdd: the splice then refused that net's wire from the scratch session, since it took back signal nets only.
+
+The checks that CI runs (`make check`) were run in parts on the same commit: `signoff run ... --only lock,design,bench,coverage,mutants -j 4` in the main checkout (SIGNOFF PARTIAL, 5 passed: bench 16 of 16 items, coverage 99.33% of lines and 98.27% of branches, mutants 28 of 30 and 18 of 20 in control with survivors 13, 23, 98 and 99), and on r50's 5_scan.odb the early sign-off, the floorplan check and the four-state reset check.
+
+Stages
+------
+
+.. code-block:: text
+
+   synth 179 s, floorplan 35 s, pdn 11 s, gplace 570 s, scan 9 s, place 1704 s   (8 threads)
+   cts 203 s, repair 344 s, grt 735 s, route 2746 s                          (14 threads)
+
+.. list-table:: slow corner, ns (TNS in parentheses); r49 is the same flow on the RTL before the mend, lost after its repair stage
+   :header-rows: 1
+
+   * - stage
+     - r45 (release 1.0)
+     - r48c
+     - r49
+     - r50
+   * - placed with repair, ideal clocks
+     - -0.087 (-3.1)
+     - -0.189 (-20.3)
+     - -0.055 (-1.0)
+     - -0.114 (-6.0)
+   * - clock tree
+     - -0.676 (-70.2)
+     - -0.517 (-68.0)
+     - -0.430
+     - -0.381 (-53.5)
+   * - repair
+     - -0.145 (-3.9)
+     - -0.208 (-1.3)
+     - -0.145 (-0.37)
+     - -0.073 (-0.16)
+   * - global route, no overflow
+     - -0.137 (-4.6)
+     - -0.193 (-1.4)
+     - not reached
+     - -0.067 (-0.50)
+
+r50's placed worst path is a recovery check from the clk_jd reset synchronizer into the sequencer's row masks, through the reset's placement buffers.
+Its place stage repaired 1,799 slew violations with 6,840 buffers in 1,758 nets and resized 924 cells (design area 2,915,082 um2 with the SRAMs), and global placement shared 8,294 tie cells, handed 279 macro pins back behind their placement buffers and moved 62 port registers to their pins.
+After repair, hold read +0.117 ns at slow and +0.033 ns at fast; at the global route -0.014 ns at fast, which the ECO stage repairs.
+The detailed route ended with no violation after 2,746 s, with 25 nets over the antenna ratio for the ECO stage.
+The base ECO stage's repairs read +0.143 ns setup and +0.229 ns hold at slow and +0.080 ns hold at fast before its route, with 567 cells added (90 hold buffers among them) and 1,136 nets touched.

@@ -201,7 +201,7 @@ Release 1.1, deferred (figures from r48c's sign-off, runs/r48_release_1_1_trial.
 Release 1.0:
 
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
-- The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since 344958e). On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. The stage has not yet run in a make signoff: r48c used release 1.0's stage and changed 54 of 3,252 clock nets.
+- The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since 344958e). Since 9022ec0 a clock net that the detailed route leaves over the antenna ratio gets its diode and is routed again in the scratch session, and is reported as a changed clock net: in r50, clk_jd_tree_3_2212_out (Metal4 ratio 214.30 at a pad buffer's input). Since 3b6c4a9 new cells with a pin under a clock wire get up to eight rounds of legalization, where r50's 90 hold buffers needed four. On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. The stage has not yet run in a make signoff: r48c used release 1.0's stage and changed 54 of 3,252 clock nets.
 - Power recovery in that stage (a sizing loop that keeps 0.3 ns of setup through every downsized cell, skips every cell with a pin on a clock net and every cell that the repairs added) is off: on r45's routed database 1,125 downsized buffers (18,846 um2) left setup at -0.176 ns after the route, since the downsized cells' nets were routed again longer than the extraction that the tries read. Only the removal of buffers without a load runs.
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, and both ECO stages now stop on one that their repair leaves (after release 1.0). The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
