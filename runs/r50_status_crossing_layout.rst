@@ -24,7 +24,7 @@ The run
 `make signoff THREADS=8` started at f3e35eb (the mended RTL of 58da164, with release 1.1's goals out of the sign-off configurations) in a worktree whose build folder was empty.
 The checkout moved to dcd3668 while the place stage ran, which changes the testbench and documents only, so no stage's input hash changed.
 After the place stage the run was stopped and continued as `make final THREADS=14` from the clock tree on, since the machine ran the first stages at a third of r45's speed (place 1,704 s against 510 s) and the sign-offs had to end within the session; a `make signoff` at the default of 8 threads would therefore not give r50's databases byte for byte.
-Both revisions are signed off by hand with `--record` rather than by make signoff's own sign-off, because the record check's baseline is release 1.0's and the figures move by design (power, cell area).
+Each revision's sign-off is run by hand with `--record` rather than by make signoff's own sign-off, because the record check's baseline is release 1.0's and the figures move by design (power, cell area).
 
 The base ECO stage stopped three times on r50's routed database, and each stop was mended in the flow before the stage ran again from 11_route.odb:
 
