@@ -1,18 +1,18 @@
 name,figure,value
 camrose_jd,bench_slot_cycles,56712
-camrose_jd,cell_area_um2,1.93659e+06
+camrose_jd,cell_area_um2,1.96149e+06
 camrose_jd,core_area_um2,5.15208e+06
 camrose_jd,die_area_um2,5.25381e+06
-camrose_jd,excepted_endpoints,2730
+camrose_jd,excepted_endpoints,2736
 camrose_jd,exceptions,16
-camrose_jd,hold_slack_ns,0.05332
+camrose_jd,hold_slack_ns,0.025593
 camrose_jd,max_delays_ns,82.299
 camrose_jd,period_ns,7.299
-camrose_jd,power_mw,90.211
-camrose_jd,setup_slack_ns,0.30509
-camrose_jd,synth_cells,80152
-camrose_jd,timed_endpoints,57946
-camrose_jd,wire_length_um,8.4435e+06
+camrose_jd,power_mw,71.2586
+camrose_jd,setup_slack_ns,0.308691
+camrose_jd,synth_cells,80094
+camrose_jd,timed_endpoints,58004
+camrose_jd,wire_length_um,8.38607e+06
 camrose_jd_eco,bench_slot_cycles,56712
 camrose_jd_eco,cell_area_um2,1.9371e+06
 camrose_jd_eco,core_area_um2,5.15208e+06
