@@ -76,3 +76,47 @@ Its place stage repaired 1,799 slew violations with 6,840 buffers in 1,758 nets 
 After repair, hold read +0.117 ns at slow and +0.033 ns at fast; at the global route -0.014 ns at fast, which the ECO stage repairs.
 The detailed route ended with no violation after 2,746 s, with 25 nets over the antenna ratio for the ECO stage.
 The base ECO stage's repairs read +0.143 ns setup and +0.229 ns hold at slow and +0.080 ns hold at fast before its route, with 567 cells added (90 hold buffers among them) and 1,136 nets touched.
+
+Base ECO and final stages
+-------------------------
+
+.. code-block:: text
+
+   eco 2951 s, final 223 s   (14 threads, after the three stops)
+   eco: 85 new cells with pins under clock wires, legalized again ... (13, 3 and 1 in the next rounds)
+   eco: 567 cells added, 1 resized, 0 moved, 0 removed, 1136 nets touched (6 by their pins alone)
+   eco: 1 clock nets get an antenna diode and are routed again: clk_jd_tree_3_2212_out
+   eco: scratch route 1, wires spliced for 1170 changed nets and 184 nets routed again beside them
+   eco: antenna round 1, diodes on 2 nets
+   eco: 1356 nets rerouted, 1 of 3331 clock nets changed
+
+The final stage read +0.160 ns setup and +0.120 ns hold at slow and +0.011 ns hold at fast on the flow's own extraction scaled to the sign-off corners.
+
+Base sign-off
+-------------
+
+`signoff run signoff/camrose_jd.toml -D build=build/camrose_jd -j 12 --record` on r50's final database, beside the functional ECO stage at 4 threads under nice:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 65 s
+           note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        39 of 39 items passed, 616 s
+   PASS  drc          3 of 3 items passed, 2566 s
+   PASS  rtl          7 of 7 items passed, 2697 s
+           note: not a full proof: 239 of 43531 compare points rest on 20000 random cycles
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=80094 cell_area_um2=1.9615e+06 power_mw=71.259 setup_slack_ns=0.30869
+            hold_slack_ns=0.025593 timed_endpoints=58004 excepted_endpoints=2736
+   SIGNOFF PASS camrose_jd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+IR drop 0.061% (0.74 mV), clock power 16.4 mW of 71.259 mW, clk_jd arrival 2.178 ns at slow, clock-pin slew 84.9 ps; DRC without the kit's extra rules and without density, the kit's SRAMs not checked inside (DRC and LVS).
+The own checks on the final database pass: the four-state reset check, the final floorplan check (no lane buffer outside its pocket, the farthest port register 49.7 um from its pin, the joints 3.36 um) and the scan shift through all eight chains (2,136 shift cycles, no mismatch).
+
+Not done in this run
+--------------------
+
+- The functional ECO revision: its ECO stage on r50's base was still running when this record was written, so it has no database, sign-off or baseline row; runs/signoff.csv still holds release 1.0's row for it, which its record check will not match.
+- The clock-tree check (make check-clock-tree) on the sign-off SPEF was started after the sign-off and its result is not recorded here.
+- The kit's extra DRC rules, the hand-off views and the `--release` run were not run.
+- No stage of r50 was repeated to check that it reproduces; the run used 8 threads to placement and 14 after, so make signoff at the default of 8 threads will not give these databases byte for byte.

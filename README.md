@@ -15,7 +15,23 @@ Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on the
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
 
-Run r50 lays out and signs off the mended RTL: `make signoff THREADS=8` of f3e35eb from an empty build folder, continued at dcd3668 (testbench and documents only) with `make final THREADS=14` from the clock tree on, then both revisions' sign-offs with `--record` and the own checks (runs/r50_status_crossing_layout.rst). It placed at -0.114 ns (ideal clocks), read -0.381 ns after the tree, -0.073 ns after repair and -0.067 ns at the global route with no overflow, and the detailed route ended with no violation in 2,746 s; its ECO stage, final stage and sign-offs had not ended when this was written, so main is not signed off. Run r49, the same flow on the RTL before the mend, was lost with its build folder before its route.
+Run r50 laid out the mended RTL and signed off its base revision: SIGNOFF PASS with 29 checks passed (`signoff run signoff/camrose_jd.toml --record`, which wrote the new baseline row of runs/signoff.csv), on a layout built by `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO revision on r50's base had not ended its ECO stage when this was written, so it is neither built nor signed off, and main as a whole (both revisions) is not signed off.
+
+| figure, base revision | release 1.0 (r45) | main, r50 |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (record written, not compared) |
+| setup at slow, func | +0.305 ns | +0.309 ns |
+| hold (worst corner) | +0.053 ns | +0.026 ns at fast |
+| power, workload at typical | 90.211 mW | 71.259 mW (clock network 16.4 mW) |
+| cell area | 1,936,590 um2 | 1,961,492 um2 (+1.3%) |
+| synthesized cells | 80,152 | 80,094 |
+| static IR drop, worst rail | 0.062% | 0.061% |
+| DRC, LVS, antennas, routing | clean | clean |
+| coverage, lines and branches | 99.17%, 98.07% | 99.33%, 98.27% |
+| mutants, all and control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (survivors 13, 23, 98, 99) |
+| bench runs together in the sign-off check | 32.3 s | 56.0 s beside the other checks at -j 12 (a note: over 40 s) |
+| clk_jd insertion at slow, flop skew | 2.337 ns, 0.309 ns | 2.178 ns (sign-off clock arrival); the command's skew figure 0.629 ns includes the output stage's 0.4 ns useful skew |
+| own checks | reset, tree, floorplan, scan shift pass | four-state reset, final floorplan (no lane buffer outside its pocket, port registers within 49.7 um) and scan shift through all eight chains (2,136 cycles) pass; the clock-tree check had not ended |
 
 The rest of this section is release 1.0's.
 
@@ -189,9 +205,9 @@ Status crossing at resets (58da164, dcd3668):
 - A slot that ended before a rst_jd_n may be reported DONE and ABORTED together (r50's RTL does so for a reset in the cycles before its end status reaches clk_ctl), as Camrose-JD interface allows; after such a reset SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined.
 - The two-code slot of sweep_status has its symbols' data unchecked, since the testbench does not predict it.
 
-Release 1.1, deferred (figures from r48c's sign-off, runs/r48_release_1_1_trial.rst, until r50's are in):
+Release 1.1, deferred (figures from r50's base sign-off, and from r48c's, runs/r48_release_1_1_trial.rst, where named):
 
-- Its goals are out of both sign-off configurations while it is deferred (f3e35eb): power at most 81.2 mW (r48c: 71.732 mW, met), cell area at most release 1.0's 1,936,590 um2 (r48c: 1,979,500 um2, 2.2% over), setup at least +0.146 ns at slow (r48c: -0.087 ns with release 1.0's ECO stage) and hold met. The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
+- Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r50's base reads: power at most 81.2 mW (71.259 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,961,492 um2, 1.3% over; r48c 2.2% over), setup at least +0.146 ns at slow (+0.309 ns, met) and hold met (+0.026 ns). The ECO revision's goals (area at most 1,937,100 um2) are not measured on r50. The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
 - rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points rest on 20,000 random cycles.
 - DRC: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um SRAM joints; the joints are 3.36 um since f27f0c9, and r50 is their first routed run.
 - Mutants: 28 of 30 caught and 18 of 20 in control at dcd3668, as on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet.
@@ -212,7 +228,7 @@ Release 1.0:
 - The lane buffers are moved into the pockets by a geometric step; since ce38a2f the floorplan check fails on any lane buffer outside its pocket (none in r45).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - Measured on r45 (runs/r45_floorplan_review.rst): FR2 answered (123 nets cross the north gap against 237 usable tracks), FR11 met (no net over 200 um beyond its pins' box), FR8 open (TopMetal1 13.13% against the kit's 25%, no fill made; the chip must fill it, doc/integration.rst), FR9 found 101 M1.b markers at each of the four abutting SRAM joints of release 1.0, which the sign-off drc check, blind inside the kit's SRAMs, passed; the flow places the pairs 0.96 um apart since ce38a2f, not yet checked on a routed database. FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
-- The testbench's runs take 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, under the 40 s asked for with 0.9 s of margin: the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). A more heavily loaded or slower machine can take the runs over 40 s. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
+- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, and 56.0 s in r50's full sign-off beside its other checks at -j 12, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). A more heavily loaded or slower machine can take the runs over 40 s. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
 - Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
