@@ -112,11 +112,11 @@ Base sign-off
 
 IR drop 0.061% (0.74 mV), clock power 16.4 mW of 71.259 mW, clk_jd arrival 2.178 ns at slow, clock-pin slew 84.9 ps; DRC without the kit's extra rules and without density, the kit's SRAMs not checked inside (DRC and LVS).
 The own checks on the final database pass: the four-state reset check, the final floorplan check (no lane buffer outside its pocket, the farthest port register 49.7 um from its pin, the joints 3.36 um) and the scan shift through all eight chains (2,136 shift cycles, no mismatch).
+The clock-tree check on the sign-off's slow SPEF passes: clk_jd reaches its flops at 2.080 to 2.742 ns (skew 0.661 ns, the output stage's 0.4 ns of useful skew included), the SRAMs lead the flops' mean by 0.549 to 0.663 ns, and clk_ctl reaches 1.014 ns.
 
 Not done in this run
 --------------------
 
 - The functional ECO revision: its ECO stage on r50's base was still running when this record was written, so it has no database, sign-off or baseline row; runs/signoff.csv still holds release 1.0's row for it, which its record check will not match.
-- The clock-tree check (make check-clock-tree) on the sign-off SPEF was started after the sign-off and its result is not recorded here.
 - The kit's extra DRC rules, the hand-off views and the `--release` run were not run.
 - No stage of r50 was repeated to check that it reproduces; the run used 8 threads to placement and 14 after, so make signoff at the default of 8 threads will not give these databases byte for byte.

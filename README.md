@@ -30,8 +30,8 @@ Run r50 laid out the mended RTL and signed off its base revision: SIGNOFF PASS w
 | coverage, lines and branches | 99.17%, 98.07% | 99.33%, 98.27% |
 | mutants, all and control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (survivors 13, 23, 98, 99) |
 | bench runs together in the sign-off check | 32.3 s | 56.0 s beside the other checks at -j 12 (a note: over 40 s) |
-| clk_jd insertion at slow, flop skew | 2.337 ns, 0.309 ns | 2.178 ns (sign-off clock arrival); the command's skew figure 0.629 ns includes the output stage's 0.4 ns useful skew |
-| own checks | reset, tree, floorplan, scan shift pass | four-state reset, final floorplan (no lane buffer outside its pocket, port registers within 49.7 um) and scan shift through all eight chains (2,136 cycles) pass; the clock-tree check had not ended |
+| clk_jd insertion at slow, flop skew (own check on the sign-off SPEF) | 2.337 ns, 0.309 ns | 2.742 ns, 0.661 ns (2.080 to 2.742 ns, the output stage's 0.4 ns useful skew included); SRAM lead 0.549 to 0.663 ns; clk_ctl 1.014 ns |
+| own checks | reset, tree, floorplan, scan shift pass | four-state reset, final floorplan (no lane buffer outside its pocket, port registers within 49.7 um) and scan shift through all eight chains (2,136 cycles) and the clock-tree check (insertion within 3.0 ns) pass |
 
 The rest of this section is release 1.0's.
 
