@@ -114,9 +114,22 @@ IR drop 0.061% (0.74 mV), clock power 16.4 mW of 71.259 mW, clk_jd arrival 2.178
 The own checks on the final database pass: the four-state reset check, the final floorplan check (no lane buffer outside its pocket, the farthest port register 49.7 um from its pin, the joints 3.36 um) and the scan shift through all eight chains (2,136 shift cycles, no mismatch).
 The clock-tree check on the sign-off's slow SPEF passes: clk_jd reaches its flops at 2.080 to 2.742 ns (skew 0.661 ns, the output stage's 0.4 ns of useful skew included), the SRAMs lead the flops' mean by 0.549 to 0.663 ns, and clk_ctl reaches 1.014 ns.
 
+Functional ECO stage
+--------------------
+
+`make eco-functional synth-eco THREADS=4` under nice, beside the base sign-off, on r50's final database:
+
+.. code-block:: text
+
+   eco: scratch route 1, wires spliced for 84 changed nets and 17 nets routed again beside them
+   eco: keep term slack at slow 3.052 ns before, 2.926 ns after
+   eco: 51 cells added (51 in the compare), 0 spares rewired, 0 resized, 0 moved, 0 removed, 101 nets rerouted, 0 of 3331 clock nets changed
+
+The stage is within its limits (at most 250 cells added or moved, no clock net changed, the keep term met), as on r45's base (50 cells, 120 nets, +2.025 ns).
+
 Not done in this run
 --------------------
 
-- The functional ECO revision: its ECO stage on r50's base was still running when this record was written, so it has no database, sign-off or baseline row; runs/signoff.csv still holds release 1.0's row for it, which its record check will not match.
+- The functional ECO revision's sign-off and own checks: its ECO stage and final stage ended on r50's base just before the session's landing time, and its sign-off was not started, so it has no sign-off or baseline row; runs/signoff.csv still holds release 1.0's row for it, which its record check will not match.
 - The kit's extra DRC rules, the hand-off views and the `--release` run were not run.
 - No stage of r50 was repeated to check that it reproduces; the run used 8 threads to placement and 14 after, so make signoff at the default of 8 threads will not give these databases byte for byte.

@@ -15,7 +15,7 @@ Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on the
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
 
-Run r50 laid out the mended RTL and signed off its base revision: SIGNOFF PASS with 29 checks passed (`signoff run signoff/camrose_jd.toml --record`, which wrote the new baseline row of runs/signoff.csv), on a layout built by `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO revision on r50's base had not ended its ECO stage when this was written, so it is neither built nor signed off, and main as a whole (both revisions) is not signed off.
+Run r50 laid out the mended RTL and signed off its base revision: SIGNOFF PASS with 29 checks passed (`signoff run signoff/camrose_jd.toml --record`, which wrote the new baseline row of runs/signoff.csv), on a layout built by `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO stage on r50's base added 51 cells, moved none, rerouted 101 nets and changed none of the 3,331 clock nets, with the keep term at +2.926 ns; the ECO revision's sign-off was not started, so main as a whole (both revisions) is not signed off.
 
 | figure, base revision | release 1.0 (r45) | main, r50 |
 |---|---|---|
