@@ -209,9 +209,9 @@ Release 1.1, deferred (figures from r50's base sign-off, and from r48c's, runs/r
 
 - Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r50's base reads: power at most 81.2 mW (71.259 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,961,492 um2, 1.3% over; r48c 2.2% over), setup at least +0.146 ns at slow (+0.309 ns, met) and hold met (+0.026 ns). The ECO revision's goals (area at most 1,937,100 um2) are not measured on r50. The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
 - rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points rest on 20,000 random cycles.
-- DRC: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um SRAM joints; the joints are 3.36 um since f27f0c9, and r50 is their first routed run.
+- DRC at the SRAM joints: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um joints; with the joints at 3.36 um (f27f0c9) r50's base sign-off drc check passes (3 of 3 items, without the kit's extra rules and density, the SRAMs not checked inside), so this is closed for the base; the ECO revision's drc has not run on r50.
 - Mutants: 28 of 30 caught and 18 of 20 in control at dcd3668, as on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet.
-- One lane buffer of r48c stood outside lane 0's pocket (place59573, 1.1 um above its top), which the floorplan check fails on.
+- Lane buffers: one of r48c's stood outside lane 0's pocket (place59573, 1.1 um above its top); r50's final floorplan check finds none outside either pocket (1,721 and 1,772 inside), so this is closed for r50.
 - No power breakdown of r48c or r50 is made, so the saving is not split among its causes.
 
 Release 1.0:
