@@ -14,17 +14,17 @@ camrose_jd,synth_cells,80094
 camrose_jd,timed_endpoints,58004
 camrose_jd,wire_length_um,8.38607e+06
 camrose_jd_eco,bench_slot_cycles,56712
-camrose_jd_eco,cell_area_um2,1.9371e+06
+camrose_jd_eco,cell_area_um2,1.96201e+06
 camrose_jd_eco,core_area_um2,5.15208e+06
 camrose_jd_eco,die_area_um2,5.25381e+06
-camrose_jd_eco,eco_cells_added_moved,50
-camrose_jd_eco,excepted_endpoints,2730
+camrose_jd_eco,eco_cells_added_moved,51
+camrose_jd_eco,excepted_endpoints,2736
 camrose_jd_eco,exceptions,16
-camrose_jd_eco,hold_slack_ns,0.05332
+camrose_jd_eco,hold_slack_ns,0.025593
 camrose_jd_eco,max_delays_ns,82.299
 camrose_jd_eco,period_ns,7.299
-camrose_jd_eco,power_mw,90.212
-camrose_jd_eco,setup_slack_ns,0.30509
-camrose_jd_eco,synth_cells,80218
-camrose_jd_eco,timed_endpoints,57946
-camrose_jd_eco,wire_length_um,8.44695e+06
+camrose_jd_eco,power_mw,71.2583
+camrose_jd_eco,setup_slack_ns,0.308691
+camrose_jd_eco,synth_cells,80292
+camrose_jd_eco,timed_endpoints,58004
+camrose_jd_eco,wire_length_um,8.38813e+06
