@@ -487,7 +487,7 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
    * - r50_status_crossing_layout
      - 58da164 RTL, f3e35eb to 28fcfdd flow
-     - make signoff from an empty build folder (8 threads to placement, 14 after), the base ECO stage mended three times (3b6c4a9, 9022ec0, 28fcfdd); base sign-off with --record: SIGNOFF PASS, 29 passed, power 71.259 mW; the functional ECO revision not finished
+     - make signoff from an empty build folder (8 threads to placement, 14 after), the base ECO stage mended three times (3b6c4a9, 9022ec0, 28fcfdd); base sign-off with --record: SIGNOFF PASS, 29 passed, power 71.259 mW; functional ECO on that base (51 cells, 0 moved, 101 nets, keep term +2.926 ns), its sign-off with --record: SIGNOFF PASS, 30 passed
      - -0.114 placed, -0.381 tree, -0.073 repair, -0.067 global route, +0.160 final stage; sign-off +0.309
      - -6.0 placed, -53.5 tree, -0.16 repair, -0.50 global route
      - +0.033 fast after repair, -0.014 fast at global route; sign-off +0.026 fast

@@ -127,9 +127,34 @@ Functional ECO stage
 
 The stage is within its limits (at most 250 cells added or moved, no clock net changed, the keep term met), as on r45's base (50 cells, 120 nets, +2.025 ns).
 
+Functional ECO revision's sign-off
+----------------------------------
+
+`signoff run signoff/camrose_jd_eco.toml -D build=build/camrose_jd_eco -D base=build/camrose_jd -D eco=build/eco -j 12 --out build/camrose_jd_eco/signoff --record` in a checkout of 28fcfdd, in the session after the stage, with nothing else running but the own checks below:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 83 s
+           note: the runs took 61 s in all; over 40 s makes gatesim and mutants slow
+   PASS  frozen       9 of 9 items passed, 899 s
+   PASS  lvs          11 of 11 items passed, 2524 s
+   PASS  drc          3 of 3 items passed, 2758 s
+   PASS  rtl          7 of 7 items passed, 2866 s
+           note: not a full proof: 236 of 43531 compare points rest on 20000 random cycles
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=80292 cell_area_um2=1.962e+06 power_mw=71.258 setup_slack_ns=0.30869
+            hold_slack_ns=0.025593 timed_endpoints=58004 excepted_endpoints=2736 eco_cells_added_moved=51
+   SIGNOFF PASS camrose_jd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check finds no change to ports, pins, pin order, outline, clock tree or the top layers, and the goals are 51 of 250 cells added or moved and 101 of 1,000 nets rerouted.
+Setup, hold and the clock arrivals equal the base's to the picosecond, since no path of the keep term is the worst and the tree is unchanged.
+The mutant survivors are the base's (13, 23, 98 and 99).
+The four-state reset check on the ECO revision's synthesized netlist and the scan shift through all eight chains of its final netlist (2,136 shift cycles, no mismatch) pass; they ran the recipes of `make check-reset-x-eco` and `make check-scan-shift` directly, so that make would not look at the ECO stage's inputs while the sign-off read its outputs.
+
 Not done in this run
 --------------------
 
-- The functional ECO revision's sign-off and own checks: its ECO stage and final stage ended on r50's base just before the session's landing time, and its sign-off was not started, so it has no sign-off or baseline row; runs/signoff.csv still holds release 1.0's row for it, which its record check will not match.
-- The kit's extra DRC rules, the hand-off views and the `--release` run were not run.
+- The kit's extra DRC rules and the hand-off views were not run on r50 when this record was written.
 - No stage of r50 was repeated to check that it reproduces; the run used 8 threads to placement and 14 after, so make signoff at the default of 8 threads will not give these databases byte for byte.
+- No single `make signoff` ran both revisions end to end: each sign-off was started by hand with `--record`.

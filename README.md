@@ -11,29 +11,104 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
-Release 1.0 (design and flow of 0729df0) is signed off in both revisions, on the machine that ran r43 to r45: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base), and again in r45, one `make signoff` from an empty build folder. A clean build of it on another machine ended SIGNOFF FAIL on the record check (see Release).
+Main is signed off in both revisions by run r50, on the design and flow of 28fcfdd (the later commits change records and documents only).
+The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r50's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv (28ae2cd and d2a6376), and the own checks pass on both.
+Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
 
-Run r50 laid out the mended RTL and signed off its base revision: SIGNOFF PASS with 29 checks passed (`signoff run signoff/camrose_jd.toml --record`, which wrote the new baseline row of runs/signoff.csv), on a layout built by `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO stage on r50's base added 51 cells, moved none, rerouted 101 nets and changed none of the 3,331 clock nets, with the keep term at +2.926 ns; the ECO revision's sign-off was not started, so main as a whole (both revisions) is not signed off.
+Run r50 laid out the mended RTL with `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO stage on r50's base added 51 cells, moved none, rerouted 101 nets and changed none of the 3,331 clock nets, with the keep term at +2.926 ns.
+Each revision's sign-off was run by hand with `--record`, because the baseline rows were release 1.0's and power and cell area move by design, so no single `make signoff` of main has yet run end to end.
 
-| figure, base revision | release 1.0 (r45) | main, r50 |
+| figure | release 1.0, base (r45) | main, base (r50) | main, functional ECO (r50) |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (record written, not compared) | SIGNOFF PASS, 30 passed (record written, not compared; frozen 9 of 9, goals 4 of 4) |
+| setup at slow, func | +0.305 ns | +0.309 ns | +0.309 ns |
+| hold (worst corner) | +0.053 ns | +0.026 ns at fast | +0.026 ns at fast |
+| power, workload at typical | 90.211 mW | 71.259 mW (clock network 16.4 mW) | 71.258 mW |
+| cell area | 1,936,590 um2 | 1,961,492 um2 (+1.3%) | 1,962,012 um2 |
+| synthesized cells | 80,152 | 80,094 | 80,292 |
+| static IR drop, worst rail | 0.062% | 0.061% | 0.061% |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| coverage, lines and branches | 99.17%, 98.07% | 99.33%, 98.27% | 99.33%, 98.27% |
+| mutants, all and control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (survivors 13, 23, 98, 99) | 28 of 30, 18 of 20 (the same survivors) |
+| bench runs together in the sign-off check | 32.3 s | 56.0 s beside the other checks at -j 12 (a note: over 40 s) | 60.7 s, the same way |
+| clk_jd insertion at slow, flop skew (own check on the sign-off SPEF) | 2.337 ns, 0.309 ns | 2.742 ns, 0.661 ns (2.080 to 2.742 ns, the output stage's 0.4 ns useful skew included); SRAM lead 0.549 to 0.663 ns; clk_ctl 1.014 ns | not run; the frozen check finds no change to the clock tree |
+| own checks | reset, tree, floorplan, scan shift pass | four-state reset, final floorplan (no lane buffer outside its pocket, port registers within 49.7 um), scan shift through all eight chains (2,136 cycles) and the clock-tree check pass | four-state reset and scan shift through all eight chains (2,136 cycles) pass |
+| functional ECO | 50 cells, 0 moved, 120 nets (r44) | | 51 cells, 0 moved, 101 nets, 0 of 3,331 clock nets changed, keep term +2.926 ns |
+
+The RTL was frozen at 32589c5; ten changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32, the clock gates of d21c31f and the status-crossing mend of 58da164). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r50 sign-off goals (bench_slot_cycles), both revisions | met |
+| testbench runs on RTL | all pass, under 40 s together | 12 of 12 runs pass; 56.0 s (base) and 60.7 s (ECO revision) of simulation in r50's sign-off bench checks beside the other checks at -j 12, and 39.1 s in an --only run at dcd3668 beside a flow run | r50 sign-off bench checks | runs pass; the 40 s not met |
+| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace (make bench, 12 of 12, at 58da164 and dcd3668, and the sign-off bench checks of r50) | met |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.114 ns, TNS -6.0 ns | r50 | met with the fitted RC |
+| setup, every mode and corner, routed | 0 | +0.309 ns at slow in func, worst the sequencer's phase[3] into tables_load | r50 sign-off slack checks (39 of 39 items), both revisions | met |
+| hold, recovery and removal, every mode and corner | 0 | hold +0.026 ns at fast (a write data bit of SOL0 from its port register), recovery +3.053 ns, removal +0.202 ns at fast | r50 sign-off slack checks | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items); worst slew 0.486 ns at slow against 0.595 ns (COR0's A_DIN[41]) | r50 sign-off electrical checks | met |
+| clock insertion delay | 3.0 ns | clk_jd 2.742 ns at slow, flops 2.080 to 2.742 ns (skew 0.661 ns with the output stage's 0.4 ns of useful skew), the SRAMs 0.549 to 0.663 ns ahead of the flops' mean by design; clk_ctl 1.014 ns | scripts/check_clock_tree.tcl on r50's base sign-off slow SPEF | met |
+| clock-pin slew at typical | 150 ps | 84.9 ps at worst, no pin over in either mode (16 items) | r50 sign-off clocks checks | met |
+| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,094 cells (ECO revision 80,292) | r50 sign-off size checks | planned size corrected to about 81,000 (r04) |
+| core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
+| global-route overflow | 0 | 0 | r50 | met |
+| detailed-route violations | 0 | 0 after the route stage (2,746 s at 14 threads) and after both ECO stages; 8.39 m of wire | r50 | met by the router |
+| routing check | clean | clean (6 of 6 items, 112,797 signal nets) | r50 sign-off routing checks | met |
+| antennas | clean | clean (1 of 1 items) | r50 sign-off antenna checks | met |
+| LVS | clean | clean (11 of 11 items, 326,721 instances; the kit's SRAMs are black boxes) | r50 sign-off lvs checks | met |
+| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); density not checked, the kit's SRAMs not checked inside | r50 sign-off drc checks | met without the extra rules |
+| static IR drop | 3% per rail | 0.061% (0.74 mV on VDD), 0.050% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r50 sign-off ir checks | met as the command measures it |
+| gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r50 sign-off gatesim checks | met |
+| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r50 sign-off equiv checks | met |
+| equivalence, RTL to routed netlist | proved | passes (7 of 7 items; 239 of 43,531 compare points, 236 in the ECO revision, rest on 20,000 random cycles; scan_en and test_mode at 0) | r50 sign-off rtl checks | passes, not a full proof on those points |
+| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r50 sign-off crossings checks | met |
+| coverage | 90% lines and branches | 99.33% and 98.27% | r50 sign-off coverage checks | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 13, 23, 98 and 99 | r50 sign-off mutants checks | met, survivors listed under Open items |
+| power, workload run at typical | reported | 71.26 mW (clock network 16.4 mW, SRAMs 4.5 mW) | r50 sign-off power checks | reported |
+| CI time | 20 minutes aimed at | 981 s in CI's run at the landing of cd377b3 | .ci/run | met |
+| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r50's databases | r50 | met |
+| functional ECO | proved and signed off | on r50's base: 51 cells added, 0 moved, 101 nets rerouted, 0 of 3,331 clock nets changed, keep term +2.926 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (51 of 250 cells, 101 of 1,000 nets) | r50 | met |
+
+Every row names the run that gave its figure; runs/README.rst lists every run with its record.
+
+### Acceptance
+
+| item | base revision | ECO revision |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (record written, not compared) |
-| setup at slow, func | +0.305 ns | +0.309 ns |
-| hold (worst corner) | +0.053 ns | +0.026 ns at fast |
-| power, workload at typical | 90.211 mW | 71.259 mW (clock network 16.4 mW) |
-| cell area | 1,936,590 um2 | 1,961,492 um2 (+1.3%) |
-| synthesized cells | 80,152 | 80,094 |
-| static IR drop, worst rail | 0.062% | 0.061% |
-| DRC, LVS, antennas, routing | clean | clean |
-| coverage, lines and branches | 99.17%, 98.07% | 99.33%, 98.27% |
-| mutants, all and control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (survivors 13, 23, 98, 99) |
-| bench runs together in the sign-off check | 32.3 s | 56.0 s beside the other checks at -j 12 (a note: over 40 s) |
-| clk_jd insertion at slow, flop skew (own check on the sign-off SPEF) | 2.337 ns, 0.309 ns | 2.742 ns, 0.661 ns (2.080 to 2.742 ns, the output stage's 0.4 ns useful skew included); SRAM lead 0.549 to 0.663 ns; clk_ctl 1.014 ns |
-| own checks | reset, tree, floorplan, scan shift pass | four-state reset, final floorplan (no lane buffer outside its pocket, port registers within 49.7 um) and scan shift through all eight chains (2,136 cycles) and the clock-tree check (insertion within 3.0 ns) pass |
+| database with GDS | final.odb and final.gds of r50; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r50's functional ECO; not committed |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; not yet built for r50 (built and read back for release 1.0's r43) | `make handoff BUILD_DIR=build/camrose_jd_eco`; not yet built for r50 (built for r44) |
+| every target met | yes, SIGNOFF PASS (r50); the kit's extra DRC rules not run on r50 | yes, SIGNOFF PASS (r50); the kit's extra DRC rules not run on r50 |
+| cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
+| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r50) |
+| signed off again | SIGNOFF PASS (r50, --record run) | SIGNOFF PASS (r50, --record run) |
 
-The rest of this section is release 1.0's.
+## Release
+
+Release 1.0 is made, with both revisions signed off. Its design and flow are those of commit 0729df0, and run r45 built it at be85e51, whose later commits add records and documents only. After the release, the two ECO stages stop with an error on an antenna violation that their repair rounds leave, where they had ended on check_antennas without failing; r45's ECO stages left none (their antenna reports are empty), so the guards change none of release 1.0's results, but the release runs did not run them.
+
+| revision | run | sign-off | release bars |
+|---|---|---|---|
+| base | r43: `make signoff` from an empty build folder at d4d59b8 (sign-off at a434eab) | SIGNOFF PASS, 29 passed, --record run at 6de49ec | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed (6de49ec) |
+| functional ECO | r44: `make signoff-eco` of 0729df0 in r43's build folder, which redid only the ECO stages | SIGNOFF PASS, 30 passed, --record run | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed, the record check among them |
+| base | r45: `make signoff THREADS=8` of be85e51 from an empty build folder | SIGNOFF PASS, 30 passed, the record check against r43's row among them | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed |
+| functional ECO | r45, the same `make signoff`, on r45's base | SIGNOFF PASS, 31 passed, the record check against r44's row among them | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed |
+
+The two runs make up one `make signoff` of the flow at 0729df0 continued from kept stages: every base stage's input hash in r43's build folder is unchanged at 0729df0, whose flow differs from d4d59b8 only in the functional ECO stage (flow/eco_functional.tcl, flow/eco_scratch_route.tcl, flow/eco_patches.tcl) and in flow/handoff.mk, so make redid the ECO stage, its final stage and the ECO revision's synthesis, and nothing of the base.
+Run r45 is the single `make signoff` of the release commit (be85e51) from an empty build folder: it built the base's final GDS in 4,313 s at 8 threads, signed off both revisions, and reproduced r43's and r44's netlists and DEF byte for byte (GDS equal outside the time stamps, scripts/compare_gds.py). Its ECO revision's sign-off was ended by a session stop once and ran again from the kept stages; no stage ran twice.
+The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and on the ECO revision's (r44: no marker, 3,940 s), where a first run of them had been ended by the out-of-memory killer.
+A clean build of release 1.0 on another machine of this kind ended SIGNOFF FAIL on the record check in both revisions.
+That run, `make signoff THREADS=8` of 2ee4ab8 from a fresh clone with an empty build folder, took 5 h 21 min on the slower machine (place 939 s, route 4,200 s, eco 2,803 s, the base's sign-off about 57 min).
+Its databases carry r45's sha256 up to 8_cts.odb and differ from 9_repair.odb on, where its repair stage's optimize_mirroring flipped one flop (u_core.u_sequencer.g_previous[2].stored[11]) the other way; the same stage does so here in 2 of 13 runs on r45's 8_cts.odb.
+Before its ECO stage setup read +0.160 ns (r43 +0.103 ns); its ECO stage added 421 cells, rerouted 1,091 nets and changed 20 of 3,183 clock nets, and its final stage read +0.186 ns, hold +0.197 ns at slow and +0.045 ns at fast.
+Its base sign-off ended SIGNOFF FAIL with 29 checks passed and only the record failing, on excepted_endpoints 2,728 against 2,730, with timed_endpoints 57,945 against 57,946, setup +0.330 ns, hold +0.055 ns, power 90.218 mW and the four-state reset check passing.
+Its functional ECO added 50 cells, moved none, rerouted 117 nets and changed none of the clock nets (keep term +2.010 ns), and the ECO revision's sign-off ended SIGNOFF FAIL with 30 passed on the same record item; its reset and scan-shift checks passed.
+The two endpoints are one antenna diode fewer on a reset net (6 against r45's 7), whose pin both of the shift mode's reset exceptions count, and the diodes follow the routed wires.
+Run r47 reproduced that build byte for byte, final netlist and DEF included, from the other repair outcome here, and the sign-off exceptions check on it reads 2,728 (runs/r47_repair_stage_repeatability.rst).
+Release 1.0 is therefore signed off on r45's machine only. Since ce38a2f the flow runs optimize_mirroring in a session of its own, and every tool with only the flow's variables.
+Every item still open is listed under Open items, with its figure and cause.
+
+### Release 1.0's sign-off runs
 
 Both revisions are signed off: SIGNOFF PASS on run r43's database (base revision) and on run r44's (functional ECO revision on r43's base).
 Run r43, one `make signoff` from an empty build folder at commit d4d59b8 (sign-off at a434eab, whose flow inputs are the same), ends SIGNOFF OPEN with 29 checks passed and only the record open, since runs/signoff.csv has no baseline row yet (runs/r43_sequencer_read_ahead_signoff.rst, layout picture runs/r43_final.png).
@@ -61,7 +136,7 @@ Since run r36e (SIGNOFF OPEN at -1.352 ns of setup with 2 slew and 3 capacitance
 - The sequencer registers its load and pair steps' read lanes and factor addresses a cycle ahead from the step's own registers, and decodes the last symbol's acceptance after the phase case (h32-sequencer, merged as d4d59b8, runs/h32_sequencer_read_ahead.rst), with every read, write and symbol in the same cycle (bench 12 of 12 with the golden trace and assertions on): r43 placed at -0.087 ns and globally routed at -0.137 ns, against r42's -0.465 and -0.559 ns.
 - The functional ECO stage routes its changed nets in a scratch session in which every clock net is held as special wiring, patches included, with every other net's guides, and splices the new wiring back; its new cells are legalized away from clock wires over their pins (d420cc7, 0729df0, run r44 and its trials r44a to r44e). r42b's and r43's first ECO revisions had failed routing and lvs on Metal2 shorts at FIXED clock wires.
 
-The RTL was frozen at 32589c5; eight changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
+Release 1.0's targets, with r43's figures:
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -93,44 +168,6 @@ The RTL was frozen at 32589c5; eight changes have followed the freeze, each with
 | CI time | 20 minutes aimed at | 711 s on a clean clone here with an empty HOME at commit f27f0c9, beside a sign-off and a flow run (499 s at b30f9e8 with no other run beside it) | .ci/run | met on this machine |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, baseline row written (--record run on r43's database); make signoff's own run: SIGNOFF OPEN with only the record open, before the row existed; r45, one make signoff of the release commit from an empty build folder: SIGNOFF PASS with 30 passed (31 on the ECO revision), the record check among them, and --release SIGNOFF PASS on each | r43, r45 | met |
 | functional ECO | proved and signed off | on r43's base: 50 new cells and one spare gate, 0 moved, 120 nets rerouted, 0 of 3,183 clock nets changed, keep term +2.025 ns; sign-off SIGNOFF OPEN with 30 passed and only the record open (frozen 9 of 9, equiv, rtl, routing, lvs, drc among them), then SIGNOFF PASS with 30 passed in the --record run, which wrote the baseline row; r42b's and r43's first ECO revisions failed routing and lvs on Metal2 shorts at FIXED clock wires | r44 | met |
-
-Every row names the run that gave its figure; runs/README.rst lists every run with its record.
-
-### Acceptance
-
-| item | base revision | ECO revision |
-|---|---|---|
-| database with GDS | final.odb and final.gds from `make signoff` (r43); not committed | final.odb and final.gds from `make signoff-eco` (r44); not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built and read back for r43 (174 LEF pins, 183 Liberty pins a corner, 114,174 cells) | built and read back for r44 with `make handoff BUILD_DIR=build/camrose_jd_eco` (the same abstract, 114,224 cells) |
-| every target met | yes, SIGNOFF PASS (r43), with the kit's extra DRC rules clean as well | yes, SIGNOFF PASS (r44), with the kit's extra DRC rules clean as well |
-| cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
-| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r44) |
-| signed off again | SIGNOFF PASS (r43, --record run) | SIGNOFF PASS (r44, --record run) |
-
-## Release
-
-Release 1.0 is made, with both revisions signed off. Its design and flow are those of commit 0729df0, and run r45 built it at be85e51, whose later commits add records and documents only. After the release, the two ECO stages stop with an error on an antenna violation that their repair rounds leave, where they had ended on check_antennas without failing; r45's ECO stages left none (their antenna reports are empty), so the guards change none of release 1.0's results, but the release runs did not run them.
-
-| revision | run | sign-off | release bars |
-|---|---|---|---|
-| base | r43: `make signoff` from an empty build folder at d4d59b8 (sign-off at a434eab) | SIGNOFF PASS, 29 passed, --record run at 6de49ec | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed (6de49ec) |
-| functional ECO | r44: `make signoff-eco` of 0729df0 in r43's build folder, which redid only the ECO stages | SIGNOFF PASS, 30 passed, --record run | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed, the record check among them |
-| base | r45: `make signoff THREADS=8` of be85e51 from an empty build folder | SIGNOFF PASS, 30 passed, the record check against r43's row among them | `signoff run signoff/camrose_jd.toml --release`: SIGNOFF PASS, 30 passed |
-| functional ECO | r45, the same `make signoff`, on r45's base | SIGNOFF PASS, 31 passed, the record check against r44's row among them | `signoff run signoff/camrose_jd_eco.toml --release`: SIGNOFF PASS, 31 passed |
-
-The two runs make up one `make signoff` of the flow at 0729df0 continued from kept stages: every base stage's input hash in r43's build folder is unchanged at 0729df0, whose flow differs from d4d59b8 only in the functional ECO stage (flow/eco_functional.tcl, flow/eco_scratch_route.tcl, flow/eco_patches.tcl) and in flow/handoff.mk, so make redid the ECO stage, its final stage and the ECO revision's synthesis, and nothing of the base.
-Run r45 is the single `make signoff` of the release commit (be85e51) from an empty build folder: it built the base's final GDS in 4,313 s at 8 threads, signed off both revisions, and reproduced r43's and r44's netlists and DEF byte for byte (GDS equal outside the time stamps, scripts/compare_gds.py). Its ECO revision's sign-off was ended by a session stop once and ran again from the kept stages; no stage ran twice.
-The kit's extra DRC rules pass on the base revision's GDS (862 rules, no marker) and on the ECO revision's (r44: no marker, 3,940 s), where a first run of them had been ended by the out-of-memory killer.
-A clean build of release 1.0 on another machine of this kind ended SIGNOFF FAIL on the record check in both revisions.
-That run, `make signoff THREADS=8` of 2ee4ab8 from a fresh clone with an empty build folder, took 5 h 21 min on the slower machine (place 939 s, route 4,200 s, eco 2,803 s, the base's sign-off about 57 min).
-Its databases carry r45's sha256 up to 8_cts.odb and differ from 9_repair.odb on, where its repair stage's optimize_mirroring flipped one flop (u_core.u_sequencer.g_previous[2].stored[11]) the other way; the same stage does so here in 2 of 13 runs on r45's 8_cts.odb.
-Before its ECO stage setup read +0.160 ns (r43 +0.103 ns); its ECO stage added 421 cells, rerouted 1,091 nets and changed 20 of 3,183 clock nets, and its final stage read +0.186 ns, hold +0.197 ns at slow and +0.045 ns at fast.
-Its base sign-off ended SIGNOFF FAIL with 29 checks passed and only the record failing, on excepted_endpoints 2,728 against 2,730, with timed_endpoints 57,945 against 57,946, setup +0.330 ns, hold +0.055 ns, power 90.218 mW and the four-state reset check passing.
-Its functional ECO added 50 cells, moved none, rerouted 117 nets and changed none of the clock nets (keep term +2.010 ns), and the ECO revision's sign-off ended SIGNOFF FAIL with 30 passed on the same record item; its reset and scan-shift checks passed.
-The two endpoints are one antenna diode fewer on a reset net (6 against r45's 7), whose pin both of the shift mode's reset exceptions count, and the diodes follow the routed wires.
-Run r47 reproduced that build byte for byte, final netlist and DEF included, from the other repair outcome here, and the sign-off exceptions check on it reads 2,728 (runs/r47_repair_stage_repeatability.rst).
-Release 1.0 is therefore signed off on r45's machine only. Since ce38a2f the flow runs optimize_mirroring in a session of its own, and every tool with only the flow's variables.
-Every item still open is listed under Open items, with its figure and cause.
 
 ## Building and testing
 
@@ -207,9 +244,9 @@ Status crossing at resets (58da164, dcd3668):
 
 Release 1.1, deferred (figures from r50's base sign-off, and from r48c's, runs/r48_release_1_1_trial.rst, where named):
 
-- Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r50's base reads: power at most 81.2 mW (71.259 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,961,492 um2, 1.3% over; r48c 2.2% over), setup at least +0.146 ns at slow (+0.309 ns, met) and hold met (+0.026 ns). The ECO revision's goals (area at most 1,937,100 um2) are not measured on r50. The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
+- Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r50's base reads: power at most 81.2 mW (71.259 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,961,492 um2, 1.3% over; r48c 2.2% over), setup at least +0.146 ns at slow (+0.309 ns, met) and hold met (+0.026 ns). The ECO revision's area goal (at most 1,937,100 um2) is missed the same way (1,962,012 um2 in r50's ECO sign-off). The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
 - rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points rest on 20,000 random cycles.
-- DRC at the SRAM joints: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um joints; with the joints at 3.36 um (f27f0c9) r50's base sign-off drc check passes (3 of 3 items, without the kit's extra rules and density, the SRAMs not checked inside), so this is closed for the base; the ECO revision's drc has not run on r50.
+- DRC at the SRAM joints: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um joints; with the joints at 3.36 um (f27f0c9) r50's base sign-off drc check passes (3 of 3 items, without the kit's extra rules and density, the SRAMs not checked inside), and so does the ECO revision's, so this is closed.
 - Mutants: 28 of 30 caught and 18 of 20 in control at dcd3668, as on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet.
 - Lane buffers: one of r48c's stood outside lane 0's pocket (place59573, 1.1 um above its top); r50's final floorplan check finds none outside either pocket (1,721 and 1,772 inside), so this is closed for r50.
 - No power breakdown of r48c or r50 is made, so the saving is not split among its causes.
@@ -217,18 +254,18 @@ Release 1.1, deferred (figures from r50's base sign-off, and from r48c's, runs/r
 Release 1.0:
 
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
-- The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since 344958e). Since 9022ec0 a clock net that the detailed route leaves over the antenna ratio gets its diode and is routed again in the scratch session, and is reported as a changed clock net: in r50, clk_jd_tree_3_2212_out (Metal4 ratio 214.30 at a pad buffer's input). Since 3b6c4a9 new cells with a pin under a clock wire get up to eight rounds of legalization, where r50's 90 hold buffers needed four. On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. The stage has not yet run in a make signoff: r48c used release 1.0's stage and changed 54 of 3,252 clock nets.
+- The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since 344958e). Since 9022ec0 a clock net that the detailed route leaves over the antenna ratio gets its diode and is routed again in the scratch session, and is reported as a changed clock net: in r50, clk_jd_tree_3_2212_out (Metal4 ratio 214.30 at a pad buffer's input). Since 3b6c4a9 new cells with a pin under a clock wire get up to eight rounds of legalization, where r50's 90 hold buffers needed four. On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. It ran in r50's `make final` (567 cells added, 1,356 nets rerouted, 1 of 3,331 clock nets changed, that net being the antenna diode's); r48c had used release 1.0's stage and changed 54 of 3,252 clock nets.
 - Power recovery in that stage (a sizing loop that keeps 0.3 ns of setup through every downsized cell, skips every cell with a pin on a clock net and every cell that the repairs added) is off: on r45's routed database 1,125 downsized buffers (18,846 um2) left setup at -0.176 ns after the route, since the downsized cells' nets were routed again longer than the extraction that the tries read. Only the removal of buffers without a load runs.
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, and both ECO stages now stop on one that their repair leaves (after release 1.0). The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
-- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either.
+- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either. They have not run on r50's GDS of either revision.
 - Clock tree: the flops spread 0.309 ns on r43's sign-off SPEF (2.029 to 2.337 ns) against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
 - The lane buffers are moved into the pockets by a geometric step; since ce38a2f the floorplan check fails on any lane buffer outside its pocket (none in r45).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - Measured on r45 (runs/r45_floorplan_review.rst): FR2 answered (123 nets cross the north gap against 237 usable tracks), FR11 met (no net over 200 um beyond its pins' box), FR8 open (TopMetal1 13.13% against the kit's 25%, no fill made; the chip must fill it, doc/integration.rst), FR9 found 101 M1.b markers at each of the four abutting SRAM joints of release 1.0, which the sign-off drc check, blind inside the kit's SRAMs, passed; the flow places the pairs 0.96 um apart since ce38a2f, not yet checked on a routed database. FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
-- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, and 56.0 s in r50's full sign-off beside its other checks at -j 12, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). A more heavily loaded or slower machine can take the runs over 40 s. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
+- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, and 56.0 s and 60.7 s in r50's two full sign-offs beside their other checks at -j 12, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). A more heavily loaded or slower machine can take the runs over 40 s. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
 - Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
