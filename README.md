@@ -77,7 +77,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 | item | base revision | ECO revision |
 |---|---|---|
 | database with GDS | final.odb and final.gds of r50; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r50's functional ECO; not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; not yet built for r50 (built and read back for release 1.0's r43) | `make handoff BUILD_DIR=build/camrose_jd_eco`; not yet built for r50 (built for r44) |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r50 in 564 s and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 112,421 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r50 (the same abstract, byte for byte, and 112,472 cells) |
 | every target met | yes, SIGNOFF PASS (r50); the kit's extra DRC rules not run on r50 | yes, SIGNOFF PASS (r50); the kit's extra DRC rules not run on r50 |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r50) |
