@@ -152,6 +152,26 @@ Setup, hold and the clock arrivals equal the base's to the picosecond, since no 
 The mutant survivors are the base's (13, 23, 98 and 99).
 The four-state reset check on the ECO revision's synthesized netlist and the scan shift through all eight chains of its final netlist (2,136 shift cycles, no mismatch) pass; they ran the recipes of `make check-reset-x-eco` and `make check-scan-shift` directly, so that make would not look at the ECO stage's inputs while the sign-off read its outputs.
 
+Release bars
+------------
+
+`signoff run ... --release` on each revision's database, with the rows of the `--record` runs committed (d2a6376), each into a folder of its own (--out), the base first:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 68 s
+           note: the runs took 51 s in all; over 40 s makes gatesim and mutants slow
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS camrose_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  bench        16 of 16 items passed, 80 s
+           note: the runs took 60 s in all; over 40 s makes gatesim and mutants slow
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS camrose_jd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Both give the figures of their `--record` runs, so the record check compares each database with itself and shows only that the sign-off repeats.
+Memory peaked at about 21 GB in the base's run.
+
 Hand-off views
 --------------
 

@@ -13,6 +13,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 Main is signed off in both revisions by run r50, on the design and flow of 28fcfdd (the later commits change records and documents only).
 The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r50's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv (28ae2cd and d2a6376), and the own checks pass on both.
+`signoff run ... --release` on the same databases then gives SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against those rows among them (16 of 16 and 17 of 17 items).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
@@ -67,7 +68,7 @@ The RTL was frozen at 32589c5; ten changes have followed the freeze, each with a
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 13, 23, 98 and 99 | r50 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 71.26 mW (clock network 16.4 mW, SRAMs 4.5 mW) | r50 sign-off power checks | reported |
 | CI time | 20 minutes aimed at | 981 s in CI's run at the landing of cd377b3 | .ci/run | met |
-| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r50's databases | r50 | met |
+| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r50's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r50 | met |
 | functional ECO | proved and signed off | on r50's base: 51 cells added, 0 moved, 101 nets rerouted, 0 of 3,331 clock nets changed, keep term +2.926 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (51 of 250 cells, 101 of 1,000 nets) | r50 | met |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
@@ -81,7 +82,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 | every target met | yes, SIGNOFF PASS (r50); the kit's extra DRC rules not run on r50 | yes, SIGNOFF PASS (r50); the kit's extra DRC rules not run on r50 |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r50) |
-| signed off again | SIGNOFF PASS (r50, --record run) | SIGNOFF PASS (r50, --record run) |
+| signed off again | SIGNOFF PASS (r50, --record run, then --release with 30 passed) | SIGNOFF PASS (r50, --record run, then --release with 31 passed) |
 
 ## Release
 
