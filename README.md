@@ -67,7 +67,7 @@ The RTL was frozen at 32589c5; ten changes have followed the freeze, each with a
 | coverage | 90% lines and branches | 99.33% and 98.27% | r50 sign-off coverage checks | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 13, 23, 98 and 99 | r50 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 71.26 mW (clock network 16.4 mW, SRAMs 4.5 mW) | r50 sign-off power checks | reported |
-| CI time | 20 minutes aimed at | 981 s in CI's run at the landing of cd377b3 | .ci/run | met |
+| CI time | 20 minutes aimed at | 1,134 s on a clean clone here with an empty HOME at 4dc85f7, beside the kit's extra DRC rules at -j 4; 981 s in CI's run at the landing of cd377b3 | .ci/run | met, with 66 s to spare |
 | sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r50's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r50 | met |
 | functional ECO | proved and signed off | on r50's base: 51 cells added, 0 moved, 101 nets rerouted, 0 of 3,331 clock nets changed, keep term +2.926 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (51 of 250 cells, 101 of 1,000 nets) | r50 | met |
 
@@ -179,7 +179,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 711 s at commit f27f0c9, which carries every flow change since release 1.0, beside a sign-off and a flow run (499 s at b30f9e8 with no other run beside it).
+On a clean clone here with an empty HOME it passed in 1,134 s at commit 4dc85f7, beside a DRC run of four KLayout processes; its bench check took 60 s of simulation there, and mutants 522 s.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
