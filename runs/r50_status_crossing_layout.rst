@@ -188,6 +188,18 @@ Hand-off views
 
 Each revision took about 570 s, and the two abstracts are byte-identical.
 
+The kit's extra DRC rules
+-------------------------
+
+The recipe of `make signoff-extra-rules`, run by hand on each revision's final GDS (a run-time copy of the configuration with extra_rules = true, `signoff run ... --only drc -j 4` into a folder of its own), since make would first look at every flow stage's inputs:
+
+.. code-block:: text
+
+   base:  PASS  drc  3 of 3 items passed, 9962 s   (ran 862 KLayout rules, no marker)
+
+The base's run took 9,962 s, against 3,818 s for r43's GDS on the earlier machine; its longest part (the deck's front-end well, active and poly rules) ran for about 2.5 h in one KLayout process.
+The ECO revision's run was started beside it at 12:04, once the base's memory use (17 GB) left room, and had not ended at this record's last commit.
+
 Not done in this run
 --------------------
 
