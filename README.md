@@ -11,15 +11,15 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
-Main is signed off in both revisions by run r50, on the design and flow of 28fcfdd (the later commits change records and documents only).
-The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r50's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv (28ae2cd and d2a6376), and the own checks pass on both.
+Main's layout, run r50 on the design and flow of 28fcfdd (the later commits change records and documents only), gives SIGNOFF PASS in both revisions, and the own checks pass on both.
+The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r50's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv (28ae2cd and d2a6376).
 `signoff run ... --release` on the same databases then gives SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against those rows among them (16 of 16 and 17 of 17 items).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
 
 Run r50 laid out the mended RTL with `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO stage on r50's base added 51 cells, moved none, rerouted 101 nets and changed none of the 3,331 clock nets, with the keep term at +2.926 ns.
-Each revision's sign-off was run by hand with `--record`, because the baseline rows were release 1.0's and power and cell area move by design, so no single `make signoff` of main has yet run end to end.
+Each revision's sign-off was run by hand with `--record`, because the baseline rows were release 1.0's and power and cell area move by design, so no single `make signoff` of main has yet run end to end; one such run from an empty build folder, which the statement of work asks for, is still to be made (about 5 h here).
 
 | figure | release 1.0, base (r45) | main, base (r50) | main, functional ECO (r50) |
 |---|---|---|---|
