@@ -3,6 +3,7 @@ Camrose-JD integration notes
 
 Camrose-JD is delivered as one hard block, camrose_jd, with its own power grid up to TopMetal1 and its own clock trees.
 Two revisions are delivered, the base revision and the ECO revision, with the same outline, pins and clock tree.
+The figures in these notes are release 1.0's (runs r43 to r45). The later layout of run r50, with the same outline and ports, changes the timing, clock insertion and power figures (clk_jd insertion up to 2.742 ns at slow, 71.3 mW at typical), and these notes have not yet been brought to it.
 The die is 2,889.60 x 1,818.18 um and the core 2,869.44 x 1,795.50 um, with its lower left corner at (10.08, 11.34) um.
 The outline is fixed from RTL freeze on.
 The ports and registers are specified in Camrose-JD interface, and the plan of the block in Camrose-JD specification.
