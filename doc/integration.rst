@@ -3,7 +3,7 @@ Camrose-JD integration notes
 
 Camrose-JD is delivered as one hard block, camrose_jd, with its own power grid up to TopMetal1 and its own clock trees.
 Two revisions are delivered, the base revision and the ECO revision, with the same outline, pins and clock tree.
-The figures in these notes are release 1.0's (runs r43 to r45). The later layout of run r50, with the same outline and ports, changes the timing, clock insertion and power figures (clk_jd insertion up to 2.742 ns at slow, 71.3 mW at typical), and these notes have not yet been brought to it.
+Each figure names the run that measured it: run r50 is the current layout, and figures from runs r43 to r45 (release 1.0) are those not yet measured on r50.
 The die is 2,889.60 x 1,818.18 um and the core 2,869.44 x 1,795.50 um, with its lower left corner at (10.08, 11.34) um.
 The outline is fixed from RTL freeze on.
 The ports and registers are specified in Camrose-JD interface, and the plan of the block in Camrose-JD specification.
@@ -129,9 +129,9 @@ They are bounded to one clk_jd period (7.299 ns) from the pin to the synchronize
 
 The Liberty models give the same ports against the clock pin, with the block's insertion delay included, so a chip that times the block by its model with propagated clocks sees the budgets directly.
 With ideal clocks OpenSTA takes the models' clock-tree arcs off every arc (its macro clock tree delay), so the figures no longer count from the clock pin.
-The table gives the worst figure of each port group in the models of run r43, with 10 fF on every output and each clock propagated from its clock pin with no latency before it.
+The table gives the worst figure of each port group in the models of run r50 (base revision), with 10 fF on every output and each clock propagated from its clock pin with no latency before it.
 It was made by scripts/model_port_timing.tcl, one corner for each OpenSTA session.
-Each output pin of a model carries the load of its net inside the block as its capacitance (up to 197 fF, on bb_addr[9] at slow), and the delay tables are indexed by the total load with that capacitance included, so a table entry read at 10 fF alone is up to 0.44 ns short.
+Each output pin of a model carries the load of its net inside the block as its capacitance (in r43's models up to 197 fF, on bb_addr[9] at slow, before the port registers were moved to their pins), and the delay tables are indexed by the total load with that capacitance included, so a table entry read at 10 fF alone is up to 0.44 ns short.
 The figures change with every routed database.
 
 .. list-table::
@@ -145,41 +145,41 @@ The figures change with every routed database.
      - hold, slow (ns)
      - hold, fast (ns)
    * - bb_addr, bb_rd
-     - 3.332
-     - 1.294
+     - 2.939
+     - 1.207
      -
      -
      -
    * - bb_rdata
      -
      -
-     - -0.864
-     - 1.192
-     - 0.551
+     - -0.919
+     - 1.278
+     - 0.596
    * - sym_valid, sym_data, sym_code, sym_last
-     - 3.130
-     - 1.095
+     - 3.076
+     - 1.195
      -
      -
      -
    * - sym_ready
      -
      -
-     - 0.909
-     - 1.194
-     - 0.592
+     - 0.617
+     - 1.236
+     - 0.617
    * - reg_ack, reg_rdata, reg_irq
-     - 1.932
-     - 0.570
+     - 1.914
+     - 0.590
      -
      -
      -
    * - reg_req, reg_we, reg_addr, reg_wdata
      -
      -
-     - 3.656
-     - 0.450
-     - 0.198
+     - 3.029
+     - 0.453
+     - 0.201
 
 Clocks and resets
 -----------------
@@ -195,17 +195,17 @@ In shift mode both clock ports take the 20 MHz shift clock.
      - pin (um)
      - period
      - uncertainty, setup and hold
-     - insertion delay, r43, slow
+     - insertion delay, r50, slow
    * - clk_jd
      - south edge, x = 1,229.76
      - 7.299 ns (137 MHz)
      - 0.22 ns, 0.05 ns
-     - 1.390 to 2.337 ns, mean 2.196 ns
+     - 1.464 to 2.742 ns, mean 2.309 ns
    * - clk_ctl
      - north edge, x = 1,225.92
      - 15.384 ns (65 MHz)
      - 0.462 ns, 0.05 ns
-     - 0.788 to 0.987 ns, mean 0.929 ns
+     - 0.763 to 1.014 ns, mean 0.934 ns
    * - shift clock
      - both clock pins
      - 50 ns (20 MHz)
@@ -213,7 +213,7 @@ In shift mode both clock ports take the 20 MHz shift clock.
      -
 
 Each clock has one tree inside the block, with an insertion delay of at most 3.0 ns.
-In run r43 the clk_jd flops are clocked between 2.029 and 2.337 ns, and the SRAMs, which give the lower end of the range, 0.52 to 0.63 ns ahead of the flops' mean.
+In run r50 the clk_jd flops are clocked between 2.080 and 2.742 ns, the latest being the output stage's entry registers, which are clocked 0.4 ns late by design, and the SRAMs, which give the lower end of the range, 0.549 to 0.663 ns ahead of the flops' mean.
 The figures were measured by scripts/check_clock_tree.tcl on the sign-off SPEF.
 
 rst_jd_n and rst_ctl_n are asynchronous and active low, and each is released through a two-flop synchronizer in its own domain.
@@ -235,7 +235,7 @@ The three straps in the pin gaps (x = 1,223.08, 1,253.08 and 1,283.08 um) reach 
 The chip's grid on TopMetal2 must connect to every strap, through TopVia2 at each crossing.
 
 The static IR drop is at most 3% of the supply on each rail, measured from the block's TopMetal1 pins to every cell.
-In run r43 the sign-off command measured 0.062% (0.74 mV) on the worst rail, VDD, and 0.040% on VSS, at the workload's power of 90.2 mW at typical (about 75 mA at 1.20 V), of which 22.7 mW is clock power.
+In run r50 the sign-off command measured 0.061% (0.74 mV) on the worst rail, VDD, and 0.050% on VSS, at the workload's power of 71.3 mW at typical (about 59 mA at 1.20 V), of which 16.4 mW is clock power.
 That figure assumes a feed at every TopMetal1 pin shape, with no package or pad model, so a chip grid that joins the straps at fewer points adds to it.
 The drops of the levels add, so the chip's own grid up to the straps gets the chip's total allowance less the block's 3%.
 
@@ -254,27 +254,27 @@ The chains are balanced within each clock domain, and no chain crosses domains.
      - scan input
      - scan output
      - domain
-     - flops, r43
-   * - 0
-     - scan_in[0]
-     - scan_out[0]
-     - clk_jd
-     - 1,878
-   * - 1 and 2
-     - scan_in[1], scan_in[2]
-     - scan_out[1], scan_out[2]
+     - flops, r50
+   * - 0 and 1
+     - scan_in[0], scan_in[1]
+     - scan_out[0], scan_out[1]
      - clk_jd
      - 1,879 each
-   * - 3
-     - scan_in[3]
-     - scan_out[3]
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
      - clk_jd
-     - 1,878
-   * - 4 to 6
-     - scan_in[4] to scan_in[6]
-     - scan_out[4] to scan_out[6]
+     - 1,880
+   * - 3 and 5
+     - scan_in[3], scan_in[5]
+     - scan_out[3], scan_out[5]
      - clk_jd
      - 1,879 each
+   * - 4 and 6
+     - scan_in[4], scan_in[6]
+     - scan_out[4], scan_out[6]
+     - clk_jd
+     - 1,880 each
    * - 7
      - scan_in[7]
      - scan_out[7]
@@ -284,7 +284,12 @@ The chains are balanced within each clock domain, and no chain crosses domains.
 Revisions
 ---------
 
-The base revision of run r43 is signed off.
+The base revision of run r50 gives SIGNOFF PASS with 29 checks passed in its --record run, which wrote the block's baseline row into runs/signoff.csv, and with 30 passed in the --release run.
+Setup is met by 0.309 ns at slow and hold by 0.026 ns at fast, both in func mode.
+The ECO revision of run r50, on that base, adds 51 cells, moves none, reroutes 101 nets and changes no clock net, and gives SIGNOFF PASS with 30 checks passed (--record) and 31 (--release), with the base's setup and hold.
+Its keep bits meet setup at slow by 2.926 ns in the ECO stage.
+
+Release 1.0's base revision, run r43, is signed off.
 The sign-off command on its database gives SIGNOFF PASS with 29 checks passed in the --record run, which wrote the block's baseline row into runs/signoff.csv, and with 30 checks passed in the --release run.
 The run of make signoff before them ended at SIGNOFF OPEN with 29 checks passed and only the record open, because that row did not exist yet.
 Setup is met by 0.305 ns at slow and hold by 0.053 ns at fast, both in func mode.
@@ -339,6 +344,7 @@ They include the constraints' 5% derates.
 scan_en and test_mode are held at 0 in them, so shift timing is taken from the shift SDC with the netlist and the SPEF.
 The SDC files name only the block's own ports and pins, so flat timing at the chip reads them with the block's instance path.
 
+The views of run r50 were built in about 570 s for each revision and read back by make handoff-readback (174 LEF pins, 183 Liberty pins a corner, 112,421 cells in the base's netlist and 112,472 in the ECO revision's, the two abstracts byte-identical); the port timing table above is from its base models. Flat timing of its views in OpenSTA was not run.
 The views of run r43 (base revision) were built in under 4 minutes, one session at a time, and read back with the commands of make handoff-readback.
 The GDS (135.7 MB) has one top cell, camrose_jd, of the die's size.
 The abstract (32 kB) reads into OpenROAD as a block with 172 signal pins and 48 VDD and 48 VSS straps.

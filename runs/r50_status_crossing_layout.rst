@@ -187,6 +187,8 @@ Hand-off views
       112421 cells          (ECO revision: 112472 cells)
 
 Each revision took about 570 s, and the two abstracts are byte-identical.
+scripts/model_port_timing.tcl on the base's three models, one OpenSTA session a corner, gave the port table of Camrose-JD integration notes (section Port timing), for example bb_addr's clock-to-output 2.939 ns at slow against r43's 3.332 ns, since the port registers stand at their pins.
+Its usage line named make run-tcl, which since the flow's tools run with only the flow's variables drops MODEL_LIB and TECH_LEF, so it failed with 'no Liberty model' and was run by openroad directly; the usage line now says so.
 
 The kit's extra DRC rules
 -------------------------

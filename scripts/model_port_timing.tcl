@@ -1,4 +1,6 @@
-# usage: MODEL_LIB=build/camrose_jd/handoff/camrose_jd_CORNER.lib make run-tcl THREADS=2 SCRIPT=scripts/model_port_timing.tcl
+# usage: TECH_LEF=<the platform's sg13g2_tech.lef> MODEL_LIB=build/camrose_jd/handoff/camrose_jd_CORNER.lib \
+#   openroad -no_init -no_splash -threads 2 -exit scripts/model_port_timing.tcl
+# make run-tcl would drop both variables, since the flow's tools run with only the flow's own.
 set top camrose_jd
 set load_pf 0.010
 set periods {clk_jd 7.299 clk_ctl 15.384}
