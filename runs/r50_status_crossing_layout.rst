@@ -200,10 +200,11 @@ The recipe of `make signoff-extra-rules`, run by hand on each revision's final G
    base:  PASS  drc  3 of 3 items passed, 9962 s   (ran 862 KLayout rules, no marker)
 
 The base's run took 9,962 s, against 3,818 s for r43's GDS on the earlier machine; its longest part (the deck's front-end well, active and poly rules) ran for about 2.5 h in one KLayout process.
-The ECO revision's run was started beside it at 12:04, once the base's memory use (17 GB) left room, and had not ended at this record's last commit.
+The ECO revision's run was started beside it, once the base's memory use (17 GB) left room, and was stopped after 90 minutes because it could not end within the session: four of its six extra parts (extra1 to extra4) had ended with no marker, and extra0, extra5 and the deck's main rules were still running. Its result is therefore not known.
 
 Not done in this run
 --------------------
 
 - No stage of r50 was repeated to check that it reproduces; the run used 8 threads to placement and 14 after, so make signoff at the default of 8 threads will not give these databases byte for byte.
 - No single `make signoff` ran both revisions end to end: each sign-off was started by hand with `--record`.
+- The kit's extra DRC rules on the ECO revision's GDS (stopped unfinished, above), and flat timing of the hand-off views in OpenSTA.

@@ -58,7 +58,7 @@ The RTL was frozen at 32589c5; ten changes have followed the freeze, each with a
 | routing check | clean | clean (6 of 6 items, 112,797 signal nets) | r50 sign-off routing checks | met |
 | antennas | clean | clean (1 of 1 items) | r50 sign-off antenna checks | met |
 | LVS | clean | clean (11 of 11 items, 326,721 instances; the kit's SRAMs are black boxes) | r50 sign-off lvs checks | met |
-| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules), and on the base with them (862 rules, 9,962 s at -j 4); density not checked, the kit's SRAMs not checked inside | r50 sign-off drc checks; the recipe of make signoff-extra-rules on r50's base GDS | met; the ECO revision's run with the extra rules not finished |
+| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules), and on the base with them (862 rules, 9,962 s at -j 4); density not checked, the kit's SRAMs not checked inside | r50 sign-off drc checks; the recipe of make signoff-extra-rules on r50's base GDS | met; the ECO revision's run with the extra rules stopped unfinished |
 | static IR drop | 3% per rail | 0.061% (0.74 mV on VDD), 0.050% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r50 sign-off ir checks | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r50 sign-off gatesim checks | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r50 sign-off equiv checks | met |
@@ -79,7 +79,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 |---|---|---|
 | database with GDS | final.odb and final.gds of r50; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r50's functional ECO; not committed |
 | netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r50 in 564 s and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 112,421 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r50 (the same abstract, byte for byte, and 112,472 cells) |
-| every target met | yes, SIGNOFF PASS (r50), with the kit's extra DRC rules clean as well | yes, SIGNOFF PASS (r50); its run with the kit's extra DRC rules was not finished |
+| every target met | yes, SIGNOFF PASS (r50), with the kit's extra DRC rules clean as well | yes, SIGNOFF PASS (r50); its run with the kit's extra DRC rules was stopped unfinished (four of six extra parts ended without a marker) |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r50) |
 | signed off again | SIGNOFF PASS (r50, --record run, then --release with 30 passed) | SIGNOFF PASS (r50, --record run, then --release with 31 passed) |
@@ -259,7 +259,7 @@ Release 1.0:
 - Power recovery in that stage (a sizing loop that keeps 0.3 ns of setup through every downsized cell, skips every cell with a pin on a clock net and every cell that the repairs added) is off: on r45's routed database 1,125 downsized buffers (18,846 um2) left setup at -0.176 ns after the route, since the downsized cells' nets were routed again longer than the extraction that the tries read. Only the removal of buffers without a load runs.
 - Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, and both ECO stages now stop on one that their repair leaves (after release 1.0). The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
-- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either. On r50's base GDS they pass (862 rules, no marker, 9,962 s at -j 4, beside the CI run and part of the ECO revision's run); the ECO revision's run of them started at 12:04 beside it and had not ended when this was written.
+- The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either. On r50's base GDS they pass (862 rules, no marker, 9,962 s at -j 4, beside the CI run and part of the ECO revision's run); the ECO revision's run of them was stopped unfinished after 90 minutes, with four of its six extra parts ended without a marker, because it could not end within the session.
 - Clock tree: the flops spread 0.309 ns on r43's sign-off SPEF (2.029 to 2.337 ns) against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
 - Metal5 over the inner banks: with the derate at 0.05, run r26's detailed route converged slowly, with all its late violations Metal5 shorts over the edges of FAC1 and FAC2, but ended clean; r42 routed clean in 1,607 s.
 - The bank grid of r31: the sign-off ir check passes on it (0.062% worst rail in r43); OpenROAD's own estimate at default activity read 6.12% on r24's database, and no package or pad model is in either figure.
