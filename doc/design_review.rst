@@ -59,7 +59,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
    * - DR6
      - After rst_jd_n alone the clk_ctl copy of the status keeps BUSY at 1, so DONE and the interrupt never come.
      - serious
-     - The status sender leaves reset with a status pending, and clk_ctl clears BUSY, sets ABORTED and raises the interrupt from its synchronized copy of rst_jd_n, BUSY and ABORTED at the same edge. The end of a slot is held from the edge at which it ends by two flops that only both resets together clear, so the status after the release reports it as DONE.
+     - The status sender leaves reset with a status pending, and clk_ctl clears BUSY, sets ABORTED and raises the interrupt from its synchronized copy of rst_jd_n, BUSY and ABORTED at the same edge. The end of a slot is held from the edge at which it ends by two flops, one cleared by each reset, so the status after a rst_jd_n alone reports it as DONE unless rst_ctl_n has also been asserted since that edge.
      - run reset_jd (rst_jd_n mid-slot and while a symbol waits), run sweep_start (rst_jd_n in every cycle of the START transfer), run sweep_status (rst_jd_n in every clk_jd cycle from three before the last symbol's transfer to the first after the DONE interrupt, DONE demanded from that edge on; STATUS reads sampled 0.5 to 68 ns into rst_jd_n; rst_jd_n after a DONE interrupt raises no second one)
      - fixed, passes
    * - DR7
@@ -143,7 +143,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
    * - R3
      - After rst_ctl_n alone the register file could report idle while a slot runs.
      - serious
-     - BUSY reads 1 until the first status after the reset arrives, which carries the last slot's end, and START and response writes are decided in clk_jd (Camrose-JD interface, section Resets).
+     - BUSY reads 1 until the first status after the reset arrives, which carries the last slot's end unless rst_jd_n has also been asserted since it, and START and response writes are decided in clk_jd (Camrose-JD interface, section Resets).
      - runs reset_ctl (rst_ctl_n mid-access, while a symbol waits and while idle, then STATUS reads) and sweep_status (rst_ctl_n in every clk_ctl cycle around the DONE transfer, and 0, 100 and 2,000 clk_jd cycles after a slot's end, after which STATUS, the results and SLOT_CYCLES read as before and no DONE interrupt is raised)
      - fixed, passes
    * - R4

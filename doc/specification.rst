@@ -449,8 +449,8 @@ The end of the last slot is held in clk_jd by two flops, one cleared by each syn
 ===============  ===============
 reset            internal effect
 ===============  ===============
-rst_jd_n alone   The sequencer, loader, ranker and output FIFO return to idle and the running slot is abandoned. The command decision is held off for two cycles after release. The status sender leaves reset with a status pending, which reports idle and the last slot's end. The clk_ctl side sees a synchronized copy of the reset, clears BUSY and answers every crossing request with JD_RESET while it lasts.
-rst_ctl_n alone  The register file returns to its reset values. The command sender's load enable clears and rises two cycles after release, so the held word cannot change while the far side takes it. The status receiver leaves reset with its acknowledge high, so a status in flight is never taken twice, and the clk_jd side sends its state again, with the last slot's end, once it sees clk_ctl leave reset.
+rst_jd_n alone   The sequencer, loader, ranker and output FIFO return to idle and the running slot is abandoned. The command decision is held off for two cycles after release. The status sender leaves reset with a status pending, which reports idle and the last slot's end while it is held. The clk_ctl side sees a synchronized copy of the reset, clears BUSY and answers every crossing request with JD_RESET while it lasts.
+rst_ctl_n alone  The register file returns to its reset values. The command sender's load enable clears and rises two cycles after release, so the held word cannot change while the far side takes it. The status receiver leaves reset with its acknowledge high, so a status in flight is never taken twice, and the clk_jd side sends its state again, with the last slot's end while it is held, once it sees clk_ctl leave reset.
 ===============  ===============
 
 The port-level outcome of each reset and its minimum length are given in Camrose-JD interface, section Resets.
@@ -463,7 +463,7 @@ The minimum adds one more clk_ctl period for the delay of the reset from its pin
 Two channels cross between the clocks, each a four-phase request and acknowledge with two-flop synchronizers and a held word.
 The command channel carries START with the configuration, or a response write, from clk_ctl to clk_jd (50 bits), and its two-bit reply returns with the acknowledge as a held value.
 The status channel carries busy, done, UNSETTLED, SURVIVORS, KEEP and SLOT_CYCLES with a slot tag from clk_jd to clk_ctl (42 bits).
-Its done bit is set from the edge at which a slot ends until the next start, so a status sent again after a reset still carries the end.
+Its done bit is set from the edge at which a slot ends until the next start, or until both resets have been asserted since that edge, so a status sent again after one reset alone still carries the end.
 The register file sets DONE and loads the results from the first status with done after a START or rst_ctl_n, and ignores the end while DONE is set.
 A held word has no reset and loads only while its request is low and a registered enable, which reset clears, is high, so a reset of either side alone never tears a word, and a transfer in flight at such a reset completes once or not at all.
 Every synchronizer is an instance named u_sync_*, and its first stage is never the end of a scan chain.
