@@ -67,7 +67,7 @@ The RTL was frozen at 32589c5; ten changes have followed the freeze, each with a
 | coverage | 90% lines and branches | 99.33% and 98.27% | r50 sign-off coverage checks | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 13, 23, 98 and 99 | r50 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 71.26 mW (clock network 16.4 mW, SRAMs 4.5 mW) | r50 sign-off power checks | reported |
-| CI time | 20 minutes aimed at | 1,134 s on a clean clone here with an empty HOME at 4dc85f7, beside the kit's extra DRC rules at -j 4; 981 s in CI's run at the landing of cd377b3 | .ci/run | met, with 66 s to spare |
+| CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare |
 | sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r50's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r50 | met |
 | functional ECO | proved and signed off | on r50's base: 51 cells added, 0 moved, 101 nets rerouted, 0 of 3,331 clock nets changed, keep term +2.926 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (51 of 250 cells, 101 of 1,000 nets) | r50 | met |
 
@@ -179,7 +179,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 1,134 s at commit 4dc85f7, beside a DRC run of four KLayout processes; its bench check took 60 s of simulation there, and mutants 522 s.
+On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s).
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
@@ -266,7 +266,7 @@ Release 1.0:
 - The lane buffers are moved into the pockets by a geometric step; since ce38a2f the floorplan check fails on any lane buffer outside its pocket (none in r45).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - Measured on r45 (runs/r45_floorplan_review.rst): FR2 answered (123 nets cross the north gap against 237 usable tracks), FR11 met (no net over 200 um beyond its pins' box), FR8 open (TopMetal1 13.13% against the kit's 25%, no fill made; the chip must fill it, doc/integration.rst), FR9 found 101 M1.b markers at each of the four abutting SRAM joints of release 1.0, which the sign-off drc check, blind inside the kit's SRAMs, passed; the flow placed the pairs 0.96 um apart from ce38a2f and 3.36 um apart since f27f0c9, and r50's sign-off drc checks pass at the 3.36 um joints in both revisions, the kit's SRAMs again not checked inside. FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
-- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, and 56.0 s and 60.7 s in r50's two full sign-offs beside their other checks at -j 12, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). The --release runs read 51 s and 60 s, and the clean-clone CI run 60 s, where mutants took 522 s of its 1,134 s, so CI is within 66 s of the 20 minutes aimed at. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
+- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, and 56.0 s and 60.7 s in r50's two full sign-offs beside their other checks at -j 12, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). The --release runs read 51 s and 60 s, and the clean-clone CI runs 60 s at 4dc85f7 (mutants 522 s of its 1,134 s, beside a DRC run) and 55 s at ceeb0dd (mutants 406 s of its 912 s, alone), so CI is within 288 s of the 20 minutes aimed at when it runs alone. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
 - Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
