@@ -494,6 +494,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0
      - 1.961 (sign-off cell_area_um2 1.9615e+06)
+   * - r51_make_signoff
+     - e4ebabc (resumed at ceeb0dd; design and flow of 28fcfdd)
+     - one make signoff THREADS=8 from an empty build folder, resumed once at the detailed route: both revisions built and signed off, SIGNOFF PASS with 30 (base) and 31 (ECO revision) passed, record check against r50's rows 16 of 16 and 17 of 17; netlists, DEF and databases byte-identical to r50's, GDS identical outside the time stamps
+     - sign-off +0.309
+     -
+     - sign-off +0.026 fast
+     - 0
+     - 0
+     - 1.961 (sign-off cell_area_um2 1.9615e+06)
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass

@@ -205,6 +205,6 @@ The ECO revision's run was started beside it, once the base's memory use (17 GB)
 Not done in this run
 --------------------
 
-- r50 used 8 threads to placement and 14 after. Run r51, `make signoff THREADS=8` of e4ebabc from an empty build folder, gave r50's 1_synth.v and every database up to 10_grt.odb byte for byte (sha256), the clock tree, repair and global route included. Its detailed route was ended by the session's stop, so the later stages are not compared.
-- No single `make signoff` ran both revisions end to end: each sign-off was started by hand with `--record`.
+- r50 used 8 threads to placement and 14 after. Run r51, `make signoff THREADS=8` of e4ebabc from an empty build folder, gave r50's 1_synth.v and every database up to 10_grt.odb byte for byte (sha256), the clock tree, repair and global route included. Resumed in the next session, r51 gave r50's later databases, netlists and DEF byte for byte too (runs/r51_make_signoff.rst).
+- No single `make signoff` ran both revisions end to end on r50: each sign-off was started by hand with `--record`. r51 is that run.
 - The kit's extra DRC rules on the ECO revision's GDS (stopped unfinished, above), and flat timing of the hand-off views in OpenSTA.

@@ -19,7 +19,7 @@ Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair) and the mend of the status crossing at resets (58da164): the end of a slot now survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED. The testbench's sweep_status demands DONE for every rst_jd_n from that edge on, and checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668); it fails on the RTL before the mend. Release 1.1 itself is deferred behind that mend, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
 
 Run r50 laid out the mended RTL with `make signoff THREADS=8` of f3e35eb from an empty build folder to placement and `make final THREADS=14` at 28fcfdd from the clock tree on (runs/r50_status_crossing_layout.rst, layout picture runs/r50_final.png). The base ECO stage stopped three times on r50's routed database and was mended each time (3b6c4a9, 9022ec0, 28fcfdd). The functional ECO stage on r50's base added 51 cells, moved none, rerouted 101 nets and changed none of the 3,331 clock nets, with the keep term at +2.926 ns.
-Each revision's sign-off was run by hand with `--record`, because the baseline rows were release 1.0's and power and cell area move by design, so no single `make signoff` of main has yet run end to end; one such run from an empty build folder, which the statement of work asks for, is still to be made (about 5 h here).
+Each of r50's sign-offs was run by hand with `--record`, because the baseline rows were release 1.0's and power and cell area move by design. Run r51 (runs/r51_make_signoff.rst) is then one `make signoff THREADS=8` of main from an empty build folder, at e4ebabc and resumed once after a session stop at ceeb0dd (records and documents only since 28fcfdd): it built and signed off both revisions, SIGNOFF PASS with 30 passed (base) and 31 (ECO revision), with the record check against r50's rows (16 of 16 and 17 of 17 items) and the own checks passing, and its netlists, DEF and databases equal r50's byte for byte (GDS outside the time stamps). Its stages took about 3 h 28 min to the base's GDS and 4 h 46 min from the resumption to the end.
 
 | figure | release 1.0, base (r45) | main, base (r50) | main, functional ECO (r50) |
 |---|---|---|---|
@@ -194,7 +194,7 @@ Own checks, for the targets that the sign-off command does not measure:
 
 Other targets: `make bench`, `make units`, `make cases`, `make groute` (global route of the placed design and the congestion map), `make eco-rtl`, `make bench-eco` and `make synth-eco` (the functional ECO revision, built from rtl/ with eco/keep_12db.patch applied to a copy), and `make handoff` (GDS, abstract LEF, Liberty models at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode from a routed database).
 `make` keeps each stage's database under build/camrose_jd and redoes a stage when the content of its inputs changes.
-A clean `make signoff` took 75 minutes to the base's GDS and about 2 h 15 min in all here (r45), and 5 h 21 min on a slower machine of this kind, so it is started at the beginning of a session. It ends with `make manifest`, which writes build/camrose_jd/manifest.txt, the size and sha256 of every stage output of both revisions; runs/r45_manifest.txt is release 1.0's.
+A clean `make signoff` of main took about 3 h 28 min to the base's GDS and about 6 h 04 min in all on this machine (r51, 8 threads), and release 1.0's took 2 h 15 min in all on r45's machine, so it is started at the beginning of a session; a stop leaves the finished stages in the build folder, and the same command resumes from them. It ends with `make manifest`, which writes build/camrose_jd/manifest.txt, the size and sha256 of every stage output of both revisions; runs/r51_manifest.txt is main's (r51) and runs/r45_manifest.txt release 1.0's.
 
 ### Testbench run time
 
@@ -266,7 +266,7 @@ Release 1.0:
 - The lane buffers are moved into the pockets by a geometric step; since ce38a2f the floorplan check fails on any lane buffer outside its pocket (none in r45).
 - The global placer of this OpenROAD reads a macro's pins as if the macro were unturned (r21), so the flow hands each macro pin's net to a fixed proxy cell during global placement.
 - Measured on r45 (runs/r45_floorplan_review.rst): FR2 answered (123 nets cross the north gap against 237 usable tracks), FR11 met (no net over 200 um beyond its pins' box), FR8 open (TopMetal1 13.13% against the kit's 25%, no fill made; the chip must fill it, doc/integration.rst), FR9 found 101 M1.b markers at each of the four abutting SRAM joints of release 1.0, which the sign-off drc check, blind inside the kit's SRAMs, passed; the flow placed the pairs 0.96 um apart from ce38a2f and 3.36 um apart since f27f0c9, and r50's sign-off drc checks pass at the 3.36 um joints in both revisions, the kit's SRAMs again not checked inside. FR1, FR3, FR7 and FR10 are fixed and FR4 to FR6 answered (doc/design_review.rst).
-- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, and 56.0 s and 60.7 s in r50's two full sign-offs beside their other checks at -j 12, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). The --release runs read 51 s and 60 s, and the clean-clone CI runs 60 s at 4dc85f7 (mutants 522 s of its 1,134 s, beside a DRC run) and 55 s at ceeb0dd (mutants 406 s of its 912 s, alone), so CI is within 288 s of the 20 minutes aimed at when it runs alone. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
+- The testbench's runs took 39.1 s of simulation in the sign-off bench check at dcd3668 beside a flow run, 56.0 s and 60.7 s in r50's two full sign-offs beside their other checks at -j 12, and 52 s and 59 s in r51's at -j 10, where the command notes that over 40 s makes gatesim and mutants slow (both passed): the restored sweep_status plays eleven slots of about 10,800 cycles with symbols (1,013,246 cycles in all, against 900,763 before). The --release runs read 51 s and 60 s, and the clean-clone CI runs 60 s at 4dc85f7 (mutants 522 s of its 1,134 s, beside a DRC run) and 55 s at ceeb0dd (mutants 406 s of its 912 s, alone), so CI is within 288 s of the 20 minutes aimed at when it runs alone. The workload, death_last_row and m_max keep their full load and take 327,000 of the 1,013,000 cycles (see Testbench run time). death_backward now sits 0.01 dB from its keep boundaries, so a legitimate change to the arithmetic will need the case generated again.
 - Mutant survivors (numbered 98 and 13 in r43's and r44's sign-off, 99 and 13 before): 98 (the result path's tile starts at any capture step, rtl/jd_result.sv's capture_step == 4'd7 stuck at 1) writes an unfinished copy of a tile's first word that the original then overwrites before any read; a module-level proof shows it differs only in those writes, and a whole-design proof did not converge, so it stays a survivor. 13 (a lane register group's clock gate inverted) cannot show in zero-delay simulation.
 - The DR29 fix masks the moved column in the noise phase; the copy stays in the factor memory, and the M = 2 form of the death is not covered by a case.
 - On the channel of two equal paths 15 chips apart, the settled factor at five rows understates the noise by 3.6 dB (doc/model_results.rst); STATUS.UNSETTLED reports it.
