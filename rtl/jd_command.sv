@@ -117,7 +117,9 @@ module jd_command (
 
     // slot cycles from the start pulse to the done pulse, both included,
     // stopping at all ones
-    assign count_enable = start | (slot_active & ~launch_wait);
+    // Each edge counts the cycle that it begins, so the count is complete at the edge at which the
+    // end flops below take the end, and every status word describes the cycle after one edge.
+    assign count_enable = start_fire | (slot_active & ~launch_wait & ~done);
 
     clock_gate u_count_gate (
         .clk      (clk),
@@ -127,7 +129,7 @@ module jd_command (
     );
 
     always_ff @(posedge count_clk) begin
-        if (start) begin
+        if (start_fire) begin
             slot_cycles <= 17'd1;
         end else if (~&slot_cycles) begin
             slot_cycles <= slot_cycles + 17'd1;
@@ -174,6 +176,8 @@ module jd_command (
         end
     end
 
-    assign status_word = {slot_tag, slot_active, ended_over_jd_reset | ended_over_ctl_reset, result_unsettled, result_survivors, result_keep, slot_cycles};
+    // The busy bit clears with the done pulse, at the edge at which the end flops, the results and
+    // the count take the end; slot_active itself clears an edge later.
+    assign status_word = {slot_tag, slot_active & ~done, ended_over_jd_reset | ended_over_ctl_reset, result_unsettled, result_survivors, result_keep, slot_cycles};
 
 endmodule
