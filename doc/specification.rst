@@ -464,6 +464,7 @@ Two channels cross between the clocks, each a four-phase request and acknowledge
 The command channel carries START with the configuration, or a response write, from clk_ctl to clk_jd (50 bits), and its two-bit reply returns with the acknowledge as a held value.
 The status channel carries busy, done, UNSETTLED, SURVIVORS, KEEP and SLOT_CYCLES with a slot tag from clk_jd to clk_ctl (42 bits).
 Its done bit is set from the edge at which a slot ends until the next start, or until both resets have been asserted since that edge, so a status sent again after one reset alone still carries the end.
+Busy, done, the results and SLOT_CYCLES all take the end at that edge, so every status word describes one clk_jd cycle, whatever queued it.
 The register file sets DONE and loads the results from the first status with done after a START or rst_ctl_n, and ignores the end while DONE is set.
 A held word has no reset and loads only while its request is low and a registered enable, which reset clears, is high, so a reset of either side alone never tears a word, and a transfer in flight at such a reset completes once or not at all.
 Every synchronizer is an instance named u_sync_*, and its first stage is never the end of a scan chain.

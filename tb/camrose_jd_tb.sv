@@ -45,6 +45,7 @@ module camrose_jd_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STALLS = 3;
+  localparam int READY_HOLD_LAST = 4;
 
   // ports
   logic clk_jd;
@@ -188,6 +189,18 @@ module camrose_jd_tb;
     longint number;
     number = longint'($floor((moment - jd_origin_ns) / jd_step_ns)) + 1;
     while (jd_edge_time(number) <= moment)
+      number++;
+    return number;
+  endfunction
+
+  function automatic real ctl_edge_time(longint number);
+    return ctl_origin_ns + real'(number - 1) * ctl_step_ns;
+  endfunction
+
+  function automatic longint ctl_edge_after(real moment);
+    longint number;
+    number = longint'($floor((moment - ctl_origin_ns) / ctl_step_ns)) + 1;
+    while (ctl_edge_time(number) <= moment)
       number++;
     return number;
   endfunction
@@ -495,6 +508,7 @@ module camrose_jd_tb;
   int burst_left;
   int stall_min;
   int stall_max;
+  longint ready_from_cycle;
 
   function automatic bit next_ready(bit valid);
     logic [31:0] value;
@@ -502,6 +516,7 @@ module camrose_jd_tb;
       READY_ALWAYS: return 1'b1;
       READY_LOW: return 1'b0;
       READY_RANDOM: return random_below(100) < ready_percent;
+      READY_HOLD_LAST: return !valid || sym_last !== 1'b1 || jd_cycle + 1 >= ready_from_cycle;
       default: begin
         value = random_word();
         if (!valid)
@@ -2390,6 +2405,7 @@ module camrose_jd_tb;
     clear_outcomes();
     covered("rst_ctl_n asserted in each clk_ctl cycle around the DONE status transfer, then a status read and a new slot");
     status_after_end();
+    sweep_ctl_release();
   endtask
 
   // a STATUS read whose request is first sampled offset_ns after rst_jd_n asserts in mid-slot
@@ -2513,6 +2529,247 @@ module camrose_jd_tb;
     covered("STATUS read sampled every 2.5 ns from 0.5 to 68 ns after rst_jd_n in mid-slot: BUSY, or ABORTED without BUSY");
   endtask
 
+  // rst_ctl_n released 6 to 12 clk_jd cycles before the two-code slot's last symbol transfers, with that symbol held.
+  // every trial of a series releases at one quarter step of clk_jd and one lead to the next clk_ctl edge, so that only the end moves between its trials
+  localparam int RELEASE_SERIES = 4;
+  localparam int RELEASE_FIRST = 6;
+  localparam int RELEASE_LAST = 12;
+  localparam int RELEASE_SPAN = 24;
+  localparam real RELEASE_MARGIN_NS = 0.12;
+  int release_outcome [0:RELEASE_SERIES-1][0:RELEASE_SPAN-1];
+  string release_order [0:RELEASE_SERIES-1][0:RELEASE_SPAN-1];
+  real release_before_ns;
+  real release_lead_ns;
+  longint end_cycles_offset;
+
+  task automatic wait_last_offered();
+    while ((sym_valid !== 1'b1 || sym_last !== 1'b1) && !failed) begin
+      @(jd_tick);
+      if (jd_cycle - start_raise_cycle > slot_timeout)
+        fail($sformatf("case %s: last symbol not offered after %0d clk_jd cycles", slot_case, slot_timeout));
+    end
+  endtask
+
+  // least distance between a clk_ctl edge and a clk_jd edge from the assertion to 9 clk_ctl cycles after the release
+  function automatic real release_margin();
+    real edge_ns;
+    real phase_ns;
+    real margin_ns;
+    margin_ns = jd_step_ns;
+    for (int j = -5; j <= 9; j++) begin
+      edge_ns = release_lead_ns - release_before_ns + real'(j) * ctl_step_ns;
+      phase_ns = edge_ns - $floor(edge_ns / jd_step_ns) * jd_step_ns;
+      if (phase_ns < margin_ns)
+        margin_ns = phase_ns;
+      if (jd_step_ns - phase_ns < margin_ns)
+        margin_ns = jd_step_ns - phase_ns;
+    end
+    return margin_ns;
+  endfunction
+
+  // 140 clk_jd cycles hold 65 clk_ctl cycles, over which the phase between the clocks steps through its range in about 0.11 ns
+  function automatic longint release_edge(longint earliest);
+    longint best;
+    real best_error;
+    real release_ns;
+    real error;
+    best = earliest;
+    best_error = ctl_step_ns;
+    for (longint k = earliest; k < earliest + 140; k++) begin
+      release_ns = jd_edge_time(k) - release_before_ns;
+      error = ctl_edge_time(ctl_edge_after(release_ns)) - release_ns - release_lead_ns;
+      if (error < 0.0)
+        error = -error;
+      if (error < best_error) begin
+        best = k;
+        best_error = error;
+      end
+    end
+    return best;
+  endfunction
+
+  // the clk_jd edge after the assertion, the clk_ctl edges up to the release, and the clk_jd edge after each clk_ctl edge from the assertion on
+  function automatic string edge_order(longint anchor, real release_ns);
+    string text;
+    longint first;
+    first = ctl_edge_after(release_ns - RESET_NS) - 1;
+    text = $sformatf("%0d %0d:", jd_edge_after(release_ns - RESET_NS) - anchor, ctl_edge_after(release_ns) - first);
+    for (longint n = first; n < first + 14; n++)
+      text = {text, $sformatf(" %0d", jd_edge_after(ctl_edge_time(n)) - anchor)};
+    return text;
+  endfunction
+
+  task automatic end_after_ctl_release(int series, int offset);
+    logic [31:0] status;
+    logic [31:0] previous;
+    logic [31:0] cycles;
+    logic [31:0] flags;
+    logic [31:0] error;
+    longint anchor;
+    longint offered;
+    longint lag_end;
+    longint expected;
+    real release_ns;
+    real end_ns;
+    int reads;
+    string outcome;
+    step = $sformatf("[rst_ctl_n released %0.2f clk_jd cycles before the last symbol] ", real'(offset) + release_before_ns / jd_step_ns);
+    write_configuration(case_registers[1]);
+    clear_flags();
+    ready_mode = READY_HOLD_LAST;
+    ready_from_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    start_slot(case_registers[1]);
+    wait_last_offered();
+    offered = jd_cycle;
+    anchor = release_edge(jd_cycle + 10);
+    release_ns = jd_edge_time(anchor) - release_before_ns;
+    release_order[series][offset] = edge_order(anchor, release_ns);
+    ready_from_cycle = anchor + offset;
+    #(release_ns - RESET_NS - $realtime);
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+
+    // STATUS back to back until the status lag has passed after the release and after the end
+    previous = STATUS_BUSY;
+    reads = 0;
+    lag_end = ctl_cycle + 14;
+    while ((symbol_index < symbol_total || ctl_cycle < lag_end) && !failed) begin
+      reg_read(REG_STATUS, status);
+      reads++;
+      if (status[1:0] == 2'b11)
+        fail($sformatf("STATUS %08h, BUSY and DONE together", status));
+      if ((status !== STATUS_BUSY && status !== case_status) || (previous === case_status && status !== case_status))
+        fail($sformatf("STATUS %08h after %08h, expected 00000001 until the first status arrives and then %08h", status, previous, case_status));
+      previous = status;
+      if (symbol_index == symbol_total && lag_end < last_symbol_ctl + 14)
+        lag_end = last_symbol_ctl + 14;
+      if (jd_cycle > anchor + 1000)
+        fail("last symbol not transferred 1,000 clk_jd cycles after the release");
+    end
+    reg_read(REG_STATUS, status);
+    reg_read(REG_SLOT_CYCLES, cycles);
+    reg_read(REG_IRQ_STATUS, flags);
+    reg_read(REG_ERROR, error);
+    if (last_symbol_cycle != anchor + offset)
+      fail($sformatf("last symbol transferred %0d clk_jd cycles after the release's clk_jd edge, not %0d", last_symbol_cycle - anchor, offset));
+    expected = end_cycles_offset + last_symbol_cycle - first_read_cycle;
+    if (status !== case_status || longint'(cycles) != expected)
+      fail($sformatf("STATUS %08h SLOT_CYCLES %0d, expected %08h and %0d as without the reset", status, cycles, case_status, expected));
+    if ((flags & ~IRQ_DONE) != 0 || error !== 32'd0)
+      fail($sformatf("IRQ_STATUS %08h ERROR %08h, expected no flag but IRQ_STATUS.DONE", flags, error));
+    release_outcome[series][offset] = int'(flags[0]);
+    end_ns = jd_edge_time(last_symbol_cycle);
+    outcome = "end in the first status";
+    if (flags[0])
+      outcome = "DONE interrupt from a later status";
+    if (!failed)
+      $display("rst_ctl_n released %0.2f clk_jd cycles before the last symbol, %0.2f ns before a clk_ctl edge, symbol held %0d cycles, end %0.2f ns after a clk_ctl edge: %0d STATUS reads, SLOT_CYCLES %0d, %s",
+               real'(offset) + release_before_ns / jd_step_ns, ctl_edge_time(ctl_edge_after(release_ns)) - release_ns,
+               last_symbol_cycle - offered, end_ns - ctl_edge_time(ctl_edge_after(end_ns) - 1), reads, cycles,
+               outcome);
+    slot_open = 1'b0;
+  endtask
+
+  task automatic sweep_ctl_release();
+    longint offered;
+    int offset;
+    int boundary;
+    int trials;
+    int carried;
+    int exact;
+    int moved;
+    string leads;
+    string offsets;
+    load_two_code_case();
+    fill_buffer(0);
+    write_responses();
+
+    // the same slot without the reset. SLOT_CYCLES runs to the last symbol's transfer, so each trial expects this count moved by its own hold.
+    write_configuration(case_registers[1]);
+    clear_flags();
+    ready_mode = READY_HOLD_LAST;
+    ready_from_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    start_slot(case_registers[1]);
+    wait_last_offered();
+    offered = jd_cycle;
+    ready_from_cycle = jd_cycle + 38;
+    finish_slot(32'd0, 1'b0);
+    end_cycles_offset = longint'(last_slot_cycles) - (last_symbol_cycle - first_read_cycle);
+    if (!failed)
+      $display("slot two_code without a reset: SLOT_CYCLES %0d with the last symbol held %0d cycles, %0d more than the clk_jd cycles from the first read to the last symbol",
+               last_slot_cycles, last_symbol_cycle - offered, end_cycles_offset);
+
+    // series 0 takes every offset of the window, and each series walks to the two offsets a cycle apart where the end moves from the first status after the release to a later one.
+    // only the end moves within a series, so at the earlier of the two the release's status left in the cycle after the last symbol's edge
+    for (int i = 0; i < RELEASE_SERIES * RELEASE_SPAN; i++) begin
+      release_outcome[i / RELEASE_SPAN][i % RELEASE_SPAN] = -1;
+      release_order[i / RELEASE_SPAN][i % RELEASE_SPAN] = "";
+    end
+    boundary = RELEASE_FIRST;
+    trials = 0;
+    carried = 0;
+    exact = 0;
+    moved = 0;
+    leads = "";
+    offsets = "";
+    for (int series = 0; series < RELEASE_SERIES && !failed; series++) begin
+      release_before_ns = real'(series) * jd_step_ns / 4.0 + 0.1;
+      release_lead_ns = real'(2 * series + 1) * ctl_step_ns / 8.0;
+
+      // trials match the lead to about 0.06 ns, so it is moved until no clk_ctl edge near the release comes within 0.12 ns of a clk_jd edge
+      while (release_margin() < RELEASE_MARGIN_NS)
+        release_lead_ns += 0.1;
+      if (series == 0)
+        for (offset = RELEASE_FIRST; offset <= RELEASE_LAST && !failed; offset++) begin
+          end_after_ctl_release(series, offset);
+          trials++;
+        end
+      offset = boundary;
+      while (!failed) begin
+        if (release_outcome[series][offset] < 0) begin
+          end_after_ctl_release(series, offset);
+          trials++;
+        end
+        if (release_outcome[series][offset] == 0 && release_outcome[series][offset + 1] == 1)
+          break;
+        if (release_outcome[series][offset] == 1 && release_outcome[series][offset - 1] == 0) begin
+          offset--;
+          break;
+        end
+        offset += release_outcome[series][offset] == 0 ? 1 : -1;
+        if (offset < 1 || offset > RELEASE_SPAN - 2) begin
+          step = "";
+          fail($sformatf("series %0d: the end never moved between the first status after the release and a later one", series));
+        end
+      end
+      if (failed)
+        break;
+      boundary = offset;
+      if (series > 0)
+        leads = {leads, ", "};
+      leads = {leads, $sformatf("%0.2f", release_lead_ns)};
+      if (release_order[series][offset] == release_order[series][offset + 1]) begin
+        if (exact > 0)
+          offsets = {offsets, ", "};
+        offsets = {offsets, $sformatf("%0.2f", real'(offset) + release_before_ns / jd_step_ns)};
+        exact++;
+      end
+      for (int m = 0; m < RELEASE_SPAN; m++) begin
+        if (release_outcome[series][m] == 0)
+          carried++;
+        if (release_outcome[series][m] >= 0 && release_order[series][m] != release_order[series][offset])
+          moved++;
+      end
+    end
+    step = "";
+    ready_mode = READY_ALWAYS;
+    if (exact == 0 && !failed)
+      fail("no series kept its edge order over the two offsets where the end moves, so no trial is known to have sent the release's status in the cycle after the end");
+    if (!failed)
+      $display("rst_ctl_n released 6 to 12 clk_jd cycles before the last symbol, quarter steps, clk_ctl leads %s ns: %0d trials, %0d with the end in the first status, %0d with a DONE interrupt from a later status, %0d with the release's status sent in the clk_jd cycle after the last symbol's edge (released %s cycles before it), %0d with an edge order unlike the rest of their series",
+               leads, trials, carried, trials - carried, exact, offsets, moved);
+    covered("rst_ctl_n released in each clk_jd cycle from 6 to 12 before the last symbol transfers and in quarter clk_jd steps at four clk_ctl phases, among them the release's status sent in the cycle after the end: STATUS never BUSY and DONE together, then DONE with the SLOT_CYCLES of the slot without the reset");
+  endtask
+
   // main
   realtime watchdog_ns;
 
@@ -2594,6 +2851,7 @@ module camrose_jd_tb;
     burst_left = 0;
     stall_min = 100;
     stall_max = 200;
+    ready_from_cycle = 0;
     slot_timeout = 150000;
     zero_slot_cycles = '0;
     zero_slot_reads = 0;
