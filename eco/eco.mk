@@ -82,7 +82,13 @@ $(ECO_BUILD_DIR)/12_eco.odb: $(ECO_BUILD_DIR)/hash/eco_functional.sha
 	    > $(ECO_LOG_DIR)/eco_functional.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco_functional.log; exit 1; }; \
 	  echo "eco_functional $$(( $$(date +%s) - start )) s" | tee $(ECO_LOG_DIR)/eco_functional.time
 
-$(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/12_eco.odb
+$(ECO_BUILD_DIR)/13_opens.odb: $(ECO_BUILD_DIR)/12_eco.odb flow/opens.tcl flow/open_nets.py
+	@start=$$(date +%s); echo opens; \
+	  BUILD_DIR=$(ECO_BUILD_DIR) $(OPENROAD) flow/opens.tcl > $(ECO_LOG_DIR)/opens.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/opens.log; exit 1; }; \
+	  echo "opens $$(( $$(date +%s) - start )) s" | tee $(ECO_LOG_DIR)/opens.time
+
+$(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/13_opens.odb
 	@start=$$(date +%s); echo final; \
 	  BUILD_DIR=$(ECO_BUILD_DIR) $(OPENROAD) flow/final.tcl > $(ECO_LOG_DIR)/final.log 2>&1 \
 	    || { tail -20 $(ECO_LOG_DIR)/final.log; exit 1; }; \

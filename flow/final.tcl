@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_stage_corners 12_eco
+load_stage_corners 13_opens
 read_constraints $::env(SDC_FUNC) 1
 source flow/unloaded_cells.tcl
 check_unloaded_cells final
