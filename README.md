@@ -38,7 +38,7 @@ Each of r50's sign-offs was run by hand with `--record`, because the baseline ro
 | own checks | reset, tree, floorplan, scan shift pass | four-state reset, final floorplan (no lane buffer outside its pocket, port registers within 49.7 um), scan shift through all eight chains (2,136 cycles) and the clock-tree check pass | four-state reset and scan shift through all eight chains (2,136 cycles) pass |
 | functional ECO | 50 cells, 0 moved, 120 nets (r44) | | 51 cells, 0 moved, 101 nets, 0 of 3,331 clock nets changed, keep term +2.926 ns |
 
-The RTL was frozen at 32589c5; ten changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32, the clock gates of d21c31f and the status-crossing mend of 58da164). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
+The RTL was frozen at 32589c5; eleven changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32, the clock gates of d21c31f, the status-crossing mend of 58da164 and the status word's mend of 5f1ef08). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -219,6 +219,8 @@ Coverage at dcd3668 is 99.33% of lines and 98.27% of branches.
 | sweep_status | 59,493 | 171,976 | 2.5 | 6.6 |
 | all runs | 900,763 | 1,013,246 | 32.3 | 39.1 |
 
+At 3b96766 sweep_status also releases rst_ctl_n over the clk_jd cycles before the two-code slot's last symbol (Camrose-JD design review, R3) and takes 336,772 cycles, so the twelve runs take 1,178,042. In the sign-off bench check they took 52.2 s in all at 3b96766 (`signoff run ... --only lock,design,bench,coverage,mutants -j 3` beside a flow run at 12 threads) and 64 s in r52's first base sign-off at -j 10.
+
 The simulation runs at about 28,000 clk_jd cycles a second in the sign-off check on this machine (900,763 cycles in 32.3 s), whether the datapath is busy or idle, with three evaluations a cycle (both clk_jd edges and one clk_ctl edge on average).
 A profile of the sign-off check's own build (perf, run reset_ctl) puts 57% of the time in Verilator's active region, where the clock gates' latches, the gated clocks and the logic of their enables are evaluated at every clock edge, 30% in the registers and the logic behind them, 6% in trigger evaluation and about 1% in the testbench's own processes.
 The sign-off check simulates the kit's clock gate from its Liberty function and allows its own models only for delay lines, oscillators and the project's own cells, so the clock gate keeps that model in its runs.
@@ -237,11 +239,12 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 ## Open items
 
-Status crossing at resets (58da164, dcd3668):
+Status crossing at resets (58da164, dcd3668, 5f1ef08, 3b96766):
 
 - The end of a slot is held by two flops, one cleared by each synchronized reset. The one that rst_jd_n does not clear takes ending from the sequencer, which rst_jd_n clears asynchronously, so a reset that asserts just before a clk_jd edge can leave that flop metastable at that edge. Either value is an allowed outcome there, since the end and the reset meet in one cycle, and the flop is read only by the status sent after the release, at least eight clk_jd cycles later. The sign-off command does not judge reset-domain crossings, and the testbench's zero-delay runs cannot show this case.
 - A slot that ended before a rst_jd_n may be reported DONE and ABORTED together (r50's RTL does so for a reset in the cycles before its end status reaches clk_ctl), as Camrose-JD interface allows; after such a reset SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined.
 - The two-code slot of sweep_status has its symbols' data unchecked, since the testbench does not predict it.
+- The release sweep of rst_ctl_n (3b96766) covers every whole clk_jd cycle from 6 to 12 before the last symbol in one series, but quarter steps only near the offset at which the end moves from the first status after the release to a later one (7 offsets, four clk_ctl leads), so not every phase of clk_ctl is swept. Which trial's status left in the cycle after the end is inferred from IRQ_STATUS.DONE between neighbouring offsets, since the ports do not show it: at seed 1, 4 of 14 trials. The inference holds at the nominal clock periods, at which the two clocks nearly repeat every 65 clk_ctl cycles. A rst_jd_n in that cycle is not checked, because SLOT_CYCLES is not defined after it.
 
 Release 1.1, deferred (figures from r50's base sign-off, and from r48c's, runs/r48_release_1_1_trial.rst, where named):
 
