@@ -514,7 +514,7 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
    * - r52_status_word_layout (r53)
      - d6c9ae2
-     - make final THREADS=12 from an empty build folder, every flow figure equal to r52's, the opens stage rerouting spare_low alone; base sign-off with --record: SIGNOFF PASS, 29 passed, power 71.428 mW; own checks: reset, clock tree and scan shift pass, final floorplan FAIL (wire80090 outside lane 3's pocket); functional ECO on that base (45 cells, 6 spares rewired, 0 moved, 112 nets, keep term +2.982 ns), its sign-off with --record: SIGNOFF PASS, 30 passed
+     - make final THREADS=12 from an empty build folder, every flow figure equal to r52's, the opens stage rerouting spare_low alone; base sign-off with --record: SIGNOFF PASS, 29 passed, power 71.428 mW; own checks: reset, clock tree and scan shift pass, final floorplan FAIL (wire80090 outside lane 3's pocket); functional ECO on that base (45 cells, 6 spares rewired, 0 moved, 112 nets, keep term +2.982 ns), its sign-off with --record: SIGNOFF PASS, 30 passed; --release on each revision: SIGNOFF PASS, 30 and 31 passed, record 16 of 16 and 17 of 17; hand-off views built and read back for both
      - -0.071 placed, -0.374 tree, -0.275 repair, -0.229 global route, -0.021 routed, -0.085 final stage; sign-off +0.098
      - -2.0 placed, -37.8 tree, -1.4 repair, -5.0 global route, -0.26 final stage
      - +0.047 fast (final stage); sign-off +0.059 fast
@@ -523,8 +523,8 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 1.968 (sign-off cell_area_um2 1.9682e+06)
    * - h54_repair_lane_step
      - d6c9ae2 with runs/h54_repair_lane_step.patch
-     - repair and global route on r53's 8_cts.odb with the place stage's lane step in the repair stage (THREADS=3): no lane buffer outside its pocket at 9_repair.odb, against r53's one (wire80090)
-     - -0.275 after repair, -0.206 at global route
+     - repair and global route on r53's 8_cts.odb with the place stage's lane step in the repair stage (THREADS=3): no lane buffer outside its pocket at 9_repair.odb, against r53's one (wire80090); detailed route at 4 threads with no violation, the ECO stage unfinished at the record
+     - -0.275 after repair, -0.206 at global route, +0.006 routed
      - -1.4 after repair, -4.9 at global route
      - +0.037 fast after repair, -0.000 fast at global route
      - 0

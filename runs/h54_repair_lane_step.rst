@@ -44,4 +44,4 @@ Run: a worktree of d6c9ae2 with the patch, with a build folder holding r53's out
      - 10,544,580
      - 10,541,253
 
-The step moved the one buffer and cost nothing that the global route shows; the hold reading at fast moves by 3 ps, and the ECO stage repairs hold on the routed database in either flow. The change is not in main's flow, because no layout with it has been routed and signed off: main's flow stays that of r53 (d6c9ae2). `make final THREADS=4` of the trial was started after the global route and had not ended when this record was written; its result is not recorded here.
+The step moved the one buffer and cost nothing that the global route shows; the hold reading at fast moves by 3 ps, and the ECO stage repairs hold on the routed database in either flow. The change is not in main's flow, because no layout with it has been routed and signed off: main's flow stays that of r53 (d6c9ae2). `make final THREADS=4` of the trial was then started, beside r53's sign-offs. Its detailed route ended with no violation in 4,027 s, and its ECO stage's extraction before the repairs read setup +0.006 ns at slow, against r53's -0.021 ns. The ECO stage had not ended when this record was written, and nothing after it is recorded here.

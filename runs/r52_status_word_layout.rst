@@ -168,5 +168,22 @@ Not run
 -------
 
 - A single `make signoff` of d6c9ae2: r53 is `make final` with both sign-offs by hand with `--record`, then the own checks and `make manifest` as `make signoff` runs them.
-- `--release`, the kit's extra DRC rules and the hand-off views, on either revision of r53.
+- The kit's extra DRC rules, on either revision of r53.
+
+Hand-off views
+--------------
+
+`make handoff handoff-readback THREADS=2`, then the same with BUILD_DIR=build/camrose_jd_eco, beside the --release runs below: both built and read back (357 s and 398 s), each with an abstract LEF of 2889.6 x 1818.18 um with 174 pins, Liberty at slow, typical and fast with 183 pins each, and a netlist of 112,860 cells (base) and 112,905 cells (ECO revision); the two abstracts are byte-identical.
+
+Release bars
+------------
+
+`signoff run signoff/camrose_jd.toml -D build=build/camrose_jd -j 10 --release --out build/camrose_jd/signoff_release` (06:28 to 07:00), then the ECO revision's with `--release --out build/camrose_jd_eco/signoff_release` (07:00 to 07:41), beside the hand-off views and trial h54:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS camrose_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS camrose_jd_eco: 31 passed; not applicable: rebuilt, levels, faults
 - The clock-tree check on the ECO revision (the frozen check finds no change to its clock tree).

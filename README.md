@@ -12,7 +12,8 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 ## Status
 
 Main's layout, run r53 on the design and flow of d6c9ae2 (the later commits change records and documents only), gives SIGNOFF PASS in both revisions. Of the own checks, the four-state reset, clock-tree and scan-shift checks pass, and the final floorplan check fails on one lane buffer that stands outside lane 3's pocket (wire80090, below and under Open items).
-The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r53's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%. `--release` was not run on r53's databases.
+The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r53's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%.
+`signoff run ... --release` on the same databases then gives SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against those rows among them (16 of 16 and 17 of 17 items).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair), the mend of the status crossing at resets (58da164), by which the end of a slot survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED, and the status word's mend (5f1ef08), by which every status word's busy bit, done bit, results and SLOT_CYCLES take the end of a slot at the same clk_jd edge, so that STATUS never reads BUSY and DONE together. The testbench's sweep_status demands DONE for every rst_jd_n from the end on, checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668), and releases rst_ctl_n over the clk_jd cycles before a slot's end (3b96766); it fails on the RTL before each mend. Release 1.1 itself is deferred, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
@@ -67,7 +68,7 @@ The RTL was frozen at 32589c5; eleven changes have followed the freeze, each wit
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 13, 23, 98 and 99 | r53 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 71.43 mW (clock network 16.4 mW, SRAMs 4.5 mW) | r53 sign-off power checks | reported |
 | CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
-| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r53's databases; --release not run on them | r53 | met |
+| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r53's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r53 | met |
 | functional ECO | proved and signed off | on r53's base: 45 cells added, 6 spares rewired, 0 moved, 112 nets rerouted, 0 of 3,332 clock nets changed, keep term +2.982 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (45 of 250 cells, 112 of 1,000 nets) | r53 | met |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
@@ -77,11 +78,11 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 | item | base revision | ECO revision |
 |---|---|---|
 | database with GDS | final.odb and final.gds of r53; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r53's functional ECO; not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r50 in 564 s and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 112,421 cells in the netlist); not built for r53 | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r50 (the same abstract, byte for byte, and 112,472 cells); not built for r53 |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r53 in 357 s at 2 threads beside a sign-off and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 112,860 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r53 (the same abstract, byte for byte, and 112,905 cells) |
 | every target met | SIGNOFF PASS (r53); the own final floorplan check fails on one lane buffer outside its pocket; the kit's extra DRC rules not run on r53 | SIGNOFF PASS (r53), reset and scan-shift own checks pass; the kit's extra DRC rules not run on r53 |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r53) |
-| signed off again | SIGNOFF PASS (r53, --record run; --release not run) | SIGNOFF PASS (r53, --record run; --release not run) |
+| signed off again | SIGNOFF PASS (r53, --record run, then --release with 30 passed) | SIGNOFF PASS (r53, --record run, then --release with 31 passed) |
 
 ## Release
 
@@ -249,7 +250,7 @@ Layout of the status word's mend (r52, r53):
 
 - Setup is met by +0.098 ns at sign-off in both revisions, against r50's +0.309 ns. The worst path is the input sym_ready into the sequencer's phase[2] through symbol_last, whose port budget is taken from the tree's latency at the port register; the flow's own extraction reads it at -0.085 ns at the final stage, and the ECO stage's setup repair did not mend it (-0.021 ns before the stage, -0.085 ns after). No change for it was made in r53.
 - The opens stage (d6c9ae2) routes again any net whose extracted wire leaves a pin unreached, after r52's detailed route had left spare_low, the spares' 315-pin tie net, with six pins apart and no marker from the router. Why the router left it so was not read. The stage took 767 s in r53 for that one net, and fails on an open or changed clock net, on antennas left, and on any net still open after its route.
-- Not run on r53's databases: `--release`, the kit's extra DRC rules, the hand-off views (`make handoff`) and a single `make signoff`. r53 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r53 wrote.
+- Not run on r53's databases: the kit's extra DRC rules and a single `make signoff`. r53 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r53 wrote.
 - r52's build folder was lost with its machine, so its figures stand only in its record; r53's flow figures equal them.
 
 Release 1.1, deferred (figures from r53's base sign-off, and from r50's and r48c's, runs/r48_release_1_1_trial.rst, where named):
