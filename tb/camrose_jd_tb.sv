@@ -2715,7 +2715,7 @@ module camrose_jd_tb;
       release_before_ns = real'(series) * jd_step_ns / 4.0 + 0.1;
       release_lead_ns = real'(2 * series + 1) * ctl_step_ns / 8.0;
 
-      // trials match the lead to about 0.06 ns, so it is moved until no clk_ctl edge near the release comes within 0.12 ns of a clk_jd edge
+      // The clock phases repeat only to about 0.06 ns, so the clk_ctl offset grows in 0.1 ns steps until every clk_ctl edge near the reset's deassertion is at least 0.12 ns from a clk_jd edge
       while (release_margin() < RELEASE_MARGIN_NS)
         release_lead_ns += 0.1;
       if (series == 0)
