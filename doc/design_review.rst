@@ -143,7 +143,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
    * - R3
      - After rst_ctl_n alone the register file could report idle while a slot runs.
      - serious
-     - BUSY reads 1 until the first status after the reset arrives, which carries the last slot's end unless rst_jd_n has also been asserted since it, and START and response writes are decided in clk_jd (Camrose-JD interface, section Resets). Every field of a status word takes the end at the same clk_jd edge, so a first status that leaves in the cycle after the end never reads BUSY and DONE together or a short SLOT_CYCLES.
+     - BUSY reads 1 until the first status after the reset arrives, which carries the last slot's end unless rst_jd_n has also been asserted since it, and START and response writes are decided in clk_jd (Camrose-JD interface, section Resets). Every field of a status word takes the end at the same clk_jd edge, so a first status that leaves in the cycle after the end never reads BUSY and DONE together or a short SLOT_CYCLES. While an accepted START waits for the previous slot's end to be sent, the word still reports that slot, ended. A status is sent when every slot starts, and until a START completes after the reset a status with a new tag is taken as a newer slot's, so a slot started by a START whose write rst_ctl_n cut reads BUSY and raises DONE at its end.
      - runs reset_ctl (rst_ctl_n mid-access, while a symbol waits and while idle, then STATUS reads) and sweep_status (rst_ctl_n in every clk_ctl cycle around the DONE transfer, and 0, 100 and 2,000 clk_jd cycles after a slot's end, after which STATUS, the results and SLOT_CYCLES read as before and no DONE interrupt is raised; rst_ctl_n released 6 to 12 clk_jd cycles before the two-code slot's last symbol in four series, each at its own quarter step of clk_jd and lead to clk_ctl, with STATUS read back to back, BUSY and DONE never together and SLOT_CYCLES equal to the slot's count without the reset)
      - fixed, passes
    * - R4

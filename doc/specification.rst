@@ -465,7 +465,10 @@ The command channel carries START with the configuration, or a response write, f
 The status channel carries busy, done, UNSETTLED, SURVIVORS, KEEP and SLOT_CYCLES with a slot tag from clk_jd to clk_ctl (42 bits).
 Its done bit is set from the edge at which a slot ends until the next start, or until both resets have been asserted since that edge, so a status sent again after one reset alone still carries the end.
 Busy, done, the results and SLOT_CYCLES all take the end at that edge, so every status word describes one clk_jd cycle, whatever queued it.
+Every word describes the slot that its tag names. A START accepted while the previous slot's end still waits to be sent leaves the word on the previous slot, ended, and busy, the tag, done and the count change together when the new slot starts.
+A status is queued when a slot starts, when it ends, and when either side leaves reset, so clk_ctl learns of every slot that starts, including one whose START write rst_ctl_n cut.
 The register file sets DONE and loads the results from the first status with done after a START or rst_ctl_n, and ignores the end while DONE is set.
+After rst_ctl_n it takes the tag of the first status, and until a START completes, a status with another tag reports a newer slot: the register file takes its tag and busy bit, clears DONE and ABORTED, and loads the end that it carries as usual.
 A held word has no reset and loads only while its request is low and a registered enable, which reset clears, is high, so a reset of either side alone never tears a word, and a transfer in flight at such a reset completes once or not at all.
 Every synchronizer is an instance named u_sync_*, and its first stage is never the end of a scan chain.
 

@@ -137,8 +137,9 @@ module jd_command (
     end
 
     // status to clk_ctl
-    // a status is queued at the end of a slot, when clk_ctl leaves reset, and
-    // on leaving this side's own reset
+    // a status is queued at the start and at the end of a slot, when clk_ctl
+    // leaves reset, and on leaving this side's own reset; the one at the start
+    // tells clk_ctl of a slot whose START write rst_ctl_n cut
     assign ctl_released = ctl_ready & ~ctl_ready_seen;
     assign status_send = status_pending & status_ready;
 
@@ -150,7 +151,7 @@ module jd_command (
         end else begin
             ctl_ready_seen <= ctl_ready;
             done_event <= done | (done_event & ~status_send);
-            status_pending <= done | ctl_released | (status_pending & ~status_send);
+            status_pending <= done | start_fire | ctl_released | (status_pending & ~status_send);
         end
     end
 
@@ -176,8 +177,10 @@ module jd_command (
         end
     end
 
-    // The busy bit clears with the done pulse, at the edge at which the end flops, the results and
-    // the count take the end; slot_active itself clears an edge later.
-    assign status_word = {slot_tag, slot_active & ~done, ended_over_jd_reset | ended_over_ctl_reset, result_unsettled, result_survivors, result_keep, slot_cycles};
+    // Every word describes the slot that slot_tag names. The busy bit clears with the done pulse, at
+    // the edge at which the end flops, the results and the count take the end; slot_active itself
+    // clears an edge later. While an accepted start waits in launch_wait the word still describes
+    // the previous slot, ended, and the busy bit sets with the tag at start_fire.
+    assign status_word = {slot_tag, slot_active & ~launch_wait & ~done, ended_over_jd_reset | ended_over_ctl_reset, result_unsettled, result_survivors, result_keep, slot_cycles};
 
 endmodule

@@ -70,10 +70,12 @@ module reg_file (
     logic        status_done;
     logic        status_use;
     logic        status_stale;
+    logic        status_newer;
     logic        result_load;
 
     logic        slot_running;
     logic        status_unknown;
+    logic        tag_adopted;
     logic        slot_tag;
     logic        done_flag;
     logic        aborted;
@@ -167,18 +169,24 @@ module reg_file (
     // but not its busy or done state. Every status carries the last slot's end
     // until the next start, so once DONE is set a repeated end, sent again
     // after a rst_jd_n, loads nothing and raises no interrupt.
+    // While the held tag was taken from a status, with no START accepted here
+    // since, statuses arrive in the order clk_jd sent them, so one with another
+    // tag reports a newer slot, which a START whose write rst_ctl_n cut
+    // started: its tag is taken, DONE and ABORTED clear, and its end loads.
     assign status_take = status_valid;
     assign status_tag = status_word[41];
     assign status_busy = status_word[40];
     assign status_done = status_word[39];
     assign status_use = status_valid & ~jd_down;
-    assign status_stale = start_accepted | (~status_unknown & (status_tag != slot_tag));
-    assign result_load = status_use & status_done & ~done_flag;
+    assign status_newer = status_use & tag_adopted & ~start_accepted & (status_tag != slot_tag);
+    assign status_stale = start_accepted | (~status_unknown & ~tag_adopted & (status_tag != slot_tag));
+    assign result_load = status_use & status_done & (~done_flag | status_newer);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_running <= 1'b0;
             status_unknown <= 1'b1;
+            tag_adopted <= 1'b0;
             slot_tag <= 1'b0;
             done_flag <= 1'b0;
             aborted <= 1'b0;
@@ -192,22 +200,25 @@ module reg_file (
             end
 
             status_unknown <= status_unknown & ~jd_down & ~start_accepted & ~status_use;
+            tag_adopted <= ~jd_down & ~start_accepted & (tag_adopted | (status_use & status_unknown));
 
             if (jd_down) begin
                 slot_tag <= 1'b0;
             end else if (start_accepted) begin
                 slot_tag <= reply_tag;
-            end else if (status_use & status_unknown) begin
+            end else if (status_use & (status_unknown | tag_adopted)) begin
                 slot_tag <= status_tag;
             end
 
             if (start_accepted) begin
                 done_flag <= 1'b0;
+            end else if (status_newer) begin
+                done_flag <= status_done;
             end else if (result_load & ~status_stale) begin
                 done_flag <= 1'b1;
             end
 
-            if (start_accepted) begin
+            if (start_accepted | status_newer) begin
                 aborted <= 1'b0;
             end else if (jd_down & slot_running) begin
                 aborted <= 1'b1;
