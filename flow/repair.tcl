@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/mirroring.tcl
+source flow/lane_fences.tcl
 
 load_stage_corners 8_cts
 read_constraints $::env(SDC_FUNC) 1
@@ -25,7 +26,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAI
   -max_passes $::env(REPAIR_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# the repairs' buffers join no fence, so lane buffers that they put outside their pocket are
+# moved in as in the place stage
+place_lane_buffers
 detailed_placement
+for {set pass 0} {$pass < 2 && [place_lane_buffers] > 0} {incr pass} {
+  detailed_placement
+}
 mirror_in_session 9_repair
 check_placement -verbose
 
