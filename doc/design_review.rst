@@ -144,7 +144,7 @@ Four passes have been routed (runs r09, r12, r14 and r17, the last three on the 
      - After rst_ctl_n alone the register file could report idle while a slot runs.
      - serious
      - BUSY reads 1 until the first status after the reset arrives, which carries the last slot's end unless rst_jd_n has also been asserted since it, and START and response writes are decided in clk_jd (Camrose-JD interface, section Resets). Every field of a status word takes the end at the same clk_jd edge, so a first status that leaves in the cycle after the end never reads BUSY and DONE together or a short SLOT_CYCLES. While an accepted START waits for the previous slot's end to be sent, the word still reports that slot, ended. A status is sent when every slot starts, and until a START completes after the reset a status with a new tag is taken as a newer slot's, so a slot started by a START whose write rst_ctl_n cut reads BUSY and raises DONE at its end.
-     - runs reset_ctl (rst_ctl_n mid-access, while a symbol waits and while idle, then STATUS reads) and sweep_status (rst_ctl_n in every clk_ctl cycle around the DONE transfer, and 0, 100 and 2,000 clk_jd cycles after a slot's end, after which STATUS, the results and SLOT_CYCLES read as before and no DONE interrupt is raised; rst_ctl_n released 6 to 12 clk_jd cycles before the two-code slot's last symbol in four series, each at its own quarter step of clk_jd and lead to clk_ctl, with STATUS read back to back, BUSY and DONE never together and SLOT_CYCLES equal to the slot's count without the reset)
+     - runs reset_ctl (rst_ctl_n mid-access, while a symbol waits and while idle, then STATUS reads) and sweep_status (rst_ctl_n in every clk_ctl cycle around the DONE transfer, and 0, 100 and 2,000 clk_jd cycles after a slot's end, after which STATUS, the results and SLOT_CYCLES read as before and no DONE interrupt is raised; rst_ctl_n released 6 to 12 clk_jd cycles before the two-code slot's last symbol in four series, each at its own quarter step of clk_jd and lead to clk_ctl, with STATUS read back to back, BUSY and DONE never together and SLOT_CYCLES equal to the slot's count without the reset; a START written at a rst_ctl_n release 20 to 110 ns before that slot's last symbol, with rst_ctl_n again 70 to 160 ns later while it crosses, in 16 trials, after which STATUS never reads BUSY and DONE together, reads BUSY without DONE while a new slot runs, and then its end with SLOT_CYCLES as without the resets and IRQ_STATUS.DONE, or keeps the held slot's end where no slot started)
      - fixed, passes
    * - R4
      - A reset of the sending domain could tear a held word.

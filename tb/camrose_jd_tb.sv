@@ -2406,6 +2406,7 @@ module camrose_jd_tb;
     covered("rst_ctl_n asserted in each clk_ctl cycle around the DONE status transfer, then a status read and a new slot");
     status_after_end();
     sweep_ctl_release();
+    sweep_start_at_release();
   endtask
 
   // a STATUS read whose request is first sampled offset_ns after rst_jd_n asserts in mid-slot
@@ -2768,6 +2769,234 @@ module camrose_jd_tb;
       $display("rst_ctl_n released 6 to 12 clk_jd cycles before the last symbol, quarter steps, clk_ctl leads %s ns: %0d trials, %0d with the end in the first status, %0d with a DONE interrupt from a later status, %0d with the release's status sent in the clk_jd cycle after the last symbol's edge (released %s cycles before it), %0d with an edge order unlike the rest of their series",
                leads, trials, carried, trials - carried, exact, offsets, moved);
     covered("rst_ctl_n released in each clk_jd cycle from 6 to 12 before the last symbol transfers and in quarter clk_jd steps at four clk_ctl phases, among them the release's status sent in the cycle after the end: STATUS never BUSY and DONE together, then DONE with the SLOT_CYCLES of the slot without the reset");
+  endtask
+
+  // START written as rst_ctl_n is released shortly before the two-code slot's last symbol transfers, then rst_ctl_n again while the START crosses
+  localparam int STATUS_LAG = 12;
+  logic [31:0] restart_status;
+  logic [31:0] restart_cycles;
+  longint restart_span;
+  longint restart_offset;
+  int restart_taken;
+  int restart_missed;
+
+  // least distance from a moment to a rising edge of either clock
+  function automatic real edge_distance(real moment);
+    real distance_ns;
+    real other_ns;
+    distance_ns = jd_edge_time(jd_edge_after(moment)) - moment;
+    other_ns = moment - jd_edge_time(jd_edge_after(moment) - 1);
+    if (other_ns < distance_ns)
+      distance_ns = other_ns;
+    other_ns = ctl_edge_time(ctl_edge_after(moment)) - moment;
+    if (other_ns < distance_ns)
+      distance_ns = other_ns;
+    other_ns = moment - ctl_edge_time(ctl_edge_after(moment) - 1);
+    if (other_ns < distance_ns)
+      distance_ns = other_ns;
+    return distance_ns;
+  endfunction
+
+  // 140 clk_jd cycles step the phase of clk_ctl through its range in about 0.11 ns, so the nearest edge to the asked phase is taken among them
+  function automatic longint restart_edge(longint earliest, real lead_ns, real gap_ns, real ctl_lead_ns);
+    longint best;
+    real best_error;
+    real release_ns;
+    real error;
+    best = -1;
+    best_error = ctl_step_ns;
+    for (longint k = earliest; k < earliest + 140; k++) begin
+      release_ns = jd_edge_time(k) - lead_ns;
+      error = ctl_edge_time(ctl_edge_after(release_ns)) - release_ns - ctl_lead_ns;
+      if (error < 0.0)
+        error = -error;
+      if (error < best_error && edge_distance(release_ns - RESET_NS) >= 0.1 && edge_distance(release_ns) >= 0.1
+          && edge_distance(release_ns + gap_ns) >= 0.1 && edge_distance(release_ns + gap_ns + RESET_NS) >= 0.1) begin
+        best = k;
+        best_error = error;
+      end
+    end
+    return best;
+  endfunction
+
+  // the status lag counts from the second release and from the new slot's first read and last symbol
+  task automatic read_restart_status(input longint release_ctl, input logic [31:0] held_status, inout bit busy_unread);
+    logic [31:0] status;
+    longint settled;
+    reg_read(REG_STATUS, status);
+    settled = release_ctl + STATUS_LAG;
+    if (read_count > 0 && settled < ctl_edge_after(first_read_time) - 1 + STATUS_LAG)
+      settled = ctl_edge_after(first_read_time) - 1 + STATUS_LAG;
+    if (symbol_index == symbol_total && settled < last_symbol_ctl + STATUS_LAG)
+      settled = last_symbol_ctl + STATUS_LAG;
+    if (status[1:0] == 2'b11)
+      fail($sformatf("STATUS %08h, BUSY and DONE together (%0d reads and %0d symbols of the new slot)", status, read_count, symbol_index));
+    else if (status[2])
+      fail($sformatf("STATUS %08h, ABORTED with no rst_jd_n", status));
+    else if (last_raise_ctl < settled)
+      return;
+    else if (read_count == 0 && status[1:0] == 2'b01)
+      busy_unread = 1'b1;
+    else if (read_count == 0 && status !== held_status)
+      fail($sformatf("STATUS %08h before any read of a new slot, expected %08h from the held slot or BUSY", status, held_status));
+    else if (read_count > 0 && symbol_index < symbol_total && status[1:0] != 2'b01)
+      fail($sformatf("STATUS %08h after %0d reads and %0d symbols of the new slot, expected BUSY without DONE", status, read_count, symbol_index));
+    else if (symbol_index == symbol_total && status !== restart_status)
+      fail($sformatf("STATUS %08h after the new slot's last symbol, expected %08h as without the resets", status, restart_status));
+  endtask
+
+  task automatic start_at_ctl_release(real lead_ns, real gap_ns, real ctl_lead_ns);
+    logic [31:0] held_status;
+    logic [31:0] cycles;
+    logic [31:0] flags;
+    logic [31:0] error;
+    longint anchor;
+    longint held_cycles;
+    longint release_ctl;
+    longint horizon;
+    real release_ns;
+    int reads;
+    bit busy_unread;
+    string outcome;
+    step = $sformatf("[rst_ctl_n released %0.2f ns before the last symbol, asserted again %0.0f ns later] ", lead_ns, gap_ns);
+    reads = 0;
+
+    // two-code slot with its last symbol held to the chosen edge
+    write_configuration(case_registers[1]);
+    clear_flags();
+    ready_mode = READY_HOLD_LAST;
+    ready_from_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    start_slot(case_registers[1]);
+    held_status = case_status;
+    wait_last_offered();
+    anchor = restart_edge(jd_cycle + 30, lead_ns, gap_ns, ctl_lead_ns);
+    if (anchor < 0)
+      fail("no clk_jd edge keeps the resets 0.1 ns from both clocks' edges");
+    ready_from_cycle = anchor;
+    release_ns = jd_edge_time(anchor) - lead_ns;
+    #(release_ns - RESET_NS - $realtime);
+
+    // START from the first release, the second reset during its crossing, the new slot tracked from the last symbol
+    held_cycles = 0;
+    fork
+      begin
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+        access(1'b1, REG_CONTROL, 32'h1);
+      end
+      begin
+        #(RESET_NS + gap_ns);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+      end
+      begin
+        while (symbol_index < symbol_total && jd_cycle <= anchor && !failed)
+          @(jd_tick);
+        if (symbol_index < symbol_total || last_symbol_cycle != anchor)
+          fail($sformatf("last symbol of the held slot not transferred at the chosen edge %0d", anchor));
+        held_cycles = restart_offset + last_symbol_cycle - first_read_cycle;
+        open_slot(RESET_FIELD_BASE);
+      end
+    join
+    if (!last_dropped)
+      check_completion(1'b1, REG_CONTROL, 32'h1);
+
+    // STATUS back to back over the lag, then every 1,000 clk_jd cycles to the new slot's last symbol
+    release_ctl = ctl_release_cycle;
+    busy_unread = 1'b0;
+    while (ctl_cycle < release_ctl + 20 && !failed) begin
+      read_restart_status(release_ctl, held_status, busy_unread);
+      reads++;
+    end
+    forever begin
+      horizon = jd_cycle + 1000;
+      while (jd_cycle < horizon && symbol_index < symbol_total && !failed)
+        @(jd_tick);
+      if (failed || symbol_index == symbol_total)
+        break;
+      read_restart_status(release_ctl, held_status, busy_unread);
+      reads++;
+      if (read_count == 0)
+        break;
+      if (jd_cycle > anchor + slot_timeout)
+        fail($sformatf("new slot: %0d of %0d symbols and %0d reads after %0d clk_jd cycles", symbol_index, symbol_total, read_count, slot_timeout));
+    end
+
+    // the START took effect where the new slot read its chips
+    if (read_count == 0) begin
+      slot_open = 1'b0;
+      if (busy_unread)
+        fail("STATUS.BUSY after the status lag, but no slot started");
+      reg_read(REG_SLOT_CYCLES, cycles);
+      reg_read(REG_IRQ_STATUS, flags);
+      reg_read(REG_ERROR, error);
+      if (longint'(cycles) != held_cycles || flags !== 32'd0 || error !== 32'd0)
+        fail($sformatf("no slot started: SLOT_CYCLES %0d IRQ_STATUS %08h ERROR %08h, expected %0d from the held slot, 00000000 and 00000000",
+                       cycles, flags, error, held_cycles));
+      restart_missed++;
+    end else begin
+      while (last_raise_ctl < last_symbol_ctl + STATUS_LAG && !failed) begin
+        read_restart_status(release_ctl, held_status, busy_unread);
+        reads++;
+      end
+      reg_read(REG_SLOT_CYCLES, cycles);
+      reg_read(REG_IRQ_STATUS, flags);
+      reg_read(REG_ERROR, error);
+      if (read_count != SLOT_READS || last_symbol_cycle - first_read_cycle != restart_span)
+        fail($sformatf("new slot: %0d reads and %0d clk_jd cycles from the first read to the last symbol, expected %0d and %0d",
+                       read_count, last_symbol_cycle - first_read_cycle, SLOT_READS, restart_span));
+      if (cycles !== restart_cycles)
+        fail($sformatf("new slot: SLOT_CYCLES %0d, expected %0d as without the resets", cycles, restart_cycles));
+      if (flags !== IRQ_DONE || error !== 32'd0)
+        fail($sformatf("new slot: IRQ_STATUS %08h ERROR %08h after its end, expected 00000001 and 00000000", flags, error));
+      restart_taken++;
+    end
+    outcome = "the START had no effect";
+    if (read_count > 0)
+      outcome = "the START started a slot";
+    if (!failed)
+      $display("rst_ctl_n released %0.2f ns before the last symbol and %0.2f ns before a clk_ctl edge, again %0.0f ns later: %s, %0d STATUS reads, SLOT_CYCLES %0d",
+               lead_ns, ctl_edge_time(ctl_edge_after(release_ns)) - release_ns, gap_ns, outcome, reads, cycles);
+    slot_open = 1'b0;
+  endtask
+
+  // first release before the last symbol in quarter clk_jd steps, every half step from 42 to 79 ns, where the START can meet the held slot's end status still unsent.
+  // second assertion in ns after the first release, spread over the START's crossing, and the first release's lead on clk_ctl in sixteenths of its period
+  localparam int RESTART_TRIALS = 16;
+  localparam int RESTART_QUARTERS [0:RESTART_TRIALS-1] = '{11, 16, 23, 25, 27, 29, 31, 33, 35, 37, 39, 41, 43, 48, 54, 60};
+  localparam int RESTART_GAPS [0:RESTART_TRIALS-1] = '{70, 100, 80, 120, 160, 110, 150, 100, 140, 90, 130, 80, 120, 160, 70, 130};
+  localparam int RESTART_PHASES [0:RESTART_TRIALS-1] = '{1, 7, 13, 3, 9, 15, 5, 11, 1, 7, 13, 3, 9, 15, 5, 11};
+
+  task automatic sweep_start_at_release();
+    real lead_ns;
+    load_two_code_case();
+    fill_buffer(0);
+    write_responses();
+
+    // the new slot's START leaves a register file just out of reset, so the reference runs with the reset values
+    reg_write(REG_THRESHOLD, RESET_THRESHOLD);
+    reg_write(REG_FIELD_BASE, RESET_FIELD_BASE);
+    reg_write(REG_OUT_SCALE, RESET_OUT_SCALE);
+    clear_flags();
+    ready_mode = READY_ALWAYS;
+    start_slot(RESET_FIELD_BASE);
+    finish_slot(32'd0, 1'b0);
+    restart_status = last_slot_status;
+    restart_cycles = last_slot_cycles;
+    restart_span = last_symbol_cycle - first_read_cycle;
+    restart_offset = longint'(last_slot_cycles) - restart_span;
+
+    // 0.15 ns keeps a release at whole clk_jd steps off the clk_jd edge
+    restart_taken = 0;
+    restart_missed = 0;
+    for (int n = 0; n < RESTART_TRIALS && !failed; n++) begin
+      lead_ns = real'(RESTART_QUARTERS[n]) * jd_step_ns / 4.0 + 0.15;
+      start_at_ctl_release(lead_ns, real'(RESTART_GAPS[n]), real'(RESTART_PHASES[n]) * ctl_step_ns / 16.0);
+    end
+    step = "";
+    ready_mode = READY_ALWAYS;
+    if (!failed)
+      $display("START written at a rst_ctl_n release 20 to 110 ns before the two-code slot's last symbol, rst_ctl_n again 70 to 160 ns later: %0d trials, %0d started a new slot, %0d had no effect",
+               restart_taken + restart_missed, restart_taken, restart_missed);
+    covered("START written at a rst_ctl_n release 20 to 110 ns before a slot's last symbol, rst_ctl_n again while it crosses: STATUS never BUSY and DONE together, BUSY without DONE over a new slot, then DONE, its SLOT_CYCLES and IRQ_STATUS.DONE, or the held slot's end kept where no slot started");
   endtask
 
   // main
