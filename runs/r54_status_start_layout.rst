@@ -139,3 +139,26 @@ Functional ECO revision
 Frozen 9 of 9 (no change to ports, pins, pin order, outline, clock tree or the top layers), goals 4 of 4 (50 of 250 cells, 101 of 1,000 nets, slot cycles 56,712), setup +0.233 ns and hold +0.051 ns at the base's endpoints, power 72.460 mW, cell area 1,972,389 um2, synthesized cells 80,305, mutants 27 of 30 and 18 of 20 with the base's survivors. The rtl check passes with 237 of 43,534 compare points resting on 20,000 random cycles. Own checks on the ECO revision (`make -k check-reset-x-eco check-scan-shift SCAN_SHIFT_ODB=build/camrose_jd_eco/final.odb OWN_DIR=build/own_eco`): the four-state reset check and the scan shift through all eight chains (2,136 shift cycles, no mismatch) pass.
 
 Both --record runs wrote their revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%.
+
+Release runs and hand-off views
+-------------------------------
+
+`signoff run signoff/camrose_jd.toml -D build=build/camrose_jd -j 10 --release --out build/camrose_jd/signoff_release` (01:53 to 02:20), then the ECO revision's with `--release --out build/camrose_jd_eco/signoff_release` (02:20 to 02:46), beside the hand-off views:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS camrose_jd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS camrose_jd_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The base's release run notes that the bench runs took 42 s in all, over the 40 s that the command asks for.
+
+`make handoff handoff-readback THREADS=2`, then the same with BUILD_DIR=build/camrose_jd_eco: both built and read back (336 s and 307 s), each with an abstract LEF of 2889.6 x 1818.18 um with 174 pins, Liberty at slow, typical and fast with 183 pins each, and a netlist of 113,325 cells (base) and 113,375 cells (ECO revision); the two abstracts are byte-identical. `make manifest` wrote runs/r54_manifest.txt.
+
+Not run
+-------
+
+- The kit's extra DRC rules on either revision's GDS (about 2.8 h at -j 4 in r50, and not beside a sign-off for memory).
+- A single `make signoff`: r54 is `make final` with both sign-offs by hand, then the own checks and `make manifest` as `make signoff` runs them.
+- Why the synthesized netlist moved by about 100 cells and why the clk_jd flop spread grew from 0.638 to 0.757 ns were not read.

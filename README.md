@@ -7,69 +7,70 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![placement by unit](runs/r24_units_gplace.png)
 
-The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. Main's final layout is runs/r53_final.png (run r53, signed off), and release 1.0's runs/r43_final.png.
+The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. Main's final layout is runs/r54_final.png (run r54, signed off), and release 1.0's runs/r43_final.png.
 
 ## Status
 
-Main's layout, run r53 on the design and flow of d6c9ae2 (the later commits change records and documents only), gives SIGNOFF PASS in both revisions. Of the own checks, the four-state reset, clock-tree and scan-shift checks pass, and the final floorplan check fails on one lane buffer that stands outside lane 3's pocket (wire80090, below and under Open items).
-The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r53's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%.
+Main's layout, run r54 on the design and flow of 6df5431, with its sign-offs at 2ca2e33 (which adds the testbench's START trials) and later commits changing records and documents only, gives SIGNOFF PASS in both revisions, and every own check passes on both, the final floorplan check among them.
+The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r54's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%.
 `signoff run ... --release` on the same databases then gives SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against those rows among them (16 of 16 and 17 of 17 items).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
-Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair), the mend of the status crossing at resets (58da164), by which the end of a slot survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED, and the status word's mend (5f1ef08), by which every status word's busy bit, done bit, results and SLOT_CYCLES take the end of a slot at the same clk_jd edge, so that STATUS never reads BUSY and DONE together. The testbench's sweep_status demands DONE for every rst_jd_n from the end on, checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668), and releases rst_ctl_n over the clk_jd cycles before a slot's end (3b96766); it fails on the RTL before each mend. Release 1.1 itself is deferred, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
+Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair), the mend of the status crossing at resets (58da164), by which the end of a slot survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED, the status word's mend (5f1ef08), by which every status word's busy bit, done bit, results and SLOT_CYCLES take the end of a slot at the same clk_jd edge, and the mend at a slot's start (10a7ba9), by which a word describes the previous slot, ended, while an accepted START waits for that slot's end to be sent, a status is sent when every slot starts, and the register file takes a status with a new tag as a newer slot's until a START completes after rst_ctl_n, so that a slot started by a START whose write rst_ctl_n cut reads BUSY and raises DONE at its end. STATUS never reads BUSY and DONE together in any case that the testbench plays. The testbench's sweep_status demands DONE for every rst_jd_n from the end on, checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668), releases rst_ctl_n over the clk_jd cycles before a slot's end (3b96766), and writes START at such a release and cuts it with a second rst_ctl_n (2ca2e33); it fails on the RTL before each mend. Release 1.1 itself is deferred, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
 
-Run r53 (runs/r52_status_word_layout.rst, layout picture runs/r53_final.png) is `make final THREADS=12` of d6c9ae2 from an empty build folder, 2 h 10 min to the base's GDS, with both sign-offs and the own checks run by hand after it. Its first attempt, r52, laid out 5f1ef08: its detailed route left the spares' tie net spare_low with six of its 315 pins apart, which failed the sign-off parasitics check while the router reported no violation, so the flow got the `opens` stage, which routes again any net whose extracted wire leaves a pin unreached (d6c9ae2). r52's build folder was lost with its machine before its second sign-off ended; every flow figure of r53 equals r52's, and r53's opens stage again found spare_low alone. The base ECO stage added 687 cells, moved none, rerouted 1,740 nets and changed 2 of 3,332 clock nets (each to give it an antenna diode); the functional ECO stage on r53's base added 45 cells, rewired 6 spares, moved none, rerouted 112 nets and changed no clock net, with the keep term at +2.982 ns.
+Run r54 (runs/r54_status_start_layout.rst, layout picture runs/r54_final.png) is `make final THREADS=12` of 6df5431 from an empty build folder, 1 h 17 min to the base's GDS, with both sign-offs, the own checks and the hand-off views run after it by hand. Since 6df5431 the repair stage moves any lane buffer that its repairs put outside its pocket, as the place stage does (trial h54, runs/h54_repair_lane_step.rst and its patch, which stays as the trial's record); r53's final floorplan check had failed on one such buffer. The base ECO stage added 662 cells, moved none, rerouted 1,615 nets and changed none of the 3,567 clock nets, and the opens stage found no open net; the functional ECO stage on r54's base added 50 cells, rewired 1 spare, moved none, rerouted 101 nets and changed no clock net, with the keep term at +2.823 ns.
+Run r53 (runs/r52_status_word_layout.rst, runs/r53_final.png), `make final` of d6c9ae2, was the layout of the status word's mend before the mend at a slot's start; it signed off both revisions, with its final floorplan check failing on wire80090.
 Runs r50 and r51 were the layouts of 28fcfdd's design, before the status word's mend: r50 signed off both revisions, and r51, one `make signoff THREADS=8` of main from an empty build folder, reproduced r50's netlists, DEF and databases byte for byte (runs/r50_status_crossing_layout.rst, runs/r51_make_signoff.rst).
 
-| figure | release 1.0, base (r45) | main, base (r53) | main, functional ECO (r53) |
+| figure | release 1.0, base (r45) | main, base (r54) | main, functional ECO (r54) |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (record written, not compared) | SIGNOFF PASS, 30 passed (record written, not compared; frozen 9 of 9, goals 4 of 4) |
-| setup at slow, func | +0.305 ns | +0.098 ns | +0.098 ns |
-| hold (worst corner) | +0.053 ns | +0.059 ns at fast | +0.059 ns at fast |
-| power, workload at typical | 90.211 mW | 71.428 mW (clock network 16.4 mW) | 71.430 mW |
-| cell area | 1,936,590 um2 | 1,968,174 um2 (+1.6%) | 1,968,640 um2 |
-| synthesized cells | 80,152 | 80,079 | 80,135 |
-| static IR drop, worst rail | 0.062% | 0.065% | 0.065% |
+| setup at slow, func | +0.305 ns | +0.233 ns | +0.233 ns |
+| hold (worst corner) | +0.053 ns | +0.051 ns at fast | +0.051 ns at fast |
+| power, workload at typical | 90.211 mW | 72.460 mW (clock network 17.3 mW) | 72.460 mW |
+| cell area | 1,936,590 um2 | 1,971,877 um2 (+1.8%) | 1,972,389 um2 |
+| synthesized cells | 80,152 | 80,194 | 80,305 |
+| static IR drop, worst rail | 0.062% | 0.060% | 0.060% |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | coverage, lines and branches | 99.17%, 98.07% | 99.33%, 98.27% | 99.33%, 98.27% |
-| mutants, all and control | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (survivors 13, 23, 98, 99) | 28 of 30, 18 of 20 (the same survivors) |
-| bench runs together in the sign-off check | 32.3 s | 53.1 s beside the other checks at -j 10 (a note: over 40 s) | 45.3 s beside the other checks at -j 12 |
-| clk_jd insertion at slow, flop skew (own check on the sign-off SPEF) | 2.337 ns, 0.309 ns | 2.825 ns, 0.638 ns (2.187 to 2.825 ns, the output stage's 0.4 ns useful skew included); SRAM lead 0.519 to 0.664 ns; clk_ctl 1.031 ns | not run; the frozen check finds no change to the clock tree |
-| own checks | reset, tree, floorplan, scan shift pass | four-state reset, clock tree and scan shift through all eight chains (2,136 cycles) pass; final floorplan FAIL: wire80090, one of lane 3's 1,762 pocket buffers, stands west of FAC2 (port registers within 53.2 um) | four-state reset and scan shift through all eight chains (2,136 cycles) pass |
-| functional ECO | 50 cells, 0 moved, 120 nets (r44) | | 45 cells added, 6 spares rewired, 0 moved, 112 nets rerouted, 0 of 3,332 clock nets changed, keep term +2.982 ns |
+| mutants, all and control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 (survivors 8, 13, 23, 98, 99) | 27 of 30, 18 of 20 (the same survivors) |
+| bench runs together in the sign-off check | 32.3 s | 41 s beside the other checks at -j 10 (a note: over 40 s) | 36.4 s beside the other checks at -j 12 |
+| clk_jd insertion at slow, flop skew (own check on the sign-off SPEF) | 2.337 ns, 0.309 ns | 2.827 ns, 0.757 ns (2.070 to 2.827 ns, the output stage's 0.4 ns useful skew included); SRAM lead 0.548 to 0.661 ns; clk_ctl 1.025 ns | not run; the frozen check finds no change to the clock tree |
+| own checks | reset, tree, floorplan, scan shift pass | four-state reset, clock tree, final floorplan (no lane buffer outside its pocket, 1,735 and 1,865 inside) and scan shift through all eight chains (2,136 cycles) pass | four-state reset and scan shift through all eight chains (2,136 cycles) pass |
+| functional ECO | 50 cells, 0 moved, 120 nets (r44) | | 50 cells added, 1 spare rewired, 0 moved, 101 nets rerouted, 0 clock nets changed, keep term +2.823 ns |
 
-The RTL was frozen at 32589c5; eleven changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32, the clock gates of d21c31f, the status-crossing mend of 58da164 and the status word's mend of 5f1ef08). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
+The RTL was frozen at 32589c5; twelve changes have followed the freeze, each with a report or a failing test as its reason (1b01ef4, 114ed03, the enable cut of run r27, the lane copies of run r28, the DR29 fix, the pivot's Booth digits of run r36, the sequencer's decode cut of run r40 and its read-ahead of h32, the clock gates of d21c31f, the status-crossing mend of 58da164, the status word's mend of 5f1ef08 and the mend at a slot's start of 10a7ba9). The outline is fixed from 47078a6 (die 2,889.60 x 1,818.18 um, the locked goal die_area_um2).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r53 sign-off goals (bench_slot_cycles), both revisions | met |
-| testbench runs on RTL | all pass, under 40 s together | 12 of 12 runs pass; 53.1 s (base) and 45.3 s (ECO revision) of simulation in r53's sign-off bench checks beside the other checks, and 48 s in the clean-clone run of CI's test command at 337b09d | r53 sign-off bench checks | runs pass; the 40 s not met |
-| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace (make bench, 12 of 12, at 5f1ef08 and 3b96766, and the sign-off bench checks of r53) | met |
-| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.071 ns, TNS -2.0 ns | r53 | met with the fitted RC |
-| setup, every mode and corner, routed | 0 | +0.098 ns at slow in func, worst the input sym_ready into the sequencer's phase[2] | r53 sign-off slack checks (39 of 39 items), both revisions | met |
-| hold, recovery and removal, every mode and corner | 0 | hold +0.059 ns at fast (a write data bit of RSP0 from its port register), recovery +3.000 ns at slow, removal +0.274 ns at fast | r53 sign-off slack checks | met |
-| slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items); worst slew 0.494 ns at slow against 0.595 ns (COR0's A_DIN[15]) | r53 sign-off electrical checks | met |
-| clock insertion delay | 3.0 ns | clk_jd 2.825 ns at slow, flops 2.187 to 2.825 ns (skew 0.638 ns with the output stage's 0.4 ns of useful skew), the SRAMs 0.519 to 0.664 ns ahead of the flops' mean by design; clk_ctl 1.031 ns | scripts/check_clock_tree.tcl on r53's base sign-off slow SPEF | met |
-| clock-pin slew at typical | 150 ps | 94.4 ps at worst, no pin over in either mode (16 items) | r53 sign-off clocks checks | met |
-| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,079 cells (ECO revision 80,135) | r53 sign-off size checks | planned size corrected to about 81,000 (r04) |
+| slot cycles, worst slot, sym_ready high | 60,000 | 56,712 | r54 sign-off goals (bench_slot_cycles), both revisions | met |
+| testbench runs on RTL | all pass, under 40 s together | 12 of 12 runs pass; 41 s (base) and 36.4 s (ECO revision) of simulation in r54's sign-off bench checks beside the other checks, 44 s in the clean-clone run of CI's test command at 2ca2e33 beside r54's flow run, 35.7 s in make bench at 2ca2e33's RTL beside r54's detailed route | r54 sign-off bench checks | runs pass; the 40 s not met in the base's check |
+| cycle-exact issue loop against the plain RTL (commit 97aafe6) | every read and symbol, with cycle stamps | match | workload run against the golden trace (make bench, 12 of 12, at 10a7ba9 and 2ca2e33, and the sign-off bench checks of r54) | met |
+| clk_jd setup at slow, placed, ideal clocks | WNS at least -0.365 ns (5% of 7.299 ns) | -0.075 ns, TNS -1.3 ns | r54 | met with the fitted RC |
+| setup, every mode and corner, routed | 0 | +0.233 ns at slow in func, worst the sequencer's term[1] into FAC3's port address[6] | r54 sign-off slack checks (39 of 39 items), both revisions | met |
+| hold, recovery and removal, every mode and corner | 0 | hold +0.051 ns at fast (a write data bit of COR1 from its port register), recovery +2.921 ns at slow, removal +0.278 ns at fast | r54 sign-off slack checks | met |
+| slew, capacitance, fanout | Liberty and SDC limits | none over in either mode at any corner (19 of 19 items); worst slew 0.453 ns at slow against 0.595 ns (COR0's A_DIN[33]) | r54 sign-off electrical checks | met |
+| clock insertion delay | 3.0 ns | clk_jd 2.827 ns at slow, flops 2.070 to 2.827 ns (skew 0.757 ns with the output stage's 0.4 ns of useful skew), the SRAMs 0.548 to 0.661 ns ahead of the flops' mean by design; clk_ctl 1.025 ns | scripts/check_clock_tree.tcl on r54's base sign-off slow SPEF | met |
+| clock-pin slew at typical | 150 ps | 90.6 ps at worst, no pin over in either mode (16 items) | r54 sign-off clocks checks | met |
+| synthesized cells | about 31,000 (statement of work); the lock's planned size 62,000 is a ceiling that the size check allows 1.5 times | 80,194 cells (ECO revision 80,305) | r54 sign-off size checks | planned size corrected to about 81,000 (r04) |
 | core outline | about 1.6:1 at 52% | 2,869.44 x 1,795.50 um (1.60:1) at 51.9% | r12 | fixed |
-| global-route overflow | 0 | 0 | r53 | met |
-| detailed-route violations | 0 | 0 after the route stage (1,946 s at 12 threads) and after the ECO and opens stages; 8.42 m of wire | r53 | met by the router; r52's route of the same design left spare_low open without a violation, which the opens stage routes again |
-| routing check | clean | clean (6 of 6 items, 113,192 signal nets) | r53 sign-off routing checks | met |
-| antennas | clean | clean (1 of 1 items) | r53 sign-off antenna checks | met |
-| LVS | clean | clean (11 of 11 items, 327,075 instances; the kit's SRAMs are black boxes) | r53 sign-off lvs checks | met |
-| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); density not checked, the kit's SRAMs not checked inside; the kit's extra rules were not run on r53 (r50's base: clean, 862 rules) | r53 sign-off drc checks | met without the extra rules |
-| static IR drop | 3% per rail | 0.065% (0.78 mV on VSS), 0.045% on VDD, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r53 sign-off ir checks | met as the command measures it |
-| gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r53 sign-off gatesim checks | met |
-| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r53 sign-off equiv checks | met |
-| equivalence, RTL to routed netlist | proved | passes (7 of 7 items; 235 of 43,531 compare points, 238 in the ECO revision, rest on 20,000 random cycles; scan_en and test_mode at 0) | r53 sign-off rtl checks | passes, not a full proof on those points |
-| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r53 sign-off crossings checks | met |
-| coverage | 90% lines and branches | 99.33% and 98.27% | r53 sign-off coverage checks | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control; survivors 13, 23, 98 and 99 | r53 sign-off mutants checks | met, survivors listed under Open items |
-| power, workload run at typical | reported | 71.43 mW (clock network 16.4 mW, SRAMs 4.5 mW) | r53 sign-off power checks | reported |
-| CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
-| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r53's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r53 | met |
-| functional ECO | proved and signed off | on r53's base: 45 cells added, 6 spares rewired, 0 moved, 112 nets rerouted, 0 of 3,332 clock nets changed, keep term +2.982 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (45 of 250 cells, 112 of 1,000 nets) | r53 | met |
+| global-route overflow | 0 | 0 | r54 | met |
+| detailed-route violations | 0 | 0 after the route stage (1,024 s at 12 threads) and after the ECO and opens stages; 8.50 m of wire | r54 | met by the router; r52's route of an earlier design left spare_low open without a violation, which the opens stage routes again (none open in r54) |
+| routing check | clean | clean (6 of 6 items) | r54 sign-off routing checks | met |
+| antennas | clean | clean (1 of 1 items) | r54 sign-off antenna checks | met |
+| LVS | clean | clean (11 of 11 items, 327,647 instances; the kit's SRAMs are black boxes) | r54 sign-off lvs checks | met |
+| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); density not checked, the kit's SRAMs not checked inside; the kit's extra rules were not run on r54 (r50's base: clean, 862 rules) | r54 sign-off drc checks | met without the extra rules |
+| static IR drop | 3% per rail | 0.060% (0.72 mV on VDD), 0.039% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r54 sign-off ir checks | met as the command measures it |
+| gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r54 sign-off gatesim checks | met |
+| equivalence, synthesized to routed netlist | proved | 6 of 6 items | r54 sign-off equiv checks | met |
+| equivalence, RTL to routed netlist | proved | passes (7 of 7 items; 238 of 43,534 compare points, 237 in the ECO revision, rest on 20,000 random cycles; scan_en and test_mode at 0) | r54 sign-off rtl checks | passes, not a full proof on those points |
+| clock-domain crossings | every crossing listed with its structure | 8 of 8 items | r54 sign-off crossings checks | met |
+| coverage | 90% lines and branches | 99.33% and 98.27% | r54 sign-off coverage checks | met |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control; survivors 8, 13, 23, 98 and 99 | r54 sign-off mutants checks | met, survivors listed under Open items |
+| power, workload run at typical | reported | 72.46 mW (clock network 17.3 mW, SRAMs 4.5 mW) | r54 sign-off power checks | reported |
+| CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (478 s at 2ca2e33 at nice 19 beside r54's flow run in detailed route and ECO; 645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
+| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r54's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r54 | met |
+| functional ECO | proved and signed off | on r54's base: 50 cells added, 1 spare rewired, 0 moved, 101 nets rerouted, 0 clock nets changed, keep term +2.823 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (50 of 250 cells, 101 of 1,000 nets) | r54 | met |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
 
@@ -77,12 +78,12 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 
 | item | base revision | ECO revision |
 |---|---|---|
-| database with GDS | final.odb and final.gds of r53; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r53's functional ECO; not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r53 in 357 s at 2 threads beside a sign-off and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 112,860 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r53 (the same abstract, byte for byte, and 112,905 cells) |
-| every target met | SIGNOFF PASS (r53); the own final floorplan check fails on one lane buffer outside its pocket; the kit's extra DRC rules not run on r53 | SIGNOFF PASS (r53), reset and scan-shift own checks pass; the kit's extra DRC rules not run on r53 |
+| database with GDS | final.odb and final.gds of r54; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r54's functional ECO; not committed |
+| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r54 in 336 s at 2 threads beside a sign-off and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 113,325 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r54 in 307 s (the same abstract, byte for byte, and 113,375 cells) |
+| every target met | SIGNOFF PASS (r54), every own check passes; the kit's extra DRC rules not run on r54 | SIGNOFF PASS (r54), reset and scan-shift own checks pass; the kit's extra DRC rules not run on r54 |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
-| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r53) |
-| signed off again | SIGNOFF PASS (r53, --record run, then --release with 30 passed) | SIGNOFF PASS (r53, --record run, then --release with 31 passed) |
+| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r54) |
+| signed off again | SIGNOFF PASS (r54, --record run, then --release with 30 passed) | SIGNOFF PASS (r54, --record run, then --release with 31 passed) |
 
 ## Release
 
@@ -179,7 +180,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
-On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s). At 337b09d, with 3b96766's longer sweep_status, it passed in 645 s at nice 19 beside r53's flow run in placement, with 48 s and 418 s.
+On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s). At 337b09d, with 3b96766's longer sweep_status, it passed in 645 s at nice 19 beside r53's flow run in placement, with 48 s and 418 s, and at 2ca2e33, with the START trials in sweep_status, in 478 s at nice 19 beside r54's flow run, with 44 s and 314 s.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`), a route again of any net whose extracted wire leaves a pin unreached (`opens`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
@@ -194,7 +195,7 @@ Own checks, for the targets that the sign-off command does not measure:
 
 Other targets: `make bench`, `make units`, `make cases`, `make groute` (global route of the placed design and the congestion map), `make eco-rtl`, `make bench-eco` and `make synth-eco` (the functional ECO revision, built from rtl/ with eco/keep_12db.patch applied to a copy), and `make handoff` (GDS, abstract LEF, Liberty models at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode from a routed database).
 `make` keeps each stage's database under build/camrose_jd and redoes a stage when the content of its inputs changes.
-A clean `make signoff` of 28fcfdd's design took about 3 h 28 min to the base's GDS and about 6 h 04 min in all on this machine (r51, 8 threads), `make final THREADS=12` of d6c9ae2 2 h 10 min (r53), and the two sign-offs by hand after it 36 and 36 minutes, and release 1.0's took 2 h 15 min in all on r45's machine, so it is started at the beginning of a session; a stop leaves the finished stages in the build folder, and the same command resumes from them. It ends with `make manifest`, which writes build/camrose_jd/manifest.txt, the size and sha256 of every stage output of both revisions; runs/r53_manifest.txt is main's (r53), runs/r51_manifest.txt that of 28fcfdd's design (r51) and runs/r45_manifest.txt release 1.0's.
+A clean `make signoff` of 28fcfdd's design took about 3 h 28 min to the base's GDS and about 6 h 04 min in all on this machine (r51, 8 threads), `make final THREADS=12` of d6c9ae2 2 h 10 min (r53) and of 6df5431 1 h 17 min (r54), and the two sign-offs by hand after it 27 and 26 minutes in r54, and release 1.0's took 2 h 15 min in all on r45's machine, so it is started with six hours in hand; a stop leaves the finished stages in the build folder, and the same command resumes from them. It ends with `make manifest`, which writes build/camrose_jd/manifest.txt, the size and sha256 of every stage output of both revisions; runs/r54_manifest.txt is main's (r54), runs/r53_manifest.txt r53's, runs/r51_manifest.txt that of 28fcfdd's design (r51) and runs/r45_manifest.txt release 1.0's.
 
 ### Testbench run time
 
@@ -220,6 +221,7 @@ Coverage at dcd3668 is 99.33% of lines and 98.27% of branches.
 | all runs | 900,763 | 1,013,246 | 32.3 | 39.1 |
 
 At 3b96766 sweep_status also releases rst_ctl_n over the clk_jd cycles before the two-code slot's last symbol (Camrose-JD design review, R3) and takes 336,772 cycles, so the twelve runs take 1,178,042. In the sign-off bench check they took 52.2 s in all at 3b96766 (`signoff run ... --only lock,design,bench,coverage,mutants -j 3` beside a flow run at 12 threads) and 64 s in r52's first base sign-off at -j 10.
+At 2ca2e33 sweep_status also writes START at a rst_ctl_n release 20 to 110 ns before the two-code slot's last symbol and cuts it with a second rst_ctl_n (16 trials, each with a new slot where the START takes effect), and takes 648,345 cycles, so the twelve runs take 1,489,615. They took 41 s in r54's base sign-off at -j 10 and 36.4 s in its ECO revision's at -j 12, and sweep_status alone takes about 15 s in make bench.
 
 The simulation runs at about 28,000 clk_jd cycles a second in the sign-off check on this machine (900,763 cycles in 32.3 s), whether the datapath is busy or idle, with three evaluations a cycle (both clk_jd edges and one clk_ctl edge on average).
 A profile of the sign-off check's own build (perf, run reset_ctl) puts 57% of the time in Verilator's active region, where the clock gates' latches, the gated clocks and the logic of their enables are evaluated at every clock edge, 30% in the registers and the logic behind them, 6% in trigger evaluation and about 1% in the testbench's own processes.
@@ -239,28 +241,31 @@ Two cases stay at full load because their behaviour needs it, which together tak
 
 ## Open items
 
-Status crossing at resets (58da164, dcd3668, 5f1ef08, 3b96766):
+Status crossing at resets (58da164, dcd3668, 5f1ef08, 3b96766, 10a7ba9, 2ca2e33):
 
 - The end of a slot is held by two flops, one cleared by each synchronized reset. The one that rst_jd_n does not clear takes ending from the sequencer, which rst_jd_n clears asynchronously, so a reset that asserts just before a clk_jd edge can leave that flop metastable at that edge. Either value is an allowed outcome there, since the end and the reset meet in one cycle, and the flop is read only by the status sent after the release, at least eight clk_jd cycles later. The sign-off command does not judge reset-domain crossings, and the testbench's zero-delay runs cannot show this case.
 - A slot that ended before a rst_jd_n may be reported DONE and ABORTED together (r50's RTL does so for a reset in the cycles before its end status reaches clk_ctl), as Camrose-JD interface allows; after such a reset SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined.
 - The two-code slot of sweep_status has its symbols' data unchecked, since the testbench does not predict it.
 - The release sweep of rst_ctl_n (3b96766) covers every whole clk_jd cycle from 6 to 12 before the last symbol in one series, but quarter steps only near the offset at which the end moves from the first status after the release to a later one (7 offsets, four clk_ctl leads), so not every phase of clk_ctl is swept. Which trial's status left in the cycle after the end is inferred from IRQ_STATUS.DONE between neighbouring offsets, since the ports do not show it: at seed 1, 4 of 14 trials. The inference holds at the nominal clock periods, at which the two clocks nearly repeat every 65 clk_ctl cycles. A rst_jd_n in that cycle is not checked, because SLOT_CYCLES is not defined after it.
+- The START trials of sweep_status (2ca2e33) give each first-release lead one second-assertion delay and one clk_ctl phase (16 trials). The old RTL fails between about 44 and 77 ns before the last symbol, and only the window's ends, about 44 to 48 and 71 to 77 ns, depend on the clk_ctl phase, so a single trial there can miss; a 530-trial sweep with the phase uncontrolled, run once while the test was written, failed only inside that window on the old RTL and passed on the mend (309 trials starting a slot). The 70 ns delay is played only outside the window. A START whose slot begins more than about 1,000 clk_jd cycles after the second release would be taken as one with no effect. SURVIVORS, KEEP and IRQ_STATUS during the new slot, and the cut write's own completion, are not checked.
+- While an accepted START waits for the previous slot's end to be sent after rst_ctl_n, STATUS can read the previous slot's end (BUSY 0, DONE 1) until the new slot's start status arrives; the trials allow it within the status lag from the second release and the new slot's first chip read.
 
-Layout of the status word's mend (r52, r53):
+Layout of the mend at a slot's start (r54), and of the status word's mend before it (r52, r53):
 
-- Setup is met by +0.098 ns at sign-off in both revisions, against r50's +0.309 ns. The worst path is the input sym_ready into the sequencer's phase[2] through symbol_last, whose port budget is taken from the tree's latency at the port register; the flow's own extraction reads it at -0.085 ns at the final stage, and the ECO stage's setup repair did not mend it (-0.021 ns before the stage, -0.085 ns after). No change for it was made in r53.
-- The opens stage (d6c9ae2) routes again any net whose extracted wire leaves a pin unreached, after r52's detailed route had left spare_low, the spares' 315-pin tie net, with six pins apart and no marker from the router. Why the router left it so was not read. The stage took 767 s in r53 for that one net, and fails on an open or changed clock net, on antennas left, and on any net still open after its route.
-- Not run on r53's databases: the kit's extra DRC rules and a single `make signoff`. r53 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r53 wrote.
-- r52's build folder was lost with its machine, so its figures stand only in its record; r53's flow figures equal them.
+- Setup is met by +0.233 ns at sign-off in both revisions (r53 +0.098 ns, r50 +0.309 ns). The worst path is the sequencer's term[1] into FAC3's port address[6], as in r42b. r53's worst path, the input sym_ready into the sequencer's phase[2] through symbol_last, whose port budget is taken from the tree's latency at the port register, is no longer the worst, though nothing was changed for it; the flow's own extraction reads r54 at +0.074 ns at the final stage.
+- The clk_jd flops spread 0.757 ns on r54's sign-off SPEF (r53 0.638 ns, release 1.0 0.309 ns), the output stage's 0.4 ns of useful skew included; no limit holds the spread, and why it grew was not read.
+- The opens stage (d6c9ae2) routes again any net whose extracted wire leaves a pin unreached, after r52's detailed route had left spare_low, the spares' 315-pin tie net, with six pins apart and no marker from the router. Why the router left it so was not read. The stage found that net in r52 and r53 and none in r54, and fails on an open or changed clock net, on antennas left, and on any net still open after its route.
+- Not run on r54's databases: the kit's extra DRC rules and a single `make signoff`. r54 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r54 wrote.
+- r52's build folder was lost with its machine, so its figures stand only in its record.
 
-Release 1.1, deferred (figures from r53's base sign-off, and from r50's and r48c's, runs/r48_release_1_1_trial.rst, where named):
+Release 1.1, deferred (figures from r54's base sign-off, and from r50's and r48c's, runs/r48_release_1_1_trial.rst, where named):
 
-- Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r53's base reads: power at most 81.2 mW (71.428 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,968,174 um2, 1.6% over; r50 1.3%, r48c 2.2% over), setup at least +0.146 ns at slow (+0.098 ns, missed by 0.048 ns; r50 +0.309 ns) and hold met (+0.059 ns). The ECO revision's area goal (at most 1,937,100 um2) is missed the same way (1,968,640 um2 in r53's ECO sign-off). The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
-- rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check on r48c's database then passes (7 of 7 items), though not as a full proof: 237 of 43,525 compare points rest on 20,000 random cycles.
+- Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r54's base reads: power at most 81.2 mW (72.460 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,971,877 um2, 1.8% over; r53 1.6%, r50 1.3%, r48c 2.2% over), setup at least +0.146 ns at slow (+0.233 ns, met; r53 +0.098 ns) and hold met (+0.051 ns). The ECO revision's area goal (at most 1,937,100 um2) is missed the same way (1,972,389 um2 in r54's ECO sign-off). The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
+- rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check then passes (7 of 7 items), though not as a full proof: 238 of 43,534 compare points rest on 20,000 random cycles in r54.
 - DRC at the SRAM joints: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um joints; with the joints at 3.36 um (f27f0c9) r50's base sign-off drc check passes (3 of 3 items, without the kit's extra rules and density, the SRAMs not checked inside), and so does the ECO revision's, so this is closed.
-- Mutants: 28 of 30 caught and 18 of 20 in control at dcd3668, as on r48c (release 1.0: 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet.
-- Lane buffers: one of r48c's stood outside lane 0's pocket (place59573, 1.1 um above its top); r50's final floorplan check found none outside either pocket (1,721 and 1,772 inside). r53's fails on one: wire80090, an sg13g2_buf_8 that the repair stage's repair_design put on a lane 3 net from place67161 at (1720, 809) um to two lane 3 cells east of FAC2, stands at (1962.5, 822.1) um, west of FAC2. The place stage moves such buffers into their pocket and the repair stage does not. Trial h54 (runs/h54_repair_lane_step.rst) runs the place stage's lane step in the repair stage on r53's 8_cts.odb: none outside at 9_repair.odb, setup -0.275 ns after repair as in r53 and -0.206 ns at global route against -0.229 ns, no overflow; it is not in main's flow, since no layout with it has been routed and signed off.
-- No power breakdown of r48c, r50 or r53 is made, so the saving is not split among its causes.
+- Mutants: 27 of 30 caught and 18 of 20 in control in r54 (r53 28 and 18; release 1.0 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet. 8 (jd_command's reply_delay[1] stuck at 1), new in the draw since 10a7ba9's change, takes a command one clk_jd cycle earlier after rst_jd_n; by reasoning on the crossing, not by a proof, no run at the documented clock rates and reset lengths can show it, because the command receiver's acknowledge leaves rst_jd_n high and the register file sends no command until three clk_ctl edges (about 46 ns) after the release, while the hold-off lasts two clk_jd edges. It has no better test.
+- Lane buffers: closed in r54. Since 6df5431 the repair stage moves the buffers that its repairs put on a lane's nets into that lane's pocket, as the place stage does (trial h54, runs/h54_repair_lane_step.rst), and r54's final floorplan check finds none outside either pocket (1,735 and 1,865 inside). r53's had failed on wire80090, an sg13g2_buf_8 that the repair stage's repair_design put west of FAC2 on a lane 3 net; r48c had one outside lane 0's pocket (place59573).
+- No power breakdown of r48c, r50, r53 or r54 is made, so the saving is not split among its causes.
 
 Release 1.0:
 
