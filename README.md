@@ -253,7 +253,7 @@ Status crossing at resets (58da164, dcd3668, 5f1ef08, 3b96766, 10a7ba9, 2ca2e33)
 Layout of the mend at a slot's start (r54), and of the status word's mend before it (r52, r53):
 
 - Setup is met by +0.233 ns at sign-off in both revisions (r53 +0.098 ns, r50 +0.309 ns). The worst path is the sequencer's term[1] into FAC3's port address[6], as in r42b. r53's worst path, the input sym_ready into the sequencer's phase[2] through symbol_last, whose port budget is taken from the tree's latency at the port register, is no longer the worst, though nothing was changed for it; the flow's own extraction reads r54 at +0.074 ns at the final stage.
-- The clk_jd flops spread 0.757 ns on r54's sign-off SPEF (r53 0.638 ns, release 1.0 0.309 ns), the output stage's 0.4 ns of useful skew included; no limit holds the spread, and why it grew was not read.
+- The clk_jd flops spread 0.757 ns on r54's sign-off SPEF (r53 0.638 ns, release 1.0 0.309 ns), the output stage's 0.4 ns of useful skew included. The earliest flops are the result path's tag fields behind g_tag[8]'s clock gate, whose 79 flops spread 0.637 ns among themselves (the own check's report); no limit holds the spread, and why that group spreads so was not read.
 - The opens stage (d6c9ae2) routes again any net whose extracted wire leaves a pin unreached, after r52's detailed route had left spare_low, the spares' 315-pin tie net, with six pins apart and no marker from the router. Why the router left it so was not read. The stage found that net in r52 and r53 and none in r54, and fails on an open or changed clock net, on antennas left, and on any net still open after its route.
 - Not run on r54's databases: the kit's extra DRC rules and a single `make signoff`. r54 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r54 wrote.
 - r52's build folder was lost with its machine, so its figures stand only in its record.
