@@ -35,7 +35,7 @@ all: groute
 CHECK_JOBS ?= 3
 CHECK_SIGNOFF_JOBS ?= 7
 check:
-	$(MAKE) -k -j $(CHECK_JOBS) signoff-sources signoff-early check-floorplan check-reset-x SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS)
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-sources signoff-early check-floorplan check-reset-x check-reply-holdoff SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS)
 
 # full sign-off of the routed design in both modes, with the project's own checks
 SIGNOFF_JOBS ?= 10

@@ -109,7 +109,7 @@ Base revision
      - 28 of 30, 18 of 20 (survivors 13, 23, 98, 99)
      - 27 of 30, 18 of 20 (survivors 8, 13, 23, 98, 99)
 
-Survivor 8 (jd_command's reply_delay[1] stuck at 1) was not among r53's survivors; the RTL's change changed the draw. The mutant takes a command one clk_jd cycle earlier after rst_jd_n. By reasoning on the crossing, not by a proof, no run at the documented clocks and reset lengths can show it. The command receiver's acknowledge leaves rst_jd_n high, and the register file refuses to send a command until it has seen clk_jd leave reset, three clk_ctl edges (about 46 ns) after the release, while the hold-off lasts two clk_jd edges. It has no better test; the README lists it.
+Survivor 8 (jd_command's reply_delay[1] stuck at 1) was not among r53's survivors; the RTL's change changed the draw. The mutant takes a command one clk_jd cycle earlier after rst_jd_n. The own check `make check-reply-holdoff` (tests/own/reply_holdoff.sby, written after this sign-off) proves with PDR that no command is offered while the hold-off lasts, whenever rst_jd_n lasts at least four clk_ctl edges as specified, with the datapath cut away and every other input free, and covers a command offered after a release. A bounded run with a one-edge reset fails at step 6, and with two or three edges passes to step 60. So no testbench run can show the mutant, and it stays a survivor in the command's draw.
 
 Own checks on the base (`make -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift SCAN_SHIFT_ODB=build/camrose_jd/final.odb`), all pass:
 

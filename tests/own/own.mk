@@ -26,3 +26,17 @@ check-eco-route-key: $(ROUTE_KEY_ODB)
 	ROUTE_KEY_ODB=$< openroad -no_init -no_splash -threads $(THREADS) -exit tests/own/eco_route_key.tcl \
 	  2>&1 | tee $(BUILD_DIR)/reports/eco_route_key.txt | grep -E '^(PASS|FAIL|round|moved|changed)'; \
 	grep -q '^PASS eco-route-key' $(BUILD_DIR)/reports/eco_route_key.txt
+
+# jd_command's reply hold-off never gates a command at the documented rst_jd_n length (mutant 8 of
+# the sign-off draw); the datapath is cut away, with its ports taken from rtl/jd_core.sv
+.PHONY: check-reply-holdoff
+HOLDOFF_DIR := build/own/reply_holdoff
+check-reply-holdoff:
+	mkdir -p $(HOLDOFF_DIR)
+	{ awk '/^module jd_core/,/\);/' rtl/jd_core.sv; echo endmodule; } > $(HOLDOFF_DIR)/jd_core_ports.sv
+	grep -q '^endmodule' $(HOLDOFF_DIR)/jd_core_ports.sv
+	sby -f -d $(HOLDOFF_DIR)/prove tests/own/reply_holdoff.sby prove > $(HOLDOFF_DIR)/prove.log 2>&1 \
+	  || { tail -5 $(HOLDOFF_DIR)/prove.log; echo "FAIL check-reply-holdoff: proof not passed"; exit 1; }
+	sby -f -d $(HOLDOFF_DIR)/cover tests/own/reply_holdoff.sby cover > $(HOLDOFF_DIR)/cover.log 2>&1 \
+	  || { tail -5 $(HOLDOFF_DIR)/cover.log; echo "FAIL check-reply-holdoff: no command reached after a release"; exit 1; }
+	@echo "PASS check-reply-holdoff"

@@ -179,7 +179,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, and `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset.
+It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset, and the reply hold-off proof (`make check-reply-holdoff`, a few seconds).
 On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s). At 337b09d, with 3b96766's longer sweep_status, it passed in 645 s at nice 19 beside r53's flow run in placement, with 48 s and 418 s, and at 2ca2e33, with the START trials in sweep_status, in 478 s at nice 19 beside r54's flow run, with 44 s and 314 s.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`), a route again of any net whose extracted wire leaves a pin unreached (`opens`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
@@ -190,6 +190,7 @@ Own checks, for the targets that the sign-off command does not measure:
 
 - `make check-scan-shift` shifts a pattern through all eight chains in Icarus (placed netlist by default, `SCAN_SHIFT_ODB` for another).
 - `make check-reset-x`, the four-state reset simulation above.
+- `make check-reply-holdoff` proves (SymbiYosys, PDR) that jd_command's reply hold-off never gates a command when rst_jd_n lasts the specified four clk_ctl edges, with the datapath cut away and every other input free, and covers a command offered after a release.
 - `make check-clock-tree` measures the insertion delay and skew of each clock at the slow corner, the skew among flops apart from the SRAMs and the SRAMs' lead, and fails over 3.0 ns of insertion.
 - `make check-floorplan` and `make check-floorplan-final` hold the placed and the routed database to utilization, keep-outs, macro places, orientations and pin sides, bank straps, pin edges, scan chains and routing layers.
 
@@ -263,7 +264,7 @@ Release 1.1, deferred (figures from r54's base sign-off, and from r50's and r48c
 - Its goals are out of both sign-off configurations while it is deferred (f3e35eb). Against them r54's base reads: power at most 81.2 mW (72.460 mW, met), cell area at most release 1.0's 1,936,590 um2 (1,971,877 um2, 1.8% over; r53 1.6%, r50 1.3%, r48c 2.2% over), setup at least +0.146 ns at slow (+0.233 ns, met; r53 +0.098 ns) and hold met (+0.051 ns). The ECO revision's area goal (at most 1,937,100 um2) is missed the same way (1,972,389 um2 in r54's ECO sign-off). The area is over because the data slew target's buffers in the place stage (7,014 in r48, 6,840 in r50) outweigh the 8,300 shared ties, and the ECO stage's power recovery, which would downsize, is off (below). A looser target (1.263 ns) saved only about 2,200 of those buffers in a placement trial of r50's RTL, with global placement 2.2 ns worse.
 - rtl check: 9 registers of the RTL behind the new clock gates are tied to constants by synthesis and hold X in the RTL until their first load; both configurations list them under [[retimed]], and the rtl check then passes (7 of 7 items), though not as a full proof: 238 of 43,534 compare points rest on 20,000 random cycles in r54.
 - DRC at the SRAM joints: r48c had NBL.c, NBL.d and NW.b1 at its 0.96 um joints; with the joints at 3.36 um (f27f0c9) r50's base sign-off drc check passes (3 of 3 items, without the kit's extra rules and density, the SRAMs not checked inside), and so does the ECO revision's, so this is closed.
-- Mutants: 27 of 30 caught and 18 of 20 in control in r54 (r53 28 and 18; release 1.0 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet. 8 (jd_command's reply_delay[1] stuck at 1), new in the draw since 10a7ba9's change, takes a command one clk_jd cycle earlier after rst_jd_n; by reasoning on the crossing, not by a proof, no run at the documented clock rates and reset lengths can show it, because the command receiver's acknowledge leaves rst_jd_n high and the register file sends no command until three clk_ctl edges (about 46 ns) after the release, while the hold-off lasts two clk_jd edges. It has no better test.
+- Mutants: 27 of 30 caught and 18 of 20 in control in r54 (r53 28 and 18; release 1.0 29 and 19). 98 ('resume == STEP_ROW_START' inverted in the sequencer's context_written, which opens a new clock gate) and 23 (a constant bit of previous_table, proved equivalent in release 1.0) survive, beside 13 and 99, and have no better test yet. 8 (jd_command's reply_delay[1] stuck at 1), new in the draw since 10a7ba9's change, would take a command one clk_jd cycle earlier after rst_jd_n. `make check-reply-holdoff` proves that no command is offered while the hold-off lasts, whenever rst_jd_n lasts at least four clk_ctl edges as specified, at any clock rates and with rst_ctl_n free, so no run of the testbench can show the mutant; the command receiver's acknowledge leaves rst_jd_n high, and the register file sends no command until it has seen clk_jd leave reset. With a reset of one clk_ctl edge the same check fails at step 6 (bounded run, by hand), and with two or three edges a bounded run of 60 steps passes. The sign-off command's own equivalence step does not prove it, so it stays a survivor in the draw.
 - Lane buffers: closed in r54. Since 6df5431 the repair stage moves the buffers that its repairs put on a lane's nets into that lane's pocket, as the place stage does (trial h54, runs/h54_repair_lane_step.rst), and r54's final floorplan check finds none outside either pocket (1,735 and 1,865 inside). r53's had failed on wire80090, an sg13g2_buf_8 that the repair stage's repair_design put west of FAC2 on a lane 3 net; r48c had one outside lane 0's pocket (place59573).
 - No power breakdown of r48c, r50, r53 or r54 is made, so the saving is not split among its causes.
 
