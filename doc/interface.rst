@@ -300,7 +300,7 @@ The two resets may be asserted and released in any order and at any time.
    * - rst_jd_n alone
      - The running slot, if any, is abandoned: the loader stops, the FIFO empties, sym_valid and bb_rd go low. The datapath leaves reset idle. The clk_ctl side sees the reset within four clk_ctl cycles of its assertion and then clears STATUS.BUSY while the reset lasts, and if a slot was running it sets STATUS.ABORTED and IRQ_STATUS.ABORT. The reset does not clear STATUS.DONE. After release the first status from clk_jd reports idle, and if the last slot ended before the reset, from the edge at which its last symbol transferred, and rst_ctl_n has not been asserted since that edge, it also reports that end: STATUS.DONE sets, and IRQ_STATUS.DONE sets unless DONE was already set. SURVIVORS, KEEP, UNSETTLED and SLOT_CYCLES are not defined from then until the next slot ends. Register contents, the response pointer and the response memories are kept.
    * - rst_ctl_n alone
-     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, which it does within 12 clk_ctl cycles. If the last slot had already ended and rst_jd_n has not been asserted since its end, that first status sets STATUS.DONE and loads the results without setting IRQ_STATUS.DONE, and the first status after the reset raises no DONE interrupt, even when it carries the end of a slot that ended after the release; a slot whose end is carried by a later status raises DONE as usual. A START whose write the reset cut can still have started a slot. STATUS then reads BUSY 1 and DONE 0 from the status sent at that slot's start, and its end is reported as that of any slot. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
+     - Every register returns to its reset value, reg_ack and reg_irq go low and an access in progress is dropped. A running slot continues undisturbed with the configuration it captured at START. After release, STATUS.BUSY reads 1 until the clk_jd side has sent its state again, which it does within 12 clk_ctl cycles. If the last slot had already ended and rst_jd_n has not been asserted since its end, that first status sets STATUS.DONE and loads the results without setting IRQ_STATUS.DONE, and the first status after the reset raises no DONE interrupt, even when it carries the end of a slot that ended after the release; a slot whose end is carried by a later status raises DONE as usual. A START whose write the reset cut can still have started a slot. The first status after the release can still report the previous slot's end, STATUS reads BUSY 1 and DONE 0 from the status sent at the new slot's start, and the new slot's end is reported as that of any slot. ABORTED sets only if the clk_ctl side knew that a slot was running, from a START that completed normally or from a status, so a rst_jd_n before the first status after rst_ctl_n does not set it.
    * - both
      - The block returns to its power-on state apart from the memory contents.
 
