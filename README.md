@@ -68,7 +68,7 @@ The RTL was frozen at 32589c5; twelve changes have followed the freeze, each wit
 | coverage | 90% lines and branches | 99.33% and 98.27% | r54 sign-off coverage checks | met |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control; survivors 8, 13, 23, 98 and 99 | r54 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 72.46 mW (clock network 17.3 mW, SRAMs 4.5 mW) | r54 sign-off power checks | reported |
-| CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (478 s at 2ca2e33 at nice 19 beside r54's flow run in detailed route and ECO; 645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
+| CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (596 s at f59b9e0 at nice 19 beside the kit's extra DRC rules at -j 6; 478 s at 2ca2e33 at nice 19 beside r54's flow run in detailed route and ECO; 645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
 | sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r54's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r54 | met |
 | functional ECO | proved and signed off | on r54's base: 50 cells added, 1 spare rewired, 0 moved, 101 nets rerouted, 0 clock nets changed, keep term +2.823 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (50 of 250 cells, 101 of 1,000 nets) | r54 | met |
 
@@ -180,7 +180,7 @@ The test command, which CI runs through `.ci/run`, is:
     make check
 
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset, and the reply hold-off proof (`make check-reply-holdoff`, a few seconds).
-On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s). At 337b09d, with 3b96766's longer sweep_status, it passed in 645 s at nice 19 beside r53's flow run in placement, with 48 s and 418 s, and at 2ca2e33, with the START trials in sweep_status, in 478 s at nice 19 beside r54's flow run, with 44 s and 314 s.
+On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s). At 337b09d, with 3b96766's longer sweep_status, it passed in 645 s at nice 19 beside r53's flow run in placement, with 48 s and 418 s, and at 2ca2e33, with the START trials in sweep_status, in 478 s at nice 19 beside r54's flow run, with 44 s and 314 s, and at f59b9e0, with the reply hold-off proof, in 596 s at nice 19 beside the kit's extra DRC rules, with 54 s and 346 s.
 
 `make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`), a route again of any net whose extracted wire leaves a pin unreached (`opens`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
