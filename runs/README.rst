@@ -532,7 +532,7 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      -
    * - r54_status_start_layout
      - 6df5431 (sign-offs at 2ca2e33, testbench and documents only)
-     - make final THREADS=12 from an empty build folder in 1 h 17 min, the repair stage's lane step moving no buffer, no route violation, no open net; base sign-off with --record: SIGNOFF PASS, 29 passed, power 72.460 mW; own checks: reset, clock tree, final floorplan (no lane buffer outside its pocket) and scan shift pass; functional ECO on that base (50 cells, 1 spare rewired, 0 moved, 101 nets, keep term +2.823 ns), its sign-off with --record: SIGNOFF PASS, 30 passed; --release on each revision: SIGNOFF PASS, 30 and 31 passed, record 16 of 16 and 17 of 17; hand-off views built and read back for both
+     - make final THREADS=12 from an empty build folder in 1 h 17 min, the repair stage's lane step moving no buffer, no route violation, no open net; base sign-off with --record: SIGNOFF PASS, 29 passed, power 72.460 mW; own checks: reset, clock tree, final floorplan (no lane buffer outside its pocket) and scan shift pass; functional ECO on that base (50 cells, 1 spare rewired, 0 moved, 101 nets, keep term +2.823 ns), its sign-off with --record: SIGNOFF PASS, 30 passed; --release on each revision: SIGNOFF PASS, 30 and 31 passed, record 16 of 16 and 17 of 17; hand-off views built and read back for both; the kit's extra DRC rules clean on both GDS (862 rules)
      - -0.075 placed, -0.412 tree, -0.230 repair, -0.235 global route, +0.002 routed, +0.074 final stage; sign-off +0.233
      - -1.3 placed, -39.3 tree, -0.25 repair, -0.53 global route, 0 final stage
      - +0.031 fast (final stage); sign-off +0.051 fast

@@ -156,9 +156,22 @@ The base's release run notes that the bench runs took 42 s in all, over the 40 s
 
 `make handoff handoff-readback THREADS=2`, then the same with BUILD_DIR=build/camrose_jd_eco: both built and read back (336 s and 307 s), each with an abstract LEF of 2889.6 x 1818.18 um with 174 pins, Liberty at slow, typical and fast with 183 pins each, and a netlist of 113,325 cells (base) and 113,375 cells (ECO revision); the two abstracts are byte-identical. `make manifest` wrote runs/r54_manifest.txt.
 
+The kit's extra DRC rules
+-------------------------
+
+`make signoff-extra-rules SIGNOFF_JOBS=6` on r54's base GDS (02:50 to 04:02, beside a clean-clone run of CI's test command at nice 19):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4024 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck pass ran 862 KLayout rules
+
+The same recipe by hand on the ECO revision's GDS (a copy of signoff/camrose_jd_eco.toml with extra_rules = true, `--only drc -j 6`, 04:03 to 05:19) passes as well: 3 of 3 items, 862 rules, no marker, 4,598 s, with the same two notes.
+
 Not run
 -------
 
-- The kit's extra DRC rules on either revision's GDS (about 2.8 h at -j 4 in r50, and not beside a sign-off for memory).
 - A single `make signoff`: r54 is `make final` with both sign-offs by hand, then the own checks and `make manifest` as `make signoff` runs them.
 - Why the synthesized netlist moved by about 100 cells and why the clk_jd flop spread grew from 0.638 to 0.757 ns were not read.

@@ -59,7 +59,7 @@ The RTL was frozen at 32589c5; twelve changes have followed the freeze, each wit
 | routing check | clean | clean (6 of 6 items) | r54 sign-off routing checks | met |
 | antennas | clean | clean (1 of 1 items) | r54 sign-off antenna checks | met |
 | LVS | clean | clean (11 of 11 items, 327,647 instances; the kit's SRAMs are black boxes) | r54 sign-off lvs checks | met |
-| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); density not checked, the kit's SRAMs not checked inside; the kit's extra rules were not run on r54 (r50's base: clean, 862 rules) | r54 sign-off drc checks | met without the extra rules |
+| DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); density not checked, the kit's SRAMs not checked inside; with the kit's extra rules on r54's base GDS: clean (862 rules, 4,024 s at -j 6); and on its ECO revision's: clean (862 rules, 4,598 s at -j 6) | r54 sign-off drc checks, and the recipe of make signoff-extra-rules | met |
 | static IR drop | 3% per rail | 0.060% (0.72 mV on VDD), 0.039% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r54 sign-off ir checks | met as the command measures it |
 | gate simulation, synthesized and routed netlists | all runs pass | 24 of 24 items | r54 sign-off gatesim checks | met |
 | equivalence, synthesized to routed netlist | proved | 6 of 6 items | r54 sign-off equiv checks | met |
@@ -80,7 +80,7 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 |---|---|---|
 | database with GDS | final.odb and final.gds of r54; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r54's functional ECO; not committed |
 | netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r54 in 336 s at 2 threads beside a sign-off and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 113,325 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r54 in 307 s (the same abstract, byte for byte, and 113,375 cells) |
-| every target met | SIGNOFF PASS (r54), every own check passes; the kit's extra DRC rules not run on r54 | SIGNOFF PASS (r54), reset and scan-shift own checks pass; the kit's extra DRC rules not run on r54 |
+| every target met | SIGNOFF PASS (r54), every own check passes; the kit's extra DRC rules clean | SIGNOFF PASS (r54), reset and scan-shift own checks pass; the kit's extra DRC rules clean |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
 | ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r54) |
 | signed off again | SIGNOFF PASS (r54, --record run, then --release with 30 passed) | SIGNOFF PASS (r54, --record run, then --release with 31 passed) |
@@ -256,7 +256,8 @@ Layout of the mend at a slot's start (r54), and of the status word's mend before
 - Setup is met by +0.233 ns at sign-off in both revisions (r53 +0.098 ns, r50 +0.309 ns). The worst path is the sequencer's term[1] into FAC3's port address[6], as in r42b. r53's worst path, the input sym_ready into the sequencer's phase[2] through symbol_last, whose port budget is taken from the tree's latency at the port register, is no longer the worst, though nothing was changed for it; the flow's own extraction reads r54 at +0.074 ns at the final stage.
 - The clk_jd flops spread 0.757 ns on r54's sign-off SPEF (r53 0.638 ns, release 1.0 0.309 ns), the output stage's 0.4 ns of useful skew included. The earliest flops are the result path's tag fields behind g_tag[8]'s clock gate, whose 79 flops spread 0.637 ns among themselves (the own check's report); no limit holds the spread, and why that group spreads so was not read.
 - The opens stage (d6c9ae2) routes again any net whose extracted wire leaves a pin unreached, after r52's detailed route had left spare_low, the spares' 315-pin tie net, with six pins apart and no marker from the router. Why the router left it so was not read. The stage found that net in r52 and r53 and none in r54, and fails on an open or changed clock net, on antennas left, and on any net still open after its route.
-- Not run on r54's databases: the kit's extra DRC rules and a single `make signoff`. r54 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r54 wrote.
+- The kit's extra DRC rules pass on r54's base GDS (`make signoff-extra-rules SIGNOFF_JOBS=6`: 862 rules, no marker, 4,024 s); they pass on the ECO revision's GDS as well (the same recipe by hand with signoff/camrose_jd_eco.toml: 862 rules, no marker, 4,598 s). Density and the kit's SRAMs inside are not checked.
+- Not run on r54's databases: a single `make signoff`. r54 is `make final` with both sign-offs by hand with `--record`; a `make signoff` now compares against the rows that r54 wrote.
 - r52's build folder was lost with its machine, so its figures stand only in its record.
 
 Release 1.1, deferred (figures from r54's base sign-off, and from r50's and r48c's, runs/r48_release_1_1_trial.rst, where named):
