@@ -11,7 +11,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
-Main's layout, run r54 on the design and flow of 6df5431, with its sign-offs at 2ca2e33 (which adds the testbench's START trials) and later commits changing records and documents only, gives SIGNOFF PASS in both revisions, and every own check passes on both, the final floorplan check among them.
+Main's layout, run r54 on the design and flow of 6df5431, with its sign-offs at 2ca2e33 (which adds the testbench's START trials); the later commits add the reply hold-off proof (f59b9e0, an own check on the RTL) and change records and documents only. r54 gives SIGNOFF PASS in both revisions, and every own check passes on both, the final floorplan check among them.
 The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r54's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%.
 `signoff run ... --release` on the same databases then gives SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against those rows among them (16 of 16 and 17 of 17 items).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
