@@ -35,14 +35,14 @@ all: groute
 CHECK_JOBS ?= 3
 CHECK_SIGNOFF_JOBS ?= 7
 check:
-	$(MAKE) -k -j $(CHECK_JOBS) signoff-sources signoff-early check-floorplan check-reset-x check-reply-holdoff SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS)
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-sources signoff-early check-floorplan check-reset-x check-reply-holdoff check-antenna-cases SIGNOFF_JOBS=$(CHECK_SIGNOFF_JOBS)
 
 # full sign-off of the routed design in both modes, with the project's own checks
 SIGNOFF_JOBS ?= 10
 # The functional ECO revision follows on the base's final database, whatever the base's verdict.
 signoff: $(BUILD_DIR)/final.gds
 	@so=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || so=1; \
-	  $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift \
+	  $(MAKE) -k check-reset-x check-clock-tree check-floorplan-final check-scan-shift check-antenna-strict \
 	    SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || so=1; \
 	  $(MAKE) signoff-eco || so=1; \
 	  $(MAKE) manifest || so=1; \
@@ -53,8 +53,8 @@ signoff-eco: $(BUILD_DIR)/final.gds
 	@so=0; $(MAKE) eco-functional synth-eco || exit 1; \
 	  signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(ECO_BUILD_DIR) -D base=$(BUILD_DIR) -D eco=$(ECO_DIR) \
 	    -j $(SIGNOFF_JOBS) --out $(ECO_BUILD_DIR)/signoff || so=1; \
-	  $(MAKE) -k check-reset-x-eco check-scan-shift SCAN_SHIFT_ODB=$(ECO_BUILD_DIR)/final.odb \
-	    OWN_DIR=build/own_eco || so=1; \
+	  $(MAKE) -k check-reset-x-eco check-scan-shift check-antenna-strict SCAN_SHIFT_ODB=$(ECO_BUILD_DIR)/final.odb \
+	    ANTENNA_GDS=$(ECO_BUILD_DIR)/final.gds OWN_DIR=build/own_eco || so=1; \
 	  [ $$so -eq 0 ]
 
 # The kit's extra DRC rules, left out of the main configuration as at a release, run once on the final
@@ -120,16 +120,16 @@ STAGE_INPUTS_cts = $(FLOW_COMMON) flow/cts.tcl $(SDC_FILES)
 STAGE_SETTINGS_cts = $(CTS_SETTINGS)
 STAGE_INPUTS_repair = $(FLOW_COMMON) flow/repair.tcl flow/lane_fences.tcl $(SDC_FILES)
 STAGE_SETTINGS_repair = $(REPAIR_SETTINGS)
-STAGE_INPUTS_grt = $(FLOW_COMMON) flow/grt.tcl $(SDC_FILES)
+STAGE_INPUTS_grt = $(FLOW_COMMON) flow/grt.tcl flow/macro_diodes.tcl $(SDC_FILES)
 STAGE_SETTINGS_grt = $(GRT_SETTINGS) $(REPAIR_SETTINGS)
 STAGE_INPUTS_route = $(FLOW_COMMON) flow/route.tcl
 STAGE_SETTINGS_route = $(ROUTE_SETTINGS)
-STAGE_INPUTS_eco = $(FLOW_COMMON) flow/eco_common.tcl flow/eco.tcl flow/eco_patches.tcl flow/eco_scratch_route.tcl $(SDC_FILES)
+STAGE_INPUTS_eco = $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_patches.tcl flow/eco_scratch_route.tcl $(SDC_FILES)
 STAGE_SETTINGS_eco = $(ECO_SETTINGS)
-STAGE_INPUTS_opens = $(FLOW_COMMON) flow/eco_common.tcl flow/opens.tcl flow/open_nets.py flow/eco_patches.tcl flow/eco_scratch_route.tcl $(SDC_FILES)
+STAGE_INPUTS_opens = $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco_common.tcl flow/opens.tcl flow/open_nets.py flow/eco_patches.tcl flow/eco_scratch_route.tcl $(SDC_FILES)
 STAGE_SETTINGS_opens = $(ECO_SETTINGS)
-STAGE_INPUTS_final = $(FLOW_COMMON) flow/final.tcl flow/unloaded_cells.tcl $(SDC_FILES)
-STAGE_SETTINGS_final = EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE
+STAGE_INPUTS_final = $(FLOW_COMMON) flow/final.tcl flow/macro_diodes.tcl flow/unloaded_cells.tcl $(SDC_FILES)
+STAGE_SETTINGS_final = EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE ANTENNA_CELL MACRO_DIODE_REACH
 
 # flow stages
 synth: $(BUILD_DIR)/1_synth.v

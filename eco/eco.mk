@@ -71,7 +71,7 @@ eco-functional: $(ECO_BUILD_DIR)/final.gds
 $(ECO_BUILD_DIR)/hash/eco_functional.sha: FORCE
 	@mkdir -p $(@D)
 	@[ -f $(ECO_BASE_DIR)/final.odb ] || { echo "eco: $(ECO_BASE_DIR)/final.odb is missing" >&2; exit 1; }
-	@{ sha256sum $(ECO_BASE_DIR)/final.odb | cut -d' ' -f1 ; cat $(FLOW_COMMON) flow/eco_common.tcl flow/eco_functional.tcl flow/eco_scratch_route.tcl flow/eco_patches.tcl $(SDC_FUNC) ; \
+	@{ sha256sum $(ECO_BASE_DIR)/final.odb | cut -d' ' -f1 ; cat $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco_common.tcl flow/eco_functional.tcl flow/eco_scratch_route.tcl flow/eco_patches.tcl $(SDC_FUNC) ; \
 	   echo '$(foreach v,$(ECO_FUNCTIONAL_SETTINGS),$(v)=$($(v)))' ; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

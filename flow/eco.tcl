@@ -233,6 +233,11 @@ puts "eco: power recovery removed [llength $unloaded] unloaded buffers and downs
 puts "eco: after power recovery [worst_slacks]"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# A repair can take an SRAM pin or an SRAM-driven gate off its diode's net: such pins get a diode
+# of their own, which is legalized and routed with the repairs' cells.
+set macro_diodes [add_macro_diodes eco]
+puts "eco: [llength $macro_diodes] diodes added at the SRAMs"
+
 # Only cells that the repair added or resized may move, and none with a pin under a clock wire on
 # Metal1 or Metal2, since the route holds every clock wire.
 set movable {}
@@ -243,6 +248,16 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_clear $movable
+# a diode that the legalization moved out of reach gets another beside its pin
+for {set round 0} {$round < 2} {incr round} {
+  set more [add_macro_diodes eco]
+  if {[llength $more] == 0} {
+    break
+  }
+  puts "eco: [llength $more] more diodes at the SRAMs"
+  legalize_clear $more
+  set macro_diodes [concat $macro_diodes $more]
+}
 
 # nets whose pins were added, removed, resized or moved
 set added 0
@@ -374,6 +389,7 @@ if {[check_antennas -report_file $reports/eco_antennas.txt]} {
 }
 check_placement -verbose
 check_supplies
+check_macro_diodes eco
 
 # wires changed
 lassign [rerouted_nets $wires_before] rerouted clock_changed
@@ -387,6 +403,7 @@ puts $report "nets_rerouted [llength $rerouted]"
 puts $report "clock_nets [llength $clock_nets]"
 puts $report "clock_nets_changed [llength $clock_changed]"
 puts $report "clock_nets_with_diode [llength $::clock_nets_free]"
+puts $report "macro_diodes_added [llength $macro_diodes]"
 puts $report "power_buffers_removed [llength $unloaded]"
 puts $report "power_cells_downsized [dict size $downsized]"
 puts $report "power_tries $tries"

@@ -1,3 +1,6 @@
+# legalize, and the diodes at the SRAMs
+source flow/macro_diodes.tcl
+
 # The extraction rewrites the routed wires, which a later detailed route then misreads (DRT-1010),
 # so each net's wire is copied before it and put back after.
 proc extract_scaled {prefix} {
@@ -227,26 +230,6 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $names]
   }
   return $pins
-}
-
-# Only the given cells are legalized: every other placed cell is LOCKED for the detailed placement
-# and PLACED again after it.
-proc legalize {movable} {
-  set free [dict create]
-  foreach inst $movable {
-    dict set free [$inst getName] 1
-  }
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
 }
 
 # A later detailed route in the session keeps the pin access of the first and works it out only

@@ -4,6 +4,8 @@ load_stage_corners 13_opens
 read_constraints $::env(SDC_FUNC) 1
 source flow/unloaded_cells.tcl
 check_unloaded_cells final
+source flow/macro_diodes.tcl
+check_macro_diodes final
 
 # views
 # They are written before extraction, which drops the router's minimum-area patches from the wires.

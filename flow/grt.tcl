@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/macro_diodes.tcl
 
 load_stage_corners 9_repair
 read_constraints $::env(SDC_FUNC) 1
@@ -37,6 +38,15 @@ if {$::env(GRT_REPAIR)} {
   detailed_placement
   global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 }
+
+# antenna diodes at the SRAMs
+# One beside each SRAM input and each gate that an SRAM output drives (flow/macro_diodes.tcl),
+# legalized with every other cell held, and routed in an incremental round.
+global_route -start_incremental
+set macro_diodes [place_macro_diodes grt]
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/grt_congestion_diodes.rpt
+puts "grt: [llength $macro_diodes] diodes at the SRAMs"
+check_macro_diodes grt
 
 # antennas
 # Every placed cell is held FIRM while diodes go in, one round at a time. The repair legalizes the

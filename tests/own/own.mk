@@ -40,3 +40,27 @@ check-reply-holdoff:
 	sby -f -d $(HOLDOFF_DIR)/cover tests/own/reply_holdoff.sby cover > $(HOLDOFF_DIR)/cover.log 2>&1 \
 	  || { tail -5 $(HOLDOFF_DIR)/cover.log; echo "FAIL check-reply-holdoff: no command reached after a release"; exit 1; }
 	@echo "PASS check-reply-holdoff"
+
+# antenna ratios of the final GDS with the kit's antenna deck read strictly
+# (scripts/check_antenna_strict.sh): a diode or driver protects a gate only from the metal that joins
+# it. The deck takes over half an hour on the block.
+.PHONY: check-antenna-strict check-antenna-cases
+ANTENNA_GDS ?= $(BUILD_DIR)/final.gds
+ANTENNA_THREADS ?= 4
+check-antenna-strict: $(ANTENNA_GDS)
+	scripts/check_antenna_strict.sh $< $(TOP) $(OWN_DIR)/antenna_strict $(ANTENNA_THREADS)
+
+# the strict check on three small layouts (tests/own/antenna_cases.py): an inverter under a large
+# Metal3 plate must fail it, the same with a diode joined on Metal2 and one under a small plate pass
+ANTENNA_CASES_DIR := $(OWN_DIR)/antenna_cases
+check-antenna-cases:
+	mkdir -p $(ANTENNA_CASES_DIR)
+	klayout -b -r tests/own/antenna_cases.py -rd stdcell=$(STDCELL_DIR)/gds/sg13g2_stdcell.gds \
+	  -rd out=$(abspath $(ANTENNA_CASES_DIR))
+	! scripts/check_antenna_strict.sh $(ANTENNA_CASES_DIR)/plate.gds antenna_case $(ANTENNA_CASES_DIR)/plate 2 \
+	  > $(ANTENNA_CASES_DIR)/plate.txt 2>&1 || { cat $(ANTENNA_CASES_DIR)/plate.txt; echo "FAIL check-antenna-cases: the plate passed"; exit 1; }
+	grep -q '^over Ant.b_Metal3' $(ANTENNA_CASES_DIR)/plate.txt \
+	  || { cat $(ANTENNA_CASES_DIR)/plate.txt; echo "FAIL check-antenna-cases: the plate failed without a Metal3 marker"; exit 1; }
+	scripts/check_antenna_strict.sh $(ANTENNA_CASES_DIR)/plate_diode.gds antenna_case $(ANTENNA_CASES_DIR)/plate_diode 2
+	scripts/check_antenna_strict.sh $(ANTENNA_CASES_DIR)/small.gds antenna_case $(ANTENNA_CASES_DIR)/small 2
+	@echo "PASS check-antenna-cases"
