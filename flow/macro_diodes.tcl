@@ -6,8 +6,9 @@
 # that reading, found four SRAM address inputs (FAC2's A_ADDR[0], [5] and [7], RSP0's A_ADDR[4])
 # at ratios of 222 to 254 against 200, on Metal3 and Metal4, while the flow's check passed.
 # Every SRAM input pin therefore gets a diode beside it, and so does every gate that an SRAM output
-# drives, whatever the flow's check reads. A diode counts as beside a pin when it is on the pin's
-# net within MACRO_DIODE_REACH um of it. The diodes go in before global routing, and the ECO stages
+# drives, whatever the flow's check reads, unless a standard-cell driver of the net stands there.
+# A diode or driver counts as beside a pin when it is on the pin's net within MACRO_DIODE_REACH um
+# of it. The diodes go in before global routing, and the ECO stages
 # add one wherever a repair moved a pin off the net of its diode.
 
 # Every pin that needs a diode beside it: {iterm x y}, with the place where its diode is wanted.
@@ -59,7 +60,11 @@ proc diode_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The distance in um from the pin to the nearest diode on its net, or -1 if the net has none.
+# The distance in um from the pin to the nearest diode or standard-cell driver on its net, or -1
+# if the net has neither. A driver's diffusion protects the gates as a diode does, from the metal
+# that joins it: so the deck reads it, and so a tie cell beside a row of tied SRAM inputs serves
+# them. Placing a diode for every one of the 3,832 pins instead filled the rows in front of the
+# SRAMs, so that 8 diodes of r55's grt stage stood 40 to 46 um off their pins after four rounds.
 proc macro_diode_distance {iterm} {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -67,7 +72,8 @@ proc macro_diode_distance {iterm} {
   set best -1
   foreach other [[$iterm getNet] getITerms] {
     set inst [$other getInst]
-    if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} {
+    set master [$inst getMaster]
+    if {[$master getName] ne $::env(ANTENNA_CELL) && ([$master isBlock] || ![$other isOutputSignal])} {
       continue
     }
     lassign [diode_center $inst] dx dy
@@ -92,6 +98,7 @@ proc macro_diode_misses {} {
 }
 
 # A diode for each pin without one, left unplaced at its wanted place; the caller legalizes them.
+# A free diode within reach is moved to the pin's net instead, and listed in ::macro_diodes_rewired.
 # Pins of one net share a new diode within half the reach of its place, which leaves the other half
 # for the legalization: the tied inputs (bit masks, the BIST inputs, A_DLY) stand in rows along an
 # SRAM's edge on shared tie nets, and a diode for each of the 3,832 pins moved some up to 32 um in a
@@ -100,12 +107,48 @@ proc add_macro_diodes {tag} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
   set share [dbu [expr {$::env(MACRO_DIODE_REACH) / 2.0}]]
+  set reach [dbu $::env(MACRO_DIODE_REACH)]
   set placed [dict create]
   set added {}
   set n 0
+  # A diode of this file whose net no longer has a pin that needs one is free, as when a hold
+  # buffer comes in between a driver and an SRAM input and the diode stays on the driver's side.
+  set needed [dict create]
+  foreach entry [macro_diode_pins] {
+    dict set needed [[lindex $entry 0] getNet] 1
+  }
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $master && [string match macro_diode_* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL" || ![dict exists $needed $net]} {
+        lappend free $inst
+      }
+    }
+  }
+  set ::macro_diodes_rewired {}
   foreach miss [macro_diode_misses] {
     lassign $miss iterm x y
     set net [$iterm getNet]
+    # a free diode within reach of the pin moves to the pin's net, where it stands
+    set pin [$iterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set reused ""
+    foreach inst $free {
+      lassign [diode_center $inst] dx dy
+      if {abs($dx - $px) + abs($dy - $py) <= $reach} {
+        set reused $inst
+        break
+      }
+    }
+    if {$reused ne ""} {
+      set free [lsearch -all -inline -not -exact $free $reused]
+      [$reused findITerm A] disconnect
+      [$reused findITerm A] connect $net
+      lappend ::macro_diodes_rewired $reused
+      continue
+    }
     set shared 0
     if {[dict exists $placed [$net getName]]} {
       foreach {px py} [dict get $placed [$net getName]] {
@@ -133,16 +176,41 @@ proc add_macro_diodes {tag} {
 }
 
 # Diodes added and legalized, with every other cell held, until each pin has one within reach or
-# a round adds none; returns the new cells.
+# a round adds none. Where the rows near a pin are full, the first two rounds' diodes land out of
+# reach (r55's grt stage: 8 of 3,832 pins at 40 to 46 um after three such rounds), so from the third
+# round on the placed cells within MACRO_DIODE_REACH / 2 of each new diode's place may move as well.
+# Returns the new cells.
 proc place_macro_diodes {tag} {
   set all {}
-  for {set round 1} {$round <= 3} {incr round} {
+  set window [dbu [expr {$::env(MACRO_DIODE_REACH) / 2.0}]]
+  for {set round 1} {$round <= 4} {incr round} {
     set new [add_macro_diodes $tag]
     if {[llength $new] == 0} {
       break
     }
-    legalize $new
-    puts "$tag: round $round placed [llength $new] diodes at the SRAMs"
+    set movable $new
+    if {$round >= 3} {
+      set boxes {}
+      foreach inst $new {
+        lassign [diode_center $inst] x y
+        lappend boxes [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+      }
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
+        lassign [diode_center $inst] x y
+        foreach box $boxes {
+          lassign $box xl yl xh yh
+          if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+            lappend movable $inst
+            break
+          }
+        }
+      }
+    }
+    legalize [lsort -unique $movable]
+    puts "$tag: round $round placed [llength $new] diodes at the SRAMs, [expr {[llength [lsort -unique $movable]] - [llength $new]}] other cells free to move"
     set all [concat $all $new]
   }
   return $all

@@ -164,12 +164,12 @@ export ANTENNA_REPAIR = 1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# A diode counts as beside an SRAM input or an SRAM-driven gate within this many um of its pin
-# (flow/macro_diodes.tcl). The rows stop MACRO_HALO um from an SRAM, so an SRAM pin's diode stands
-# at least that far off, and the wrapper cells crowd the rows in front of the pins: on r55's scan
-# stage placement, a reach of 25 um left 34 of the 3,832 pins without a diode after three rounds
-# (up to 31 um off), and 40 um none, with 2,555 diodes and the farthest at 39.8 um.
-export MACRO_DIODE_REACH = 40
+# A diode or standard-cell driver counts as beside an SRAM input or an SRAM-driven gate within this
+# many um of its pin (flow/macro_diodes.tcl). The rows stop MACRO_HALO um from an SRAM, so an SRAM
+# pin's diode stands at least that far off, and the wrapper cells fill the rows in front of the
+# pins: on r55's repaired placement, four rounds of diodes left 5 of the 3,832 pins at 40 to 46 um,
+# in front of CB1's A_DIN[54] and [55], however many neighbours were free to move.
+export MACRO_DIODE_REACH = 50
 GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER GROUTE_TOP_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT \
   ALLOW_CONGESTION GRT_ITERATIONS GRT_REPAIR ANTENNA_REPAIR ANTENNA_CELL ANTENNA_MARGIN FILL_CELLS MACRO_DIODE_REACH
 
