@@ -25,7 +25,7 @@ FLOW_TOOL := flow/clean_env.sh
 OPENROAD := $(FLOW_TOOL) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all check signoff signoff-eco signoff-extra-rules signoff-sources signoff-early check-floorplan manifest
-.PHONY: synth floorplan pdn gplace scan place groute cts repair grt route eco opens final run-tcl clean-flow
+.PHONY: synth floorplan pdn gplace scan place groute cts repair grt route eco opens hold final run-tcl clean-flow
 
 all: groute
 
@@ -67,7 +67,7 @@ signoff-extra-rules: $(BUILD_DIR)/final.gds
 
 # stage outputs of both revisions, by size and sha256, to compare one build with another
 MANIFEST_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_gplace.odb 5_scan.odb 6_place.odb 8_cts.odb 9_repair.odb \
-  10_grt.odb 11_route.odb 12_eco.odb 13_opens.odb final.odb final.v final.def final.gds
+  10_grt.odb 11_route.odb 12_eco.odb 13_opens.odb 14_hold.odb final.odb final.v final.def final.gds
 manifest:
 	@{ echo "# stage outputs by size and sha256, written by make manifest"; \
 	for dir in $(BUILD_DIR) $(ECO_BUILD_DIR); do \
@@ -128,6 +128,8 @@ STAGE_INPUTS_eco = $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco_common.tcl flow
 STAGE_SETTINGS_eco = $(ECO_SETTINGS)
 STAGE_INPUTS_opens = $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco_common.tcl flow/opens.tcl flow/open_nets.py flow/eco_patches.tcl flow/eco_scratch_route.tcl $(SDC_FILES)
 STAGE_SETTINGS_opens = $(ECO_SETTINGS)
+STAGE_INPUTS_hold = $(FLOW_COMMON) flow/macro_diodes.tcl flow/eco_common.tcl flow/eco.tcl flow/hold.tcl flow/eco_patches.tcl flow/eco_scratch_route.tcl $(SDC_FILES)
+STAGE_SETTINGS_hold = $(ECO_SETTINGS)
 STAGE_INPUTS_final = $(FLOW_COMMON) flow/final.tcl flow/macro_diodes.tcl flow/unloaded_cells.tcl $(SDC_FILES)
 STAGE_SETTINGS_final = EXTRACTION_SLOW_CAP_SCALE EXTRACTION_FAST_CAP_SCALE ANTENNA_CELL MACRO_DIODE_REACH
 
@@ -145,6 +147,7 @@ grt: $(BUILD_DIR)/10_grt.odb
 route: $(BUILD_DIR)/11_route.odb
 eco: $(BUILD_DIR)/12_eco.odb
 opens: $(BUILD_DIR)/13_opens.odb
+hold: $(BUILD_DIR)/14_hold.odb
 final: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha
@@ -167,6 +170,7 @@ $(BUILD_DIR)/10_grt.odb: $(BUILD_DIR)/9_repair.odb $(HASH_DIR)/grt.sha
 $(BUILD_DIR)/11_route.odb: $(BUILD_DIR)/10_grt.odb $(HASH_DIR)/route.sha
 $(BUILD_DIR)/12_eco.odb: $(BUILD_DIR)/11_route.odb $(HASH_DIR)/eco.sha
 $(BUILD_DIR)/13_opens.odb: $(BUILD_DIR)/12_eco.odb $(HASH_DIR)/opens.sha
+$(BUILD_DIR)/14_hold.odb: $(BUILD_DIR)/13_opens.odb $(HASH_DIR)/hold.sha
 
 $(BUILD_DIR)/%.odb:
 	@mkdir -p $(LOG_DIR)
@@ -179,7 +183,7 @@ $(BUILD_DIR)/%.odb:
 # LEF files relative to the DEF. Some of the SRAMs' bit-cell kit cells are empty in the kit's own
 # layout, so those alone may stay empty.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/13_opens.odb $(HASH_DIR)/final.sha
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/14_hold.odb $(HASH_DIR)/final.sha
 	@mkdir -p $(LOG_DIR)
 	@start=$$(date +%s); echo final; \
 	  $(OPENROAD) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -20 $(LOG_DIR)/final.log; exit 1; }; \

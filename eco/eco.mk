@@ -90,7 +90,7 @@ $(ECO_BUILD_DIR)/13_opens.odb: $(ECO_BUILD_DIR)/12_eco.odb flow/opens.tcl flow/o
 
 $(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/13_opens.odb
 	@start=$$(date +%s); echo final; \
-	  BUILD_DIR=$(ECO_BUILD_DIR) $(OPENROAD) flow/final.tcl > $(ECO_LOG_DIR)/final.log 2>&1 \
+	  BUILD_DIR=$(ECO_BUILD_DIR) FINAL_FROM=13_opens $(OPENROAD) flow/final.tcl > $(ECO_LOG_DIR)/final.log 2>&1 \
 	    || { tail -20 $(ECO_LOG_DIR)/final.log; exit 1; }; \
 	  echo "final $$(( $$(date +%s) - start )) s" | tee $(ECO_LOG_DIR)/final.time
 

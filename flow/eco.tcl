@@ -2,7 +2,12 @@ source flow/common.tcl
 source flow/eco_common.tcl
 source flow/eco_patches.tcl
 
-load_stage_corners 11_route
+# The ECO stage reads the routed database and writes 12_eco; the hold stage (flow/hold.tcl) runs the
+# same script again on the opens stage's database, with ECO_FROM and ECO_TO set.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "12_eco"}]
+set eco_stage [lindex [split $eco_to _] 1]
+load_stage_corners $eco_from
 read_constraints $::env(SDC_FUNC) 1
 set block [ord::get_db_block]
 
@@ -45,7 +50,7 @@ set power_leakage_saved [expr {($power_leakage_before - [lindex [sta::design_pow
 # The repairs read the extraction scaled to the sign-off corners, as the final stage does. On the
 # nominal extraction the slow corner read 0.6 ns kinder than sign-off and its slew and capacitance
 # misses stayed (run r24: -1.097 ns here against -1.695 ns in the final stage).
-extract_scaled $build/12_eco_extracted
+extract_scaled $build/${eco_to}_extracted
 
 # clock tree
 # Registers on the tree keep their size, since a resized register moves its clock pin and the
@@ -70,7 +75,7 @@ foreach name [dict keys $sink_cells] {
 }
 set_dont_use [lsort -unique $families]
 
-write_timing $reports/eco_timing_before.txt "mode func, propagated clocks, extracted parasitics scaled to the sign-off corners, before the ECO"
+write_timing $reports/${eco_stage}_timing_before.txt "mode func, propagated clocks, extracted parasitics scaled to the sign-off corners, before the ECO"
 
 # cells, pins and wires as routed
 set before [dict create]
@@ -310,7 +315,7 @@ dict for {name net} $touched {
   }
 }
 
-end_global_route eco
+end_global_route $eco_stage
 
 # A touched net that the global router left wired would keep a stub to the old pin position.
 set stale 0
@@ -383,9 +388,9 @@ puts "eco: $unrouted nets to route in detail"
 # wiring. Routed in this session with the clock wires FIXED, the route stopped at 32 Metal2 shorts
 # beside the new cells (run r36d), and with them free it rerouted some of them (20 of 3,183 clock
 # nets in release 1.0).
-route_touched $touched eco
-if {[check_antennas -report_file $reports/eco_antennas.txt]} {
-  error "eco: antenna violations remain after $::env(ECO_ANTENNA_ROUNDS) repair rounds ($reports/eco_antennas.txt)"
+route_touched $touched $eco_stage
+if {[check_antennas -report_file $reports/${eco_stage}_antennas.txt]} {
+  error "eco: antenna violations remain after $::env(ECO_ANTENNA_ROUNDS) repair rounds ($reports/${eco_stage}_antennas.txt)"
 }
 check_placement -verbose
 check_supplies
@@ -393,7 +398,7 @@ check_macro_diodes eco
 
 # wires changed
 lassign [rerouted_nets $wires_before] rerouted clock_changed
-set report [open $reports/eco.txt w]
+set report [open $reports/${eco_stage}.txt w]
 puts $report "cells_added $added"
 puts $report "cells_resized $resized"
 puts $report "cells_moved $moved"
@@ -427,15 +432,15 @@ foreach name $clock_changed {
   }
 }
 if {[llength $clock_unplanned] > 0} {
-  write_db $build/12_eco_rejected.odb
+  write_db $build/${eco_to}_rejected.odb
   error "eco: [llength $clock_unplanned] clock nets changed without a diode, [lrange $clock_unplanned 0 9]"
 }
 
 # The database is written before the extraction, which drops the router's minimum-area patches
 # from the wires (run r14 pass C wrote it after, and the sign-off routing check found 18,742
 # minimum-area misses on Metal2 to Metal4).
-write_stage 12_eco
+write_stage $eco_to
 
 # reports
-extract_scaled $build/12_eco_final
-write_timing $reports/eco_timing.txt "mode func, propagated clocks, extracted parasitics scaled to the sign-off corners, after the ECO"
+extract_scaled $build/${eco_to}_final
+write_timing $reports/${eco_stage}_timing.txt "mode func, propagated clocks, extracted parasitics scaled to the sign-off corners, after the ECO"

@@ -1,6 +1,7 @@
 source flow/common.tcl
 
-load_stage_corners 13_opens
+# the base reads the hold stage's database, the functional ECO revision its opens stage's
+load_stage_corners [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "14_hold"}]
 read_constraints $::env(SDC_FUNC) 1
 source flow/unloaded_cells.tcl
 check_unloaded_cells final
