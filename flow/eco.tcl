@@ -101,7 +101,9 @@ proc worst_slacks {} {
 
 # repairs
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+if {![info exists ::env(ECO_DESIGN_REPAIR)] || $::env(ECO_DESIGN_REPAIR)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 if {$::env(ECO_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_passes $::env(ECO_SETUP_PASSES) -max_utilization $::env(MAX_UTILIZATION) -verbose
