@@ -539,6 +539,15 @@ Overflow is the global router's total; DRC is the router's count after detailed 
      - 0
      - 0
      - 1.972 (sign-off cell_area_um2 1.9719e+06)
+   * - r55_sram_diodes
+     - 908666a (r55a); 525231d (r55b, hold stage); 00857e0 (r55c, hold and final stages on r55a's 13_opens.odb)
+     - make cts and make final THREADS=12 from an empty build folder, diodes at the SRAMs (1,448 at grt, 2 at the ECO stage); r55a's base sign-off failed on hold alone (-0.0125 ns, 5 endpoints), its strict antenna check passed (24 markers at 200.2 to 200.5 stand, none at an SRAM); r55b's hold stage with repair_design left setup at -0.957 ns, not signed off; r55c's base sign-off with --record: SIGNOFF PASS, 29 passed, power 72.450 mW
+     - -0.412 tree, -0.230 repair, -0.243 global route, +0.033 final stage (r55a and r55c); sign-off +0.227 (r55c)
+     - 0 final stage
+     - -0.032 fast (r55a final stage), +0.059 fast (r55c final stage); sign-off -0.0125 (r55a), +0.079 (r55c)
+     - 0
+     - 0
+     - 1.981 (sign-off cell_area_um2 1.9806e+06)
    * - h32_sequencer_read_ahead
      - branch h32-sequencer (17ff399, 86cdfda), from 91def65
      - synthesis to global route of each commit from an empty build folder (make place, make grt, THREADS=4); bench 12 of 12 with assertions on, coverage and mutants pass

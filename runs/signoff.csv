@@ -1,18 +1,18 @@
 name,figure,value
 camrose_jd,bench_slot_cycles,56712
-camrose_jd,cell_area_um2,1.97188e+06
+camrose_jd,cell_area_um2,1.98061e+06
 camrose_jd,core_area_um2,5.15208e+06
 camrose_jd,die_area_um2,5.25381e+06
 camrose_jd,excepted_endpoints,2818
 camrose_jd,exceptions,16
-camrose_jd,hold_slack_ns,0.050733
+camrose_jd,hold_slack_ns,0.078654
 camrose_jd,max_delays_ns,82.299
 camrose_jd,period_ns,7.299
-camrose_jd,power_mw,72.4598
-camrose_jd,setup_slack_ns,0.233027
+camrose_jd,power_mw,72.4501
+camrose_jd,setup_slack_ns,0.227035
 camrose_jd,synth_cells,80194
 camrose_jd,timed_endpoints,58010
-camrose_jd,wire_length_um,8.50106e+06
+camrose_jd,wire_length_um,8.50628e+06
 camrose_jd_eco,bench_slot_cycles,56712
 camrose_jd_eco,cell_area_um2,1.97239e+06
 camrose_jd_eco,core_area_um2,5.15208e+06

@@ -11,9 +11,10 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 ## Status
 
-Main's layout, run r54 on the design and flow of 6df5431, with its sign-offs at 2ca2e33 (which adds the testbench's START trials); the later commits add the reply hold-off proof (f59b9e0, an own check on the RTL) and change records and documents only. r54 gives SIGNOFF PASS in both revisions, and every own check passes on both, the final floorplan check among them.
-The base revision gives SIGNOFF PASS with 29 checks passed and the functional ECO revision on r54's base SIGNOFF PASS with 30 passed, each in a `signoff run ... --record` run that wrote its revision's baseline row of runs/signoff.csv, since the new placement moves the figures that the record check holds to 2%.
-`signoff run ... --release` on the same databases then gives SIGNOFF PASS with 30 checks passed on the base and 31 on the ECO revision, the record check against those rows among them (16 of 16 and 17 of 17 items).
+Main's layout is run r55c (runs/r55_sram_diodes.rst, layout picture runs/r55_final.png), the layout of the antenna diodes at the SRAMs: the design of 10a7ba9 and the flow of 00857e0, whose grt stage puts a diode beside every SRAM input and every SRAM-driven gate that has no diode or standard-cell driver within 50 um (flow/macro_diodes.tcl), and whose hold stage repairs hold once more on the routed and extracted database.
+Its base revision gives SIGNOFF PASS with 29 checks passed, in a `signoff run ... --record` run that wrote the base's baseline row of runs/signoff.csv (00857e0's row replaces r54's): setup +0.227 ns at slow, hold +0.079 ns at fast, 72.450 mW, cell area 1,980,610 um2.
+The strict antenna check (`make check-antenna-strict`, the kit's antenna deck with a diode or driver counted only from the metal that joins it) passed on r55a's base GDS, the same layout before the hold stage: 24 markers on three standard-cell nets away from the SRAMs, at 200.2 to 200.5 against 200, which stand under its 1.1 allowance, and none at an SRAM. Its runs on r55c's two GDS, the functional ECO revision's sign-off and the own checks other than the strict antenna check had not ended at this commit; the section Layout of the diodes at the SRAMs (r55) under Open items says what was run.
+r54, the layout before the diodes, signed off both revisions, and its figures stand in the tables below where they name r54; the strict antenna check found four SRAM address nets over the limit in its GDS (222 to 254 against 200).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
 Main carries, since release 1.0, release 1.1's power recovery (seventeen clock gates in the sequencer and result path, buf_4 tree leaves, shared ties, port registers at their pins, the data slew target and the ECO stage's setup repair), the mend of the status crossing at resets (58da164), by which the end of a slot survives either reset alone, from the edge at which its last symbol transfers, and STATUS.BUSY clears at the edge that sets ABORTED, the status word's mend (5f1ef08), by which every status word's busy bit, done bit, results and SLOT_CYCLES take the end of a slot at the same clk_jd edge, and the mend at a slot's start (10a7ba9), by which a word describes the previous slot, ended, while an accepted START waits for that slot's end to be sent, a status is sent when every slot starts, and the register file takes a status with a new tag as a newer slot's until a START completes after rst_ctl_n, so that a slot started by a START whose write rst_ctl_n cut reads BUSY and raises DONE at its end. STATUS never reads BUSY and DONE together in any case that the testbench plays. The testbench's sweep_status demands DONE for every rst_jd_n from the end on, checks both resets after a slot's end and STATUS reads into rst_jd_n (dcd3668), releases rst_ctl_n over the clk_jd cycles before a slot's end (3b96766), and writes START at such a release and cuts it with a second rst_ctl_n (2ca2e33); it fails on the RTL before each mend. Release 1.1 itself is deferred, and its goals (power, cell area, setup margin, hold) are out of the sign-off configurations until it is taken up again (f3e35eb); they are listed under Open items.
@@ -182,7 +183,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/camrose_jd.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, scan stitching and the spare set (synthesis, floorplan, power grid, global placement, scan), then `signoff run --early` on that database, `scripts/check_floorplan.py`, which holds it to the floorplan and scan targets, `scripts/check_reset_x.sh`, a four-state simulation of the synthesized netlist in which no control output may be unknown after reset, and the reply hold-off proof (`make check-reply-holdoff`, a few seconds).
 On a clean clone here with an empty HOME it passed in 912 s at commit ceeb0dd with no other run beside it; its bench check took 55 s of simulation there, and mutants 406 s (1,134 s at 4dc85f7 beside a DRC run of four KLayout processes, with 60 s and 522 s). At 337b09d, with 3b96766's longer sweep_status, it passed in 645 s at nice 19 beside r53's flow run in placement, with 48 s and 418 s, and at 2ca2e33, with the START trials in sweep_status, in 478 s at nice 19 beside r54's flow run, with 44 s and 314 s, and at f59b9e0, with the reply hold-off proof, in 596 s at nice 19 beside the kit's extra DRC rules, with 54 s and 346 s.
 
-`make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`), a route again of any net whose extracted wire leaves a pin unreached (`opens`) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
+`make signoff` (sign-off cores: SIGNOFF_JOBS, default 10) builds the design through placement with setup repair (`place`), the clock tree (`cts`), repair at both corners (`repair`), global route with the diodes at the SRAMs, antennas and fill (`grt`), detailed route (`route`), an ECO on the routed database (`eco`), a route again of any net whose extracted wire leaves a pin unreached (`opens`), a hold repair on that routed and extracted database (`hold`, the ECO stage's script without setup repair and repair_design) and the final database, netlist and GDS (`final`), then runs `signoff run signoff/camrose_jd.toml` in both modes and the own checks below.
 The global route must end without overflow; it runs up to TopMetal1 with no capacity there, since this OpenROAD's global router treats Metal5 over the macros as blocked while Metal5 is its top layer, and the detailed router stops at Metal5. The ECO stage repairs hold, slew and capacitance on the flow's extraction scaled to the sign-off corners, with placement estimates for the nets that it adds, and reroutes only the nets whose cells, pins or wires it changed (finding DR21).
 Every stage reads flow/layer_rc.tcl, the per-layer resistance and capacitance that `scripts/derive_layer_rc.tcl` fitted on run r17 pass D's routed database, and the final stage scales its extraction to the sign-off command's corner factors.
 
@@ -192,6 +193,7 @@ Own checks, for the targets that the sign-off command does not measure:
 - `make check-reset-x`, the four-state reset simulation above.
 - `make check-reply-holdoff` proves (SymbiYosys, PDR) that jd_command's reply hold-off never gates a command when rst_jd_n lasts the specified four clk_ctl edges, with the datapath cut away and every other input free, and covers a command offered after a release.
 - `make check-clock-tree` measures the insertion delay and skew of each clock at the slow corner, the skew among flops apart from the SRAMs and the SRAMs' lead, and fails over 3.0 ns of insertion.
+- `make check-antenna-strict` runs the kit's antenna deck on the final GDS with a diode or driver counted only from the metal that joins it, from a run-time copy of the deck, and fails on a marker over 1.1 times its limit; `make check-antenna-cases` (in `make check`) shows it failing on a layout made to fail. The deck takes about 40 minutes on the block.
 - `make check-floorplan` and `make check-floorplan-final` hold the placed and the routed database to utilization, keep-outs, macro places, orientations and pin sides, bank straps, pin edges, scan chains and routing layers.
 
 Other targets: `make bench`, `make units`, `make cases`, `make groute` (global route of the placed design and the congestion map), `make eco-rtl`, `make bench-eco` and `make synth-eco` (the functional ECO revision, built from rtl/ with eco/keep_12db.patch applied to a copy), and `make handoff` (GDS, abstract LEF, Liberty models at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode from a routed database).
@@ -251,6 +253,16 @@ Status crossing at resets (58da164, dcd3668, 5f1ef08, 3b96766, 10a7ba9, 2ca2e33)
 - The START trials of sweep_status (2ca2e33) give each first-release lead one second-assertion delay and one clk_ctl phase (16 trials). The old RTL fails between about 44 and 77 ns before the last symbol, and only the window's ends, about 44 to 48 and 71 to 77 ns, depend on the clk_ctl phase, so a single trial there can miss; a 530-trial sweep with the phase uncontrolled, run once while the test was written, failed only inside that window on the old RTL and passed on the mend (309 trials starting a slot). The 70 ns delay is played only outside the window. A START whose slot begins more than about 1,000 clk_jd cycles after the second release would be taken as one with no effect. SURVIVORS, KEEP and IRQ_STATUS during the new slot, and the cut write's own completion, are not checked.
 - While an accepted START waits for the previous slot's end to be sent after rst_ctl_n, STATUS can read the previous slot's end (BUSY 0, DONE 1) until the new slot's start status arrives; the trials allow it within the status lag from the second release and the new slot's first chip read.
 
+Layout of the diodes at the SRAMs (r55):
+
+- r55a (908666a) put 1,448 diodes at the SRAMs in its grt stage and 2 in its ECO stage; its base sign-off failed on hold alone (-0.0125 ns at fast, FAC0's A_DIN[17] from its port register, 5 endpoints), where the ECO stage had read +0.025 ns on placement estimates. r55b's hold stage ran repair_design, which counts an antenna diode as fanout where the sign-off counts it as capacitance, split place70033's loads behind an sg13g2_buf_1 and left setup at -0.957 ns; it was not signed off. r55c's hold stage repairs hold alone (41 cells, 99 nets rerouted, no clock net changed).
+- r55c's ECO stage ran with 908666a's flow/eco.tcl, which 525231d and 00857e0 changed only in ways that leave that stage's defaults as they ran; the hold and final stages ran with `make final -o` on the kept 12_eco.odb and 13_opens.odb. A `make` of main now redoes the ECO stage, since its input changed, so no single `make signoff` of main has run.
+- A diode or driver counts as beside a pin within 50 um: at 40 um, 8 pins in front of CB1 and RSP0 stood 40 to 46 um off, since the rows there are full. A driver counts because the deck reads its diffusion as a diode's. Whether 50 um is close enough is judged only by the strict antenna check.
+- The resizer counts a diode as fanout: three nets of r55a (two clock tree nets and place70033's) carry nine loads with a diode, which the flow's own reports list as fanout misses and the sign-off's electrical check passes with the note that antenna diodes count as capacitance.
+- The base sign-off's bench check took 68 s, beside the functional ECO stage and a base ECO stage that `make check-antenna-strict` started by mistake (a make target whose GDS prerequisite was older than the changed ECO script; it was stopped before it wrote anything but its scratch files). The strict check was then run by its script, which rebuilds nothing.
+- Not run on r55c at this commit: --release on either revision, the hand-off views, the kit's extra DRC rules, and the own clock-tree, floorplan, reset and scan-shift checks.
+- The strict check's 24 standing markers on r55a (three nets, two gates each, Metal4 to TopMetal2) were not traced to their net names.
+
 Layout of the mend at a slot's start (r54), and of the status word's mend before it (r52, r53):
 
 - Setup is met by +0.233 ns at sign-off in both revisions (r53 +0.098 ns, r50 +0.309 ns). The worst path is the sequencer's term[1] into FAC3's port address[6], as in r42b. r53's worst path, the input sym_ready into the sequencer's phase[2] through symbol_last, whose port budget is taken from the tree's latency at the port register, is no longer the worst, though nothing was changed for it; the flow's own extraction reads r54 at +0.074 ns at the final stage.
@@ -274,7 +286,7 @@ Release 1.0:
 - Setup: met by 0.305 ns in r43 after the sequencer's read-ahead; r42b missed by 0.327 ns on the sequencer's term into a factor port's address, through an sg13g2_o21ai_1 on 74 fF of wire that the flow's repair did not upsize, and with the port's capture clock 0.31 ns ahead of term's. The output stage's right_shift into entry (about 30 cells) was the worst path at r43's global route, and sym_ready still reaches the sequencer's phase and result registers through symbol_last without a register.
 - The base revision's ECO stage routes its touched nets in the scratch session with every clock net held as special wiring, as the functional ECO stage does, and fails on any changed clock net; its setup repair is on again, to a 0.2 ns margin (both since 344958e). Since 9022ec0 a clock net that the detailed route leaves over the antenna ratio gets its diode and is routed again in the scratch session, and is reported as a changed clock net: in r50, clk_jd_tree_3_2212_out (Metal4 ratio 214.30 at a pad buffer's input). Since 3b6c4a9 new cells with a pin under a clock wire get up to eight rounds of legalization, where r50's 90 hold buffers needed four. On r45's routed database it changed 0 of 3,183 clock nets, where release 1.0's stage changed 20, every scratch route ended with no violation, and it read +0.190 ns setup at slow and +0.030 ns hold at fast in 1,910 s, against 1,057 s. Why r36's route stopped converging was not read from its markers; with the clock nets held the routes converged in every run. It ran in r50's `make final` (567 cells added, 1,356 nets rerouted, 1 of 3,331 clock nets changed, that net being the antenna diode's); r48c had used release 1.0's stage and changed 54 of 3,252 clock nets.
 - Power recovery in that stage (a sizing loop that keeps 0.3 ns of setup through every downsized cell, skips every cell with a pin on a clock net and every cell that the repairs added) is off: on r45's routed database 1,125 downsized buffers (18,846 um2) left setup at -0.176 ns after the route, since the downsized cells' nets were routed again longer than the extraction that the tries read. Only the removal of buffers without a load runs.
-- Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, and both ECO stages now stop on one that their repair leaves (after release 1.0). The kit's stricter antenna check at the SRAM edges is not in the flow and was not run.
+- Antenna: r42 and r42b left net60047 over the rule at fanout60042/A (ratio 227.8 against 200 on Metal2) after two diodes beside the pin, whose connections did not reach the Metal2 piece; r43 has no antenna violation, and both ECO stages now stop on one that their repair leaves (after release 1.0). The kit's antenna deck read strictly (a diode or driver counts only from the metal that joins it) found four SRAM address nets over the limit in r54's GDS; since 908666a the flow puts diodes at the SRAMs and `make check-antenna-strict` runs that reading (Layout of the diodes at the SRAMs, above).
 - The functional ECO's scratch route (r44) holds the clock nets as special boxes written from odb's path iterator and from the wire encoding's rectangle patches, which it decodes itself; a wire step that neither reads would be missing from the held shapes without an error, as the patches were in r44e. Its check for new cells' pins under clock wires reads pin bounding boxes with a 0.2 um margin, which is conservative, and it moved 8 of the 50 cells (12.6 um at most). Each scratch route writes and reads the whole design as DEF; r44's stage took 757 s in all.
 - The kit's extra DRC rules pass on the base revision's GDS (r43: 862 rules, no marker, 3,818 s at -j 4, the recipe of make signoff-extra-rules run by hand). On the ECO revision's GDS (r44) they pass as well (no marker, 3,940 s at -j 4), in a second run, after the first was ended by the out-of-memory killer beside the ECO revision's --release run. Density and the kit's SRAMs inside are not checked in either. On r50's base GDS they pass (862 rules, no marker, 9,962 s at -j 4, beside the CI run and part of the ECO revision's run); the ECO revision's run of them was stopped unfinished after 90 minutes, with four of its six extra parts ended without a marker, because it could not end within the session.
 - Clock tree: the flops spread 0.309 ns on r43's sign-off SPEF (2.029 to 2.337 ns) against about 0.3 ns aimed at; the tree is balanced on placement parasitics, and the routed spread between branches reached 0.31 ns on single paths (r42b).
