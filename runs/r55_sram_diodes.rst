@@ -72,3 +72,21 @@ Base revision sign-off (r55c)
    SIGNOFF PASS camrose_jd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup +0.227 ns at slow (r54 +0.233 ns), hold +0.079 ns at fast (r54 +0.051 ns), power 72.450 mW (r54 72.460 mW), cell area 1,980,610 um2 (r54 1,971,877 um2, +0.44%, the diodes and the hold stage's cells), wire 8.506 m. The bench check's 68 s is over the 40 s that the command asks, on an oversubscribed machine (r54: 41 s).
+
+Strict antenna check and own checks (r55c)
+------------------------------------------
+
+scripts/check_antenna_strict.sh on r55c's base GDS (1,992 s at 4 threads) and on its functional ECO revision's (2,013 s at 3 threads): PASS on both, 24 markers, all standing, the same as r55a's.
+
+.. code-block:: text
+
+   stands Ant.b_Metal4 at (1505.81, 352.55): 200.5 against 200
+   stands Ant.b_Metal4 at (1877.43, 1161.58): 200.2 against 200
+   stands Ant.b_Metal4 at (404.03, 1531.93): 200.4 against 200
+   (each also at a second gate of its net, and again on Metal5, TopMetal1 and TopMetal2)
+   markers 24, standing 24 (at most 1.1 times the limit), over 0
+   PASS check-antenna-strict
+
+Own checks, run by their scripts: final floorplan passed; clock tree passed (clk_jd 2.813 ns, flops 2.067 to 2.813 ns, skew 0.746 ns, g_tag[8]'s 79 flops spreading 0.656 ns; SRAM lead 0.559 to 0.658 ns; clk_ctl 1.021 ns); four-state reset and scan shift (8 chains, 2,136 cycles) passed on both revisions.
+
+Functional ECO revision: `nice make eco-functional synth-eco THREADS=4` on r55c's base added 52 cells (50 in the compare), rewired 1 spare, moved none, rerouted 102 nets and changed no clock net; the keep term meets setup at slow by 2.831 ns.

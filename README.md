@@ -13,7 +13,8 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 
 Main's layout is run r55c (runs/r55_sram_diodes.rst, layout picture runs/r55_final.png), the layout of the antenna diodes at the SRAMs: the design of 10a7ba9 and the flow of 00857e0, whose grt stage puts a diode beside every SRAM input and every SRAM-driven gate that has no diode or standard-cell driver within 50 um (flow/macro_diodes.tcl), and whose hold stage repairs hold once more on the routed and extracted database.
 Its base revision gives SIGNOFF PASS with 29 checks passed, in a `signoff run ... --record` run that wrote the base's baseline row of runs/signoff.csv (00857e0's row replaces r54's): setup +0.227 ns at slow, hold +0.079 ns at fast, 72.450 mW, cell area 1,980,610 um2.
-The strict antenna check (`make check-antenna-strict`, the kit's antenna deck with a diode or driver counted only from the metal that joins it) passed on r55a's base GDS, the same layout before the hold stage: 24 markers on three standard-cell nets away from the SRAMs, at 200.2 to 200.5 against 200, which stand under its 1.1 allowance, and none at an SRAM. Its runs on r55c's two GDS, the functional ECO revision's sign-off and the own checks other than the strict antenna check had not ended at this commit; the section Layout of the diodes at the SRAMs (r55) under Open items says what was run.
+The strict antenna check (`make check-antenna-strict`, the kit's antenna deck with a diode or driver counted only from the metal that joins it) passes on r55c's base GDS: 24 markers on three standard-cell nets away from the SRAMs, at 200.2 to 200.5 against 200, which stand under its 1.1 allowance, and none at an SRAM (1,992 s at 4 threads, by scripts/check_antenna_strict.sh); r55a's base GDS gave the same 24. The base's own checks pass: final floorplan, clock tree (clk_jd 2.813 ns, flops 2.067 to 2.813 ns, skew 0.746 ns; SRAM lead 0.559 to 0.658 ns; clk_ctl 1.021 ns), four-state reset and scan shift through all eight chains (2,136 cycles).
+The functional ECO revision on r55c's base (52 cells added, 50 of them the compare, 1 spare rewired, none moved, 102 nets rerouted, no clock net changed, keep term +2.831 ns) passes the strict antenna check with the same 24 standing markers (2,013 s at 3 threads), its four-state reset check and its scan shift (2,136 cycles); its `signoff run ... --record` was running at this commit, with every check that had ended passing (frozen 9 of 9, lvs, drc, routing, ir, power and mutants among them).
 r54, the layout before the diodes, signed off both revisions, and its figures stand in the tables below where they name r54; the strict antenna check found four SRAM address nets over the limit in its GDS (222 to 254 against 200).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
@@ -260,8 +261,8 @@ Layout of the diodes at the SRAMs (r55):
 - A diode or driver counts as beside a pin within 50 um: at 40 um, 8 pins in front of CB1 and RSP0 stood 40 to 46 um off, since the rows there are full. A driver counts because the deck reads its diffusion as a diode's. Whether 50 um is close enough is judged only by the strict antenna check.
 - The resizer counts a diode as fanout: three nets of r55a (two clock tree nets and place70033's) carry nine loads with a diode, which the flow's own reports list as fanout misses and the sign-off's electrical check passes with the note that antenna diodes count as capacitance.
 - The base sign-off's bench check took 68 s, beside the functional ECO stage and a base ECO stage that `make check-antenna-strict` started by mistake (a make target whose GDS prerequisite was older than the changed ECO script; it was stopped before it wrote anything but its scratch files). The strict check was then run by its script, which rebuilds nothing.
-- Not run on r55c at this commit: --release on either revision, the hand-off views, the kit's extra DRC rules, and the own clock-tree, floorplan, reset and scan-shift checks.
-- The strict check's 24 standing markers on r55a (three nets, two gates each, Metal4 to TopMetal2) were not traced to their net names.
+- Not run on r55c: --release on either revision, the hand-off views and the kit's extra DRC rules. The own checks were run by their scripts, since their make targets would rebuild the ECO stage.
+- The strict check's 24 standing markers (three nets, two gates each, Metal4 to TopMetal2, at (404, 1532), (1506, 353) and (1877, 1162) um) were not traced to their net names.
 
 Layout of the mend at a slot's start (r54), and of the status word's mend before it (r52, r53):
 
