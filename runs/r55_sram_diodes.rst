@@ -90,3 +90,13 @@ scripts/check_antenna_strict.sh on r55c's base GDS (1,992 s at 4 threads) and on
 Own checks, run by their scripts: final floorplan passed; clock tree passed (clk_jd 2.813 ns, flops 2.067 to 2.813 ns, skew 0.746 ns, g_tag[8]'s 79 flops spreading 0.656 ns; SRAM lead 0.559 to 0.658 ns; clk_ctl 1.021 ns); four-state reset and scan shift (8 chains, 2,136 cycles) passed on both revisions.
 
 Functional ECO revision: `nice make eco-functional synth-eco THREADS=4` on r55c's base added 52 cells (50 in the compare), rewired 1 spare, moved none, rerouted 102 nets and changed no clock net; the keep term meets setup at slow by 2.831 ns.
+
+`signoff run signoff/camrose_jd_eco.toml -D build=build/camrose_jd_eco -D base=build/camrose_jd -D eco=build/eco -j 8 --out build/camrose_jd_eco/signoff --record`, from 22:09 to 22:50:
+
+.. code-block:: text
+
+   SIGNOFF PASS camrose_jd_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+
+Frozen 9 of 9, goals 4 of 4, setup +0.227 ns and hold +0.079 ns at the base's endpoints, power 72.45 mW, cell area 1,981,100 um2, synthesized cells 80,305.

@@ -14,7 +14,7 @@ The picture is the globally placed design of run r24 (runs/r24_fences.rst): the 
 Main's layout is run r55c (runs/r55_sram_diodes.rst, layout picture runs/r55_final.png), the layout of the antenna diodes at the SRAMs: the design of 10a7ba9 and the flow of 00857e0, whose grt stage puts a diode beside every SRAM input and every SRAM-driven gate that has no diode or standard-cell driver within 50 um (flow/macro_diodes.tcl), and whose hold stage repairs hold once more on the routed and extracted database.
 Its base revision gives SIGNOFF PASS with 29 checks passed, in a `signoff run ... --record` run that wrote the base's baseline row of runs/signoff.csv (00857e0's row replaces r54's): setup +0.227 ns at slow, hold +0.079 ns at fast, 72.450 mW, cell area 1,980,610 um2.
 The strict antenna check (`make check-antenna-strict`, the kit's antenna deck with a diode or driver counted only from the metal that joins it) passes on r55c's base GDS: 24 markers on three standard-cell nets away from the SRAMs, at 200.2 to 200.5 against 200, which stand under its 1.1 allowance, and none at an SRAM (1,992 s at 4 threads, by scripts/check_antenna_strict.sh); r55a's base GDS gave the same 24. The base's own checks pass: final floorplan, clock tree (clk_jd 2.813 ns, flops 2.067 to 2.813 ns, skew 0.746 ns; SRAM lead 0.559 to 0.658 ns; clk_ctl 1.021 ns), four-state reset and scan shift through all eight chains (2,136 cycles).
-The functional ECO revision on r55c's base (52 cells added, 50 of them the compare, 1 spare rewired, none moved, 102 nets rerouted, no clock net changed, keep term +2.831 ns) passes the strict antenna check with the same 24 standing markers (2,013 s at 3 threads), its four-state reset check and its scan shift (2,136 cycles); its `signoff run ... --record` was running at this commit, with every check that had ended passing (frozen 9 of 9, lvs, drc, routing, ir, power and mutants among them).
+The functional ECO revision on r55c's base (52 cells added, 50 of them the compare, 1 spare rewired, none moved, 102 nets rerouted, no clock net changed, keep term +2.831 ns) passes the strict antenna check with the same 24 standing markers (2,013 s at 3 threads), its four-state reset check and its scan shift (2,136 cycles); its `signoff run ... --record` gives SIGNOFF PASS with 30 checks passed (frozen 9 of 9, goals 4 of 4, equiv and rtl among them; setup +0.227 ns, hold +0.079 ns, cell area 1,981,100 um2, bench 43 s, over the 40 s asked) and wrote the ECO revision's baseline row of runs/signoff.csv.
 r54, the layout before the diodes, signed off both revisions, and its figures stand in the tables below where they name r54; the strict antenna check found four SRAM address nets over the limit in its GDS (222 to 254 against 200).
 Release 1.0 (design and flow of 0729df0) was signed off in both revisions on the machine that ran r43 to r45, and its figures are under Release.
 
