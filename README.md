@@ -60,6 +60,7 @@ The RTL was frozen at 32589c5; twelve changes have followed the freeze, each wit
 | detailed-route violations | 0 | 0 after the route stage (1,024 s at 12 threads) and after the ECO and opens stages; 8.50 m of wire | r54 | met by the router; r52's route of an earlier design left spare_low open without a violation, which the opens stage routes again (none open in r54) |
 | routing check | clean | clean (6 of 6 items) | r54 sign-off routing checks | met |
 | antennas | clean | clean (1 of 1 items) | r54 sign-off antenna checks | met |
+| antennas as the kit's deck reads them with a diode or driver counted from the metal that joins it | the technology's limit (200 on metal); up to 1.1 times it stands | 24 markers on three standard-cell nets at 200.2 to 200.5, standing; none at an SRAM (r54: four SRAM address nets at 222 to 254) | `make check-antenna-strict` on r55c's base and ECO revision's GDS | met, with the markers listed |
 | LVS | clean | clean (11 of 11 items, 327,647 instances; the kit's SRAMs are black boxes) | r54 sign-off lvs checks | met |
 | DRC | clean | clean without the kit's extra rules, as at a release over 10,000 cells (3 of 3 items, 590 rules); density not checked, the kit's SRAMs not checked inside; with the kit's extra rules on r54's base GDS: clean (862 rules, 4,024 s at -j 6); and on its ECO revision's: clean (862 rules, 4,598 s at -j 6) | r54 sign-off drc checks, and the recipe of make signoff-extra-rules | met |
 | static IR drop | 3% per rail | 0.060% (0.72 mV on VDD), 0.039% on VSS, fed at the 48 TopMetal1 pin shapes of each net, with no package or pad model | r54 sign-off ir checks | met as the command measures it |
@@ -71,7 +72,7 @@ The RTL was frozen at 32589c5; twelve changes have followed the freeze, each wit
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control; survivors 8, 13, 23, 98 and 99 | r54 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 72.46 mW (clock network 17.3 mW, SRAMs 4.5 mW) | r54 sign-off power checks | reported |
 | CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (596 s at f59b9e0 at nice 19 beside the kit's extra DRC rules at -j 6; 478 s at 2ca2e33 at nice 19 beside r54's flow run in detailed route and ECO; 645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
-| sign-off verdict | SIGNOFF PASS | base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r54's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r54 | met |
+| sign-off verdict | SIGNOFF PASS | r55c: base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run (no --release run on r55c). r54: base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r54's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r54 | met |
 | functional ECO | proved and signed off | on r54's base: 50 cells added, 1 spare rewired, 0 moved, 101 nets rerouted, 0 clock nets changed, keep term +2.823 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (50 of 250 cells, 101 of 1,000 nets) | r54 | met |
 
 Every row names the run that gave its figure; runs/README.rst lists every run with its record.
