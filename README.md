@@ -71,7 +71,7 @@ The RTL was frozen at 32589c5; twelve changes have followed the freeze, each wit
 | coverage | 90% lines and branches | 99.33% and 98.27% | r54 sign-off coverage checks | met |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in control; survivors 8, 13, 23, 98 and 99 | r54 sign-off mutants checks | met, survivors listed under Open items |
 | power, workload run at typical | reported | 72.46 mW (clock network 17.3 mW, SRAMs 4.5 mW) | r54 sign-off power checks | reported |
-| CI time | 20 minutes aimed at | 912 s on a clean clone here with an empty HOME at ceeb0dd, with no other run beside it (596 s at f59b9e0 at nice 19 beside the kit's extra DRC rules at -j 6; 478 s at 2ca2e33 at nice 19 beside r54's flow run in detailed route and ECO; 645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
+| CI time | 20 minutes aimed at | 670 s on a clean clone here with an empty HOME at 2d6336a, with check-antenna-cases, at nice 19 beside the ECO revision's sign-off (bench 65 s, mutants 440 s); 912 s at ceeb0dd, with no other run beside it (596 s at f59b9e0 at nice 19 beside the kit's extra DRC rules at -j 6; 478 s at 2ca2e33 at nice 19 beside r54's flow run in detailed route and ECO; 645 s at 337b09d at nice 19 beside r53's flow run in placement; 1,134 s at 4dc85f7 beside the kit's extra DRC rules at -j 4; 914 s in CI's run at the landing of 1e2d9dd) | .ci/run | met, with 288 s to spare alone |
 | sign-off verdict | SIGNOFF PASS | r55c: base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run (no --release run on r55c). r54: base SIGNOFF PASS with 29 passed, ECO revision SIGNOFF PASS with 30 passed, each a --record run on r54's databases; --release on each: SIGNOFF PASS with 30 and 31 passed, the record check among them | r54 | met |
 | functional ECO | proved and signed off | on r54's base: 50 cells added, 1 spare rewired, 0 moved, 101 nets rerouted, 0 clock nets changed, keep term +2.823 ns; frozen 9 of 9, equiv and rtl pass, goals 4 of 4 (50 of 250 cells, 101 of 1,000 nets) | r54 | met |
 
