@@ -100,3 +100,5 @@ Functional ECO revision: `nice make eco-functional synth-eco THREADS=4` on r55c'
    note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
 
 Frozen 9 of 9, goals 4 of 4, setup +0.227 ns and hold +0.079 ns at the base's endpoints, power 72.45 mW, cell area 1,981,100 um2, synthesized cells 80,305.
+
+The stage outputs' sizes and sha256 are in runs/r55_manifest.txt (make manifest).

@@ -7,7 +7,7 @@ The specification is doc/specification.rst, the port and register behaviour doc/
 
 ![placement by unit](runs/r24_units_gplace.png)
 
-The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. Main's final layout is runs/r54_final.png (run r54, signed off), and release 1.0's runs/r43_final.png.
+The picture is the globally placed design of run r24 (runs/r24_fences.rst): the broadcast memories (CB, RSP, COR, SOL) in flush rows on the north and south edges with the register port's and the clock entry's gaps between RSP and COR, the four factor banks turned upright and standing on the south row, lanes 0 and 3 (red, blue) fenced in the pockets between the edge banks and the inner ones, lanes 1 and 2 (orange, green) in the centre with the result path (magenta), and the spine (sequencer purple, ranker dark red, pivot navy, output olive) in the north half. Main's final layout is runs/r55_final.png (run r55c, signed off with --record in both revisions), r54's runs/r54_final.png, and release 1.0's runs/r43_final.png.
 
 ## Status
 
@@ -81,12 +81,12 @@ Every row names the run that gave its figure; runs/README.rst lists every run wi
 
 | item | base revision | ECO revision |
 |---|---|---|
-| database with GDS | final.odb and final.gds of r54; not committed (`make signoff` rebuilds them) | final.odb and final.gds of r54's functional ECO; not committed |
-| netlists, constraints, timing and IR reports | `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r54 in 336 s at 2 threads beside a sign-off and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 113,325 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r54 in 307 s (the same abstract, byte for byte, and 113,375 cells) |
-| every target met | SIGNOFF PASS (r54), every own check passes; the kit's extra DRC rules clean | SIGNOFF PASS (r54), reset and scan-shift own checks pass; the kit's extra DRC rules clean |
+| database with GDS | final.odb and final.gds of r55c; not committed (`make signoff` rebuilds them; no single `make signoff` of main has run) | final.odb and final.gds of r55c's functional ECO; not committed |
+| netlists, constraints, timing and IR reports | not built for r55c; `make handoff` builds GDS, abstract LEF, Liberty at slow, typical and fast, netlist, SPEF of each corner and SDC of each mode; built for r54 in 336 s at 2 threads beside a sign-off and read back by `make handoff-readback` (174 LEF pins, 183 Liberty pins a corner, 113,325 cells in the netlist) | `make handoff BUILD_DIR=build/camrose_jd_eco` built and read back for r54 in 307 s (the same abstract, byte for byte, and 113,375 cells) |
+| every target met | SIGNOFF PASS (r55c), every own check passes, the strict antenna check among them; the kit's extra DRC rules not run on r55c (clean on r54) | SIGNOFF PASS (r55c), reset, scan-shift and strict antenna checks pass; the kit's extra DRC rules not run on r55c (clean on r54) |
 | cycle-exact match | recorded: the sustained workload against the golden trace, in make bench and in the sign-off bench check | the ECO bench (make bench-eco, 12 of 12) against the model |
-| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r54) |
-| signed off again | SIGNOFF PASS (r54, --record run, then --release with 30 passed) | SIGNOFF PASS (r54, --record run, then --release with 31 passed) |
+| ECO proved equivalent to the changed RTL | | equiv (against its synthesis) and rtl (against the RTL) pass (r55c, and r54) |
+| signed off again | SIGNOFF PASS (r55c, --record run; --release not run on r55c; r54: --release with 30 passed) | SIGNOFF PASS (r55c, --record run; --release not run on r55c; r54: --release with 31 passed) |
 
 ## Release
 
